@@ -1,0 +1,131 @@
+Kasolite-DTT design review
+==========================
+
+The plan was reviewed against the statement of work before design started, by working
+concrete cases through it. A second reading of the plan added six cases (D1 to D6). Each
+row gives the failing case, its severity, the fix that the specification now carries, and
+the testbench run or layout run that covers it. Runs are named as in the testbench's
+run table (tb/README.rst) and the run records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two 8-particle leaves with d = 6(rA + rB), θ⁻² = 4 and threshold 64 are accepted by
+       the criterion but were sent to the particle list, because the leaf test came first
+     - high
+     - Accept first, then leaf pairs under the threshold (strictly), then split; leaf
+       pairs at or over the threshold go to the particle list and are counted as oversize
+     - model tests; bench run ``leafpairs``
+   * - R2
+     - A fill beat and a root pair accepted in the same cycle, or a fill with a gap, or a
+       fill offered while a pair is in transit, let a walk read a half-written tree
+     - high
+     - Explicit load and run phases with ``fill_last`` and ``root_last``; a root pair is
+       outstanding until its walk ends; same-cycle acceptance loads first
+     - bench run ``overlap``
+   * - R3
+     - A walker finishes two of twelve root pairs while ``busy`` stays high, and no
+       counter shows it
+     - medium
+     - ``ev_done`` per finished root pair, counted in ROOTS_DONE
+     - bench run ``leafpairs``
+   * - R4
+     - A root pair accepted right after a core reset is tested with the default θ⁻²
+       before the configuration lands; a fabric reset changes θ⁻² inside a running walk
+     - high
+     - Readies stay low after a core reset until a configuration lands; the configuration
+       is latched for a whole run
+     - bench runs ``core_reset``, ``fabric_reset``
+   * - R5
+     - A synchronizer on ``hresetn`` holds the slave in reset through the first address
+       phase, so the first write is lost with an OKAY response
+     - high
+     - ``hresetn`` is used directly by the ``hclk`` registers
+     - bench run ``fabric_reset``
+   * - R6
+     - Fixed stack regions of 23 entries overflow on a 25-node tree of 12 levels walked
+       from (root, root), and a dropped push could repeat a pair forever
+     - high
+     - A shared pool of 256 linked entries with a bitmap allocator; an empty pool drops
+       the push, retires the pair, counts and flags it
+     - bench runs ``deep``, ``overflow``
+   * - R7
+     - A square walker of 116 um leaves 32 um of band, less than the 42 um stack macro
+       upright, and a 12.8 um sliver with no taps
+     - high
+     - The stack macro ends the macro row facing a logic column; channels and columns of
+       at least 14 um; the walker grows in depth if the band overflows
+     - walker floorplan and placement runs (runs/)
+   * - R8
+     - One source point per 40 um bump puts the top's static drop at 2.4 to 3.7% against
+       a 2.0% share
+     - high
+     - Bumps modelled as pads with source points across their footprint; stronger M8 and
+       M9; drop shared as 0.75% walker and 2.25% top
+     - IR-drop analysis at both levels in sign-off
+   * - R9
+     - In shift mode the ``hclk`` registers are clocked about 450 ps before the ``clk``
+       registers, so an ``hclk`` to ``clk`` hop in a chain misses hold by about 250 ps
+     - medium
+     - A chain crosses from ``clk`` to ``hclk`` registers at most once, at its end
+     - shift-mode hold at the fast corner in sign-off; the scan shift simulation
+   * - R10
+     - A registered ``cc_ready`` sends a beat twice or halves the rate
+     - high
+     - ``cc_ready`` and ``pp_ready`` drive the output enable and the queue pop directly,
+       within the port budget
+     - engine timing of those paths at SS; bench run ``backpressure``
+   * - R11
+     - End strips of 15 um leave rows under 14 um beside the walkers, with no taps
+     - medium
+     - 12 um north and south channels and 19 um end strips; die (4w + 68) by (2w + 34) um
+     - floorplan check in CI; the tap rule of the early sign-off
+   * - D1
+     - A walker that goes idle mid-batch takes a new θ⁻² written by software or sent by a
+       fabric reset, so one batch is walked with two settings
+     - high
+     - The engine latches the configuration at the start of a run and holds it to the
+       run's end; new values apply from the next run
+     - bench runs ``config``, ``fabric_reset``
+   * - D2
+     - With registered readies, a fill beat offered one cycle after a root pair is
+       accepted while the run starts
+     - high
+     - A waiting root pair starts a run only after ``fill_ready`` has been low for a
+       cycle and the fill input register is empty; a fill accepted by then loads first
+     - bench run ``overlap``
+   * - D3
+     - Eight octants refined toward their shared corner for 20 levels (489 nodes), 64
+       root pairs: eight deep walks need 304 entries of a 256-entry pool, and pairs are lost
+     - high
+     - A 48-entry reserve held by one context at a time; other contexts wait for entries
+       and repeat their test; a drop only for trees deeper than 24 levels
+     - bench run ``deep``
+   * - D4
+     - A reset of one domain changes the held bundle while the other domain samples it,
+       so the core can take a mix of old and default θ⁻² bits
+     - high
+     - Bundles are not reset and are loaded only when the previous handshake has
+       finished; a four-phase handshake that either reset leaves consistent
+     - bench run ``resets`` (a reset in every cycle of a transfer)
+   * - D5
+     - A run ends while records wait behind a low ``cc_ready``, so old records follow
+       the next tree's load
+     - high
+     - A run ends only when every queue, merger stage and output register is empty;
+       ``fill_ready`` stays low until then and STATUS.BATCH_END reports it
+     - bench run ``end_of_run``
+   * - D6
+     - θ⁻² and the threshold written in consecutive cycles: a batch started 6 ns later
+       uses the new θ⁻² with the old threshold
+     - medium
+     - A register write is held on the bus until the core has taken the value; a batch
+       whose first root pair is accepted after the write completes uses it
+     - bench run ``config``
