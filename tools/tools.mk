@@ -1,0 +1,23 @@
+# commands of the tools that the Makefile runs for each step
+
+SYNTH_TOOL   ?= gatesyn
+LAYOUT_TOOL  ?= laypnr
+SIM_TOOL     ?= poppy
+EQUIV_TOOL   ?= eqcheck
+
+# synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+RUN_SYNTH     = $(SYNTH_TOOL) --run-record $(1).run.json $(SYNTH_SCRIPT)
+RUN_SYNTH_REF = $(SYNTH_TOOL) ref --threads $(NUM_CORES)
+
+# layout
+LAYOUT_HOOK  := $(CURDIR)/tools/layout_hook.tcl
+RUN_LAYOUT    = $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# simulation
+RUN_SIM       = $(SIM_TOOL) sim
+
+# equivalence
+RUN_EQUIV     = $(EQUIV_TOOL) --config
+
+TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version; done
