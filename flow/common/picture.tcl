@@ -1,0 +1,14 @@
+# layout picture from a DEF, run by openroad under an offscreen display
+source [file join [file dirname [info script]] setup.tcl]
+read_lef [setting TECH_LEF]
+foreach lef [concat [setting SC_LEF] [setting ADDITIONAL_LEFS]] { read_lef $lef }
+read_def [setting PICTURE_DEF]
+
+proc draw_picture {} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/names" visible false
+    save_image -resolution [setting PICTURE_RESOLUTION 0.1] [file normalize [setting PICTURE_PNG]]
+}
+gui::show draw_picture false

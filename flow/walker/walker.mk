@@ -1,0 +1,99 @@
+# walker partition
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON      ?= python3
+NUM_CORES   ?= 8
+export NUM_CORES
+
+include tools/tools.mk
+include flow/common/platform.mk
+include flow/common/stamp.mk
+include flow/walker/config.mk
+
+RTL         := $(call design_files,designs/walker.json)
+SYNTH_DIR   := build/synth/walker
+NETLIST     := $(SYNTH_DIR)/dtt_walker.v
+export RESULTS_DIR := build/walker
+export REPORTS_DIR := build/walker/reports
+export LOG_DIR     := build/walker/logs
+export SYNTH_NETLIST := $(NETLIST)
+export LAYOUT_HOOK
+
+SYNTH_SETTINGS := DONT_USE_CELLS SLOW_LIB_FILES NUM_CONTEXTS SYNTH_EFFORT
+LAYOUT_VIEWS   := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
+LAYOUT_SETTINGS := LAYOUT_DONT_USE
+COMMON_TCL     := flow/common/setup.tcl flow/common/checks.tcl
+STAMPS         := $(RESULTS_DIR)/stamps
+
+.PHONY: synthesis floorplan place picture equiv early clean FORCE
+
+# synthesis
+synthesis: $(NETLIST)
+
+$(SYNTH_DIR)/synth.sha: FORCE $(RTL) $(SDC_FILE) $(SYNTH_SCRIPT) flow/walker/config.mk
+	$(call stamp,$(RTL) $(SDC_FILE) $(SYNTH_SCRIPT) flow/walker/config.mk,$(SYNTH_SETTINGS))
+
+# synthesis reads a copy of the RTL, which the equivalence check reads too
+SNAPSHOT := $(addprefix $(SYNTH_DIR)/,$(RTL))
+
+$(NETLIST): $(SYNTH_DIR)/synth.sha
+	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL) $(SYNTH_DIR)/rtl/
+	DESIGN_TOP=$(DESIGN_NAME) DESIGN_FILES="$(SNAPSHOT)" SYNTH_SDC=$(SDC_FILE) \
+	SYNTH_LIBS="$(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES))" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_PARAMETERS="NUM_CONTEXTS=$(NUM_CONTEXTS)" \
+	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages \
+	$(call RUN_SYNTH,$(SYNTH_DIR)/synth) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) flow/common/cell_mix.py $@ --top $(DESIGN_NAME) | tee $(SYNTH_DIR)/cell_mix.txt
+
+# layout stages, each from the database of the one before
+define layout_stage
+$(STAMPS)/$(1).sha: FORCE $(2) $(3) $(COMMON_TCL) flow/walker/config.mk
+	$$(call stamp,$(2) $(3) $(COMMON_TCL) flow/walker/config.mk $(LAYOUT_VIEWS),$(4) $(LAYOUT_SETTINGS))
+
+$(RESULTS_DIR)/$(1).odb: $(STAMPS)/$(1).sha
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(RUN_LAYOUT) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+	@grep -h "^outline\|^scan\|^macros\|^supplies" $(LOG_DIR)/$(1).log || true
+endef
+
+FLOORPLAN_SETTINGS := WALKER_UTILIZATION ROUTED_GROWTH CORE_MARGIN MACRO_CHANNEL STACK_COLUMN LEAST_BAND MACRO_HALO \
+    TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
+$(eval $(call layout_stage,2_1_floorplan,flow/walker/floorplan.tcl,$(NETLIST) $(SDC_FILE) flow/walker/pins.tcl flow/walker/pdn.tcl,$(FLOORPLAN_SETTINGS)))
+$(eval $(call layout_stage,2_2_scan,flow/walker/scan_swap.tcl,$(RESULTS_DIR)/2_1_floorplan.odb $(SDC_FILE),SCAN_EXCLUDE))
+$(eval $(call layout_stage,3_1_stitch,flow/walker/scan_stitch.tcl,$(RESULTS_DIR)/2_2_scan.odb $(SDC_FILE),SCAN_CHAINS SCAN_ORDER_BAND SCAN_OUT_BUFFER PLACE_DENSITY))
+$(eval $(call layout_stage,3_place,flow/walker/place.tcl,$(RESULTS_DIR)/3_1_stitch.odb $(SDC_FILE) flow/common/place_report.tcl $(LAYOUT_HOOK),PLACE_DENSITY PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN PHYSICAL_CELLS))
+
+floorplan: $(RESULTS_DIR)/2_2_scan.odb
+place: $(RESULTS_DIR)/3_place.odb
+	@cat $(REPORTS_DIR)/place_figures.txt
+
+# picture of the placed walker
+picture: $(RESULTS_DIR)/walker_place.png
+$(RESULTS_DIR)/walker_place.png: $(RESULTS_DIR)/3_place.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$@ \
+	openroad -no_init -no_splash -exit flow/common/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# equivalence of the placed netlist with the RTL, scan held off and its outputs left out
+EQUIV_DIR := $(RESULTS_DIR)/equiv
+equiv: $(EQUIV_DIR)/passed
+$(EQUIV_DIR)/passed: $(RESULTS_DIR)/3_place.odb $(NETLIST) flow/common/drop_ports.py flow/common/equiv_job.py
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(RUN_SYNTH_REF) --top $(DESIGN_NAME) -G NUM_CONTEXTS=$(NUM_CONTEXTS) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SNAPSHOT) > $(EQUIV_DIR)/ref.log 2>&1
+	$(PYTHON) flow/common/drop_ports.py $(RESULTS_DIR)/3_place.v $(EQUIV_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(PYTHON) flow/common/equiv_job.py --top $(DESIGN_NAME) --clock clk --constant scan_en=0 \
+	    --findings $(EQUIV_DIR)/in/findings.txt $(SLOW_LIB_FILES) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(RUN_EQUIV) job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/equiv.log
+	touch $@
+
+# constraints and taps of the placed walker, as CI judges them
+early: $(RESULTS_DIR)/3_place.odb
+	signoff run signoff/walker.toml -j $(NUM_CORES) --out $(RESULTS_DIR)/early --early $(RESULTS_DIR)/3_place.def
+
+clean:
+	rm -rf $(RESULTS_DIR) $(SYNTH_DIR)
+
+FORCE:
