@@ -66,10 +66,11 @@ in this order:
    counted as oversize, since neither cell can be split.
 4. Otherwise one cell is split and one stack entry is pushed. The interior cell is split
    when the other is a leaf. When both are interior, the cell with the larger radius is
-   split, and the target on a tie.
+   split, and the target on a tie. Radii are compared by the 15 magnitude bits of their
+   FP16 codes, so an out-of-range radius is larger than any other.
 
-Here n is the count field of a leaf, and the threshold test is strict (nA nB < threshold,
-a 16-bit product against the 16-bit register).
+Here n is the 8-bit count field of a leaf, taken as it is (0 to 255), and the threshold
+test is strict (nA nB < threshold, a 16-bit product against the 16-bit register).
 
 Arithmetic
 ~~~~~~~~~~
