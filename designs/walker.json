@@ -1,6 +1,7 @@
 {
   "top": "dtt_walker",
   "files": [
+    "rtl/dtt_pkg.sv",
     "rtl/dtt_clock_gate.sv",
     "rtl/dtt_node_ram.sv",
     "rtl/dtt_stack_ram.sv",

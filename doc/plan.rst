@@ -203,7 +203,8 @@ otherwise.
    * - E
      - context marked eligible again
 
-Each decision needs at most one stack access. A push spills the older flop entry when
+A split of a cell with a single child takes that child's pair next and needs no stack
+entry. Each decision needs at most one stack access. A push spills the older flop entry when
 both are full. A refill is requested when one flop entry is left and the context has
 entries in the macro, ahead of the pop that needs it. A context that waits for a refill
 is not eligible.

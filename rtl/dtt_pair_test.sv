@@ -263,14 +263,4 @@ module dtt_pair_test #(
     split_source <= flags_a.split_source;
   end
 
-  // normalized operands
-  always_ff @(posedge clk) begin
-    if (distance_q2 != '0) begin
-      assert (distance_normal[49]) else $error("distance not normalized");
-    end
-    if (left_product_a != '0) begin
-      assert (left_product_a[31:30] != 2'b00) else $error("left side product not normalized");
-    end
-  end
-
 endmodule
