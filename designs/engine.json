@@ -55,9 +55,35 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "dtt_engine_tb",
+    "files": [
+      "tb/dtt_engine_if.sv",
+      "tb/dtt_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=leafpairs",
+      "+test=backpressure",
+      "+test=overlap",
+      "+test=config",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=deep",
+      "+test=overflow",
+      "+test=end_of_run"
+    ]
+  },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/dtt_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",

@@ -28,9 +28,51 @@
     "active": "high",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "dtt_engine_tb",
+    "files": [
+      "rtl/dtt_sync.sv",
+      "rtl/dtt_reset_sync.sv",
+      "rtl/dtt_reset_tree.sv",
+      "rtl/dtt_record_fifo.sv",
+      "rtl/dtt_ahb_regs.sv",
+      "rtl/dtt_fabric_link.sv",
+      "rtl/dtt_core_link.sv",
+      "rtl/dtt_core_control.sv",
+      "rtl/dtt_event_counters.sv",
+      "rtl/dtt_fill_broadcast.sv",
+      "rtl/dtt_root_dispatch.sv",
+      "rtl/dtt_cc_merge.sv",
+      "rtl/dtt_pp_merge_stage.sv",
+      "rtl/dtt_pp_merge.sv",
+      "rtl/dtt_engine.sv",
+      "tb/dtt_engine_if.sv",
+      "tb/dtt_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_walker_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=leafpairs",
+      "+test=backpressure",
+      "+test=overlap",
+      "+test=config",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=deep",
+      "+test=overflow",
+      "+test=end_of_run"
+    ]
+  },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/dtt_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32"
