@@ -162,7 +162,7 @@ def case_workload() -> Case:
     nodes, order = build_octree(particles)
     nodes = tighten_leaves(nodes, particles, order)
 
-    # long walks with a small particle share, repeated to fill 8 walkers x 16 contexts (the most allowed)
+    # long walks with a small particle share, repeated to fill 8 walkers x 16 contexts and the root buffer
     candidates = [0] + level_nodes(nodes, 1) + level_nodes(nodes, 2)
     chosen = []
     for target in candidates:
@@ -172,10 +172,10 @@ def case_workload() -> Case:
             share = sum(result.pp.values()) / tests
             if 1000 <= tests <= 2500 and share <= 1 / 8:
                 chosen.append((target, source))
-    pairs = [chosen[index % len(chosen)] for index in range(128)]
+    pairs = [chosen[index % len(chosen)] for index in range(136)]
 
-    case = Case("workload", "Sustained throughput with 128 long walks, enough to fill "
-                "every context of every walker at up to 16 contexts.", seed, nodes, pairs)
+    case = Case("workload", "Sustained throughput with 136 long walks, enough to fill "
+                "every context of every walker at up to 16 contexts and the root buffer.", seed, nodes, pairs)
     case.notes.append("Leaf radii bound their own particles rather than the cell, "
                       "to keep the particle share low.")
     lengths = case.result.tests_per_walk

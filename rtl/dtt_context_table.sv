@@ -8,6 +8,7 @@ module dtt_context_table #(
   input  logic                    root_valid,
   input  logic [30:0]             root_pair,
   output logic [NUM_CONTEXTS-1:0] active,
+  output logic [NUM_CONTEXTS-1:0] active_next,
 
   input  logic                    issue_enable,
   output logic                    issue_valid,
@@ -329,15 +330,14 @@ module dtt_context_table #(
     assign refill_landing = e_select[c] && e_refill;
 
     // control bits
+    assign active_next[c] = allocate[c] || active[c] && !(e_select[c] && e_done);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         active[c] <= 1'b0;
         ready[c] <= 1'b0;
       end else begin
-        if (allocate[c])
-          active[c] <= 1'b1;
-        else if (e_select[c] && e_done)
-          active[c] <= 1'b0;
+        active[c] <= active_next[c];
         if (allocate[c] || e_select[c] && !e_done)
           ready[c] <= 1'b1;
         else if (grant[c])
@@ -461,23 +461,6 @@ module dtt_context_table #(
       if (u_spill[c] || refill_landing)
         pool_head <= e_select[c] ? refill_word[29:22] : pool_slot;
     end
-
-    // one pair in flight, and none while a refill is outstanding
-    assert property (@(posedge clk) disable iff (rst) !grant[c] || active[c] && ready[c])
-      else $error("context %0d issued with a pair in flight", c);
-    assert property (@(posedge clk) disable iff (rst) !(p_select[c] || e_select[c]) || !ready[c])
-      else $error("context %0d ready with a pair in flight", c);
-    assert property (@(posedge clk) disable iff (rst)
-                     !grant[c] || !(p_select[c] && p_refill || e_select[c] && e_refill))
-      else $error("context %0d issued while waiting for a refill", c);
-    assert property (@(posedge clk) disable iff (rst) !d_select[c] || active[c] && !ready[c])
-      else $error("decision for context %0d that has no pair in flight", c);
-    assert property (@(posedge clk) disable iff (rst)
-                     !active[c] || !pool_used[c] || p_select[c] && p_refill || e_select[c] && e_refill
-                     || top_valid[c] && second_valid[c])
-      else $error("context %0d has pool entries under an empty flop entry", c);
-    assert property (@(posedge clk) disable iff (rst) !active[c] || pool_used[c] == (depth != 0))
-      else $error("context %0d pool flag and depth disagree", c);
   end
 
   // stack access of the decision, from the state of its context as it was in stage d
@@ -487,9 +470,6 @@ module dtt_context_table #(
   assign spill = d_valid && d_any_needs_pool && !any_overflow && pool_slot_valid
                  && (d_any_holder || pool_above_reserve);
   assign refill = d_valid && (!d_any_split || any_overflow) && d_top_valid && d_top_last && d_pool_used;
-
-  assert property (@(posedge clk) disable iff (rst) spill == |u_spill && refill == |u_refill)
-    else $error("stack access disagrees with the context that is decided");
 
   // records of the decision
   always_comb begin
@@ -512,8 +492,5 @@ module dtt_context_table #(
   assign split_event = |u_descend;
   assign overflow_event = |u_overflow;
   assign done_event = |u_done;
-
-  assert property (@(posedge clk) disable iff (rst) !root_valid || |(first_free & ~active))
-    else $error("root pair taken with no free context");
 
 endmodule

@@ -118,8 +118,4 @@ module dtt_node_store (
     source_node <= source_read;
   end
 
-  // a fill write and a read never share a cycle
-  assert property (@(posedge clk) disable iff (rst) !(fill_pending && read_valid))
-    else $error("node read issued while a fill write is pending");
-
 endmodule

@@ -199,9 +199,4 @@ module dtt_pair_stack (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !spill || slot_valid)
-    else $error("spill with no free pool entry");
-  assert property (@(posedge clk) disable iff (rst) $countones(free_map) + 32'(slot_count) == 32'(free_count))
-    else $error("free bitmap and free count disagree");
-
 endmodule

@@ -78,7 +78,4 @@ module dtt_record_queue #(
       out_valid <= 1'b0;
   end
 
-  assert property (@(posedge clk) disable iff (rst) !push || count < 5'd16)
-    else $error("record pushed into a full queue");
-
 endmodule

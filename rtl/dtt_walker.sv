@@ -70,6 +70,7 @@ module dtt_walker #(
 
   // configuration, taken while no walk is held
   logic [NUM_CONTEXTS-1:0] active;
+  logic [NUM_CONTEXTS-1:0] active_next;
   logic                    config_load;
   logic                    config_clk;
   logic [15:0]             theta;
@@ -218,6 +219,7 @@ module dtt_walker #(
     .root_valid         (root_taken),
     .root_pair          (root_pair),
     .active             (active),
+    .active_next        (active_next),
     .issue_enable       (issue_enable),
     .issue_valid        (issue_valid),
     .issue_context      (issue_context),
@@ -381,20 +383,22 @@ module dtt_walker #(
     end
   end
 
-  // root ready, counting a pair in the input register and one that may be taken now
-  logic [4:0] idle_count;
+  // root ready
+  // a pair in the input register already holds its context in active_next, and a pair taken in
+  // this cycle is given one only in the next, so it is counted here
+  logic [4:0] idle_next;
 
   always_comb begin
-    idle_count = '0;
+    idle_next = '0;
     for (int c = 0; c < NUM_CONTEXTS; c++)
-      idle_count = idle_count + 5'(!active[c]);
+      idle_next = idle_next + 5'(!active_next[c]);
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       root_ready <= 1'b0;
     else
-      root_ready <= pool_admit && idle_count > 5'(root_taken) + 5'(root_ready);
+      root_ready <= pool_admit && idle_next > 5'(root_valid && root_ready);
   end
 
   // busy and events at the pins

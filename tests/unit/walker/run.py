@@ -31,6 +31,7 @@ def build(contexts, rtl_dir, build_dir, threads):
     work.mkdir(parents=True, exist_ok=True)
     sources = [ROOT / "tb" / "models" / name for name in MODELS]
     sources += [rtl_dir / name for name in RTL]
+    sources.append(ROOT / "tests" / "unit" / "walker" / "walker_checks.sv")
     sources.append(ROOT / "tests" / "unit" / "walker" / "tb_walker.sv")
     command = [
         "verilator", "--binary", "--timing", "--assert",

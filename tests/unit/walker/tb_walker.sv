@@ -63,6 +63,12 @@ module tb_walker;
     .pp_ready          (pp_ready)
   );
 
+  // invariants of the units
+  bind dtt_context_table context_table_checks #(.N (N)) u_checks (.*);
+  bind dtt_pair_stack pair_stack_checks u_checks (.*);
+  bind dtt_record_queue record_queue_checks u_checks (.*);
+  bind dtt_node_store node_store_checks u_checks (.*);
+
   // tree image and the records of a scenario
   logic [127:0] tree [512];
   logic [30:0]  got_cc [$];
@@ -87,7 +93,12 @@ module tb_walker;
   int           lowest_free;
   int           roots_taken;
   int           walks_open;
+  int           roots_accepted;
+  logic         dispatch_on;
+  logic         ready_seen;
+  logic [31:0]  dispatch_queue [$];
   int           failures;
+  int           first_failures;
   int           ready_percent;
   int           cc_stall;
   int           pp_stall;
@@ -136,6 +147,24 @@ module tb_walker;
       if ((cc_valid || pp_valid) && !busy)
         fail("busy low while a record is offered");
       walks_open <= walks_open + int'(root_valid && root_ready) - int'(ev_done);
+      roots_accepted <= roots_accepted + int'(root_valid && root_ready);
+    end
+  end
+
+  // root offers made the way the engine's dispatcher makes them: the offer register is loaded
+  // one cycle after root_ready was seen high while it was empty, and it is held until taken
+  always @(posedge clk) begin
+    if (rst || !dispatch_on) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= root_ready;
+      if (ready_seen && !root_valid && dispatch_queue.size() != 0) begin
+        root_valid <= 1'b1;
+        root_data <= dispatch_queue.pop_front();
+      end else if (root_ready) begin
+        root_valid <= 1'b0;
+        root_data <= 'x;
+      end
     end
   end
 
@@ -302,6 +331,7 @@ module tb_walker;
   endfunction
 
   task automatic clear_scenario();
+    first_failures = failures;
     got_cc.delete();
     got_pp.delete();
     want_cc.delete();
@@ -350,7 +380,6 @@ module tb_walker;
 
   // offer root pairs in order, with a random gap between offers
   task automatic run_roots(logic [31:0] roots [$], int max_gap, int timeout);
-    int cycles;
     roots_taken = 0;
     foreach (roots[i]) begin
       repeat ($urandom_range(max_gap)) @(negedge clk);
@@ -364,6 +393,11 @@ module tb_walker;
       root_valid = 1'b0;
       root_data = 'x;
     end
+    wait_idle(timeout);
+  endtask
+
+  task automatic wait_idle(int timeout);
+    int cycles;
     cycles = 0;
     repeat (4) @(negedge clk);
     while (busy && cycles < timeout) begin
@@ -397,12 +431,10 @@ module tb_walker;
 
   // records are compared per tag in decision order, counts in total
   task automatic check_scenario(string name, logic [31:0] roots [$]);
-    int first_failures;
     logic [30:0] cc_a [$];
     logic [30:0] cc_b [$];
     logic [63:0] pp_a [$];
     logic [63:0] pp_b [$];
-    first_failures = failures;
     foreach (roots[r]) begin
       cc_a = want_cc.find(item) with (item[30:18] == roots[r][30:18]);
       cc_b = got_cc.find(item) with (item[30:18] == roots[r][30:18]);
@@ -570,12 +602,8 @@ module tb_walker;
     check_scenario(name, roots);
   endtask
 
-  // issue rate while every context holds a long walk
-  task automatic scenario_rate();
-    logic [31:0] roots [$];
-    int window;
-    int issued;
-    clear_scenario();
+  // 73 nodes at one point, where no pair is accepted
+  task automatic load_rate_tree();
     for (int i = 0; i < 512; i++)
       tree[i] = '0;
     tree[0] = node(24'h800000, 24'h800000, 24'h800000, 16'h3800, 1, 8, 1'b0);
@@ -586,6 +614,15 @@ module tb_walker;
     cfg_theta_inv2 = 16'h1000;
     cfg_p2p_threshold = 16'd2;
     load_tree(0, 72);
+  endtask
+
+  // issue rate while every context holds a long walk
+  task automatic scenario_rate();
+    logic [31:0] roots [$];
+    int window;
+    int issued;
+    clear_scenario();
+    load_rate_tree();
     for (int r = 0; r < NUM_CONTEXTS; r++) begin
       roots.push_back({1'b0, 13'(500 + r), 9'(r % 9), 9'd0});
       reference_walk(0, r % 9, 500 + r, 1 << 30);
@@ -615,6 +652,108 @@ module tb_walker;
     check_scenario("rate", roots);
   endtask
 
+  // walks of several hundred cycles, from the root against each interior node
+  task automatic long_roots(ref logic [31:0] roots [$], input int count, input int first_tag);
+    for (int r = 0; r < count; r++) begin
+      roots.push_back({1'b0, 13'(first_tag + r), 9'(r % 8 + 1), 9'd0});
+      reference_walk(0, r % 8 + 1, first_tag + r, 1 << 30);
+    end
+  endtask
+
+  function automatic int walks_held();
+    if (PROBES)
+      return $countones(dut.u_context_table.active);
+    return walks_open;
+  endfunction
+
+  task automatic wait_accepted(string name, int count, int timeout);
+    int cycles;
+    cycles = 0;
+    while (roots_accepted < count && cycles < timeout) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (roots_accepted < count)
+      fail($sformatf("%s: %0d of %0d root pairs taken after %0d cycles", name, roots_accepted,
+                     count, cycles));
+  endtask
+
+  // dispatcher offers with one context free: root_ready stays high until the last context is
+  // taken, and the offer lands at once
+  task automatic scenario_dispatch_one_free();
+    logic [31:0] roots [$];
+    int cycles;
+    clear_scenario();
+    load_rate_tree();
+    long_roots(roots, NUM_CONTEXTS, 600);
+    roots_accepted = 0;
+    for (int r = 0; r < NUM_CONTEXTS - 1; r++)
+      dispatch_queue.push_back(roots[r]);
+    dispatch_on = 1'b1;
+    wait_accepted("dispatch_one_free", NUM_CONTEXTS - 1, 200);
+
+    // one context free and nothing offered
+    repeat (2) @(negedge clk);
+    for (int cycle = 0; cycle < 20; cycle++) begin
+      if (!root_ready)
+        fail($sformatf("dispatch_one_free: root_ready low in cycle %0d with one context free", cycle));
+      @(negedge clk);
+    end
+    if (walks_held() != NUM_CONTEXTS - 1)
+      fail($sformatf("dispatch_one_free: %0d walks held, %0d expected", walks_held(), NUM_CONTEXTS - 1));
+
+    // the last pair, offered from the dispatcher's register
+    dispatch_queue.push_back(roots[NUM_CONTEXTS - 1]);
+    cycles = 0;
+    while (roots_accepted < NUM_CONTEXTS && cycles < 50) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles > 2)
+      fail($sformatf("dispatch_one_free: the last pair was taken %0d cycles after it was queued, 2 expected",
+                     cycles));
+
+    // every context held
+    repeat (2) @(negedge clk);
+    for (int cycle = 0; cycle < 20; cycle++) begin
+      if (root_ready)
+        fail($sformatf("dispatch_one_free: root_ready high in cycle %0d with every context held", cycle));
+      @(negedge clk);
+    end
+    if (walks_held() != NUM_CONTEXTS)
+      fail($sformatf("dispatch_one_free: %0d walks held, %0d expected", walks_held(), NUM_CONTEXTS));
+    if (count_done != 0)
+      fail("dispatch_one_free: a walk ended before the checks, so they are void");
+    wait_idle(2000000);
+    dispatch_on = 1'b0;
+    check_scenario("dispatch_one_free", roots);
+  endtask
+
+  // dispatcher offers back to back: the walker takes exactly NUM_CONTEXTS pairs while no walk
+  // has ended, and the next offer waits
+  task automatic scenario_every_context();
+    logic [31:0] roots [$];
+    clear_scenario();
+    load_rate_tree();
+    long_roots(roots, NUM_CONTEXTS + 2, 700);
+    roots_accepted = 0;
+    dispatch_queue = roots;
+    dispatch_on = 1'b1;
+    wait_accepted("every_context", NUM_CONTEXTS, 200);
+    repeat (30) @(negedge clk);
+    if (count_done != 0)
+      fail("every_context: a walk ended before the checks, so they are void");
+    if (roots_accepted != NUM_CONTEXTS || walks_held() != NUM_CONTEXTS)
+      fail($sformatf("every_context: %0d pairs taken and %0d walks held, %0d expected", roots_accepted,
+                     walks_held(), NUM_CONTEXTS));
+    if (root_ready || !root_valid)
+      fail("every_context: the next offer is not waiting on a low root_ready");
+    wait_accepted("every_context", NUM_CONTEXTS + 2, 2000000);
+    wait_idle(2000000);
+    dispatch_on = 1'b0;
+    check_scenario("every_context", roots);
+  endtask
+
   initial begin
     int random_runs;
     int seed;
@@ -622,6 +761,8 @@ module tb_walker;
       seed = 1;
     void'($urandom(seed));
     failures = 0;
+    dispatch_on = 1'b0;
+    roots_accepted = 0;
     ready_percent = 100;
     cc_stall = 0;
     pp_stall = 0;
@@ -632,6 +773,8 @@ module tb_walker;
     reset_walker();
     scenario_tiny();
     scenario_rate();
+    scenario_dispatch_one_free();
+    scenario_every_context();
     for (int run = 0; run < random_runs; run++)
       scenario_random($sformatf("random_%0d", run), $urandom_range(40, 1), 100, 3, -1);
     for (int run = 0; run < 2; run++)
