@@ -1,0 +1,151 @@
+module dtt_core_control (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        take,
+  input  logic        respond,
+  input  logic [31:0] request_config,
+  input  logic        clear_overflow,
+  output logic        configured,
+  input  logic        fill_held,
+  input  logic        load_pending,
+  input  logic        root_waiting,
+  input  logic        batch_dispatched,
+  input  logic        roots_outstanding,
+  input  logic [7:0]  walker_busy,
+  input  logic [7:0]  walker_cc_valid,
+  input  logic [7:0]  walker_pp_valid,
+  input  logic        cc_empty,
+  input  logic        pp_empty,
+  input  logic        overflow_seen,
+  input  logic [3:0]  done_count,
+  output logic        fill_ready,
+  output logic        roots_allowed,
+  output logic        dispatch_enable,
+  output logic        run_start,
+  output logic [5:0]  status,
+  output logic [15:0] cfg_theta_inv2,
+  output logic [15:0] cfg_p2p_threshold
+);
+
+  typedef enum logic [2:0] {
+    UNCONFIGURED,
+    EMPTY,
+    LOAD,
+    IDLE,
+    RUN
+  } phase_t;
+
+  phase_t     phase;
+  phase_t     phase_next;
+  logic [7:0] busy;
+  logic       run_end;
+  logic       loaded;
+  logic       batch_end;
+  logic       overflow;
+
+  // walker busy, registered on arrival
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      busy <= '0;
+    else
+      busy <= walker_busy;
+  end
+
+  // busy arrives through as many registers as the records do, so a record that leaves a
+  // walker is already in a lane stage when the walker is seen idle
+  assign run_end = batch_dispatched && !roots_outstanding && busy == '0 && cc_empty && pp_empty;
+
+  // phases
+  always_comb begin
+    phase_next = phase;
+    unique case (phase)
+      UNCONFIGURED: begin
+        if (configured)
+          phase_next = EMPTY;
+      end
+      EMPTY: begin
+        if (fill_held)
+          phase_next = LOAD;
+      end
+      LOAD: begin
+        if (!load_pending)
+          phase_next = IDLE;
+      end
+      IDLE: begin
+        if (fill_held)
+          phase_next = LOAD;
+        else if (root_waiting && !fill_ready)
+          phase_next = RUN;
+      end
+      RUN: begin
+        if (run_end)
+          phase_next = IDLE;
+      end
+    endcase
+  end
+
+  assign run_start = phase == IDLE && phase_next == RUN;
+  assign roots_allowed = phase_next == LOAD || phase_next == IDLE || phase_next == RUN;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= UNCONFIGURED;
+      dispatch_enable <= 1'b0;
+      fill_ready <= 1'b0;
+      configured <= 1'b0;
+      loaded <= 1'b0;
+      batch_end <= 1'b0;
+      overflow <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      dispatch_enable <= phase_next == RUN;
+      case (phase_next)
+        EMPTY: fill_ready <= 1'b1;
+        LOAD: fill_ready <= 1'b1;
+        IDLE: fill_ready <= !root_waiting;
+        default: fill_ready <= 1'b0;
+      endcase
+      if (take)
+        configured <= 1'b1;
+      if (phase == LOAD && phase_next == IDLE)
+        loaded <= 1'b1;
+      if (phase == RUN && phase_next == IDLE)
+        batch_end <= 1'b1;
+      else if (run_start || (phase != LOAD && phase_next == LOAD))
+        batch_end <= 1'b0;
+      if (overflow_seen)
+        overflow <= 1'b1;
+      else if (respond && clear_overflow)
+        overflow <= 1'b0;
+    end
+  end
+
+  assign status = {overflow, batch_end, phase == RUN, phase == LOAD, loaded, configured};
+
+  // active configuration, held for a whole run
+  logic config_clk;
+
+  dtt_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (run_start),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    cfg_theta_inv2 <= request_config[15:0];
+    cfg_p2p_threshold <= request_config[31:16];
+  end
+
+  // nothing of a run is left once it has ended
+  always_ff @(posedge clk) begin
+    if (rst_n && phase != RUN) begin
+      assert (busy == '0) else $error("walker busy outside a run");
+      assert (walker_cc_valid == '0 && walker_pp_valid == '0) else $error("walker record outside a run");
+      assert (cc_empty && pp_empty) else $error("merger holds a record outside a run");
+      assert (done_count == '0) else $error("walk ended outside a run");
+    end
+  end
+
+endmodule

@@ -1,0 +1,99 @@
+module dtt_fill_broadcast (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              fill_valid,
+  input  logic              fill_last,
+  input  logic [8:0]        fill_index,
+  input  logic [112:0]      fill_data,
+  input  logic              fill_ready,
+  output logic              fill_held,
+  output logic              load_pending,
+  output logic [3:0]        column_valid,
+  output logic [3:0][8:0]   column_index,
+  output logic [3:0][112:0] column_data
+);
+
+  localparam int BEAT_BITS = 9 + 113;
+
+  // input register at the west pins
+  logic                 accept;
+  logic                 input_valid;
+  logic                 input_last;
+  logic [BEAT_BITS-1:0] input_beat;
+  logic                 input_clk;
+
+  assign accept = fill_valid && fill_ready;
+
+  dtt_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_last <= fill_last;
+    input_beat <= {fill_index, fill_data};
+  end
+
+  // first distribution stage
+  logic                 middle_valid;
+  logic [BEAT_BITS-1:0] middle_beat;
+  logic                 middle_clk;
+
+  dtt_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (input_valid),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
+    middle_beat <= input_beat;
+  end
+
+  // second stage, one copy per column of two walkers
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic column_clk;
+
+    dtt_clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (middle_valid),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    logic [BEAT_BITS-1:0] column_beat;
+
+    always_ff @(posedge column_clk) begin
+      column_beat <= middle_beat;
+    end
+
+    assign column_index[c] = column_beat[BEAT_BITS-1:113];
+    assign column_data[c] = column_beat[112:0];
+  end
+
+  // a beat at the walker pins is in the trees two cycles later, when the phase has moved
+  // on at the earliest
+  logic load_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      middle_valid <= 1'b0;
+      column_valid <= '0;
+      load_open <= 1'b0;
+    end else begin
+      input_valid <= accept;
+      middle_valid <= input_valid;
+      column_valid <= {4{middle_valid}};
+      if (input_valid)
+        load_open <= !input_last;
+    end
+  end
+
+  assign fill_held = input_valid;
+  assign load_pending = load_open || input_valid || middle_valid || column_valid[0];
+
+endmodule
