@@ -14,6 +14,9 @@ RUN_SYNTH_REF = $(SYNTH_TOOL) ref --threads $(NUM_CORES)
 LAYOUT_HOOK  := $(CURDIR)/tools/layout_hook.tcl
 RUN_LAYOUT    = $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# the tree builder spends skew on timing unless bounded, and aims its slew at the register pins
+export CTS_ARGS = $(if $(CLOCK_SKEW_LIMIT),-max_skew $(CLOCK_SKEW_LIMIT)) $(if $(CLOCK_SLEW),-max_slew $(CLOCK_SLEW))
+
 # simulation
 RUN_SIM       = $(SIM_TOOL) sim
 
