@@ -20,8 +20,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # scan shift is timed in its own mode
 set_case_analysis 0 [get_ports scan_en]
 
-# port electrical environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# port electrical environment; the timing views are written without the driving cell, which the
+# model would otherwise count into every arc, the clock's included
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port budgets from the mean clock arrival at the registers
@@ -47,8 +50,9 @@ set ready_inputs [get_ports {cc_ready pp_ready}]
 set_input_delay {*}$outside -max [expr {0.40 * $period}] $ready_inputs
 set_input_delay {*}$outside -min 0 $ready_inputs
 
-# scan chain ends
-set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# scan chain ends, and the enable, which the layout flow leaves free so that repair sees the shift paths
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max [expr {0.40 * $period}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -44,6 +44,18 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+[[allow]]
+what = "constant_output"
+names = ["pp_data[61]", "pp_data[62]", "pp_data[63]"]
+reason = "bits 63 to 61 of a particle record are zero (Kasolite-DTT interface, Data formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["root_data[31]", "fill_data[113]", "fill_data[114]", "fill_data[115]", "fill_data[116]", "fill_data[117]",
+         "fill_data[118]", "fill_data[119]", "fill_data[120]", "fill_data[121]", "fill_data[122]", "fill_data[123]",
+         "fill_data[124]", "fill_data[125]", "fill_data[126]", "fill_data[127]"]
+reason = "bit 31 of a root pair and bits 127 to 113 of a node are zero and ignored on input (Kasolite-DTT interface, Data formats)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -19,11 +19,12 @@ MACRO_NAMES  := fakeram_256x128 fakeram7_256x32
 MACRO_LIBS   := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS   := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-export SLOW_LIB_FILES := $(call vt_libs,SS) $(MACRO_LIBS)
-export FAST_LIB_FILES := $(call vt_libs,FF) $(MACRO_LIBS)
-export TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export SC_LEF         := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-export ADDITIONAL_LEFS := $(MACRO_LEFS)
+export SLOW_LIB_FILES    := $(call vt_libs,SS) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES := $(call vt_libs,TT) $(MACRO_LIBS)
+export FAST_LIB_FILES    := $(call vt_libs,FF) $(MACRO_LIBS)
+export TECH_LEF          := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF            := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS   := $(MACRO_LEFS)
 export PLATFORM_DIR
 
 # cells that synthesis and repair leave alone: the stock congestion list, scan and clock-gate cells

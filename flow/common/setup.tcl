@@ -9,14 +9,29 @@ proc read_views {} {
     read_libraries
 }
 
-proc read_libraries {} {
-    foreach lib [setting SLOW_LIB_FILES] { read_liberty $lib }
+# corners by role (slow, typical, fast), each from its own list of Liberty files; one corner
+# alone is read without corner names
+proc read_libraries {{corners slow}} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [corner_libraries $corner] { read_liberty -corner $corner $lib }
+        }
+    } else {
+        foreach lib [corner_libraries $corners] { read_liberty $lib }
+    }
     set_dont_use [setting LAYOUT_DONT_USE]
 }
 
-proc read_stage {name} {
+proc corner_libraries {corner} {
+    set libraries [setting [string toupper $corner]_LIB_FILES]
+    if {$libraries eq ""} { error "no Liberty files for the $corner corner" }
+    return $libraries
+}
+
+proc read_stage {name {corners slow}} {
     read_db [setting RESULTS_DIR]/$name.odb
-    read_libraries
+    read_libraries $corners
     read_constraints [setting SDC_FILE]
     set_parasitic_model
 }
@@ -34,6 +49,12 @@ proc read_constraints {sdc} {
             error "constraint matches nothing: $line"
         }
     }
+}
+
+# whether a timing pin belongs to a macro
+proc on_macro {pin} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    [$inst getMaster] isBlock
 }
 
 proc check_constrained {} {

@@ -46,9 +46,11 @@ set channel [setting MACRO_CHANNEL 14.0]
 set column [setting STACK_COLUMN 14.0]
 proc snap {value step} { expr {ceil($value / $step - 1e-6) * $step} }
 
+# the two copies stand back to back with a small gap, since their M4 obstructions may not touch
+set gap [setting MACRO_GAP 0.54]
 set node_x [list 0.0 \
     [snap [expr {$node_width + $channel}] $site_width] \
-    [snap [expr {2 * $node_width + $channel}] $site_width]]
+    [snap [expr {2 * $node_width + $channel + $gap}] $site_width]]
 lappend node_x [snap [expr {[lindex $node_x 2] + $node_width + $channel}] $site_width]
 set stack_x [snap [expr {[lindex $node_x 3] + $node_width + $column}] $site_width]
 set core_width [snap [expr {$stack_x + $stack_width}] $site_width]

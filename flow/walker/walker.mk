@@ -15,8 +15,8 @@ RTL         := $(call design_files,designs/walker.json)
 SYNTH_DIR   := build/synth/walker
 NETLIST     := $(SYNTH_DIR)/dtt_walker.v
 export RESULTS_DIR := build/walker
-export REPORTS_DIR := build/walker/reports
-export LOG_DIR     := build/walker/logs
+export REPORTS_DIR := $(RESULTS_DIR)/reports
+export LOG_DIR     := $(RESULTS_DIR)/logs
 export SYNTH_NETLIST := $(NETLIST)
 export LAYOUT_HOOK
 
@@ -26,7 +26,7 @@ LAYOUT_SETTINGS := LAYOUT_DONT_USE
 COMMON_TCL     := flow/common/setup.tcl flow/common/checks.tcl
 STAMPS         := $(RESULTS_DIR)/stamps
 
-.PHONY: synthesis floorplan place picture equiv early clean FORCE
+.PHONY: synthesis floorplan place cts route final timing gds views routed-picture signoff picture equiv early clean FORCE
 
 # synthesis
 synthesis: $(NETLIST)
@@ -54,19 +54,73 @@ $(STAMPS)/$(1).sha: FORCE $(2) $(3) $(COMMON_TCL) flow/walker/config.mk
 $(RESULTS_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	$(RUN_LAYOUT) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
-	@grep -h "^outline\|^scan\|^macros\|^supplies" $(LOG_DIR)/$(1).log || true
+	@grep -h "^outline\|^scan\|^macros\|^supplies\|^clock\|^global route\|^eco" $(LOG_DIR)/$(1).log || true
 endef
 
-FLOORPLAN_SETTINGS := WALKER_UTILIZATION ROUTED_GROWTH CORE_MARGIN MACRO_CHANNEL STACK_COLUMN LEAST_BAND MACRO_HALO \
-    TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
+FLOORPLAN_SETTINGS := WALKER_UTILIZATION ROUTED_GROWTH CORE_MARGIN MACRO_CHANNEL MACRO_GAP STACK_COLUMN LEAST_BAND MACRO_HALO \
+    TAP_CELL TAP_DISTANCE M5_STRAP_PITCH MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
 $(eval $(call layout_stage,2_1_floorplan,flow/walker/floorplan.tcl,$(NETLIST) $(SDC_FILE) flow/walker/pins.tcl flow/walker/pdn.tcl,$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,2_2_scan,flow/walker/scan_swap.tcl,$(RESULTS_DIR)/2_1_floorplan.odb $(SDC_FILE),SCAN_EXCLUDE))
 $(eval $(call layout_stage,3_1_stitch,flow/walker/scan_stitch.tcl,$(RESULTS_DIR)/2_2_scan.odb $(SDC_FILE),SCAN_CHAINS SCAN_ORDER_BAND SCAN_OUT_BUFFER PLACE_DENSITY))
-$(eval $(call layout_stage,3_place,flow/walker/place.tcl,$(RESULTS_DIR)/3_1_stitch.odb $(SDC_FILE) flow/common/place_report.tcl $(LAYOUT_HOOK),PLACE_DENSITY PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN PHYSICAL_CELLS))
+$(eval $(call layout_stage,3_place,flow/walker/place.tcl,$(RESULTS_DIR)/3_1_stitch.odb $(SDC_FILE) flow/common/place_report.tcl $(LAYOUT_HOOK),PLACE_DENSITY PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN PHYSICAL_CELLS PORT_BUFFER))
+
+CTS_SETTINGS := CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SKEW_LIMIT CLOCK_SLEW CTS_ARGS SRAM_CLOCK_BUFFER \
+    SRAM_CLOCK_LATE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FAST_LIB_FILES
+$(eval $(call layout_stage,4_cts,flow/walker/cts.tcl,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/common/clock_report.tcl $(LAYOUT_HOOK),$(CTS_SETTINGS)))
+
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER CLOCK_WIRE_LAYER SETUP_SLACK_MARGIN \
+    ROUTE_HOLD_MARGIN ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS FAST_LIB_FILES
+$(eval $(call layout_stage,5_route,flow/walker/route.tcl,$(RESULTS_DIR)/4_cts.odb $(SDC_FILE) $(LAYOUT_HOOK),$(ROUTE_SETTINGS)))
+
+$(eval $(call layout_stage,5_2_eco,flow/walker/eco.tcl,$(RESULTS_DIR)/5_route.odb $(SDC_FILE) $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
+    ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS FAST_LIB_FILES))
+$(eval $(call layout_stage,6_final,flow/walker/final.tcl,$(RESULTS_DIR)/5_2_eco.odb $(SDC_FILE) flow/common/clock_report.tcl $(LAYOUT_HOOK),PHYSICAL_CELLS))
 
 floorplan: $(RESULTS_DIR)/2_2_scan.odb
 place: $(RESULTS_DIR)/3_place.odb
 	@cat $(REPORTS_DIR)/place_figures.txt
+cts: $(RESULTS_DIR)/4_cts.odb
+	@cat $(REPORTS_DIR)/cts_figures.txt
+route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
+	@cat $(REPORTS_DIR)/final_figures.txt
+
+# timing of the routed walker, one mode and one corner a session
+export FUNC_SDC  := $(SDC_FILE)
+export SHIFT_SDC := constraints/walker_shift.sdc
+TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+timing: $(foreach run,$(TIMING_RUNS),$(REPORTS_DIR)/timing_$(run).txt)
+	@for run in $(TIMING_RUNS); do echo "$$run: $$(tr '\n' ' ' < $(REPORTS_DIR)/timing_$$run.txt)"; done
+$(REPORTS_DIR)/timing_%.txt: $(RESULTS_DIR)/6_final.odb flow/walker/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(RUN_LAYOUT) flow/walker/timing_report.tcl > $(LOG_DIR)/timing_$*.log 2>&1 || { tail -30 $(LOG_DIR)/timing_$*.log; exit 1; }
+
+# GDS: the routed DEF with the kit's cells, streamed by KLayout through the platform's layer map; the
+# SRAMs have no layout and stay as empty cells
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(RESULTS_DIR)/6_final.gds
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/common/def_to_gds.py
+	$(KLAYOUT_PYTHON) flow/common/def_to_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	    --allow-empty 'fakeram.*' $(RESULTS_DIR)/6_final.def $@.new > $(LOG_DIR)/gds.log 2>&1 || { cat $(LOG_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+	@cat $(LOG_DIR)/gds.log
+
+# views for the engine: abstract, netlist, and Liberty and parasitics for each corner, one corner a session
+VIEWS_DIR := $(RESULTS_DIR)/views
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dtt_walker_$(corner).lib)
+$(VIEWS_DIR)/dtt_walker_%.lib: $(RESULTS_DIR)/6_final.odb flow/walker/views.tcl $(SDC_FILE)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(RUN_LAYOUT) flow/walker/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+$(VIEWS_DIR)/dtt_walker.lef $(VIEWS_DIR)/dtt_walker.v: $(VIEWS_DIR)/dtt_walker_slow.lib
+
+# picture of the routed walker
+routed-picture: $(RESULTS_DIR)/walker_route.png
+$(RESULTS_DIR)/walker_route.png: $(RESULTS_DIR)/6_final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ \
+	openroad -no_init -no_splash -exit flow/common/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
 
 # picture of the placed walker
 picture: $(RESULTS_DIR)/walker_place.png
@@ -92,6 +146,10 @@ $(EQUIV_DIR)/passed: $(RESULTS_DIR)/3_place.odb $(NETLIST) flow/common/drop_port
 # constraints and taps of the placed walker, as CI judges them
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run signoff/walker.toml -j $(NUM_CORES) --out $(RESULTS_DIR)/early --early $(RESULTS_DIR)/3_place.def
+
+# whole sign-off of the routed walker; the machine runs one at a time
+signoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
+	signoff run signoff/walker.toml -j $(NUM_CORES)
 
 clean:
 	rm -rf $(RESULTS_DIR) $(SYNTH_DIR)
