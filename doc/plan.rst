@@ -236,9 +236,21 @@ Top level
    * - node-fill broadcast
      - input register at the west pins, two distribution stages, one write to all eight walkers per beat
    * - list merger
-     - lane stages per walker, lane FIFOs, 256-bit output register; particle merge tree of 2:1 round-robin stages to one 64-bit stream
+     - lane stages per walker, lane FIFOs, 256-bit output register; particle merge tree of 2:1 round-robin stages to one 64-bit stream, ending in a 64-entry buffer
    * - reset logic
      - core reset synchronizer, registered reset tree to the walkers
+
+Particle merge depth
+~~~~~~~~~~~~~~~~~~~~
+
+The particle port carries one record per cycle for all eight walkers, and a walker can
+hold only about five particle records beyond the room that it keeps for its pairs in
+flight. A workload whose particle share is 5% on average still brings bursts of up to
+1.3 records per cycle over a few hundred cycles, in which the walkers stalled on queue
+room and lost 0.25% of their issue slots. The last stage of the merge tree is therefore
+a 64-entry buffer, which absorbed every burst of the workload run (its peak was 80
+records in a trial with 128 entries, so the margin is small). Each 2:1 stage offers room
+to both inputs together, so a lone input is never turned away.
 
 Domain crossing
 ~~~~~~~~~~~~~~~
@@ -274,3 +286,95 @@ Decisions on open points
 - A run ends only when every record of it has left the engine.
 - Walks that need more pool entries than are free wait rather than lose pairs, as long
   as the tree is within the 24 levels that the reserve covers.
+
+Walker port budgets
+-------------------
+
+Every walker port is registered next to its pin, except ``cc_ready`` and ``pp_ready``.
+A port's outside share is its input or output delay, counted from the mean clock arrival
+at the walker's registers. A path between a top register and a walker register next to a
+pin has one period less the setup uncertainty, 1,141 ps. A register next to the pin needs
+about 100 ps for its input buffer, a short wire and setup, so 40% of the period (470 ps)
+inside the walker leaves a wide margin, and the top keeps 60% (706 ps) for its
+clock-to-output, the wire from its last distribution stage in the center channel and
+the buffers on it. ``cc_ready`` and ``pp_ready`` drive the output register's load enable
+and the queue pop directly, so they keep 60% inside the walker for that fan-out. The top
+drives them from registers beside the walker's outer edge, so 40% outside is enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Outside share
+   * - ``rst``, ``fill_*``, ``root_valid``, ``root_data``, ``cfg_*``
+     - func
+     - 60% (706 ps)
+   * - ``root_ready``, ``busy``, ``ev_*``, ``cc_valid``, ``cc_data``, ``pp_valid``, ``pp_data``
+     - func
+     - 60% (706 ps)
+   * - ``cc_ready``, ``pp_ready``
+     - func
+     - 40% (470 ps)
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 40% (470 ps)
+   * - every port
+     - shift
+     - 40% of 10 ns
+
+Floorplan
+---------
+
+The walker's width is set by its macro row along the inner edge. Copy A's two banks face
+each other across a 14 um pin channel (MY and R0), copy B's likewise, and the stack macro
+ends the row facing a 14 um logic column. With 16.72 um node macros, the 8.36 um stack
+macro and small gaps on the placement grid, the row needs 4 × 16.72 + 2 × 14 + 8.36 + 14
+= 117.24 um, and the walker is about 118.9 um wide. Its depth is the 84 um of the macros
+plus a logic band toward the outer edge, which holds the context table, the datapath, the
+decision logic and the queues. The band is sized from the synthesized netlist so that the
+routed walker lands at 56% utilization (standard-cell area with taps, clock tree and
+buffers, fill excluded, over core area less macro area). The first routed walker is
+118.9 um by 111.8 um. Every channel and column beside a macro is at least 14 um wide, so
+each of its rows gets taps. Inner-edge signals reach the band over the macros on M5 and
+M6, which the macros leave free.
+
+The engine outline is a 2:1 rectangle. The walkers stand in two rows of four with 10 um
+channels between them, and the bottom row is mirrored (MX), so every walker's inner edge
+faces the center channel and its outer edge the die edge. For a walker of width w the
+die is 4w + 68 um wide (10 um channels and 19 um end strips), and half as tall. The
+north and south channels take what is left of the height, (2w + 34 − 2d − 10)/2 for a
+walker of depth d, so they are wider than the planned 12 um when the walker is less deep
+than wide (about 19 um for the first routed walker). Walkers c and c + 4 share fill
+copy c and stand in one column; the particle merge pairs neighbours in a row. The west
+strip holds the AHB slave, the crossing, the reset synchronizer and the fill and root
+input stages; the east strip holds the lane FIFOs, the 256-bit output register and, at its
+south end, the particle output register. Top signals route on M2 to M7, and over a walker
+only on M7.
+
+Clock, power, test and Vt
+-------------------------
+
+``clk`` enters at the west edge and runs as a balanced trunk along the center channel to
+the eight walker clock pins at the middle of each inner edge, with the top's register
+tree padded to the walkers' internal insertion. The budgets are 300 ps of insertion
+inside the walker, 250 ps from the port to a walker pin, 595 ps from the port to any
+register, and 100 ps of skew measured flat, of which 40 ps is the walker's own. SRAM
+clock pins hang on the register tree. ``hclk`` feeds only the west strip.
+
+The walker grid uses the M1 and M2 rails, M5 vertical and M6 horizontal straps, and M5
+straps across each macro's M4 supply pins; its supply pins are its M6 straps. The top
+adds M7 straps over the walkers and in the channels, and M8 and M9 power-only straps fed
+by bumps at a 40 um pitch, VDD and VSS alternating. Each bump is modelled as source points
+across its 16 um footprint on the M9 straps beneath it. The static drop of 3% per rail is
+shared as 0.75% inside a walker and 2.25% at the top, since the two add. Each 256x128
+macro is taken at 3.5 mW and each 256x32 macro at 1.0 mW.
+
+Every register is a scan flop except the two flops of the core reset synchronizer. A
+walker has four chains, stitched by placement. The engine has sixteen chains, each two
+walker chains and a segment of top registers, the ``clk`` registers first and the
+``hclk`` registers last. In shift mode the ``hclk`` registers are clocked several hundred
+picoseconds before the ``clk`` registers, so a chain crosses from ``clk`` to ``hclk``
+registers once, at its end, and never back. Clock gates (ICG, test enable on
+``scan_en``) sit on the register groups that load under an enable. Cells are mapped to
+LVT and RVT, with SLVT allowed up to 28% of the cells.

@@ -30,10 +30,16 @@ module dtt_pp_merge (
 
   assign walker_pp_ready = node_ready[7:0];
 
+  // the last stage holds bursts of particle records above the port's one per cycle, which
+  // would otherwise fill the walker queues and stall issue; 64 entries cover the longest
+  // burst of the workload case with no stall
+  localparam int LAST_DEPTH = 64;
+
   // stage s takes nodes 2s and 2s+1 and feeds node 8+s
   for (genvar s = 0; s < 7; s++) begin : g_stage
     dtt_pp_merge_stage #(
-      .WIDTH (WIDTH)
+      .WIDTH (WIDTH),
+      .DEPTH (s == 6 ? LAST_DEPTH : 3)
     ) u_stage (
       .clk       (clk),
       .rst_n     (rst_n),

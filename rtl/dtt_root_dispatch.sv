@@ -91,19 +91,25 @@ module dtt_root_dispatch #(
   // chosen among all walkers in every cycle, since a walker with one free context raises
   // root_ready only every other cycle
   logic [7:0] ready_seen;
+  logic [7:0] taken_seen;
   logic [7:0] candidate;
   logic [7:0] grant;
   logic [2:0] last_grant;
   logic       offer;
 
+  // a walker that took a pair in the last cycle may have no context left, while its ready seen
+  // here is still the one from before the take, so it is skipped for one cycle
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       ready_seen <= '0;
-    else
+      taken_seen <= '0;
+    end else begin
       ready_seen <= walker_root_ready;
+      taken_seen <= walker_root_valid & walker_root_ready;
+    end
   end
 
-  assign candidate = ready_seen & ~walker_root_valid;
+  assign candidate = ready_seen & ~taken_seen & ~walker_root_valid;
   assign offer = dispatch_enable && !batch_dispatched && buffer_valid && candidate != '0;
   assign pop = offer;
 

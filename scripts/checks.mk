@@ -52,3 +52,20 @@ check-targets:
 	    $(CHECK_LEFS) --lef build/walker/views/dtt_walker.lef \
 	    --block-def dtt_walker=build/walker/$(WALKER_CHECK_STAGE).def || status=1; \
 	exit $$status
+
+# continuous integration: the steps of scripts/run_ci.sh
+.PHONY: ci unit-pair-test walker-check
+ci:
+	scripts/run_ci.sh
+
+unit-pair-test:
+	mkdir -p build/unit_pair_test
+	$(PYTHON) tests/unit/pair_test/make_vectors.py -o build/unit_pair_test/vectors.hex
+	verilator --binary --timing --assert -Wall -Wno-fatal -j 4 --Mdir build/unit_pair_test/obj \
+	    --top-module dtt_pair_test_tb tests/unit/pair_test/dtt_pair_test_tb.sv \
+	    rtl/dtt_pair_test.sv rtl/dtt_leading_zeros.sv > build/unit_pair_test/build.log
+	build/unit_pair_test/obj/Vdtt_pair_test_tb +vectors=build/unit_pair_test/vectors.hex
+
+# the placed walker held to its floorplan and scan targets
+walker-check:
+	$(PYTHON) scripts/check_floorplan.py --level walker --config flow/walker/config.mk $(CHECK_LEFS) build/walker/3_place.def

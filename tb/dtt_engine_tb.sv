@@ -8,6 +8,7 @@ module dtt_engine_tb;
   localparam int MAX_PP = 65536;
   localparam int MAX_ERRORS = 10;
   localparam real HCLK_PERIOD = 2.5;
+  localparam longint HCLK_PS = 2500;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -41,6 +42,7 @@ module dtt_engine_tb;
   localparam int READY_BURSTS = 4;
 
   real clk_period;
+  longint hclk_edge;
   logic clk;
   logic hclk;
   logic rst_n;
@@ -115,6 +117,9 @@ module dtt_engine_tb;
       clk = ~clk;
     end
   end
+
+  always @(posedge hclk)
+    hclk_edge++;
 
   initial begin
     hclk = 1'b0;
@@ -1025,6 +1030,11 @@ module dtt_engine_tb;
       int accepted;
       real rate;
       real plan;
+      longint clk_ps;
+      longint common_ps;
+      longint origin_edge;
+      longint address_ps;
+      longint start_ps;
       prepare_case("workload", 1'b0);
       start_batch(0, 1'b0);
       // every context of every walker is active, and the root buffer of two full, once the port has
@@ -1041,7 +1051,18 @@ module dtt_engine_tb;
       start_cycle = -1;
       end_cycle = -1;
       last_tests = 0;
+      // the window ends on a read whose address phase lies a whole number of common periods of
+      // clk and hclk after the first, so the crossing snapshots both reads the same number of clk
+      // cycles after their address phases and the window is exact
+      clk_ps = longint'(clk_period * 1000.0);
+      common_ps = clk_ps;
+      while (common_ps % HCLK_PS != 0)
+        common_ps += clk_ps;
+      @(posedge vif.hclk);
+      origin_edge = hclk_edge;
       forever begin
+        while ((hclk_edge - origin_edge) % (common_ps / HCLK_PS) != 0)
+          @(posedge vif.hclk);
         transfers.delete();
         transfer = new(1'b0, REG_COUNT + 12'(8 * CNT_TESTS), 32'h0);
         transfers.push_back(transfer);
@@ -1057,11 +1078,13 @@ module dtt_engine_tb;
         last_tests = tests;
         if (done != 0)
           break;
+        address_ps = longint'(transfers[0].addr_time * 1000.0);
         if (start_cycle < 0) begin
           start_cycle = transfers[0].addr_clk;
           start_time = transfers[0].addr_time;
+          start_ps = address_ps;
           start_tests = tests;
-        end else begin
+        end else if ((address_ps - start_ps) % common_ps == 0) begin
           end_cycle = transfers[0].addr_clk;
           end_time = transfers[0].addr_time;
           end_tests = tests;

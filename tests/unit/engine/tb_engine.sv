@@ -61,9 +61,7 @@ module tb_engine;
 
   assign hready = hreadyout;
 
-  dtt_engine #(
-    .NUM_CONTEXTS (NUM_CONTEXTS)
-  ) dut (
+  dtt_engine dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .hclk       (hclk),
