@@ -9,9 +9,13 @@ export NUM_CORES PYTHON
 include tools/tools.mk
 include flow/common/platform.mk
 include flow/common/stamp.mk
+include scripts/checks.mk
 
 .PHONY: all synth synth-walker synth-engine walker-floorplan walker-place walker-picture walker-equiv \
-        walker-early ci-walker engine-floorplan engine-place tool-versions clean-walker FORCE
+        walker-early walker-cts walker-route walker-final walker-timing walker-gds walker-views walker-routed-picture walker-signoff \
+        ci-walker engine-floorplan engine-place engine-cts engine-route engine-final engine-picture engine-routed-picture \
+        engine-check engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff tool-versions \
+        clean-walker FORCE
 all: walker-place
 
 synth: synth-walker synth-engine
@@ -20,7 +24,8 @@ synth: synth-walker synth-engine
 synth-walker:
 	$(MAKE) --no-print-directory -f flow/walker/walker.mk synthesis
 
-walker-floorplan walker-place walker-picture walker-equiv walker-early clean-walker:
+walker-floorplan walker-place walker-picture walker-equiv walker-early walker-cts walker-route walker-final walker-gds \
+walker-timing walker-views walker-routed-picture walker-signoff clean-walker:
 	$(MAKE) --no-print-directory -f flow/walker/walker.mk $(patsubst %-walker,%,$(patsubst walker-%,%,$@))
 
 ci-walker:
@@ -30,24 +35,28 @@ ci-walker:
 ENGINE_RTL   = $(call design_files,designs/engine.json)
 ENGINE_SYNTH := build/synth/engine
 ENGINE_SDC   := constraints/engine.sdc
+ENGINE_WALKER_LIB := build/walker/views/dtt_walker_slow.lib
 
 synth-engine: $(ENGINE_SYNTH)/dtt_engine.v
 
-$(ENGINE_SYNTH)/synth.sha: FORCE $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT)
-	$(call stamp,$(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT),DONT_USE_CELLS SLOW_LIB_FILES)
+$(ENGINE_WALKER_LIB):
+	$(MAKE) --no-print-directory -f flow/walker/walker.mk views
 
-# the walker is a hard macro at this level, so synthesis keeps it as a box; the core reset
-# synchronizer needs the asynchronous-clear flops that the walker bars
+$(ENGINE_SYNTH)/synth.sha: FORCE $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(ENGINE_WALKER_LIB)
+	$(call stamp,$(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(ENGINE_WALKER_LIB),DONT_USE_CELLS SLOW_LIB_FILES)
+
+# the walker is a hard macro at this level, so synthesis keeps it as a box, timed by its slow view;
+# the core reset synchronizer needs the asynchronous-clear flops that the walker bars
 $(ENGINE_SYNTH)/dtt_engine.v: $(ENGINE_SYNTH)/synth.sha
 	DESIGN_TOP=dtt_engine DESIGN_FILES="$(ENGINE_RTL)" SYNTH_SDC=$(ENGINE_SDC) \
-	SYNTH_LIBS="$(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES))" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_LIBS="$(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES))" SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(ENGINE_WALKER_LIB)" \
 	SYNTH_DONT_USE="$(filter-out DFFASRHQN*,$(DONT_USE_CELLS))" SYNTH_BLACKBOXES=dtt_walker \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ENGINE_SYNTH) SYNTH_STAGES=$(ENGINE_SYNTH)/stages \
 	$(call RUN_SYNTH,$(ENGINE_SYNTH)/synth) > $(ENGINE_SYNTH)/synth.log 2>&1 || { tail -20 $(ENGINE_SYNTH)/synth.log; exit 1; }
 
-engine-floorplan engine-place:
-	@if [ -f flow/engine/engine.mk ]; then $(MAKE) --no-print-directory -f flow/engine/engine.mk $(patsubst engine-%,%,$@); \
-	else echo "flow/engine holds no layout flow yet"; exit 1; fi
+engine-floorplan engine-place engine-cts engine-route engine-final engine-picture engine-routed-picture engine-check \
+engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff: synth-engine
+	$(MAKE) --no-print-directory -f flow/engine/engine.mk $(patsubst engine-%,%,$@)
 
 tool-versions:
 	@$(TOOL_VERSIONS)
