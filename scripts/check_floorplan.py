@@ -253,7 +253,7 @@ def check_outline(design, masters, level, target, results, blocks):
         results.note("outline", f"{width:.3f} x {height:.3f} um")
 
 
-def check_orientations(design, masters, level, results, blocks):
+def check_orientations(design, masters, level, settings, results, blocks):
     die = [microns(design, value) for value in design["die"]]
     middle = (die[1] + die[3]) / 2
     wrong = []
@@ -279,10 +279,14 @@ def check_orientations(design, masters, level, results, blocks):
                        f"{'all' if along else 'not all'} on the inner edge row")
         boxes = sorted(component_box(design, masters, name) for name in blocks)
         gaps = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
-        narrow = [round(gap, 3) for gap in gaps if 0.054 <= gap < LEVELS["walker"]["macro_channel"] - 1e-6]
+        # back-to-back macros may stand a little apart for metal spacing, as long as both halos
+        # cover the gap, so that no row lies in it
+        halo = float(settings.get("MACRO_HALO", 0.0))
+        narrow = [round(gap, 3) for gap in gaps
+                  if 2 * halo + 1e-6 < gap < LEVELS["walker"]["macro_channel"] - 1e-6]
         results.report(bool(gaps) and not narrow, "macro channels",
-                       f"gaps {[round(gap, 3) for gap in gaps]} um, each under one site (abutted) or at least "
-                       f"{LEVELS['walker']['macro_channel']:g}")
+                       f"gaps {[round(gap, 3) for gap in gaps]} um, each within the two halos "
+                       f"({2 * halo:g} um) or at least {LEVELS['walker']['macro_channel']:g}")
 
 
 def check_keepouts(design, masters, sites, settings, results, blocks):
@@ -529,7 +533,7 @@ def main():
               if masters[component["master"]]["class"].startswith("BLOCK")]
 
     check_outline(design, masters, arguments.level, target, results, blocks)
-    check_orientations(design, masters, arguments.level, results, blocks)
+    check_orientations(design, masters, arguments.level, settings, results, blocks)
     check_keepouts(design, masters, sites, settings, results, blocks)
     check_pins(design, arguments.level, target, results)
     check_layers(design, masters, arguments.level, settings, target, results, blocks)
