@@ -25,6 +25,21 @@ step() {
   fi
 }
 
+record() {
+  local name=$1
+  local pid=$2
+  local start=$3
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -15 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
 # a sign-off run passes with SIGNOFF PARTIAL, OPEN or PASS on its last line
 signoff_step() {
   local out=$1
@@ -35,8 +50,17 @@ signoff_step() {
 step model_tests python3 -m pytest -q model/test_model.py
 step pair_test_unit make --no-print-directory unit-pair-test
 step walker_unit python3 tests/unit/walker/run.py --contexts 16 --seeds 1 --threads 4
-step walker_function signoff_step build/ci/signoff_walker signoff/walker.toml --only lock,design,bench,mutants,coverage
-step engine_function signoff_step build/ci/signoff_engine signoff/engine.toml --only lock,design,bench,mutants,coverage
+# the function checks of both levels run side by side, half the cores each
+half=$((JOBS / 2))
+start=$SECONDS
+signoff run signoff/walker.toml --only lock,design,bench,mutants,coverage -j "$half" \
+    --out build/ci/signoff_walker > "$LOGS/walker_function.log" 2>&1 &
+walker_pid=$!
+signoff run signoff/engine.toml --only lock,design,bench,mutants,coverage -j "$half" \
+    --out build/ci/signoff_engine > "$LOGS/engine_function.log" 2>&1 &
+engine_pid=$!
+record walker_function "$walker_pid" "$start"
+record engine_function "$engine_pid" "$start"
 step xprop make --no-print-directory check-xprop
 step walker_flow make --no-print-directory ci-walker
 step walker_floorplan_check make --no-print-directory walker-check
