@@ -259,6 +259,85 @@ def case_leafpairs() -> Case:
                 theta_inv2=0x4000, p2p_threshold=64)
 
 
+def boundary_threshold(left: int) -> int:
+    """Smallest rounded distance Dr with Dr*4096 above L."""
+    return model.round_up(left // 4096 + 1, 16)
+
+
+def boundary_offsets(rng: random.Random, goal: int, accept: bool,
+                     tries: int = 400) -> tuple[int, int, int]:
+    """Offsets whose squared length is the closest found at or over goal (accept), or under it."""
+    best = None
+    for _ in range(tries):
+        first = rng.randint(0, math.isqrt(goal))
+        second = rng.randint(0, math.isqrt(goal - first * first))
+        rest = goal - first * first - second * second
+        if accept:
+            third = math.isqrt(rest)
+            if third * third < rest:
+                third += 1
+            miss = first * first + second * second + third * third - goal
+        else:
+            third = math.isqrt(rest - 1) if rest > 0 else 0
+            miss = goal - 1 - first * first - second * second - third * third
+            if miss < 0:
+                continue
+        if best is None or miss < best[0]:
+            best = (miss, first, second, third)
+        if miss == 0:
+            break
+    offsets = list(best[1:])
+    rng.shuffle(offsets)
+    return tuple(offsets)
+
+
+def case_boundary() -> Case:
+    seed = 31
+    rng = random.Random(seed)
+    theta_inv2 = 0x2B5D
+    copies = 8
+    leaves = []
+    pairs = []
+
+    # leaf pairs a few units of D either side of the accepted edge, from cells of a few units
+    # to cells of a quarter box, so that low bits of D and of L decide at every scale
+    for scale in range(3, 23):
+        for accept in (True, False, True, False):
+            distance = rng.randint(1 << scale, (2 << scale) - 1)
+            share = rng.uniform(0.15, 0.85)
+            radii_sum = distance * 64 / math.sqrt(theta_inv2)
+            codes = [model.fixed_to_fp16_up(max(1, int(radii_sum * part)))
+                     for part in (share, 1 - share)]
+            target = Node(*(rng.randrange(UNIT // 4, 3 * UNIT // 4) for _ in range(3)),
+                          radius=codes[0], base=rng.randrange(1 << 16),
+                          count=rng.randint(1, LEAF_SIZE), leaf=True)
+            terms = model.compare_terms(Node(radius=codes[0]), Node(radius=codes[1]), theta_inv2)
+            goal = boundary_threshold(terms["L"])
+            offsets = boundary_offsets(rng, goal, accept)
+            position = [target.x, target.y, target.z]
+            for axis in range(3):
+                step = rng.choice((-1, 1)) * offsets[axis]
+                if not 0 <= position[axis] + step < UNIT:
+                    step = -step
+                position[axis] += step
+            source = Node(*position,
+                          radius=codes[1], base=rng.randrange(1 << 16),
+                          count=rng.randint(1, LEAF_SIZE), leaf=True)
+            if model.accepted(target, source, theta_inv2) != accept:
+                raise ValueError(f"boundary pair at scale {scale} decided the wrong way")
+            pairs += [(len(leaves), len(leaves) + 1)] * copies
+            leaves += [target, source]
+
+    case = Case("boundary", "Leaf pairs just accepted and just rejected at distance scales "
+                "from 2^3 to 2^22, each sent eight times in a row.", seed, leaves, pairs,
+                theta_inv2=theta_inv2, p2p_threshold=20)
+    case.notes.append("An accepted pair has the smallest rounded D with Dr*4096 above L "
+                      "and a D close to it, a rejected pair a D close under that value.")
+    case.notes.append("Each pair is sent eight times in a row so that it reaches several "
+                      "walkers.")
+    return case
+
+
 def diagonal_tree(levels: int) -> list[Node]:
     nodes = [cell((0, 0, 0), UNIT, False, 1, 2)]
     for level in range(1, levels + 1):
@@ -359,6 +438,32 @@ def case_overflow() -> Case:
     return case
 
 
+def single_child_chain(levels: int) -> list[Node]:
+    """Interior nodes with one child each, all at one center, and a leaf at the bottom.
+
+    The radius shrinks by one FP16 code a level, so a walk from (root, root) splits target
+    and source in turn, with two tests a level and no stack entry left over.
+    """
+    center = UNIT // 2
+    top = 0x3C00
+    nodes = [Node(center, center, center, radius=top - level, base=level + 1, count=1)
+             for level in range(levels)]
+    nodes.append(Node(center, center, center, radius=top - levels, base=0, count=LEAF_SIZE,
+                      leaf=True))
+    return nodes
+
+
+def case_counting() -> Case:
+    levels = 400
+    walks = 128
+    case = Case("counting", f"A chain of {levels} single-child levels walked from (root, root) "
+                f"{walks} times, one walk for each context of every walker at 16 contexts, a long "
+                "and steady stream of tests with few records.", "none",
+                single_child_chain(levels), [(0, 0)] * walks)
+    case.notes.append("Run after the workload without clearing, the test count passes 2^18.")
+    return case
+
+
 def config_tree() -> tuple[int, list[Node]]:
     seed = 11
     rng = random.Random(seed)
@@ -418,7 +523,8 @@ def case_childrange() -> Case:
 
 
 CASES = [case_workload, case_random, case_leafpairs, case_deep_diagonal, case_corner,
-         case_overflow, case_config_a, case_config_b, case_small, case_childrange]
+         case_overflow, case_config_a, case_config_b, case_small, case_childrange,
+         case_boundary, case_counting]
 
 
 # case files

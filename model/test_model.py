@@ -1,4 +1,5 @@
 import filecmp
+import math
 import random
 import sys
 from fractions import Fraction
@@ -220,6 +221,35 @@ def test_split_choice():
     assert not model.decide(interior_small, interior_small, 0x1000, 64)["split_source"]
     assert not model.decide(interior_small, leaf_large, 0x1000, 64)["split_source"]
     assert model.decide(leaf_large, interior_small, 0x1000, 64)["split_source"]
+
+
+def test_boundary_pairs_sit_at_the_edge():
+    case = make_cases.case_boundary()
+    scales = {True: set(), False: set()}
+    for target, source, _ in case.roots[::8]:
+        a, b = case.nodes[target], case.nodes[source]
+        terms = model.compare_terms(a, b, case.theta_inv2)
+        edge = make_cases.boundary_threshold(terms["L"])
+        accept = model.accepted(a, b, case.theta_inv2)
+        distance = model.distance_squared(a, b)
+        miss = distance - edge if accept else edge - 1 - distance
+        assert 0 <= miss < max(4, distance >> 12)
+        if terms["L"] >> 28:
+            unit = 1 << (terms["L"].bit_length() - 16)
+            assert terms["Dr"] * 4096 - terms["L"] == (unit if accept else 0)
+        scales[accept].add(math.isqrt(distance).bit_length())
+    for lengths in scales.values():
+        assert min(lengths) <= 4 and max(lengths) >= 23 and len(lengths) >= 18
+
+
+def test_single_child_chain_walk():
+    chain = make_cases.single_child_chain(400)
+    result = model.walk(chain, [(0, 0, 1)])
+    assert (result.tests, result.splits, sum(result.pp.values())) == (801, 800, 1)
+    assert not result.cc and result.max_depth == 0
+    totals = [int((CASES / name / "counts.hex").read_text().split()[3], 16)
+              for name in ("workload", "counting")]
+    assert 1 << 18 <= sum(totals) < 1 << 19
 
 
 # formats and child ranges

@@ -61,3 +61,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches four chains after a first placement"
+
+# activity for power from the sustained window of the workload run, in which every context is busy
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -957,10 +957,7 @@ module dtt_engine_tb;
         read_counter(index, values[index]);
     endtask
 
-    task check_counters(string label, bit overflow_case);
-      logic [47:0] values [7];
-      logic [47:0] expected [7];
-      read_counters(values);
+    function void case_expected(output logic [47:0] expected [7]);
       expected[CNT_TESTS] = case_counts[3];
       expected[CNT_CC] = case_counts[1];
       expected[CNT_PP] = case_counts[2];
@@ -968,6 +965,13 @@ module dtt_engine_tb;
       expected[CNT_OVERSIZE] = case_counts[5];
       expected[CNT_OVERFLOWS] = case_counts[6];
       expected[CNT_ROOTS] = case_counts[0];
+    endfunction
+
+    task check_counters(string label, bit overflow_case);
+      logic [47:0] values [7];
+      logic [47:0] expected [7];
+      read_counters(values);
+      case_expected(expected);
       if (values[CNT_CC] != 48'(got_cc_total) || values[CNT_PP] != 48'(got_pp_total))
         fail($sformatf("%s: CC_RECORDS %0d and PP_RECORDS %0d, but %0d and %0d records came out",
                        label, values[CNT_CC], values[CNT_PP], got_cc_total, got_pp_total));
@@ -1105,6 +1109,94 @@ module dtt_engine_tb;
         if (rate < 0.95 * plan)
           fail($sformatf("workload: %0.3f tests per cycle, under 95%% of the planned %0.3f", rate, plan));
       end
+
+      run_counting_on();
+    endtask
+
+    // the counting case runs on from the workload with no clear in between, so that TESTS passes 2^18
+    task run_counting_on();
+      logic [47:0] carried [7];
+      logic [47:0] added [7];
+      logic [47:0] values [7];
+      logic [47:0] expected [7];
+      real nominal;
+      case_expected(carried);
+      prepare_case("counting", 1'b0);
+      case_expected(added);
+      clear_results();
+      queue_roots(0, case_root_count, 0, 1'b0, 0);
+      wait_batch_end(int'(carried[CNT_ROOTS]) + case_root_count, 40000, "workload: counting on");
+      wait_roots_sent(10);
+      check_lists("workload: counting on", 1'b0);
+      read_counters(values);
+      for (int index = 0; index < 7; index++) begin
+        expected[index] = carried[index] + added[index];
+        if (values[index] != expected[index])
+          fail($sformatf("workload: counter %0d is %0d after counting on, %0d expected", index, values[index], expected[index]));
+      end
+      if (expected[CNT_TESTS] < 48'h4_0000)
+        fatal("workload: the workload and counting cases together stay under 2^18 tests");
+      $display("workload: counters after counting on: tests %0d cc %0d pp %0d splits %0d oversize %0d overflows %0d roots %0d",
+               values[0], values[1], values[2], values[3], values[4], values[5], values[6]);
+
+      check_back_to_back(expected, "workload: back-to-back reads");
+
+      // a core clock slower than hclk keeps the acknowledge of one access high while the next one
+      // could start, which is where a link that does not wait for it returns a stale answer
+      nominal = clk_period;
+      clk_period = 4.3;
+      main_clk(4);
+      check_back_to_back(expected, "workload: back-to-back reads, clk at 4.3 ns");
+      check_clear_then_reads("workload: clear and reads, clk at 4.3 ns");
+      clk_period = nominal;
+      main_clk(4);
+      check_zero_counters("workload: after the clear at 4.3 ns");
+    endtask
+
+    // counters that differ, read with each address phase in the last data cycle of the access before
+    task check_back_to_back(logic [47:0] expected [7], string label);
+      AhbTransfer transfers[$];
+      AhbTransfer transfer;
+      int order [12];
+      logic [31:0] want;
+      order = '{0, 1, 2, 3, 4, 5, 6, 3, 0, -1, 1, 6};
+      foreach (order[step]) begin
+        if (order[step] < 0)
+          transfer = new(1'b0, REG_STATUS, 32'h0);
+        else
+          transfer = new(1'b0, REG_COUNT + 12'(8 * order[step]), 32'h0);
+        transfers.push_back(transfer);
+      end
+      transfer = new(1'b0, REG_COUNT + 12'(8 * CNT_ROOTS + 4), 32'h0);
+      transfers.push_back(transfer);
+      ahb_run(transfers);
+      foreach (order[step]) begin
+        if (order[step] < 0)
+          want = ST_CONFIGURED | ST_LOADED | ST_BATCH_END;
+        else
+          want = expected[order[step]][31:0];
+        if (transfers[step].resp || transfers[step].rdata !== want)
+          fail($sformatf("%s: access %0d to 0x%03h reads %h with response %b, %h expected",
+                         label, step, transfers[step].addr, transfers[step].rdata, transfers[step].resp, want));
+      end
+      if (transfers[12].rdata !== {16'h0, expected[CNT_ROOTS][47:32]})
+        fail($sformatf("%s: COUNT6_HI reads %h", label, transfers[12].rdata));
+    endtask
+
+    task check_clear_then_reads(string label);
+      AhbTransfer transfers[$];
+      AhbTransfer transfer;
+      transfer = new(1'b1, REG_CTRL, 32'h1);
+      transfers.push_back(transfer);
+      for (int index = 0; index < 7; index++) begin
+        transfer = new(1'b0, REG_COUNT + 12'(8 * index), 32'h0);
+        transfers.push_back(transfer);
+      end
+      ahb_run(transfers);
+      foreach (transfers[step])
+        if (transfers[step].resp || (step > 0 && transfers[step].rdata !== 32'h0))
+          fail($sformatf("%s: access %0d to 0x%03h reads %h with response %b right after CLEAR_COUNTERS",
+                         label, step, transfers[step].addr, transfers[step].rdata, transfers[step].resp));
     endtask
 
     task run_random();
@@ -1166,6 +1258,9 @@ module dtt_engine_tb;
         end
       end
       finish_batch("leafpairs", 2000);
+
+      prepare_case("boundary", 1'b0);
+      run_batch("leafpairs: acceptance boundary", 0, 1'b0, 4000);
     endtask
 
     task run_backpressure();
@@ -1768,6 +1863,82 @@ module dtt_engine_tb;
       prepare_case("small", 1'b0);
       run_batch("overflow: next batch", 0, 1'b0, 2000);
       expect_status(ST_CONFIGURED | ST_LOADED | ST_BATCH_END, 32'h3f, "overflow: next batch");
+
+      check_clear_while_counting("overflow: CLEAR_COUNTERS while every walker counts");
+    endtask
+
+    // a clear lands in one clk cycle inside its CTRL write, so the tests left at the end lie between
+    // the case total less the TESTS read just before the write, and that less at most eight tests
+    // a cycle from the address phase of that read to the end of the write
+    task check_clear_while_counting(string label);
+      AhbTransfer transfers[$];
+      AhbTransfer transfer;
+      logic [47:0] values [7];
+      logic [47:0] expected [7];
+      logic [47:0] tests_before;
+      logic [47:0] tests_after;
+      logic [47:0] total;
+      longint span;
+      prepare_case("counting", 1'b0);
+      start_batch(0, 1'b0);
+      while (roots_accepted < WALKERS * contexts)
+        main_clk(1);
+      main_clk(500);
+      transfer = new(1'b0, REG_COUNT + 12'(8 * CNT_TESTS), 32'h0);
+      transfers.push_back(transfer);
+      transfer = new(1'b0, REG_COUNT + 12'(8 * CNT_TESTS + 4), 32'h0);
+      transfers.push_back(transfer);
+      transfer = new(1'b1, REG_CTRL, 32'h1);
+      transfers.push_back(transfer);
+      transfer = new(1'b0, REG_COUNT + 12'(8 * CNT_TESTS), 32'h0);
+      transfers.push_back(transfer);
+      transfer = new(1'b0, REG_COUNT + 12'(8 * CNT_TESTS + 4), 32'h0);
+      transfers.push_back(transfer);
+      ahb_run(transfers);
+      foreach (transfers[step])
+        if (transfers[step].resp)
+          fail($sformatf("%s: access to 0x%03h got ERROR", label, transfers[step].addr));
+      tests_before = {transfers[1].rdata[15:0], transfers[0].rdata};
+      tests_after = {transfers[4].rdata[15:0], transfers[3].rdata};
+      span = transfers[2].done_clk - transfers[0].addr_clk + 2;
+      finish_clear_batch(label);
+
+      read_counters(values);
+      case_expected(expected);
+      total = expected[CNT_TESTS];
+      $display("%s: TESTS %0d before the clear, %0d after it, %0d at the end of %0d, %0d cycles from the first read to the end of the clear",
+               label, tests_before, tests_after, values[CNT_TESTS], total, span);
+      if (tests_before == 0 || tests_before >= total || values[CNT_TESTS] == 0)
+        fail($sformatf("%s: the clear did not fall inside the counting", label));
+      if (values[CNT_TESTS] > total - tests_before)
+        fail($sformatf("%s: TESTS %0d at the end, over the %0d tests left after the read before the clear",
+                       label, values[CNT_TESTS], total - tests_before));
+      if (values[CNT_TESTS] + tests_before + 48'(8 * span) < total)
+        fail($sformatf("%s: TESTS %0d at the end, more than %0d cycles of tests lost to the clear",
+                       label, values[CNT_TESTS], span));
+      if (tests_after > values[CNT_TESTS])
+        fail($sformatf("%s: TESTS %0d after the clear and %0d at the end", label, tests_after, values[CNT_TESTS]));
+      for (int index = 0; index < 7; index++)
+        if (values[index] > expected[index])
+          fail($sformatf("%s: counter %0d is %0d, over the case total %0d", label, index, values[index], expected[index]));
+    endtask
+
+    // ROOTS_DONE was cleared with the rest, so the end of the run is taken from STATUS
+    task finish_clear_batch(string label);
+      logic [31:0] status;
+      longint start;
+      start = clk_cycle;
+      wait_roots_sent(40000);
+      status = ST_RUNNING;
+      while (status[3]) begin
+        read_status(status);
+        if (clk_cycle - start > 40000)
+          fatal($sformatf("%s: still RUNNING after %0d cycles", label, clk_cycle - start));
+      end
+      if (!status[4])
+        fail($sformatf("%s: STATUS %02h after the run, BATCH_END expected", label, status[7:0]));
+      main_clk(4);
+      check_lists(label, 1'b0);
     endtask
 
     task watchdog();
@@ -1794,10 +1965,10 @@ module dtt_engine_tb;
       $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
 
       case (test_name)
-        "workload": watchdog_ns = 80000;
+        "workload": watchdog_ns = 100000;
         "config": watchdog_ns = 40000;
         "resets": watchdog_ns = 60000;
-        "overflow": watchdog_ns = 60000;
+        "overflow": watchdog_ns = 80000;
         default: watchdog_ns = 40000;
       endcase
       fork
