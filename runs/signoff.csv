@@ -1,9 +1,9 @@
 name,figure,value
 walker,bench_contexts,16
-walker,bench_cycles,32881
-walker,bench_tests_per_cycle,7.98
-walker,bench_window_end_ns,20520.4
-walker,bench_window_start_ns,1200.4
+walker,bench_cycles,32931
+walker,bench_tests_per_cycle,8
+walker,bench_window_end_ns,20307.9
+walker,bench_window_start_ns,1197.9
 walker,cell_area_um2,3874.5
 walker,core_area_um2,12979.9
 walker,die_area_um2,13227.3
@@ -11,7 +11,7 @@ walker,excepted_endpoints,0
 walker,exceptions,3
 walker,hold_slack_ns,0.009545
 walker,period_ns,1.176
-walker,power_mw,32.4441
+walker,power_mw,33.7329
 walker,setup_slack_ns,0.125625
 walker,synth_cells,19667
 walker,timed_endpoints,22223
