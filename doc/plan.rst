@@ -11,6 +11,12 @@ corner (0.63 V, 100 C) with 5% on-chip variation, as eight walker partitions and
 level. The ports, registers and phases are given in the Kasolite-DTT interface
 document. This document gives the function, the structure and the physical plan.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4aa751f. Both levels have been routed and put through sign-off
+on it, and a later change needs a reason from a report, a review or a failing test.
+
 Levels, clocks and modes
 ------------------------
 

@@ -40,7 +40,8 @@ Figures name the run that made them; runs are listed in `runs/runs.csv` and desc
 
 The walker is signed off: its whole sign-off run gave SIGNOFF PASS. The engine is not yet
 signed off: its layout and whole sign-off run are in progress, and the I/O ECO revision
-has not been started. The RTL is not yet frozen. The design is therefore not signed off.
+is in progress. The RTL is frozen at commit 4aa751f (Kasolite-DTT specification, RTL freeze).
+The design is therefore not yet signed off.
 
 ## Building and testing
 
