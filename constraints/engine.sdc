@@ -21,8 +21,11 @@ set_timing_derate -late 1.05 -net_delay
 # scan shift is timed in its own mode
 set_case_analysis 0 [get_ports scan_en]
 
-# port electrical environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# port electrical environment; the timing views are written without the driving cell, which the
+# model would otherwise count into every arc, the clock's included
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port budgets from the mean clock arrival at the registers

@@ -29,3 +29,9 @@ set_input_delay {*}$outside -max [expr {0.40 * $period}] $timed_inputs
 set_input_delay {*}$outside -min 0 $timed_inputs
 set_output_delay {*}$outside -max [expr {0.40 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# scan_en = 1 selects SI on every scan flop, so the fabric's request bundle and request level are
+# not sampled by the core link in shift, and their hold against the later clk tree is not checked;
+# make engine-shift-proof proves that SE of each endpoint comes from scan_en and that D is then ignored
+set_false_path -hold -from [get_cells {u_fabric_link.request_bundle* u_fabric_link.req$*}] \
+    -to [get_pins {u_core_link.request*/D u_core_link.u_req_sync.stage1*/D}]

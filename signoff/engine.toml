@@ -1,4 +1,4 @@
-include = "signoff/engine.limits.toml"
+include = ["signoff/engine.limits.toml", "flow/engine/power_sources.toml"]
 design = "designs/engine.json"
 
 [files]

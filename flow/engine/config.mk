@@ -45,23 +45,39 @@ export SCAN_ORDER_BAND = 10.0
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export SCAN_NOT_LAST   = *sync.stage1*
 
-# placement
-export PLACE_DENSITY       = 0.55
+# placement; at 0.55 the last particle merge stage crowded the center channel past what the router could clear
+export PORT_BUFFER         = BUFx2_ASAP7_75t_R
+export PLACE_DENSITY       = 0.35
 export PLACE_SEED          = 1
 export PLACE_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN  = 0
-export PHYSICAL_CELLS      = TAPCELL*
+export PHYSICAL_CELLS      = TAPCELL* FILLER* DECAP*
 
 # clock tree
-export CLOCK_TREE_BUFFERS  = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# the registers' tree is SLVT as well: in LVT it reached them at 465 to 495 ps, later than the walkers'
+# registers, and could not be padded back
+export CLOCK_TREE_BUFFERS  = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 # the trunk is SLVT: in LVT it reached the walkers' pins some 30 ps after the 250 ps budget
 export CLOCK_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_SL
-export CLOCK_PAD_BUFFER    = BUFx4_ASAP7_75t_L
+# pads are SLVT like the trees they delay, so that they track them from corner to corner (in LVT the
+# padded hclk tree came 85 ps before the clk registers at FF)
+export CLOCK_PAD_BUFFER    = BUFx4_ASAP7_75t_SL
 export CLOCK_PAD_DELAY     = 25
 export CLOCK_REPEAT        = 150.0
-export WALKER_INSERTION    = 300
+export WALKER_PIN_BUDGET   = 250
 export CLOCK_SKEW_LIMIT    = 60
 export HOLD_SLACK_MARGIN   = 3
 
 # repair after the tree; the long channels already hold many repeaters, so hold repair needs more room
 export REPAIR_BUFFER_PERCENT = 40
+
+# routing, with fill placed before the detailed route
+export ANTENNA_MARGIN    = 10
+export ROUTE_ITERATIONS  = 64
+export ROUTE_HOLD_MARGIN = 0
+export FILL_CELLS        = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+
+# repair on extracted wires
+export ECO_ROUNDS       = 3
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 2

@@ -19,8 +19,11 @@ foreach pin [$clock_net getITerms] {
 if {[llength $walker_pins] != 8} { error "clk reaches [llength $walker_pins] walker clock pins, not 8" }
 foreach pin $walker_pins { $pin disconnect }
 
+# clock wires are estimated on the tree's own layer, where one is named, not at the platform's mean of all layers
+if {[setting CLOCK_WIRE_LAYER] ne ""} { set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER] }
+
 # registers' trees for clk and hclk, balanced across their clock gates
-clock_tree_synthesis -max_skew [setting CLOCK_SKEW_LIMIT 60] -buf_list [setting CLOCK_TREE_BUFFERS]
+clock_tree_synthesis -buf_list [setting CLOCK_TREE_BUFFERS] {*}[setting CTS_ARGS]
 set_propagated_clock [all_clocks]
 
 # trunk line: the middle of the center channel, and one tap under each column of two walkers
@@ -108,9 +111,9 @@ proc walker_latency {} {
     }
     return $latest
 }
-proc register_latencies {} {
+proc register_latencies {clock} {
     set latencies {}
-    foreach cell [all_registers -clock clk -edge_triggered] {
+    foreach cell [all_registers -clock $clock -edge_triggered] {
         if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
         foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
             lappend latencies [get_property $pin arrival_max_rise]
@@ -118,51 +121,119 @@ proc register_latencies {} {
     }
     return $latencies
 }
+# the walker's own insertion from its slow view, at the slew that its clock pins see: the mean of its
+# earliest and latest register arrivals
+proc clock_tree_path {text type slew} {
+    set table [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \x7b\s*values\("([^"]*)"\)} $type]
+    if {![regexp $table $text -> template values]} { error "the walker view has no ${type}_clock_tree_path table" }
+    set index [format {lu_table_template\(%s\) \x7b\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)} $template]
+    if {![regexp $index $text -> slews]} { error "the walker view has no slew index for $template" }
+    set slews [split $slews ,]
+    set values [split $values ,]
+    set slew [expr {min(max(double($slew), [lindex $slews 0]), [lindex $slews end])}]
+    for {set step 1} {$step < [llength $slews] - 1 && $slew > [lindex $slews $step]} {incr step} {}
+    set low [lindex $slews [expr {$step - 1}]]
+    set share [expr {($slew - $low) / ([lindex $slews $step] - $low)}]
+    expr {[lindex $values [expr {$step - 1}]] * (1 - $share) + [lindex $values $step] * $share}
+}
+proc walker_insertion {} {
+    global walker_pins
+    set file [open [setting WALKER_LIB]]
+    set text [read $file]
+    close $file
+    set slew 0.0
+    foreach pin $walker_pins {
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        set slew [expr {max($slew, [get_property [get_pins $name] slew_max_rise])}]
+    }
+    expr {([clock_tree_path $text min $slew] + [clock_tree_path $text max $slew]) / 2}
+}
+
 proc mean {values} {
     set sum 0.0
     foreach value $values { set sum [expr {$sum + $value}] }
     return [expr {$sum / max(1, [llength $values])}]
 }
 
-# the registers' tree is delayed at its root until its mean latency meets the walkers' pins plus their
-# insertion; a late tree is only reported, since a slower trunk would break the walkers' pin budget
-set pad_master [setting CLOCK_PAD_BUFFER BUFx4_ASAP7_75t_L]
-set pad_delay [setting CLOCK_PAD_DELAY 25]
+# a register tree is delayed at its root until its mean latency meets the target; a late tree is only
+# reported, since a slower trunk would break the walkers' pin budget
+proc pad_tree {clock target} {
+    global block pads
+    set net [[$block findBTerm $clock] getNet]
+    set pad_master [setting CLOCK_PAD_BUFFER BUFx4_ASAP7_75t_L]
+    set pad_delay [setting CLOCK_PAD_DELAY 25]
+    for {set round 0} {$round < 6} {incr round} {
+        set registers [register_latencies $clock]
+        puts [format "clock: %s round %d, registers %.1f to %.1f, mean %.1f, target %.1f" $clock $round \
+            [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] [mean $registers] $target]
+        set stages [expr {int(floor(($target - [mean $registers]) / $pad_delay))}]
+        if {$stages < 1} break
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {[[$pin getInst] getName] ne "clk_trunk_root"} { lappend loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }
+        }
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set pad [insert_buffer -buffer_cell $pad_master -load_pins [get_pins $loads] -load_pins_on_diff_nets \
+                -buffer_name ${clock}_pad_${round}_$stage -net_name ${clock}_pad_${round}_$stage]
+            lappend pads $pad
+            set loads "[get_full_name $pad]/A"
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set pad_delay [expr {max(5.0, ([mean [register_latencies $clock]] - [mean $registers]) / $stages)}]
+    }
+}
+
+# clk registers meet the walkers' pins plus their insertion
 set pads {}
+set insertion [walker_insertion]
+puts [format "clock: walker pins %.1f ps, walker insertion %.1f ps from its slow view" [walker_latency] $insertion]
+pad_tree clk [expr {[walker_latency] + $insertion}]
+
+# where the registers' tree comes later, the trunk is delayed below its root so that the walkers'
+# registers meet it, as far as the walkers' pin budget allows
+set pin_target [expr {min([setting WALKER_PIN_BUDGET 250], [mean [register_latencies clk]] - $insertion)}]
+set pad_delay [setting CLOCK_PAD_DELAY 25]
 for {set round 0} {$round < 6} {incr round} {
-    set registers [register_latencies]
-    set target [expr {[walker_latency] + [setting WALKER_INSERTION 300]}]
-    set early [expr {$target - [mean $registers]}]
-    puts [format "clock: round %d, walker pins %.1f ps, registers %.1f to %.1f, mean %.1f, target %.1f" \
-        $round [walker_latency] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
-        [mean $registers] $target]
-    set stages [expr {int(floor($early / $pad_delay))}]
+    set before [walker_latency]
+    puts [format "clock: trunk round %d, walker pins %.1f ps, target %.1f" $round $before $pin_target]
+    set stages [expr {int(floor(($pin_target - $before) / $pad_delay))}]
     if {$stages < 1} break
+    set root_net [[[$block findInst clk_trunk_root] findITerm Y] getNet]
     set loads {}
-    foreach pin [$clock_net getITerms] {
-        if {[[$pin getInst] getName] ne "clk_trunk_root"} { lappend loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }
+    foreach pin [$root_net getITerms] {
+        if {[$pin isInputSignal]} { lappend loads "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }
     }
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set pad [insert_buffer -buffer_cell $pad_master -load_pins [get_pins $loads] -load_pins_on_diff_nets \
-            -buffer_name clk_pad_${round}_$stage -net_name clk_pad_${round}_$stage]
+        set pad [insert_buffer -buffer_cell [setting CLOCK_PAD_BUFFER BUFx4_ASAP7_75t_L] -load_pins [get_pins $loads] \
+            -load_pins_on_diff_nets -buffer_name clk_trunk_pad_${round}_$stage -net_name clk_trunk_pad_${round}_$stage]
         lappend pads $pad
         set loads "[get_full_name $pad]/A"
     }
     detailed_placement
     estimate_parasitics -placement
-    set pad_delay [expr {max(5.0, ([mean [register_latencies]] - [mean $registers]) / $stages)}]
+    set pad_delay [expr {max(5.0, ([walker_latency] - $before) / $stages)}]
 }
+
+# hclk registers meet the clk registers, because in shift one tester clock enters at both ports: an
+# early hclk tree would miss hold into the clk registers and at the AHB and scan outputs, whose
+# budgets count from the clk registers' mean
+pad_tree hclk [mean [register_latencies clk]]
 set_dont_touch [concat $trunk_cells $pads]
 set_dont_touch $trunk_nets
 
 # clock budgets: port to walker pin, port to register, and skew against the walkers' registers
-set registers [register_latencies]
-set target [expr {[walker_latency] + [setting WALKER_INSERTION 300]}]
+set registers [register_latencies clk]
+set fabric [register_latencies hclk]
+set target [expr {[walker_latency] + $insertion}]
 set figures [open $reports/cts_figures.txt w]
 puts $figures [format "walker_pin_latency_ps %.1f" [walker_latency]]
+puts $figures [format "walker_insertion_ps %.1f" $insertion]
 puts $figures [format "register_latency_mean_ps %.1f" [mean $registers]]
 puts $figures [format "register_latency_min_ps %.1f" [tcl::mathfunc::min {*}$registers]]
 puts $figures [format "register_latency_max_ps %.1f" [tcl::mathfunc::max {*}$registers]]
+puts $figures [format "hclk_register_latency_ps %.1f to %.1f, mean %.1f" [tcl::mathfunc::min {*}$fabric] \
+    [tcl::mathfunc::max {*}$fabric] [mean $fabric]]
 puts $figures [format "skew_to_walker_registers_ps %.1f" [expr {max([tcl::mathfunc::max {*}$registers] - $target, \
     $target - [tcl::mathfunc::min {*}$registers])}]]
 puts $figures "clock_pads [llength $pads]"
@@ -172,17 +243,20 @@ report_clock_skew > $reports/cts_skew.txt
 
 # port budgets follow the built tree, so the constraints are read again before timing repair
 set ::clock_tree_built 1
-read_constraints [setting SDC_FILE]
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
+read_modes {slow fast}
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin [setting HOLD_SLACK_MARGIN 0] -max_buffer_percent [setting REPAIR_BUFFER_PERCENT 20]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 set figures [open $reports/cts_figures.txt a]
-puts $figures [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $figures [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $figures [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $figures [format "%s_setup_wns_ps %.1f" $name [worst_slack -max -scene $name]]
+    puts $figures [format "%s_hold_wns_ps %.1f" $name [worst_slack -min -scene $name]]
+}
+puts $figures [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 close $figures
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/cts_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/cts_hold_paths.txt

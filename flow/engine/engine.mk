@@ -15,14 +15,18 @@ NETLIST      ?= build/synth/engine/dtt_engine.v
 WALKER_VIEWS ?= build/walker/views
 WALKER_LEF   ?= $(WALKER_VIEWS)/dtt_walker.lef
 WALKER_LIB   ?= $(WALKER_VIEWS)/dtt_walker_slow.lib
+WALKER_LIB_TYPICAL ?= $(WALKER_VIEWS)/dtt_walker_typical.lib
 WALKER_LIB_FAST ?= $(WALKER_VIEWS)/dtt_walker_fast.lib
+WALKER_GDS   ?= build/walker/6_final.gds
 export RESULTS_DIR   ?= build/engine
 export REPORTS_DIR   := $(RESULTS_DIR)/reports
 export LOG_DIR       := $(RESULTS_DIR)/logs
 export SYNTH_NETLIST := $(NETLIST)
 export ADDITIONAL_LEFS := $(ADDITIONAL_LEFS) $(WALKER_LEF)
 export SLOW_LIB_FILES  := $(SLOW_LIB_FILES) $(WALKER_LIB)
+export TYPICAL_LIB_FILES := $(TYPICAL_LIB_FILES) $(WALKER_LIB_TYPICAL)
 export FAST_LIB_FILES  := $(FAST_LIB_FILES) $(WALKER_LIB_FAST)
+export WALKER_LIB
 export LAYOUT_HOOK
 
 LAYOUT_VIEWS    := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
@@ -30,7 +34,7 @@ LAYOUT_SETTINGS := LAYOUT_DONT_USE
 COMMON_TCL      := flow/common/setup.tcl flow/common/checks.tcl
 STAMPS          := $(RESULTS_DIR)/stamps
 
-.PHONY: floorplan place cts picture check early sources clean FORCE
+.PHONY: floorplan place cts route final gds timing views routed-picture picture check early sources shift-proof signoff clean FORCE
 
 # layout stages, each from the database of the one before
 define layout_stage
@@ -40,7 +44,7 @@ $(STAMPS)/$(1).sha: FORCE $(2) $(3) $(COMMON_TCL) flow/engine/config.mk
 $(RESULTS_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	$(RUN_LAYOUT) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
-	@grep -h "^outline\|^region\|^ECO\|^scan\|^macros\|^supplies\|^worst\|^clock" $(LOG_DIR)/$(1).log || true
+	@grep -h "^outline\|^region\|^ECO\|^scan\|^macros\|^supplies\|^worst\|^clock\|^global route\|^eco" $(LOG_DIR)/$(1).log || true
 endef
 
 FLOORPLAN_SETTINGS := WALKER_ORDER WALKER_CHANNEL EDGE_CHANNEL END_STRIP MACRO_GRID MACRO_HALO MIN_ROW_WIDTH \
@@ -53,14 +57,68 @@ $(eval $(call layout_stage,2_2_scan,flow/engine/scan_swap.tcl,$(RESULTS_DIR)/2_1
 $(eval $(call layout_stage,3_1_stitch,flow/engine/scan_stitch.tcl,$(RESULTS_DIR)/2_2_scan.odb,SCAN_CHAINS SCAN_ORDER_BAND SCAN_OUT_BUFFER \
     SCAN_NOT_LAST PLACE_DENSITY PLACE_SEED))
 $(eval $(call layout_stage,3_place,flow/engine/place.tcl,$(RESULTS_DIR)/3_1_stitch.odb flow/common/place_report.tcl \
-    $(LAYOUT_HOOK),PLACE_DENSITY PLACE_SEED PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN PHYSICAL_CELLS))
-$(eval $(call layout_stage,4_cts,flow/engine/cts.tcl,$(RESULTS_DIR)/3_place.odb,CLOCK_TREE_BUFFERS CLOCK_TRUNK_BUFFER CLOCK_PAD_BUFFER \
-    CLOCK_REPEAT CLOCK_PAD_DELAY WALKER_INSERTION CLOCK_SKEW_LIMIT HOLD_SLACK_MARGIN REPAIR_BUFFER_PERCENT))
+    $(LAYOUT_HOOK),PORT_BUFFER PLACE_DENSITY PLACE_SEED PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN PHYSICAL_CELLS))
+MODES := flow/engine/modes.tcl constraints/engine_shift.sdc
+export SHIFT_SDC := constraints/engine_shift.sdc
+$(eval $(call layout_stage,4_cts,flow/engine/cts.tcl,$(RESULTS_DIR)/3_place.odb $(MODES) $(LAYOUT_HOOK),CLOCK_TREE_BUFFERS CLOCK_TRUNK_BUFFER \
+    CLOCK_PAD_BUFFER CLOCK_REPEAT CLOCK_PAD_DELAY WALKER_PIN_BUDGET CTS_ARGS HOLD_SLACK_MARGIN REPAIR_BUFFER_PERCENT))
+$(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.odb $(MODES) $(LAYOUT_HOOK),MIN_ROUTING_LAYER \
+    MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS))
+$(eval $(call layout_stage,5_2_eco,flow/engine/eco.tcl,$(RESULTS_DIR)/5_route.odb $(MODES) $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
+    ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS))
+$(eval $(call layout_stage,6_final,flow/engine/final.tcl,$(RESULTS_DIR)/5_2_eco.odb $(MODES) $(LAYOUT_HOOK),PHYSICAL_CELLS))
 
 floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
 	@cat $(REPORTS_DIR)/place_figures.txt
 cts: $(RESULTS_DIR)/4_cts.odb
+	@cat $(REPORTS_DIR)/cts_figures.txt
+route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/engine_route.png
+	@cat $(REPORTS_DIR)/final_figures.txt
+
+# GDS: the routed DEF with the kit's cells and the walkers' own GDS, streamed by KLayout through the
+# platform's layer map; only the walkers' SRAMs have no layout
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(RESULTS_DIR)/6_final.gds
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(WALKER_GDS) flow/engine/merge_gds.py
+	$(KLAYOUT_PYTHON) flow/engine/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	    --block $(WALKER_GDS) --allow-empty 'fakeram.*' $(RESULTS_DIR)/6_final.def $@.new > $(LOG_DIR)/gds.log 2>&1 \
+	    || { cat $(LOG_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+	@cat $(LOG_DIR)/gds.log
+
+# timing of the routed engine, one mode and one corner a session
+export FUNC_SDC  := $(SDC_FILE)
+TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+timing: $(foreach run,$(TIMING_RUNS),$(REPORTS_DIR)/timing_$(run).txt)
+	@for run in $(TIMING_RUNS); do echo "$$run: $$(tr '\n' ' ' < $(REPORTS_DIR)/timing_$$run.txt)"; done
+$(REPORTS_DIR)/timing_%.txt: $(RESULTS_DIR)/6_final.odb flow/engine/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(RUN_LAYOUT) flow/engine/timing_report.tcl > $(LOG_DIR)/timing_$*.log 2>&1 || { tail -30 $(LOG_DIR)/timing_$*.log; exit 1; }
+
+# views for the chip: abstract, netlist, and Liberty and parasitics for each corner, one corner a session
+VIEWS_DIR := $(RESULTS_DIR)/views
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dtt_engine_$(corner).lib)
+$(VIEWS_DIR)/dtt_engine_%.lib: $(RESULTS_DIR)/6_final.odb flow/engine/views.tcl $(SDC_FILE)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(RUN_LAYOUT) flow/engine/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+$(VIEWS_DIR)/dtt_engine.lef $(VIEWS_DIR)/dtt_engine.v: $(VIEWS_DIR)/dtt_engine_slow.lib
+
+# the shift mode's hold exceptions end only on scan flops that ignore D while scan_en holds them in shift
+SEQ_LIBS := $(filter %SEQ_LVT_SS_nldm_220123.lib %SEQ_RVT_SS_nldm_220123.lib %SEQ_SLVT_SS_nldm_220123.lib,$(SLOW_LIB_FILES))
+shift-proof: $(RESULTS_DIR)/6_final.odb flow/engine/shift_proof.py $(SHIFT_SDC)
+	$(PYTHON) flow/engine/shift_proof.py --sdc $(SHIFT_SDC) $(foreach lib,$(SEQ_LIBS),--lib $(lib)) $(RESULTS_DIR)/6_final.v
+
+# picture of the routed engine
+routed-picture: $(RESULTS_DIR)/engine_route.png
+$(RESULTS_DIR)/engine_route.png: $(RESULTS_DIR)/6_final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ \
+	openroad -no_init -no_splash -exit flow/common/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
 
 # picture of the placed engine
 picture: $(RESULTS_DIR)/engine_place.png
@@ -82,6 +140,10 @@ sources: $(RESULTS_DIR)/2_1_floorplan.odb flow/engine/bump_sources.py
 	$(PYTHON) flow/engine/bump_sources.py --config flow/engine/config.mk $(RESULTS_DIR)/2_1_floorplan.def \
 	    > $(RESULTS_DIR)/power_sources.toml
 	cp $(RESULTS_DIR)/power_sources.toml flow/engine/power_sources.toml
+
+# whole sign-off of the routed engine, which needs the walker's own run on the same GDS; the machine runs one at a time
+signoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
+	signoff run signoff/engine.toml -j $(NUM_CORES)
 
 clean:
 	rm -rf $(RESULTS_DIR)

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
 read_stage 3_1_stitch
+
+# a buffer on each input, ahead of the settings that would leave ports with delay and driver bare
+buffer_ports -inputs -buffer_cell [setting PORT_BUFFER BUFx2_ASAP7_75t_R]
 if {[setting LAYOUT_HOOK] ne "" && [file exists [setting LAYOUT_HOOK]]} { source [setting LAYOUT_HOOK] }
 check_constrained
 

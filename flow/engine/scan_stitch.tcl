@@ -9,15 +9,38 @@ set chains [setting SCAN_CHAINS 16]
 set band [ord::microns_to_dbu [setting SCAN_ORDER_BAND 10.0]]
 
 # top scan flops by clock, each list in a serpentine over vertical bands from east to west, so that
-# every run of clk flops ends toward the west strip, where the hclk flops and the scan outputs are
+# every run of clk flops ends toward the west strip, where the hclk flops and the scan outputs are;
+# the flops behind one clock gate stay together at their mean place, because a link between two
+# branches of the tree sees their skew and needs hold buffers
 proc serpentine {insts band} {
-    set keyed {}
+    set groups {}
     foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set column [expr {-($x / $band)}]
-        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+        set net [[$inst findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        set key [$inst getName]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} { set key [$net getName] }
+        dict lappend groups $key $inst
     }
-    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    set keyed {}
+    dict for {key members} $groups {
+        set x 0
+        set y 0
+        set sorted {}
+        foreach inst $members {
+            lassign [$inst getLocation] member_x member_y
+            incr x $member_x
+            incr y $member_y
+            lappend sorted [list $member_x $member_y $inst]
+        }
+        set x [expr {$x / [llength $members]}]
+        set y [expr {$y / [llength $members]}]
+        set column [expr {-($x / $band)}]
+        set members [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $sorted]] { lindex $entry 2 }]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $members]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered {*}[lindex $entry 2] }
+    return $ordered
 }
 
 set fabric {}
@@ -67,6 +90,7 @@ foreach chain $order {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set previous [$port getNet]
     $port disconnect
+    $previous rename "scan_link_$chain"
     set segment {}
     foreach {flops count} [list $core_flops [llength $core_flops] $fabric_flops [llength $fabric_flops]] {
         set first [expr {$index * $count / $chains}]

@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common checks.tcl]
+read_stage 5_route {slow fast}
+if {[setting LAYOUT_HOOK] ne "" && [file exists [setting LAYOUT_HOOK]]} { source [setting LAYOUT_HOOK] }
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] modes.tcl]
+read_modes {slow fast}
+
+set block [ord::get_db_block]
+set results [setting RESULTS_DIR]
+set rules [file join [setting PLATFORM_DIR] rcx_patterns.rules]
+proc extracted_slack {rules} {
+    set spef [setting RESULTS_DIR]/5_2_eco.spef
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    read_spef $spef
+    list [worst_slack -max] [worst_slack -min]
+}
+lassign [extracted_slack $rules] setup hold
+puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# rounds of repair on extracted wires; each reroutes only the nets that it touched
+set round 0
+while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0) && $round < [setting ECO_ROUNDS 3]} {
+    incr round
+    set before {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -hold -setup_margin [setting ECO_SETUP_MARGIN 0] -hold_margin [setting ECO_HOLD_MARGIN 2]
+    detailed_placement
+
+    # every net on a new, moved or resized cell is routed again
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [setting REPORTS_DIR]/eco_drc_$round.rpt \
+        -bottom_routing_layer [setting MIN_ROUTING_LAYER M2] -top_routing_layer [setting MAX_ROUTING_LAYER M7]
+    filler_placement [setting FILL_CELLS]
+    global_connect
+    check_placement -verbose
+    check_macros
+    check_supplies
+
+    # the database goes out before extraction, which drops the router's patches
+    stage_done 5_2_eco
+    lassign [extracted_slack $rules] setup hold
+    puts [format "eco: round %d rerouted %d nets, setup %.1f ps, hold %.1f ps" $round [dict size $touched] $setup $hold]
+}
+
+if {$round == 0} {
+    foreach suffix {odb def} {
+        file copy -force $results/5_route.$suffix $results/5_2_eco.$suffix
+        file mtime $results/5_2_eco.$suffix [clock seconds]
+    }
+}
+if {$setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0} {
+    puts [format "eco: %d rounds leave setup %.1f ps, hold %.1f ps" $round $setup $hold]
+}
