@@ -62,8 +62,9 @@ budget core 0.45 [get_ports pp_ready] [get_ports {pp_valid pp_data*}]
 budget fabric 0.50 [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}] \
     [get_ports {hreadyout hrdata* hresp}]
 
-# scan chain ends
-budget core 0.40 [get_ports scan_in*] [get_ports scan_out*]
+# scan chain ends; every chain ends in hclk registers, so scan_out is timed against hclk
+budget core 0.40 [get_ports scan_in*] {}
+budget fabric 0.40 {} [get_ports scan_out*]
 
 # rst_n is asserted asynchronously and enters the reset synchronizer, so it gets a bound in place of a budget
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
