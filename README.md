@@ -9,11 +9,12 @@ the AHB-Lite registers. The block is built in ASAP7 for 850 MHz at the SS corner
 `walker` partition (four 256x128 node macros and a 256x32 pair-stack macro each) and the
 `engine` top level.
 
-![Routed walker](doc/images/walker_routed.png)
+![Routed engine](doc/images/engine_routed.png)
 
-The routed walker partition (118.9 by 111.2 um), from the walker flow at commit e597868.
-The node macros stand in two facing pairs along the inner edge (bottom), the stack macro
-ends the row, and the logic band lies along the outer edge.
+The routed engine (544.3 by 272.2 um) from the engine flow at commit d1dcf12: eight walkers
+in two rows of four, the bottom row mirrored, the clock and fill trunk along the center
+channel, and the list mergers in the north and south channels and the east strip.
+The routed walker alone is in `doc/images/walker_routed.png`.
 
 ## Targets and results
 
@@ -22,26 +23,39 @@ Figures name the run that made them; runs are listed in `runs/runs.csv` and desc
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | walker: setup +125.6 ps, hold +9.5 ps (FF) | walker_signoff_5, e597868 |
-| Fabric clock | 2.5 ns | engine not yet routed | |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | walker: setup +125.6 ps, hold +9.5 ps; engine: setup +19.7 ps, hold +9.3 ps | walker_signoff_5 (e597868), engine_signoff_1 (d1dcf12) |
+| Fabric clock | 2.5 ns | met in the engine's run (setup and hold in every mode and corner) | engine_signoff_1 |
+| Shift mode at 100 MHz | 10 ns | walker +5,565 ps, engine +5,199 ps setup; hold as in func | both runs |
 | Walker clock insertion and skew | 300 ps, 40 ps | 182 to 206 ps, 21.5 ps | walker_signoff_5 |
-| Engine clock insertion and flat skew | 595 ps, 100 ps | engine not yet routed | |
-| Throughput | 8 tests per cycle (6.8 G tests/s) | 8.0000 tests per cycle with 16 contexts | engine bench, workload run, 4aa751f |
+| Engine clock insertion, flat | 595 ps | 523.5 ps at SS | flat_timing check on engine_signoff_1 |
+| Engine clock skew, flat | 100 ps | **123.1 ps at SS** (91.3 TT, 77.8 FF), open | flat_timing check |
+| Hold, flat across the hierarchy | 0 ps | **-25.5 ps at SS, -14.2 ps at FF**, open | flat_timing check |
+| Throughput | 8 tests per cycle (6.8 G tests/s) | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s | engine bench, workload run, 4aa751f |
 | Walker utilization | 56% within one point | 56.21% | walker_signoff_5 |
-| SLVT share | at most 28% of cells | walker 6.5% | walker_signoff_5 |
-| Static IR drop | 0.75% walker, 2.25% top | walker 0.22% | walker_signoff_5 |
+| SLVT share | at most 28% of cells | walker 7.1%, engine top 15.5%, whole engine 8.7% | targets check |
+| Static IR drop | 0.75% walker, 2.25% top | walker 0.22%, engine 2.15% | both runs |
 | Walker cells | 22,000 (estimate) | 19,667 at 16 contexts | walker_signoff_5 |
-| Top cells | 15,000 (estimate) | 11,065 before the merge buffer | engine trial synthesis |
-| Outline | 2:1, walkers in two rows of four | 2.0000:1 on the trial floorplan | engine floorplan trial |
-| Channels between walkers | at most 10 um | 9.94 to 9.99 um on the trial floorplan | engine floorplan trial |
-| Sign-off | SIGNOFF PASS at every level | walker: SIGNOFF PASS; engine: not yet run | walker_signoff_5 |
+| Top cells | 15,000 (estimate) | 21,067 synthesized, 3,968 of them the 64-entry particle buffer | engine_signoff_1 |
+| Outline | 2:1, walkers in two rows of four | 544.3 by 272.2 um, 2.0000:1 | targets check |
+| Channels between walkers | at most 10 um | 9.99 um at most | targets check |
+| Power at TT, workload window | (none) | walker 33.7 mW, engine 274.9 mW (270 of it in the SRAM macros, from their stated 3.5 and 1.0 mW) | both runs |
+| Sign-off | SIGNOFF PASS at every level | walker: SIGNOFF PASS; engine: FAIL, misses listed in `signoff/pending` | both runs |
+
+The SRAM macros have typical-only timing views and stated power, so every figure that
+touches them is an estimate.
 
 ## Status
 
-The walker is signed off: its whole sign-off run gave SIGNOFF PASS. The engine is not yet
-signed off: its layout and whole sign-off run are in progress, and the I/O ECO revision
-is in progress. The RTL is frozen at commit 4aa751f (Kasolite-DTT specification, RTL freeze).
-The design is therefore not yet signed off.
+The walker is signed off: its whole sign-off run gave SIGNOFF PASS on commit e597868
+with the bench of 1da8bb6. The engine is not signed off. Its first whole run passed every
+timing, layout, deck, power and IR check, and failed on unlisted zero bits, crossing
+entries, port buffers and the figure record. The zero bits and crossings are now listed
+and `scan_out` is timed against `hclk`, which the crossing, sdc, constrained and
+exception checks passed on their own; the port buffers need a new engine layout, and the
+engine has not had a second whole run. Flat timing across the hierarchy misses the
+100 ps skew target and hold by the figures above. Each open item stands in
+`signoff/pending`. The I/O ECO revision (eco/) is in progress and is not signed off.
+The RTL is frozen at commit 4aa751f (Kasolite-DTT specification, RTL freeze).
 
 ## Building and testing
 
