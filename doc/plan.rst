@@ -379,8 +379,9 @@ macro is taken at 3.5 mW and each 256x32 macro at 1.0 mW.
 Every register is a scan flop except the two flops of the core reset synchronizer. A
 walker has four chains, stitched by placement. The engine has sixteen chains, each two
 walker chains and a segment of top registers, the ``clk`` registers first and the
-``hclk`` registers last. In shift mode the ``hclk`` registers are clocked several hundred
-picoseconds before the ``clk`` registers, so a chain crosses from ``clk`` to ``hclk``
-registers once, at its end, and never back. Clock gates (ICG, test enable on
+``hclk`` registers last, so a chain crosses from ``clk`` to ``hclk`` registers once, at its
+end, and never back. The ``hclk`` tree is short, because it feeds only the west strip, and
+it is padded with SLVT buffers to the ``clk`` registers' insertion, so that the crossing
+at the end of each chain and the AHB outputs hold in shift mode at every corner. Clock gates (ICG, test enable on
 ``scan_en``) sit on the register groups that load under an enable. Cells are mapped to
 LVT and RVT, with SLVT allowed up to 28% of the cells.

@@ -166,3 +166,45 @@ nothing. The setup that is left is the scan inputs to the eastern walkers (``sca
 to ``u_walker_7``, -84.7 ps at SS after extraction), which run some 520 um from the west
 edge to the walkers' inner-edge pins with a 40% input budget counted from the registers'
 mean arrival of 501 ps.
+
+Sign-off
+--------
+
+The first whole ``signoff run signoff/engine.toml`` ran on that database on 4 cores in
+about 47 minutes, with the walker's own run at PASS on the same GDS. Every timing,
+layout and deck check passed, and four failed::
+
+    PASS  slack        39 of 39 items passed, 253 s
+    PASS  clocks       13 of 13 items passed, 574 s
+    PASS  ir           2 of 2 items passed, 736 s
+    PASS  drc          3 of 3 items passed, 2775 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  structure    4 of 6 items passed, 36 s
+    FAIL  crossings    1 of 2 items passed, 150 s
+    FAIL  electrical   12 of 13 items passed, 252 s
+            fail port_buffers: 17 ports meet logic with no buffer or pad between: fill_valid, haddr[10], haddr[11], haddr[2], haddr[3] and 12 more
+    ERROR record       0 of 1 items passed, 0 s
+
+Sign-off reads setup at +19.7 ps (SS) and hold at +9.3 ps (FF) where the layout's own timer
+read -87.8 ps and +4.3 ps. The drop is 2.15% against 2.25%, power 274.9 mW at TT (269.9 mW
+of it in the walkers' own runs), and the mean clock arrival 478.1 ps at SS with 44.3 ps of
+skew. DRC ran on 308 of 1,540 windows.
+
+The zero bits and the crossing entries were listed afterwards, and ``scan_out`` is budgeted
+against ``hclk``. A run of ``--only structure,crossings`` on the same database then passed
+the crossings and showed that the 38 unread inputs are the node's and root pair's zero
+bits and the AHB inputs that no register reads. The shift proof passed on the final
+netlist (39 endpoints).
+
+After the sign-off
+------------------
+
+The placement stage now buffers every input, as the walker's does. The flow with that
+change and the ``scan_out`` budget was run once to GDS in a scratch folder: it routed
+with no marker, and the repair stage ended at -139.1 ps (SS) and +3.3 ps, on
+``scan_in[15]`` to ``u_walker_7``, with the trunk padded to 284 ps once extracted (the
+placement estimate had it under 250 ps). That database was not signed off, and the one in
+``build/engine`` predates both changes.
+
+Not run or not checked here: flat timing across the hierarchy (run by the project's check),
+the engine's views against its layout, and a recorded run.
