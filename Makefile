@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/common/platform.mk
 include flow/common/stamp.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all synth synth-walker synth-engine walker-floorplan walker-place walker-picture walker-equiv \
         walker-early walker-cts walker-route walker-final walker-timing walker-gds walker-views walker-routed-picture walker-signoff \
@@ -62,3 +63,15 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 FORCE:
+
+# every level to GDS from a clean checkout, both revisions, then the whole sign-off of each
+# level one at a time and the project's own checks; a failure of one step does not hide the next
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory walker-signoff || status=1; \
+	$(MAKE) --no-print-directory engine-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-budgets || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status

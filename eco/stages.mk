@@ -1,0 +1,140 @@
+# ECO revision of the engine, from the base revision's final database
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON      ?= python3
+NUM_CORES   ?= 8
+export NUM_CORES
+
+include tools/tools.mk
+include flow/common/platform.mk
+include flow/common/stamp.mk
+include flow/engine/config.mk
+
+BASE_DIR     ?= build/engine
+WALKER_VIEWS ?= build/walker/views
+WALKER_LEF   ?= $(WALKER_VIEWS)/dtt_walker.lef
+WALKER_GDS   ?= build/walker/6_final.gds
+export RESULTS_DIR := build/engine_eco
+export REPORTS_DIR := $(RESULTS_DIR)/reports
+export LOG_DIR     := $(RESULTS_DIR)/logs
+export ECO_BASE    := $(BASE_DIR)
+export SDC_FILE    := eco/engine.sdc
+export SHIFT_SDC   := constraints/engine_shift.sdc
+export ADDITIONAL_LEFS   := $(ADDITIONAL_LEFS) $(WALKER_LEF)
+export SLOW_LIB_FILES    := $(SLOW_LIB_FILES) $(WALKER_VIEWS)/dtt_walker_slow.lib
+export TYPICAL_LIB_FILES := $(TYPICAL_LIB_FILES) $(WALKER_VIEWS)/dtt_walker_typical.lib
+export FAST_LIB_FILES    := $(FAST_LIB_FILES) $(WALKER_VIEWS)/dtt_walker_fast.lib
+export LAYOUT_HOOK
+
+# pins that move, and their place on the south edge: a pin every ten M5 tracks from 2 um short of the
+# south-east corner, so that the group stays beside the particle output register in that corner
+export ECO_PINS        = pp_valid pp_data* pp_ready
+export ECO_PIN_COUNT   = 66
+export ECO_PIN_LAYER   = M5
+export ECO_PIN_PITCH   = 0.48
+export ECO_PIN_CORNER  = 2.0
+
+# the revision's port budgets, in percent of the clk period, which the budget check holds the constraints to
+export ECO_FILL_INPUT_PCT = 50
+export ECO_PP_OUTPUT_PCT  = 55
+
+# repair of the port paths on extracted wires, and the share of the base's cells that it may change
+export PORT_REPAIR_ROUNDS = 3
+export PORT_SETUP_MARGIN  = 0
+export PORT_HOLD_MARGIN   = 2
+export ECO_CHANGE_LIMIT   = 3.0
+
+LAYOUT_VIEWS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+COMMON_TCL   := flow/common/setup.tcl flow/common/checks.tcl
+MODES        := flow/engine/modes.tcl $(SDC_FILE) constraints/engine.sdc $(SHIFT_SDC)
+STAMPS       := $(RESULTS_DIR)/stamps
+ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
+    PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE
+
+.PHONY: route final gds timing views budgets equiv frozen signoff FORCE
+
+# the ECO runs again whenever the bytes of the base database change
+ECO_INPUTS := $(BASE_DIR)/6_final.odb eco/layout.tcl eco/port_groups.tcl $(MODES) $(COMMON_TCL) $(LAYOUT_HOOK) \
+    flow/engine/config.mk
+$(STAMPS)/5_2_eco.sha: FORCE $(ECO_INPUTS)
+	$(call stamp,$(ECO_INPUTS) $(LAYOUT_VIEWS),$(ECO_SETTINGS))
+
+route: $(RESULTS_DIR)/5_2_eco.odb
+	@cat $(REPORTS_DIR)/eco_figures.txt $(REPORTS_DIR)/eco_ports.txt
+$(RESULTS_DIR)/5_2_eco.odb: $(STAMPS)/5_2_eco.sha
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(RUN_LAYOUT) eco/layout.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
+	@grep -h "^eco\|^macros\|^supplies" $(LOG_DIR)/5_2_eco.log || true
+
+# the base flow's last stage, on the ECO's database
+FINAL_INPUTS := $(RESULTS_DIR)/5_2_eco.odb flow/engine/final.tcl $(MODES) $(COMMON_TCL) $(LAYOUT_HOOK)
+$(STAMPS)/6_final.sha: FORCE $(FINAL_INPUTS)
+	$(call stamp,$(FINAL_INPUTS) $(LAYOUT_VIEWS),PHYSICAL_CELLS)
+
+final: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
+	@cat $(REPORTS_DIR)/final_figures.txt
+$(RESULTS_DIR)/6_final.odb: $(STAMPS)/6_final.sha
+	$(RUN_LAYOUT) flow/engine/final.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
+$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.odb
+
+# GDS merged with the walkers' own, as for the base
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(RESULTS_DIR)/6_final.gds
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(WALKER_GDS) flow/engine/merge_gds.py
+	$(KLAYOUT_PYTHON) flow/engine/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	    --block $(WALKER_GDS) --allow-empty 'fakeram.*' $(RESULTS_DIR)/6_final.def $@.new > $(LOG_DIR)/gds.log 2>&1 \
+	    || { cat $(LOG_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+	@cat $(LOG_DIR)/gds.log
+
+# timing by mode and corner with the base flow's report, and the port paths of both revisions side by side
+export FUNC_SDC := $(SDC_FILE)
+TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+timing: $(foreach run,$(TIMING_RUNS),$(REPORTS_DIR)/timing_$(run).txt) $(REPORTS_DIR)/ports_base.txt $(REPORTS_DIR)/ports_eco.txt
+	@for run in $(TIMING_RUNS); do echo "$$run: $$(tr '\n' ' ' < $(REPORTS_DIR)/timing_$$run.txt)"; done
+	@cat $(REPORTS_DIR)/ports_base.txt $(REPORTS_DIR)/ports_eco.txt
+$(REPORTS_DIR)/timing_%.txt: $(RESULTS_DIR)/6_final.odb flow/engine/timing_report.tcl $(MODES)
+	REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(RUN_LAYOUT) flow/engine/timing_report.tcl > $(LOG_DIR)/timing_$*.log 2>&1 || { tail -30 $(LOG_DIR)/timing_$*.log; exit 1; }
+
+# the base under its own constraints, and the ECO under the new ones
+$(REPORTS_DIR)/ports_base.txt: $(BASE_DIR)/6_final.odb eco/port_slack.tcl eco/port_groups.tcl $(MODES)
+	PORT_SLACK_DB=$(BASE_DIR)/6_final.odb PORT_SLACK_SPEF=$(BASE_DIR)/6_final.spef PORT_SLACK_LABEL=base \
+	SDC_FILE=constraints/engine.sdc PORT_SLACK_REPORT=$@ \
+	$(RUN_LAYOUT) eco/port_slack.tcl > $(LOG_DIR)/ports_base.log 2>&1 || { tail -30 $(LOG_DIR)/ports_base.log; exit 1; }
+$(REPORTS_DIR)/ports_eco.txt: $(RESULTS_DIR)/6_final.odb eco/port_slack.tcl eco/port_groups.tcl $(MODES)
+	PORT_SLACK_DB=$(RESULTS_DIR)/6_final.odb PORT_SLACK_SPEF=$(RESULTS_DIR)/6_final.spef PORT_SLACK_LABEL=eco \
+	PORT_SLACK_REPORT=$@ \
+	$(RUN_LAYOUT) eco/port_slack.tcl > $(LOG_DIR)/ports_eco.log 2>&1 || { tail -30 $(LOG_DIR)/ports_eco.log; exit 1; }
+
+# views of the ECO revision, one corner a session
+VIEWS_DIR := $(RESULTS_DIR)/views
+views: $(foreach corner,slow typical fast,$(VIEWS_DIR)/dtt_engine_$(corner).lib)
+$(VIEWS_DIR)/dtt_engine_%.lib: $(RESULTS_DIR)/6_final.odb flow/engine/views.tcl $(MODES)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(RUN_LAYOUT) flow/engine/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+
+# the budgets of the constraints against the revision's, which sign-off's own port limits do not hold
+BUDGET_SDC ?= $(SDC_FILE)
+budgets: $(RESULTS_DIR)/6_final.odb eco/budgets.tcl $(MODES)
+	BUDGET_DB=$(RESULTS_DIR)/6_final.odb SDC_FILE=$(BUDGET_SDC) $(RUN_LAYOUT) eco/budgets.tcl > $(LOG_DIR)/budgets.log 2>&1 \
+	    || { grep "^budget\|rror" $(LOG_DIR)/budgets.log; exit 1; }
+	@grep "^budget" $(LOG_DIR)/budgets.log
+
+# equivalence of the ECO's netlist with the frozen RTL and the base's synthesis netlist, and what the
+# ECO left as it was; both are sign-off's own checks, run alone
+equiv: $(RESULTS_DIR)/6_final.odb
+	signoff run signoff/engine_eco.toml -j $(NUM_CORES) --only equiv,rtl --out $(RESULTS_DIR)/equiv
+frozen: $(RESULTS_DIR)/6_final.odb
+	signoff run signoff/engine_eco.toml -j $(NUM_CORES) --only frozen --out $(RESULTS_DIR)/frozen
+
+# whole sign-off of the ECO revision; the machine runs one at a time
+signoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
+	signoff run signoff/engine_eco.toml -j $(NUM_CORES)
+
+FORCE:
+.DELETE_ON_ERROR:

@@ -1,0 +1,201 @@
+Engine, I/O ECO revision
+========================
+
+The ECO revision was built on 2026-12-23 from the base revision's final database
+(``build/engine/6_final.odb``, content hash ``6cadc8ed7a5b``), on 4 threads, with
+``make -f eco/stages.mk final``. These are the stages of ``make eco-final`` without its
+first step, which brings the base up to date, because the base flow's scripts were being
+changed in the same tree. The ECO stage takes about 35 seconds, and the final stage and
+the GDS merge another 20. The base flow's scripts and RTL are not changed by it, and
+``eco/`` holds no RTL or testbench patch, because the revision changes no function.
+
+Pins
+----
+
+The 66 particle-list pins left the south end of the east edge for the eastern half of the
+south edge. They keep their order along the die's edge: the southernmost pin of the east
+edge (``pp_data[53]``) is now the westernmost. Each stands on an M5 track, at least ten
+tracks (0.48 um) from the next and two tracks clear of the M5 supply straps, from
+x = 510.2 to 542.3 um. The base floorplan's blockage over the 66 free M4 tracks of the
+south channel was removed, and the router took those tracks for the new wires.
+
+The first placement put three pins one track from a VSS strap. The router then left three
+markers on M5 at the edge, two of spacing and one short, and extraction stopped on the
+short, so the script now keeps two tracks between a pin and any supply shape on M5.
+
+Repair
+------
+
+The new budgets give another 10% of the period (117.6 ps) to the logic outside the engine
+on both groups. The particle outputs then missed setup already on the base pins, and the
+longer wires to the south edge took another 17 ps. ``pp_ready``, whose budget did not
+change, went from +4.1 ps to -41.1 ps for the same reason. The worst particle output path
+ended in a ``BUFx2`` driving 27.7 fF of new wire::
+
+    load_slew20080/Y (BUFx2_ASAP7_75t_R)   cap 27.7  slew 225.6  delay 232.1
+    pp_data[10] (out)                      slack -69.3
+
+The fill inputs kept over 130 ps of setup slack and needed nothing.
+
+Repair may only size and buffer the combinational cells between the ports of the three
+groups and their registers (1,234 cells, 1,461 nets). Every other cell and net, the 786
+clock-tree cells among them, is held by ``dont_touch`` during repair and set free again
+before the database is written. The first repair call changed nothing, because its worst
+endpoint was a scan input of ``u_walker_7`` that it may not touch. The repair session now
+leaves those endpoints out (19 in the first round) by a false path that exists only in
+that session. Two rounds then closed the three groups. The cells that did not change were
+locked around legalization, and only nets on changed cells were routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack, ps, layout timer
+     - Base, base budgets
+     - Base, ECO budgets
+     - Pins moved
+     - ECO, round 2
+   * - fill inputs, setup SS
+     - 251.8
+     - 134.2
+     - 134.2
+     - 134.2
+   * - particle outputs, setup SS
+     - 63.8
+     - -53.8
+     - -70.8
+     - 1.8
+   * - ``pp_ready``, setup SS
+     - 4.1
+     - 4.1
+     - -41.1
+     - 1.9
+   * - fill inputs, hold FF
+     - 21.1
+     - 21.1
+     - 21.1
+     - 21.1
+   * - particle outputs, hold FF
+     - 29.2
+     - 29.2
+     - 17.9
+     - 24.6
+   * - ``pp_ready``, hold FF
+     - 24.2
+     - 24.2
+     - 33.2
+     - 31.1
+
+The layout timer reads port paths with the margin of the tool layer's sign-off aim
+(``tools/README.rst``), so its figures are well below sign-off's. Sign-off's own figures
+for the two revisions, each under its own budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack, ps, sign-off
+     - Base
+     - ECO
+   * - fill inputs, setup SS
+     - 314.4
+     - 196.8
+   * - particle outputs, setup SS
+     - 229.0
+     - 146.6
+   * - ``pp_ready``, setup SS
+     - 107.1
+     - 101.2
+   * - fill inputs, hold FF
+     - 28.1
+     - 28.0
+   * - particle outputs, hold FF
+     - 82.7
+     - 93.3
+   * - ``pp_ready``, hold FF
+     - 50.5
+     - 71.2
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Added
+     - Resized
+     - Moved
+     - Removed
+     - Changed
+     - Limit (3%)
+   * - engine
+     - 45,358
+     - 0
+     - 62
+     - 1
+     - 0
+     - 63 (0.14%)
+     - 1,360
+
+The walkers are not touched. Cells are counted without fill, decap, taps and the walkers.
+
+Sign-off's ``[frozen]`` figures count 62 resized and 16 moved cells, since a resized cell
+that legalization shifted counts in both, and 307 rerouted nets, the router's neighbours
+included. No clock cell changed, and the clock latencies at the registers and the walkers'
+pins are those of the base (481.3 to 510.4 ps and 227.2 to 231.4 ps at SS).
+
+Checks
+------
+
+- ``frozen`` passes with ``logic``, ``ports``, ``clock_tree``, ``outline``, ``pins`` and
+  ``pin_order`` kept. ``cc_data[128]`` is excepted with the particle pins, because its
+  neighbour on the east edge is now the corner. Its place is unchanged.
+- ``equiv`` and ``rtl`` pass, with ``scan_en`` at 0 and the scan outputs left out, as for
+  the base.
+- Sign-off's port limits do not hold the tighter budgets. The configuration names
+  ``fill_*`` at ``input_pct = [0, 50]`` and ``pp_*`` at ``output_pct = [0, 55]``, but the
+  ``sdc`` check also passed on the base constraints (40% and 45%), with the entries after
+  the locked ones, as ``input_ns`` and ``output_ns``, and in a file included first. The
+  budget check (``make eco-budgets``) stands in. It reads the constraints as the timer
+  holds them and passes on the ECO's (139 inputs at 50%, 65 outputs at 55%), and failed on
+  the base's, 204 ports under their budgets.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/engine_eco.toml`` took 47 minutes on 4 cores::
+
+    PASS  frozen       7 of 7 items passed, 103 s
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  rtl          6 of 6 items passed, 188 s
+    PASS  slack        39 of 39 items passed, 203 s
+    PASS  routing      6 of 6 items passed, 798 s
+    PASS  lvs          7 of 7 items passed, 308 s
+    PASS  drc          3 of 3 items passed, 2770 s
+    SIGNOFF FAIL engine-eco (not signed off): 27 passed; failed: structure, crossings, electrical, record; not applicable: antenna, rebuilt, faults
+
+The four failures were those of the base revision's own run on the same database. The
+base configuration then listed the zero bits of the records and the unread AHB inputs,
+gave each crossing its scheme and timed ``scan_out`` against ``hclk``. The ECO's
+configuration carries the same ``[[allow]]`` and ``[[crossing]]`` entries, and the ECO
+ran again on the new constraints, with the same DEF as before. A second run of the checks
+that these touch gave::
+
+    PASS  structure    7 of 7 items passed, 20 s
+    PASS  crossings    7 of 7 items passed, 42 s
+    FAIL  electrical   12 of 13 items passed, 176 s
+            fail port_buffers: 17 ports meet logic with no buffer or pad between: fill_valid, haddr[10], haddr[11], haddr[2], haddr[3] and 12 more
+    PASS  slack        39 of 39 items passed, 176 s
+    PASS  clocks       13 of 13 items passed, 395 s
+    PASS  sdc          21 of 21 items passed, 396 s
+    ERROR record       0 of 1 items passed, 0 s
+
+The port buffers and the figure record stand in ``signoff/pending`` under ``engine-eco``,
+as they do for the base. The base flow's placement now buffers every input, and the ECO
+reruns on that database when it comes. The setup slack of 19.7 ps and the hold slack of
+9.3 ps are the base's, on paths that the ECO does not touch. Power is 274.9 mW and the
+static drop 2.15%.
+
+Not checked: the ECO's views (``make eco-views``) are written, but nothing reads them yet.
+The DRC deck ran on 308 of the die's 1,540 windows, as sign-off samples them. The ECO has
+not run on a refreshed base database.
