@@ -98,5 +98,5 @@ Revisions
 Two revisions are delivered. The base revision keeps today's pin plan. The ECO revision,
 which waits for the chip owner's approval of the new chip floorplan, raises the node-fill
 input delay to 50% and the particle-list output delay to 55%, and moves the 66
-particle-list pins to the eastern half of the south edge. It is a script on the signed-off
-base database, with the clock tree frozen, and is proved equivalent to the frozen RTL.
+particle-list pins to the eastern half of the south edge. It is a script on the base database,
+with the clock tree frozen, and is proved equivalent to the frozen RTL.

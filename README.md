@@ -54,7 +54,17 @@ and `scan_out` is timed against `hclk`, which the crossing, sdc, constrained and
 exception checks passed on their own; the port buffers need a new engine layout, and the
 engine has not had a second whole run. Flat timing across the hierarchy misses the
 100 ps skew target and hold by the figures above. Each open item stands in
-`signoff/pending`. The I/O ECO revision (eco/) is in progress and is not signed off.
+`signoff/pending`.
+
+The I/O ECO revision (`eco/`, `make eco-signoff`) is a scripted stage on the base
+database: the 66 particle-list pins moved to the eastern half of the south edge, 63 of
+45,358 engine cells resized or moved (0.14% against 3%), no clock cell touched, the
+walkers unchanged. Its whole run (engine_eco_signoff_1) passed the frozen, equivalence,
+timing, layout, deck, power and IR checks, with the particle outputs at +146.6 ps and the
+fill inputs at +196.8 ps at SS under the new budgets, and failed the base's port-buffer
+and record items, so it is not signed off either. The sign-off command's sdc check holds
+the ECO's constraints to the locked 40% and 45% budgets and does not enforce the tighter
+50% and 55% ones; `make eco-budgets` stands in for that check.
 The RTL is frozen at commit 4aa751f (Kasolite-DTT specification, RTL freeze).
 
 ## Building and testing
