@@ -25,15 +25,15 @@ never committed.
    * - LEF abstract
      - ``build/engine/views/dtt_engine.lef``
      - ``build/walker/views/dtt_walker.lef``
-   * - Liberty, SS, TT and FF
-     - ``build/engine/views/dtt_engine_{SS,TT,FF}.lib``
-     - ``build/walker/views/dtt_walker_{SS,TT,FF}.lib``
+   * - Liberty, slow, typical and fast
+     - ``build/engine/views/dtt_engine_{slow,typical,fast}.lib``
+     - ``build/walker/views/dtt_walker_{slow,typical,fast}.lib``
    * - netlist
-     - ``build/engine/6_final.v``
-     - ``build/walker/6_final.v``
+     - ``build/engine/views/dtt_engine.v``
+     - ``build/walker/views/dtt_walker.v``
    * - SPEF
-     - ``build/engine/6_final.spef``
-     - ``build/walker/6_final.spef``
+     - ``build/engine/views/dtt_engine_{slow,typical,fast}.spef``
+     - ``build/walker/views/dtt_walker_{slow,typical,fast}.spef``
    * - SDC, by mode
      - ``constraints/engine.sdc``, ``constraints/engine_shift.sdc``
      - ``constraints/walker.sdc``, ``constraints/walker_shift.sdc``
