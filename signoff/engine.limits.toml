@@ -74,6 +74,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# outline at RTL freeze: two rows of four walkers with 10 um channels, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 149000
+
 [[goal]]
 figure = "pair_rate_to_plan"
 value = "bench_tests_per_cycle / (8 * min(bench_contexts, 11) / 11)"

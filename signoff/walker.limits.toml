@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: the macro row and the logic band at 56% utilization, within one point
+[[goal]]
+figure = "die_area_um2"
+min = 13130
+max = 13380
