@@ -72,6 +72,5 @@ signoff:
 	$(MAKE) --no-print-directory walker-signoff || status=1; \
 	$(MAKE) --no-print-directory engine-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-budgets || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status

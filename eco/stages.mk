@@ -35,10 +35,6 @@ export ECO_PIN_LAYER   = M5
 export ECO_PIN_PITCH   = 0.48
 export ECO_PIN_CORNER  = 2.0
 
-# the revision's port budgets, in percent of the clk period, which the budget check holds the constraints to
-export ECO_FILL_INPUT_PCT = 50
-export ECO_PP_OUTPUT_PCT  = 55
-
 # repair of the port paths on extracted wires, and the share of the base's cells that it may change
 export PORT_REPAIR_ROUNDS = 3
 export PORT_SETUP_MARGIN  = 0
@@ -52,7 +48,7 @@ STAMPS       := $(RESULTS_DIR)/stamps
 ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
     PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE
 
-.PHONY: route final gds timing views budgets equiv frozen signoff FORCE
+.PHONY: route final gds timing views equiv frozen signoff FORCE
 
 # the ECO runs again whenever the bytes of the base database change
 ECO_INPUTS := $(BASE_DIR)/6_final.odb eco/layout.tcl eco/port_groups.tcl $(MODES) $(COMMON_TCL) $(LAYOUT_HOOK) \
@@ -117,13 +113,6 @@ $(VIEWS_DIR)/dtt_engine_%.lib: $(RESULTS_DIR)/6_final.odb flow/engine/views.tcl 
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(RUN_LAYOUT) flow/engine/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
-
-# the budgets of the constraints against the revision's, which sign-off's own port limits do not hold
-BUDGET_SDC ?= $(SDC_FILE)
-budgets: $(RESULTS_DIR)/6_final.odb eco/budgets.tcl $(MODES)
-	BUDGET_DB=$(RESULTS_DIR)/6_final.odb SDC_FILE=$(BUDGET_SDC) $(RUN_LAYOUT) eco/budgets.tcl > $(LOG_DIR)/budgets.log 2>&1 \
-	    || { grep "^budget\|rror" $(LOG_DIR)/budgets.log; exit 1; }
-	@grep "^budget" $(LOG_DIR)/budgets.log
 
 # equivalence of the ECO's netlist with the frozen RTL and the base's synthesis netlist, and what the
 # ECO left as it was; both are sign-off's own checks, run alone

@@ -1,10 +1,11 @@
-include = ["signoff/engine.limits.toml", "flow/engine/power_sources.toml"]
+include = ["signoff/engine_eco.limits.toml", "flow/engine/power_sources.toml"]
 name = "engine-eco"
 design = "designs/engine.json"
 
 [vars]
 base = "build/engine"
 results = "build/engine_eco"
+func_sdc = "eco/engine.sdc"
 
 [files]
 synth = "build/synth/engine/dtt_engine.v"
@@ -13,7 +14,7 @@ gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["eco/engine.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
@@ -80,19 +81,6 @@ scheme = "qualified"
 from = ["u_fabric_link.request_bundle"]
 to = ["u_core_link.request"]
 reason = "held request bundle, loaded only while the handshake is idle and taken after the synchronized request rises"
-
-# the ECO revision's budgets, which the revised chip floorplan raises; the locked entries for these
-# ports bind first, so sign-off holds the constraints only to 40% and 45%, and make eco-budgets
-# checks them against these
-[[timing.port]]
-name = ["fill_*"]
-modes = ["func"]
-input_pct = [0, 50]
-
-[[timing.port]]
-name = ["pp_*"]
-modes = ["func"]
-output_pct = [0, 55]
 
 # the ECO starts from the signed-off base database; only the particle-list pins leave their places
 [frozen]
