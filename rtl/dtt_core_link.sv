@@ -75,6 +75,8 @@ module dtt_core_link #(
   always_ff @(posedge clk) begin
     if (rst_n && respond)
       assert (!ack) else $error("answer bundle loaded while the acknowledge is high");
+    if (rst_n && take)
+      assert (!ack) else $error("request taken while the acknowledge is high");
   end
 
 endmodule

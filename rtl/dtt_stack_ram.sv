@@ -16,4 +16,10 @@ module dtt_stack_ram (
     .ce_in   (enable)
   );
 
+  // the enable is read at the macro pin, so that a fault between here and the macro is seen
+  always_ff @(posedge clk) begin
+    if (!enable)
+      assert (!u_ram.ce_in) else $error("stack macro enabled with no access");
+  end
+
 endmodule
