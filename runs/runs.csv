@@ -12,3 +12,4 @@ engine_eco_final_1,2026-12-23,acd221d,engine,eco final,-87.8,-697.7,4.3,,0,6672.
 engine_eco_signoff_1,2026-12-23,acd221d,engine,eco signoff,19.7,0.0,9.3,0,0,6672.6,27 checks pass; structure crossings electrical and record fail as in the base; particle outputs 146.6 ps at SS
 engine_signoff_1,2026-12-23,d1dcf12,engine,signoff,19.7,0.0,9.3,0,0,6672.0,timing layout decks power and IR pass (IR 2.15%); structure crossings electrical and record fail; power 274.9 mW at TT
 engine_flat_1,2026-12-23,d1dcf12,engine,flat timing,88.5,0.0,-25.5,,,,flat across the hierarchy at SS; clk skew 123.1 ps and insertion 523.5 ps; FF hold -14.2 ps
+walker_signoff_6,2026-12-23,c78fd2e,walker,signoff,125.6,0.0,9.5,0,0,3874.5,rebuilt from a clean build folder with byte-identical results; RTL assertions added; signed off and recorded

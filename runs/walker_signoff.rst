@@ -133,6 +133,24 @@ within the 300 ps budget, and their largest slew at TT is 27.2 ps.
    * - static drop at TT
      - 0.22% (1.57 mV), against 0.75%
 
+Rebuild and second whole run
+----------------------------
+
+The walker was built again from a clean build folder with the committed scripts
+(``make walker-views walker-gds NUM_CORES=8``) after the engine's run of RTL assertions was
+added. The routed DEF, the final netlist and the slow and fast views came out byte-identical
+to the signed-through ones. The whole run on that database and the RTL with its assertions,
+``signoff run signoff/walker.toml -j 4 --record`` at commit c78fd2e, ended::
+
+    PASS  slack        36 of 36 items passed, 256 s
+    PASS  mutants      2 of 2 items passed, 1024 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS walker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures (setup +125.6 ps, hold +9.5 ps, 19,667 cells, 33.7 mW) equal the recorded row,
+so runs/signoff.csv did not change. The mutant draw was 27 of 30 over all modules and 16 of
+20 in control logic, as before.
+
 Runs between
 ------------
 
