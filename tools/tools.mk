@@ -12,6 +12,7 @@ RUN_SYNTH_REF = $(SYNTH_TOOL) ref --threads $(NUM_CORES)
 
 # layout
 LAYOUT_HOOK  := $(CURDIR)/tools/layout_hook.tcl
+ENGINE_LAYOUT_HOOK := $(CURDIR)/tools/engine_hook.tcl
 RUN_LAYOUT    = $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # the tree builder spends skew on timing unless bounded, and aims its slew at the register pins
