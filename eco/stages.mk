@@ -7,6 +7,7 @@ NUM_CORES   ?= 8
 export NUM_CORES
 
 include tools/tools.mk
+LAYOUT_HOOK := $(ENGINE_LAYOUT_HOOK)
 include flow/common/platform.mk
 include flow/common/stamp.mk
 include flow/engine/config.mk

@@ -9,6 +9,11 @@ proc draw_picture {} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/names" visible false
+    # a placement picture draws cells and macro outlines only, with no metal or pin shapes
+    if {[setting PICTURE_PLACED 0]} {
+        gui::set_display_controls "Layers/*" visible false
+        gui::set_display_controls "Misc/Instances/names" visible true
+    }
     save_image -resolution [setting PICTURE_RESOLUTION 0.1] [file normalize [setting PICTURE_PNG]]
 }
 gui::show draw_picture false

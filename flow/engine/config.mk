@@ -64,7 +64,8 @@ export CLOCK_TRUNK_BUFFER  = BUFx12f_ASAP7_75t_SL
 export CLOCK_PAD_BUFFER    = BUFx4_ASAP7_75t_SL
 export CLOCK_PAD_DELAY     = 25
 export CLOCK_REPEAT        = 150.0
-export WALKER_PIN_BUDGET   = 250
+# 595 ps of insertion less the walker's latest register (about 206 ps at SS)
+export WALKER_PIN_LIMIT    = 380
 export CLOCK_SKEW_LIMIT    = 60
 export HOLD_SLACK_MARGIN   = 3
 
@@ -72,6 +73,9 @@ export HOLD_SLACK_MARGIN   = 3
 export REPAIR_BUFFER_PERCENT = 40
 
 # routing, with fill placed before the detailed route
+# sign-off read slews up to 14% above the layout timer on the same nets (run engine_timing_6), so
+# repairs after global routing keep that much of each limit in hand
+export SLEW_MARGIN       = 15
 export ANTENNA_MARGIN    = 10
 export ROUTE_ITERATIONS  = 64
 export ROUTE_HOLD_MARGIN = 0
@@ -81,3 +85,6 @@ export FILL_CELLS        = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 D
 export ECO_ROUNDS       = 3
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 2
+# sign-off read 369 ps on a routed fanout net that this flow's timer put under the 320 ps limit
+# (run engine_timing_7)
+export ECO_MAX_SLEW     = 270

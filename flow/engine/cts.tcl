@@ -155,8 +155,7 @@ proc mean {values} {
     return [expr {$sum / max(1, [llength $values])}]
 }
 
-# a register tree is delayed at its root until its mean latency meets the target; a late tree is only
-# reported, since a slower trunk would break the walkers' pin budget
+# a register tree is delayed at its root until its mean latency meets the target
 proc pad_tree {clock target} {
     global block pads
     set net [[$block findBTerm $clock] getNet]
@@ -191,13 +190,13 @@ puts [format "clock: walker pins %.1f ps, walker insertion %.1f ps from its slow
 pad_tree clk [expr {[walker_latency] + $insertion}]
 
 # where the registers' tree comes later, the trunk is delayed below its root so that the walkers'
-# registers meet it, as far as the walkers' pin budget allows
-set pin_target [expr {min([setting WALKER_PIN_BUDGET 250], [mean [register_latencies clk]] - $insertion)}]
+# registers land on its mean; the limit keeps the walkers' latest register inside the insertion bar
+set pin_target [expr {min([setting WALKER_PIN_LIMIT], [mean [register_latencies clk]] - $insertion)}]
 set pad_delay [setting CLOCK_PAD_DELAY 25]
 for {set round 0} {$round < 6} {incr round} {
     set before [walker_latency]
     puts [format "clock: trunk round %d, walker pins %.1f ps, target %.1f" $round $before $pin_target]
-    set stages [expr {int(floor(($pin_target - $before) / $pad_delay))}]
+    set stages [expr {int(round(($pin_target - $before) / $pad_delay))}]
     if {$stages < 1} break
     set root_net [[[$block findInst clk_trunk_root] findITerm Y] getNet]
     set loads {}

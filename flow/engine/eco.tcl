@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
 read_modes {slow fast}
 
+# sign-off reads slews on long routed nets up to 15% above this timer, so the rounds hold a
+# tighter limit of their own
+if {[setting ECO_MAX_SLEW 0] > 0} { set_max_transition [setting ECO_MAX_SLEW] [current_design] }
+
 set block [ord::get_db_block]
 set results [setting RESULTS_DIR]
 set rules [file join [setting PLATFORM_DIR] rcx_patterns.rules]
@@ -16,18 +20,22 @@ proc extracted_slack {rules} {
     read_spef $spef
     list [worst_slack -max] [worst_slack -min]
 }
+proc electrical_misses {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
 lassign [extracted_slack $rules] setup hold
-puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew or load misses" $setup $hold [electrical_misses]]
 
 # rounds of repair on extracted wires; each reroutes only the nets that it touched
 set round 0
-while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0) && $round < [setting ECO_ROUNDS 3]} {
+while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0 || [electrical_misses]) && $round < [setting ECO_ROUNDS 3]} {
     incr round
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
 
     remove_fillers
     global_route -start_incremental
+    repair_design -slew_margin [setting SLEW_MARGIN 0]
     repair_timing -setup -hold -setup_margin [setting ECO_SETUP_MARGIN 0] -hold_margin [setting ECO_HOLD_MARGIN 2]
     detailed_placement
 
@@ -57,7 +65,8 @@ while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0) && $round < [setting
     # the database goes out before extraction, which drops the router's patches
     stage_done 5_2_eco
     lassign [extracted_slack $rules] setup hold
-    puts [format "eco: round %d rerouted %d nets, setup %.1f ps, hold %.1f ps" $round [dict size $touched] $setup $hold]
+    puts [format "eco: round %d rerouted %d nets, setup %.1f ps, hold %.1f ps, %d slew or load misses" $round \
+        [dict size $touched] $setup $hold [electrical_misses]]
 }
 
 if {$round == 0} {
@@ -66,6 +75,7 @@ if {$round == 0} {
         file mtime $results/5_2_eco.$suffix [clock seconds]
     }
 }
-if {$setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0} {
-    puts [format "eco: %d rounds leave setup %.1f ps, hold %.1f ps" $round $setup $hold]
+if {$setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0 || [electrical_misses]} {
+    puts [format "eco: %d rounds leave setup %.1f ps, hold %.1f ps, %d slew or load misses" $round $setup $hold \
+        [electrical_misses]]
 }

@@ -7,6 +7,7 @@ NUM_CORES   ?= 8
 export NUM_CORES
 
 include tools/tools.mk
+LAYOUT_HOOK := $(ENGINE_LAYOUT_HOOK)
 include flow/common/platform.mk
 include flow/common/stamp.mk
 include flow/engine/config.mk
@@ -61,11 +62,11 @@ $(eval $(call layout_stage,3_place,flow/engine/place.tcl,$(RESULTS_DIR)/3_1_stit
 MODES := flow/engine/modes.tcl constraints/engine_shift.sdc
 export SHIFT_SDC := constraints/engine_shift.sdc
 $(eval $(call layout_stage,4_cts,flow/engine/cts.tcl,$(RESULTS_DIR)/3_place.odb $(MODES) $(LAYOUT_HOOK),CLOCK_TREE_BUFFERS CLOCK_TRUNK_BUFFER \
-    CLOCK_PAD_BUFFER CLOCK_REPEAT CLOCK_PAD_DELAY WALKER_PIN_BUDGET CTS_ARGS HOLD_SLACK_MARGIN REPAIR_BUFFER_PERCENT))
+    CLOCK_PAD_BUFFER CLOCK_REPEAT CLOCK_PAD_DELAY WALKER_PIN_LIMIT CTS_ARGS HOLD_SLACK_MARGIN REPAIR_BUFFER_PERCENT))
 $(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.odb $(MODES) $(LAYOUT_HOOK),MIN_ROUTING_LAYER \
-    MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS))
+    MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS SLEW_MARGIN))
 $(eval $(call layout_stage,5_2_eco,flow/engine/eco.tcl,$(RESULTS_DIR)/5_route.odb $(MODES) $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
-    ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS))
+    ECO_HOLD_MARGIN ECO_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLEW_MARGIN))
 $(eval $(call layout_stage,6_final,flow/engine/final.tcl,$(RESULTS_DIR)/5_2_eco.odb $(MODES) $(LAYOUT_HOOK),PHYSICAL_CELLS))
 
 floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
@@ -123,7 +124,7 @@ $(RESULTS_DIR)/engine_route.png: $(RESULTS_DIR)/6_final.odb flow/common/picture.
 # picture of the placed engine
 picture: $(RESULTS_DIR)/engine_place.png
 $(RESULTS_DIR)/engine_place.png: $(RESULTS_DIR)/3_place.odb flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_PLACED=1 PICTURE_RESOLUTION=0.25 \
 	openroad -no_init -no_splash -exit flow/common/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 # placed design and settings against the floorplan and scan targets

@@ -17,7 +17,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -allow_conges
 estimate_parasitics -global_routing
 puts [format "global route: before repair setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin [setting SLEW_MARGIN 0]
 repair_timing -setup -hold -setup_margin [setting SETUP_SLACK_MARGIN 0] -hold_margin [setting ROUTE_HOLD_MARGIN 0]
 detailed_placement
 global_route -end_incremental

@@ -125,7 +125,7 @@ $(RESULTS_DIR)/walker_route.png: $(RESULTS_DIR)/6_final.odb flow/common/picture.
 # picture of the placed walker
 picture: $(RESULTS_DIR)/walker_place.png
 $(RESULTS_DIR)/walker_place.png: $(RESULTS_DIR)/3_place.odb flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_PLACED=1 PICTURE_RESOLUTION=0.05 \
 	openroad -no_init -no_splash -exit flow/common/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 # equivalence of the placed netlist with the RTL, scan held off and its outputs left out
