@@ -2,7 +2,8 @@ Kasolite-DTT design review
 ==========================
 
 The plan was reviewed against the statement of work before design started, by working
-concrete cases through it. A second reading of the plan added six cases (D1 to D6). Each
+concrete cases through it. A second reading of the plan added six cases (D1 to D6), and a
+reading of the clock balance after the first engine layout added three (C1 to C3). Each
 row gives the failing case, its severity, the fix that the specification now carries, and
 the testbench run or layout run that covers it. Runs are named as in the testbench's
 run table (tb/README.rst) and the run records in runs/.
@@ -129,3 +130,33 @@ run table (tb/README.rst) and the run records in runs/.
      - A register write is held on the bus until the core has taken the value; a batch
        whose first root pair is accepted after the write completes uses it
      - bench run ``config``
+   * - C1
+     - Delaying the trunk so that the walkers' registers meet the top's registers moves the
+       hold risk onto paths from top registers into the walkers, and the ECO can't repair
+       it, since it may touch no clock cell and only 3% of the instances
+     - medium
+     - The trunk pad follows the flat analysis at SS and FF, and hold across the walker
+       boundary is closed in both directions in the base revision by repair on the
+       walker's fast view, which is written in a session of its own without the port's
+       driving cell
+     - flat timing check at SS, TT and FF in both modes on the base revision
+       (runs/engine_closure.rst)
+   * - C2
+     - With ``hclk`` padded to the ``clk`` mean, the last hop of each chain, from a ``clk``
+       register to an ``hclk`` register, loses the head start that an early ``hclk`` tree
+       gave it in shift mode
+     - medium
+     - The pad stays, and the hop's hold is shown in shift mode at every corner; repair
+       sees it because the layout flow times the shift mode beside the functional one
+     - shift-mode hold at SS, TT and FF in sign-off and in the flat check; the scan shift
+       simulation of every chain
+   * - C3
+     - Padding the trunk does not close the worst setup path, ``scan_in[15]`` to
+       ``u_walker_7`` in functional mode, which counts from the top's mean and ran some
+       520 um from the west edge
+     - medium
+     - The flat analysis with ``scan_en`` held at 0 still times the path, because the timer
+       keeps the scan flop's checks on SI, so the path is real. Each chain now enters at
+       the top register nearest its scan input, and the long way to the walker starts at
+       that register with a whole period
+     - flat timing of the scan inputs in functional mode; engine sign-off

@@ -362,11 +362,14 @@ Clock, power, test and Vt
 -------------------------
 
 ``clk`` enters at the west edge and runs as a balanced trunk along the center channel to
-the eight walker clock pins at the middle of each inner edge, with the top's register
-tree padded to the walkers' internal insertion. The budgets are 300 ps of insertion
-inside the walker, 250 ps from the port to a walker pin, 595 ps from the port to any
-register, and 100 ps of skew measured flat, of which 40 ps is the walker's own. SRAM
-clock pins hang on the register tree. ``hclk`` feeds only the west strip.
+the eight walker clock pins at the middle of each inner edge. The top's register tree is
+built first. The trunk is then padded below its root with SLVT buffers, the Vt of the
+register tree, so that the walkers' registers land on the mean of the top's registers at
+SS. The bars are 595 ps from the port to any register and 100 ps of skew, both measured
+flat across the hierarchy at every corner, of which 40 ps is the walker's own. A walker
+pin may come at most 380 ps after the port, so that the walkers' latest register stays
+inside the insertion bar. SRAM clock pins hang on the register tree. ``hclk`` feeds only
+the west strip.
 
 The walker grid uses the M1 and M2 rails, M5 vertical and M6 horizontal straps, and M5
 straps across each macro's M4 supply pins; its supply pins are its M6 straps. The top
@@ -377,9 +380,10 @@ shared as 0.75% inside a walker and 2.25% at the top, since the two add. Each 25
 macro is taken at 3.5 mW and each 256x32 macro at 1.0 mW.
 
 Every register is a scan flop except the two flops of the core reset synchronizer. A
-walker has four chains, stitched by placement. The engine has sixteen chains, each two
-walker chains and a segment of top registers, the ``clk`` registers first and the
-``hclk`` registers last, so a chain crosses from ``clk`` to ``hclk`` registers once, at its
+walker has four chains, stitched by placement. The engine has sixteen chains, each a top
+register beside its scan input, two walker chains and a segment of top registers, so that
+the long way to a walker starts at a register and not at the port. In each segment the
+``clk`` registers come first and the ``hclk`` registers last, so a chain crosses from ``clk`` to ``hclk`` registers once, at its
 end, and never back. The ``hclk`` tree is short, because it feeds only the west strip, and
 it is padded with SLVT buffers to the ``clk`` registers' insertion, so that the crossing
 at the end of each chain and the AHB outputs hold in shift mode at every corner. Clock gates (ICG, test enable on
