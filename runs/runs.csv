@@ -13,3 +13,20 @@ engine_eco_signoff_1,2026-12-23,acd221d,engine,eco signoff,19.7,0.0,9.3,0,0,6672
 engine_signoff_1,2026-12-23,d1dcf12,engine,signoff,19.7,0.0,9.3,0,0,6672.0,timing layout decks power and IR pass (IR 2.15%); structure crossings electrical and record fail; power 274.9 mW at TT
 engine_flat_1,2026-12-23,d1dcf12,engine,flat timing,88.5,0.0,-25.5,,,,flat across the hierarchy at SS; clk skew 123.1 ps and insertion 523.5 ps; FF hold -14.2 ps
 walker_signoff_6,2026-12-23,c78fd2e,walker,signoff,125.6,0.0,9.5,0,0,3874.5,rebuilt from a clean build folder with byte-identical results; RTL assertions added; signed off and recorded
+engine_route_2,2026-12-23,ace07a3,engine,final,-176.2,-4334.9,3.4,,,6402.0,walker pin limit 380 ps and input buffers; scan_in[7] to u_walker_3 through 17 repeaters
+engine_route_3,2026-12-23,17b068a,engine,final,-19.2,-44.3,4.0,,,6617.9,chains enter at the top register nearest their scan input
+engine_timing_3,2026-12-23,17b068a,engine,signoff slack,111.3,0.0,9.9,,,6617.9,sign-off slack clocks electrical only; 2 slew misses on a net detoured over u_walker_6
+engine_flat_2,2026-12-23,17b068a,engine,flat timing,86.5,0.0,6.2,,,,flat check passes; clk skew 69.8 78.0 ps at SS FF
+engine_route_4,2026-12-23,17b068a,engine,final,-814.9,,4.1,,,,slew repair in the repair rounds; discarded
+engine_route_5,2026-12-23,c78fd2e,engine,final,-229.0,-1260.9,3.8,,,6230.1,noise cures off and trunk 30 ps earlier; repair rounds rerouted thousands of nets
+engine_timing_5,2026-12-23,c78fd2e,engine,signoff slack,96.0,0.0,8.1,,,6230.1,30 slew misses; cc_ready lost its input buffer
+engine_place_5b,2026-12-23,c78fd2e,engine,global route,,,,13.8% of die over,,,particle buffer registers held in the south-east; discarded
+engine_route_6,2026-12-23,c78fd2e,engine,final,112.1,0.0,7.6,11 tracks,,5517.3,crosstalk terms off and input buffers kept; no repair round
+engine_timing_6,2026-12-23,c78fd2e,engine,signoff slack,128.7,0.0,5.6,,,5517.3,8 slew misses at SS
+engine_flat_3,2026-12-23,c78fd2e,engine,flat timing,107.7,0.0,5.6,,,,flat check passes; clk skew 65.9 49.9 52.4 ps
+engine_route_7,2026-12-23,3b421eb,engine,final,105.8,0.0,6.6,,,5522.7,15% slew margin after global route
+engine_timing_7,2026-12-23,3b421eb,engine,signoff slack,,0.0,,,,5522.7,slack passes; 7 slew misses at SS unseen by the layout timer
+engine_route_8,2026-12-23,3b421eb,engine,final,103.5,0.0,5.9,,,,trunk aimed at the top registers' mean again
+engine_route_9,2026-12-23,6172a85,engine,final,81.8,0.0,7.9,11 tracks,,5481.2,repair rounds hold 270 ps of slew; one round of 244 nets
+engine_timing_9,2026-12-23,6172a85,engine,signoff slack,131.8,0.0,5.2,,,5481.2,slack clocks and electrical pass
+engine_flat_4,2026-12-23,6172a85,engine,flat timing,70.5,0.0,5.2,,,,flat check passes; clk skew 54.9 50.4 58.0 ps; insertion at most 480.4 ps
