@@ -14,7 +14,7 @@ include eco/eco.mk
 
 .PHONY: all synth synth-walker synth-engine walker-floorplan walker-place walker-picture walker-equiv \
         walker-early walker-cts walker-route walker-final walker-timing walker-gds walker-views walker-routed-picture walker-signoff \
-        ci-walker engine-floorplan engine-place engine-cts engine-route engine-final engine-picture engine-routed-picture \
+        ci-walker engine-floorplan engine-place engine-cts engine-route engine-final engine-gds engine-picture engine-routed-picture \
         engine-check engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff tool-versions \
         clean-walker FORCE
 all: walker-place
@@ -55,9 +55,14 @@ $(ENGINE_SYNTH)/dtt_engine.v: $(ENGINE_SYNTH)/synth.sha
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ENGINE_SYNTH) SYNTH_STAGES=$(ENGINE_SYNTH)/stages \
 	$(call RUN_SYNTH,$(ENGINE_SYNTH)/synth) > $(ENGINE_SYNTH)/synth.log 2>&1 || { tail -20 $(ENGINE_SYNTH)/synth.log; exit 1; }
 
-engine-floorplan engine-place engine-cts engine-route engine-final engine-picture engine-routed-picture engine-check \
+engine-floorplan engine-place engine-cts engine-route engine-final engine-gds engine-picture engine-routed-picture engine-check \
 engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff: synth-engine
 	$(MAKE) --no-print-directory -f flow/engine/engine.mk $(patsubst engine-%,%,$@)
+
+# hand-off views of the walker and of both engine revisions: GDS, abstract, netlist, and Liberty and
+# parasitics for each corner; the constraints of each mode are the committed ones
+.PHONY: views
+views: walker-views walker-gds engine-views engine-gds eco-views eco-gds
 
 tool-versions:
 	@$(TOOL_VERSIONS)
