@@ -147,7 +147,12 @@ class Case:
                       for index, node in enumerate(self.nodes)]
         self.root_words = [model.pack_root(*root) | root_noise.get(index, 0)
                            for index, root in enumerate(self.roots)]
-        self.result = model.walk(self.words, self.root_words, theta_inv2, p2p_threshold)
+        if overflow:
+            self.result = pool_walk(self.nodes, self.roots, theta_inv2, p2p_threshold)
+            self.free = model.walk(self.words, self.root_words, theta_inv2, p2p_threshold)
+        else:
+            self.result = model.walk(self.words, self.root_words, theta_inv2, p2p_threshold)
+            self.free = self.result
 
     @property
     def depth(self) -> int:
@@ -422,23 +427,102 @@ def chain_tree(levels: int) -> list[Node]:
     return nodes
 
 
-def case_overflow() -> Case:
-    levels = 150
-    nodes = chain_tree(levels)
-    case = Case("overflow", f"A chain of {levels} levels walked from (root, root) by several "
-                "contexts, deeper than the reserve covers, so that the pool is emptied.",
-                "none", nodes, [(0, 0)] * 4, overflow=True)
-    case.notes.append(f"Every walk needs {case.result.max_depth} stack entries, more than "
+def pool_walk(nodes: list[Node], roots, theta_inv2: int, p2p_threshold: int,
+              entries: int = POOL_ENTRIES + FLOP_ENTRIES) -> model.WalkResult:
+    """Walks that each have the pool of a walker to themselves.
+
+    A split that needs a stack entry while the walk already holds the given number of them is
+    retired as if its child range were done: the test counts, the split does not, and the next
+    pair comes from the top entry.
+    """
+    nodes = model._as_nodes(nodes)
+    result = model.WalkResult()
+    result.overflows = 0
+    for target, source, tag in roots:
+        stack = []
+        depth = 0
+        tests = 0
+        pair = (target, source)
+        while True:
+            a, b = nodes[pair[0]], nodes[pair[1]]
+            decision = model.decide(a, b, theta_inv2, p2p_threshold)
+            tests += 1
+            if decision["accept"]:
+                result.cc[model.pack_cc(pair[0], pair[1], tag)] += 1
+            elif decision["both_leaf"]:
+                result.pp[model.pack_pp(a.base, a.count, b.base, b.count, tag)] += 1
+                result.oversize += decision["oversize"]
+            else:
+                side = model.SOURCE if decision["split_source"] else model.TARGET
+                split, stay = (b, pair[0]) if side == model.SOURCE else (a, pair[1])
+                count = model.child_count(split.count)
+                if count > 1 and len(stack) == entries:
+                    result.overflows += 1
+                else:
+                    stack.append([side, stay, split.base % model.TREE_SIZE, count])
+                    result.splits += 1
+
+            if not stack:
+                break
+            entry = stack[-1]
+            side, stay, next_child = entry[0], entry[1], entry[2]
+            pair = (stay, next_child) if side == model.SOURCE else (next_child, stay)
+            entry[2] = (next_child + 1) % model.TREE_SIZE
+            entry[3] -= 1
+            if entry[3] == 0:
+                stack.pop()
+            depth = max(depth, len(stack))
+
+        result.tests += tests
+        result.roots_done += 1
+        result.depths.append(depth)
+        result.tests_per_walk.append(tests)
+    return result
+
+
+OVERFLOW_LEVELS = 150
+FILLER_LEVELS = 20
+
+# the context of each walker's chain walk, walker 0 first, in the two overflow cases
+OVERFLOW_CONTEXTS = {"overflow": [0, 3, 5, 8, 10, 13, 3, 15],
+                     "overflow_late": [9, 4, 6, 2, 11, 7, 12, 1]}
+
+
+def overflow_case(name: str) -> Case:
+    contexts = OVERFLOW_CONTEXTS[name]
+    nodes = chain_tree(OVERFLOW_LEVELS)
+    filler = len(nodes)
+    nodes += single_child_chain(FILLER_LEVELS, filler)
+    pairs = []
+    for rank in range(max(contexts) + 1):
+        for context in contexts:
+            pairs.append((0, 0) if rank == context else (filler, filler))
+    case = Case(name, f"A chain of {OVERFLOW_LEVELS} levels walked from (root, root) once in "
+                "every walker, behind short walks that need no stack entry, so that it runs "
+                "in a chosen context, takes the reserve when they end and empties the pool.",
+                "none", nodes, pairs, overflow=True)
+    case.notes.append(f"The chain walk needs {case.free.max_depth} stack entries, more than "
                       f"the {POOL_ENTRIES} pool and {FLOP_ENTRIES} flop entries of a "
-                      "context, so each one overflows whatever the schedule.")
-    case.notes.append("The lists and counts are those of the loss-free walk, with no "
-                      "overflow. After an overflow the lists are sub-multisets of these, the "
-                      "root pairs are exact, the overflow count is above zero and every "
-                      "other count can only be lower.")
+                      "context, so it overflows whatever the schedule.")
+    case.notes.append("Round-robin dispatch from walker 0 gives walker w pair 8r + w in round "
+                      "r, so the chain walk runs in context "
+                      f"{', '.join(map(str, contexts))} of walker 0 to 7 and is the only "
+                      "walk of its walker that uses the pool.")
+    case.notes.append(f"The short walks are a {FILLER_LEVELS}-level single-child chain from "
+                      f"node {filler}. The lists and counts are those of chain walks that "
+                      f"drop every push past {POOL_ENTRIES + FLOP_ENTRIES} entries.")
     return case
 
 
-def single_child_chain(levels: int) -> list[Node]:
+def case_overflow() -> Case:
+    return overflow_case("overflow")
+
+
+def case_overflow_late() -> Case:
+    return overflow_case("overflow_late")
+
+
+def single_child_chain(levels: int, first: int = 0) -> list[Node]:
     """Interior nodes with one child each, all at one center, and a leaf at the bottom.
 
     The radius shrinks by one FP16 code a level, so a walk from (root, root) splits target
@@ -446,7 +530,7 @@ def single_child_chain(levels: int) -> list[Node]:
     """
     center = UNIT // 2
     top = 0x3C00
-    nodes = [Node(center, center, center, radius=top - level, base=level + 1, count=1)
+    nodes = [Node(center, center, center, radius=top - level, base=first + level + 1, count=1)
              for level in range(levels)]
     nodes.append(Node(center, center, center, radius=top - levels, base=0, count=LEAF_SIZE,
                       leaf=True))
@@ -523,8 +607,8 @@ def case_childrange() -> Case:
 
 
 CASES = [case_workload, case_random, case_leafpairs, case_deep_diagonal, case_corner,
-         case_overflow, case_config_a, case_config_b, case_small, case_childrange,
-         case_boundary, case_counting]
+         case_overflow, case_overflow_late, case_config_a, case_config_b, case_small,
+         case_childrange, case_boundary, case_counting]
 
 
 # case files
@@ -537,7 +621,6 @@ def list_lines(records, digits: int) -> list[str]:
 def case_files(case: Case) -> dict[str, str]:
     result = case.result
     counters = result.counters
-    depths = result.depths
 
     files = {}
     files["tree.hex"] = [f"{word:032x}" for word in case.words]
@@ -548,7 +631,7 @@ def case_files(case: Case) -> dict[str, str]:
     files["roots.hex"] = roots
     files["config.hex"] = [f"{case.theta_inv2:04x}", f"{case.p2p_threshold:04x}"]
     counts = [len(case.roots), counters["cc"], counters["pp"], counters["tests"],
-              counters["splits"], counters["oversize"], 0]
+              counters["splits"], counters["oversize"], getattr(result, "overflows", 0)]
     files["counts.hex"] = [f"{value:012x}" for value in counts]
     files["cc.hex"] = list_lines(result.cc, 8)
     files["pp.hex"] = list_lines(result.pp, 16)
@@ -565,8 +648,10 @@ def case_files(case: Case) -> dict[str, str]:
     info.append(f"root pairs {counts[0]}, tests {counters['tests']}, splits "
                 f"{counters['splits']}, cell-cell records {counters['cc']}, particle "
                 f"records {counters['pp']}, oversize {counters['oversize']}")
-    deep = result.deep_walks()
-    info.append(f"stack depth: max {max(depths)} entries, {len(deep)} walks over "
+    if case.overflow:
+        info.append(f"overflows {counts[6]}")
+    deep = case.free.deep_walks()
+    info.append(f"stack depth: max {case.free.max_depth} entries, {len(deep)} walks over "
                 f"the {model.RESERVE_ENTRIES} entries of the reserve")
     info += case.notes
     files["info.txt"] = info
@@ -599,7 +684,7 @@ def main() -> int:
         print(f"{case.name:14} nodes {sum(node != Node() for node in case.nodes):3}  "
               f"roots {counters['roots']:3}  tests {counters['tests']:6}  "
               f"cc {counters['cc']:6}  pp {counters['pp']:5}  "
-              f"depth {case.depth:3}  stack {case.result.max_depth:3}")
+              f"depth {case.depth:3}  stack {case.free.max_depth:3}")
     return 0
 
 

@@ -350,6 +350,27 @@ def test_stack_depth_flags():
     assert model.walk(corner, pairs).max_depth <= model.RESERVE_ENTRIES
 
 
+def test_pool_walk_drops_pushes_past_the_pool():
+    chain = make_cases.chain_tree(150)
+    free = model.walk(chain, [(0, 0, 1)])
+    roomy = make_cases.pool_walk(chain, [(0, 0, 1)], model.DEFAULT_THETA_INV2,
+                                 model.DEFAULT_P2P_THRESHOLD, entries=1000)
+    assert (roomy.cc, roomy.pp, roomy.counters) == (free.cc, free.pp, free.counters)
+    assert roomy.overflows == 0
+
+    bounded = make_cases.pool_walk(chain, [(0, 0, 1)], model.DEFAULT_THETA_INV2,
+                                   model.DEFAULT_P2P_THRESHOLD)
+    assert bounded.overflows > 0 and bounded.max_depth == 256 + 2
+    assert not bounded.cc - free.cc and not bounded.pp - free.pp
+    assert bounded.tests < free.tests and bounded.roots_done == 1
+
+    # a walk within the pool loses nothing
+    diagonal = make_cases.diagonal_tree(12)
+    within = make_cases.pool_walk(diagonal, [(0, 0, 1)], model.DEFAULT_THETA_INV2,
+                                  model.DEFAULT_P2P_THRESHOLD)
+    assert within.overflows == 0 and within.counters == model.walk(diagonal, [(0, 0, 1)]).counters
+
+
 # committed cases
 
 def case_names():
@@ -387,4 +408,5 @@ def test_case_files_are_consistent(name):
     info = (folder / "info.txt").read_text()
     assert "make_cases.py" in info
     overflow = "overflow expected" in info.splitlines()
-    assert overflow == (name == "overflow")
+    assert overflow == name.startswith("overflow")
+    assert overflow == (counts[6] > 0)

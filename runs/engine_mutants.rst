@@ -93,3 +93,169 @@ the context table's spill and overflow terms. The walker's own check
 (``signoff run signoff/walker.toml --only lock,design,bench,mutants -j 4``) gives the same draw
 and verdicts as before, 27 of 30 (90%) and 16 of 20 (80%). Its draw holds the stack macro's
 ``ce_in`` stuck at 0, which the deep run catches, and not stuck at 1. Both checks passed.
+
+Pool and reset survivors
+------------------------
+
+Nine survivors were left after the assertions: mutants 93 and 106 of the control draw in the
+engine check, and mutants 2, 15, 25, 90, 92, 93 and 100 of the walker's check, which puts its
+mutants into walker 0 of the engine testbench. Five of them act only when a walk that holds
+the reserve fills the pool of the walker with the mutant, four of those only in one context,
+and new overflow tests catch them. The old overflow case sent four chain walks, which went to
+walkers 0 to 3 in context 0, and its lists and counters were only checked against loss-free
+bounds, so a walk that lost other pairs than the specification says still passed. The other
+four survivors cannot be shown at the ports, or not within the bench's time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Effect
+     - Answer
+   * - 93 (engine)
+     - ``empty`` stuck at 1 in the holder term of ``spill_side``, context 12 of walker 6
+     - a spill by the reserve holder lowers its pool depth, so its refills go wrong
+     - overflow_late runs walker 6's chain walk in context 12
+   * - 106 (engine)
+     - ``empty`` stuck at 0 in the overflow term, context 3 of walker 6
+     - the holder never overflows, and descends with no spill, losing its older flop entry
+     - overflow runs walker 6's chain walk in context 3
+   * - 15 (walker)
+     - ``d_holder[0]`` stuck at 0 in the overflow term
+     - as 106, in context 0
+     - overflow runs walker 0's chain walk in context 0
+   * - 25 (walker)
+     - bit 7 of the free count stuck at 0
+     - after the first spill the pool counts 128 entries fewer and runs empty at 128 entries
+     - both overflow cases, compared exactly
+   * - 93 (walker)
+     - ``d_holder[c] && pool_empty`` stuck at 0 in ``hold_pair``, context 9
+     - an overflow in context 9 also marks its pair as kept, so the next test is taken as a
+       repeat and not counted
+     - overflow_late runs walker 0's chain walk in context 9
+   * - 100 (walker)
+     - no reset of ``test_stages``, the valid bits of stages Q1 to C
+     - none after a legal reset, see below
+     - none, see below
+   * - 2 (walker)
+     - ``pp_space`` bound 12 instead of 14
+     - the walker keeps room for two more particle records than it needs
+     - none, see below
+   * - 90 (walker)
+     - ``fill_pending`` reset to 1
+     - the fill register is written to its node in every reset cycle and the one after
+     - none, see below
+   * - 92 (walker)
+     - ``above_reserve`` set by every release of an entry
+     - after a refill, one push of a context without the reserve may take a reserve entry
+     - none, see below
+
+The context of mutant 106 is not named in the check's list. It was found by running the
+check's own bench for mutant 106 with the chain walk of walker 6 in each context in turn, and
+only context 3 failed.
+
+Overflow cases
+~~~~~~~~~~~~~~
+
+The overflow and overflow_late cases each send one 150-level chain walk per walker, behind
+20-level single-child walks that need no stack entry, in rounds of eight pairs. Round-robin
+dispatch from walker 0 gives walker w pair 8r + w of round r, and a root pair takes the lowest
+free context, so the chain walk of each walker runs in a chosen context. The short walks end
+within a few hundred cycles and the reserve then passes to the chain walk, which has the pool
+to itself. The specification then fixes its results: every push is dropped while the walk
+holds 256 pool and 2 flop entries, so the generator models the walk with a stack of 258
+entries, and the lists and all seven counters are compared exactly. The chain walks run in
+these contexts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Walkers 0 to 7
+   * - overflow
+     - 0, 3, 5, 8, 10, 13, 3, 15
+   * - overflow_late
+     - 9, 4, 6, 2, 11, 7, 12, 1
+
+The model of the dropped pushes gives 3 overflows, 1,803 tests, 512 cell-cell and 387 particle
+records for a chain walk, which is what the old case's four walks showed in the engine. The
+cases rely on the round-robin order, which the interface document leaves free, and that is
+noted under the testbench's limits.
+
+Core reset at full issue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core_reset run's resets came while walker 0 held few pairs. The run now also walks the
+counting case until every context of every walker is active, slows ``clk`` to 4.3 ns, so that
+the minimum reset is four ``clk`` cycles, pulses the core reset and then runs the leafpairs
+case. A copy of the RTL without the reset of ``valid_m``, ``valid_s`` and ``test_stages``
+fails it, because pairs in flight reach stage D after the reset, give a particle record before
+any root pair and take ``in_flight`` below zero. Mutant 100 still passes, as explained below.
+
+Survivors that the ports cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 2 changes only how early walker 0 stops issuing while its particle queue fills. Records,
+their order in each lane and the counters do not change. With the particle port free, the
+queue empties as fast as it fills and the bound is seldom reached. A trial batch gave walker 0
+16 walks of 73 tests, 64 of them particle pairs, and the other walkers one test each, and it
+took 1,301 cycles with the mutant and 1,298 without. Under back-pressure the walker stalls
+either way, and the interface document sets no queue depth.
+
+Mutant 90 writes the walker's fill register to its node during a reset. The register holds
+the last beat that reached the walker, which the macros already hold. The top's fill stages
+are cleared at the first ``clk`` edge of a core reset and the walker's registers at the
+fourth, so that beat has been written by then. Before the first beat the register and the node
+memories are both undefined, and a walk over a node that no load has written reads undefined
+data with or without the mutant.
+
+Mutant 100 removes the reset of ``test_stages`` alone, since Yosys keeps one reset per
+register, and ``valid_s`` is still cleared. A minimum core reset holds the walker's registers
+in reset for six ``clk`` edges, and every edge shifts a zero from ``valid_s`` into the five
+stages, so they are empty when the reset ends. A copy of the RTL with this change passes the
+core reset at full issue. No reset that the interface document allows leaves a pair in flight.
+
+Mutant 92 lets a context without the reserve push into it once after every refill. Loss
+follows only when the holder then needs more entries than are left, which takes many walks
+near the reserve's depth in one walker and a holder walk that goes down to that depth twice.
+A case of 128 walks over two 23-level spines did this, but the pool then serves one deep walk
+at a time, and the batch needed more than 25,000 cycles for 40 of its 128 walks, far beyond
+the bench's time. Otherwise the mutant only changes the schedule. A trial of the corner case
+with every pair sent twice ended 1,148 cycles earlier with it and gave the same lists.
+
+Each answer was first tried on a scratch copy of the RTL with the mutant in the named walker
+only, built with ``--no-assert`` as the mutant check leaves assertions out. Each of mutants 93
+and 106 of the engine and 15, 25 and 93 of the walker failed the overflow run, and the correct
+RTL passed all twelve runs in 30.5 s, run one after another.
+
+Results
+~~~~~~~
+
+Both checks were run again with the same draws::
+
+    signoff run signoff/engine.toml --only lock,design,bench,mutants -j 4
+    signoff run signoff/walker.toml --only lock,design,bench,mutants -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and draw
+     - Before
+     - After
+   * - engine, all modules
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+   * - engine, control logic
+     - 18 of 20 (90%)
+     - 20 of 20 (100%)
+   * - walker, all modules
+     - 27 of 30 (90%)
+     - 29 of 30 (97%)
+   * - walker, control logic
+     - 16 of 20 (80%)
+     - 17 of 20 (85%)
+
+The engine's survivors are now mutants 0, 18 and 20, which the sections above explain. The
+walker's are mutants 2, 90, 92 and 100. The bench step of the checks took 54 s for the engine
+and 66 s for the walker, with the build, and both checks passed.

@@ -967,7 +967,7 @@ module dtt_engine_tb;
       expected[CNT_ROOTS] = case_counts[0];
     endfunction
 
-    task check_counters(string label, bit overflow_case);
+    task check_counters(string label);
       logic [47:0] values [7];
       logic [47:0] expected [7];
       read_counters(values);
@@ -975,19 +975,9 @@ module dtt_engine_tb;
       if (values[CNT_CC] != 48'(got_cc_total) || values[CNT_PP] != 48'(got_pp_total))
         fail($sformatf("%s: CC_RECORDS %0d and PP_RECORDS %0d, but %0d and %0d records came out",
                        label, values[CNT_CC], values[CNT_PP], got_cc_total, got_pp_total));
-      if (overflow_case) begin
-        if (values[CNT_OVERFLOWS] == 0)
-          fail($sformatf("%s: OVERFLOWS is 0", label));
-        for (int index = 0; index < CNT_OVERFLOWS; index++)
-          if (values[index] > expected[index])
-            fail($sformatf("%s: counter %0d is %0d, over the loss-free %0d", label, index, values[index], expected[index]));
-        if (values[CNT_ROOTS] != expected[CNT_ROOTS])
-          fail($sformatf("%s: ROOTS_DONE %0d, expected %0d", label, values[CNT_ROOTS], expected[CNT_ROOTS]));
-      end else begin
-        for (int index = 0; index < 7; index++)
-          if (values[index] != expected[index])
-            fail($sformatf("%s: counter %0d is %0d, case %s expects %0d", label, index, values[index], case_name, expected[index]));
-      end
+      for (int index = 0; index < 7; index++)
+        if (values[index] != expected[index])
+          fail($sformatf("%s: counter %0d is %0d, case %s expects %0d", label, index, values[index], case_name, expected[index]));
       $display("%s: counters tests %0d cc %0d pp %0d splits %0d oversize %0d overflows %0d roots %0d",
                label, values[0], values[1], values[2], values[3], values[4], values[5], values[6]);
     endtask
@@ -1002,7 +992,7 @@ module dtt_engine_tb;
       wait_batch_end(case_root_count, limit, label);
       wait_roots_sent(10);
       check_lists(label, 1'b0);
-      check_counters(label, 1'b0);
+      check_counters(label);
     endtask
 
     task run_batch(string label, int gap_max, bit junk, int limit);
@@ -1501,6 +1491,7 @@ module dtt_engine_tb;
       AhbTransfer transfers[$];
       AhbTransfer transfer;
       logic [31:0] theta_now;
+      real nominal;
       prepare_case("leafpairs", 1'b0);
       if (config_is_default())
         fatal("case leafpairs uses the default configuration");
@@ -1590,6 +1581,25 @@ module dtt_engine_tb;
         main_clk(1);
       queue_roots(0, case_root_count, 0, 1'b0, 0);
       finish_batch("core_reset: pairs offered after root_ready rises", 4000);
+
+      // every walker issues in every cycle when the reset comes, and clk runs slower than hclk so
+      // that the minimum reset is four clk cycles, fewer than a pair takes from issue to decision
+      prepare_case("counting", 1'b0);
+      start_batch(0, 1'b0);
+      while (roots_accepted < WALKERS * contexts)
+        main_clk(1);
+      main_clk(100);
+      nominal = clk_period;
+      clk_period = 4.3;
+      main_clk(2);
+      pulse_core_reset(4, 3);
+      root_flush = 1'b1;
+      main_clk(2);
+      clk_period = nominal;
+      check_lists("core_reset: records before a reset at full issue", 1'b1);
+      wait_fill_ready(400, "core_reset: configuration after a reset at full issue");
+      prepare_case("leafpairs", 1'b0);
+      run_batch("core_reset: batch after a reset at full issue", 0, 1'b0, 4000);
     endtask
 
     task run_fabric_reset();
@@ -1844,12 +1854,15 @@ module dtt_engine_tb;
 
     task run_overflow();
       logic [47:0] values [7];
+      // both cases place their chain walks by walker, so they run first, while the round-robin
+      // dispatch starts at walker 0, as it does after a reset and after whole rounds of eight pairs
       prepare_case("overflow", 1'b0);
-      start_batch(0, 1'b0);
-      wait_batch_end(case_root_count, 50000, "overflow");
-      check_lists("overflow", 1'b1);
-      check_counters("overflow", 1'b1);
+      run_batch("overflow", 0, 1'b0, 50000);
       expect_status(ST_CONFIGURED | ST_LOADED | ST_BATCH_END | ST_OVERFLOW, 32'h3f, "overflow: after the batch");
+
+      prepare_case("overflow_late", 1'b0);
+      run_batch("overflow: later contexts", 0, 1'b0, 50000);
+      expect_status(ST_CONFIGURED | ST_LOADED | ST_BATCH_END | ST_OVERFLOW, 32'h3f, "overflow: later contexts");
       ahb_write(REG_CTRL, 32'h2);
       expect_status(ST_CONFIGURED | ST_LOADED | ST_BATCH_END, 32'h3f, "overflow: after CLEAR_OVERFLOW");
       read_counter(CNT_OVERFLOWS, values[0]);
@@ -1968,7 +1981,7 @@ module dtt_engine_tb;
         "workload": watchdog_ns = 100000;
         "config": watchdog_ns = 40000;
         "resets": watchdog_ns = 60000;
-        "overflow": watchdog_ns = 80000;
+        "overflow": watchdog_ns = 120000;
         default: watchdog_ns = 40000;
       endcase
       fork
