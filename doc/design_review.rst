@@ -156,7 +156,8 @@ run table (tb/README.rst) and the run records in runs/.
        520 um from the west edge
      - medium
      - The flat analysis with ``scan_en`` held at 0 still times the path, because the timer
-       keeps the scan flop's checks on SI, so the path is real. Each chain now enters at
-       the top register nearest its scan input, and the long way to the walker starts at
-       that register with a whole period
+       keeps the scan flop's checks on SI, so the path is real. It is met by repeaters once
+       the layout no longer over-buffers long nets. A top register at the head of each chain
+       was tried and dropped, since it changes the walkers' scan inputs with ``scan_en`` at 0
+       and fails the equivalence checks
      - flat timing of the scan inputs in functional mode; engine sign-off

@@ -380,10 +380,10 @@ shared as 0.75% inside a walker and 2.25% at the top, since the two add. Each 25
 macro is taken at 3.5 mW and each 256x32 macro at 1.0 mW.
 
 Every register is a scan flop except the two flops of the core reset synchronizer. A
-walker has four chains, stitched by placement. The engine has sixteen chains, each a top
-register beside its scan input, two walker chains and a segment of top registers, so that
-the long way to a walker starts at a register and not at the port. In each segment the
-``clk`` registers come first and the ``hclk`` registers last, so a chain crosses from ``clk`` to ``hclk`` registers once, at its
+walker has four chains, stitched by placement. The engine has sixteen chains, each two
+walker chains and a segment of top registers. A chain's scan input feeds its walker
+directly, because the walker's pins must match the RTL with ``scan_en`` at 0. In each
+segment the ``clk`` registers come first and the ``hclk`` registers last, so a chain crosses from ``clk`` to ``hclk`` registers once, at its
 end, and never back. The ``hclk`` tree is short, because it feeds only the west strip, and
 it is padded with SLVT buffers to the ``clk`` registers' insertion, so that the crossing
 at the end of each chain and the AHB outputs hold in shift mode at every corner. Clock gates (ICG, test enable on

@@ -48,7 +48,8 @@ export SCAN_NOT_LAST   = *sync.stage1*
 # placement; at 0.55 the last particle merge stage crowded the center channel past what the router could clear
 export PORT_BUFFER         = BUFx2_ASAP7_75t_R
 export PLACE_DENSITY       = 0.35
-export PLACE_SEED          = 1
+# with seed 1 the detailed router stayed at 219 M7 shorts from iteration 4 on (run engine_route_10)
+export PLACE_SEED          = 2
 export PLACE_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN  = 0
 export PHYSICAL_CELLS      = TAPCELL* FILLER* DECAP*

@@ -64,45 +64,6 @@ proc output_net {block inst} {
     return $net
 }
 
-# each chain enters at the clk flop nearest its input port, so that the long way to a walker in the
-# east starts at a register and not inside the port's budget; no synchronizer stage leads
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    if {$port eq "NULL"} { error "no port scan_in\[$chain\]" }
-    set port_box [$port getBBox]
-    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach inst $core_flops {
-        set excluded 0
-        foreach pattern [setting SCAN_NOT_LAST] {
-            if {[string match $pattern [$inst getName]]} { set excluded 1 }
-        }
-        if {$excluded} continue
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    set index [lsearch -exact $core_flops $best]
-    set core_flops [lreplace $core_flops $index $index]
-    set net [$port getNet]
-    set walker_pins {}
-    foreach pin [$net getITerms] {
-        if {[[[$pin getInst] getMaster] isBlock]} { lappend walker_pins $pin }
-    }
-    if {[llength $walker_pins] != 1} { error "scan_in\[$chain\] reaches [llength $walker_pins] walker pins, not 1" }
-    set walker_pin [lindex $walker_pins 0]
-    $walker_pin disconnect
-    set pin [$best findITerm SI]
-    if {[$pin getNet] ne "NULL"} { $pin disconnect }
-    $pin connect $net
-    $walker_pin connect [output_net $block $best]
-    puts [format "scan chain %d: enters at %s, %.1f um from its port" $chain [$best getName] [ord::dbu_to_microns $best_distance]]
-}
 set core_flops [serpentine $core_flops $band]
 set fabric_flops [serpentine $fabric_flops $band]
 puts "scan: [llength $core_flops] clk and [llength $fabric_flops] hclk flops at the top"
