@@ -20,8 +20,24 @@ proc extracted_slack {rules} {
     read_spef $spef
     list [worst_slack -max] [worst_slack -min]
 }
+# the modes hold scan_en constant (0 in func, 1 in shift), and the timer gives a constant net no
+# slew, so its tree is counted and repaired with the port free; sign-off reads every net's slew
+proc scan_enable {free} {
+    foreach mode {func shift} value {0 1} {
+        set_mode $mode
+        if {$free} {
+            unset_case_analysis [get_ports scan_en]
+        } else {
+            set_case_analysis $value [get_ports scan_en]
+        }
+    }
+    set_mode func
+}
 proc electrical_misses {} {
-    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    scan_enable 1
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    scan_enable 0
+    return $misses
 }
 lassign [extracted_slack $rules] setup hold
 puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew or load misses" $setup $hold [electrical_misses]]
@@ -35,7 +51,9 @@ while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0 || [electrical_misses
 
     remove_fillers
     global_route -start_incremental
+    scan_enable 1
     repair_design -slew_margin [setting SLEW_MARGIN 0]
+    scan_enable 0
     repair_timing -setup -hold -setup_margin [setting ECO_SETUP_MARGIN 0] -hold_margin [setting ECO_HOLD_MARGIN 2]
     detailed_placement
 
