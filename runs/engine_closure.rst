@@ -62,6 +62,21 @@ the third on, by ``signoff run signoff/engine.toml --only slack,clocks,electrica
      - +81.8 / +7.9
      - +131.8 / +5.2
      - slack, clocks and electrical pass; flat passes (engine_flat_4)
+   * - engine_route_10
+     - scan inputs feed the walkers directly again
+     - not finished
+     - not run
+     - detailed router stuck at 219 M7 shorts from iteration 4 on; stopped
+   * - engine_route_11
+     - placement seed 2
+     - +61.4 / +7.7
+     - +58.0 / +7.2 after engine_route_12
+     - routed clean; equiv and rtl pass; 28 slew misses on the scan-enable tree
+   * - engine_route_12
+     - scan-enable tree free in the repair rounds
+     - +61.6 / +7.7
+     - +58.0 / +7.2
+     - slack, electrical and equiv pass; the database of the whole run
 
 Clock balance
 -------------
@@ -117,8 +132,22 @@ engine_route_2 missed setup by 176 ps on ``scan_in[7]`` to ``u_walker_3``: the p
 west edge, the walker's scan input 520 um away at the east end, and the path had 40% of the
 period outside the engine. Flat timing with ``scan_en`` held at 0 still times it (the scan
 flop's checks on SI are conditioned on SE, and the timer keeps them), so the path is real.
-Each chain now enters at the ``clk`` register nearest its scan input (7 to 13 um away),
-and the long way to the walker runs from that register with a whole period.
+In engine_route_9 each chain entered at the ``clk`` register nearest its scan input (7 to
+13 um away), so that the long way to the walker ran from a register with a whole period.
+The whole run on that database (engine_signoff_2) then failed ``equiv`` and ``rtl``:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 289 s
+           fail macros: 16 of 1696 macro inputs differ from the synthesised netlist: u_walker_7/scan_in[0], u_walker_7/scan_in[2], ...
+
+With ``scan_en`` at 0 a walker's scan inputs must still be the engine's scan inputs, as in
+the RTL, and a register ahead of them changes that. The scan inputs therefore feed their
+walkers directly again (engine_route_10), through repeaters. Once the layout no longer
+over-buffered long nets, placement met these paths with +39.7 ps. With placement seed 1 the
+detailed router of engine_route_10 stayed at 219 shorts on M7 from its fourth iteration on
+and was stopped. Seed 2 (engine_route_11) routed clean, and a build of that seed from a clean
+clone of the repository gave a byte-identical DEF.
 
 Crowded center channel
 ----------------------
@@ -153,6 +182,23 @@ included:
 
    PASS  slack        39 of 39 items passed, 128 s
    figures: period_ns=1.176 setup_slack_ns=0.13177 hold_slack_ns=0.005222
+
+The scan-enable tree
+--------------------
+
+engine_route_11 passed ``equiv``, ``rtl`` and slack, but sign-off read 28 pins over the slew
+limit at SS, most of them on the scan-enable tree (``u_fabric_link.request_bundle[8]`` SE pin
+at 0.372 ns). Both modes hold ``scan_en`` constant by case analysis, and the layout timer
+gives a constant net no slew, so neither repair nor the count of misses saw it. The repair
+rounds now lift the case analysis while they count misses and repair slew:
+
+.. code-block:: text
+
+   eco: routed setup 61.4 ps, hold 7.7 ps, 135 slew or load misses
+   eco: round 1 rerouted 740 nets, setup 61.6 ps, hold 7.7 ps, 0 slew or load misses
+
+Sign-off's electrical, slack and equivalence checks then passed, with setup +58.0 ps and
+hold +7.2 ps.
 
 Correlation
 -----------

@@ -30,3 +30,9 @@ engine_route_8,2026-12-23,3b421eb,engine,final,103.5,0.0,5.9,,,,trunk aimed at t
 engine_route_9,2026-12-23,6172a85,engine,final,81.8,0.0,7.9,11 tracks,,5481.2,repair rounds hold 270 ps of slew; one round of 244 nets
 engine_timing_9,2026-12-23,6172a85,engine,signoff slack,131.8,0.0,5.2,,,5481.2,slack clocks and electrical pass
 engine_flat_4,2026-12-23,6172a85,engine,flat timing,70.5,0.0,5.2,,,,flat check passes; clk skew 54.9 50.4 58.0 ps; insertion at most 480.4 ps
+engine_signoff_2,2026-12-23,74e5c78,engine,signoff,131.8,0.0,5.2,0,0,5481.2,whole run on engine_route_9; equiv and rtl fail on 16 walker scan inputs fed by the chains' head registers
+engine_route_10,2026-12-23,c3a89fe,engine,route,,,,,219,,scan inputs direct; detailed router stuck at 219 M7 shorts; stopped
+engine_route_11,2026-12-23,512db9c,engine,final,61.4,0.0,7.7,5 tracks,0,,placement seed 2; routed clean; identical DEF from a clean clone
+engine_check_11,2026-12-23,512db9c,engine,signoff slack,,0.0,,,,,equiv rtl slack pass; 28 slew misses on the scan-enable tree at SS
+engine_route_12,2026-12-23,582fa59,engine,final,61.6,0.0,7.7,5 tracks,0,,scan-enable tree free in the repair rounds; 740 nets rerouted
+engine_check_12,2026-12-23,582fa59,engine,signoff slack,58.0,0.0,7.2,,,,slack electrical equiv pass
