@@ -265,3 +265,45 @@ Not checked
 
 The particle buffer was not restructured, and no RTL changed for this closure. The 30 ps
 allowance and the particle-buffer region were each judged on one run only.
+
+Whole run
+---------
+
+The whole run, ``signoff run signoff/engine.toml -j 12 --record`` (engine_signoff_3), ran in a
+clean clone of commit 582fa59 whose build folder held the walker's signed database and the
+engine built there by ``make engine-final engine-gds``, byte-identical to the database above.
+It took 23 minutes and ended::
+
+    PASS  equiv        6 of 6 items passed, 85 s
+    PASS  rtl          6 of 6 items passed, 118 s
+    PASS  electrical   13 of 13 items passed, 123 s
+    PASS  slack        39 of 39 items passed, 125 s
+    PASS  mutants      2 of 2 items passed, 957 s
+    PASS  drc          3 of 3 items passed, 1220 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (engine_signoff_3)
+     - Value
+   * - setup slack, func, SS / TT / FF
+     - +58.0 / +220.9 / +305.0 ps
+   * - hold slack, func, SS / TT / FF
+     - +21.5 / +12.4 / +7.2 ps
+   * - shift mode, setup SS, hold FF
+     - +5,242.6 ps, +7.2 ps
+   * - mean ``clk`` arrival at the registers, SS / TT / FF
+     - 441.7 / 342.2 / 289.7 ps
+   * - placed cells, cell area, utilization with the walkers
+     - 31,356, 5,311.7 um², 75.1%
+   * - wire length
+     - 660,017 um
+   * - power at TT on the workload window
+     - 274.1 mW, of which the eight walkers 269.9 mW (33.73 mW each, from their own run)
+   * - static drop
+     - 2.15% (15.1 mV) against 2.25%
+   * - deck markers judged
+     - 0 (308 of 1,540 windows drawn)

@@ -36,3 +36,4 @@ engine_route_11,2026-12-23,512db9c,engine,final,61.4,0.0,7.7,5 tracks,0,,placeme
 engine_check_11,2026-12-23,512db9c,engine,signoff slack,,0.0,,,,,equiv rtl slack pass; 28 slew misses on the scan-enable tree at SS
 engine_route_12,2026-12-23,582fa59,engine,final,61.6,0.0,7.7,5 tracks,0,,scan-enable tree free in the repair rounds; 740 nets rerouted
 engine_check_12,2026-12-23,582fa59,engine,signoff slack,58.0,0.0,7.2,,,,slack electrical equiv pass
+engine_signoff_3,2026-12-23,582fa59,engine,signoff,58.0,0.0,7.2,0,0,5311.7,SIGNOFF PASS and recorded; power 274.1 mW; IR 2.15%; 31356 placed cells; run from a clean clone
