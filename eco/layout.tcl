@@ -239,17 +239,25 @@ foreach entry $moved x $chosen {
 puts [format "eco: %d pins on %s at the south edge, x %.3f to %.3f um, at least %d tracks apart, %d supply shapes avoided" \
     [llength $moved] [$pin_layer getName] [microns [lindex $chosen 0]] [microns [lindex $chosen end]] $step [llength $straps]]
 
+proc electrical_misses {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
 lassign [route_and_time pins $slack_table $held] setup hold
-puts [format "eco: pins moved, port paths setup %.1f ps, hold %.1f ps" $setup $hold]
+puts [format "eco: pins moved, port paths setup %.1f ps, hold %.1f ps, %d slew or load misses" $setup $hold \
+    [electrical_misses]]
 
 # repair by sizing and buffering on extracted wires; each round legalizes only new and resized cells
 # and reroutes only the nets that it touched
 set round 0
-while {($setup < [setting PORT_SETUP_MARGIN 0] || $hold < 0) && $round < [setting PORT_REPAIR_ROUNDS 3]} {
+while {($setup < [setting PORT_SETUP_MARGIN 0] || $hold < 0 || [electrical_misses]) && \
+    $round < [setting PORT_REPAIR_ROUNDS 3]} {
     incr round
     set before [cell_states $block]
     remove_fillers
     global_route -start_incremental
+
+    # the moved pins lengthen the particle-list nets, whose slew sign-off reads above this timer's
+    repair_design -slew_margin [setting SLEW_MARGIN 0]
 
     # endpoints off the port paths that miss setup are left out of this session, so that repair works on
     # the ports and does not end at misses that it may not touch; the revision's constraints are unchanged
@@ -289,7 +297,8 @@ while {($setup < [setting PORT_SETUP_MARGIN 0] || $hold < 0) && $round < [settin
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     lassign [route_and_time repair$round $slack_table $held] setup hold
-    puts [format "eco: round %d rerouted %d nets, port paths setup %.1f ps, hold %.1f ps" $round [dict size $touched] $setup $hold]
+    puts [format "eco: round %d rerouted %d nets, port paths setup %.1f ps, hold %.1f ps, %d slew or load misses" $round \
+        [dict size $touched] $setup $hold [electrical_misses]]
 }
 close $slack_table
 foreach object $held { $object setDoNotTouch 0 }
