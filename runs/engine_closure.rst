@@ -307,3 +307,57 @@ It took 23 minutes and ended::
      - 2.15% (15.1 mV) against 2.25%
    * - deck markers judged
      - 0 (308 of 1,540 windows drawn)
+
+Hierarchical against flat on the signed database
+------------------------------------------------
+
+``make -k checks`` ran in the same clone on the parasitics of engine_signoff_3 and passed
+every project check: scan shift of all chains (3,111 to 3,113 registers), the four-state
+reset check, flat timing (engine_flat_5) and the targets (SLVT 10.6% of the engine's own
+cells, 7.6% with the walkers). Flat, the ``clk`` registers span 445.5 to 488.1 ps at SS
+(walkers 447.2 to 475.2), 344.0 to 383.2 at TT and 289.8 to 329.8 at FF, a skew of 42.6,
+39.2 and 40.0 ps.
+
+.. list-table:: Worst slack by corner and path group (ps), sign-off with the walkers' views against flat
+   :header-rows: 1
+
+   * - Check, corner
+     - ``clk``
+     - ``hclk``
+     - crossings
+   * - setup SS
+     - +58.0 / +69.0
+     - +516.0 / +515.2
+     - +485.1 / +485.1
+   * - setup TT
+     - +220.9 / +246.2
+     - +752.0 / +751.4
+     - +666.3 / +666.2
+   * - setup FF
+     - +305.0 / +319.7
+     - +877.5 / +877.2
+     - +766.0 / +765.9
+   * - hold SS
+     - +21.5 / +21.5
+     - +54.5 / +54.4
+     -
+   * - hold TT
+     - +12.4 / +12.4
+     - +31.3 / +31.3
+     -
+   * - hold FF
+     - +7.2 / +7.2
+     - +15.2 / +15.2
+     -
+   * - shift hold FF (one clock)
+     - +7.2 / +5.8
+     -
+     -
+
+Setup in the ``clk`` group is now less optimistic with the views than flat (``scan_in[7]``
+to ``u_walker_3`` at +58.0 ps with the walker's view, +246.2 ps flat at TT to the register
+itself). ``hclk`` setup is 0.6 to 0.8 ps more optimistic with the views, and shift hold at FF
+1.4 ps. Both are port paths, ``haddr[9]`` in and ``hrdata[9]`` out, whose budgets count from
+the register at the mean clock arrival: flat analysis takes that mean over the walkers'
+registers too and picks another register. Register-to-register paths agree to 0.1 ps at
+every corner. These differences are listed as open.
