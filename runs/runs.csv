@@ -37,3 +37,5 @@ engine_check_11,2026-12-23,512db9c,engine,signoff slack,,0.0,,,,,equiv rtl slack
 engine_route_12,2026-12-23,582fa59,engine,final,61.6,0.0,7.7,5 tracks,0,,scan-enable tree free in the repair rounds; 740 nets rerouted
 engine_check_12,2026-12-23,582fa59,engine,signoff slack,58.0,0.0,7.2,,,,slack electrical equiv pass
 engine_signoff_3,2026-12-23,582fa59,engine,signoff,58.0,0.0,7.2,0,0,5311.7,SIGNOFF PASS and recorded; power 274.1 mW; IR 2.15%; 31356 placed cells; run from a clean clone
+engine_flat_5,2026-12-23,582fa59,engine,flat timing,69.0,0.0,7.2,,,,make checks on engine_signoff_3; flat check passes; clk skew 42.6 39.2 40.0 ps; insertion at most 488.1 ps
+engine_eco_route_2,2026-12-23,5cda26f,engine,eco final,63.2,0.0,30.9,,0,,closed base; one round repaired 42 slew misses on the moved particle-list nets; 58 of 31356 cells changed
