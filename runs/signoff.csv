@@ -19,6 +19,27 @@ engine,setup_slack_ns,0.058001
 engine,synth_cells,20902
 engine,timed_endpoints,37412
 engine,wire_length_um,660017
+engine-eco,bench_contexts,16
+engine-eco,bench_cycles,32931
+engine-eco,bench_tests_per_cycle,8
+engine-eco,bench_window_end_ns,20307.9
+engine-eco,bench_window_start_ns,1197.9
+engine-eco,cell_area_um2,5312.67
+engine-eco,core_area_um2,148142
+engine-eco,die_area_um2,148142
+engine-eco,eco_changed_cells_pct,0.184902
+engine-eco,excepted_endpoints,255
+engine-eco,exceptions,11
+engine-eco,giga_tests_per_s,6.80272
+engine-eco,hold_slack_ns,0.004544
+engine-eco,max_delays_ns,1.176
+engine-eco,pair_rate_to_plan,1
+engine-eco,period_ns,1.176
+engine-eco,power_mw,274.152
+engine-eco,setup_slack_ns,0.060971
+engine-eco,synth_cells,20902
+engine-eco,timed_endpoints,37412
+engine-eco,wire_length_um,664014
 walker,bench_contexts,16
 walker,bench_cycles,32931
 walker,bench_tests_per_cycle,8
