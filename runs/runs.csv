@@ -40,3 +40,4 @@ engine_signoff_3,2026-12-23,582fa59,engine,signoff,58.0,0.0,7.2,0,0,5311.7,SIGNO
 engine_flat_5,2026-12-23,582fa59,engine,flat timing,69.0,0.0,7.2,,,,make checks on engine_signoff_3; flat check passes; clk skew 42.6 39.2 40.0 ps; insertion at most 488.1 ps
 engine_eco_route_2,2026-12-23,5cda26f,engine,eco final,63.2,0.0,30.9,,0,,closed base; one round repaired 42 slew misses on the moved particle-list nets; 58 of 31356 cells changed
 engine_eco_signoff_2,2026-12-23,5cda26f,engine,eco signoff,61.0,0.0,4.5,0,0,5312.7,SIGNOFF PASS and recorded; 58 changed cells 0.18% of 31356; power 274.2 mW; IR 2.15%
+engine_eco_signoff_1b,2026-12-23,582fa59,engine,eco signoff,,,,,,,first whole run on the closed base; electrical failed with 39 slew misses on the moved particle-list nets; stopped

@@ -7,65 +7,81 @@ to a particle list. Eight identical walker partitions test one pair per cycle ea
 top level loads their node memories, deals out root pairs, merges their lists and holds
 the AHB-Lite registers. The block is built in ASAP7 for 850 MHz at the SS corner, as the
 `walker` partition (four 256x128 node macros and a 256x32 pair-stack macro each) and the
-`engine` top level.
+`engine` top level, in two revisions: the base and the I/O ECO.
 
 ![Routed engine](doc/images/engine_routed.png)
 
-The routed engine (544.3 by 272.2 um) from the engine flow at commit d1dcf12: eight walkers
-in two rows of four, the bottom row mirrored, the clock and fill trunk along the center
-channel, and the list mergers in the north and south channels and the east strip.
-The routed walker alone is in `doc/images/walker_routed.png`.
-
-## Targets and results
-
-Figures name the run that made them; runs are listed in `runs/runs.csv` and described in
-`runs/*.rst`.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | walker: setup +125.6 ps, hold +9.5 ps; engine: setup +19.7 ps, hold +9.3 ps | walker_signoff_5 (e597868), engine_signoff_1 (d1dcf12) |
-| Fabric clock | 2.5 ns | met in the engine's run (setup and hold in every mode and corner) | engine_signoff_1 |
-| Shift mode at 100 MHz | 10 ns | walker +5,565 ps, engine +5,199 ps setup; hold as in func | both runs |
-| Walker clock insertion and skew | 300 ps, 40 ps | 182 to 206 ps, 21.5 ps | walker_signoff_5 |
-| Engine clock insertion, flat | 595 ps | 523.5 ps at SS | flat_timing check on engine_signoff_1 |
-| Engine clock skew, flat | 100 ps | **123.1 ps at SS** (91.3 TT, 77.8 FF), open | flat_timing check |
-| Hold, flat across the hierarchy | 0 ps | **-25.5 ps at SS, -14.2 ps at FF**, open | flat_timing check |
-| Throughput | 8 tests per cycle (6.8 G tests/s) | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s | engine bench, workload run, 4aa751f |
-| Walker utilization | 56% within one point | 56.21% | walker_signoff_5 |
-| SLVT share | at most 28% of cells | walker 7.1%, engine top 15.5%, whole engine 8.7% | targets check |
-| Static IR drop | 0.75% walker, 2.25% top | walker 0.22%, engine 2.15% | both runs |
-| Walker cells | 22,000 (estimate) | 19,667 at 16 contexts | walker_signoff_5 |
-| Top cells | 15,000 (estimate) | 21,067 synthesized, 3,968 of them the 64-entry particle buffer | engine_signoff_1 |
-| Outline | 2:1, walkers in two rows of four | 544.3 by 272.2 um, 2.0000:1 | targets check |
-| Channels between walkers | at most 10 um | 9.99 um at most | targets check |
-| Power at TT, workload window | (none) | walker 33.7 mW, engine 274.9 mW (270 of it in the SRAM macros, from their stated 3.5 and 1.0 mW) | both runs |
-| Sign-off | SIGNOFF PASS at every level | walker: SIGNOFF PASS; engine: FAIL, misses listed in `signoff/pending` | both runs |
-
-The SRAM macros have typical-only timing views and stated power, so every figure that
-touches them is an estimate.
+The routed engine (544.32 by 272.16 um) of run engine_route_12 at commit 582fa59: eight
+walkers in two rows of four, the bottom row mirrored, the clock and fill trunk along the
+center channel, and the list mergers in the north and south channels and the east strip.
+Placement views with the macros outlined are in `doc/images/engine_placed.png` and
+`doc/images/walker_placed.png`, and the routed walker in `doc/images/walker_routed.png`.
 
 ## Status
 
-The walker is signed off: its whole sign-off run gave SIGNOFF PASS on commit e597868
-with the bench of 1da8bb6. The engine is not signed off. Its first whole run passed every
-timing, layout, deck, power and IR check, and failed on unlisted zero bits, crossing
-entries, port buffers and the figure record. The zero bits and crossings are now listed
-and `scan_out` is timed against `hclk`, which the crossing, sdc, constrained and
-exception checks passed on their own; the port buffers need a new engine layout, and the
-engine has not had a second whole run. Flat timing across the hierarchy misses the
-100 ps skew target and hold by the figures above. Each open item stands in
-`signoff/pending`.
+All three are signed off. The walker, the engine and the engine's ECO revision each gave
+SIGNOFF PASS in a whole run of the machine's `signoff` command, recorded in
+`runs/signoff.csv`: the walker in run walker_signoff_6 (commit c78fd2e), the engine in
+engine_signoff_3 (commit 582fa59) and the ECO revision in engine_eco_signoff_2 (commit
+5cda26f), each from a clean clone whose build folder held the databases that `make`
+rebuilt byte for byte. The project's own checks (scan shift, four-state reset, flat
+timing across the hierarchy, targets) pass on the signed engine. `signoff/pending` is
+empty.
 
-The I/O ECO revision (`eco/`, `make eco-signoff`) is a scripted stage on the base
-database: the 66 particle-list pins moved to the eastern half of the south edge, 63 of
-45,358 engine cells resized or moved (0.14% against 3%), no clock cell touched, the
-walkers unchanged. Its whole run (engine_eco_signoff_1) passed the frozen, equivalence,
-timing, layout, deck, power and IR checks, with the particle outputs at +146.6 ps and the
-fill inputs at +196.8 ps at SS under the new budgets, and failed the base's port-buffer
-and record items, so it is not signed off either. The sign-off command's sdc check holds
-the ECO's constraints to the locked 40% and 45% budgets and does not enforce the tighter
-50% and 55% ones; `make eco-budgets` stands in for that check.
-The RTL is frozen at commit 4aa751f (Kasolite-DTT specification, RTL freeze).
+Release 1.0 is the commit named in the tag `release-1.0`; its release runs
+(`signoff run ... --release` on the walker, the engine and the ECO revision) are recorded in
+`runs/release.rst`.
+
+The RTL was frozen at commit 4aa751f. Since then only assertions were added (commit
+c78fd2e), which leave both synthesized netlists byte-identical.
+
+## Targets and results
+
+Figures name the run that made them. Runs are listed in `runs/runs.csv` and described in
+`runs/*.rst`; the whole sign-off runs are recorded in `runs/signoff.csv`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns | walker: setup +125.6 ps, hold +9.5 ps; engine: setup +58.0 ps, hold +7.2 ps; ECO: setup +61.0 ps, hold +4.5 ps | walker_signoff_6, engine_signoff_3, engine_eco_signoff_2 |
+| Fabric clock | 2.5 ns | engine: setup +516.0 ps at SS, hold +15.2 ps at FF | engine_signoff_3 |
+| Shift mode at 100 MHz | 10 ns | engine: setup +5,242.6 ps, hold +7.2 ps | engine_signoff_3 |
+| Clock insertion, flat, port to any register | 595 ps at every corner | 488.1 ps at SS, 383.2 TT, 329.8 FF | engine_flat_5 (582fa59) |
+| Clock skew, flat | 100 ps at every corner | 42.6 ps at SS, 39.2 TT, 40.0 FF | engine_flat_5 |
+| Setup and hold, flat across the hierarchy | not negative | setup +69.0 ps SS, hold +7.2 ps FF (shift +5.8 ps) | engine_flat_5 |
+| Walker insertion and skew | 300 ps, 40 ps | 182 to 206 ps, 21.5 ps | walker_signoff_6 |
+| Throughput | 8 tests per cycle (6.8 G tests/s) | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s | engine_signoff_3 (bench) |
+| Walker outline | 13,130 to 13,380 um² | 13,227 um² (56.21% utilization) | walker_signoff_6 |
+| Engine outline | at most 149,000 um², 2:1 | 148,142 um², 544.32 by 272.16 um, 2.0000:1 | engine_signoff_3 |
+| Channels between walkers | at most 10 um | 9.99 um at most | engine_flat_5 (targets check) |
+| SLVT share | at most 28% of cells | walker 7.1%, engine top 10.6%, whole engine 7.6% | targets check on engine_signoff_3 |
+| Static IR drop | 0.75% walker, 2.25% top | walker 0.24%, engine 2.15%, ECO 2.15% | walker_signoff_6, engine_signoff_3, engine_eco_signoff_2 |
+| Walker cells | 22,000 (estimate) | 19,667 at 16 contexts | walker_signoff_6 |
+| Top cells | 15,000 (estimate) | 20,902 synthesized, 3,968 of them the 64-entry particle buffer | engine_signoff_3 |
+| Power at TT, workload window | (none) | walker 33.7 mW; engine 274.1 mW, of which the walkers 269.9 mW | walker_signoff_6, engine_signoff_3 |
+| Mutants caught | 26 of 30, 14 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 | engine_signoff_3, runs/engine_mutants.rst |
+| ECO size | at most 3% of instances, no clock cell | 12 cells added and 46 resized, 0.18% of 31,356; no clock cell; pins moved 66 | engine_eco_signoff_2 |
+| ECO budgets | fill inputs 50%, particle outputs 55% | held by sign-off's sdc check under the revision's own limits | engine_eco_signoff_2 |
+
+The SRAM macros have typical-only timing views and stated power (3.5 mW and 1.0 mW a
+macro), so every figure that touches them is an estimate.
+
+## Open items
+
+- Port-path slack in sign-off, which times the walkers by their views, is up to 1.4 ps more
+  optimistic than flat timing (shift hold at FF on `hrdata[9]`, +7.2 against +5.8 ps)
+  and 0.8 ps on `hclk` setup, because the port budgets count from the register at the
+  mean clock arrival and flat analysis takes that mean over the walkers' registers too
+  (runs/engine_closure.rst). Register paths agree to 0.1 ps, and both pass.
+- Three engine mutants survive the sign-off draw (the walker's configuration load while a
+  root pair is taken, which the engine's ports cannot reach, and two that RTL assertions
+  now catch in simulation, since the mutant check simulates without assertions); four
+  walker mutants survive for the reasons in `runs/engine_mutants.rst`.
+- The particle buffer (62 entries of 64 bits) stays where placement puts it, mostly in
+  the south channel and the center channel; holding it in the south-east packed it past
+  what the router could reach and was dropped.
+- The SRAM macros have typical-only views, so their timing carries a doubled derate and
+  their power is stated, not simulated.
+- No metal fill and no antenna rules are judged: the kit has neither for sign-off.
 
 ## Building and testing
 
@@ -77,18 +93,24 @@ It runs the reference model's tests, the pair-test and walker unit benches, the
 sign-off command's function checks (lock, design, bench, coverage, mutants) at both
 levels, the four-state reset check, the walker flow through placement with an
 equivalence check of its netlist against the RTL, the floorplan check, the engine's
-synthesis and the early sign-off of the engine. `make signoff` rebuilds both levels to
-GDS and runs the whole sign-off and the project's own checks.
+synthesis and the early sign-off of the engine. `make signoff` rebuilds every level and
+both engine revisions to GDS from a clean checkout, runs the whole sign-off of each, one
+at a time, and the project's own checks.
 
 | Target | Builds |
 |---|---|
 | `make synth-walker`, `make synth-engine` | synthesized netlists |
 | `make walker-place`, `walker-cts`, `walker-route`, `walker-final`, `walker-gds`, `walker-views` | walker stages, GDS and views |
-| `make engine-place`, `engine-cts`, `engine-route`, `engine-final`, `engine-views` | engine stages and views |
-| `make walker-signoff`, `make engine-signoff` | whole sign-off of a level |
+| `make engine-place`, `engine-cts`, `engine-route`, `engine-final`, `engine-gds`, `engine-views` | engine stages, GDS and views |
+| `make eco-final`, `eco-gds`, `eco-views` | the ECO revision on the base's database |
+| `make views` | hand-off views of the walker and both engine revisions |
+| `make walker-signoff`, `engine-signoff`, `eco-signoff` | whole sign-off of a level or revision |
 | `make checks` | scan shift, four-state reset, flat timing, targets |
+| `make signoff` | all of the above from a clean checkout |
 
-Build results go to `build/`, which is never committed.
+Build results go to `build/`, which is never committed. The layout is deterministic at the
+committed thread count (`NUM_CORES`, 8): a build of the engine from a clean clone gave a
+byte-identical routed DEF.
 
 ## Tools
 
