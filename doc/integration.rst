@@ -1,102 +1,671 @@
 Kasolite-DTT integration notes
 ==============================
 
-The engine is delivered as one hard block, ``dtt_engine``, with its eight walkers placed
-inside it. The accelerator carries four engines, each feeding a cell-cell pipeline and a
-particle-particle pipeline. The ports, registers and phases are specified in the
-Kasolite-DTT interface document, and the function and the physical plan in the
-Kasolite-DTT specification.
+The engine is delivered as one hard block, ``dtt_engine``, 544.32 by 272.16 um, with its eight
+``dtt_walker`` partitions placed inside it as hard macros. Both levels are built in ASAP7 for a
+1.176 ns core clock at SS. Two revisions of the engine are delivered. The base revision keeps the
+particle-list pins at the south end of the east edge. The ECO revision moves the 66 particle-list
+pins to the eastern half of the south edge and gives the node-fill inputs and the particle-list
+outputs larger budgets outside the block. Its netlist is identical to the base's. The ports,
+registers, phases and resets are specified in the Kasolite-DTT interface document, and the
+function and the physical plan in the Kasolite-DTT specification.
 
 Views
 -----
 
-``make`` builds every view from a clean checkout, for both revisions. Built files are
-never committed.
+``make views`` builds every view of both levels and both revisions from a clean checkout. Built
+files are never committed. The base views are written from the database of run engine_route_12, and
+the ECO views from the ECO stage on that database, which moved the particle-list pins and changed
+no cell.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Engine
      - Walker
+     - Engine, base
+     - Engine, ECO
    * - GDS
-     - ``build/engine/6_final.gds``
      - ``build/walker/6_final.gds``
+     - ``build/engine/6_final.gds``
+     - ``build/engine_eco/6_final.gds``
    * - LEF abstract
-     - ``build/engine/views/dtt_engine.lef``
      - ``build/walker/views/dtt_walker.lef``
-   * - Liberty, slow, typical and fast
-     - ``build/engine/views/dtt_engine_{slow,typical,fast}.lib``
+     - ``build/engine/views/dtt_engine.lef``
+     - ``build/engine_eco/views/dtt_engine.lef``
+   * - Liberty
      - ``build/walker/views/dtt_walker_{slow,typical,fast}.lib``
+     - ``build/engine/views/dtt_engine_{slow,typical,fast}.lib``
+     - ``build/engine_eco/views/dtt_engine_{slow,typical,fast}.lib``
    * - netlist
-     - ``build/engine/views/dtt_engine.v``
      - ``build/walker/views/dtt_walker.v``
+     - ``build/engine/views/dtt_engine.v``
+     - ``build/engine_eco/views/dtt_engine.v``
    * - SPEF
-     - ``build/engine/views/dtt_engine_{slow,typical,fast}.spef``
      - ``build/walker/views/dtt_walker_{slow,typical,fast}.spef``
-   * - SDC, by mode
-     - ``constraints/engine.sdc``, ``constraints/engine_shift.sdc``
-     - ``constraints/walker.sdc``, ``constraints/walker_shift.sdc``
+     - ``build/engine/views/dtt_engine_{slow,typical,fast}.spef``
+     - ``build/engine_eco/views/dtt_engine_{slow,typical,fast}.spef``
+   * - SDC, mode ``func``
+     - ``constraints/walker.sdc``
+     - ``constraints/engine.sdc``
+     - ``eco/engine.sdc``
+   * - SDC, mode ``shift``
+     - ``constraints/walker_shift.sdc``
+     - ``constraints/engine_shift.sdc``
+     - ``constraints/engine_shift.sdc``
 
-The Liberty views are written one corner to a session, from constraints without a
-driving cell, so that each view carries its own corner's clock-to-output.
+.. list-table:: Corners of the Liberty views
+   :header-rows: 1
 
-Connecting the engine
----------------------
+   * - View
+     - Corner
+     - Supply
+     - Temperature
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
 
-- ``clk`` and ``hclk`` are asynchronous. Nothing but the engine's own synchronizers
-  crosses between them, so the chip needs no timing between the two clocks at this
-  block's ports.
-- ``rst_n`` is asserted asynchronously and must be held for at least 4 ``clk`` cycles
-  and 3 ``hclk`` cycles with both clocks running. ``hresetn`` is the AHB bus reset and
-  must be released synchronously to ``hclk``.
-- The streaming ports are registered at the pins, except the ready inputs of the two
-  list outputs. The port budgets (the share of the period outside the engine, counted
-  from the mean clock arrival at the engine's registers) are the specification's.
+Each Liberty view is written in its own session, one corner at a time, so that it keeps its own
+corner's clock-to-output. The constraints are read without the driving cell on the inputs, because
+the timing model would otherwise count that cell into every arc, the clock's included. The chip's
+own input transitions apply in its place. The kit has one set of extraction rules, so the three
+SPEF files of a level are copies of one extraction. The netlists leave out tap, filler and decap
+cells. The ECO's SDC reads the base's and then replaces the node-fill input and particle-list
+output budgets.
+
+The engine's own flow and sign-off read the walker's LEF abstract and its three Liberty views for
+placement and timing, and the walker's GDS for the merged layout. The flat timing check
+reads the walker's netlist and parasitics from the walker's sign-off.
+
+What was read back
+~~~~~~~~~~~~~~~~~~
+
+All nine Liberty views and the three LEF abstracts of the signed databases (engine_route_12 and
+its ECO revision) were read into OpenROAD. The walker's abstract
+is 118.908 by 111.24 um with 324 pins, and the engine's is 544.32 by 272.16 um with 624 pins in
+both revisions (VDD and VSS included). The Liberty cells have 331 pins for the walker and 634 for
+the engine, buses counted. The three GDS files were read into KLayout, with top cells
+``dtt_walker`` and ``dtt_engine``. The walker's bounding box is 118.908 by 111.24 um. The engine's
+runs from y = -0.023 to 272.183 um over the full 544.32 um width, because cell shapes along the
+south and north edges stand 0.023 um beyond the die. The abstract's obstructions stand 0.023 um
+beyond the die at both of those edges.
+
+The engine's abstract gives VDD and VSS as the ends of the M8 and M6 straps and of the M1 and M2
+rails at the west and east edges, and covers M9 with an obstruction. The M9 straps that the bumps
+land on are therefore not pins in the abstract. They are in the DEF's special nets and in the GDS,
+and bump connection must be taken from those. The walker's supply pins are its full M6 straps.
+
+Engine pin plan
+---------------
+
+Every signal pin of the west and east edges is an M4 rectangle of 0.084 by 0.024 um at the die
+edge. Within a run, pins stand on every second M4 track (0.096 um). The pin placer chose the order
+of the bits inside each group, so a bus is not in index order along the edge. The LEF abstract
+gives the place of each bit. No pin is placed on the north edge, or on the south edge of the base
+revision. ``clk`` and ``rst_n`` stand at the middle of the west edge, where the center channel
+meets it.
+
+.. list-table:: West edge, both revisions, from south to north (y in um)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - From
+     - To
+     - Notes
+   * - ``scan_en``
+     - 1
+     - 24.972
+     - 24.972
+     -
+   * - ``scan_out[15:0]``
+     - 16
+     - 85.932
+     - 87.372
+     -
+   * - ``scan_in[15:0]``
+     - 16
+     - 87.468
+     - 88.908
+     -
+   * - ``root_*``
+     - 35
+     - 93.036
+     - 132.876
+     - ``root_data[31]`` (zero) alone at 93.036, the rest from 129.708
+   * - ``rst_n``, ``clk``
+     - 2
+     - 136.140
+     - 136.332
+     - in that order
+   * - ``fill_*``
+     - 140
+     - 139.020
+     - 198.924
+     - 125 pins up to 150.924, then ``fill_data[127:113]`` (zero) from 195.756
+   * - AHB-Lite, ``hclk``, ``hresetn``
+     - 89
+     - 202.956
+     - 268.140
+     - 73 pins up to 209.772, then ``hwdata[25:16]``, ``htrans[0]``, ``hsize`` and ``haddr[1:0]`` (unread) from 266.700
+
+.. list-table:: East edge, base revision, from south to north (y in um)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - From
+     - To
+     - Notes
+   * - ``pp_*``
+     - 66
+     - 15.756
+     - 75.276
+     - spread over the south end, ``pp_valid`` and ``pp_ready`` at 71.340 and 71.436
+   * - ``cc_data[255:128]``
+     - 128
+     - 81.420
+     - 93.612
+     - walkers 4 to 7, in index order from south to north
+   * - ``cc_ready``
+     - 1
+     - 93.708
+     - 93.708
+     -
+   * - ``cc_valid``
+     - 1
+     - 169.548
+     - 169.548
+     -
+   * - ``cc_data[127:0]``
+     - 128
+     - 251.628
+     - 263.820
+     - walkers 0 to 3
+
+Revisions
+~~~~~~~~~
+
+The two revisions differ only in the 66 particle-list pins. In the ECO revision they stand on the
+south edge from x = 510.204 to 542.316 um, as M5 rectangles of 0.024 by 0.084 um. They are ten M5
+tracks (0.48 um) apart, and a little more (0.576 to 0.768 um) where a pin keeps two tracks clear of
+an M5 supply strap. They keep the base's order, so the pins that run from south to north along the
+east edge of the base run from west to east along the south edge, from ``pp_data[41]`` to
+``pp_data[0]``, with ``pp_valid`` and ``pp_ready`` at 521.964 and 522.444 um. The other 556 signal
+pins and the supply pins are in the same places in both DEF files. The sign-off of the ECO
+revision holds every pin and the pin order to the base's, except ``pp_*`` and ``cc_data[128]``.
+``cc_data[128]`` keeps its place, but it is now the southernmost pin of the east edge, so its
+neighbour along the edge is the corner.
+
+Walker pins
+-----------
+
+The walkers stand in two rows of four. The top row (``u_walker_0`` to ``u_walker_3``) is placed
+unmirrored at y = 140.94 um, and the bottom row (``u_walker_4`` to ``u_walker_7``) is mirrored
+about the x axis at y = 19.71 um, so every walker's inner edge faces the center channel between
+y = 130.95 and 140.94 um. The columns start at x = 19.44, 148.176, 276.912 and 405.648 um, and
+walkers c and c + 4 stand in one column. The walker's pins are M5 rectangles of 0.024 by 0.084 um,
+on every second M5 track (0.096 um) within a run. In the engine a pin stands at its column's x plus
+the x in the table below. The inner edge lies at y = 130.95 um in the bottom row and 140.94 um in
+the top row, and the outer edge at y = 19.71 and 252.18 um.
+
+.. list-table:: Walker pins, x from the walker's west edge (um)
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - From
+     - To
+   * - inner
+     - ``fill_data[126:113]`` (zero)
+     - 14
+     - 17.292
+     - 18.540
+   * - inner
+     - ``clk``, ``rst``
+     - 2
+     - 61.356
+     - 61.452
+   * - inner
+     - ``fill_valid``, ``fill_index``, ``fill_data[112:0]``, ``fill_data[127]``
+     - 124
+     - 67.404
+     - 79.212
+   * - inner
+     - ``root_*``, ``cfg_*``, ``busy``, ``ev_*``, ``scan_*``
+     - 83
+     - 96.012
+     - 117.516
+   * - outer
+     - ``cc_*``
+     - 33
+     - 45.804
+     - 59.436
+   * - outer
+     - ``pp_*``
+     - 66
+     - 59.532
+     - 71.244
+
+The walker's port budgets are its outside shares of the 1.176 ns period, counted from the mean
+clock arrival at the walker's registers. The engine drives the inner-edge inputs from its
+distribution registers in the center channel, and the list ready inputs from registers beside the
+walker's outer edge.
+
+.. list-table:: Walker port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Outside share
+   * - ``rst``, ``fill_*``, ``root_valid``, ``root_data``, ``cfg_*`` (inputs)
+     - func
+     - 60% (705.6 ps)
+   * - ``root_ready``, ``busy``, ``ev_*`` (outputs)
+     - func
+     - 60% (705.6 ps)
+   * - ``cc_valid``, ``cc_data``, ``pp_valid``, ``pp_data`` (outputs)
+     - func
+     - 60% (705.6 ps)
+   * - ``cc_ready``, ``pp_ready`` (inputs)
+     - func
+     - 40% (470.4 ps)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - 40% (470.4 ps)
+   * - every port
+     - shift
+     - 40% of 10 ns
+
+Clocks and port budgets
+-----------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
+   * - Clock
+     - Port
+     - Period
+     - Mode
+   * - ``clk``
+     - ``clk``
+     - 1.176 ns
+     - func
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns
+     - func
+   * - ``scan_clk``
+     - ``clk`` and ``hclk``
+     - 10 ns
+     - shift
+
+Every clock carries 35 ps of setup and 8 ps of hold uncertainty, with 5% on-chip variation on
+cells and nets. ``clk`` and ``hclk`` are asynchronous, and the block's constraints bound the
+crossings between them inside the block to one core period. The chip needs no timing between the
+two clocks at this block's ports. ``rst_n`` is bounded to one core period from the port, without
+clock latency and without a hold check, because it is asserted asynchronously and enters the reset
+synchronizer.
+
+A port budget is the share of the period outside the engine, as input or output delay, counted
+from the mean clock arrival at the registers next to the ports of that clock. The minimum delay at
+every port is 0. Outputs are timed into 10 fF.
+
+.. list-table:: Engine port budgets, mode ``func``
+   :header-rows: 1
+
+   * - Ports
      - Clock
-     - Outside share
-   * - node fill
-     - west
+     - Base
+     - ECO
+   * - ``fill_valid``, ``fill_last``, ``fill_index``, ``fill_data``
      - clk
+     - 40% (470.4 ps)
+     - 50% (588.0 ps)
+   * - ``fill_ready``
+     - clk
+     - 40% (470.4 ps)
      - 40%
-   * - root pair
-     - west
+   * - ``root_valid``, ``root_last``, ``root_data``, ``root_ready``
      - clk
+     - 45% (529.2 ps)
      - 45%
-   * - cell-cell list
-     - east
+   * - ``cc_valid``, ``cc_data``, ``cc_ready``
      - clk
+     - 40% (470.4 ps)
      - 40%
-   * - particle list
-     - east, south end
+   * - ``pp_valid``, ``pp_data``
      - clk
+     - 45% (529.2 ps)
+     - 55% (646.8 ps)
+   * - ``pp_ready``
+     - clk
+     - 45% (529.2 ps)
      - 45%
-   * - AHB-Lite
-     - west
+   * - AHB-Lite inputs with ``hresetn``, and outputs
      - hclk
+     - 50% (1,250 ps)
      - 50%
-   * - scan
-     - west
-     - scan clock
-     - 40% of 10 ns
+   * - ``scan_in``
+     - clk
+     - 40% (470.4 ps)
+     - 40%
+   * - ``scan_out``
+     - hclk
+     - 40% (1,000 ps)
+     - 40%
 
-- In shift mode one 10 ns tester clock drives both ``clk`` and ``hclk``, with
-  ``scan_en`` at 1 and both resets inactive. Each of the sixteen chains ends in ``hclk``
-  registers.
-- Supplies are VDD and VSS on the M8 and M9 straps. The bump plan assumed for the
-  IR-drop analysis is a 40 um array with VDD and VSS alternating.
+In mode ``shift`` every timed port has 40% of the 10 ns tester period outside the engine.
+``cc_ready``, ``pp_ready`` and ``scan_in`` are the only inputs that are not registered next to their
+pins. The budgets of the two ready inputs include the fan-out to the output registers and queues.
+``scan_in`` runs through repeaters to the walkers' scan inputs, up to 523 um from the west
+edge, and the timer keeps the walkers' checks on that path with ``scan_en`` at 0, so its 40% budget
+holds in mode ``func`` too.
 
-Revisions
----------
+Clock insertion
+~~~~~~~~~~~~~~~
 
-Two revisions are delivered. The base revision keeps today's pin plan. The ECO revision,
-which waits for the chip owner's approval of the new chip floorplan, raises the node-fill
-input delay to 50% and the particle-list output delay to 55%, and moves the 66
-particle-list pins to the eastern half of the south edge. It is a script on the base database,
-with the clock tree frozen, and is proved equivalent to the frozen RTL.
+The mean arrival below is that of sign-off in run engine_signoff_3, on the engine_route_12
+database, over the registers next to the ports (526 for ``clk``, 116 for ``hclk`` and 593 for
+``scan_clk``). It is the reference of the port budgets. The register arrivals and the skew come
+from the flat check in run engine_flat_5, which times each walker instance from its own netlist and
+parasitics.
+
+.. list-table:: Clock arrival from the port (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean at port registers
+     - Top registers
+     - Walker registers
+     - Skew
+   * - ``clk``
+     - SS
+     - 441.7
+     - 445.5 to 488.1
+     - 447.2 to 475.2
+     - 42.6
+   * - ``clk``
+     - TT
+     - 342.2
+     - 344.0 to 383.2
+     - 352.6 to 376.8
+     - 39.2
+   * - ``clk``
+     - FF
+     - 289.7
+     - 289.8 to 329.8
+     - 300.9 to 323.6
+     - 40.0
+   * - ``hclk``
+     - SS
+     - 422.3
+     - 441.7 to 452.5
+     -
+     - 10.8
+   * - ``hclk``
+     - TT
+     - 321.2
+     - 334.6 to 345.3
+     -
+     - 10.7
+   * - ``hclk``
+     - FF
+     - 265.4
+     - 275.5 to 286.3
+     -
+     - 10.9
+   * - ``scan_clk``
+     - SS
+     - 441.3
+     - 441.7 to 488.1
+     - 447.2 to 475.2
+     - 46.4
+   * - ``scan_clk``
+     - TT
+     - 341.8
+     - 334.6 to 383.2
+     - 352.6 to 376.8
+     - 48.5
+   * - ``scan_clk``
+     - FF
+     - 289.2
+     - 275.5 to 329.8
+     - 300.9 to 323.6
+     - 54.3
+
+The bars in mode ``func`` are 595 ps of insertion and 100 ps of skew, both flat across the
+hierarchy at every corner, and the flat check passes them. The ``hclk`` tree feeds only the west
+strip and is padded to the ``clk`` registers, so that the scan chains' crossing into ``hclk``
+registers holds in shift mode.
+
+The two timers do not count arrival alike. Sign-off's mean at the ``hclk`` port registers lies below
+the flat check's earliest ``hclk`` register at every corner. The port budgets follow sign-off's
+figure, and the insertion and skew bars the flat check's.
+
+Inside the walker the mean clock arrival is 176.8, 130.1 and 104.8 ps at SS, TT and FF, with
+21.5 ps of skew (run walker_signoff_6). By the walker flow's own reports the register clock pins lie
+182.5 to 206.2 ps from the walker's ``clk`` pin at SS (Walker, first whole sign-off, Figures). The
+engine's trunk reaches the walker clock pins at 268.5 to 274.1 ps at SS (mean 271.4 ps), 214.3 to
+219.4 ps at TT and 185.6 to 190.4 ps at FF, by the layout timer in run engine_route_12, one corner a
+session. The same timer puts the top's ``clk`` registers at 424.8 to
+472.1 ps and its ``hclk`` registers at 437.8 to 447.6 ps at SS.
+
+Sign-off timing
+~~~~~~~~~~~~~~~
+
+Sign-off times the engine with the walkers' Liberty views, in both modes at the three corners. The
+base revision's figures come from run engine_signoff_3 and the ECO revision's from run
+engine_eco_signoff_2.
+
+.. list-table:: Worst slack in sign-off (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, base
+     - Hold, base
+     - Setup, ECO
+     - Hold, ECO
+   * - func
+     - SS
+     - 58.0
+     - 21.5
+     - 61.0
+     - 21.5
+   * - func
+     - TT
+     - 220.9
+     - 12.4
+     - 220.5
+     - 12.4
+   * - func
+     - FF
+     - 305.0
+     - 7.2
+     - 300.2
+     - 4.5
+   * - shift
+     - SS
+     - 5,242.6
+     - 21.5
+     - 5,243.1
+     - 21.5
+   * - shift
+     - TT
+     - 5,477.1
+     - 12.4
+     - 5,478.7
+     - 12.4
+   * - shift
+     - FF
+     - 5,599.8
+     - 7.2
+     - 5,599.4
+     - 4.5
+
+In the base revision the worst setup path of mode ``func`` runs from ``scan_in[7]`` to the scan
+input of ``u_walker_3`` at every corner. The flat check in run engine_flat_5 passes both modes at
+every corner, with 69.0 ps of setup slack at SS in mode ``func`` and 5.8 ps of hold slack at FF in
+mode ``shift`` as its worst figures.
+
+Scan
+----
+
+The engine has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 2c and 2c + 1 pass
+through walker c (``u_walker_c``). Each scan input drives its walker's scan input directly,
+through repeaters and no register, because the walker's pins must match the RTL with ``scan_en``
+at 0. The chain passes two of the walker's four chains and ends in a segment of top registers,
+``clk`` registers first and ``hclk`` registers last, so it crosses from ``clk`` to ``hclk`` once,
+at its end, and never back. A buffer drives each ``scan_out`` pin.
+
+.. list-table:: Chain order
+   :header-rows: 1
+
+   * - Chain
+     - Order from the scan input
+   * - 2c
+     - ``scan_in[2c]``, walker ``scan_in[0]`` to ``scan_out[0]``, walker ``scan_in[1]`` to ``scan_out[1]``, top segment, ``scan_out[2c]``
+   * - 2c + 1
+     - ``scan_in[2c+1]``, walker ``scan_in[2]`` to ``scan_out[2]``, walker ``scan_in[3]`` to ``scan_out[3]``, top segment, ``scan_out[2c+1]``
+
+.. list-table:: Chain lengths (registers)
+   :header-rows: 1
+
+   * - Chains
+     - Walker chains
+     - ``clk`` segment
+     - ``hclk`` segment
+     - Total
+   * - 0, 2, 4, 6
+     - 1,296 + 1,297
+     - 509
+     - 9
+     - 3,111
+   * - 1, 3, 5, 7, 8, 10, 11, 12, 14, 15
+     - 1,296 + 1,297
+     - 509
+     - 10
+     - 3,112
+   * - 9, 13
+     - 1,296 + 1,297
+     - 510
+     - 10
+     - 3,113
+
+The top holds 8,146 ``clk`` and 156 ``hclk`` scan registers. The two flops of the core reset
+synchronizer have asynchronous clear and are left out of the chains. The segment lengths are those
+of the engine's stitch step and the walker's, and were traced through the final netlist.
+
+In shift mode ``scan_en``, ``rst_n`` and ``hresetn`` are held at 1, and one tester clock of 10 ns
+drives both ``clk`` and ``hclk``. A load of the longest chain takes 3,113 shift cycles
+(31.13 us). In mode ``func`` ``scan_en`` must be 0.
+
+Supplies and bumps
+------------------
+
+The supplies are VDD and VSS. The top's grid has M8 horizontal and M9 vertical straps for power
+only, 1.6 um wide, with each net at an 8 um pitch (VDD at 6 + 8k um and VSS at 2 + 8k um from the
+die's south-west corner). M7 straps of 0.544 um at 10.8 um per net run over the walkers and in the
+channels, and M5 and M6 straps at 5.4 um carry the supply down to the rails. The walker's supply
+pins are its M6 straps.
+
+The IR-drop analysis assumes a bump array of 40 um pitch with 16 um pads, VDD and VSS alternating
+in both directions, centred on the die. It has 14 columns and 7 rows, 49 bumps of each net, with
+centres at x = 12.16 + 40i um and y = 16.08 + 40j um, and a VDD bump at the south-west corner
+(i = j = 0). Each bump is modelled as four source points along each of the two M9 straps of its
+net under its pad, 392 points for each net. The chip's bump array must line up with the M9 straps
+in the same way, or the analysis must be run again on its own points.
+
+The static drop of 3% per rail is split as 0.75% inside a walker and 2.25% at the top, since the
+two add. Both analyses are static at TT (0.70 V) with ideal supplies, the engine's at the 392 source
+points of each net and the walker's on its 21 M6 supply pins, so the drop in the bumps, the package
+and the chip's own grid is not included.
+
+.. list-table:: Static IR drop at TT
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Drop
+     - Worst place
+     - Limit
+     - Run
+   * - engine top
+     - VDD
+     - 2.15% (15.1 mV)
+     - ``u_walker_4`` at (78.894, 75.513) um
+     - 2.25%
+     - engine_signoff_3
+   * - engine top
+     - VSS
+     - 1.69% (11.8 mV)
+     - ``u_walker_7`` at (465.102, 75.897) um
+     - 2.25%
+     - engine_signoff_3
+   * - walker
+     - VDD
+     - 0.24% (1.65 mV)
+     - ``clkbuf_0_clk``
+     - 0.75%
+     - walker_signoff_6
+   * - walker
+     - VSS
+     - 0.23% (1.58 mV)
+     - ``clkbuf_0_clk``
+     - 0.75%
+     - walker_signoff_6
+
+Added together, the worst figures of the two levels give 2.39% on VDD and 1.92% on VSS, against 3%.
+
+Power
+-----
+
+Power is taken at TT on the engine testbench's workload, in mode ``func`` with ``clk`` at 1.176 ns
+and ``hclk`` at 2.5 ns. The activity comes from a simulation without cell delays, so glitch power is
+left out. The engine's sign-off counts each walker with the 33.73 mW of the walker's own run, and the
+walker's activity is taken over the sustained window of that run (1,197.9 to 20,307.9 ns), in which
+every context is busy.
+
+.. list-table:: Power at TT, workload
+   :header-rows: 1
+
+   * - Figure
+     - Engine (mW)
+     - Walker (mW)
+   * - total
+     - 274.1
+     - 33.7
+   * - macros
+     - 269.9 (eight walkers)
+     - 27.2 (five SRAMs)
+   * - clock
+     - 2.1
+     - 1.7
+   * - sequential
+     - 1.0
+     - 3.1
+   * - combinational
+     - 1.2
+     - 1.8
+   * - run
+     - engine_signoff_3
+     - walker_signoff_6
+
+The engine's own logic draws 4.3 mW, and the rest is the walkers, of which four fifths is their
+SRAM macros. The macros have typical-only views, and their power is only what those views and the
+stated 3.5 mW for each ``fakeram_256x128`` and 1.0 mW for each ``fakeram7_256x32`` give. Every
+figure that rests on them is therefore an estimate: the walker's and the engine's power, the IR
+drop at both levels, and the macros' timing at SS and FF, which uses the typical view with 10%
+derate in place of the usual 5%.
