@@ -41,3 +41,6 @@ engine_flat_5,2026-12-23,582fa59,engine,flat timing,69.0,0.0,7.2,,,,make checks 
 engine_eco_route_2,2026-12-23,5cda26f,engine,eco final,63.2,0.0,30.9,,0,,closed base; one round repaired 42 slew misses on the moved particle-list nets; 58 of 31356 cells changed
 engine_eco_signoff_2,2026-12-23,5cda26f,engine,eco signoff,61.0,0.0,4.5,0,0,5312.7,SIGNOFF PASS and recorded; 58 changed cells 0.18% of 31356; power 274.2 mW; IR 2.15%
 engine_eco_signoff_1b,2026-12-23,582fa59,engine,eco signoff,,,,,,,first whole run on the closed base; electrical failed with 39 slew misses on the moved particle-list nets; stopped
+engine_release_1,2026-12-23,d6f1d24,engine,release,58.0,0.0,7.2,0,0,5311.7,SIGNOFF PASS with --release; 22 of 22 figures within the record
+engine_eco_release_1,2026-12-23,d6f1d24,engine,eco release,61.0,0.0,4.5,0,0,5312.7,SIGNOFF PASS with --release; 23 of 23 figures within the record
+walker_release_1,2026-12-23,d6f1d24,walker,release,125.6,0.0,9.5,0,0,3874.5,SIGNOFF PASS with --release; 19 of 19 figures within the record

@@ -1,0 +1,74 @@
+Release 1.0
+===========
+
+Release 1.0 is commit d6f1d24. The release runs, ``signoff run signoff/NAME.toml --release``,
+ran one at a time in a clean clone of that commit beside the specification's lock, so that
+the lock check compared the limits, and each compared its figures with the record in
+runs/signoff.csv. The clone's build folder held the databases that ``make`` had built from
+the committed scripts in earlier clean clones: the walker (byte-identical to the
+signed-through one), the engine at commit 582fa59 and the ECO revision at 5cda26f, each
+byte-identical to the database built in the working tree. Between 5cda26f and d6f1d24 only
+README.md and files in runs/ changed, and after d6f1d24 only documents and run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Record
+     - Minutes
+   * - engine_release_1
+     - signoff/engine.toml
+     - SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 22 of 22 figures within the record
+     - 24
+   * - engine_eco_release_1
+     - signoff/engine_eco.toml
+     - SIGNOFF PASS engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+     - 23 of 23 figures within the record
+     - 17
+   * - walker_release_1
+     - signoff/walker.toml
+     - SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 19 of 19 figures within the record
+     - 7
+
+Lines of the engine's release run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 80 s
+    PASS  slack        39 of 39 items passed, 134 s
+    PASS  mutants      2 of 2 items passed, 861 s
+    PASS  drc          3 of 3 items passed, 1032 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Lines of the walker's release run, whose bench now includes the exact overflow cases::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 67 s
+    PASS  mutants      2 of 2 items passed, 351 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Lines of the ECO revision's release run::
+
+    PASS  lock         1 of 1 items passed, 0 s
+            note: this configuration includes no locked *.limits.toml, so its limits are its own
+    PASS  frozen       7 of 7 items passed, 112 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's own checks (``make -k checks``) passed on the engine's signed database in the
+clone of 582fa59 (runs/engine_closure.rst). CI (``.ci/run``, ten steps) passed in a clean clone
+of d6f1d24 with an empty HOME and four jobs, in about 36 minutes while the release runs used the other cores.
+
+Not done
+--------
+
+No single ``make signoff`` ran from an empty build folder for this release. The levels were
+rebuilt from clean clones stage by stage (walker, engine, ECO revision), each giving a
+byte-identical routed DEF, and the whole and release runs then read those builds.

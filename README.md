@@ -28,9 +28,10 @@ rebuilt byte for byte. The project's own checks (scan shift, four-state reset, f
 timing across the hierarchy, targets) pass on the signed engine. `signoff/pending` is
 empty.
 
-Release 1.0 is the commit named in the tag `release-1.0`; its release runs
-(`signoff run ... --release` on the walker, the engine and the ECO revision) are recorded in
-`runs/release.rst`.
+Release 1.0 is commit d6f1d24. The release runs (`signoff run ... --release` on the
+walker, the engine and the ECO revision) passed on it in a clean clone and are recorded in
+`runs/release.rst`; later commits change only documents and run records. CI passed on the
+same commit in a clean clone with an empty HOME.
 
 The RTL was frozen at commit 4aa751f. Since then only assertions were added (commit
 c78fd2e), which leave both synthesized netlists byte-identical.
