@@ -19,12 +19,12 @@ Placement views with the macros outlined are in `doc/images/engine_placed.png` a
 
 ## Status
 
-All three are signed off. The walker, the engine and the engine's ECO revision each gave
-SIGNOFF PASS in a whole run of the machine's `signoff` command, recorded in
-`runs/signoff.csv`: the walker in run walker_signoff_6 (commit c78fd2e), the engine in
-engine_signoff_3 (commit 582fa59) and the ECO revision in engine_eco_signoff_2 (commit
-5cda26f), each from a clean clone whose build folder held the databases that `make`
-rebuilt byte for byte. The project's own checks (scan shift, four-state reset, flat
+The walker, the engine and the engine's ECO revision are signed off. Each gave SIGNOFF
+PASS in a whole run of the machine's `signoff` command, recorded in `runs/signoff.csv`:
+the walker in run walker_signoff_6 (commit c78fd2e), on a walker rebuilt from an empty
+build folder byte for byte, the engine in engine_signoff_3 (commit 582fa59) and the ECO
+revision in engine_eco_signoff_2 (commit 5cda26f), both in clean clones whose build
+folders held the databases that `make` built there, byte-identical to the working ones. The project's own checks (scan shift, four-state reset, flat
 timing across the hierarchy, targets) pass on the signed engine. `signoff/pending` is
 empty.
 
@@ -59,7 +59,7 @@ Figures name the run that made them. Runs are listed in `runs/runs.csv` and desc
 | Walker cells | 22,000 (estimate) | 19,667 at 16 contexts | walker_signoff_6 |
 | Top cells | 15,000 (estimate) | 20,902 synthesized, 3,968 of them the 64-entry particle buffer | engine_signoff_3 |
 | Power at TT, workload window | (none) | walker 33.7 mW; engine 274.1 mW, of which the walkers 269.9 mW | walker_signoff_6, engine_signoff_3 |
-| Mutants caught | 26 of 30, 14 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 | engine_signoff_3, runs/engine_mutants.rst |
+| Mutants caught | 26 of 30, 14 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 | engine_signoff_3, walker_release_1 |
 | ECO size | at most 3% of instances, no clock cell | 12 cells added and 46 resized, 0.18% of 31,356; no clock cell; pins moved 66 | engine_eco_signoff_2 |
 | ECO budgets | fill inputs 50%, particle outputs 55% | held by sign-off's sdc check under the revision's own limits | engine_eco_signoff_2 |
 
