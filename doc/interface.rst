@@ -275,7 +275,7 @@ slave accepts an address phase in the first ``hclk`` cycle after ``hresetn`` ris
    * - 0x000
      - ID
      - RO
-     - 0x4454_080C
+     - 0x4454_0810
      - [7:0] contexts per walker (``NUM_CONTEXTS``), [15:8] walkers (8), [31:16] 0x4454
    * - 0x004
      - CTRL
@@ -309,7 +309,8 @@ slave accepts an address phase in the first ``hclk`` cycle after ``hresetn`` ris
      - [15:0] bits 47:32 of the last snapshot taken by a COUNTn_LO read (any n)
 
 All other offsets read 0 and ignore writes, with an OKAY response. Writes to RO
-registers are ignored. The ID reset value shown is for 12 contexts.
+registers are ignored. The ID value shown is that of the built engine, with 16 contexts
+per walker.
 
 The counters are 48 bits wide and wrap. They count events of all eight walkers.
 

@@ -175,8 +175,10 @@ Walker
 Each walker holds two copies of the 512-node tree, copy A for the target and copy B for
 the source, so that both nodes of a pair are read in one cycle. Each copy is two
 ``fakeram_256x128`` macros, bank 0 for nodes 0 to 255 and bank 1 for 256 to 511. A
-fill beat writes its node into bank ``index[8]`` of both copies. Twelve traversal
-contexts (``NUM_CONTEXTS``) share the pair stack.
+fill beat writes its node into bank ``index[8]`` of both copies. Sixteen traversal
+contexts (``NUM_CONTEXTS``) share the pair stack. Twelve were planned, and 16 was chosen
+from trial synthesis within the allowed 10 to 16 as the count whose walker came nearest
+the 22,000-cell estimate.
 
 A context holds at most one pair in flight, and the decision for a pair comes back to
 its context eleven cycles after issue. A walker therefore tests one pair per cycle while
@@ -193,13 +195,13 @@ otherwise.
    * - M
      - both copies read; bank multiplexers; 256-bit node register
    * - S
-     - center differences (25 bits) and magnitudes; radius conversion
+     - center differences (25 bits) and magnitudes; radius conversion and sum; leaf flags; count product against the threshold; larger radius
    * - Q1, Q2
-     - three 24-bit squares in two stages; radius sum rounded up, then squared and rounded up
+     - three 24-bit squares in two stages, D summed; radius sum rounded up, then squared and rounded up
    * - A
-     - D summed; left side multiplied by θ⁻²
+     - D rounded down; left side multiplied by θ⁻²
    * - C
-     - roundings and compare; leaf flags; count product against the threshold; larger radius
+     - left side rounded up; compare
    * - D
      - decision register, with separate copies for the context table, the stack and the queues
    * - U
@@ -242,9 +244,13 @@ Top level
    * - node-fill broadcast
      - input register at the west pins, two distribution stages, one write to all eight walkers per beat
    * - list merger
-     - lane stages per walker, lane FIFOs, 256-bit output register; particle merge tree of 2:1 round-robin stages to one 64-bit stream, ending in a 64-entry buffer
+     - lane stages per walker, lane FIFOs, 256-bit output register; particle merge tree of 2:1 stages of three entries to one 64-bit stream, ending in a 64-entry buffer
    * - reset logic
      - core reset synchronizer, registered reset tree to the walkers
+
+The top level synthesized to 20,902 cells in release 1.0 (run engine_signoff_3), against
+an estimate of 15,000. Of these, 3,968 are the 64-entry particle buffer, which the
+throughput target of 8 tests per cycle needed (Engine throughput, workload run).
 
 Particle merge depth
 ~~~~~~~~~~~~~~~~~~~~

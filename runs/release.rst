@@ -63,12 +63,17 @@ Lines of the ECO revision's release run::
     SIGNOFF PASS engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The project's own checks (``make -k checks``) passed on the engine's signed database in the
-clone of 582fa59 (runs/engine_closure.rst). CI (``.ci/run``, ten steps) passed in a clean clone
-of d6f1d24 with an empty HOME and four jobs, in about 36 minutes while the release runs used the other cores.
+clone of 582fa59 (Engine closure after the rebuild, Hierarchical against flat on the signed
+database). CI (``.ci/run``, ten steps) passed in a clean clone of d6f1d24 with an empty HOME
+and four jobs, in about 36 minutes while the release runs used the other cores.
 
-Not done
---------
+Run from an empty build folder
+------------------------------
 
-No single ``make signoff`` ran from an empty build folder for this release. The levels were
-rebuilt from clean clones stage by stage (walker, engine, ECO revision), each giving a
-byte-identical routed DEF, and the whole and release runs then read those builds.
+The project's own runs rebuilt the levels from clean clones stage by stage (walker, engine,
+ECO revision), each giving a byte-identical routed DEF, and the whole and release runs then
+read those builds. A whole ``make signoff`` on a clean checkout of d6f1d24 with an empty
+build folder was reported from outside the project's own runs. It took 62 minutes, exited
+0 and gave SIGNOFF PASS for ``walker``, ``engine`` and ``engine-eco``. Every project check
+passed, and its figures equalled those of the targets table (Kasolite-DTT, Targets and
+results). Its logs are not in the repository.
