@@ -9,13 +9,14 @@ export NUM_CORES PYTHON
 include tools/tools.mk
 include flow/common/platform.mk
 include flow/common/stamp.mk
+include flow/common/grade.mk
 include scripts/checks.mk
 include eco/eco.mk
 
 .PHONY: all synth synth-walker synth-engine walker-floorplan walker-place walker-picture walker-equiv \
         walker-early walker-cts walker-route walker-final walker-timing walker-gds walker-views walker-routed-picture walker-signoff \
         ci-walker engine-floorplan engine-place engine-cts engine-route engine-final engine-gds engine-picture engine-routed-picture \
-        engine-check engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff tool-versions \
+        engine-check engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff engine-crosstalk tool-versions \
         clean-walker FORCE
 all: walker-place
 
@@ -34,9 +35,9 @@ ci-walker:
 
 # engine top level: synthesis here, layout in flow/engine
 ENGINE_RTL   = $(call design_files,designs/engine.json)
-ENGINE_SYNTH := build/synth/engine
+ENGINE_SYNTH := build/synth/engine$(GRADE_SUFFIX)
 ENGINE_SDC   := constraints/engine.sdc
-ENGINE_WALKER_LIB := build/walker/views/dtt_walker_slow.lib
+ENGINE_WALKER_LIB := build/walker$(GRADE_SUFFIX)/views/dtt_walker_slow.lib
 
 synth-engine: $(ENGINE_SYNTH)/dtt_engine.v
 
@@ -44,7 +45,7 @@ $(ENGINE_WALKER_LIB):
 	$(MAKE) --no-print-directory -f flow/walker/walker.mk views
 
 $(ENGINE_SYNTH)/synth.sha: FORCE $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(ENGINE_WALKER_LIB)
-	$(call stamp,$(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(ENGINE_WALKER_LIB),DONT_USE_CELLS SLOW_LIB_FILES)
+	$(call stamp,$(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(ENGINE_WALKER_LIB),DONT_USE_CELLS SLOW_LIB_FILES CORE_PERIOD_PS)
 
 # the walker is a hard macro at this level, so synthesis keeps it as a box, timed by its slow view;
 # the core reset synchronizer needs the asynchronous-clear flops that the walker bars
@@ -56,26 +57,37 @@ $(ENGINE_SYNTH)/dtt_engine.v: $(ENGINE_SYNTH)/synth.sha
 	$(call RUN_SYNTH,$(ENGINE_SYNTH)/synth) > $(ENGINE_SYNTH)/synth.log 2>&1 || { tail -20 $(ENGINE_SYNTH)/synth.log; exit 1; }
 
 engine-floorplan engine-place engine-cts engine-route engine-final engine-gds engine-picture engine-routed-picture engine-check \
-engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff: synth-engine
+engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff engine-crosstalk: synth-engine
 	$(MAKE) --no-print-directory -f flow/engine/engine.mk $(patsubst engine-%,%,$@)
 
 # hand-off views of the walker and of both engine revisions: GDS, abstract, netlist, and Liberty and
 # parasitics for each corner; the constraints of each mode are the committed ones
-.PHONY: views
-views: walker-views walker-gds engine-views engine-gds eco-views eco-gds
+.PHONY: views views-grade
+views-grade: walker-views walker-gds engine-views engine-gds eco-views eco-gds
+
+views:
+	$(MAKE) --no-print-directory views-grade GRADE=850
+	$(MAKE) --no-print-directory views-grade GRADE=1000
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
 FORCE:
 
-# every level to GDS from a clean checkout, both revisions, then the whole sign-off of each
-# level one at a time and the project's own checks; a failure of one step does not hide the next
-.PHONY: signoff
-signoff:
+# every level of a grade to GDS from a clean checkout, both revisions, then the whole sign-off of
+# each level one at a time and the project's own checks; a failure of one step does not hide the next
+.PHONY: signoff signoff-grade
+signoff-grade:
 	@status=0; \
 	$(MAKE) --no-print-directory walker-signoff || status=1; \
 	$(MAKE) --no-print-directory engine-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+# both speed grades, the released 850 MHz first
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=850 || status=1; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=1000 || status=1; \
 	exit $$status

@@ -1,5 +1,7 @@
 # times in ps, capacitance in fF
+# the core period follows the speed grade: 1176 at 850 MHz, 1000 at 1000 MHz
 set core_period 1176.0
+if {[info exists ::env(CORE_PERIOD_PS)]} { set core_period $::env(CORE_PERIOD_PS) }
 set fabric_period 2500.0
 
 # core clock

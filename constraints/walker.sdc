@@ -1,5 +1,7 @@
 # times in ps, capacitance in fF
+# the core period follows the speed grade: 1176 at 850 MHz, 1000 at 1000 MHz
 set period 1176.0
+if {[info exists ::env(CORE_PERIOD_PS)]} { set period $::env(CORE_PERIOD_PS) }
 
 # core clock
 create_clock -name clk -period $period [get_ports clk]

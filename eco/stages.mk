@@ -10,13 +10,19 @@ include tools/tools.mk
 LAYOUT_HOOK := $(ENGINE_LAYOUT_HOOK)
 include flow/common/platform.mk
 include flow/common/stamp.mk
+include flow/common/grade.mk
 include flow/engine/config.mk
+GRADE_CONFIG := $(if $(GRADE_SUFFIX),flow/engine/config$(GRADE_SUFFIX).mk)
+ifneq ($(GRADE_CONFIG),)
+include $(GRADE_CONFIG)
+endif
 
-BASE_DIR     ?= build/engine
-WALKER_VIEWS ?= build/walker/views
+BASE_DIR     ?= build/engine$(GRADE_SUFFIX)
+WALKER_VIEWS ?= build/walker$(GRADE_SUFFIX)/views
 WALKER_LEF   ?= $(WALKER_VIEWS)/dtt_walker.lef
-WALKER_GDS   ?= build/walker/6_final.gds
-export RESULTS_DIR := build/engine_eco
+WALKER_GDS   ?= build/walker$(GRADE_SUFFIX)/6_final.gds
+SIGNOFF_CONFIG := signoff/engine$(GRADE_SUFFIX)_eco.toml
+export RESULTS_DIR := build/engine$(GRADE_SUFFIX)_eco
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 export LOG_DIR     := $(RESULTS_DIR)/logs
 export ECO_BASE    := $(BASE_DIR)
@@ -49,11 +55,11 @@ STAMPS       := $(RESULTS_DIR)/stamps
 ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
     PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE
 
-.PHONY: route final gds timing views equiv frozen signoff FORCE
+.PHONY: route final gds timing views equiv frozen signoff crosstalk FORCE
 
 # the ECO runs again whenever the bytes of the base database change
 ECO_INPUTS := $(BASE_DIR)/6_final.odb eco/layout.tcl eco/port_groups.tcl $(MODES) $(COMMON_TCL) $(LAYOUT_HOOK) \
-    flow/engine/config.mk
+    flow/engine/config.mk $(GRADE_CONFIG)
 $(STAMPS)/5_2_eco.sha: FORCE $(ECO_INPUTS)
 	$(call stamp,$(ECO_INPUTS) $(LAYOUT_VIEWS),$(ECO_SETTINGS))
 
@@ -107,6 +113,13 @@ $(REPORTS_DIR)/ports_eco.txt: $(RESULTS_DIR)/6_final.odb eco/port_slack.tcl eco/
 	PORT_SLACK_REPORT=$@ \
 	$(RUN_LAYOUT) eco/port_slack.tcl > $(LOG_DIR)/ports_eco.log 2>&1 || { tail -30 $(LOG_DIR)/ports_eco.log; exit 1; }
 
+# the layout tool's estimate of crosstalk on the routed ECO revision, with no repair
+crosstalk: $(REPORTS_DIR)/crosstalk.txt
+	@cat $<
+$(REPORTS_DIR)/crosstalk.txt: $(RESULTS_DIR)/6_final.odb $(CROSSTALK_SCRIPT) $(CROSSTALK_PROCS) $(MODES)
+	FUNC_SDC=$(SDC_FILE) CROSSTALK_REPORT=$@ $(RUN_LAYOUT) $(CROSSTALK_SCRIPT) > $(LOG_DIR)/crosstalk.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/crosstalk.log; exit 1; }
+
 # views of the ECO revision, one corner a session
 VIEWS_DIR := $(RESULTS_DIR)/views
 views: $(foreach corner,slow typical fast,$(VIEWS_DIR)/dtt_engine_$(corner).lib)
@@ -118,13 +131,13 @@ $(VIEWS_DIR)/dtt_engine_%.lib: $(RESULTS_DIR)/6_final.odb flow/engine/views.tcl 
 # equivalence of the ECO's netlist with the frozen RTL and the base's synthesis netlist, and what the
 # ECO left as it was; both are sign-off's own checks, run alone
 equiv: $(RESULTS_DIR)/6_final.odb
-	signoff run signoff/engine_eco.toml -j $(NUM_CORES) --only equiv,rtl --out $(RESULTS_DIR)/equiv
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only equiv,rtl --out $(RESULTS_DIR)/equiv
 frozen: $(RESULTS_DIR)/6_final.odb
-	signoff run signoff/engine_eco.toml -j $(NUM_CORES) --only frozen --out $(RESULTS_DIR)/frozen
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only frozen --out $(RESULTS_DIR)/frozen
 
 # whole sign-off of the ECO revision; the machine runs one at a time
 signoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
-	signoff run signoff/engine_eco.toml -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 FORCE:
 .DELETE_ON_ERROR:

@@ -10,16 +10,22 @@ include tools/tools.mk
 LAYOUT_HOOK := $(ENGINE_LAYOUT_HOOK)
 include flow/common/platform.mk
 include flow/common/stamp.mk
+include flow/common/grade.mk
 include flow/engine/config.mk
+GRADE_CONFIG := $(if $(GRADE_SUFFIX),flow/engine/config$(GRADE_SUFFIX).mk)
+ifneq ($(GRADE_CONFIG),)
+include $(GRADE_CONFIG)
+endif
 
-NETLIST      ?= build/synth/engine/dtt_engine.v
-WALKER_VIEWS ?= build/walker/views
+NETLIST      ?= build/synth/engine$(GRADE_SUFFIX)/dtt_engine.v
+WALKER_VIEWS ?= build/walker$(GRADE_SUFFIX)/views
 WALKER_LEF   ?= $(WALKER_VIEWS)/dtt_walker.lef
 WALKER_LIB   ?= $(WALKER_VIEWS)/dtt_walker_slow.lib
 WALKER_LIB_TYPICAL ?= $(WALKER_VIEWS)/dtt_walker_typical.lib
 WALKER_LIB_FAST ?= $(WALKER_VIEWS)/dtt_walker_fast.lib
-WALKER_GDS   ?= build/walker/6_final.gds
-export RESULTS_DIR   ?= build/engine
+WALKER_GDS   ?= build/walker$(GRADE_SUFFIX)/6_final.gds
+SIGNOFF_CONFIG := signoff/engine$(GRADE_SUFFIX).toml
+export RESULTS_DIR   ?= build/engine$(GRADE_SUFFIX)
 export REPORTS_DIR   := $(RESULTS_DIR)/reports
 export LOG_DIR       := $(RESULTS_DIR)/logs
 export SYNTH_NETLIST := $(NETLIST)
@@ -31,16 +37,16 @@ export WALKER_LIB
 export LAYOUT_HOOK
 
 LAYOUT_VIEWS    := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-LAYOUT_SETTINGS := LAYOUT_DONT_USE
+LAYOUT_SETTINGS := LAYOUT_DONT_USE CORE_PERIOD_PS
 COMMON_TCL      := flow/common/setup.tcl flow/common/checks.tcl
 STAMPS          := $(RESULTS_DIR)/stamps
 
-.PHONY: floorplan place cts route final gds timing views routed-picture picture check early sources shift-proof signoff clean FORCE
+.PHONY: floorplan place cts route final gds timing views routed-picture picture check early sources shift-proof signoff crosstalk clean FORCE
 
 # layout stages, each from the database of the one before
 define layout_stage
-$(STAMPS)/$(1).sha: FORCE $(2) $(3) $(COMMON_TCL) flow/engine/config.mk
-	$$(call stamp,$(2) $(3) $(COMMON_TCL) flow/engine/config.mk $(LAYOUT_VIEWS),$(4) $(LAYOUT_SETTINGS))
+$(STAMPS)/$(1).sha: FORCE $(2) $(3) $(COMMON_TCL) flow/engine/config.mk $(GRADE_CONFIG)
+	$$(call stamp,$(2) $(3) $(COMMON_TCL) flow/engine/config.mk $(GRADE_CONFIG) $(LAYOUT_VIEWS),$(4) $(LAYOUT_SETTINGS))
 
 $(RESULTS_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
@@ -63,8 +69,9 @@ MODES := flow/engine/modes.tcl constraints/engine_shift.sdc
 export SHIFT_SDC := constraints/engine_shift.sdc
 $(eval $(call layout_stage,4_cts,flow/engine/cts.tcl,$(RESULTS_DIR)/3_place.odb $(MODES) $(LAYOUT_HOOK),CLOCK_TREE_BUFFERS CLOCK_TRUNK_BUFFER \
     CLOCK_PAD_BUFFER CLOCK_REPEAT CLOCK_PAD_DELAY WALKER_PIN_LIMIT CTS_ARGS HOLD_SLACK_MARGIN REPAIR_BUFFER_PERCENT))
-$(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.odb $(MODES) $(LAYOUT_HOOK),MIN_ROUTING_LAYER \
-    MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS SLEW_MARGIN))
+$(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.odb $(MODES) $(LAYOUT_HOOK) $(CROSSTALK_PROCS),MIN_ROUTING_LAYER \
+    MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS SLEW_MARGIN \
+    CROSSTALK_SPACING CROSSTALK_PATHS CROSSTALK_MIN_SPAN))
 $(eval $(call layout_stage,5_2_eco,flow/engine/eco.tcl,$(RESULTS_DIR)/5_route.odb $(MODES) $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN ECO_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLEW_MARGIN))
 $(eval $(call layout_stage,6_final,flow/engine/final.tcl,$(RESULTS_DIR)/5_2_eco.odb $(MODES) $(LAYOUT_HOOK),PHYSICAL_CELLS))
@@ -115,6 +122,13 @@ SEQ_LIBS := $(filter %SEQ_LVT_SS_nldm_220123.lib %SEQ_RVT_SS_nldm_220123.lib %SE
 shift-proof: $(RESULTS_DIR)/6_final.odb flow/engine/shift_proof.py $(SHIFT_SDC)
 	$(PYTHON) flow/engine/shift_proof.py --sdc $(SHIFT_SDC) $(foreach lib,$(SEQ_LIBS),--lib $(lib)) $(RESULTS_DIR)/6_final.v
 
+# the layout tool's estimate of crosstalk on the routed engine, with no repair; sign-off does not judge it
+crosstalk: $(REPORTS_DIR)/crosstalk.txt
+	@cat $<
+$(REPORTS_DIR)/crosstalk.txt: $(RESULTS_DIR)/6_final.odb $(CROSSTALK_SCRIPT) $(CROSSTALK_PROCS) $(SDC_FILE)
+	FUNC_SDC=$(SDC_FILE) CROSSTALK_REPORT=$@ $(RUN_LAYOUT) $(CROSSTALK_SCRIPT) > $(LOG_DIR)/crosstalk.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/crosstalk.log; exit 1; }
+
 # picture of the routed engine
 routed-picture: $(RESULTS_DIR)/engine_route.png
 $(RESULTS_DIR)/engine_route.png: $(RESULTS_DIR)/6_final.odb flow/common/picture.tcl
@@ -134,7 +148,7 @@ check: $(RESULTS_DIR)/3_place.odb
 
 # constraints and taps of the placed engine, as CI judges them
 early: $(RESULTS_DIR)/3_place.odb
-	signoff run signoff/engine.toml -j $(NUM_CORES) --out $(RESULTS_DIR)/early --early $(RESULTS_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(RESULTS_DIR)/early --early $(RESULTS_DIR)/3_place.def
 
 # feed points of the bumps for the IR-drop analysis, kept in the repository: run after a change of the outline or grid
 sources: $(RESULTS_DIR)/2_1_floorplan.odb flow/engine/bump_sources.py
@@ -144,7 +158,7 @@ sources: $(RESULTS_DIR)/2_1_floorplan.odb flow/engine/bump_sources.py
 
 # whole sign-off of the routed engine, which needs the walker's own run on the same GDS; the machine runs one at a time
 signoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
-	signoff run signoff/engine.toml -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 clean:
 	rm -rf $(RESULTS_DIR)

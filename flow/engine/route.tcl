@@ -27,6 +27,32 @@ puts [format "global route: setup %.1f ps, hold %.1f ps" [worst_slack -max] [wor
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/route_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/route_hold_paths.txt
 
+# long nets whose crosstalk estimate is larger than their path's slack get a double spacing, and the
+# global route is run again so that the channels are shared out with those rules in place
+if {[setting CROSSTALK_SPACING 0]} {
+    source [setting CROSSTALK_PROCS]
+    set block [ord::get_db_block]
+    lassign [crosstalk_readings [setting CROSSTALK_PATHS 2000]] plain without with count nets
+    source [setting LAYOUT_HOOK]
+    create_ndr -name crosstalk_spacing -spacing [list $bottom:$top *2]
+    set spaced [open $reports/crosstalk_spaced.txt w]
+    set chosen 0
+    dict for {net reading} $nets {
+        lassign $reading delta slack endpoint
+        if {$slack eq "" || $delta <= $slack} continue
+        set span [crosstalk_net_span $block $net]
+        if {$span < [setting CROSSTALK_MIN_SPAN 40]} continue
+        assign_ndr -ndr crosstalk_spacing -net $net
+        puts $spaced [format "%s %.1f %.1f %.1f %s" $net [expr {$delta * 1e12}] [expr {$slack * 1e12}] $span $endpoint]
+        incr chosen
+    }
+    close $spaced
+    puts "crosstalk: $chosen nets spaced of [dict size $nets] on the $count worst paths"
+    global_route -congestion_report_file $reports/route_congestion_spaced.rpt -allow_congestion -verbose
+    estimate_parasitics -global_routing
+    puts [format "global route: spaced setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
+
 repair_antennas -ratio_margin [setting ANTENNA_MARGIN 10]
 check_placement -verbose
 

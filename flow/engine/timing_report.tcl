@@ -37,3 +37,4 @@ report_clock_skew > $reports/timing_${name}_skew.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/timing_${name}_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/timing_${name}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/timing_${name}_electrical.txt
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format summary > $reports/timing_${name}_failing.txt

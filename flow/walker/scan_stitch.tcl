@@ -18,6 +18,34 @@ foreach inst [$block getInsts] {
 set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 
 set chains [setting SCAN_CHAINS 4]
+
+# each chain may start at the flop nearest its scan input pin, so that the path from the engine's
+# scan input into the walker ends at a flop beside the pin
+set heads {}
+if {[setting SCAN_HEAD_AT_PIN 0]} {
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        if {$port eq "NULL"} { error "no port scan_in\[$chain\]" }
+        set box [$port getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest -1
+        set best 0
+        for {set index 0} {$index < [llength $ordered]} {incr index} {
+            lassign [[lindex $ordered $index] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest < 0 || $distance < $best} {
+                set nearest $index
+                set best $distance
+            }
+        }
+        lappend heads [lindex $ordered $nearest]
+        set ordered [lreplace $ordered $nearest $nearest]
+        puts [format "scan chain %d: head %s %.1f um from its input pin" $chain [[lindex $heads end] getName] \
+            [ord::dbu_to_microns $best]]
+    }
+}
+
 set count [llength $ordered]
 if {$count < $chains} { error "only $count scan flops for $chains chains" }
 
@@ -47,8 +75,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set previous [net_of_port $block "scan_in\[$chain\]"]
-    for {set index $first} {$index <= $last} {incr index} {
-        set inst [lindex $ordered $index]
+    set members [lrange $ordered $first $last]
+    if {[llength $heads]} { set members [linsert $members 0 [lindex $heads $chain]] }
+    foreach inst $members {
         set pin [$inst findITerm SI]
         if {[$pin getNet] ne "NULL"} { $pin disconnect }
         $pin connect $previous
@@ -73,7 +102,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             [$buffer findITerm Y] connect $out_net
         }
     }
-    puts "scan chain $chain: [expr {$last - $first + 1}] flops"
+    puts "scan chain $chain: [llength $members] flops"
 }
 
 # tie cells that fed only the scan outputs go

@@ -9,20 +9,26 @@ export NUM_CORES
 include tools/tools.mk
 include flow/common/platform.mk
 include flow/common/stamp.mk
+include flow/common/grade.mk
 include flow/walker/config.mk
+GRADE_CONFIG := $(if $(GRADE_SUFFIX),flow/walker/config$(GRADE_SUFFIX).mk)
+ifneq ($(GRADE_CONFIG),)
+include $(GRADE_CONFIG)
+endif
 
 RTL         := $(call design_files,designs/walker.json)
-SYNTH_DIR   := build/synth/walker
+SYNTH_DIR   := build/synth/walker$(GRADE_SUFFIX)
 NETLIST     := $(SYNTH_DIR)/dtt_walker.v
-export RESULTS_DIR := build/walker
+SIGNOFF_CONFIG := signoff/walker$(GRADE_SUFFIX).toml
+export RESULTS_DIR := build/walker$(GRADE_SUFFIX)
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 export LOG_DIR     := $(RESULTS_DIR)/logs
 export SYNTH_NETLIST := $(NETLIST)
 export LAYOUT_HOOK
 
-SYNTH_SETTINGS := DONT_USE_CELLS SLOW_LIB_FILES NUM_CONTEXTS SYNTH_EFFORT
+SYNTH_SETTINGS := DONT_USE_CELLS SLOW_LIB_FILES NUM_CONTEXTS SYNTH_EFFORT CORE_PERIOD_PS
 LAYOUT_VIEWS   := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
-LAYOUT_SETTINGS := LAYOUT_DONT_USE
+LAYOUT_SETTINGS := LAYOUT_DONT_USE CORE_PERIOD_PS
 COMMON_TCL     := flow/common/setup.tcl flow/common/checks.tcl
 STAMPS         := $(RESULTS_DIR)/stamps
 
@@ -48,8 +54,8 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha
 
 # layout stages, each from the database of the one before
 define layout_stage
-$(STAMPS)/$(1).sha: FORCE $(2) $(3) $(COMMON_TCL) flow/walker/config.mk
-	$$(call stamp,$(2) $(3) $(COMMON_TCL) flow/walker/config.mk $(LAYOUT_VIEWS),$(4) $(LAYOUT_SETTINGS))
+$(STAMPS)/$(1).sha: FORCE $(2) $(3) $(COMMON_TCL) flow/walker/config.mk $(GRADE_CONFIG)
+	$$(call stamp,$(2) $(3) $(COMMON_TCL) flow/walker/config.mk $(GRADE_CONFIG) $(LAYOUT_VIEWS),$(4) $(LAYOUT_SETTINGS))
 
 $(RESULTS_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
@@ -61,7 +67,7 @@ FLOORPLAN_SETTINGS := WALKER_UTILIZATION ROUTED_GROWTH CORE_MARGIN MACRO_CHANNEL
     TAP_CELL TAP_DISTANCE M5_STRAP_PITCH MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
 $(eval $(call layout_stage,2_1_floorplan,flow/walker/floorplan.tcl,$(NETLIST) $(SDC_FILE) flow/walker/pins.tcl flow/walker/pdn.tcl,$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,2_2_scan,flow/walker/scan_swap.tcl,$(RESULTS_DIR)/2_1_floorplan.odb $(SDC_FILE),SCAN_EXCLUDE))
-$(eval $(call layout_stage,3_1_stitch,flow/walker/scan_stitch.tcl,$(RESULTS_DIR)/2_2_scan.odb $(SDC_FILE),SCAN_CHAINS SCAN_ORDER_BAND SCAN_OUT_BUFFER PLACE_DENSITY))
+$(eval $(call layout_stage,3_1_stitch,flow/walker/scan_stitch.tcl,$(RESULTS_DIR)/2_2_scan.odb $(SDC_FILE),SCAN_CHAINS SCAN_ORDER_BAND SCAN_OUT_BUFFER PLACE_DENSITY SCAN_HEAD_AT_PIN))
 $(eval $(call layout_stage,3_place,flow/walker/place.tcl,$(RESULTS_DIR)/3_1_stitch.odb $(SDC_FILE) flow/common/place_report.tcl $(LAYOUT_HOOK),PLACE_DENSITY PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN PHYSICAL_CELLS PORT_BUFFER))
 
 CTS_SETTINGS := CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SKEW_LIMIT CLOCK_SLEW CTS_ARGS SRAM_CLOCK_BUFFER \
@@ -145,11 +151,11 @@ $(EQUIV_DIR)/passed: $(RESULTS_DIR)/3_place.odb $(NETLIST) flow/common/drop_port
 
 # constraints and taps of the placed walker, as CI judges them
 early: $(RESULTS_DIR)/3_place.odb
-	signoff run signoff/walker.toml -j $(NUM_CORES) --out $(RESULTS_DIR)/early --early $(RESULTS_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(RESULTS_DIR)/early --early $(RESULTS_DIR)/3_place.def
 
 # whole sign-off of the routed walker; the machine runs one at a time
 signoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
-	signoff run signoff/walker.toml -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 clean:
 	rm -rf $(RESULTS_DIR) $(SYNTH_DIR)

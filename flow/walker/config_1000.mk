@@ -1,0 +1,4 @@
+# walker settings of the 1000 MHz grade, over those of flow/walker/config.mk
+
+# scan: each chain starts at the flop nearest its input pin, which shortens the engine's scan input paths
+export SCAN_HEAD_AT_PIN = 1
