@@ -2,6 +2,7 @@
 """Time the engine flat, with each walker instance linked from its own netlist and parasitics, in every mode and corner."""
 
 import argparse
+import gzip
 import os
 import re
 import shlex
@@ -18,6 +19,37 @@ from report import finish, stop, table  # noqa: E402
 HERE = os.path.dirname(os.path.abspath(__file__))
 SESSION = os.path.join(HERE, "flat_timing.tcl")
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+SPREAD = re.compile(r" earliest_ps (\S+) latest_ps (\S+) latest_pin (\S+) earliest_pin (\S+)")
+
+
+def memory_cells(paths):
+    """Liberty cells with a memory group: the SRAMs."""
+    names = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt", errors="replace") as handle:
+            text = handle.read()
+        for memory in re.finditer(r"\bmemory\s*\(", text):
+            cells = re.findall(r"\bcell\s*\(\s*\"?([^\")\s]+)\"?\s*\)", text[:memory.start()])
+            if cells:
+                names.add(cells[-1])
+    return names
+
+
+def arrivals(text, kind, unit):
+    """Clock arrival lines of one kind by clock, with None for a clock that reaches no pin."""
+    found = {}
+    for match in re.finditer(rf"^flat {kind} (\S+) {unit} (\d+)(.*)$", text, re.M):
+        name, count, rest = match.group(1), int(match.group(2)), match.group(3)
+        if count == 0 and not rest:
+            found[name] = None
+            continue
+        spread = SPREAD.fullmatch(rest)
+        if count == 0 or not spread:
+            raise ValueError(f"left an unreadable {kind} line for clock {name}")
+        found[name] = {"count": count, "earliest": float(spread.group(1)), "latest": float(spread.group(2)),
+                       "latest_pin": spread.group(3), "earliest_pin": spread.group(4)}
+    return found
 
 
 def run_session(command, environment, log_path, timeout):
@@ -37,25 +69,26 @@ def run_session(command, environment, log_path, timeout):
     for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"):
         match = re.search(rf"^flat {key} (\S+)$", text, re.M)
         if not match:
-            return None, f"no {key} in the log"
+            return None, f"left no {key} in the log"
         figures[key] = float(match.group(1))
-    figures["clocks"] = {}
-    for match in re.finditer(r"^flat clock (\S+) registers (\d+)(?: earliest_ps (\S+) latest_ps (\S+) latest_pin (\S+) "
-                             r"earliest_pin (\S+))?$", text, re.M):
-        name, count = match.group(1), int(match.group(2))
-        if count == 0:
-            figures["clocks"][name] = None
-            continue
-        figures["clocks"][name] = {"registers": count, "earliest": float(match.group(3)), "latest": float(match.group(4)),
-                                   "latest_pin": match.group(5), "earliest_pin": match.group(6)}
+    try:
+        figures["clocks"] = arrivals(text, "clock", "registers")
+        figures["srams"] = arrivals(text, "sram", "pins")
+    except ValueError as error:
+        return None, str(error)
     if not figures["clocks"]:
-        return None, "no clock figures in the log"
+        return None, "left no clock figures in the log"
+    for key in ("sram_cells", "sram_unclocked"):
+        match = re.search(rf"^flat {key} (\d+)(.*)$", text, re.M)
+        if not match:
+            return None, f"left no {key} in the log"
+        figures[key] = (int(match.group(1)), match.group(2).strip())
     figures["parts"] = {(match.group(1), match.group(2)): (float(match.group(3)), float(match.group(4)))
                         for match in re.finditer(r"^flat part (\S+) (top|blocks) registers \d+ earliest_ps (\S+) "
                                                  r"latest_ps (\S+)$", text, re.M)}
     match = re.search(r"^flat unannotated_loaded_nets (\d+)(.*)$", text, re.M)
     if not match:
-        return None, "no parasitic annotation count in the log"
+        return None, "left no parasitic annotation count in the log"
     figures["unannotated"] = (int(match.group(1)), match.group(2).strip())
     return figures, None
 
@@ -76,8 +109,12 @@ def main():
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds a session")
     arguments = parser.parse_args()
 
-    with open(arguments.targets, "rb") as handle:
-        limits = tomllib.load(handle)["clock"]
+    try:
+        with open(arguments.targets, "rb") as handle:
+            limits = tomllib.load(handle)["clock"]
+        insertion_limit, skew_limit, judged_modes = limits["insertion_ps"], limits["skew_ps"], limits["modes"]
+    except (OSError, ValueError, KeyError) as error:
+        stop(f"cannot read the clock limits from {arguments.targets}: {error}")
     corners = arguments.corner or ["slow", "typical", "fast"]
     modes = [entry.split("=", 1) for entry in arguments.mode]
 
@@ -99,6 +136,18 @@ def main():
     instances = sorted(instance.name for instance in top.instances if instance.master == arguments.block)
     if not instances:
         stop(f"{arguments.top} holds no instance of {arguments.block}")
+
+    # SRAMs that the flat link must find, counted in the netlists
+    try:
+        block = netlist.read(arguments.block_netlist).get(arguments.block)
+    except netlist.NetlistError as error:
+        stop(str(error))
+    if block is None:
+        stop(f"{arguments.block_netlist} holds no module {arguments.block}")
+    memories = memory_cells(os.environ[f"{corners[0].upper()}_LIB_FILES"].split())
+    top_srams = sum(instance.master in memories for instance in top.instances)
+    block_srams = sum(instance.master in memories for instance in block.instances)
+    srams = top_srams + len(instances) * block_srams
 
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
@@ -136,30 +185,67 @@ def main():
             rows.append((mode, corner, f"{figures['setup_wns_ps']:.1f}", f"{figures['setup_tns_ps']:.1f}",
                          f"{figures['hold_wns_ps']:.1f}", f"{figures['hold_tns_ps']:.1f}", "pass" if ok else "FAIL"))
 
-            for clock, clock_figures in sorted(figures["clocks"].items()):
-                if clock_figures is None:
+            found = figures["sram_cells"][0]
+            if found != srams:
+                failures.append(f"{mode} {corner}: the link found {found} SRAMs, the netlists hold {srams}")
+            count, examples = figures["sram_unclocked"]
+            if count:
+                failures.append(f"{mode} {corner}: {count} SRAM clock pins without a clock, such as {examples}")
+            clocked = sum(entry["count"] for entry in figures["srams"].values() if entry)
+            if clocked < srams:
+                failures.append(f"{mode} {corner}: only {clocked} of {srams} SRAM clock pins have a clock arrival")
+
+            for clock, registers in sorted(figures["clocks"].items()):
+                if registers is None:
                     failures.append(f"{mode} {corner}: clock {clock} reaches no register")
                     continue
-                spread = clock_figures["latest"] - clock_figures["earliest"]
-                judged = mode in limits["modes"]
-                clock_ok = not judged or (clock_figures["latest"] <= limits["insertion_ps"] and spread <= limits["skew_ps"])
-                if not clock_ok:
-                    failures.append(f"{mode} {corner}: clock {clock} insertion {clock_figures['latest']:.1f} ps at "
-                                    f"{clock_figures['latest_pin']}, spread {spread:.1f} ps down to "
-                                    f"{clock_figures['earliest']:.1f} ps at {clock_figures['earliest_pin']}")
-                parts = [figures["parts"].get((clock, part)) for part in ("top", "blocks")]
-                clock_rows.append((mode, corner, clock, clock_figures["registers"], f"{clock_figures['earliest']:.1f}",
-                                   f"{clock_figures['latest']:.1f}", f"{spread:.1f}",
-                                   *(f"{part[0]:.1f} to {part[1]:.1f}" if part else "-" for part in parts),
-                                   ("pass" if clock_ok else "FAIL") if judged else "reported"))
+                judged = mode in judged_modes
+                clock_ok = True
+
+                # registers with the SRAMs
+                memory = figures["srams"].get(clock)
+                combined = None
+                if clock in figures["srams"]:
+                    combined = dict(registers)
+                    if memory and memory["earliest"] < registers["earliest"]:
+                        combined.update(earliest=memory["earliest"], earliest_pin=memory["earliest_pin"])
+                    if memory and memory["latest"] > registers["latest"]:
+                        combined.update(latest=memory["latest"], latest_pin=memory["latest_pin"])
+                else:
+                    clock_ok = False
+                    failures.append(f"{mode} {corner}: no SRAM figures for clock {clock}")
+
+                for label, spread in (("registers", registers), ("registers and SRAMs", combined)):
+                    if spread is None:
+                        continue
+                    skew = spread["latest"] - spread["earliest"]
+                    if judged and not (spread["latest"] <= insertion_limit and skew <= skew_limit):
+                        clock_ok = False
+                        failures.append(f"{mode} {corner}: clock {clock}, {label}: insertion {spread['latest']:.1f} ps "
+                                        f"at {spread['latest_pin']}, skew {skew:.1f} ps down to {spread['earliest']:.1f} "
+                                        f"ps at {spread['earliest_pin']}")
+
+                if combined is None:
+                    sram_count = sram_insertion = sram_skew = "-"
+                else:
+                    sram_count = memory["count"] if memory else 0
+                    sram_insertion = f"{combined['latest']:.1f}"
+                    sram_skew = f"{combined['latest'] - combined['earliest']:.1f}"
+                ranges = [figures["parts"].get((clock, part)) for part in ("top", "blocks")]
+                ranges.append((memory["earliest"], memory["latest"]) if memory else None)
+                clock_rows.append((mode, corner, clock, registers["count"], sram_count, f"{registers['latest']:.1f}",
+                                   sram_insertion, f"{registers['latest'] - registers['earliest']:.1f}", sram_skew,
+                                   *(f"{part[0]:.1f} to {part[1]:.1f}" if part else "-" for part in ranges),
+                                   "FAIL" if not clock_ok else "pass" if judged else "reported"))
 
     table(["mode", "corner", "setup WNS (ps)", "setup TNS (ps)", "hold WNS (ps)", "hold TNS (ps)", "result"], rows)
     print()
-    table(["mode", "corner", "clock", "registers", "earliest (ps)", "latest (ps)", "skew (ps)", "top (ps)",
-           f"{arguments.block} (ps)", "result"], clock_rows)
+    table(["mode", "corner", "clock", "registers", "SRAMs", "insertion (ps)", "insertion with SRAMs (ps)", "skew (ps)",
+           "skew with SRAMs (ps)", "top (ps)", f"{arguments.block} (ps)", "SRAMs (ps)", "result"], clock_rows)
     notes = [f"{arguments.top} from {arguments.top_netlist}, {len(instances)} instances of {arguments.block} from "
-             f"{arguments.block_netlist}; limits {limits['insertion_ps']:g} ps insertion and {limits['skew_ps']:g} ps "
-             f"skew in mode {', '.join(limits['modes'])}, macros' clock pins left out"]
+             f"{arguments.block_netlist}, with {srams} SRAMs ({', '.join(sorted(memories)) or 'no memory cells'})",
+             f"limits {insertion_limit:g} ps insertion and {skew_limit:g} ps skew in mode {', '.join(judged_modes)}, "
+             f"held by the registers alone and by the registers with the SRAM clock pins"]
     return finish(failures, notes)
 
 

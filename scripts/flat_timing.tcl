@@ -22,13 +22,55 @@ puts [format "flat setup_tns_ps %.2f" [total_negative_slack -max]]
 puts [format "flat hold_wns_ps %.2f" [worst_slack -min]]
 puts [format "flat hold_tns_ps %.2f" [total_negative_slack -min]]
 
-# clock arrival at every register from its clock port; macros are left out, clock gates are no registers
+# clock pins of the SRAMs, found by the memory group of their Liberty cell
+set memory_masters [lsort -unique [lmap cell [get_lib_cells -quiet -filter "is_memory" */*] { get_name $cell }]]
+set srams {}
+foreach master $memory_masters {
+    set srams [concat $srams [get_cells -quiet -hierarchical -filter "ref_name == $master" *]]
+}
+puts "flat sram_cells [llength $srams] masters [join $memory_masters ,]"
+
+set sram_pins [dict create]
+set sram_arrivals [dict create]
+set unclocked {}
+foreach cell $srams {
+    set pins [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    if {![llength $pins]} {
+        lappend unclocked [get_full_name $cell]
+        continue
+    }
+    foreach pin $pins {
+        set pin_name [get_full_name $pin]
+        dict set sram_pins $pin_name 1
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} {
+            lappend unclocked $pin_name
+            continue
+        }
+        foreach clock $clocks {
+            dict lappend sram_arrivals [get_name $clock] [list [get_property $pin arrival_max_rise] $pin_name]
+        }
+    }
+}
+puts "flat sram_unclocked [llength $unclocked] [lrange $unclocked 0 4]"
+
+# clock arrival from the port at the SRAMs and at every register; clock gates are no registers
 foreach clock [all_clocks] {
     set name [get_name $clock]
+    if {[dict exists $sram_arrivals $name]} {
+        set sorted [lsort -real -index 0 [dict get $sram_arrivals $name]]
+        puts [format "flat sram %s pins %d earliest_ps %.2f latest_ps %.2f latest_pin %s earliest_pin %s" $name \
+            [llength $sorted] [lindex $sorted 0 0] [lindex $sorted end 0] [lindex $sorted end 1] [lindex $sorted 0 1]]
+    } else {
+        puts "flat sram $name pins 0"
+    }
+
+    # the timer lists an SRAM with timing checks among the registers too, so it is counted once, as an SRAM
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+        set pin_name [get_full_name $pin]
+        if {[dict exists $sram_pins $pin_name]} continue
+        lappend arrivals [list [get_property $pin arrival_max_rise] $pin_name]
     }
     if {![llength $arrivals]} {
         puts "flat clock $name registers 0"

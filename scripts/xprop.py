@@ -18,7 +18,7 @@ BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "xprop_tb.sv")
 
 # signals that the testbench must report; a missing one is a miss
 EXPECTED = ["core outputs in reset", "fill_ready", "root_ready", "cc_valid", "pp_valid", "hreadyout", "hresp",
-            "walker busy", "walker root_ready", "walker list valids", "walker ev_done"]
+            "walker busy", "walker root_ready", "walker list valids", "walker ev_done", "core phase"]
 READS = ["ID", "THETA_INV2", "P2P_THRESHOLD", "STATUS", "COUNT0_LO", "COUNT0_HI"]
 
 
@@ -114,6 +114,16 @@ def main():
                      f"after {release.group(2)} clk edges; sampled on every falling edge after that")
     else:
         failures.append("the testbench did not report the reset release")
+
+    # the unique case of the core control reads an unknown phase until the first clk edge in reset
+    known = re.search(r"^core phase known from (-?[\d.]+) ns$", text, re.M)
+    if not known or float(known.group(1)) < 0:
+        failures.append("the testbench did not report when the core control's phase became known")
+    elif release and float(known.group(1)) > float(release.group(1)):
+        failures.append(f"the core control's phase known only from {known.group(1)} ns, after the reset release")
+    elif release:
+        notes.append(f"the core control's phase, which its unique case selects on, known from {known.group(1)} ns, "
+                     f"{float(release.group(1)) - float(known.group(1)):.3f} ns before the release")
     return finish(failures, notes)
 
 

@@ -97,6 +97,14 @@ module xprop_tb;
   wire [7:0] walker_events = {dut.u_walker_7.ev_done, dut.u_walker_6.ev_done, dut.u_walker_5.ev_done, dut.u_walker_4.ev_done,
                               dut.u_walker_3.ev_done, dut.u_walker_2.ev_done, dut.u_walker_1.ev_done, dut.u_walker_0.ev_done};
 
+  // selector of the core control's unique case, which holds no value until the first clk edge in reset
+  wire [2:0] core_phase = dut.u_core_control.phase;
+  real core_phase_known = -1.0;
+
+  always @(core_phase)
+    if (core_phase_known < 0.0 && !$isunknown(core_phase))
+      core_phase_known = $realtime;
+
   bit checking = 1'b0;
   bit in_reset = 1'b0;
   int clk_edges = 0;
@@ -134,6 +142,7 @@ module xprop_tb;
       sample("walker root_ready", walker_root_ready);
       sample("walker list valids", walker_lists);
       sample("walker ev_done", walker_events);
+      sample("core phase", 8'(core_phase));
     end
   end
 
@@ -203,6 +212,7 @@ module xprop_tb;
     foreach (samples[name])
       $display("signal %s samples %0d unknown %0d wrong %0d first_unknown_ns %0.3f", name, samples[name],
                unknown[name], wrong[name], unknown[name] ? first_unknown[name] : -1.0);
+    $display("core phase known from %0.3f ns", core_phase_known);
     $display("xprop done");
     $finish;
   end
