@@ -4,3 +4,7 @@
 export CROSSTALK_SPACING  = 1
 export CROSSTALK_PATHS    = 2000
 export CROSSTALK_MIN_SPAN = 40
+
+# power grid: M7 straps at twice the density; at 10.8 um the walkers' supply nodes dropped 2.54%
+# (run engine_1000_signoff_1) and straps twice as wide at that pitch 2.30%, against 2.25% at the top
+export M7_STRAP_PITCH = 5.4
