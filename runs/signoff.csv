@@ -57,3 +57,20 @@ walker,setup_slack_ns,0.125625
 walker,synth_cells,19667
 walker,timed_endpoints,22223
 walker,wire_length_um,187976
+walker_1000,bench_contexts,16
+walker_1000,bench_cycles,32931
+walker_1000,bench_tests_per_cycle,8
+walker_1000,bench_window_end_ns,17397.9
+walker_1000,bench_window_start_ns,1037.9
+walker_1000,cell_area_um2,3933.84
+walker_1000,core_area_um2,13043.6
+walker_1000,die_area_um2,13291.5
+walker_1000,excepted_endpoints,0
+walker_1000,exceptions,3
+walker_1000,hold_slack_ns,0.011599
+walker_1000,period_ns,1
+walker_1000,power_mw,39.6928
+walker_1000,setup_slack_ns,0.117385
+walker_1000,synth_cells,19867
+walker_1000,timed_endpoints,22223
+walker_1000,wire_length_um,178210
