@@ -8,3 +8,7 @@ export CROSSTALK_MIN_SPAN = 40
 # power grid: M7 straps at twice the density; at 10.8 um the walkers' supply nodes dropped 2.54%
 # (run engine_1000_signoff_1) and straps twice as wide at that pitch 2.30%, against 2.25% at the top
 export M7_STRAP_PITCH = 5.4
+
+# repair on extracted wires: the flat check reads the list outputs' hold about 51 ps later at FF
+# than sign-off does (cc_data[95] at -0.2 ps flat, +50.7 ps in sign-off, run engine_1000_flat_1)
+export OUTPUT_HOLD_MARGIN = 60
