@@ -85,7 +85,7 @@ signoff-grade:
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
-# both speed grades, the released 850 MHz first
+# both speed grades, the released 850 MHz first; SIGNOFF_FLAGS=--release holds every run to the release bars
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-grade GRADE=850 || status=1; \

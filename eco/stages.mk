@@ -137,7 +137,7 @@ frozen: $(RESULTS_DIR)/6_final.odb
 
 # whole sign-off of the ECO revision; the machine runs one at a time
 signoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 FORCE:
 .DELETE_ON_ERROR:

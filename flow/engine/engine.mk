@@ -158,7 +158,7 @@ sources: $(RESULTS_DIR)/2_1_floorplan.odb flow/engine/bump_sources.py
 
 # whole sign-off of the routed engine, which needs the walker's own run on the same GDS; the machine runs one at a time
 signoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(RESULTS_DIR)

@@ -153,9 +153,9 @@ $(EQUIV_DIR)/passed: $(RESULTS_DIR)/3_place.odb $(NETLIST) flow/common/drop_port
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(RESULTS_DIR)/early --early $(RESULTS_DIR)/3_place.def
 
-# whole sign-off of the routed walker; the machine runs one at a time
+# whole sign-off of the routed walker (SIGNOFF_FLAGS=--release for the release bars); the machine runs one at a time
 signoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(RESULTS_DIR) $(SYNTH_DIR)
