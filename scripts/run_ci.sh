@@ -67,6 +67,14 @@ step walker_floorplan_check make --no-print-directory walker-check
 step engine_synthesis make --no-print-directory synth-engine
 step engine_early signoff_step build/ci/early_engine signoff/engine.toml --early build/synth/engine/dtt_engine.v
 
+# the 1000 MHz grade: same RTL, so its bench runs at the new period; its walker is placed and proved,
+# and its engine synthesized on the walker's views and held to its limits early
+step walker_1000_bench signoff_step build/ci/signoff_walker_1000 signoff/walker_1000.toml --only lock,design,bench
+step walker_1000_flow make --no-print-directory ci-walker GRADE=1000
+step walker_1000_floorplan_check make --no-print-directory walker-check GRADE=1000
+step engine_1000_synthesis make --no-print-directory synth-engine GRADE=1000
+step engine_1000_early signoff_step build/ci/early_engine_1000 signoff/engine_1000.toml --early build/synth/engine_1000/dtt_engine.v
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -8,12 +8,13 @@ from collections import OrderedDict
 # first match wins; patterns are tried on "startpoint endpoint"
 CLASSES = [
     ("scan_in feeds", r"^scan_in"),
-    ("port paths", r"^(fill_|root_|cc_|pp_|h[a-z]+|rst|scan_en)\S*\s|\s(fill_ready|root_ready|cc_valid|cc_data|pp_valid|pp_data|hreadyout|hrdata|hresp|scan_out)\S*$"),
-    ("macro read paths", r"u_ram/|u_node_store\.|u_pair_stack\."),
+    ("port paths", r"^(fill_valid|fill_last|fill_index|fill_data|root_valid|root_last|root_data|cc_ready|pp_ready|h[a-z]+|rst|rst_n|scan_en)(\[\d+\])?\s|\s(fill_ready|root_ready|cc_valid|cc_data|pp_valid|pp_data|hreadyout|hrdata|hresp|scan_out|busy|ev_[a-z]+)(\[\d+\])?$"),
+    ("macro read paths", r"u_ram\S*\s"),
+    ("context table, stack and issue pick", r"u_context_table|u_pair_stack|u_issue|\su_node_store\S*u_ram|\sroot_ready|\sroot_taken"),
     ("pair-test datapath", r"\su_pair_test\."),
-    ("decision and queues", r"\s(d_|p_|u_cc_queue|u_pp_queue|in_flight|cc_space|pp_space|ev_|busy)"),
-    ("context table and issue pick", r"\su_context_table\.|\sroot_ready|\sroot_taken|\sissue"),
+    ("decision and queues", r"\s(d_|p_|u_cc_queue|u_pp_queue|in_flight|cc_space|pp_space|busy|ev_)"),
     ("mergers and fill broadcast", r"u_cc_merge|u_pp_merge|u_fill_broadcast|u_root_dispatch"),
+    ("counters and resets", r"u_event_counters|u_reset_tree|u_core_control|u_core_link|u_fabric_link|u_ahb_regs"),
 ]
 
 
@@ -58,9 +59,9 @@ def main():
         entry[0] += 1
         entry[1] = min(entry[1], slack)
         entry[2] += slack
-    print(f"{'class':32} {'endpoints':>9} {'worst_ps':>9} {'total_ps':>10}")
+    print(f"{'class':36} {'endpoints':>9} {'worst_ps':>9} {'total_ps':>10}")
     for name, (count, worst, total) in counts.items():
-        print(f"{name:32} {count:9d} {worst:9.1f} {total:10.1f}")
+        print(f"{name:36} {count:9d} {worst:9.1f} {total:10.1f}")
 
 
 if __name__ == "__main__":
