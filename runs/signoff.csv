@@ -74,3 +74,23 @@ walker_1000,setup_slack_ns,0.117385
 walker_1000,synth_cells,19867
 walker_1000,timed_endpoints,22223
 walker_1000,wire_length_um,178210
+engine_1000,bench_contexts,16
+engine_1000,bench_cycles,32931
+engine_1000,bench_tests_per_cycle,8
+engine_1000,bench_window_end_ns,17397.9
+engine_1000,bench_window_start_ns,1037.9
+engine_1000,cell_area_um2,5431.4
+engine_1000,core_area_um2,148142
+engine_1000,die_area_um2,148142
+engine_1000,excepted_endpoints,255
+engine_1000,exceptions,11
+engine_1000,giga_tests_per_s,8
+engine_1000,hold_slack_ns,0.008983
+engine_1000,max_delays_ns,1
+engine_1000,pair_rate_to_plan,1
+engine_1000,period_ns,1
+engine_1000,power_mw,322.423
+engine_1000,setup_slack_ns,0.027112
+engine_1000,synth_cells,20962
+engine_1000,timed_endpoints,37412
+engine_1000,wire_length_um,707683
