@@ -46,7 +46,8 @@ proc crosstalk_readings {path_count} {
     set_signoff_aim -off
     set plain [crosstalk_group_slacks]
 
-    # a stage runs from a cell's input to the next input, and belongs to the net that it drives
+    # a stage runs from a cell's input, or the path's start, to the next input or output port, and
+    # belongs to the net that it drives
     set nets {}
     foreach entry $paths values $arrivals {
         lassign $entry endpoint points
@@ -60,10 +61,16 @@ proc crosstalk_readings {path_count} {
                 continue
             }
             set direction [get_property $pin direction]
-            if {![$pin is_top_level_port] && $direction eq "output"} continue
+            set port [$pin is_top_level_port]
             set shift [expr {$arrival_on - $arrival_off}]
-            if {$previous ne "" && $direction in {input internal}} {
-                set net [get_full_name [$pin net]]
+            if {$previous eq ""} {
+                set previous $shift
+                continue
+            }
+            if {!$port && $direction eq "output"} continue
+            set net_object [$pin net]
+            if {($port || $direction in {input internal}) && $net_object ni {"" NULL}} {
+                set net [get_full_name $net_object]
                 set delta [expr {$shift - $previous}]
                 if {![dict exists $nets $net] || [lindex [dict get $nets $net] 0] < $delta} {
                     dict set nets $net [list $delta $slack $endpoint]
