@@ -16,7 +16,7 @@ include eco/eco.mk
 .PHONY: all synth synth-walker synth-engine walker-floorplan walker-place walker-picture walker-equiv \
         walker-early walker-cts walker-route walker-final walker-timing walker-gds walker-views walker-routed-picture walker-signoff \
         ci-walker engine-floorplan engine-place engine-cts engine-route engine-final engine-gds engine-picture engine-routed-picture \
-        engine-check engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff engine-crosstalk tool-versions \
+        engine-check engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff engine-crosstalk engine-pin-plan tool-versions \
         clean-walker FORCE
 all: walker-place
 
@@ -41,7 +41,8 @@ ENGINE_WALKER_LIB := build/walker$(GRADE_SUFFIX)/views/dtt_walker_slow.lib
 
 synth-engine: $(ENGINE_SYNTH)/dtt_engine.v
 
-$(ENGINE_WALKER_LIB):
+# the walker's own make decides whether its views are up to date
+$(ENGINE_WALKER_LIB): FORCE
 	$(MAKE) --no-print-directory -f flow/walker/walker.mk views
 
 $(ENGINE_SYNTH)/synth.sha: FORCE $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(ENGINE_WALKER_LIB)
@@ -57,7 +58,7 @@ $(ENGINE_SYNTH)/dtt_engine.v: $(ENGINE_SYNTH)/synth.sha
 	$(call RUN_SYNTH,$(ENGINE_SYNTH)/synth) > $(ENGINE_SYNTH)/synth.log 2>&1 || { tail -20 $(ENGINE_SYNTH)/synth.log; exit 1; }
 
 engine-floorplan engine-place engine-cts engine-route engine-final engine-gds engine-picture engine-routed-picture engine-check \
-engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff engine-crosstalk: synth-engine
+engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff engine-crosstalk engine-pin-plan: synth-engine
 	$(MAKE) --no-print-directory -f flow/engine/engine.mk $(patsubst engine-%,%,$@)
 
 # hand-off views of the walker and of both engine revisions: GDS, abstract, netlist, and Liberty and

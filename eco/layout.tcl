@@ -13,6 +13,7 @@ if {[setting LAYOUT_HOOK] ne "" && [file exists [setting LAYOUT_HOOK]]} { source
 set ::clock_tree_built 1
 source [file join $flow_dir engine modes.tcl]
 read_modes {slow fast}
+hold_list_outputs [setting OUTPUT_HOLD_MARGIN 0]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -53,7 +53,7 @@ COMMON_TCL   := flow/common/setup.tcl flow/common/checks.tcl
 MODES        := flow/engine/modes.tcl $(SDC_FILE) constraints/engine.sdc $(SHIFT_SDC)
 STAMPS       := $(RESULTS_DIR)/stamps
 ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
-    PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE
+    PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT OUTPUT_HOLD_MARGIN SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE
 
 .PHONY: route final gds timing views equiv frozen signoff crosstalk FORCE
 

@@ -12,3 +12,7 @@ export M7_STRAP_PITCH = 5.4
 # repair on extracted wires: the flat check reads the list outputs' hold about 51 ps later at FF
 # than sign-off does (cc_data[95] at -0.2 ps flat, +50.7 ps in sign-off, run engine_1000_flat_1)
 export OUTPUT_HOLD_MARGIN = 60
+
+# pins: every signal pin where the released 850 MHz engine has it, so that the grade drops into the
+# same chip floorplan; placement by regions alone ordered the bits from the netlist and moved 387
+export ENGINE_PIN_PLAN = flow/engine/pin_plan.txt

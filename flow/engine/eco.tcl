@@ -9,15 +9,7 @@ read_modes {slow fast}
 # sign-off reads slews on long routed nets up to 15% above this timer, so the rounds hold a
 # tighter limit of their own
 if {[setting ECO_MAX_SLEW 0] > 0} { set_max_transition [setting ECO_MAX_SLEW] [current_design] }
-
-# the flat check counts the output budgets from the mean clock arrival over the walkers' registers
-# too, which comes later than the top's own mean at FF, so these rounds hold the list outputs that
-# much longer; the committed constraints are unchanged
-if {[setting OUTPUT_HOLD_MARGIN 0] > 0} {
-    set_mode func
-    set list_outputs [get_ports {fill_ready root_ready cc_valid cc_data* pp_valid pp_data*}]
-    set_output_delay {*}[at_mean_arrival clk] -min [expr {-[setting OUTPUT_HOLD_MARGIN]}] $list_outputs
-}
+hold_list_outputs [setting OUTPUT_HOLD_MARGIN 0]
 
 set block [ord::get_db_block]
 set results [setting RESULTS_DIR]

@@ -41,7 +41,7 @@ LAYOUT_SETTINGS := LAYOUT_DONT_USE CORE_PERIOD_PS
 COMMON_TCL      := flow/common/setup.tcl flow/common/checks.tcl
 STAMPS          := $(RESULTS_DIR)/stamps
 
-.PHONY: floorplan place cts route final gds timing views routed-picture picture check early sources shift-proof signoff crosstalk clean FORCE
+.PHONY: floorplan place cts route final gds timing views routed-picture picture check early sources shift-proof signoff crosstalk pin-plan clean FORCE
 
 # layout stages, each from the database of the one before
 define layout_stage
@@ -57,9 +57,9 @@ endef
 FLOORPLAN_SETTINGS := WALKER_ORDER WALKER_CHANNEL EDGE_CHANNEL END_STRIP MACRO_GRID MACRO_HALO MIN_ROW_WIDTH \
     TAP_CELL TAP_DISTANCE FILL_REGISTER_REGION PP_REGISTER_REGION ECO_PIN_TRACKS ECO_TRACK_LAYER \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
-    STRAP_PITCH M7_STRAP_WIDTH M7_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH
+    STRAP_PITCH M7_STRAP_WIDTH M7_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH ENGINE_PIN_PLAN
 $(eval $(call layout_stage,2_1_floorplan,flow/engine/floorplan.tcl,$(NETLIST) $(SDC_FILE) \
-    $(addprefix flow/engine/,pins.tcl regions.tcl pdn.tcl eco_tracks.tcl),$(FLOORPLAN_SETTINGS)))
+    $(addprefix flow/engine/,pins.tcl regions.tcl pdn.tcl eco_tracks.tcl) $(ENGINE_PIN_PLAN),$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,2_2_scan,flow/engine/scan_swap.tcl,$(RESULTS_DIR)/2_1_floorplan.odb,SCAN_KEEP_PLAIN))
 $(eval $(call layout_stage,3_1_stitch,flow/engine/scan_stitch.tcl,$(RESULTS_DIR)/2_2_scan.odb,SCAN_CHAINS SCAN_ORDER_BAND SCAN_OUT_BUFFER \
     SCAN_NOT_LAST PLACE_DENSITY PLACE_SEED))
@@ -69,7 +69,7 @@ MODES := flow/engine/modes.tcl constraints/engine_shift.sdc
 export SHIFT_SDC := constraints/engine_shift.sdc
 $(eval $(call layout_stage,4_cts,flow/engine/cts.tcl,$(RESULTS_DIR)/3_place.odb $(MODES) $(LAYOUT_HOOK),CLOCK_TREE_BUFFERS CLOCK_TRUNK_BUFFER \
     CLOCK_PAD_BUFFER CLOCK_REPEAT CLOCK_PAD_DELAY WALKER_PIN_LIMIT CTS_ARGS HOLD_SLACK_MARGIN REPAIR_BUFFER_PERCENT))
-$(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.odb $(MODES) $(LAYOUT_HOOK) $(CROSSTALK_PROCS),MIN_ROUTING_LAYER \
+$(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.odb $(MODES) $(LAYOUT_HOOK) $(if $(filter 1,$(CROSSTALK_SPACING)),$(CROSSTALK_PROCS)),MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS SLEW_MARGIN \
     CROSSTALK_SPACING CROSSTALK_PATHS CROSSTALK_MIN_SPAN))
 $(eval $(call layout_stage,5_2_eco,flow/engine/eco.tcl,$(RESULTS_DIR)/5_route.odb $(MODES) $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
@@ -149,6 +149,14 @@ check: $(RESULTS_DIR)/3_place.odb
 # constraints and taps of the placed engine, as CI judges them
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(RESULTS_DIR)/early --early $(RESULTS_DIR)/3_place.def
+
+# the released engine's pin plan, kept in the repository for grades that must keep it: run on the
+# 850 MHz grade's routed engine, and only after a change of the released pin plan
+PIN_PLAN_FILE := flow/engine/pin_plan.txt
+pin-plan: $(RESULTS_DIR)/6_final.odb flow/engine/pin_plan.tcl
+	PIN_PLAN_DEF=$(RESULTS_DIR)/6_final.def PIN_PLAN=$(PIN_PLAN_FILE) $(RUN_LAYOUT) flow/engine/pin_plan.tcl \
+	    > $(LOG_DIR)/pin_plan.log 2>&1 || { tail -30 $(LOG_DIR)/pin_plan.log; exit 1; }
+	@tail -1 $(LOG_DIR)/pin_plan.log
 
 # feed points of the bumps for the IR-drop analysis, kept in the repository: run after a change of the outline or grid
 sources: $(RESULTS_DIR)/2_1_floorplan.odb flow/engine/bump_sources.py

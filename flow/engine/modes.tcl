@@ -12,3 +12,13 @@ proc read_modes {corners} {
     set_propagated_clock [all_clocks]
     set_mode func
 }
+
+# the flat check counts the output budgets from the mean clock arrival over the walkers' registers
+# too, which comes later than the top's own mean at FF, so a repair session may hold the list outputs
+# that much longer; the committed constraints are unchanged
+proc hold_list_outputs {margin} {
+    if {$margin <= 0} return
+    set_mode func
+    set outputs [get_ports {fill_ready root_ready cc_valid cc_data* pp_valid pp_data*}]
+    set_output_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] $outputs
+}

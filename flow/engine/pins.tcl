@@ -8,6 +8,28 @@ proc edge_span {edge low high} {
     return [format "%s:%.3f-%.3f" $edge $low $high]
 }
 
+# a grade that drops into the released chip floorplan takes every signal pin from the released plan
+set plan_file [setting ENGINE_PIN_PLAN]
+if {$plan_file ne ""} {
+    set plan [open $plan_file]
+    set placed {}
+    foreach line [split [read $plan] "\n"] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lassign $line name layer x1 y1 x2 y2
+        if {[$block findBTerm $name] eq "NULL"} { error "pin plan names $name, which the netlist has not" }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        dict set placed $name 1
+    }
+    close $plan
+    foreach port [$block getBTerms] {
+        if {[[$port getNet] getSigType] in {POWER GROUND}} continue
+        if {![dict exists $placed [$port getName]]} { error "pin plan has no place for [$port getName]" }
+    }
+    puts "pins: [dict size $placed] placed from [file tail $plan_file]"
+    return
+}
+
 set die [$block getDieArea]
 set height [microns [$die dy]]
 set center [expr {$first_y + $walker_height + ($pitch_y - $walker_height) / 2}]
