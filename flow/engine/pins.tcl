@@ -8,6 +8,11 @@ proc edge_span {edge low high} {
     return [format "%s:%.3f-%.3f" $edge $low $high]
 }
 
+set die [$block getDieArea]
+set height [microns [$die dy]]
+set center [expr {$first_y + $walker_height + ($pitch_y - $walker_height) / 2}]
+set pp_top [expr {$first_y + $walker_height / 2}]
+
 # a grade that drops into the released chip floorplan takes every signal pin from the released plan
 set plan_file [setting ENGINE_PIN_PLAN]
 if {$plan_file ne ""} {
@@ -30,9 +35,6 @@ if {$plan_file ne ""} {
     return
 }
 
-set die [$block getDieArea]
-set height [microns [$die dy]]
-set center [expr {$first_y + $walker_height + ($pitch_y - $walker_height) / 2}]
 
 # spans in um from the middle of the center channel
 # west edge: clocks and resets on the center channel, fill and root beside it, AHB to the north, scan to the south
@@ -44,7 +46,6 @@ set_io_pin_constraint -pin_names [port_names {hclk hresetn hsel haddr* htrans* h
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region [edge_span left 4 [expr {$center - 47}]]
 
 # east edge: cell-cell list, and the particle list at the south end
-set pp_top [expr {$first_y + $walker_height / 2}]
 set_io_pin_constraint -pin_names [port_names {cc_*}] -region [edge_span right [expr {$pp_top + 6}] [expr {$height - 4}]]
 set_io_pin_constraint -pin_names [port_names {pp_*}] -region [edge_span right 6 $pp_top]
 
