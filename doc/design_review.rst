@@ -2,8 +2,10 @@ Kasolite-DTT design review
 ==========================
 
 The plan was reviewed against the statement of work before design started, by working
-concrete cases through it. A second reading of the plan added six cases (D1 to D6), and a
-reading of the clock balance after the first engine layout added three (C1 to C3). Each
+concrete cases through it. A second reading of the plan added six cases (D1 to D6), a
+reading of the clock balance after the first engine layout added three (C1 to C3), a
+reading of the plan's 1000 MHz speed grade added five (S1 to S5), and a reading of the built
+1000 MHz grade by a reviewer with no part in it added eight (G1 to G8). Each
 row gives the failing case, its severity, the fix that the specification now carries, and
 the testbench run or layout run that covers it. Runs are named as in the testbench's
 run table (tb/README.rst) and the run records in runs/.
@@ -161,3 +163,98 @@ run table (tb/README.rst) and the run records in runs/.
        was tried and dropped, since it changes the walkers' scan inputs with ``scan_en`` at 0
        and fails the equivalence checks
      - flat timing of the scan inputs in functional mode; engine sign-off
+   * - S1
+     - Stages added for 1000 MHz do not fit the walker's outline at 56% within one point: one
+       datapath stage with the 53-bit side bundle and the partial squares is about 200
+       flops, about one point, where the 850 MHz outline goal left 153 um² of growth
+     - high
+     - The 1000 MHz walker has no outline goal until its RTL freeze and may grow in depth
+       into the north and south channels inside the engine's outline. No stage was needed:
+       the unchanged RTL synthesized for 1.0 ns met the period, and the walker kept the
+       850 MHz outline rules (56.5%)
+     - walker_1000 sign-off; targets check at 56% within one point; engine die-area goal
+       (1000 MHz speed grade record)
+   * - S2
+     - A stage between the node read and the decision holds one more record in flight, and
+       the issue condition (``cc_count + in_flight + valid_m`` at most 14) leaves five records
+       of room, so five such stages would stop issue while a list port is busy
+     - high
+     - Each such stage gets one more entry in both list queues, or goes after the decision.
+       The RTL of the 1000 MHz grade is the 850 MHz RTL, so the queues and the bound stand
+     - bench throughput figure (8.0000 tests per cycle at 1.0 ns) and the back-pressure run
+   * - S3
+     - ``scan_in`` into a walker in mode ``func``, +58.0 ps at 1.176 ns, becomes about -48 ps at
+       1.0 ns, and a register ahead of the walker's pin fails equivalence
+     - high
+     - Each walker chain starts at the flop nearest its ``scan_in`` pin, about 12 um from it.
+       On the engine routed at 1.0 ns the worst scan input went from -13.7 ps to +54.9 ps
+       in the layout timer, with the repeaters that the top's repair already places
+     - engine_1000 sign-off and the flat check in mode ``func``
+   * - S4
+     - A bare ``*`` row in the locked open-item list would be a project key, not a level's
+     - medium
+     - Not a fault: the lock check passes with level rows under the locked ``*`` row
+     - lock check in CI
+   * - S5
+     - The speed grade dropped the ECO revision, whose particle outputs keep about +67 ps and
+       ``pp_ready`` about +4 ps at 1.0 ns with nothing to check them
+     - medium
+     - ``engine_1000-eco`` is built by the same scripted ECO stage on the 1000 MHz base, under
+       limits of its own
+     - engine_1000-eco sign-off with its ``[frozen]`` counts and the sdc check under its own
+       limits
+   * - G1
+     - The 1000 MHz engine kept the outline but not the pin plan: 387 of its 622 signal pins
+       stood elsewhere than in the released engine, because the pin placer orders the bits
+       of each region from the netlist
+     - high
+     - The 1000 MHz grade places every signal pin from the released plan, generated from
+       the released engine's DEF and committed; all 622 match
+     - pin comparison of the 1000 MHz floorplan with the released DEF; engine_1000-eco
+       ``[frozen]`` pins against its base
+   * - G2
+     - The crosstalk readings never scored the first net of a path (after a launching
+       flop) nor the net into an output port, so 84 long output nets could not be spaced
+     - medium
+     - A stage now starts at the path's first point and may end at an output port
+     - crosstalk report of the final 1000 MHz engine
+   * - G3
+     - The engine's synthesis did not bring the walker's views up to date, so a changed
+       walker could be routed against its old abstract
+     - medium
+     - The views' rule always asks the walker's make, which rebuilds them only when the
+       walker changed
+     - ``make -n synth-engine`` after a walker change
+   * - G4
+     - The hold margin for the flat check's later mean reached the base but not the ECO's
+       repair of the moved particle outputs, and no flat check reads the ECO revision
+     - medium
+     - The ECO stage holds the list outputs with the same margin. The flat check of the ECO
+       revisions was not added and is listed open
+     - engine_1000-eco sign-off; open item in the README
+   * - G5
+     - The doubled M7 straps stand in the channels too, where the drop is low
+     - low
+     - Kept: M7 runs north to south, so it crosses the channels' east-west nets rather than
+       carrying them, and the engine routed with no marker
+     - engine_1000 sign-off, routing and DRC
+   * - G6
+     - The four-state reset check runs its clock at 1.176 ns in both grades
+     - low
+     - Kept: the check is a zero-delay simulation of the same RTL, so the period does not
+       change what it shows; it is run once for each grade only because ``make checks`` is
+     - four-state reset check at both grades
+   * - G7
+     - Changes of the engine's repair stage change the 850 MHz grade's stamps, so its
+       byte identity had to be shown again on the final tree
+     - low
+     - The 850 MHz layout settings that the 1000 MHz grade added are all off at their
+       defaults; the 850 MHz netlists and routed DEFs were compared again (1000 MHz speed
+       grade record)
+     - hash comparison of the 850 MHz netlists and DEFs
+   * - G8
+     - Figures in the documents came from earlier layouts than the signed one
+     - low
+     - Documents now quote the signed databases' runs
+     - this table's runs
+
