@@ -669,3 +669,42 @@ stated 3.5 mW for each ``fakeram_256x128`` and 1.0 mW for each ``fakeram7_256x32
 figure that rests on them is therefore an estimate: the walker's and the engine's power, the IR
 drop at both levels, and the macros' timing at SS and FF, which uses the typical view with 10%
 derate in place of the usual 5%.
+
+1000 MHz grade
+--------------
+
+The 1000 MHz grade is delivered as the same hard block, with the same outline, both pin
+plans, port names, scan chains, supplies and bump array, timed for a 1.000 ns core clock at
+SS. ``make views-grade GRADE=1000`` (or ``make views`` for both grades) writes its views to the
+folders of the 850 MHz grade with ``_1000`` appended to the level: ``build/walker_1000``,
+``build/engine_1000`` and ``build/engine_1000_eco``. The views of each mode are read with
+``CORE_PERIOD_PS=1000`` in the environment, which the constraints take for the core period;
+without it they time the 850 MHz grade. The port budgets are the same shares of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz
+     - 1000 MHz
+   * - power at TT in the workload window
+     - 274.1 mW
+     - 322.4 mW
+   * - walker power
+     - 33.7 mW
+     - 39.7 mW
+   * - static drop at the top, VDD and VSS
+     - 2.15%
+     - 1.84% and 1.70%
+   * - M7 straps
+     - 0.544 um at 10.8 um
+     - 0.544 um at 5.4 um
+   * - flat clock insertion at SS, TT and FF
+     - 488.1, 383.2 and 329.8 ps
+     - 463.7, 367.4 and 318.3 ps
+
+The chip's grid joins the engine on M8 and M9 as in the 850 MHz grade. Inside the block,
+the 1000 MHz grade carries twice as many M7 straps, so that only 80% of the M7 tracks over
+the walkers are left to signals. Sign-off does not judge crosstalk, and the layout tool's
+estimate for the long channel nets of the 1000 MHz engine is given in the run record of the
+grade; a chip-level noise analysis should read those nets.

@@ -395,3 +395,49 @@ it is padded with SLVT buffers to the ``clk`` registers' insertion, so that the 
 at the end of each chain and the AHB outputs hold in shift mode at every corner. Clock gates (ICG, test enable on
 ``scan_en``) sit on the register groups that load under an enable. Cells are mapped to
 LVT and RVT, with SLVT allowed up to 28% of the cells.
+
+1000 MHz speed grade
+--------------------
+
+The 1000 MHz grade is the same block with ``clk`` at 1.000 ns in mode ``func`` and every
+other target as released, in both revisions. It drops into the same chip floorplan, so
+the engine outline (544.32 by 272.16 um), both pin plans, the port names, the scan chains
+and the clock ports are those of the 850 MHz grade. Its levels are ``walker_1000``,
+``engine_1000`` and ``engine_1000-eco``, built with ``GRADE=1000`` into folders of their
+own, and the 850 MHz levels stay as released. The port budgets are shares of the period,
+so each port path loses 15% of its time as well.
+
+The RTL is that of the 850 MHz grade, frozen at commit 4aa751f (with the assertions of
+commit c78fd2e, which leave the netlists byte-identical), and the grade differs only in its
+constraints and layout. Its engine places every signal pin from the released engine's pin
+plan, kept in the repository, because the pin placer would otherwise order the bits from
+the new netlist. Synthesis for the 1.0 ns period closes every register
+path of the walker without a new stage, because the 850 MHz netlist had been mapped to
+ripple adders and small multipliers that fitted 1.176 ns. The walker therefore keeps its
+eleven-cycle loop, its 16-entry list queues and the issue bound of 14, and its outline
+follows from the netlist by the 850 MHz rules, at 56.5% utilization. Its outline at this
+freeze is 13,292 um², a core of 117.828 by 110.700 um inside a 0.54 um margin.
+
+The scan inputs of the walkers keep no register ahead of the walker's pin, because the
+walker's scan inputs must equal the RTL's with ``scan_en`` at 0. Each walker chain instead
+starts at the scan flop nearest its ``scan_in`` pin, about 12 um from it, so that the
+engine's path from its ``scan_in`` port ends close to the walker's edge. The top's repair
+places the repeaters on that path.
+
+Sign-off does not judge crosstalk, and the engine's layout stages leave the layout tool's
+crosstalk terms out. In the 1000 MHz engine the routing stage reads the worst 2,000 paths
+with and without those terms after global routing, and every net of 40 um or more whose
+estimated delta exceeds its path's slack gets a rule of double spacing on M2 to M7 before
+the global route is run again.
+
+Each 256x128 macro is taken at 4.12 mW and each 256x32 macro at 1.18 mW, their stated
+power scaled with the clock, and the engine draws about 322 mW at TT. The bump array
+belongs to the chip and is unchanged. The top's M7 straps stand at 5.4 um instead of 10.8
+um, because the drop at 1000 MHz is highest at the walkers' supply nodes, which the M7
+straps feed through the walkers' M6 straps; twice as many crossings took the top's drop from
+2.54% to 1.84%.
+
+Sign-off takes the engine's port budgets from the mean clock arrival at the top's own
+registers, while the flat check takes it over the walkers' registers too, about 51 ps later
+at FF. The 1000 MHz engine's repair therefore holds its list outputs 60 ps longer than the
+budget asks, in the repair session alone.

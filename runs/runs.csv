@@ -44,3 +44,25 @@ engine_eco_signoff_1b,2026-12-23,582fa59,engine,eco signoff,,,,,,,first whole ru
 engine_release_1,2026-12-23,d6f1d24,engine,release,58.0,0.0,7.2,0,0,5311.7,SIGNOFF PASS with --release; 22 of 22 figures within the record
 engine_eco_release_1,2026-12-23,d6f1d24,engine,eco release,61.0,0.0,4.5,0,0,5312.7,SIGNOFF PASS with --release; 23 of 23 figures within the record
 walker_release_1,2026-12-23,d6f1d24,walker,release,125.6,0.0,9.5,0,0,3874.5,SIGNOFF PASS with --release; 19 of 19 figures within the record
+grade1000_gap_1,2026-12-23,50fcff6,walker,signoff slack,-50.4,-683.0,9.5,,,,released walker timed at 1.0 ns; layout timer -146.9 ps with 263 endpoints; pair-test datapath and issue pick
+grade1000_gap_1,2026-12-23,50fcff6,engine,signoff slack,-47.6,-63.6,7.2,,,,released engine timed at 1.0 ns; scan_in into u_walker_3; walker view's minimum period 1.141 ns
+walker_1000_route_1,2026-12-23,acee60c,walker,final,26.0,0.0,3.6,0,0,3922.1,unchanged RTL synthesized for 1.0 ns; SCAN_HEAD_AT_PIN 0; sign-off slack +110.0 hold +8.5
+walker_1000_route_2,2026-12-23,acee60c,walker,final,32.5,0.0,6.9,0,0,4000.2,chains start beside their scan_in pins; 56.54%
+walker_1000_signoff_1,2026-12-23,acee60c,walker,signoff,117.4,0.0,11.6,0,0,3933.8,SIGNOFF PASS and recorded; 39.69 mW; drop 0.31%; 13292 um2
+engine_1000_route_1,2026-12-23,acee60c,engine,final,12.7,0.0,6.4,,,5417.3,walker_1000_route_1 views; no spacing; worst scan_in -13.7 ps
+engine_1000_route_2,2026-12-23,acee60c,engine,final,5.5,0.0,2.2,,,5395.7,walker_1000_route_2 views; no spacing; sign-off slack +38.1 hold +9.8; worst scan_in +72.7 ps
+engine_1000_route_3,2026-12-23,acee60c,engine,final,4.4,0.0,3.0,,0,5393.7,89 nets spaced for crosstalk; worst scan_in +54.9 ps
+engine_1000_signoff_1,2026-12-23,acee60c,engine,signoff,25.1,0.0,9.5,0,0,5393.7,28 checks pass; IR fails: VDD 2.54% at u_walker_4 against 2.25%; 322.4 mW
+engine_1000_ir_v1,2026-12-23,f85cb4e,engine,power and IR,,,,,,,M7 straps at 5.4 um pitch; VDD 1.84% VSS 1.70%; taken
+engine_1000_ir_v2,2026-12-23,f85cb4e,engine,power and IR,,,,,,,M7 straps 1.088 um wide at 10.8 um; VDD 2.30% fails
+engine_1000_route_4,2026-12-23,96b0d3a,engine,final,3.8,0.0,9.9,,0,5350.6,M7 straps at 5.4 um; 81 nets spaced; DEF equal to engine_1000_ir_v1's
+engine_1000_signoff_2,2026-12-23,e7e8772,engine,signoff,25.7,0.0,8.9,0,0,5350.6,SIGNOFF PASS; drop 1.84%
+engine_1000_flat_1,2026-12-23,e7e8772,engine,flat timing,23.8,0.0,-0.2,,,,flat hold FF misses on cc_data[95] by 0.2 ps; port budget mean 51 ps later flat
+engine_1000_eco_route_1,2026-12-23,acee60c,engine,eco final,17.9,0.0,,,0,,on engine_1000_route_3; 42 of 32084 cells changed
+engine_1000_eco_route_2,2026-12-23,96b0d3a,engine,eco final,7.6,0.0,,,0,,on engine_1000_route_4; 22 of 31638 cells changed
+engine_1000_eco_signoff_1,2026-12-23,e7e8772,engine,eco signoff,27.6,0.0,8.9,0,0,5351.0,SIGNOFF PASS on engine_1000_route_4's ECO; superseded by the new base
+eco1000_sdc_base,2026-12-23,e7e8772,engine,eco sdc,,,,,,,sdc under engine_1000_eco limits fails on the base constraints as it must
+engine_1000_route_5,2026-12-23,0abe49e,engine,final,3.8,0.0,9.9,,0,5431.4,list outputs held 60 ps longer in the repair rounds; 1327 nets rerouted
+engine_1000_signoff_3,2026-12-23,2c66401,engine,signoff,27.1,0.0,9.0,0,0,5431.4,SIGNOFF PASS and recorded; 322.4 mW; drop 1.84%; mutants 27/30 and 20/20
+engine_1000_flat_2,2026-12-23,a0667dd,engine,flat timing,25.7,0.0,8.9,,,,make checks GRADE=1000 passes; insertion 463.7 ps; skew 43.6 50.8 55.5 ps
+engine_1000_eco_route_3,2026-12-23,0abe49e,engine,eco final,27.4,0.0,,,0,,on engine_1000_route_5; 256 of 32638 cells changed
