@@ -10,8 +10,10 @@ export CROSSTALK_MIN_SPAN = 40
 export M7_STRAP_PITCH = 5.4
 
 # repair on extracted wires: the flat check reads the list outputs' hold about 51 ps later at FF
-# than sign-off does (cc_data[95] at -0.2 ps flat, +50.7 ps in sign-off, run engine_1000_flat_1)
-export OUTPUT_HOLD_MARGIN = 60
+# than sign-off does (cc_data[95] at -0.2 ps flat, +50.7 ps in sign-off, run engine_1000_flat_1),
+# but a margin of 60 ps for it drove the rounds to -350 ps once the pins kept the released plan
+# (run engine_1000_route_6), so the rounds hold the outputs to the budget alone
+export OUTPUT_HOLD_MARGIN = 0
 
 # pins: every signal pin where the released 850 MHz engine has it, so that the grade drops into the
 # same chip floorplan; placement by regions alone ordered the bits from the netlist and moved 387
