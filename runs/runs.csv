@@ -66,3 +66,5 @@ engine_1000_route_5,2026-12-23,0abe49e,engine,final,3.8,0.0,9.9,,0,5431.4,list o
 engine_1000_signoff_3,2026-12-23,2c66401,engine,signoff,27.1,0.0,9.0,0,0,5431.4,SIGNOFF PASS and recorded; 322.4 mW; drop 1.84%; mutants 27/30 and 20/20
 engine_1000_flat_2,2026-12-23,a0667dd,engine,flat timing,25.7,0.0,8.9,,,,make checks GRADE=1000 passes; insertion 463.7 ps; skew 43.6 50.8 55.5 ps
 engine_1000_eco_route_3,2026-12-23,0abe49e,engine,eco final,27.4,0.0,,,0,,on engine_1000_route_5; 256 of 32638 cells changed
+engine_1000_route_6,2026-12-23,4fdd7f3,engine,eco,-350.6,,8.4,,,,released pin plan with the 60 ps output hold margin; repair rounds diverged; stopped
+engine_1000_route_7,2026-12-23,4b0655e,engine,eco,5.2,0.0,8.4,,,,released pin plan without the output hold margin; rounds close
