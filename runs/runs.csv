@@ -68,3 +68,8 @@ engine_1000_flat_2,2026-12-23,a0667dd,engine,flat timing,25.7,0.0,8.9,,,,make ch
 engine_1000_eco_route_3,2026-12-23,0abe49e,engine,eco final,27.4,0.0,,,0,,on engine_1000_route_5; 256 of 32638 cells changed
 engine_1000_route_6,2026-12-23,4fdd7f3,engine,eco,-350.6,,8.4,,,,released pin plan with the 60 ps output hold margin; repair rounds diverged; stopped
 engine_1000_route_7,2026-12-23,4b0655e,engine,eco,5.2,0.0,8.4,,,,released pin plan without the output hold margin; rounds close
+engine_1000_signoff_4,2026-12-23,4b0655e,engine,signoff,5.1,0.0,8.3,0,0,5684.0,clean clone; released pin plan; SIGNOFF PASS and recorded; 322.6 mW; drop 1.84%
+engine_1000_eco_route_4,2026-12-23,4b0655e,engine,eco final,24.3,0.0,,,0,,on engine_1000_route_7; 21 of 35205 cells changed
+engine_1000_eco_signoff_3,2026-12-23,4b0655e,engine,eco signoff,5.1,0.0,8.3,0,0,,clean clone; SIGNOFF PASS and recorded; 0.06% of cells changed
+engine_1000_flat_3,2026-12-23,4b0655e,engine,flat timing,21.8,0.0,8.3,,,,make -k checks GRADE=1000 passes; insertion 530.5 ps; skew 72.9 72.9 78.3 ps
+walker_1000_signoff_2,2026-12-23,4fdd7f3,walker,signoff,117.4,0.0,11.6,0,0,3933.8,clean clone; SIGNOFF PASS and recorded, figures unchanged

@@ -40,6 +40,47 @@ engine-eco,setup_slack_ns,0.060971
 engine-eco,synth_cells,20902
 engine-eco,timed_endpoints,37412
 engine-eco,wire_length_um,664014
+engine_1000,bench_contexts,16
+engine_1000,bench_cycles,32931
+engine_1000,bench_tests_per_cycle,8
+engine_1000,bench_window_end_ns,17397.9
+engine_1000,bench_window_start_ns,1037.9
+engine_1000,cell_area_um2,5684.04
+engine_1000,core_area_um2,148142
+engine_1000,die_area_um2,148142
+engine_1000,excepted_endpoints,255
+engine_1000,exceptions,11
+engine_1000,giga_tests_per_s,8
+engine_1000,hold_slack_ns,0.00832
+engine_1000,max_delays_ns,1
+engine_1000,pair_rate_to_plan,1
+engine_1000,period_ns,1
+engine_1000,power_mw,322.592
+engine_1000,setup_slack_ns,0.005111
+engine_1000,synth_cells,20962
+engine_1000,timed_endpoints,37412
+engine_1000,wire_length_um,838558
+engine_1000-eco,bench_contexts,16
+engine_1000-eco,bench_cycles,32931
+engine_1000-eco,bench_tests_per_cycle,8
+engine_1000-eco,bench_window_end_ns,17397.9
+engine_1000-eco,bench_window_start_ns,1037.9
+engine_1000-eco,cell_area_um2,5684.83
+engine_1000-eco,core_area_um2,148142
+engine_1000-eco,die_area_um2,148142
+engine_1000-eco,eco_changed_cells_pct,0.0596388
+engine_1000-eco,excepted_endpoints,255
+engine_1000-eco,exceptions,11
+engine_1000-eco,giga_tests_per_s,8
+engine_1000-eco,hold_slack_ns,0.00832
+engine_1000-eco,max_delays_ns,1
+engine_1000-eco,pair_rate_to_plan,1
+engine_1000-eco,period_ns,1
+engine_1000-eco,power_mw,322.594
+engine_1000-eco,setup_slack_ns,0.005121
+engine_1000-eco,synth_cells,20962
+engine_1000-eco,timed_endpoints,37412
+engine_1000-eco,wire_length_um,840113
 walker,bench_contexts,16
 walker,bench_cycles,32931
 walker,bench_tests_per_cycle,8
@@ -74,23 +115,3 @@ walker_1000,setup_slack_ns,0.117385
 walker_1000,synth_cells,19867
 walker_1000,timed_endpoints,22223
 walker_1000,wire_length_um,178210
-engine_1000,bench_contexts,16
-engine_1000,bench_cycles,32931
-engine_1000,bench_tests_per_cycle,8
-engine_1000,bench_window_end_ns,17397.9
-engine_1000,bench_window_start_ns,1037.9
-engine_1000,cell_area_um2,5431.4
-engine_1000,core_area_um2,148142
-engine_1000,die_area_um2,148142
-engine_1000,excepted_endpoints,255
-engine_1000,exceptions,11
-engine_1000,giga_tests_per_s,8
-engine_1000,hold_slack_ns,0.008983
-engine_1000,max_delays_ns,1
-engine_1000,pair_rate_to_plan,1
-engine_1000,period_ns,1
-engine_1000,power_mw,322.423
-engine_1000,setup_slack_ns,0.027112
-engine_1000,synth_cells,20962
-engine_1000,timed_endpoints,37412
-engine_1000,wire_length_um,707683

@@ -485,20 +485,47 @@ Every file was byte-identical, so the signed 850 MHz databases and their release
 The constraints now read the period from ``CORE_PERIOD_PS``, 1176 ps unless a grade sets
 it, and every layout setting of the 1000 MHz grade stands in its own file.
 
+Clean run
+---------
+
+The 1000 MHz grade was signed off from a clean clone with an empty build folder, first with
+``make signoff-grade GRADE=1000 SIGNOFF_FLAGS=--record`` at commit 4fdd7f3, which built and
+signed off the walker (walker_1000_signoff_2, the same layout and figures as
+walker_1000_signoff_1) in about 16 minutes and was stopped in the engine's repair (route 6),
+then at commit 4b0655e with ``make engine-signoff``, ``make eco-signoff`` (both with
+``SIGNOFF_FLAGS=--record``) and ``make -k checks``, at 12 threads, which exited 0, 0 and 0
+after 2,864 s::
+
+    SIGNOFF PASS walker_1000: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS engine_1000: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_1000-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``lock`` had nothing to compare in the clone, which has no copy of the lock beside it; it
+passes in the work tree. The engine of route 7 signs off with setup +5.1 ps at SS
+(``scan_in[6]`` into ``u_walker_3``), hold +8.3 ps at FF, 322.6 mW, a drop of 1.84%, and 8.0 G
+pair tests per second; its ECO revision changed 21 of 35,205 cells (0.06% by sign-off's
+count) with setup +5.1 and hold +8.3 ps. The flat check passed (engine_1000_flat_3)::
+
+    func   slow     21.8            0.0             24.0           0.0            pass
+    func   fast     199.5           0.0             8.3            0.0            pass
+    shift  fast     5580.1          0.0             2.9            0.0            pass
+
+with insertion of 530.5, 429.0 and 378.4 ps and skew of 72.9, 72.9 and 78.3 ps at SS, TT and
+FF, and the targets check gave SLVT at 19.9% of the top's cells and 8.8% of the whole engine.
+
 Not run or not checked
 ----------------------
 
 - One ``make signoff`` of both grades from an empty build folder did not fit in the time
-  left. The 1000 MHz grade was run so from a clean clone (``make signoff-grade GRADE=1000
-  SIGNOFF_FLAGS=--record``, below), and the 850 MHz grade was shown byte-identical to its
+  left. The 1000 MHz grade was run from a clean clone (Clean run, below), and the 850 MHz grade was shown byte-identical to its
   release instead of being signed off again.
 - ``signoff run --release`` was not run on the 1000 MHz configurations. Their whole runs
   in the clean clone recorded their figures with ``--record``, and nothing is pending.
 - The flat check reads the base engine only, so neither ECO revision has been timed flat.
-  Their list outputs get the same hold margin as the base's.
+  
 - The four-state reset check runs its clock at 1.176 ns in both grades, which does not
   change a zero-delay simulation of the same RTL.
-- The crosstalk estimate is the layout tool's and is not judged by sign-off. 45 nets of the
-  engine of route 5 keep a delta larger than their slack, and the engine of route 6 was not
-  read again.
+- The crosstalk estimate is the layout tool's and is not judged by sign-off. 20 nets of the
+  signed engine (route 7) keep a delta larger than their slack; on it the worst ``clk`` path
+  reads +34.3 ps by plain tables and -652.3 ps with the terms, and 94 nets were spaced.
 - The variant with two more pair-test stages was not laid out.

@@ -23,29 +23,26 @@ were not yet placed from the released plan.
 
 ## Status
 
-The 850 MHz grade is signed off as released. The 1000 MHz walker is signed off, and the
-1000 MHz engine and its ECO revision gave SIGNOFF PASS on a layout whose pins did not keep
-the released pin plan. Each run below is a whole run of the machine's `signoff` command,
-recorded in `runs/signoff.csv`.
+Both speed grades are signed off. Each level gave SIGNOFF PASS in a whole run of the
+machine's `signoff` command, recorded in `runs/signoff.csv`. The 1000 MHz levels were
+signed off from a clean clone of commit 4b0655e (the walker of 4fdd7f3, the same layout),
+with an empty build folder, by `make` (1000 MHz speed grade, Clean run).
 
 | Level | Run | Commit | Setup, hold (ps) |
 |---|---|---|---|
 | `walker` | walker_signoff_6 | c78fd2e | +125.6, +9.5 |
 | `engine` | engine_signoff_3 | 582fa59 | +58.0, +7.2 |
 | `engine-eco` | engine_eco_signoff_2 | 5cda26f | +61.0, +4.5 |
-| `walker_1000` | walker_1000_signoff_1 | acee60c | +117.4, +11.6 |
-| `engine_1000` | engine_1000_signoff_3 (route 5) | 2c66401 | +27.1, +9.0 |
-| `engine_1000-eco` | engine_1000_eco_signoff_2 (route 5) | a0667dd | +37.3, +9.0 |
+| `walker_1000` | walker_1000_signoff_2 | 4fdd7f3 | +117.4, +11.6 |
+| `engine_1000` | engine_1000_signoff_4 | 4b0655e | +5.1, +8.3 |
+| `engine_1000-eco` | engine_1000_eco_signoff_3 | 4b0655e | +5.1, +8.3 |
 
-The 1000 MHz grade must drop into the same chip floorplan, but the engine of route 5 placed
-387 of its 622 signal pins away from their released places. The engine now places every pin
-from the released plan (route 7); that engine and its ECO revision are in sign-off from a
-clean clone, and release 1.1 is not declared until they pass (1000 MHz speed grade, Engine).
 The project's own checks (scan shift, four-state reset, flat timing across the hierarchy,
-targets) passed on the 850 MHz engine and on the 1000 MHz engine of route 5. `tb/pending`
-holds no row.
+targets) pass on both grades' signed engines. `tb/pending` holds no row.
 
-Release 1.0 is commit d6f1d24.
+Release 1.0 is commit d6f1d24. Release 1.1, the 1000 MHz grade, is commit 4b0655e, the
+commit of its clean sign-off; later commits change only documents and run records. The
+`--release` runs of the 1000 MHz configurations were not made (Open items).
 
 The RTL was frozen at commit 4aa751f and is the same in both grades. The 1000 MHz grade
 differs in its constraints (the core period) and in layout settings of its own. The 850
@@ -55,9 +52,10 @@ revision, rebuilt from the current tree, are byte-identical to those of the rele
 
 Sign-off does not judge crosstalk or signal integrity. The layout tool's crosstalk
 estimate, which no sign-off check reads, puts the worst `clk` path of the 850 MHz engine
-at -467.8 ps and of the 1000 MHz engine at -703.6 ps, against +73.8 and +12.1 ps by plain
-tables. 45 nets of the 1000 MHz engine have an estimated delta larger than their path's
-slack, after 81 long nets were given double spacing (1000 MHz speed grade, Crosstalk).
+at -467.8 ps and of the signed 1000 MHz engine at -652.3 ps, against +73.8 and +34.3 ps by
+plain tables. 20 nets of the 1000 MHz engine have an estimated delta larger than their
+path's slack, after 94 long nets were given double spacing (1000 MHz speed grade,
+Crosstalk).
 
 ## Targets and results
 
@@ -67,24 +65,24 @@ figures are those of release 1.0.
 
 | Target | Specification | 850 MHz grade | 1000 MHz grade |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, 1.000 ns | walker +125.6 / +9.5 ps; engine +58.0 / +7.2 ps; ECO +61.0 / +4.5 ps (walker_signoff_6, engine_signoff_3, engine_eco_signoff_2) | walker +117.4 / +11.6 ps; engine +27.1 / +9.0 ps; ECO +37.3 / +9.0 ps (walker_1000_signoff_1, engine_1000_signoff_3, engine_1000_eco_signoff_2) |
-| Fabric clock | 2.5 ns | engine setup +516.0 ps at SS, hold +15.2 ps at FF (engine_signoff_3) | within mode func's +27.1 / +9.0 ps, whose worst paths are clk's; the hclk group +458.9 ps at SS by plain tables in the crosstalk report (engine_1000_signoff_3) |
-| Shift mode at 100 MHz | 10 ns | engine setup +5,242.6 ps, hold +7.2 ps (engine_signoff_3) | engine setup +5,197.3 ps, hold +9.0 ps (engine_1000_signoff_3) |
-| Clock insertion, flat, port to any register or SRAM | 595 ps at every corner | 488.1 ps at SS, 383.2 TT, 329.8 FF (engine_flat_5) | 463.7 ps at SS, 367.4 TT, 318.3 FF, the same with the SRAM clock pins (engine_1000_flat_2) |
-| Clock skew, flat | 100 ps at every corner | 42.6 ps at SS, 39.2 TT, 40.0 FF (engine_flat_5) | 43.6 ps at SS, 50.8 TT, 55.5 FF, the same with the SRAM clock pins (engine_1000_flat_2) |
-| Setup and hold, flat across the hierarchy | not negative | setup +69.0 ps SS, hold +7.2 ps FF (engine_flat_5) | setup +25.7 ps SS, hold +8.9 ps FF (shift +4.9 ps) (engine_1000_flat_2) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, 1.000 ns | walker +125.6 / +9.5 ps; engine +58.0 / +7.2 ps; ECO +61.0 / +4.5 ps (walker_signoff_6, engine_signoff_3, engine_eco_signoff_2) | walker +117.4 / +11.6 ps; engine +5.1 / +8.3 ps; ECO +5.1 / +8.3 ps (walker_1000_signoff_2, engine_1000_signoff_4, engine_1000_eco_signoff_3) |
+| Fabric clock | 2.5 ns | engine setup +516.0 ps at SS, hold +15.2 ps at FF (engine_signoff_3) | within mode func's +5.1 / +8.3 ps, whose worst paths are clk's; the hclk group +514.3 ps at SS by plain tables in the crosstalk report (engine_1000_signoff_4) |
+| Shift mode at 100 MHz | 10 ns | engine setup +5,242.6 ps, hold +7.2 ps (engine_signoff_3) | engine setup +5,213.8 ps, hold +8.3 ps (engine_1000_signoff_4) |
+| Clock insertion, flat, port to any register or SRAM | 595 ps at every corner | 488.1 ps at SS, 383.2 TT, 329.8 FF (engine_flat_5) | 530.5 ps at SS, 429.0 TT, 378.4 FF, the same with the SRAM clock pins (engine_1000_flat_3) |
+| Clock skew, flat | 100 ps at every corner | 42.6 ps at SS, 39.2 TT, 40.0 FF (engine_flat_5) | 72.9 ps at SS, 72.9 TT, 78.3 FF, the same with the SRAM clock pins (engine_1000_flat_3) |
+| Setup and hold, flat across the hierarchy | not negative | setup +69.0 ps SS, hold +7.2 ps FF (engine_flat_5) | setup +21.8 ps SS, hold +8.3 ps FF (shift +2.9 ps) (engine_1000_flat_3) |
 | Walker insertion and skew | 300 ps, 40 ps | 182 to 206 ps, 21.5 ps (walker_signoff_6) | 188 to 209 ps, 21.4 ps (walker_1000_route_2) |
-| Throughput | 8 tests per cycle; 6.8 and 8.0 G tests/s | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s (engine_signoff_3) | 8.0000 tests per cycle, 8.00 G tests/s (engine_1000_signoff_3) |
+| Throughput | 8 tests per cycle; 6.8 and 8.0 G tests/s | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s (engine_signoff_3) | 8.0000 tests per cycle, 8.00 G tests/s (engine_1000_signoff_4) |
 | Walker outline | 56% utilization within one point | 13,227 um², 56.21% (walker_signoff_6) | 13,292 um², 56.54% (walker_1000_signoff_1) |
-| Engine outline | at most 149,000 um², 2:1 | 148,142 um², 544.32 by 272.16 um, 2.0000:1 (engine_signoff_3) | the same (engine_1000_signoff_3) |
-| Channels between walkers | at most 10 um | 9.99 um at most (engine_flat_5) | 9.99 um at most (targets check, engine_1000_flat_2) |
-| SLVT share | at most 28% of cells | walker 7.1%, engine top 10.6%, whole engine 7.6% | walker 6.9%, engine top 14.6%, whole engine 8.0% (targets check) |
-| Static IR drop | 0.75% walker, 2.25% top | walker 0.24%, engine 2.15%, ECO 2.15% | walker 0.31%, engine 1.84%, ECO 1.84% |
+| Engine outline | at most 149,000 um², 2:1 | 148,142 um², 544.32 by 272.16 um, 2.0000:1 (engine_signoff_3) | the same, and the released pin plan pin for pin (engine_1000_signoff_4) |
+| Channels between walkers | at most 10 um | 9.99 um at most (engine_flat_5) | 9.99 um at most (targets check, engine_1000_flat_3) |
+| SLVT share | at most 28% of cells | walker 7.1%, engine top 10.6%, whole engine 7.6% | walker 6.9%, engine top 19.9%, whole engine 8.8% (targets check, engine_1000_flat_3) |
+| Static IR drop | 0.75% walker, 2.25% top | walker 0.24%, engine 2.15%, ECO 2.15% | walker 0.31%, engine 1.84%, ECO 1.84% (engine_1000_signoff_4, engine_1000_eco_signoff_3) |
 | Walker cells | 22,000 (estimate) | 19,667 synthesized at 16 contexts | 19,867 synthesized |
 | Top cells | 15,000 (estimate) | 20,902 synthesized, 3,968 of them the 64-entry particle buffer | 20,962 synthesized |
-| Power at TT, workload window | (none) | walker 33.7 mW; engine 274.1 mW | walker 39.7 mW; engine 322.4 mW |
+| Power at TT, workload window | (none) | walker 33.7 mW; engine 274.1 mW | walker 39.7 mW; engine 322.6 mW |
 | Mutants caught | 26 of 30, 14 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 |
-| ECO size | at most 3% of instances, no clock cell | 12 added and 46 resized, 0.18% of 31,356; no clock cell (engine_eco_signoff_2) | 256 cells changed (99 added, 156 resized, 1 moved), 0.90% of the placed cells by sign-off's count; no clock cell (engine_1000_eco_signoff_2) |
+| ECO size | at most 3% of instances, no clock cell | 12 added and 46 resized, 0.18% of 31,356; no clock cell (engine_eco_signoff_2) | 21 cells changed (7 added, 14 resized), 0.06% by sign-off's count; no clock cell (engine_1000_eco_signoff_3) |
 | ECO budgets | fill inputs 50%, particle outputs 55% | held by sign-off's sdc check under the revision's own limits | the same; the check fails on the base's constraints (eco1000_sdc_base) |
 
 The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW a macro at
@@ -93,14 +91,19 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 ## Open items
 
 - Crosstalk is not judged by sign-off, and the layout tool's estimate is far below the
-  slack of both grades (above). In the 1000 MHz engine 45 nets keep an estimated delta
-  larger than their path's slack after spacing; shielding was not available and spacing
-  more nets was not tried.
+  slack of both grades (above). In the signed 1000 MHz engine 20 nets, none of the 94 spaced
+  ones, keep an estimated delta larger than their path's slack; shielding was not
+  available and spacing more nets was not tried.
+- The `--release` runs of walker_1000, engine_1000 and engine_1000-eco were not made, and
+  one `make signoff` of both grades in one run from an empty build folder was not made in the
+  time left. The 1000 MHz grade was signed off and checked from a clean clone, in two make
+  calls of about 16 and 48 minutes, and the 850 MHz grade's netlists and routed DEFs were shown byte-identical to the
+  release instead of being signed off again.
+- The flat check reads the base engine only, so neither ECO revision has been timed flat.
 - Hierarchical and flat port timing count the port budgets from different means: sign-off
-  times the engine by the walkers' views and takes the mean over the top's registers, and
-  the flat check over the walkers' registers too. At 1000 MHz that mean comes 51 ps later
-  at FF, so the engine's repair holds the list outputs 60 ps longer than its own
-  constraints ask (1000 MHz speed grade, Engine). Register paths agree.
+  takes the mean over the top's registers, the flat check over the walkers' registers too.
+  At 1000 MHz both pass on the signed engine, but on an earlier layout an output missed flat
+  hold by 0.2 ps that sign-off read at +50.7 ps (1000 MHz speed grade, Flat timing).
 - Three engine mutants survive the sign-off draw at both grades (the walker's configuration
   load while a root pair is taken, which the engine's ports cannot reach, and two that RTL
   assertions catch in simulation, since the mutant check simulates without assertions);
