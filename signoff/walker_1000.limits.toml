@@ -1,5 +1,5 @@
 # walker at the 1000 MHz speed grade: the 850 MHz limits with the core period at 1.0 ns and
-# the macros' stated power scaled with the clock
+# the macros' stated power scaled with the clock; outline as at the 1000 MHz RTL freeze
 kind = "block"
 kit = "asap7"
 cells = 44000
@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at the 1000 MHz RTL freeze: 118.908 by 111.780 um at 56.54%; 56% within one point
+[[goal]]
+figure = "die_area_um2"
+min = 13180
+max = 13400
