@@ -1,0 +1,95 @@
+{
+  "top": "dtt_walker",
+  "files": [
+    "build/leaf/rtl/dtt_pkg.sv",
+    "build/leaf/rtl/dtt_clock_gate.sv",
+    "build/leaf/rtl/dtt_node_ram.sv",
+    "build/leaf/rtl/dtt_stack_ram.sv",
+    "build/leaf/rtl/dtt_first_one.sv",
+    "build/leaf/rtl/dtt_issue_arbiter.sv",
+    "build/leaf/rtl/dtt_leading_zeros.sv",
+    "build/leaf/rtl/dtt_context_table.sv",
+    "build/leaf/rtl/dtt_node_store.sv",
+    "build/leaf/rtl/dtt_pair_stack.sv",
+    "build/leaf/rtl/dtt_pair_test.sv",
+    "build/leaf/rtl/dtt_record_queue.sv",
+    "build/leaf/rtl/dtt_walker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "dtt_engine_tb",
+    "files": [
+      "build/leaf/rtl/dtt_sync.sv",
+      "build/leaf/rtl/dtt_reset_sync.sv",
+      "build/leaf/rtl/dtt_reset_tree.sv",
+      "build/leaf/rtl/dtt_record_fifo.sv",
+      "build/leaf/rtl/dtt_ahb_regs.sv",
+      "build/leaf/rtl/dtt_fabric_link.sv",
+      "build/leaf/rtl/dtt_core_link.sv",
+      "build/leaf/rtl/dtt_core_control.sv",
+      "build/leaf/rtl/dtt_event_counters.sv",
+      "build/leaf/rtl/dtt_fill_broadcast.sv",
+      "build/leaf/rtl/dtt_root_dispatch.sv",
+      "build/leaf/rtl/dtt_cc_merge.sv",
+      "build/leaf/rtl/dtt_pp_merge_stage.sv",
+      "build/leaf/rtl/dtt_pp_merge.sv",
+      "build/leaf/rtl/dtt_engine.sv",
+      "build/leaf/tb/dtt_engine_if.sv",
+      "build/leaf/tb/dtt_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/leaf/tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_walker_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=leafpairs",
+      "+test=backpressure",
+      "+test=overlap",
+      "+test=config",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=deep",
+      "+test=overflow",
+      "+test=end_of_run"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/leaf/model/dtt_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/walker/config.mk",
+    "sdc": [
+      "constraints/walker.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,241 @@
+ECO revisions
+=============
+
+Empty leaf pairs
+----------------
+
+In the empty-leaf revision the walker retires a pair without a record when the criterion does
+not accept it, both cells are leaves and the product of their particle counts (node bits
+111:104) is zero. Such a pair gives no particle record, no oversize event, no split and no
+stack entry. It still counts in TESTS, and its context takes its next entry exactly as after
+a particle record. Accepted pairs, and leaf pairs whose counts are both above zero, are
+decided as before.
+
+PP_RECORDS therefore falls by the number of such pairs. OVERSIZE falls only for pairs walked
+with P2P_THRESHOLD at 0, because a zero product is under any other threshold.
+
+Only the next state of one register changes. No register is added or renamed, and the counts
+already reach the decision stage in the side bundle of the pair test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Released next state
+     - Revised next state
+   * - ``d_pp``
+     - ``!accept && both_leaf``
+     - ``!accept && both_leaf && test_source_cell[23:16] != 8'd0 && test_target_cell[23:16] != 8'd0``
+   * - ``d_oversize``
+     - ``!accept && both_leaf && oversize``
+     - unchanged
+
+``d_oversize`` keeps its term, because the oversize event is ``p_pp && p_oversize`` and
+follows ``d_pp``. The mutant check proved that term redundant (mutant 23 below).
+``in_flight`` counts a retired pair out at the record stage as before, so the issue
+throttle and the queue room do not change.
+
+Patch
+~~~~~
+
+The released ``rtl/``, ``model/``, ``tb/`` and ``tests/`` are not edited.
+``empty_leaf.patch`` holds the change for ``patch -p1`` from the repository root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/dtt_walker.sv``
+     - the ``d_pp`` term above
+   * - ``model/dtt_model.py``
+     - the walk retires an empty leaf pair and counts it in ``WalkResult.empty_pairs``
+   * - ``model/make_cases.py``
+     - ``build_octree(keep_empty=True)`` keeps empty octants as leaves of count 0, the pool
+       walk follows the rule, three new cases, and a line on retired pairs in ``info.txt``
+   * - ``model/test_model.py``, ``model/README.rst``
+     - tests of the rule on single pairs, on trees with empty leaves and on pair tag 10 of
+       ``leafpairs``, and the new cases
+   * - ``tests/unit/walker/tb_walker.sv``, ``README.rst``
+     - the reference walk follows the rule, and three scenarios with 40% of the leaves empty
+       at thresholds 0, 64 and 0xFFFF
+   * - ``tb/dtt_engine_tb.sv``
+     - three more batches in the ``leafpairs`` run, and ``build/leaf/tests/cases`` as the
+       default of ``+cases``
+
+The bench keeps its twelve runs and their names. The other unit benches take their expected
+results from the walkers' own outputs or from the pair-test decision, so the rule does not
+enter them.
+
+Patched copy and targets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``leaf.mk`` is included from the top Makefile. The simulator runs with four threads in these
+targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+     - Passes when
+   * - ``leaf-sources``
+     - copies the tracked files of ``rtl/``, ``model/``, ``tb/`` and ``tests/`` to
+       ``build/leaf``, applies the patch, deletes the copied cases and writes every case
+       again with the patched ``make_cases.py``
+     - the patch applies and the generator ends
+   * - ``leaf-bench``
+     - the twelve runs of ``designs/engine_leaf.json`` on the patched bench and RTL, in the
+       simulator (``SIM_SOURCE``), logs in ``build/leaf_bench``
+     - every run ends with ``BENCH PASS`` and no error line
+   * - ``leaf-unit``
+     - the patched walker unit bench at 10, 12 and 16 contexts and seeds 1 to 3 in
+       ``build/leaf_unit``, then pytest on ``build/leaf/model/test_model.py``
+     - both pass
+   * - ``leaf-demo``
+     - the released bench and cases on ``build/leaf/rtl``, then the patched bench and cases
+       on ``rtl/``, logs in ``build/leaf_demo``
+     - each bench fails in exactly ``leafpairs``, ``config``, ``core_reset`` and
+       ``fabric_reset``
+
+``leaf-sources`` runs again only when the content of a tracked source, the patch or
+``leaf.mk`` changes (content stamp ``build/leaf.sha``). ``eco/leaf_bench.py`` runs the bench
+for the bench targets and writes ``summary.txt`` with the error lines of each failed run.
+``LEAF_DEMO_REVISION=.`` puts the released sources in place of the copy, which stands for the
+change without its patch.
+
+The design files ``designs/walker_leaf.json``, ``walker_1000_leaf.json``, ``engine_leaf.json``
+and ``engine_1000_leaf.json`` are those of the released levels with the RTL, the bench files,
+the bench data and the model taken from ``build/leaf``. Clocks, flow, specification, plusargs,
+goal and lineage are unchanged. ``make leaf-sources`` must run before any of them is read.
+
+Test cases
+~~~~~~~~~~
+
+The three new cases share one tree and one set of root pairs and differ in P2P_THRESHOLD.
+The tree is an octree of 30 particle clumps (seed 41) whose interior nodes keep all eight
+children, so that an empty octant is a leaf of count 0. It has 73 nodes, of which 64 are
+leaves and 36 hold no particle. The 448 root pairs are every ordered pair of the root's
+children and every ordered pair of the children of each interior child, with θ⁻² at its
+reset value (0x1000). Short walks keep every context busy, where a walk from the root would
+run alone in one context. The counts are those of ``info.txt`` after ``make leaf-sources``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - P2P_THRESHOLD
+     - Roots
+     - Tests
+     - Splits
+     - CC
+     - PP
+     - Oversize
+     - Retired
+   * - ``empty_leaves_zero``
+     - 0x0000
+     - 448
+     - 3312
+     - 358
+     - 1336
+     - 354
+     - 354
+     - 1264
+   * - ``empty_leaves_reset``
+     - 0x0040
+     - 448
+     - 3312
+     - 358
+     - 1336
+     - 354
+     - 13
+     - 1264
+   * - ``empty_leaves_max``
+     - 0xFFFF
+     - 448
+     - 3312
+     - 358
+     - 1336
+     - 354
+     - 0
+     - 1264
+   * - ``leafpairs``, released
+     - 0x0040
+     - 16
+     - 16
+     - 0
+     - 6
+     - 10
+     - 5
+     - 0
+   * - ``leafpairs``, patched
+     - 0x0040
+     - 16
+     - 16
+     - 0
+     - 6
+     - 9
+     - 5
+     - 1
+
+``leafpairs`` is the one released case that changes. Its pair tag 10 (nodes 18 and 19, counts
+0 and 5) is not accepted and loses its record ``000a050130000120``. OVERSIZE stays at 5,
+because the threshold is 64.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make leaf-bench``
+     - 12 of 12 runs pass. The workload run prints ``FIGURE tests_per_cycle 8.0000`` and
+       ``FIGURE cycles 32931``.
+   * - ``make leaf-unit``
+     - The walker unit bench passes at 10, 12 and 16 contexts with seeds 1 to 3, and the 76
+       model tests pass.
+   * - ``make leaf-demo``
+     - The released bench on the revised RTL fails ``leafpairs``, ``config``, ``core_reset``
+       and ``fabric_reset`` (PP_RECORDS 9 where ``leafpairs`` expects 10), and the other eight
+       runs pass. The patched bench on the released RTL fails the same four runs (PP_RECORDS
+       10 where 9 is expected, and 1618 particle records in each empty-leaf batch where 354
+       are expected).
+   * - ``make leaf-demo LEAF_DEMO_REVISION=.``
+     - Both benches pass all twelve runs, so the target fails (exit 2).
+   * - ``python3 build/leaf/tests/unit/walker/run.py --rtl rtl --contexts 16 --seeds 1``
+     - The patched unit bench on the released RTL fails the three empty-leaf scenarios, with
+       more particle records than the reference walk (1234 where 394 are expected at threshold
+       0), and passes the others.
+
+The sign-off checks ran on a configuration of each level that includes the locked limits of
+the released level (``signoff/walker.limits.toml``, ``signoff/engine.limits.toml``), names the
+new design file and copies the ``[files]`` and ``[[macro]]`` entries of the released
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - walker, ``signoff run CONFIG --only lock,design,bench -j 4``
+     - Lock 2 of 2, design 14 of 14 and bench 15 of 15 items passed, at 8 tests per cycle
+       and 32.9 s of simulation (SIGNOFF PARTIAL).
+   * - engine, ``signoff run CONFIG --only lock,design,bench -j 4``
+     - Lock 2 of 2, design 14 of 14 and bench 16 of 16 items passed, at 8 tests per cycle
+       and 29.7 s of simulation (SIGNOFF PARTIAL).
+   * - walker, ``signoff run CONFIG --only coverage,mutants -j 4``
+     - Lines 99.052% (418 of 422) and branches 99.346% (152 of 153) are covered. The benches
+       caught 29 of 30 mutants (96.667%, one proved equivalent and one set aside) and 17 of
+       20 in control logic (85%).
+
+The uncovered lines are the ``sum_square[24]`` branch of ``dtt_pair_test.sv`` (lines 174 to
+177). The survivors are a constant bit of the ``pp_space`` compare, the reset value of
+``fill_pending``, ``above_reserve`` stuck at 1 and the reset of ``test_stages`` stuck at 0.
+Mutant 23, ``!accept && both_leaf`` stuck at 1 in ``d_oversize``, was proved equivalent.
+The released walker's record (``runs/walker_signoff.rst``) shows 27 of 30 and 16 of 20 on its
+own draw.
+
+The layout revisions, their equivalence with the patched RTL and their sign-off are not part
+of these runs.
