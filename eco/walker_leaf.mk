@@ -1,0 +1,148 @@
+# revised walker of the empty-leaf change: an ECO on the signed routed walker of the grade
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON      ?= python3
+NUM_CORES   ?= 8
+export NUM_CORES
+
+include tools/tools.mk
+include flow/common/platform.mk
+include flow/common/stamp.mk
+include flow/common/grade.mk
+include flow/walker/config.mk
+GRADE_CONFIG := $(if $(GRADE_SUFFIX),flow/walker/config$(GRADE_SUFFIX).mk)
+ifneq ($(GRADE_CONFIG),)
+include $(GRADE_CONFIG)
+endif
+
+BASE_DIR    := build/walker$(GRADE_SUFFIX)
+LEAF_DESIGN := designs/walker$(GRADE_SUFFIX)_leaf.json
+RTL         ?= $(call design_files,$(LEAF_DESIGN))
+SYNTH_DIR   := build/synth/walker$(GRADE_SUFFIX)_leaf
+NETLIST     := $(SYNTH_DIR)/dtt_walker.v
+SIGNOFF_CONFIG := signoff/walker$(GRADE_SUFFIX)_leaf.toml
+export RESULTS_DIR := build/walker$(GRADE_SUFFIX)_leaf
+export REPORTS_DIR := $(RESULTS_DIR)/reports
+export LOG_DIR     := $(RESULTS_DIR)/logs
+export ECO_BASE    := $(BASE_DIR)
+export SYNTH_NETLIST := $(NETLIST)
+export LAYOUT_HOOK
+
+# the register whose next state changes, and the share of the base's cells that the ECO may change
+export LEAF_REGISTERS   = d_pp$$_DFF_P_
+export LEAF_CHANGE_LIMIT = 0.5
+export LEAF_CELL_RADIUS  = 6.0
+
+# nets that only gain a pin keep their wires, and new cells stay clear of the port paths, so that
+# the port arcs of the views the top was signed with hold
+export LEAF_KEEP_INPUT_WIRES = 1
+export LEAF_PORT_KEEP_OUT    = 2.0
+export LEAF_PORT_CHAIN_LIMIT = 64
+
+SYNTH_SETTINGS := DONT_USE_CELLS SLOW_LIB_FILES NUM_CONTEXTS SYNTH_EFFORT CORE_PERIOD_PS
+LAYOUT_VIEWS   := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+LAYOUT_SETTINGS := LAYOUT_DONT_USE CORE_PERIOD_PS LEAF_REGISTERS LEAF_CHANGE_LIMIT LEAF_CELL_RADIUS LEAF_KEEP_INPUT_WIRES LEAF_PORT_KEEP_OUT LEAF_PORT_CHAIN_LIMIT LEAF_CELLS_AT_REGISTER \
+    ECO_SETUP_MARGIN \
+    ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS
+STAMPS         := $(RESULTS_DIR)/stamps
+
+.PHONY: synthesis route final gds views equiv timing signoff FORCE
+
+# synthesis of the patched RTL with the released settings
+synthesis: $(NETLIST)
+
+$(SYNTH_DIR)/synth.sha: FORCE $(RTL) $(SDC_FILE) $(SYNTH_SCRIPT) flow/walker/config.mk
+	$(call stamp,$(RTL) $(SDC_FILE) $(SYNTH_SCRIPT) flow/walker/config.mk,$(SYNTH_SETTINGS))
+
+SNAPSHOT := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL)))
+
+$(NETLIST): $(SYNTH_DIR)/synth.sha
+	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL) $(SYNTH_DIR)/rtl/
+	DESIGN_TOP=$(DESIGN_NAME) DESIGN_FILES="$(SNAPSHOT)" SYNTH_SDC=$(SDC_FILE) \
+	SYNTH_LIBS="$(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES))" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_PARAMETERS="NUM_CONTEXTS=$(NUM_CONTEXTS)" \
+	SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages \
+	$(call RUN_SYNTH,$(SYNTH_DIR)/synth) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# the changed registers' fan-in cones, as cells and connections for the layout session
+CONE := $(RESULTS_DIR)/cone.tcl
+$(CONE): $(NETLIST) $(BASE_DIR)/6_final.v eco/cone.py
+	@mkdir -p $(RESULTS_DIR)
+	$(PYTHON) eco/cone.py --netlist $(NETLIST) --base $(BASE_DIR)/6_final.v --top $(DESIGN_NAME) \
+	    $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) $(foreach reg,$(LEAF_REGISTERS),--register '$(reg)') \
+	    --tcl $@.new --report $(RESULTS_DIR)/cone.txt
+	mv $@.new $@
+	@cat $(RESULTS_DIR)/cone.txt
+
+# the ECO on the base's routed database, then the final stage as in the walker's flow
+$(STAMPS)/5_2_eco.sha: FORCE $(CONE) $(BASE_DIR)/6_final.odb eco/walker_leaf.tcl flow/common/setup.tcl flow/common/checks.tcl $(SDC_FILE)
+	$(call stamp,$(CONE) $(BASE_DIR)/6_final.odb eco/walker_leaf.tcl flow/common/setup.tcl flow/common/checks.tcl $(SDC_FILE) $(LAYOUT_VIEWS),$(LAYOUT_SETTINGS))
+
+$(RESULTS_DIR)/5_2_eco.odb: $(STAMPS)/5_2_eco.sha
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	LEAF_CONE=$(CONE) $(RUN_LAYOUT) eco/walker_leaf.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
+	@grep -h "^leaf" $(LOG_DIR)/5_2_eco.log || true
+
+$(STAMPS)/6_final.sha: FORCE $(RESULTS_DIR)/5_2_eco.odb flow/walker/final.tcl flow/common/clock_report.tcl
+	$(call stamp,$(RESULTS_DIR)/5_2_eco.odb flow/walker/final.tcl flow/common/clock_report.tcl,PHYSICAL_CELLS)
+
+$(RESULTS_DIR)/6_final.odb: $(STAMPS)/6_final.sha
+	$(RUN_LAYOUT) flow/walker/final.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
+
+route: $(RESULTS_DIR)/5_2_eco.odb
+final: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
+
+# GDS, as in the walker's flow
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(RESULTS_DIR)/6_final.gds
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/common/def_to_gds.py
+	$(KLAYOUT_PYTHON) flow/common/def_to_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	    --allow-empty 'fakeram.*' $(RESULTS_DIR)/6_final.def $@.new > $(LOG_DIR)/gds.log 2>&1 || { cat $(LOG_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+
+# views for the engine revisions, one corner a session
+VIEWS_DIR := $(RESULTS_DIR)/views
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dtt_walker_$(corner).lib)
+$(VIEWS_DIR)/dtt_walker_%.lib: $(RESULTS_DIR)/6_final.odb flow/walker/views.tcl $(SDC_FILE)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(RUN_LAYOUT) flow/walker/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
+$(VIEWS_DIR)/dtt_walker.lef $(VIEWS_DIR)/dtt_walker.v: $(VIEWS_DIR)/dtt_walker_slow.lib
+
+# timing of the revised walker, one mode and one corner a session
+export FUNC_SDC  := $(SDC_FILE)
+export SHIFT_SDC := constraints/walker_shift.sdc
+TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+timing: $(foreach run,$(TIMING_RUNS),$(REPORTS_DIR)/timing_$(run).txt)
+	@for run in $(TIMING_RUNS); do echo "$$run: $$(tr '\n' ' ' < $(REPORTS_DIR)/timing_$$run.txt)"; done
+$(REPORTS_DIR)/timing_%.txt: $(RESULTS_DIR)/6_final.odb flow/walker/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(RUN_LAYOUT) flow/walker/timing_report.tcl > $(LOG_DIR)/timing_$*.log 2>&1 || { tail -30 $(LOG_DIR)/timing_$*.log; exit 1; }
+
+# equivalence of the revised netlist with the patched RTL, scan held off and its outputs left out
+EQUIV_DIR := $(RESULTS_DIR)/equiv
+equiv: $(EQUIV_DIR)/passed
+$(EQUIV_DIR)/passed: $(RESULTS_DIR)/6_final.odb $(NETLIST) flow/common/drop_ports.py flow/common/equiv_job.py
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(RUN_SYNTH_REF) --top $(DESIGN_NAME) -G NUM_CONTEXTS=$(NUM_CONTEXTS) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SNAPSHOT) > $(EQUIV_DIR)/ref.log 2>&1
+	$(PYTHON) flow/common/drop_ports.py $(RESULTS_DIR)/6_final.v $(EQUIV_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(PYTHON) flow/common/equiv_job.py --top $(DESIGN_NAME) --clock clk --constant scan_en=0 \
+	    --findings $(EQUIV_DIR)/in/findings.txt $(SLOW_LIB_FILES) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(RUN_EQUIV) job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/equiv.log
+	touch $@
+
+# whole sign-off of the revised walker (SIGNOFF_FLAGS=--release for the release bars)
+signoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+FORCE:
+
+# a session of one's own on the revised walker's settings (make -f eco/walker_leaf.mk session SCRIPT=...)
+session:
+	$(RUN_LAYOUT) $(SCRIPT)

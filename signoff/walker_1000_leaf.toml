@@ -1,0 +1,92 @@
+include = "signoff/walker_1000.limits.toml"
+name = "walker_1000-leaf"
+design = "designs/walker_1000_leaf.json"
+
+[vars]
+base = "build/walker_1000"
+results = "build/walker_1000_leaf"
+synth = "build/synth/walker_1000_leaf"
+
+[files]
+synth = "$synth/dtt_walker.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/walker.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/walker_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# walker port budgets: the outside share of the period at each port
+[[timing.port]]
+name = ["rst", "fill_*", "root_*", "cfg_*", "busy", "ev_*", "cc_valid", "cc_data", "pp_valid", "pp_data"]
+modes = ["func"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["cc_ready", "pp_ready", "scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[allow]]
+what = "constant_output"
+names = ["pp_data[61]", "pp_data[62]", "pp_data[63]"]
+reason = "bits 63 to 61 of a particle record are zero (Kasolite-DTT interface, Data formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["root_data[31]", "fill_data[113]", "fill_data[114]", "fill_data[115]", "fill_data[116]", "fill_data[117]",
+         "fill_data[118]", "fill_data[119]", "fill_data[120]", "fill_data[121]", "fill_data[122]", "fill_data[123]",
+         "fill_data[124]", "fill_data[125]", "fill_data[126]", "fill_data[127]"]
+reason = "bit 31 of a root pair and bits 127 to 113 of a node are zero and ignored on input (Kasolite-DTT interface, Data formats)"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches four chains after a first placement"
+
+# activity for power from the sustained window of the workload run, in which every context is busy
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# the revision starts from the signed routed walker; only the decision register's cone changes
+[frozen]
+start = "$base/6_final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["hold5850"]
+reason = "the new cells of the d_pp cone go into sites of fill cells, and no base cell moves; hold5850, the hold buffer between the old d_pp gate and the register, drives nothing once the new cone drives d_pp and is removed with the dead gates"
+
+# ECO size: cells added, removed or resized against the base's placed instances
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100 * (cells_added + cells_removed + cells_resized) / placed_cells"
+max = 0.5
+
+[[goal]]
+figure = "cells_moved"
+max = 0
