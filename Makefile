@@ -12,6 +12,7 @@ include flow/common/stamp.mk
 include flow/common/grade.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/leaf.mk
 
 .PHONY: all synth synth-walker synth-engine walker-floorplan walker-place walker-picture walker-equiv \
         walker-early walker-cts walker-route walker-final walker-timing walker-gds walker-views walker-routed-picture walker-signoff \
@@ -64,7 +65,8 @@ engine-early engine-sources engine-timing engine-views engine-shift-proof engine
 # hand-off views of the walker and of both engine revisions: GDS, abstract, netlist, and Liberty and
 # parasitics for each corner; the constraints of each mode are the committed ones
 .PHONY: views views-grade
-views-grade: walker-views walker-gds engine-views engine-gds eco-views eco-gds
+views-grade: walker-views walker-gds engine-views engine-gds eco-views eco-gds \
+    walker-leaf-views walker-leaf-gds engine-leaf-views engine-leaf-gds eco-leaf-views eco-leaf-gds
 
 views:
 	$(MAKE) --no-print-directory views-grade GRADE=850
@@ -75,14 +77,18 @@ tool-versions:
 
 FORCE:
 
-# every level of a grade to GDS from a clean checkout, both revisions, then the whole sign-off of
-# each level one at a time and the project's own checks; a failure of one step does not hide the next
+# every level of a grade to GDS from a clean checkout, the released levels and the revisions with the
+# revised walker, then the whole sign-off of each level one at a time and the project's own checks;
+# a failure of one step does not hide the next
 .PHONY: signoff signoff-grade
 signoff-grade:
 	@status=0; \
 	$(MAKE) --no-print-directory walker-signoff || status=1; \
 	$(MAKE) --no-print-directory engine-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory walker-leaf-signoff || status=1; \
+	$(MAKE) --no-print-directory engine-leaf-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-leaf-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

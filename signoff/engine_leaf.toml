@@ -1,0 +1,92 @@
+include = ["signoff/engine.limits.toml", "flow/engine/power_sources.toml"]
+name = "engine-leaf"
+design = "designs/engine_leaf.json"
+
+[vars]
+top = "build/engine"
+results = "build/engine_leaf"
+walker = "build/walker_leaf"
+
+[files]
+synth = "build/synth/engine/dtt_engine.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "dtt_walker"
+lef = "$walker/views/dtt_walker.lef"
+gds = "$walker/6_final.gds"
+lib = { slow = "$walker/views/dtt_walker_slow.lib", typical = "$walker/views/dtt_walker_typical.lib", fast = "$walker/views/dtt_walker_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop but the core reset synchronizer for its scan twin and stitches sixteen chains through the walkers"
+
+[[allow]]
+what = "constant_output"
+names = ["pp_data[61]", "pp_data[62]", "pp_data[63]"]
+reason = "bits 63 to 61 of a particle record are zero (Kasolite-DTT interface, Data formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["root_data[31]", "fill_data[113]", "fill_data[114]", "fill_data[115]", "fill_data[116]", "fill_data[117]", "fill_data[118]", "fill_data[119]", "fill_data[120]", "fill_data[121]", "fill_data[122]", "fill_data[123]", "fill_data[124]", "fill_data[125]", "fill_data[126]", "fill_data[127]"]
+reason = "bit 31 of a root pair and bits 127 to 113 of a node are zero and ignored on input (Kasolite-DTT interface, Data formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["hsize[0]", "hsize[1]", "hsize[2]", "haddr[0]", "haddr[1]", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every access is a word access decoded from haddr[11:2], IDLE and BUSY differ only in htrans[0], and no register holds more than 16 written bits (Kasolite-DTT interface, AHB-Lite registers)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_control.configured", "u_core_link.ack", "u_fabric_link.req"]
+reason = "request, acknowledge and configured flag of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_tree.u_reset_sync.u_first", "u_reset_tree.u_reset_sync.u_second"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_link.core_up"]
+reason = "the core's out-of-reset flag, synchronized into hclk, ends fabric accesses with ERROR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_link.answer_bundle"]
+to = ["u_ahb_regs.count_high", "u_ahb_regs.hrdata"]
+reason = "held answer bundle, loaded only while the handshake is idle and sampled after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_link.request_bundle"]
+to = ["u_core_link.request"]
+reason = "held request bundle, loaded only while the handshake is idle and taken after the synchronized request rises"
+
+# the released top as it is: only the walker's views and GDS are those of the revised walker. The
+# check refuses a start layout that is byte for byte the final one, which this revision's is by
+# design, so it starts from the released top's netlist; the make step that copies the top's database
+# fails unless its DEF equals the released one
+[frozen]
+start = "$top/6_final.v"
+keep = ["ports", "netlist", "clock_tree"]
+reason = "the walker's change is inside its own layout; the top's netlist, cells, places and wires are the released ones"
