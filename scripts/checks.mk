@@ -8,26 +8,55 @@ ENGINE_CHECK_STAGE   ?= 6_final
 CHECK_MACRO_MODELS   := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 CHECK_LEFS            = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(lef))
 
+# engine revisions of the grade. The -eco ones are timed with the ECO's constraints, and the -leaf ones
+# hold the revised walker in place of the released one.
+ENGINE_REVISIONS := engine engine-eco engine-leaf engine-eco-leaf
+CHECK_REVISIONS  ?= $(ENGINE_REVISIONS)
+ifneq ($(filter-out $(ENGINE_REVISIONS),$(CHECK_REVISIONS)),)
+$(error CHECK_REVISIONS takes $(ENGINE_REVISIONS), not $(filter-out $(ENGINE_REVISIONS),$(CHECK_REVISIONS)))
+endif
+revision = $(if $(filter $(1),$(ENGINE_REVISIONS)),$(1),$(error $(1) is no engine revision, which are $(ENGINE_REVISIONS)))
+
+# result folders of a revision and of its walker. Any of them can be set for one revision on make's
+# command line, as in ENGINE_DIR_engine-leaf=build/engine.
+engine_dir     = $(or $(ENGINE_DIR_$(1)),build/engine$(GRADE_SUFFIX)$(subst -,_,$(patsubst engine%,%,$(1))))
+walker_dir     = $(or $(WALKER_DIR_$(1)),build/walker$(GRADE_SUFFIX)$(if $(filter %-leaf,$(1)),_leaf))
+engine_signoff = $(or $(ENGINE_SIGNOFF_$(1)),build/signoff/engine$(GRADE_SUFFIX)$(patsubst engine%,%,$(1)))
+walker_signoff = $(or $(WALKER_SIGNOFF_$(1)),build/signoff/walker$(GRADE_SUFFIX)$(if $(filter %-leaf,$(1)),-leaf))
+func_sdc       = $(or $(FUNC_SDC_$(1)),$(if $(filter engine-eco%,$(1)),eco/engine.sdc,constraints/engine.sdc))
+
 # flat timing reads the netlists and parasitics that sign-off writes for each level
-FLAT_WALKER_NETLIST  ?= build/signoff/walker$(GRADE_SUFFIX)/layout/final.v
-FLAT_WALKER_SPEF     ?= build/signoff/walker$(GRADE_SUFFIX)/parasitics/{corner}.spef
-FLAT_ENGINE_NETLIST  ?= build/signoff/engine$(GRADE_SUFFIX)/layout/final.v
-FLAT_ENGINE_SPEF     ?= build/signoff/engine$(GRADE_SUFFIX)/parasitics/{corner}.spef
+FLAT_NETLIST ?= layout/final.v
+FLAT_SPEF    ?= parasitics/{corner}.spef
 
-.PHONY: checks check-scan-shift check-xprop check-flat-timing check-targets
+LEAF_VIEWS_TOLERANCE ?= 0.5
 
-checks: check-scan-shift check-xprop check-flat-timing check-targets
+.PHONY: checks check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views
 
-# every chain of each level shifted through its netlist; both levels run, and either failing fails the target
-check-scan-shift:
+checks: check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views
+
+# every listed revision is checked, and one that fails fails the check after the others have run
+check-scan-shift check-flat-timing check-targets:
+	@failed=""; \
+	for revision in $(CHECK_REVISIONS); do \
+	    $(MAKE) --no-print-directory $@-$$revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@ failed on:$$failed"; exit 1; fi
+
+# every chain of the revision's walker, then of the engine with its walkers. The reports go beside the
+# work folders through tee, so a failed script fails the recipe only under the Makefile's pipefail.
+check-scan-shift-%:
+	@: $(call revision,$*)
+	@mkdir -p $(CHECKS_DIR)/$*
+	@echo "scan shift of $*: walker $(call walker_dir,$*), engine $(call engine_dir,$*)"
 	@status=0; \
-	$(PYTHON) scripts/scan_shift.py build/walker$(GRADE_SUFFIX)/$(WALKER_CHECK_STAGE).v --top dtt_walker --chains 4 \
+	$(PYTHON) scripts/scan_shift.py $(call walker_dir,$*)/$(WALKER_CHECK_STAGE).v --top dtt_walker --chains 4 \
 	    $(foreach model,$(CHECK_MACRO_MODELS),--model $(model)) --cells $(PLATFORM_DIR)/verilog/stdcell \
-	    --simulator '$(SIM_GATES)' --work $(CHECKS_DIR)/scan_walker || status=1; \
-	$(PYTHON) scripts/scan_shift.py build/engine$(GRADE_SUFFIX)/$(ENGINE_CHECK_STAGE).v --top dtt_engine --chains 16 \
-	    --block dtt_walker=build/walker$(GRADE_SUFFIX)/$(WALKER_CHECK_STAGE).v \
+	    --simulator '$(SIM_GATES)' --work $(CHECKS_DIR)/$*/scan_walker | tee $(CHECKS_DIR)/$*/scan_walker.txt || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(call engine_dir,$*)/$(ENGINE_CHECK_STAGE).v --top dtt_engine --chains 16 \
+	    --block dtt_walker=$(call walker_dir,$*)/$(WALKER_CHECK_STAGE).v \
 	    $(foreach model,$(CHECK_MACRO_MODELS),--model $(model)) --cells $(PLATFORM_DIR)/verilog/stdcell \
-	    --simulator '$(SIM_GATES)' --work $(CHECKS_DIR)/scan_engine || status=1; \
+	    --simulator '$(SIM_GATES)' --work $(CHECKS_DIR)/$*/scan_engine | tee $(CHECKS_DIR)/$*/scan_engine.txt || status=1; \
 	exit $$status
 
 # the engine's RTL from an unknown start through both resets
@@ -36,22 +65,42 @@ check-xprop:
 	    $(foreach model,$(CHECK_MACRO_MODELS),--model $(model)) \
 	    --simulator '$(SIM_SOURCE)' --work $(CHECKS_DIR)/xprop
 
-# the engine timed flat in both modes at every corner
-check-flat-timing:
-	$(PYTHON) scripts/flat_timing.py --top dtt_engine --top-netlist $(FLAT_ENGINE_NETLIST) --top-spef '$(FLAT_ENGINE_SPEF)' \
-	    --block dtt_walker --block-netlist $(FLAT_WALKER_NETLIST) --block-spef '$(FLAT_WALKER_SPEF)' \
-	    --mode func=constraints/engine.sdc --mode shift=constraints/engine_shift.sdc \
-	    --layout '$(RUN_LAYOUT)' --work $(CHECKS_DIR)/flat_timing
+# the same for the revised RTL, whose files make leaf-sources writes under build/leaf/rtl
+check-xprop-leaf:
+	$(PYTHON) scripts/xprop.py --design designs/engine$(GRADE_SUFFIX)_leaf.json --model tb/models/asap7_cells.sv \
+	    $(foreach model,$(CHECK_MACRO_MODELS),--model $(model)) \
+	    --simulator '$(SIM_SOURCE)' --work $(CHECKS_DIR)/xprop_leaf
 
-# Vt mix, walker utilization, engine outline and channels of the routed levels
-check-targets:
+# the revision timed flat in both modes at every corner, each walker instance from its own netlist
+check-flat-timing-%:
+	@: $(call revision,$*)
+	@mkdir -p $(CHECKS_DIR)/$*/flat_timing
+	$(PYTHON) scripts/flat_timing.py --top dtt_engine \
+	    --top-netlist $(call engine_signoff,$*)/$(FLAT_NETLIST) --top-spef '$(call engine_signoff,$*)/$(FLAT_SPEF)' \
+	    --block dtt_walker --block-netlist $(call walker_signoff,$*)/$(FLAT_NETLIST) \
+	    --block-spef '$(call walker_signoff,$*)/$(FLAT_SPEF)' \
+	    --mode func=$(call func_sdc,$*) --mode shift=constraints/engine_shift.sdc \
+	    --layout '$(RUN_LAYOUT)' --work $(CHECKS_DIR)/$*/flat_timing | tee $(CHECKS_DIR)/$*/flat_timing/report.txt
+
+# Vt mix, walker utilization, engine outline and channels of the revision's routed levels
+check-targets-%:
+	@: $(call revision,$*)
+	@mkdir -p $(CHECKS_DIR)/$*
+	@echo "targets of $*: walker $(call walker_dir,$*), engine $(call engine_dir,$*)"
 	@status=0; \
-	$(PYTHON) scripts/targets.py build/walker$(GRADE_SUFFIX)/$(WALKER_CHECK_STAGE).def --level walker --config flow/walker/config.mk \
-	    $(CHECK_LEFS) || status=1; \
-	$(PYTHON) scripts/targets.py build/engine$(GRADE_SUFFIX)/$(ENGINE_CHECK_STAGE).def --level engine --config flow/engine/config.mk \
-	    $(CHECK_LEFS) --lef build/walker$(GRADE_SUFFIX)/views/dtt_walker.lef \
-	    --block-def dtt_walker=build/walker$(GRADE_SUFFIX)/$(WALKER_CHECK_STAGE).def || status=1; \
+	$(PYTHON) scripts/targets.py $(call walker_dir,$*)/$(WALKER_CHECK_STAGE).def --level walker --config flow/walker/config.mk \
+	    $(CHECK_LEFS) | tee $(CHECKS_DIR)/$*/targets_walker.txt || status=1; \
+	$(PYTHON) scripts/targets.py $(call engine_dir,$*)/$(ENGINE_CHECK_STAGE).def --level engine --config flow/engine/config.mk \
+	    $(CHECK_LEFS) --lef $(call walker_dir,$*)/views/dtt_walker.lef \
+	    --block-def dtt_walker=$(call walker_dir,$*)/$(WALKER_CHECK_STAGE).def | tee $(CHECKS_DIR)/$*/targets_engine.txt \
+	    || status=1; \
 	exit $$status
+
+# the revised walker's timing views and abstract against the released ones
+check-leaf-views:
+	@mkdir -p $(CHECKS_DIR)/leaf_views
+	$(PYTHON) scripts/compare_views.py $(call walker_dir,engine)/views $(call walker_dir,engine-leaf)/views --cell dtt_walker \
+	    --tolerance $(LEAF_VIEWS_TOLERANCE) | tee $(CHECKS_DIR)/leaf_views/report.txt
 
 # continuous integration: the steps of scripts/run_ci.sh
 .PHONY: ci unit-pair-test walker-check

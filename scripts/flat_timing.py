@@ -20,6 +20,13 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 SESSION = os.path.join(HERE, "flat_timing.tcl")
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 SPREAD = re.compile(r" earliest_ps (\S+) latest_ps (\S+) latest_pin (\S+) earliest_pin (\S+)")
+PART = re.compile(r"^flat part (\S+) (top|blocks) registers (\d+) earliest_ps (\S+) latest_ps (\S+)$", re.M)
+
+# every line of the session that starts with "flat" must be one of these
+FIGURE_LINES = re.compile(r"flat (?:(?:setup|hold)_(?:wns|tns)_ps \S+|sram_cells \d+.*|sram_unclocked \d+.*"
+                          r"|sram \S+ pins \d+.*|clock \S+ registers \d+.*"
+                          r"|part \S+ (?:top|blocks) registers \d+ earliest_ps \S+ latest_ps \S+"
+                          r"|unannotated_loaded_nets \d+.*|done)")
 
 
 def memory_cells(paths):
@@ -62,15 +69,26 @@ def run_session(command, environment, log_path, timeout):
         return None, f"did not start: {error}"
     with open(log_path) as log:
         text = log.read()
+    errors = re.findall(r"^(?:\[ERROR.*|Error: .*)$", text, re.M)
     if run.returncode != 0 or "flat done" not in text:
-        errors = re.findall(r"^(?:\[ERROR.*|Error: .*)$", text, re.M)
         return None, f"stopped with {run.returncode}: {errors[0] if errors else 'no message'}"
+    if errors:
+        return None, f"reported {len(errors)} errors, the first {errors[0]}"
+    unread = [line for line in text.splitlines() if line.startswith("flat ") and not FIGURE_LINES.fullmatch(line)]
+    if unread:
+        return None, f"left an unreadable line: {unread[0]}"
     figures = {}
     for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"):
         match = re.search(rf"^flat {key} (\S+)$", text, re.M)
         if not match:
             return None, f"left no {key} in the log"
-        figures[key] = float(match.group(1))
+        try:
+            figures[key] = float(match.group(1))
+        except ValueError:
+            return None, f"left an unreadable {key}: {match.group(1)}"
+        # a mode whose constraints time nothing reports an endless slack
+        if abs(figures[key]) > 1e9:
+            return None, f"gives {key} {match.group(1)}, so no path was timed"
     try:
         figures["clocks"] = arrivals(text, "clock", "registers")
         figures["srams"] = arrivals(text, "sram", "pins")
@@ -83,9 +101,18 @@ def run_session(command, environment, log_path, timeout):
         if not match:
             return None, f"left no {key} in the log"
         figures[key] = (int(match.group(1)), match.group(2).strip())
-    figures["parts"] = {(match.group(1), match.group(2)): (float(match.group(3)), float(match.group(4)))
-                        for match in re.finditer(r"^flat part (\S+) (top|blocks) registers \d+ earliest_ps (\S+) "
-                                                 r"latest_ps (\S+)$", text, re.M)}
+    try:
+        figures["parts"] = {(match.group(1), match.group(2)): (int(match.group(3)), float(match.group(4)),
+                                                               float(match.group(5)))
+                            for match in PART.finditer(text)}
+    except ValueError:
+        return None, "left an unreadable part line"
+    if len(figures["parts"]) != len(PART.findall(text)):
+        return None, "left a part line twice"
+    for clock, registers in figures["clocks"].items():
+        counted = sum(figures["parts"].get((clock, part), (0,))[0] for part in ("top", "blocks"))
+        if registers and counted != registers["count"]:
+            return None, f"splits the {registers['count']} registers of clock {clock} into {counted}"
     match = re.search(r"^flat unannotated_loaded_nets (\d+)(.*)$", text, re.M)
     if not match:
         return None, "left no parasitic annotation count in the log"
@@ -123,7 +150,7 @@ def main():
         needed += [arguments.top_spef.format(corner=CORNERS[corner]), arguments.block_spef.format(corner=CORNERS[corner])]
         if not os.environ.get(f"{corner.upper()}_LIB_FILES"):
             stop(f"{corner.upper()}_LIB_FILES is not set, so the {corner} corner has no Liberty")
-    missing = [path for path in needed if not os.path.isfile(path)]
+    missing = [path for path in dict.fromkeys(needed) if not os.path.isfile(path)]
     if missing:
         stop(f"missing {', '.join(missing)}")
 
@@ -231,7 +258,10 @@ def main():
                     sram_count = memory["count"] if memory else 0
                     sram_insertion = f"{combined['latest']:.1f}"
                     sram_skew = f"{combined['latest'] - combined['earliest']:.1f}"
-                ranges = [figures["parts"].get((clock, part)) for part in ("top", "blocks")]
+                ranges = []
+                for part in ("top", "blocks"):
+                    found = figures["parts"].get((clock, part))
+                    ranges.append(found[1:] if found else None)
                 ranges.append((memory["earliest"], memory["latest"]) if memory else None)
                 clock_rows.append((mode, corner, clock, registers["count"], sram_count, f"{registers['latest']:.1f}",
                                    sram_insertion, f"{registers['latest'] - registers['earliest']:.1f}", sram_skew,
@@ -244,6 +274,7 @@ def main():
            "skew with SRAMs (ps)", "top (ps)", f"{arguments.block} (ps)", "SRAMs (ps)", "result"], clock_rows)
     notes = [f"{arguments.top} from {arguments.top_netlist}, {len(instances)} instances of {arguments.block} from "
              f"{arguments.block_netlist}, with {srams} SRAMs ({', '.join(sorted(memories)) or 'no memory cells'})",
+             "constraints " + ", ".join(f"{mode} {sdc}" for mode, sdc in modes),
              f"limits {insertion_limit:g} ps insertion and {skew_limit:g} ps skew in mode {', '.join(judged_modes)}, "
              f"held by the registers alone and by the registers with the SRAM clock pins"]
     return finish(failures, notes)

@@ -285,6 +285,8 @@ def main():
     for path in [arguments.netlist] + [entry.split("=", 1)[-1] for entry in arguments.block] + arguments.model:
         if not os.path.isfile(path):
             stop(f"{path} does not exist")
+    if not os.path.isdir(arguments.cells):
+        stop(f"{arguments.cells} does not exist")
 
     # chains, innermost level first
     blocks = {}

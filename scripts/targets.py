@@ -65,8 +65,11 @@ def main():
     parser.add_argument("--targets", default=os.path.join(HERE, "targets.toml"))
     arguments = parser.parse_args()
 
-    with open(arguments.targets, "rb") as handle:
-        limit = tomllib.load(handle)["vt"]["slvt_share_pct"]
+    try:
+        with open(arguments.targets, "rb") as handle:
+            limit = tomllib.load(handle)["vt"]["slvt_share_pct"]
+    except (OSError, ValueError, KeyError) as error:
+        stop(f"cannot read the SLVT limit from {arguments.targets}: {error}")
     for path in [arguments.def_file, arguments.config] + arguments.lef + [entry.split("=", 1)[-1] for entry in arguments.block_def]:
         if not os.path.isfile(path):
             stop(f"missing {path}")
