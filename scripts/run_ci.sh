@@ -75,6 +75,10 @@ step walker_1000_floorplan_check make --no-print-directory walker-check GRADE=10
 step engine_1000_synthesis make --no-print-directory synth-engine GRADE=1000
 step engine_1000_early signoff_step build/ci/early_engine_1000 signoff/engine_1000.toml --early build/synth/engine_1000/dtt_engine.v
 
+# the empty-leaf revision: the patched bench on the patched sources, judged as the revised walker's
+step leaf_sources make --no-print-directory leaf-sources
+step walker_leaf_bench signoff_step build/ci/signoff_walker_leaf signoff/walker_leaf.toml --only lock,design,bench
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
