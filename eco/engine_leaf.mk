@@ -77,14 +77,14 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(WALKER_GDS) flow/engine
 TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
 timing: $(foreach run,$(TIMING_RUNS),$(REPORTS_DIR)/timing_$(run).txt)
 	@for run in $(TIMING_RUNS); do echo "$$run: $$(tr '\n' ' ' < $(REPORTS_DIR)/timing_$$run.txt)"; done
-$(REPORTS_DIR)/timing_%.txt: $(RESULTS_DIR)/6_final.odb flow/engine/timing_report.tcl $(MODES) $(WALKER_VIEWS)/dtt_walker_slow.lib
+$(REPORTS_DIR)/timing_%.txt: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef flow/engine/timing_report.tcl $(MODES) $(WALKER_VIEWS)/dtt_walker_slow.lib
 	REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	$(RUN_LAYOUT) flow/engine/timing_report.tcl > $(LOG_DIR)/timing_$*.log 2>&1 || { tail -30 $(LOG_DIR)/timing_$*.log; exit 1; }
 
 # views of the revision, one corner a session
 VIEWS_DIR := $(RESULTS_DIR)/views
 views: $(foreach corner,slow typical fast,$(VIEWS_DIR)/dtt_engine_$(corner).lib)
-$(VIEWS_DIR)/dtt_engine_%.lib: $(RESULTS_DIR)/6_final.odb flow/engine/views.tcl $(MODES) $(WALKER_VIEWS)/dtt_walker_%.lib
+$(VIEWS_DIR)/dtt_engine_%.lib: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef flow/engine/views.tcl $(MODES) $(WALKER_VIEWS)/dtt_walker_%.lib
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(RUN_LAYOUT) flow/engine/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
