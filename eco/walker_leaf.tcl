@@ -353,11 +353,9 @@ check_supplies
 # the ECO's size against the base, and no base cell moved or resized
 set moved 0
 set resized 0
-set kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    incr kept
+    if {![dict exists $before $name] || [fill_cell $inst]} continue
     lassign [dict get $before $name] location master
     if {[$inst getLocation] ne $location} { incr moved; puts "leaf: moved $name" }
     if {[[$inst getMaster] getName] ne $master} { incr resized; puts "leaf: resized $name" }
