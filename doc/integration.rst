@@ -86,6 +86,47 @@ The engine's own flow and sign-off read the walker's LEF abstract and its three 
 placement and timing, and the walker's GDS for the merged layout. The flat timing check
 reads the walker's netlist and parasitics from the walker's sign-off.
 
+Empty-leaf revisions
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 each grade also has a revised walker (``-leaf``), which retires empty leaf
+pairs without a particle record (Kasolite-DTT specification, Empty leaf pairs), and two
+engine revisions that use it. An engine revision is the released top of its pin plan, byte
+for byte, with the revised walker's views and GDS in place of the released walker's. The
+walker's LEF abstract is the same in both walkers, so either walker can be placed in either
+top, but the views must be taken as pairs from this table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine revision
+     - Top database from
+     - Walker views and GDS from
+     - Func SDC
+   * - ``engine``, ``engine_1000``
+     - ``build/engine``, ``build/engine_1000``
+     - ``build/walker``, ``build/walker_1000``
+     - ``constraints/engine.sdc``
+   * - ``engine-eco``, ``engine_1000-eco``
+     - ``build/engine_eco``, ``build/engine_1000_eco``
+     - ``build/walker``, ``build/walker_1000``
+     - ``eco/engine.sdc``
+   * - ``engine-leaf``, ``engine_1000-leaf``
+     - ``build/engine_leaf``, ``build/engine_1000_leaf``
+     - ``build/walker_leaf``, ``build/walker_1000_leaf``
+     - ``constraints/engine.sdc``
+   * - ``engine-eco-leaf``, ``engine_1000-eco-leaf``
+     - ``build/engine_eco_leaf``, ``build/engine_1000_eco_leaf``
+     - ``build/walker_leaf``, ``build/walker_1000_leaf``
+     - ``eco/engine.sdc``
+
+The views of the revised walker are in ``build/walker$(GRADE)_leaf/views`` under the
+released names, and those of the engine revisions in ``build/engine*_leaf/views``. The
+engine revisions' top netlist, DEF, parasitics and SDC equal those of the released top of
+the same pin plan, and only their GDS and Liberty views differ, through the walker. The
+revised walker's Liberty views were compared with the released ones arc by arc
+(``make check-leaf-views``), and the differences are in runs/functional_eco.rst.
+
 What was read back
 ~~~~~~~~~~~~~~~~~~
 

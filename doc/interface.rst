@@ -312,7 +312,11 @@ All other offsets read 0 and ignore writes, with an OKAY response. Writes to RO
 registers are ignored. The ID value shown is that of the built engine, with 16 contexts
 per walker.
 
-The counters are 48 bits wide and wrap. They count events of all eight walkers.
+The counters are 48 bits wide and wrap. They count events of all eight walkers. In the
+revised levels of release 1.2 (``-leaf``), a leaf pair that is not accepted and in which
+either leaf holds no particle gives no record and no oversize event, so PP_RECORDS and
+OVERSIZE leave it out (Kasolite-DTT specification, Empty leaf pairs). It is still counted in
+TESTS.
 
 .. list-table::
    :header-rows: 1

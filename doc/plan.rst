@@ -439,5 +439,112 @@ straps feed through the walkers' M6 straps; twice as many crossings took the top
 
 Sign-off takes the engine's port budgets from the mean clock arrival at the top's own
 registers, while the flat check takes it over the walkers' registers too, about 51 ps later
-at FF. The 1000 MHz engine's repair therefore holds its list outputs 60 ps longer than the
-budget asks, in the repair session alone.
+at FF. A repair that held the list outputs 60 ps longer for that drove setup far negative
+once the pins kept the released plan, so the 1000 MHz engine's repair holds them to the
+budget alone, and the flat check passes without the margin.
+
+Empty leaf pairs (revision of release 1.2)
+------------------------------------------
+
+In the released block every leaf pair that the criterion does not accept gives a particle
+record. From release 1.2 on, the revised levels retire such a pair with no record when
+either leaf holds no particle, since the particle pipeline gains nothing from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Released levels
+     - Revised levels (``-leaf``)
+   * - accepted
+     - cell-cell record
+     - cell-cell record
+   * - not accepted, both leaves, nA nB > 0
+     - particle record, oversize event if nA nB reaches P2P_THRESHOLD
+     - the same
+   * - not accepted, both leaves, nA nB = 0
+     - particle record, oversize event if P2P_THRESHOLD is 0
+     - no record, no oversize event
+   * - not accepted, not both leaves
+     - split, one stack entry
+     - the same
+
+A retired pair is tested and counted in TESTS, pushes nothing, and its context goes on with
+its next entry exactly as after a particle record. The counters therefore keep their
+meaning in both, except that PP_RECORDS and OVERSIZE count only the pairs that give a
+record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Released levels
+     - Revised levels
+   * - PP_RECORDS
+     - every leaf pair not accepted
+     - leaf pairs not accepted with nA nB > 0, so it falls by the number of empty pairs
+   * - OVERSIZE
+     - leaf pairs not accepted at or over the threshold
+     - the same pairs with nA nB > 0, so it falls only by empty pairs walked with the
+       threshold at 0
+   * - TESTS, CC_RECORDS, SPLITS, OVERFLOWS, ROOTS_DONE
+     - as released
+     - as released
+
+Only the walker's decision changes. The next state of ``d_pp`` gains the term that both
+counts (bits 111:104 of each node, carried to the decision register as
+``test_source_cell[23:16]`` and ``test_target_cell[23:16]``) are nonzero, and ``d_oversize``
+stays, because the oversize event is ``p_pp && p_oversize``. No register or clock sink is
+added and every register keeps its name. ``in_flight`` counts a pair out at the record
+stage whether or not it pushes, so the issue bound and the queue room are unchanged, and
+the throughput stays 8 pair tests per cycle.
+
+The change is an ECO on the signed databases of both grades, and the released levels stay
+as they are. The revised walker of each grade starts from that grade's signed routed
+walker: the patched RTL is synthesized with the released settings, the fan-in cone of
+``d_pp`` is copied into the database, its new cells go into free sites, no base cell moves,
+and the clock tree, pins and outline stay. The revised walker's timing views must match the
+released ones (clock latency and every port arc within 0.5 ps at each corner), because
+``cc_ready``, ``pp_ready`` and ``scan_in`` are not registered at the walker's edge. Each
+engine revision keeps its released top exactly and takes the revised walker's views and
+GDS. Both pin plans are delivered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grade
+     - Starts from
+     - Limits
+   * - ``walker-leaf``
+     - 850 MHz
+     - ``walker`` routed database
+     - ``walker``
+   * - ``engine-leaf``
+     - 850 MHz
+     - ``engine`` final database
+     - ``engine``
+   * - ``engine-eco-leaf``
+     - 850 MHz
+     - ``engine-eco`` final database
+     - ``engine-eco``'s
+   * - ``walker_1000-leaf``
+     - 1000 MHz
+     - ``walker_1000`` routed database
+     - ``walker_1000``
+   * - ``engine_1000-leaf``
+     - 1000 MHz
+     - ``engine_1000`` final database
+     - ``engine_1000``
+   * - ``engine_1000-eco-leaf``
+     - 1000 MHz
+     - ``engine_1000-eco`` final database
+     - ``engine_1000-eco``'s
+
+The RTL, reference model, unit benches, engine testbench and test cases of the revision are
+the released ones with one patch applied to copies, and the expected files of every case
+are written again by the patched model. The released sources are not edited. The locked
+``leafpairs`` case holds one empty pair (nodes 18 and 19, tag 10), so the released bench
+fails on the revision and the patched bench fails on the released levels. Three cases of
+an octree whose empty octants are leaves of count 0 are walked with P2P_THRESHOLD at 0, at
+its reset value and at 0xFFFF, as further batches of the ``leafpairs`` run.
