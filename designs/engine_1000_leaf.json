@@ -68,18 +68,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=random",
-      "+test=leafpairs",
-      "+test=backpressure",
-      "+test=overlap",
-      "+test=config",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=deep",
-      "+test=overflow",
-      "+test=end_of_run"
+      "+test=workload +cases=build/leaf/tests/cases",
+      "+test=random +cases=build/leaf/tests/cases",
+      "+test=leafpairs +cases=build/leaf/tests/cases",
+      "+test=backpressure +cases=build/leaf/tests/cases",
+      "+test=overlap +cases=build/leaf/tests/cases",
+      "+test=config +cases=build/leaf/tests/cases",
+      "+test=core_reset +cases=build/leaf/tests/cases",
+      "+test=fabric_reset +cases=build/leaf/tests/cases",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +cases=build/leaf/tests/cases",
+      "+test=deep +cases=build/leaf/tests/cases",
+      "+test=overflow +cases=build/leaf/tests/cases",
+      "+test=end_of_run +cases=build/leaf/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -52,16 +52,17 @@ The released ``rtl/``, ``model/``, ``tb/`` and ``tests/`` are not edited.
      - the walk retires an empty leaf pair and counts it in ``WalkResult.empty_pairs``
    * - ``model/make_cases.py``
      - ``build_octree(keep_empty=True)`` keeps empty octants as leaves of count 0, the pool
-       walk follows the rule, three new cases, and a line on retired pairs in ``info.txt``
+       walk follows the rule, three new cases with some leaves of count 128 and 255, and a
+       line on retired pairs in ``info.txt``
    * - ``model/test_model.py``, ``model/README.rst``
      - tests of the rule on single pairs, on trees with empty leaves and on pair tag 10 of
        ``leafpairs``, and the new cases
    * - ``tests/unit/walker/tb_walker.sv``, ``README.rst``
      - the reference walk follows the rule, and three scenarios with 40% of the leaves empty
-       at thresholds 0, 64 and 0xFFFF
+       and some of count 128 or 255, at thresholds 0, 64 and 0xFFFF, each of which fails if
+       its reference walk retires no empty leaf pair
    * - ``tb/dtt_engine_tb.sv``
-     - three more batches in the ``leafpairs`` run, and ``build/leaf/tests/cases`` as the
-       default of ``+cases``
+     - three more batches in the ``leafpairs`` run
 
 The bench keeps its twelve runs and their names. The other unit benches take their expected
 results from the walkers' own outputs or from the pair-test decision, so the rule does not
@@ -85,8 +86,8 @@ targets.
        again with the patched ``make_cases.py``
      - the patch applies and the generator ends
    * - ``leaf-bench``
-     - the twelve runs of ``designs/engine_leaf.json`` on the patched bench and RTL, in the
-       simulator (``SIM_SOURCE``), logs in ``build/leaf_bench``
+     - the twelve runs of ``designs/engine_leaf.json`` on the patched bench, RTL and cases,
+       in the simulator (``SIM_SOURCE``), logs in ``build/leaf_bench``
      - every run ends with ``BENCH PASS`` and no error line
    * - ``leaf-unit``
      - the patched walker unit bench at 10, 12 and 16 contexts and seeds 1 to 3 in
@@ -101,13 +102,16 @@ targets.
 ``leaf-sources`` runs again only when the content of a tracked source, the patch or
 ``leaf.mk`` changes (content stamp ``build/leaf.sha``). ``eco/leaf_bench.py`` runs the bench
 for the bench targets and writes ``summary.txt`` with the error lines of each failed run.
-``LEAF_DEMO_REVISION=.`` puts the released sources in place of the copy, which stands for the
+``leaf_bench.py --cases`` replaces any ``+cases`` of the design file, because the simulator
+takes the first one given. ``LEAF_DEMO_REVISION=.`` puts the released sources in place of the copy, which stands for the
 change without its patch.
 
 The design files ``designs/walker_leaf.json``, ``walker_1000_leaf.json``, ``engine_leaf.json``
 and ``engine_1000_leaf.json`` are those of the released levels with the RTL, the bench files,
-the bench data and the model taken from ``build/leaf``. Clocks, flow, specification, plusargs,
-goal and lineage are unchanged. ``make leaf-sources`` must run before any of them is read.
+the bench data and the model taken from ``build/leaf``. Every plusargs entry ends in
+``+cases=build/leaf/tests/cases``, so that the bench reads the patched cases. Clocks, flow,
+specification, goal and lineage are unchanged. ``make leaf-sources`` must run before any of
+them is read.
 
 Test cases
 ~~~~~~~~~~
@@ -117,8 +121,10 @@ The tree is an octree of 30 particle clumps (seed 41) whose interior nodes keep 
 children, so that an empty octant is a leaf of count 0. It has 73 nodes, of which 64 are
 leaves and 36 hold no particle. The 448 root pairs are every ordered pair of the root's
 children and every ordered pair of the children of each interior child, with θ⁻² at its
-reset value (0x1000). Short walks keep every context busy, where a walk from the root would
-run alone in one context. The counts are those of ``info.txt`` after ``make leaf-sources``.
+reset value (0x1000). These short walks spread over many contexts, where a walk from the root
+would run alone in one context. Every fourth leaf that holds particles is given a count of 128
+or 255 (five and two of the 28), so that a walker which reads only bits 6 to 0 of the count
+field loses records. The counts are those of ``info.txt`` after ``make leaf-sources``.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +154,7 @@ run alone in one context. The counts are those of ``info.txt`` after ``make leaf
      - 358
      - 1336
      - 354
-     - 13
+     - 176
      - 1264
    * - ``empty_leaves_max``
      - 0xFFFF
@@ -206,8 +212,16 @@ Results
      - Both benches pass all twelve runs, so the target fails (exit 2).
    * - ``python3 build/leaf/tests/unit/walker/run.py --rtl rtl --contexts 16 --seeds 1``
      - The patched unit bench on the released RTL fails the three empty-leaf scenarios, with
-       more particle records than the reference walk (1234 where 394 are expected at threshold
+       more particle records than the reference walk (9153 where 2840 are expected at threshold
        0), and passes the others.
+   * - the runs of ``leaf-bench`` on a copy of ``build/leaf/rtl`` whose ``d_pp`` tests bits 22
+       to 16 of each count
+     - ``leafpairs`` fails and the other eleven runs pass. Each empty-leaf batch gets 239
+       particle records where 354 are expected, because the 115 records of the leaves of
+       count 128 are lost.
+   * - the patched unit bench on that copy, 16 contexts, seeds 1 to 3
+     - Eight of the nine empty-leaf scenarios fail with fewer particle records than the
+       reference walk (2541 where 2840 are expected at seed 1, threshold 0).
 
 The sign-off checks ran on a configuration of each level that includes the locked limits of
 the released level (``signoff/walker.limits.toml``, ``signoff/engine.limits.toml``), names the
@@ -221,10 +235,10 @@ configuration:
      - Result
    * - walker, ``signoff run CONFIG --only lock,design,bench -j 4``
      - Lock 2 of 2, design 14 of 14 and bench 15 of 15 items passed, at 8 tests per cycle
-       and 32.9 s of simulation (SIGNOFF PARTIAL).
+       and 30.0 s of simulation (SIGNOFF PARTIAL).
    * - engine, ``signoff run CONFIG --only lock,design,bench -j 4``
      - Lock 2 of 2, design 14 of 14 and bench 16 of 16 items passed, at 8 tests per cycle
-       and 29.7 s of simulation (SIGNOFF PARTIAL).
+       and 20.3 s of simulation (SIGNOFF PARTIAL).
    * - walker, ``signoff run CONFIG --only coverage,mutants -j 4``
      - Lines 99.052% (418 of 422) and branches 99.346% (152 of 153) are covered. The benches
        caught 29 of 30 mutants (96.667%, one proved equivalent and one set aside) and 17 of

@@ -2,7 +2,7 @@ Empty leaf pairs: a leaf pair that is not accepted and whose count product is ze
 Changes the walker's d_pp, the model, the case generator, the walker unit bench and the engine testbench.
 
 diff --git a/model/README.rst b/model/README.rst
-index 77a6052..0b260b9 100644
+index 77a6052..90eded1 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -4,10 +4,12 @@ Reference model
@@ -27,10 +27,10 @@ index 77a6052..0b260b9 100644
     * - ``childrange``
       - child ranges past node 511, counts outside 1 to 8, set bits in zero fields
 +   * - ``empty_leaves_zero``, ``empty_leaves_reset``, ``empty_leaves_max``
-+     - one octree whose empty octants are leaves of count 0, under the thresholds 0, 0x0040
-+       and 0xFFFF
++     - one octree whose empty octants are leaves of count 0 and in which some leaves hold 128
++       or 255 particles, under the thresholds 0, 0x0040 and 0xFFFF
 diff --git a/model/dtt_model.py b/model/dtt_model.py
-index f8635af..0ab5032 100644
+index f8635af..46c5b61 100644
 --- a/model/dtt_model.py
 +++ b/model/dtt_model.py
 @@ -196,6 +196,7 @@ class WalkResult:
@@ -46,13 +46,13 @@ index f8635af..0ab5032 100644
          if decision["accept"]:
              result.cc[pack_cc(pair[0], pair[1], tag)] += 1
 +        elif decision["both_leaf"] and a.count * b.count == 0:
-+            # a leaf pair with no particle on one side is retired without a record
++            # a leaf pair with an empty leaf is retired without a record
 +            result.empty_pairs += 1
          elif decision["both_leaf"]:
              result.pp[pack_pp(a.base, a.count, b.base, b.count, tag)] += 1
              result.oversize += decision["oversize"]
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 5b8f0f8..79077df 100644
+index 5b8f0f8..5d6765b 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -32,8 +32,13 @@ def cell_center(corner: int, side: int) -> int:
@@ -89,7 +89,7 @@ index 5b8f0f8..79077df 100644
              elif decision["both_leaf"]:
                  result.pp[model.pack_pp(a.base, a.count, b.base, b.count, tag)] += 1
                  result.oversize += decision["oversize"]
-@@ -606,9 +613,49 @@ def case_childrange() -> Case:
+@@ -606,9 +613,59 @@ def case_childrange() -> Case:
                  nodes, pairs, node_noise=noise, root_noise={1: 1 << 31})
  
  
@@ -98,8 +98,16 @@ index 5b8f0f8..79077df 100644
 +    rng = random.Random(seed)
 +    nodes, _ = build_octree(clump_particles(rng, 30, 1 << 17), keep_empty=True)
 +
-+    # short walks from every ordered pair of siblings on the first two levels, which keeps
-+    # every context busy where a walk from the root would run alone
++    # a few leaves hold 128 or 255 particles so that bit 7 of the count field decides alone
++    # whether a pair is empty
++    full = [index for index, node in enumerate(nodes) if node.leaf and node.count]
++    for position, index in enumerate(full[::4]):
++        node = nodes[index]
++        nodes[index] = Node(node.x, node.y, node.z, radius=node.radius, base=node.base,
++                            count=0xFF if position % 3 == 2 else 0x80, leaf=True)
++
++    # short walks from every ordered pair of siblings on the first two levels, which spread
++    # over many contexts where a walk from the root would run alone
 +    first = level_nodes(nodes, 1)
 +    pairs = [(target, source) for target in first for source in first]
 +    for parent in first:
@@ -110,7 +118,9 @@ index 5b8f0f8..79077df 100644
 +    case = Case(name, purpose, seed, nodes, pairs, p2p_threshold=p2p_threshold)
 +    leaves = [node for node in nodes if node.leaf]
 +    empty = sum(node.count == 0 for node in leaves)
-+    case.notes.append(f"{empty} of the {len(leaves)} leaves hold no particle.")
++    wide = sum(node.count >= 0x80 for node in leaves)
++    case.notes.append(f"{empty} of the {len(leaves)} leaves hold no particle, and {wide} hold "
++                      "128 or 255.")
 +    return case
 +
 +
@@ -140,7 +150,7 @@ index 5b8f0f8..79077df 100644
  
  
  # case files
-@@ -648,6 +695,8 @@ def case_files(case: Case) -> dict[str, str]:
+@@ -648,6 +705,8 @@ def case_files(case: Case) -> dict[str, str]:
      info.append(f"root pairs {counts[0]}, tests {counters['tests']}, splits "
                  f"{counters['splits']}, cell-cell records {counters['cc']}, particle "
                  f"records {counters['pp']}, oversize {counters['oversize']}")
@@ -149,7 +159,7 @@ index 5b8f0f8..79077df 100644
      if case.overflow:
          info.append(f"overflows {counts[6]}")
      deep = case.free.deep_walks()
-@@ -681,7 +730,7 @@ def main() -> int:
+@@ -681,7 +740,7 @@ def main() -> int:
  
      for case in write_cases(arguments.out, arguments.names):
          counters = case.result.counters
@@ -246,7 +256,7 @@ index 65d3ce1..0f8c3ca 100644
      d_cells <= {test_source_cell, test_target_cell};
    end
 diff --git a/tb/dtt_engine_tb.sv b/tb/dtt_engine_tb.sv
-index 33f6682..504e7e8 100644
+index 33f6682..8aaebc9 100644
 --- a/tb/dtt_engine_tb.sv
 +++ b/tb/dtt_engine_tb.sv
 @@ -1251,6 +1251,14 @@ module dtt_engine_tb;
@@ -264,17 +274,8 @@ index 33f6682..504e7e8 100644
      endtask
  
      task run_backpressure();
-@@ -1968,7 +1976,7 @@ module dtt_engine_tb;
-       if (!$value$plusargs("seed=%d", seed))
-         seed = 1;
-       if (!$value$plusargs("cases=%s", case_folder))
--        case_folder = "tests/cases";
-+        case_folder = "build/leaf/tests/cases";
-       main_rng = 32'h9e37_79b9 ^ seed;
-       ready_rng = 32'h7f4a_7c15 ^ (seed * 32'd2654435761);
-       if (main_rng == 0)
 diff --git a/tests/unit/walker/README.rst b/tests/unit/walker/README.rst
-index 1f7e91b..f64d276 100644
+index 1f7e91b..fd20d6a 100644
 --- a/tests/unit/walker/README.rst
 +++ b/tests/unit/walker/README.rst
 @@ -5,11 +5,13 @@ The testbench drives one ``dtt_walker`` through its pins, with the pair test and
@@ -296,19 +297,21 @@ index 1f7e91b..f64d276 100644
  
  Running
  -------
-@@ -52,6 +54,10 @@ Scenarios
+@@ -52,6 +54,12 @@ Scenarios
     * - ``backpressure_cc_N``
       - as ``random_N`` with θ⁻² of 0.125 and ready at 50%
       - a cell-cell queue that fills while the particle queue drains
 +   * - ``empty_leaves_zero``, ``empty_leaves_reset``, ``empty_leaves_max``
-+     - as ``random_N`` with 40% of the leaves empty, θ⁻² of 1 and the threshold at 0, 64 and
-+       0xFFFF, the last with ready at 60%
-+     - leaf pairs with an empty leaf, which give no particle record and no oversize event
++     - as ``random_N`` with 40% of the leaves empty, about 6% of count 128 or 255, θ⁻² of 1
++       and the threshold at 0, 64 and 0xFFFF, the last with ready at 60%
++     - leaf pairs with an empty leaf, which give no particle record and no oversize event,
++       and bit 7 of the count. The tree is drawn again, up to 20 times, until the reference
++       walk retires an empty leaf pair, and the scenario fails if none does.
     * - ``deep``
       - chain of 20 levels at one point, 16 root pairs
       - spills, refills, the 48-entry reserve and repeated tests
 diff --git a/tests/unit/walker/tb_walker.sv b/tests/unit/walker/tb_walker.sv
-index 69644ea..3fc77dc 100644
+index 69644ea..b6c2456 100644
 --- a/tests/unit/walker/tb_walker.sv
 +++ b/tests/unit/walker/tb_walker.sv
 @@ -78,6 +78,7 @@ module tb_walker;
@@ -357,17 +360,21 @@ index 69644ea..3fc77dc 100644
      int parent [$];
      int depth [512];
      int used;
-@@ -512,7 +517,8 @@ module tb_walker;
+@@ -512,7 +517,12 @@ module tb_walker;
        children = $urandom_range(8, 1);
        if (depth[p] >= max_depth || used + children > size || depth[p] > 0 && $urandom_range(99) < leaf_percent) begin
          tree[p][112] = 1'b1;
 -        tree[p][111:104] = 8'($urandom_range(20, 1));
-+        tree[p][111:104] = empty_percent > 0 && $urandom_range(99) < empty_percent ? 8'd0
-+                                                                                 : 8'($urandom_range(20, 1));
++        if (empty_percent > 0 && $urandom_range(99) < empty_percent)
++          tree[p][111:104] = 8'd0;
++        else if (empty_percent > 0 && $urandom_range(99) < 10)
++          tree[p][111:104] = $urandom_range(1) ? 8'h80 : 8'hFF;
++        else
++          tree[p][111:104] = 8'($urandom_range(20, 1));
          tree[p][103:88] = 16'($urandom);
          continue;
        end
-@@ -541,13 +547,15 @@ module tb_walker;
+@@ -541,30 +551,42 @@ module tb_walker;
      return used;
    endfunction
  
@@ -377,24 +384,60 @@ index 69644ea..3fc77dc 100644
      logic [31:0] roots [$];
      int first;
      int size;
-     clear_scenario();
-     first = $urandom_range(511);
+-    clear_scenario();
+-    first = $urandom_range(511);
 -    size = build_random_tree(first, $urandom_range(300, 40), $urandom_range(8, 2), $urandom_range(40, 10));
-+    size = build_random_tree(first, $urandom_range(300, 40), $urandom_range(8, 2), $urandom_range(40, 10),
-+                             empty_percent);
-     case (theta < 0 ? $urandom_range(3) : 4)
-       0: cfg_theta_inv2 = 16'h0400;
-       1: cfg_theta_inv2 = 16'h1000;
-@@ -555,7 +563,7 @@ module tb_walker;
-       3: cfg_theta_inv2 = 16'($urandom);
-       default: cfg_theta_inv2 = 16'(theta);
-     endcase
+-    case (theta < 0 ? $urandom_range(3) : 4)
+-      0: cfg_theta_inv2 = 16'h0400;
+-      1: cfg_theta_inv2 = 16'h1000;
+-      2: cfg_theta_inv2 = 16'h2400;
+-      3: cfg_theta_inv2 = 16'($urandom);
+-      default: cfg_theta_inv2 = 16'(theta);
+-    endcase
 -    cfg_p2p_threshold = 16'($urandom_range(300));
-+    cfg_p2p_threshold = threshold < 0 ? 16'($urandom_range(300)) : 16'(threshold);
++    int draws = 0;
++
++    // a small tree may give no empty leaf pair, so the empty-leaf scenarios draw again
++    do begin
++      clear_scenario();
++      roots.delete();
++      draws++;
++      first = $urandom_range(511);
++      size = build_random_tree(first, $urandom_range(300, 40), $urandom_range(8, 2), $urandom_range(40, 10),
++                               empty_percent);
++      case (theta < 0 ? $urandom_range(3) : 4)
++        0: cfg_theta_inv2 = 16'h0400;
++        1: cfg_theta_inv2 = 16'h1000;
++        2: cfg_theta_inv2 = 16'h2400;
++        3: cfg_theta_inv2 = 16'($urandom);
++        default: cfg_theta_inv2 = 16'(theta);
++      endcase
++      cfg_p2p_threshold = threshold < 0 ? 16'($urandom_range(300)) : 16'(threshold);
++      for (int r = 0; r < roots_count; r++) begin
++        logic [8:0] target;
++        logic [8:0] source;
++        target = 9'((first + $urandom_range(size < 10 ? size - 1 : 9)) % 512);
++        source = 9'((first + $urandom_range(size < 10 ? size - 1 : 9)) % 512);
++        roots.push_back({1'b0, 13'(r * 7 + 3), source, target});
++        reference_walk(int'(target), int'(source), r * 7 + 3, 1 << 30);
++      end
++    end while (empty_percent > 0 && want_empty == 0 && draws < 20);
++    if (empty_percent > 0 && want_empty == 0)
++      fail($sformatf("%s: no leaf pair with an empty leaf in %0d trees", name, draws));
++
      load_tree(first, first + size - 1);
-     for (int r = 0; r < roots_count; r++) begin
-       logic [8:0] target;
-@@ -781,6 +789,9 @@ module tb_walker;
+-    for (int r = 0; r < roots_count; r++) begin
+-      logic [8:0] target;
+-      logic [8:0] source;
+-      target = 9'((first + $urandom_range(size < 10 ? size - 1 : 9)) % 512);
+-      source = 9'((first + $urandom_range(size < 10 ? size - 1 : 9)) % 512);
+-      roots.push_back({1'b0, 13'(r * 7 + 3), source, target});
+-      reference_walk(int'(target), int'(source), r * 7 + 3, 1 << 30);
+-    end
+     ready_percent = ready;
+     run_roots(roots, max_gap, 2000000);
+     ready_percent = 100;
+@@ -781,6 +803,9 @@ module tb_walker;
        scenario_random($sformatf("backpressure_%0d", run), 30, 30, 0, -1);
      for (int run = 0; run < 2; run++)
        scenario_random($sformatf("backpressure_cc_%0d", run), 30, 50, 0, 16'h0200);

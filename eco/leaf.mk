@@ -26,10 +26,10 @@ $(LEAF_DIR)/sources.done: $(LEAF_STAMP)
 # the simulator builds with four threads here, to leave room for the layout runs beside it
 leaf-bench leaf-unit leaf-demo: NUM_CORES = 4
 
-# every run of the design file on the patched bench and RTL, with the bench's own case folder
+# every run of the design file on the patched bench, RTL and cases
 leaf-bench: leaf-sources
 	$(PYTHON) eco/leaf_bench.py --design $(LEAF_DESIGN) --rtl $(LEAF_DIR)/rtl --tb $(LEAF_DIR)/tb \
-	    --simulator '$(SIM_SOURCE)' --work build/leaf_bench
+	    --cases $(LEAF_DIR)/tests/cases --simulator '$(SIM_SOURCE)' --work build/leaf_bench
 
 leaf-unit: leaf-sources
 	$(PYTHON) $(LEAF_DIR)/tests/unit/walker/run.py --rtl $(LEAF_DIR)/rtl --build build/leaf_unit --threads $(NUM_CORES)

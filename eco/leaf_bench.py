@@ -29,7 +29,7 @@ def main() -> int:
     parser.add_argument("--design", required=True, help="design file whose bench plusargs and clock are used")
     parser.add_argument("--rtl", required=True, help="folder of the RTL files")
     parser.add_argument("--tb", required=True, help="folder of the testbench and its models")
-    parser.add_argument("--cases", help="case folder given as +cases, else the testbench's default")
+    parser.add_argument("--cases", help="case folder given as +cases, in place of any in the design file")
     parser.add_argument("--simulator", required=True, help="command, with {top} and {files} filled in here")
     parser.add_argument("--work", required=True, help="folder for the file list and the logs")
     parser.add_argument("--expect-fail", nargs="*", default=[], metavar="RUN",
@@ -57,8 +57,12 @@ def main() -> int:
     summary = []
     for plusargs in design["bench"]["plusargs"]:
         name = run_name(plusargs)
-        extra = f" +cases={arguments.cases}" if arguments.cases else ""
-        command = f"{simulator} {plusargs}{extra} +period_ns={period}"
+
+        # the simulator takes the first +cases, so the one from the design file is dropped
+        if arguments.cases:
+            plusargs = " ".join(word for word in plusargs.split() if not word.startswith("+cases="))
+            plusargs += f" +cases={arguments.cases}"
+        command = f"{simulator} {plusargs} +period_ns={period}"
         log = work / "runs" / f"{name}.log"
         start = time.monotonic()
         try:
