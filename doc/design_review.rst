@@ -5,7 +5,9 @@ The plan was reviewed against the statement of work before design started, by wo
 concrete cases through it. A second reading of the plan added six cases (D1 to D6), a
 reading of the clock balance after the first engine layout added three (C1 to C3), a
 reading of the plan's 1000 MHz speed grade added five (S1 to S5), and a reading of the built
-1000 MHz grade by a reviewer with no part in it added eight (G1 to G8). Each
+1000 MHz grade by a reviewer with no part in it added eight (G1 to G8). A reading of the
+plan's functional ECO (empty leaf pairs) added five (E1 to E5), and a review of its patch by
+a reviewer with no part in it added five more (R1 to R5). Each
 row gives the failing case, its severity, the fix that the specification now carries, and
 the testbench run or layout run that covers it. Runs are named as in the testbench's
 run table (tb/README.rst) and the run records in runs/.
@@ -229,8 +231,8 @@ run table (tb/README.rst) and the run records in runs/.
      - The hold margin for the flat check's later mean reached the base but not the ECO's
        repair of the moved particle outputs, and no flat check reads the ECO revision
      - medium
-     - The ECO stage holds the list outputs with the same margin. The flat check of the ECO
-       revisions was not added and is listed open
+     - The ECO stage holds the list outputs with the same margin. The flat check now reads
+       every engine revision, the ECO revisions included (release 1.2)
      - engine_1000-eco sign-off; open item in the README
    * - G5
      - The doubled M7 straps stand in the channels too, where the drop is low
@@ -257,4 +259,81 @@ run table (tb/README.rst) and the run records in runs/.
      - low
      - Documents now quote the signed databases' runs
      - this table's runs
+   * - E1
+     - A locked case already holds an empty leaf pair: ``leafpairs`` pair tag 10 (nodes 18
+       and 19, node 18 a leaf of count 0) is not accepted and gives a particle record, so the
+       revision gives 9 records where the locked files expect 10, and ``leafpairs``,
+       ``config``, ``core_reset`` and ``fabric_reset`` fail. OVERSIZE stays 5, because a zero
+       product is under a threshold of 1 or more
+     - high
+     - The patch in eco/ also copies the test cases, whose expected files the patched model
+       writes again; the specification states that PP_RECORDS falls by the empty pairs and
+       OVERSIZE only at threshold 0
+     - ``make leaf-demo``: the released bench fails on the revised RTL and the patched bench
+       on the released RTL, each in exactly those four runs; the patched bench passes all
+       twelve on the revision (runs/functional_eco.rst)
+   * - E2
+     - New bench runs would break the bench's limit of twelve runs
+     - medium
+     - The empty-leaf walks are further batches of the ``leafpairs`` run
+     - bench check of walker-leaf and engine-leaf (CI and whole sign-off)
+   * - E3
+     - The base pin plan would never get the change, yet the chip owner has not chosen
+       between the pin plans
+     - medium
+     - Engine revisions on both ``engine`` and ``engine-eco`` of both grades
+     - sign-off of engine-leaf, engine-eco-leaf, engine_1000-leaf and engine_1000-eco-leaf
+   * - E4
+     - A ``d_oversize`` term would change no output, since the oversize event is
+       ``p_pp && p_oversize``
+     - low
+     - Only ``d_pp`` is patched
+     - equivalence of each revised walker with the patched RTL; the cone has 7 cells; the
+       mutant check proves the old ``!accept && both_leaf`` term of ``d_oversize`` redundant
+   * - E5
+     - ``cc_ready``, ``pp_ready`` and ``scan_in`` are not registered at the walker's edge, and
+       the router moves neighbouring wires under a top that can no longer change
+     - low
+     - The revised walker's views are compared with the released ones before any engine
+       revision is timed (clock latency and every port arc within 0.5 ps at each corner);
+       the ECO keeps the wires of nets that only gain a pin, takes its inputs from the
+       copies nearest the decision register and keeps new cells 2 um clear of the port paths
+     - ``make check-leaf-views``: passes at 850 MHz (0.48 ps at most); misses at 1000 MHz on
+       three slow-corner arcs (1.63 ps at most, ``scan_out[2]``), listed open with three
+       attempts; engine revisions' sign-off and flat check
+   * - R1
+     - The patch changed the engine testbench's default case folder to the build tree, which
+       is not part of the rule and tied the patched bench to one place
+     - medium
+     - The hunk is dropped; the revised levels' design files pass ``+cases`` to each run, and
+       ``make leaf-bench`` passes the copy's cases
+     - bench check of walker-leaf and engine-leaf; ``make leaf-demo``
+   * - R2
+     - No test read the top bit of the 8-bit count: a walker that tested only bits 22:16 of
+       each cell passed every bench
+     - low
+     - Every fourth non-empty leaf of the empty-leaf tree holds 128 or 255 particles (115
+       particle records with a count of 128 per batch), and the unit bench draws such counts
+     - the bits 22:16 copy fails ``leafpairs`` (239 records where 354 are expected in each
+       empty-leaf batch) and 8 of 9 empty-leaf unit scenarios
+   * - R3
+     - A comment and the eco notes said that the empty-leaf walks keep every context busy;
+       a probe saw 7 to 12 of 16 contexts active and no queue near full. Queue room while pairs
+       retire is covered by the walker unit bench alone
+     - low
+     - Both now say that the short walks spread over many contexts
+     - walker unit bench, empty-leaf scenarios (423 retirements decided with the particle
+       queue's room low at 16 contexts, seed 1, in the review's probe)
+   * - R4
+     - The unit bench counted the empty pairs of a scenario but did not fail one that had none
+     - low
+     - An empty-leaf scenario draws its tree again, up to 20 times, until the reference walk
+       retires an empty pair, and fails if none does
+     - ``make leaf-unit``
+   * - R5
+     - The model's comment said "no particle on one side", though pairs with both leaves empty
+       are retired too
+     - low
+     - The comment now says that a leaf pair with an empty leaf is retired without a record
+     - model tests
 
