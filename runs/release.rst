@@ -77,3 +77,61 @@ build folder was reported from outside the project's own runs. It took 62 minute
 0 and gave SIGNOFF PASS for ``walker``, ``engine`` and ``engine-eco``. Every project check
 passed, and its figures equalled those of the targets table (Kasolite-DTT, Targets and
 results). Its logs are not in the repository.
+
+Release 1.1
+===========
+
+Release 1.1, the 1000 MHz speed grade, is commit 4b0655e; later commits up to 6f544b6 are
+documents and run records only.
+
+Run from an empty build folder
+------------------------------
+
+A whole ``make signoff`` on a clean checkout of 6f544b6, with an empty build folder and the
+specification's lock beside it, was reported from outside the project's own runs. It ran at
+the committed thread count (``NUM_CORES``, 8) for 150 minutes and exited 0, with SIGNOFF
+PASS for ``walker``, ``engine``, ``engine-eco``, ``walker_1000``, ``engine_1000`` and
+``engine_1000-eco``. Every project check of both grades passed, the figures equalled those
+of the README's targets table, and the 850 MHz engine's routed DEF was the released one
+(SHA-256 fb5d2cb9fa92, first 12). Its logs are not in the repository.
+
+Release runs of the 1000 MHz grade
+----------------------------------
+
+``signoff run signoff/NAME.toml --release`` ran one at a time, after release 1.1, in the
+working tree beside the lock, on the databases that ``make views-grade GRADE=1000`` built from
+an empty build folder at commit 6f544b6 (8 threads). Their routed DEFs are those of the
+release (walker_1000 a35c5c4cead5, engine_1000 c750af819cc5, engine_1000-eco b853540ff4dc),
+and each run compared its figures with the record of runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Minutes
+   * - walker_1000_release_1
+     - signoff/walker_1000.toml
+     - SIGNOFF PASS walker_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 13
+   * - engine_1000_release_1
+     - signoff/engine_1000.toml
+     - SIGNOFF PASS engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 29
+   * - engine_1000_eco_release_1
+     - signoff/engine_1000_eco.toml
+     - SIGNOFF PASS engine_1000-eco: 31 passed; not applicable: antenna, rebuilt, faults
+     - 31
+
+Every figure of each run lay within the record (19, 22 and 23 items), and the walker's new
+outline goal passed (13,291.5 um² against 13,180 to 13,400). Lines of the engine's run::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 236 s
+    PASS  mutants      2 of 2 items passed, 1495 s
+    PASS  drc          3 of 3 items passed, 1759 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults

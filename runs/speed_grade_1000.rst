@@ -412,7 +412,7 @@ the clock tree, logic, ports, outline and pins unchanged but for the moved group
 Correlation at 1.0 ns
 ---------------------
 
-.. list-table:: Worst slack (ps) by path group on the signed 1000 MHz databases
+.. list-table:: Worst slack (ps) by path group on the signed 1000 MHz databases (walker_1000_route_2, engine_1000_route_7)
    :header-rows: 1
 
    * - Path group
@@ -428,27 +428,33 @@ Correlation at 1.0 ns
      - +11.6
      - 
    * - engine, ``clk`` setup at SS
-     - +3.8
-     - +27.1
-     - +25.7
+     - +5.2
+     - +5.1
+     - +21.8
    * - engine, ``clk`` hold at FF
-     - +9.9
-     - +9.0
-     - +8.9
+     - +8.4
+     - +8.3
+     - +8.3
    * - engine, shift hold at FF
-     - +9.9
-     - +9.0
-     - +4.9
+     - +8.4
+     - +8.3
+     - +2.9
    * - engine, ``hclk`` at SS (plain tables of the crosstalk report)
-     - +413.7 (aim without crosstalk terms)
+     - +514.3
      - within mode ``func``
      - 
 
-The walker's layout timer keeps the sign-off aim with its crosstalk terms and reads 85 ps
-below sign-off. The engine's reads 23 ps below it at SS, the aim's late-data share of 4%.
-Flat and hierarchical timing agree to 1.4 ps in setup and 0.1 ps in hold on register
-paths. Output ports read about 50 ps tighter flat at FF (``hrdata[3]`` in mode ``shift``,
-+55.2 ps in sign-off against +4.9 ps flat), for the reason given under Flat timing.
+The layout timer's figures are those of the engine's last repair round and final stage
+(``eco: round 3 ... setup 5.2 ps, hold 8.4 ps``), sign-off's those of engine_1000_signoff_4
+and the flat check's those of engine_1000_flat_3, all on route 7. The walker's layout timer
+keeps the sign-off aim with its crosstalk terms and reads 85 ps below sign-off. On the
+engine, layout timer and sign-off agree to 0.1 ps in setup and hold, since the repair rounds
+aim at sign-off's timer and end on the paths that bind it (``scan_in[6]`` into
+``u_walker_3``). The flat check reads 16.7 ps more setup at SS, where those scan input paths
+end at the walker's first flop rather than at its Liberty arc. Output ports read tighter
+flat in hold at FF (shift +2.9 ps against +8.3 ps in sign-off), for the reason given under
+Flat timing. An earlier version of this table gave the figures of route 5 (sign-off +27.1,
+flat +25.7), which was not the signed engine.
 
 RTL freeze
 ----------
@@ -493,12 +499,29 @@ The 1000 MHz grade was signed off from a clean clone with an empty build folder,
 signed off the walker (walker_1000_signoff_2, the same layout and figures as
 walker_1000_signoff_1) in about 16 minutes and was stopped in the engine's repair (route 6),
 then at commit 4b0655e with ``make engine-signoff``, ``make eco-signoff`` (both with
-``SIGNOFF_FLAGS=--record``) and ``make -k checks``, at 12 threads, which exited 0, 0 and 0
-after 2,864 s::
+``SIGNOFF_FLAGS=--record``) and ``make -k checks``, with ``NUM_CORES=12`` on make's command
+line, which exited 0, 0 and 0 after 2,864 s::
 
     SIGNOFF PASS walker_1000: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS engine_1000: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS engine_1000-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The layout stages of that run used 12 threads, not the committed ``NUM_CORES`` of 8. A
+build at the committed count, reported from outside the project's runs, gave the same
+repair rounds and sign-off figures and the same routed DEFs, and the build of release 1.2
+(Release 1.2 in runs/release.rst) at 8 threads again gave them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed DEF
+     - SHA-256 (first 12), at 12 and at 8 threads
+   * - walker_1000 (walker_1000_route_2)
+     - a35c5c4cead5
+   * - engine_1000 (engine_1000_route_7)
+     - c750af819cc5
+   * - engine_1000-eco
+     - b853540ff4dc
 
 ``lock`` had nothing to compare in the clone, which has no copy of the lock beside it; it
 passes in the work tree. The engine of route 7 signs off with setup +5.1 ps at SS
