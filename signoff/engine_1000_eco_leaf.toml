@@ -85,11 +85,11 @@ from = ["u_fabric_link.request_bundle"]
 to = ["u_core_link.request"]
 reason = "held request bundle, loaded only while the handshake is idle and taken after the synchronized request rises"
 
-# the released top as it is: only the walker's views and GDS are those of the revised walker. The
-# check refuses a start layout that is byte for byte the final one, which this revision's is by
-# design, so it starts from the released top's netlist; the make step that copies the top's database
-# fails unless its DEF equals the released one
+# the top is the released ECO revision's byte for byte, so [frozen] is that revision's own: the
+# check refuses a start layout equal to the final one, and the revision's limits size the ECO
+# against the base; the make step that copies the top fails unless its abstract is the released one
 [frozen]
-start = "$top/6_final.v"
-keep = ["ports", "netlist", "clock_tree"]
-reason = "the walker's change is inside its own layout; the top's netlist, cells, places and wires are the released ones"
+start = "build/engine_1000/6_final.def"
+keep = ["logic", "ports", "clock_tree", "outline", "pins", "pin_order"]
+except = ["pp_*", "cc_data[128]"]
+reason = "the top is engine_1000-eco's, whose 66 particle-list pins move from the east edge to the eastern half of the south edge, so cc_data[128], the east pin above them, now follows the corner, in its own unchanged place; the walker's change is inside its own layout"
