@@ -73,3 +73,19 @@ engine_1000_eco_route_4,2026-12-23,4b0655e,engine,eco final,24.3,0.0,,,0,,on eng
 engine_1000_eco_signoff_3,2026-12-23,4b0655e,engine,eco signoff,5.1,0.0,8.3,0,0,,clean clone; SIGNOFF PASS and recorded; 0.06% of cells changed
 engine_1000_flat_3,2026-12-23,4b0655e,engine,flat timing,21.8,0.0,8.3,,,,make -k checks GRADE=1000 passes; insertion 530.5 ps; skew 72.9 72.9 78.3 ps
 walker_1000_signoff_2,2026-12-23,4fdd7f3,walker,signoff,117.4,0.0,11.6,0,0,3933.8,clean clone; SIGNOFF PASS and recorded, figures unchanged
+walker_1000_release_1,2026-12-23,6f544b6,walker,signoff,117.4,0.0,11.6,0,0,3933.8,--release beside the lock; SIGNOFF PASS; 19 of 19 figures within the record; outline goal passes
+engine_1000_release_1,2026-12-23,6f544b6,engine,signoff,5.1,0.0,8.3,0,0,5684.0,--release beside the lock; SIGNOFF PASS; 22 of 22 figures within the record
+engine_1000_eco_release_1,2026-12-23,6f544b6,engine,eco signoff,5.1,0.0,8.3,0,0,,--release beside the lock; SIGNOFF PASS; 23 of 23 figures within the record
+walker_leaf_route_1,2026-12-23,3d6284d,walker,leaf eco,29.9,0.0,3.8,,0,,d_pp cone on walker_signoff_6's database; 6 cells added; views within 0.48 ps of the released
+walker_1000_leaf_route_1,2026-12-23,3d6284d,walker,leaf eco,32.5,0.0,6.9,,0,,d_pp cone on walker_1000_route_2's database; 6 added and 1 removed; views miss by 1.63 ps (scan_out[2] at SS)
+walker_leaf_signoff_1,2026-12-24,c311fb2,walker,signoff,125.6,0.0,9.5,0,0,3875.1,SIGNOFF PASS and recorded; 6 cells added; 0.025% changed; mutants 29 of 30 and 17 of 20
+engine_leaf_signoff_1,2026-12-24,ebdcf53,engine,signoff,58.0,0.0,7.2,0,0,5311.7,SIGNOFF PASS and recorded; released top byte for byte; 274.2 mW; drop 2.15%
+walker_1000_leaf_signoff_1,2026-12-24,ebdcf53,walker,signoff,117.4,0.0,11.6,0,0,3934.3,SIGNOFF PASS and recorded; 6 added and 1 removed; 0.028% changed
+engine_eco_leaf_signoff_1,2026-12-24,ebdcf53,engine,eco signoff,61.0,0.0,4.5,0,0,5312.7,SIGNOFF FAIL on goals: the netlist start of [frozen] measures no cells_moved
+engine_eco_leaf_signoff_2,2026-12-24,5184723,engine,eco signoff,61.0,0.0,4.5,0,0,5312.7,SIGNOFF PASS and recorded; the ECO revision's own [frozen]; 0.18% changed against the base
+engine_flat_6,2026-12-24,5184723,engine,flat timing,69.0,0.0,7.2,,,,base revision on sign-off's --only parasitics; insertion 488.1 ps; skew 42.6 ps
+engine_eco_flat_1,2026-12-24,5184723,engine,flat timing,68.7,0.0,4.5,,,,ECO revision; insertion 491.2 ps; skew 45.6 ps
+engine_leaf_flat_1,2026-12-24,5184723,engine,flat timing,66.6,0.0,7.2,,,,engine-leaf; the output budget's reference register differs (2.5 ps)
+engine_eco_leaf_flat_1,2026-12-24,5184723,engine,flat timing,69.0,0.0,4.5,,,,engine-eco-leaf
+engine_1000_flat_4,2026-12-24,5184723,engine,flat timing,21.8,0.0,8.3,,,,base on its release run's parasitics; shift hold 2.9 ps; as engine_1000_flat_3
+engine_1000_eco_flat_1,2026-12-24,5184723,engine,flat timing,22.1,0.0,8.3,,,,ECO revision; shift hold 2.4 ps; insertion 530.5 ps; skew 72.9 72.9 78.3 ps

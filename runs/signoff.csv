@@ -40,6 +40,47 @@ engine-eco,setup_slack_ns,0.060971
 engine-eco,synth_cells,20902
 engine-eco,timed_endpoints,37412
 engine-eco,wire_length_um,664014
+engine-eco-leaf,bench_contexts,16
+engine-eco-leaf,bench_cycles,32931
+engine-eco-leaf,bench_tests_per_cycle,8
+engine-eco-leaf,bench_window_end_ns,20307.9
+engine-eco-leaf,bench_window_start_ns,1197.9
+engine-eco-leaf,cell_area_um2,5312.67
+engine-eco-leaf,core_area_um2,148142
+engine-eco-leaf,die_area_um2,148142
+engine-eco-leaf,eco_changed_cells_pct,0.184902
+engine-eco-leaf,excepted_endpoints,255
+engine-eco-leaf,exceptions,11
+engine-eco-leaf,giga_tests_per_s,6.80272
+engine-eco-leaf,hold_slack_ns,0.004544
+engine-eco-leaf,max_delays_ns,1.176
+engine-eco-leaf,pair_rate_to_plan,1
+engine-eco-leaf,period_ns,1.176
+engine-eco-leaf,power_mw,274.163
+engine-eco-leaf,setup_slack_ns,0.060971
+engine-eco-leaf,synth_cells,20902
+engine-eco-leaf,timed_endpoints,37412
+engine-eco-leaf,wire_length_um,664014
+engine-leaf,bench_contexts,16
+engine-leaf,bench_cycles,32931
+engine-leaf,bench_tests_per_cycle,8
+engine-leaf,bench_window_end_ns,20307.9
+engine-leaf,bench_window_start_ns,1197.9
+engine-leaf,cell_area_um2,5311.74
+engine-leaf,core_area_um2,148142
+engine-leaf,die_area_um2,148142
+engine-leaf,excepted_endpoints,255
+engine-leaf,exceptions,11
+engine-leaf,giga_tests_per_s,6.80272
+engine-leaf,hold_slack_ns,0.007186
+engine-leaf,max_delays_ns,1.176
+engine-leaf,pair_rate_to_plan,1
+engine-leaf,period_ns,1.176
+engine-leaf,power_mw,274.154
+engine-leaf,setup_slack_ns,0.058001
+engine-leaf,synth_cells,20902
+engine-leaf,timed_endpoints,37412
+engine-leaf,wire_length_um,660017
 engine_1000,bench_contexts,16
 engine_1000,bench_cycles,32931
 engine_1000,bench_tests_per_cycle,8
@@ -98,6 +139,24 @@ walker,setup_slack_ns,0.125625
 walker,synth_cells,19667
 walker,timed_endpoints,22223
 walker,wire_length_um,187976
+walker-leaf,bench_contexts,16
+walker-leaf,bench_cycles,32931
+walker-leaf,bench_tests_per_cycle,8
+walker-leaf,bench_window_end_ns,20307.9
+walker-leaf,bench_window_start_ns,1197.9
+walker-leaf,cell_area_um2,3875.09
+walker-leaf,core_area_um2,12979.9
+walker-leaf,die_area_um2,13227.3
+walker-leaf,eco_changed_cells_pct,0.0246944
+walker-leaf,excepted_endpoints,0
+walker-leaf,exceptions,3
+walker-leaf,hold_slack_ns,0.009545
+walker-leaf,period_ns,1.176
+walker-leaf,power_mw,33.7343
+walker-leaf,setup_slack_ns,0.125638
+walker-leaf,synth_cells,19657
+walker-leaf,timed_endpoints,22223
+walker-leaf,wire_length_um,188142
 walker_1000,bench_contexts,16
 walker_1000,bench_cycles,32931
 walker_1000,bench_tests_per_cycle,8
@@ -115,3 +174,21 @@ walker_1000,setup_slack_ns,0.117385
 walker_1000,synth_cells,19867
 walker_1000,timed_endpoints,22223
 walker_1000,wire_length_um,178210
+walker_1000-leaf,bench_contexts,16
+walker_1000-leaf,bench_cycles,32931
+walker_1000-leaf,bench_tests_per_cycle,8
+walker_1000-leaf,bench_window_end_ns,17397.9
+walker_1000-leaf,bench_window_start_ns,1037.9
+walker_1000-leaf,cell_area_um2,3934.33
+walker_1000-leaf,core_area_um2,13043.6
+walker_1000-leaf,die_area_um2,13291.5
+walker_1000-leaf,eco_changed_cells_pct,0.0281781
+walker_1000-leaf,excepted_endpoints,0
+walker_1000-leaf,exceptions,3
+walker_1000-leaf,hold_slack_ns,0.011602
+walker_1000-leaf,period_ns,1
+walker_1000-leaf,power_mw,39.6954
+walker_1000-leaf,setup_slack_ns,0.117387
+walker_1000-leaf,synth_cells,20002
+walker_1000-leaf,timed_endpoints,22223
+walker_1000-leaf,wire_length_um,178648
