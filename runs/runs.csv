@@ -89,3 +89,7 @@ engine_leaf_flat_1,2026-12-24,5184723,engine,flat timing,66.6,0.0,7.2,,,,engine-
 engine_eco_leaf_flat_1,2026-12-24,5184723,engine,flat timing,69.0,0.0,4.5,,,,engine-eco-leaf
 engine_1000_flat_4,2026-12-24,5184723,engine,flat timing,21.8,0.0,8.3,,,,base on its release run's parasitics; shift hold 2.9 ps; as engine_1000_flat_3
 engine_1000_eco_flat_1,2026-12-24,5184723,engine,flat timing,22.1,0.0,8.3,,,,ECO revision; shift hold 2.4 ps; insertion 530.5 ps; skew 72.9 72.9 78.3 ps
+engine_1000_leaf_signoff_1,2026-12-24,5184723,engine,signoff,5.1,0.0,8.3,0,0,5684.0,SIGNOFF PASS and recorded; released top byte for byte; 322.6 mW; drop 1.84%
+engine_1000_eco_leaf_signoff_1,2026-12-24,5184723,engine,eco signoff,5.1,0.0,8.3,0,0,5684.8,SIGNOFF PASS and recorded; the ECO revision's own [frozen]; 0.06% changed against the base
+engine_1000_leaf_flat_1,2026-12-24,5184723,engine,flat timing,22.0,0.0,8.3,,,,engine_1000-leaf; shift hold 1.8 ps; insertion 530.5 ps; skew 72.9 72.9 78.3 ps
+engine_1000_eco_leaf_flat_1,2026-12-24,5184723,engine,flat timing,24.6,0.0,8.3,,,,engine_1000-eco-leaf; shift hold 2.4 ps

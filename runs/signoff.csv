@@ -122,6 +122,47 @@ engine_1000-eco,setup_slack_ns,0.005121
 engine_1000-eco,synth_cells,20962
 engine_1000-eco,timed_endpoints,37412
 engine_1000-eco,wire_length_um,840113
+engine_1000-eco-leaf,bench_contexts,16
+engine_1000-eco-leaf,bench_cycles,32931
+engine_1000-eco-leaf,bench_tests_per_cycle,8
+engine_1000-eco-leaf,bench_window_end_ns,17397.9
+engine_1000-eco-leaf,bench_window_start_ns,1037.9
+engine_1000-eco-leaf,cell_area_um2,5684.83
+engine_1000-eco-leaf,core_area_um2,148142
+engine_1000-eco-leaf,die_area_um2,148142
+engine_1000-eco-leaf,eco_changed_cells_pct,0.0596388
+engine_1000-eco-leaf,excepted_endpoints,255
+engine_1000-eco-leaf,exceptions,11
+engine_1000-eco-leaf,giga_tests_per_s,8
+engine_1000-eco-leaf,hold_slack_ns,0.00832
+engine_1000-eco-leaf,max_delays_ns,1
+engine_1000-eco-leaf,pair_rate_to_plan,1
+engine_1000-eco-leaf,period_ns,1
+engine_1000-eco-leaf,power_mw,322.615
+engine_1000-eco-leaf,setup_slack_ns,0.005122
+engine_1000-eco-leaf,synth_cells,20962
+engine_1000-eco-leaf,timed_endpoints,37412
+engine_1000-eco-leaf,wire_length_um,840113
+engine_1000-leaf,bench_contexts,16
+engine_1000-leaf,bench_cycles,32931
+engine_1000-leaf,bench_tests_per_cycle,8
+engine_1000-leaf,bench_window_end_ns,17397.9
+engine_1000-leaf,bench_window_start_ns,1037.9
+engine_1000-leaf,cell_area_um2,5684.04
+engine_1000-leaf,core_area_um2,148142
+engine_1000-leaf,die_area_um2,148142
+engine_1000-leaf,excepted_endpoints,255
+engine_1000-leaf,exceptions,11
+engine_1000-leaf,giga_tests_per_s,8
+engine_1000-leaf,hold_slack_ns,0.00832
+engine_1000-leaf,max_delays_ns,1
+engine_1000-leaf,pair_rate_to_plan,1
+engine_1000-leaf,period_ns,1
+engine_1000-leaf,power_mw,322.613
+engine_1000-leaf,setup_slack_ns,0.005113
+engine_1000-leaf,synth_cells,20962
+engine_1000-leaf,timed_endpoints,37412
+engine_1000-leaf,wire_length_um,838558
 walker,bench_contexts,16
 walker,bench_cycles,32931
 walker,bench_tests_per_cycle,8
