@@ -247,3 +247,105 @@ byte-identical DEF. engine-eco-leaf and engine_1000-eco-leaf take the ECO revisi
 ``[frozen]`` against the base engine, as their included limits size the ECO with cells moved
 among the counted changes; a first record run of engine-eco-leaf, with the netlist start,
 failed its goals because that start measures no moved cells.
+
+Equivalence
+-----------
+
+Sign-off's ``equiv`` and ``rtl`` checks passed on both revised walkers (files.synth is the
+patched RTL's netlist). ``make walker-leaf-equiv`` also proved each revised netlist, with
+``scan_en`` at 0, equal to the patched RTL (``Verdict: EQUIVALENT`` at both grades). Given
+the released walker's netlist in place of the revised one, the same job gave
+``Verdict: NOT-EQUIVALENT (exit 1)``.
+
+Sign-off
+--------
+
+Each new level was signed off whole with ``--record``, one run at a time, in the working
+tree with no uncommitted change, then with ``--release`` (runs/release.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup, hold (ps)
+     - Figures
+   * - walker_leaf_signoff_1
+     - SIGNOFF PASS walker-leaf: 29 passed
+     - +125.6, +9.5
+     - 6 added, 0 removed, 0 resized, 0 moved of 24,297 placed (0.025%); 33.7 mW; drop 0.24%;
+       mutants 29 of 30 and 17 of 20
+   * - engine_leaf_signoff_1
+     - SIGNOFF PASS engine-leaf: 30 passed
+     - +58.0, +7.2
+     - 274.2 mW; drop 2.15%; 6.80 G tests/s; mutants 27 of 30 and 20 of 20
+   * - engine_eco_leaf_signoff_1
+     - SIGNOFF FAIL engine-eco-leaf: goals
+     - +61.0, +4.5
+     - ``eco_changed_cells_pct``: this run measured no figure ``cells_moved``
+   * - engine_eco_leaf_signoff_2
+     - SIGNOFF PASS engine-eco-leaf: 30 passed
+     - +61.0, +4.5
+     - 12 added, 46 resized against the base (0.18%); 274.2 mW; drop 2.15%
+   * - walker_1000_leaf_signoff_1
+     - SIGNOFF PASS walker_1000-leaf: 29 passed
+     - +117.4, +11.6
+     - 6 added, 1 removed, 0 moved of 24,842 placed (0.028%); 39.7 mW; drop 0.31%
+   * - engine_1000_leaf_signoff_1
+     - SIGNOFF PASS engine_1000-leaf: 30 passed
+     - +5.1, +8.3
+     - 322.6 mW; drop 1.84%; 8.00 G tests/s; mutants 27 of 30 and 20 of 20
+   * - engine_1000_eco_leaf_signoff_1
+     - SIGNOFF PASS engine_1000-eco-leaf: 30 passed
+     - +5.1, +8.3
+     - 7 added, 14 resized against the base (0.06%); 322.6 mW; drop 1.84%
+
+Every slack equals that of the released level of the same layout to the 0.1 ps shown, and
+the engines' power moved by 0.01 mW, because the workload case holds no empty leaf.
+
+Flat check
+----------
+
+``make check-flat-timing`` timed every engine revision flat in both modes at SS, TT and FF,
+each with the netlists and parasitics of its own sign-off runs and its own walker. The
+850 MHz released engine and ECO revision read sign-off runs limited to ``--only
+parasitics``, because their whole runs were not made again in this release. Scan shift
+through all sixteen chains and the targets check passed on every revision of both grades.
+
+.. list-table:: Flat setup at SS and hold at FF (ps), func and shift hold
+   :header-rows: 1
+
+   * - Revision
+     - 850 MHz
+     - 1000 MHz
+   * - ``engine``
+     - +69.0, +7.2, +5.8 (engine_flat_6)
+     - +21.8, +8.3, +2.9 (engine_1000_flat_4)
+   * - ``engine-eco``
+     - +68.7, +4.5, +4.5 (engine_eco_flat_1)
+     - +22.1, +8.3, +2.4 (engine_1000_eco_flat_1)
+   * - ``engine-leaf``
+     - +66.6, +7.2, +5.8 (engine_leaf_flat_1)
+     - +22.0, +8.3, +1.8 (engine_1000_leaf_flat_1)
+   * - ``engine-eco-leaf``
+     - +69.0, +4.5, +4.5 (engine_eco_leaf_flat_1)
+     - +24.6, +8.3, +2.4 (engine_1000_eco_leaf_flat_1)
+
+Insertion and skew are those of the released engines at every corner (488.1 ps and 42.6 ps
+at SS for the 850 MHz base, 530.5 ps and 72.9 ps for the 1000 MHz one). engine-leaf reads
+2.4 ps less setup than ``engine`` on the same top path (``u_cc_merge.output_data[26]`` to
+``cc_data[26]``), because the check places each output budget at the register whose clock
+arrival is nearest the mean, and that register changed (404.2 ps against 401.7 ps of clock
+delay).
+
+Not run or not checked
+----------------------
+
+- The revised 1000 MHz walker's views miss the 0.5 ps bound on three slow-corner arcs
+  (Views before the top).
+- No whole ``make signoff`` or ``make signoff-grade`` was run; the levels were signed off one
+  at a time on builds that a clean clone reproduced byte for byte.
+- The released 850 MHz levels were not signed off again in this release; their DEFs and
+  netlists are byte-identical to the release.
+- The engine bench's empty-leaf batches do not fill the list queues; that case is covered by
+  the walker unit bench.
