@@ -8,7 +8,9 @@ top level loads their node memories, deals out root pairs, merges their lists an
 the AHB-Lite registers. The block is built in ASAP7 at the SS corner in two speed grades,
 850 MHz (release 1.0) and 1000 MHz (release 1.1), from the same RTL, each as the `walker`
 partition (four 256x128 node macros and a 256x32 pair-stack macro each) and the `engine`
-top level, in two revisions: the base and the I/O ECO.
+top level, in two revisions: the base and the I/O ECO. Release 1.2 adds, in both grades, a
+revised walker that retires empty leaf pairs without a particle record, made as an ECO on
+the signed walker, and the two engine revisions with that walker in place (`-leaf` levels).
 
 ![Routed engine](doc/images/engine_routed.png)
 
@@ -17,32 +19,41 @@ walkers in two rows of four, the bottom row mirrored, the clock and fill trunk a
 center channel, and the list mergers in the north and south channels and the east strip.
 Placement views with the macros outlined are in `doc/images/engine_placed.png` and
 `doc/images/walker_placed.png`, and the routed walker in `doc/images/walker_routed.png`.
-The 1000 MHz grade's pictures (`doc/images/*_1000_*.png`) come from runs walker_1000_route_2
-and engine_1000_route_3 at commit acee60c; that engine has the released outline, but its pins
-were not yet placed from the released plan.
+The 1000 MHz grade's pictures (`doc/images/*_1000_*.png`) come from the signed layouts,
+runs walker_1000_route_2 and engine_1000_route_7 (commit 4b0655e), drawn again at commit
+6f544b6 from the databases that `make` rebuilt byte for byte.
 
 ## Status
 
-Both speed grades are signed off. Each level gave SIGNOFF PASS in a whole run of the
-machine's `signoff` command, recorded in `runs/signoff.csv`. The 1000 MHz levels were
-signed off from a clean clone of commit 4b0655e (the walker of 4fdd7f3, the same layout),
-with an empty build folder, by `make` (1000 MHz speed grade, Clean run).
+Both speed grades and the empty-leaf revisions of release 1.2 are signed off. Each level
+gave SIGNOFF PASS in a whole run of the machine's `signoff` command, recorded in
+`runs/signoff.csv`. The 1000 MHz levels were signed off from a clean clone of commit
+4b0655e (the walker of 4fdd7f3, the same layout), with an empty build folder, by `make`
+(1000 MHz speed grade, Clean run), and again with `--release` after release 1.1.
 
 | Level | Run | Commit | Setup, hold (ps) |
 |---|---|---|---|
 | `walker` | walker_signoff_6 | c78fd2e | +125.6, +9.5 |
 | `engine` | engine_signoff_3 | 582fa59 | +58.0, +7.2 |
 | `engine-eco` | engine_eco_signoff_2 | 5cda26f | +61.0, +4.5 |
-| `walker_1000` | walker_1000_signoff_2 | 4fdd7f3 | +117.4, +11.6 |
-| `engine_1000` | engine_1000_signoff_4 | 4b0655e | +5.1, +8.3 |
-| `engine_1000-eco` | engine_1000_eco_signoff_3 | 4b0655e | +5.1, +8.3 |
+| `walker_1000` | walker_1000_signoff_2, walker_1000_release_1 | 4fdd7f3, 6f544b6 | +117.4, +11.6 |
+| `engine_1000` | engine_1000_signoff_4, engine_1000_release_1 | 4b0655e, 6f544b6 | +5.1, +8.3 |
+| `engine_1000-eco` | engine_1000_eco_signoff_3, engine_1000_eco_release_1 | 4b0655e, 6f544b6 | +5.1, +8.3 |
+| `walker-leaf` | walker_leaf_signoff_1, walker_leaf_release_1 | c311fb2, 5184723 | +125.6, +9.5 |
+| `engine-leaf` | engine_leaf_signoff_1, engine_leaf_release_1 | ebdcf53, 5184723 | +58.0, +7.2 |
+| `engine-eco-leaf` | engine_eco_leaf_signoff_2, engine_eco_leaf_release_1 | 5184723, 5184723 | +61.0, +4.5 |
+| `walker_1000-leaf` | walker_1000_leaf_signoff_1, walker_1000_leaf_release_1 | ebdcf53, 5184723 | +117.4, +11.6 |
+| `engine_1000-leaf` | engine_1000_leaf_signoff_1, engine_1000_leaf_release_1 | 5184723, 5184723 | +5.1, +8.3 |
+| `engine_1000-eco-leaf` | engine_1000_eco_leaf_signoff_1, engine_1000_eco_leaf_release_1 | 5184723, 5184723 | +5.1, +8.3 |
 
 The project's own checks (scan shift, four-state reset, flat timing across the hierarchy,
-targets) pass on both grades' signed engines. `tb/pending` holds no row.
+targets) pass on every engine revision of both grades, the ECO revisions and the
+`-leaf` revisions included. `tb/pending` holds no row.
 
-Release 1.0 is commit d6f1d24. Release 1.1, the 1000 MHz grade, is commit 4b0655e, the
-commit of its clean sign-off; later commits change only documents and run records. The
-`--release` runs of the 1000 MHz configurations were not made (Open items).
+Release 1.0 is commit d6f1d24 and release 1.1, the 1000 MHz grade, commit 4b0655e.
+Release 1.2, the empty-leaf revisions, is commit 5184723: the commit whose scripts and
+configurations built and signed the six new levels; later commits change only documents and
+run records. Its `--release` runs are listed in `runs/release.rst`.
 
 The RTL was frozen at commit 4aa751f and is the same in both grades. The 1000 MHz grade
 differs in its constraints (the core period) and in layout settings of its own. The 850
@@ -56,6 +67,45 @@ at -467.8 ps and of the signed 1000 MHz engine at -652.3 ps, against +73.8 and +
 plain tables. 20 nets of the 1000 MHz engine have an estimated delta larger than their
 path's slack, after 94 long nets were given double spacing (1000 MHz speed grade,
 Crosstalk).
+
+## Release 1.2: empty leaf pairs
+
+In the `-leaf` levels a leaf pair that the criterion does not accept, and in which either
+leaf holds no particle, is retired with no particle record and no oversize event. It still
+counts in TESTS, and its context goes on as after a particle record, so PP_RECORDS falls by
+the number of such pairs and OVERSIZE only by those walked with the threshold at 0
+(`doc/plan.rst`, Kasolite-DTT specification, Empty leaf pairs). The released levels are
+unchanged and keep their rule. The change is one term of the walker's `d_pp`, kept as a
+patch (`eco/empty_leaf.patch`) that `make leaf-sources` applies to copies of the RTL, model,
+benches and cases in `build/leaf`; the patched model writes every expected file again.
+
+The revised walker of each grade is an ECO on its signed routed walker (`make
+walker-leaf-final`): `d_pp`'s cone from the patched RTL's synthesis, 6 new cells in fill
+sites, no base cell moved, the clock tree, pins and outline kept. Each engine revision is the
+released top of its pin plan byte for byte with the revised walker's views and GDS (`make
+engine-leaf-final`, `eco-leaf-final`). Both pin plans are delivered in both grades.
+
+| Target | walker-leaf | walker_1000-leaf |
+|---|---|---|
+| ECO size, at most 0.5% of instances, no base cell moved | 6 added, 0.025%, 0 moved (walker_leaf_signoff_1) | 6 added and 1 removed, 0.028%, 0 moved (walker_1000_leaf_signoff_1) |
+| Equivalence with the patched RTL | sign-off equiv and rtl pass; eqcheck equivalent, and not equivalent on the released netlist | sign-off equiv and rtl pass; eqcheck equivalent |
+| Views against the released walker, 0.5 ps | 0.48 ps at most, pass | 1.63 ps at SS on `scan_out[2]`, 0.56 and 0.51 on `cc_data[2]`, `cc_data[20]`: miss (Open items) |
+| Mutants, coverage | 29 of 30, 17 of 20; lines 99.1%, branches 99.3% | the same |
+| Power at TT, drop | 33.7 mW, 0.24% | 39.7 mW, 0.31% |
+
+| Target | 850 MHz | 1000 MHz |
+|---|---|---|
+| Engine revisions, setup and hold at sign-off | engine-leaf +58.0 / +7.2 ps; engine-eco-leaf +61.0 / +4.5 ps | engine_1000-leaf +5.1 / +8.3 ps; engine_1000-eco-leaf +5.1 / +8.3 ps |
+| Flat check, every revision | engine-leaf setup +66.6, hold +7.2 ps; engine-eco-leaf +69.0, +4.5 ps (engine_leaf_flat_1, engine_eco_leaf_flat_1) | engine_1000-leaf setup +22.0, hold +8.3, shift hold +1.8 ps; engine_1000-eco-leaf +24.6, +8.3, +2.4 ps (engine_1000_leaf_flat_1, engine_1000_eco_leaf_flat_1) |
+| Throughput | 8.0000 tests per cycle, 6.80 G tests/s | 8.0000 tests per cycle, 8.00 G tests/s |
+| Engine power at TT, drop | 274.2 mW, 2.15% | 322.6 mW, 1.84% |
+| Engine mutants | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+
+The released bench fails on the revised RTL and the patched bench on the released RTL, each
+in exactly the four runs that read the `leafpairs` case (`make leaf-demo`). The patch was
+reviewed by a reviewer with no part in it, and its five findings were fixed
+(`doc/design_review.rst`, R1 to R5). The record is `runs/functional_eco.rst`, and
+`doc/integration.rst` says which walker views go with which engine revision.
 
 ## Targets and results
 
@@ -94,12 +144,29 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   slack of both grades (above). In the signed 1000 MHz engine 20 nets, none of the 94 spaced
   ones, keep an estimated delta larger than their path's slack; shielding was not
   available and spacing more nets was not tried.
-- The `--release` runs of walker_1000, engine_1000 and engine_1000-eco were not made, and
-  one `make signoff` of both grades in one run from an empty build folder was not made in the
-  time left. The 1000 MHz grade was signed off and checked from a clean clone, in two make
-  calls of about 16 and 48 minutes, and the 850 MHz grade's netlists and routed DEFs were shown byte-identical to the
-  release instead of being signed off again.
-- The flat check reads the base engine only, so neither ECO revision has been timed flat.
+- The revised 1000 MHz walker's views miss the 0.5 ps bound on three slow-corner output
+  arcs: `scan_out[2]` by 1.63 ps, `cc_data[2]` by 0.56 and `cc_data[20]` by 0.51 ps. Three
+  layouts of the ECO were tried (Functional ECO, Views before the top); the wire of the
+  `scan_out[2]` path changed by 0.3% of its capacitance, yet the layout tool's timer, in the
+  session that writes the views, moved one buffer by 1.66 ps, while on the DEF of the same
+  layouts it moved the path by 0.08 ps. The engine revisions of that grade sign off and pass
+  the flat check with these views.
+- `make signoff` now rebuilds and signs off twelve levels (six a grade). No whole run of it,
+  or of `make signoff-grade` for one grade, was made in this release: the six new levels were
+  signed off one at a time in the working tree, with no uncommitted change, on databases that
+  a clean clone rebuilt byte for byte (routed DEFs of every level), and the released 850 MHz
+  levels were not signed off again. From this release's runs a grade takes about 15 minutes
+  of building and about 2 hours of sign-off at 14 sign-off threads, so each grade fits a
+  session as `make signoff-grade GRADE=850` and `make signoff-grade GRADE=1000`.
+- The whole `make signoff` of release 1.1 on a clean checkout of 6f544b6 (150 minutes, every
+  level SIGNOFF PASS) was reported from outside the project's runs (`runs/release.rst`).
+- The flat check of the released 850 MHz engine and its ECO revision read parasitics from
+  sign-off runs limited to `--only parasitics` (engine_flat_6, engine_eco_flat_1), since their
+  whole runs were not made again. The flat check places each output budget at the register
+  whose clock arrival is nearest the mean, so a revision can read a few ps apart from its base
+  on an unchanged top path (engine-leaf: 2.5 ps on `cc_data[26]`).
+- The bench's empty-leaf batches never bring the list queues near full; queue room while
+  empty pairs retire is covered by the walker unit bench alone (design review, R3).
 - Hierarchical and flat port timing count the port budgets from different means: sign-off
   takes the mean over the top's registers, the flat check over the walkers' registers too.
   At 1000 MHz both pass on the signed engine, but on an earlier layout an output missed flat
@@ -127,10 +194,12 @@ levels, the four-state reset check, the walker flow through placement with an
 equivalence check of its netlist against the RTL, the floorplan check, the engine's
 synthesis and the early sign-off of the engine, then the 1000 MHz walker's testbench at
 1.0 ns, its flow through placement with its equivalence check and floorplan check, and the
-1000 MHz engine's synthesis and early sign-off. `make signoff` rebuilds every level and
-both engine revisions of both grades to GDS from a clean checkout, runs the whole sign-off
-of each, one at a time, and the project's own checks of each grade;
-`make signoff SIGNOFF_FLAGS=--release` holds every run to the release bars.
+1000 MHz engine's synthesis and early sign-off, and last the patched sources of the
+empty-leaf revision with the lock, design and bench checks of the revised walker. `make
+signoff` rebuilds every level and all four engine revisions of both grades to GDS from a
+clean checkout, runs the whole sign-off of each, one at a time, and the project's own
+checks of each grade; `make signoff SIGNOFF_FLAGS=--release` holds every run to the release
+bars.
 
 A grade is chosen with `GRADE=850` (the default) or `GRADE=1000` on make's command line;
 the 1000 MHz results go to folders ending in `_1000`, and its settings over the 850 MHz ones
@@ -142,16 +211,20 @@ stand in `flow/walker/config_1000.mk` and `flow/engine/config_1000.mk`.
 | `make walker-place`, `walker-cts`, `walker-route`, `walker-final`, `walker-gds`, `walker-views` | walker stages, GDS and views |
 | `make engine-place`, `engine-cts`, `engine-route`, `engine-final`, `engine-gds`, `engine-views` | engine stages, GDS and views |
 | `make eco-final`, `eco-gds`, `eco-views` | the ECO revision on the base's database |
-| `make views`, `make views-grade` | hand-off views of the walker and both engine revisions, of both grades or of one |
-| `make walker-signoff`, `engine-signoff`, `eco-signoff` | whole sign-off of a level or revision |
+| `make leaf-sources`, `leaf-bench`, `leaf-unit`, `leaf-demo` | the patched sources of the empty-leaf revision, its benches, and each bench against the other RTL |
+| `make walker-leaf-final`, `walker-leaf-gds`, `walker-leaf-views`, `walker-leaf-equiv` | the revised walker, an ECO on the signed walker, and its equivalence with the patched RTL |
+| `make engine-leaf-final`, `eco-leaf-final` (and `-gds`, `-views`, `-timing`) | the engine revisions with the revised walker, on each pin plan |
+| `make views`, `make views-grade` | hand-off views of every level and revision, of both grades or of one |
+| `make walker-signoff`, `engine-signoff`, `eco-signoff`, `walker-leaf-signoff`, `engine-leaf-signoff`, `eco-leaf-signoff` | whole sign-off of a level or revision |
 | `make engine-crosstalk`, `eco-crosstalk` | the layout tool's crosstalk estimate of a routed engine |
-| `make checks` | scan shift, four-state reset, flat timing, targets |
+| `make checks` | scan shift, flat timing and targets of every engine revision, four-state reset of both RTLs, the revised walker's views against the released ones |
 | `make signoff-grade` | all of the above for one grade |
 | `make signoff` | both grades from a clean checkout |
 
 Build results go to `build/`, which is never committed. The layout is deterministic at the
-committed thread count (`NUM_CORES`, 8): a build of the engine from a clean clone gave a
-byte-identical routed DEF.
+committed thread count (`NUM_CORES`, 8): a clean clone of commit ebdcf53, built with
+`make views-grade` for both grades, gave routed DEFs byte-identical to the signed ones for
+all twelve levels.
 
 ## Tools
 
@@ -167,4 +240,6 @@ step that each one runs.
 - `doc/interface.rst`: ports, registers, phases and resets
 - `doc/design_review.rst`: faults found in the plan and their fixes
 - `doc/integration.rst`: views and notes for chip integration
-- `runs/`: the run table and records; the 1000 MHz grade in `runs/speed_grade_1000.rst`
+- `runs/`: the run table and records; the 1000 MHz grade in `runs/speed_grade_1000.rst`,
+  the empty-leaf revision in `runs/functional_eco.rst`, release runs in `runs/release.rst`
+- `eco/README.rst`: the empty-leaf patch, its copies and cases
