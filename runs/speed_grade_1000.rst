@@ -540,12 +540,13 @@ Not run or not checked
 ----------------------
 
 - One ``make signoff`` of both grades from an empty build folder did not fit in the time
-  left. The 1000 MHz grade was run from a clean clone (Clean run, below), and the 850 MHz grade was shown byte-identical to its
-  release instead of being signed off again.
-- ``signoff run --release`` was not run on the 1000 MHz configurations. Their whole runs
-  in the clean clone recorded their figures with ``--record``, and nothing is pending.
-- The flat check reads the base engine only, so neither ECO revision has been timed flat.
-  
+  left. The 1000 MHz grade was run from a clean clone (Clean run), and the 850 MHz grade was
+  shown byte-identical to its release instead of being signed off again. Such a run of
+  6f544b6 was later reported from outside the project's runs, and passed (runs/release.rst).
+- ``signoff run --release`` was run on the 1000 MHz configurations after release 1.1, and
+  passed (runs/release.rst).
+- The flat check read the base engine only when release 1.1 was made. It now reads every
+  revision, and passed on both 1000 MHz ECO revisions (runs/functional_eco.rst, Flat check).
 - The four-state reset check runs its clock at 1.176 ns in both grades, which does not
   change a zero-delay simulation of the same RTL.
 - The crosstalk estimate is the layout tool's and is not judged by sign-off. 20 nets of the
