@@ -48,7 +48,10 @@ gave SIGNOFF PASS in a whole run of the machine's `signoff` command, recorded in
 
 The project's own checks (scan shift, four-state reset, flat timing across the hierarchy,
 targets) pass on every engine revision of both grades, the ECO revisions and the
-`-leaf` revisions included. `tb/pending` holds no row.
+`-leaf` revisions included. The comparison of the revised walker's views with the released
+ones passes at 850 MHz and misses at 1000 MHz (Open items), so `make checks GRADE=1000`
+fails on that target alone. `tb/pending` holds no row, since that list holds sign-off's
+items and the view comparison is the project's own check.
 
 Release 1.0 is commit d6f1d24 and release 1.1, the 1000 MHz grade, commit 4b0655e.
 Release 1.2, the empty-leaf revisions, is commit 5184723: the commit whose scripts and
