@@ -135,3 +135,66 @@ outline goal passed (13,291.5 um² against 13,180 to 13,400). Lines of the engin
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.2
+===========
+
+Release 1.2, the empty-leaf revisions of both grades, is commit 5184723; later commits are
+documents and run records only. Each new level was first signed off whole with
+``--record`` (runs/functional_eco.rst, Sign-off), then with ``--release``, one run at a
+time, in the working tree beside the lock with no uncommitted change, on the databases that
+``make`` had built there. A clean clone of ebdcf53 rebuilt every level with ``make
+views-grade`` for both grades at the committed thread count, and all twelve routed DEFs were
+byte-identical to those signed; 5184723 changed only the ECO engine revisions' sign-off
+configuration. Each release run compared its figures with the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Minutes
+   * - walker_leaf_release_1
+     - signoff/walker_leaf.toml
+     - SIGNOFF PASS walker-leaf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - 8
+   * - engine_leaf_release_1
+     - signoff/engine_leaf.toml
+     - SIGNOFF PASS engine-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 15
+   * - engine_eco_leaf_release_1
+     - signoff/engine_eco_leaf.toml
+     - SIGNOFF PASS engine-eco-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 16
+   * - walker_1000_leaf_release_1
+     - signoff/walker_1000_leaf.toml
+     - SIGNOFF PASS walker_1000-leaf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - 8
+   * - engine_1000_leaf_release_1
+     - signoff/engine_1000_leaf.toml
+     - SIGNOFF PASS engine_1000-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 16
+   * - engine_1000_eco_leaf_release_1
+     - signoff/engine_1000_eco_leaf.toml
+     - SIGNOFF PASS engine_1000-eco-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 17
+
+Every figure of each run lay within the record (20, 22, 23, 20, 22 and 23 items), each
+engine revision's levels check found its revised walker's run passing, and the walkers'
+``[frozen]`` checks and ECO size goals passed. Lines of engine_1000-eco-leaf's run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 130 s
+    PASS  frozen       7 of 7 items passed, 151 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS engine_1000-eco-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's own checks of every revision (flat timing, scan shift, targets, the revised
+RTL's four-state reset check) passed at both grades; the comparison of the revised walker's
+views with the released ones passed at 850 MHz and missed at 1000 MHz (runs/functional_eco.rst).
+CI's new steps (the patched sources and the revised walker's lock, design and bench checks)
+passed in a clean clone with an empty HOME; the whole CI was not run again before landing.
+No whole ``make signoff`` was run for this release.

@@ -93,3 +93,9 @@ engine_1000_leaf_signoff_1,2026-12-24,5184723,engine,signoff,5.1,0.0,8.3,0,0,568
 engine_1000_eco_leaf_signoff_1,2026-12-24,5184723,engine,eco signoff,5.1,0.0,8.3,0,0,5684.8,SIGNOFF PASS and recorded; the ECO revision's own [frozen]; 0.06% changed against the base
 engine_1000_leaf_flat_1,2026-12-24,5184723,engine,flat timing,22.0,0.0,8.3,,,,engine_1000-leaf; shift hold 1.8 ps; insertion 530.5 ps; skew 72.9 72.9 78.3 ps
 engine_1000_eco_leaf_flat_1,2026-12-24,5184723,engine,flat timing,24.6,0.0,8.3,,,,engine_1000-eco-leaf; shift hold 2.4 ps
+walker_leaf_release_1,2026-12-24,5184723,walker,signoff,125.6,0.0,9.5,0,0,3875.1,--release beside the lock; SIGNOFF PASS; 20 of 20 figures within the record
+engine_leaf_release_1,2026-12-24,5184723,engine,signoff,58.0,0.0,7.2,0,0,5311.7,--release beside the lock; SIGNOFF PASS; 22 of 22 figures within the record
+engine_eco_leaf_release_1,2026-12-24,5184723,engine,eco signoff,61.0,0.0,4.5,0,0,5312.7,--release beside the lock; SIGNOFF PASS; 23 of 23 figures within the record
+walker_1000_leaf_release_1,2026-12-24,5184723,walker,signoff,117.4,0.0,11.6,0,0,3934.3,--release beside the lock; SIGNOFF PASS; 20 of 20 figures within the record
+engine_1000_leaf_release_1,2026-12-24,5184723,engine,signoff,5.1,0.0,8.3,0,0,5684.0,--release beside the lock; SIGNOFF PASS; 22 of 22 figures within the record
+engine_1000_eco_leaf_release_1,2026-12-24,5184723,engine,eco signoff,5.1,0.0,8.3,0,0,5684.8,--release beside the lock; SIGNOFF PASS; 23 of 23 figures within the record
