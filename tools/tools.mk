@@ -14,6 +14,8 @@ RUN_SYNTH_REF = $(SYNTH_TOOL) ref --threads $(NUM_CORES)
 LAYOUT_HOOK  := $(CURDIR)/tools/layout_hook.tcl
 CROSSTALK_SCRIPT := tools/crosstalk_report.tcl
 export CROSSTALK_PROCS := $(CURDIR)/tools/crosstalk.tcl
+CROSSTALK_READING := tools/crosstalk_reading.tcl
+ARC_DETAIL := tools/arc_detail.tcl
 ENGINE_LAYOUT_HOOK := $(CURDIR)/tools/engine_hook.tcl
 RUN_LAYOUT    = $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit
 
