@@ -141,3 +141,5 @@ signoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
 
 FORCE:
 .DELETE_ON_ERROR:
+
+include flow/common/readings.mk

@@ -146,3 +146,14 @@ FORCE:
 # a session of one's own on the revised walker's settings (make -f eco/walker_leaf.mk session SCRIPT=...)
 session:
 	$(RUN_LAYOUT) $(SCRIPT)
+
+# slews, arrivals and parasitics of the cells on one view arc, read from the database as the views
+# session reads it (ARC_SOURCE=odb) or from the DEF (ARC_SOURCE=def), with the database's timing
+# settings (ARC_READING=kept), without its crosstalk terms (terms_off) or without its aim (aim_off)
+ARC_SOURCE ?= odb
+ARC_READING ?= kept
+.PHONY: arc-detail
+arc-detail: $(RESULTS_DIR)/6_final.odb
+	ARC_SOURCE=$(ARC_SOURCE) ARC_READING=$(ARC_READING) ARC_REPORT=$(REPORTS_DIR)/arc_$(ARC_SOURCE)_$(ARC_READING).txt \
+	    $(RUN_LAYOUT) $(ARC_DETAIL) > $(LOG_DIR)/arc_$(ARC_SOURCE)_$(ARC_READING).log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/arc_$(ARC_SOURCE)_$(ARC_READING).log; exit 1; }

@@ -43,6 +43,12 @@ proc electrical_misses {} {
 lassign [extracted_slack $rules] setup hold
 puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew or load misses" $setup $hold [electrical_misses]]
 
+# the rounds stop once a channel's cells pass the density cap, so that repair cannot crowd a channel
+# past what the router clears
+source [file join [file dirname [info script]] channel_density.tcl]
+set density_cap [setting CHANNEL_DENSITY_CAP 1.0]
+puts "channels: routed [lindex [channel_summary $block $density_cap] 0]"
+
 # rounds of repair on extracted wires; each reroutes only the nets that it touched
 set round 0
 while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0 || [electrical_misses]) && $round < [setting ECO_ROUNDS 3]} {
@@ -86,6 +92,12 @@ while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0 || [electrical_misses
     lassign [extracted_slack $rules] setup hold
     puts [format "eco: round %d rerouted %d nets, setup %.1f ps, hold %.1f ps, %d slew or load misses" $round \
         [dict size $touched] $setup $hold [electrical_misses]]
+    lassign [channel_summary $block $density_cap] densities over
+    puts "channels: round $round $densities"
+    if {[llength $over]} {
+        puts "eco: round $round leaves [join $over {, }] over the density cap of $density_cap, so the rounds stop"
+        break
+    }
 }
 
 if {$round == 0} {

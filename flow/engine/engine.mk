@@ -37,11 +37,11 @@ export WALKER_LIB
 export LAYOUT_HOOK
 
 LAYOUT_VIEWS    := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-LAYOUT_SETTINGS := LAYOUT_DONT_USE CORE_PERIOD_PS
+LAYOUT_SETTINGS := LAYOUT_DONT_USE CORE_PERIOD_PS NOISE_CURES_STAGES CROSSTALK_TERMS_STAGES
 COMMON_TCL      := flow/common/setup.tcl flow/common/checks.tcl
 STAMPS          := $(RESULTS_DIR)/stamps
 
-.PHONY: floorplan place cts route final gds timing views routed-picture picture check early sources shift-proof signoff crosstalk pin-plan clean FORCE
+.PHONY: floorplan place cts route final gds timing views routed-picture picture check early sources shift-proof signoff crosstalk readings channels pin-plan clean FORCE
 
 # layout stages, each from the database of the one before
 define layout_stage
@@ -50,7 +50,7 @@ $(STAMPS)/$(1).sha: FORCE $(2) $(3) $(COMMON_TCL) flow/engine/config.mk $(GRADE_
 
 $(RESULTS_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	$(RUN_LAYOUT) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+	LAYOUT_STAGE=$(1) $(RUN_LAYOUT) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
 	@grep -h "^outline\|^region\|^ECO\|^scan\|^macros\|^supplies\|^worst\|^clock\|^global route\|^eco" $(LOG_DIR)/$(1).log || true
 endef
 
@@ -69,11 +69,11 @@ MODES := flow/engine/modes.tcl constraints/engine_shift.sdc
 export SHIFT_SDC := constraints/engine_shift.sdc
 $(eval $(call layout_stage,4_cts,flow/engine/cts.tcl,$(RESULTS_DIR)/3_place.odb $(MODES) $(LAYOUT_HOOK),CLOCK_TREE_BUFFERS CLOCK_TRUNK_BUFFER \
     CLOCK_PAD_BUFFER CLOCK_REPEAT CLOCK_PAD_DELAY WALKER_PIN_LIMIT CTS_ARGS HOLD_SLACK_MARGIN REPAIR_BUFFER_PERCENT))
-$(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.odb $(MODES) $(LAYOUT_HOOK) $(if $(filter 1,$(CROSSTALK_SPACING)),$(CROSSTALK_PROCS)),MIN_ROUTING_LAYER \
+$(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.odb $(MODES) flow/engine/channel_density.tcl $(LAYOUT_HOOK) $(if $(filter 1,$(CROSSTALK_SPACING)),$(CROSSTALK_PROCS)),MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS SLEW_MARGIN \
-    CROSSTALK_SPACING CROSSTALK_PATHS CROSSTALK_MIN_SPAN))
-$(eval $(call layout_stage,5_2_eco,flow/engine/eco.tcl,$(RESULTS_DIR)/5_route.odb $(MODES) $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
-    ECO_HOLD_MARGIN ECO_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLEW_MARGIN OUTPUT_HOLD_MARGIN))
+    CROSSTALK_SPACING CROSSTALK_PATHS CROSSTALK_MIN_SPAN CHANNEL_DENSITY_CAP))
+$(eval $(call layout_stage,5_2_eco,flow/engine/eco.tcl,$(RESULTS_DIR)/5_route.odb $(MODES) flow/engine/channel_density.tcl $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
+    ECO_HOLD_MARGIN ECO_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLEW_MARGIN OUTPUT_HOLD_MARGIN CHANNEL_DENSITY_CAP))
 $(eval $(call layout_stage,6_final,flow/engine/final.tcl,$(RESULTS_DIR)/5_2_eco.odb $(MODES) $(LAYOUT_HOOK),PHYSICAL_CELLS))
 
 floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
@@ -173,3 +173,11 @@ clean:
 
 FORCE:
 .DELETE_ON_ERROR:
+
+include flow/common/readings.mk
+
+# standard-cell density of each channel and strip, at any saved stage
+channels: $(REPORTS_DIR)/channels_3_place.tsv $(REPORTS_DIR)/channels_6_final.tsv
+$(REPORTS_DIR)/channels_%.tsv: $(RESULTS_DIR)/%.odb flow/engine/channels.tcl flow/engine/channel_density.tcl
+	CHANNEL_STAGE=$* CHANNEL_REPORT=$@ $(RUN_LAYOUT) flow/engine/channels.tcl > $(LOG_DIR)/channels_$*.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/channels_$*.log; exit 1; }

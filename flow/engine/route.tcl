@@ -24,6 +24,8 @@ global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+source [file join [file dirname [info script]] channel_density.tcl]
+puts "channels: global route [lindex [channel_summary [ord::get_db_block] [setting CHANNEL_DENSITY_CAP 1.0]] 0]"
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/route_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/route_hold_paths.txt
 
