@@ -1,31 +1,35 @@
 module dtt_core_control (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        take,
-  input  logic        respond,
-  input  logic [31:0] request_config,
-  input  logic        clear_overflow,
-  output logic        configured,
-  input  logic        fill_held,
-  input  logic        load_pending,
-  input  logic        root_waiting,
-  input  logic        batch_dispatched,
-  input  logic        roots_outstanding,
-  input  logic [7:0]  walker_busy,
-  input  logic [7:0]  walker_cc_valid,
-  input  logic [7:0]  walker_pp_valid,
-  input  logic        cc_empty,
-  input  logic        pp_empty,
-  input  logic        overflow_seen,
-  input  logic [3:0]  done_count,
-  output logic        fill_ready,
-  output logic        roots_allowed,
-  output logic        dispatch_enable,
-  output logic        run_start,
-  output logic [5:0]  status,
-  output logic [15:0] cfg_theta_inv2,
-  output logic [15:0] cfg_p2p_threshold
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             take,
+  input  logic             respond,
+  input  logic [31:0]      request_config,
+  input  logic             clear_overflow,
+  output logic             configured,
+  input  logic             fill_held,
+  input  logic             load_pending,
+  input  logic             root_waiting,
+  input  logic             batch_dispatched,
+  input  logic             roots_outstanding,
+  input  logic [7:0]       walker_busy,
+  input  logic [7:0]       walker_cc_valid,
+  input  logic [7:0]       walker_pp_valid,
+  input  logic             cc_empty,
+  input  logic             pp_empty,
+  input  logic             cc_idle,
+  input  logic             pp_idle,
+  input  logic             overflow_seen,
+  input  logic [3:0]       done_count,
+  output logic             fill_ready,
+  output logic             roots_allowed,
+  output logic             dispatch_enable,
+  output logic             run_start,
+  output logic [5:0]       status,
+  output logic [15:0]      cfg_theta_inv2,
+  output logic [15:0]      cfg_p2p_threshold,
+  output logic [3:0][15:0] column_theta,
+  output logic [3:0][15:0] column_threshold
 );
 
   typedef enum logic [2:0] {
@@ -38,22 +42,27 @@ module dtt_core_control (
 
   phase_t     phase;
   phase_t     phase_next;
+  logic [7:0] busy_near;
   logic [7:0] busy;
   logic       run_end;
   logic       loaded;
   logic       batch_end;
   logic       overflow;
+  logic       config_fresh;
 
-  // walker busy, registered on arrival
+  // walker busy, registered beside each walker and again on arrival
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      busy_near <= '0;
       busy <= '0;
-    else
-      busy <= walker_busy;
+    end else begin
+      busy_near <= walker_busy;
+      busy <= busy_near;
+    end
   end
 
-  // busy arrives through as many registers as the records do, so a record that leaves a
-  // walker is already in a lane stage when the walker is seen idle
+  // busy and the empty flags pass two registers each, so that all of them show one cycle and a
+  // record that leaves a walker is already in a lane or merger stage when the walker is seen idle
   assign run_end = batch_dispatched && !roots_outstanding && busy == '0 && cc_empty && pp_empty;
 
   // phases
@@ -92,6 +101,7 @@ module dtt_core_control (
     if (!rst_n) begin
       phase <= UNCONFIGURED;
       dispatch_enable <= 1'b0;
+      config_fresh <= 1'b0;
       fill_ready <= 1'b0;
       configured <= 1'b0;
       loaded <= 1'b0;
@@ -99,7 +109,8 @@ module dtt_core_control (
       overflow <= 1'b0;
     end else begin
       phase <= phase_next;
-      dispatch_enable <= phase_next == RUN;
+      dispatch_enable <= phase == RUN && phase_next == RUN;
+      config_fresh <= run_start;
       case (phase_next)
         EMPTY: fill_ready <= 1'b1;
         LOAD: fill_ready <= 1'b1;
@@ -138,14 +149,35 @@ module dtt_core_control (
     cfg_p2p_threshold <= request_config[31:16];
   end
 
+  // a copy for each column between its two walkers, taken in the run's second cycle; dispatch
+  // starts in the cycle after, so a walker holds the run's values before its first root pair
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic column_clk;
+
+    dtt_clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (config_fresh),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_theta[c] <= cfg_theta_inv2;
+      column_threshold[c] <= cfg_p2p_threshold;
+    end
+  end
+
   // nothing of a run is left once it has ended
   always_ff @(posedge clk) begin
     if (rst_n && phase != RUN) begin
       assert (busy == '0) else $error("walker busy outside a run");
       assert (walker_cc_valid == '0 && walker_pp_valid == '0) else $error("walker record outside a run");
-      assert (cc_empty && pp_empty) else $error("merger holds a record outside a run");
+      assert (cc_empty && pp_empty && cc_idle && pp_idle) else $error("merger holds a record outside a run");
       assert (done_count == '0) else $error("walk ended outside a run");
     end
+    if (rst_n && phase == RUN && phase_next == IDLE)
+      assert (cc_idle && pp_idle && walker_cc_valid == '0 && walker_pp_valid == '0)
+        else $error("run ended with a record in a walker, lane, relay, stage or output buffer");
   end
 
 endmodule

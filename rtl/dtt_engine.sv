@@ -41,8 +41,8 @@ module dtt_engine (
   assign unused_inputs = {hsize, haddr[1:0], htrans[0], hwdata[31:16], root_data[31], fill_data[127:113]};
 
   // resets
-  logic core_rst_n;
-  logic walker_rst;
+  logic       core_rst_n;
+  logic [3:0] walker_rst;
 
   dtt_reset_tree u_reset_tree (
     .clk        (clk),
@@ -131,6 +131,8 @@ module dtt_engine (
   logic [7:0][30:0] walker_root_data;
   logic [15:0]      cfg_theta_inv2;
   logic [15:0]      cfg_p2p_threshold;
+  logic [3:0][15:0] column_theta;
+  logic [3:0][15:0] column_threshold;
   logic [7:0]       walker_busy;
   logic [7:0]       ev_test;
   logic [7:0]       ev_cc;
@@ -164,6 +166,8 @@ module dtt_engine (
   logic        run_start;
   logic        cc_empty;
   logic        pp_empty;
+  logic        cc_idle;
+  logic        pp_idle;
 
   dtt_event_counters u_event_counters (
     .clk           (clk),
@@ -205,6 +209,8 @@ module dtt_engine (
     .walker_pp_valid   (walker_pp_valid),
     .cc_empty          (cc_empty),
     .pp_empty          (pp_empty),
+    .cc_idle           (cc_idle),
+    .pp_idle           (pp_idle),
     .overflow_seen     (overflow_seen),
     .done_count        (done_count),
     .fill_ready        (fill_ready),
@@ -213,7 +219,9 @@ module dtt_engine (
     .run_start         (run_start),
     .status            (status),
     .cfg_theta_inv2    (cfg_theta_inv2),
-    .cfg_p2p_threshold (cfg_p2p_threshold)
+    .cfg_p2p_threshold (cfg_p2p_threshold),
+    .column_theta      (column_theta),
+    .column_threshold  (column_threshold)
   );
 
   // node fill
@@ -267,7 +275,8 @@ module dtt_engine (
     .cc_valid        (cc_valid),
     .cc_data         (cc_data),
     .cc_ready        (cc_ready),
-    .cc_empty        (cc_empty)
+    .cc_empty        (cc_empty),
+    .cc_idle         (cc_idle)
   );
 
   dtt_pp_merge u_pp_merge (
@@ -280,7 +289,8 @@ module dtt_engine (
     .pp_valid        (pp_valid),
     .pp_data         (pp_data),
     .pp_ready        (pp_ready),
-    .pp_empty        (pp_empty)
+    .pp_empty        (pp_empty),
+    .pp_idle         (pp_idle)
   );
 
   // walker w sits in column w mod 4, and engine chain 2w runs through its chains 0 and 1,
@@ -294,15 +304,15 @@ module dtt_engine (
 
   dtt_walker u_walker_0 (
     .clk               (clk),
-    .rst               (walker_rst),
+    .rst               (walker_rst[0]),
     .fill_valid        (column_valid[0]),
     .fill_index        (column_index[0]),
     .fill_data         ({15'd0, column_data[0]}),
     .root_valid        (walker_root_valid[0]),
     .root_data         ({1'b0, walker_root_data[0]}),
     .root_ready        (walker_root_ready[0]),
-    .cfg_theta_inv2    (cfg_theta_inv2),
-    .cfg_p2p_threshold (cfg_p2p_threshold),
+    .cfg_theta_inv2    (column_theta[0]),
+    .cfg_p2p_threshold (column_threshold[0]),
     .busy              (walker_busy[0]),
     .ev_test           (ev_test[0]),
     .ev_cc             (ev_cc[0]),
@@ -324,15 +334,15 @@ module dtt_engine (
 
   dtt_walker u_walker_1 (
     .clk               (clk),
-    .rst               (walker_rst),
+    .rst               (walker_rst[1]),
     .fill_valid        (column_valid[1]),
     .fill_index        (column_index[1]),
     .fill_data         ({15'd0, column_data[1]}),
     .root_valid        (walker_root_valid[1]),
     .root_data         ({1'b0, walker_root_data[1]}),
     .root_ready        (walker_root_ready[1]),
-    .cfg_theta_inv2    (cfg_theta_inv2),
-    .cfg_p2p_threshold (cfg_p2p_threshold),
+    .cfg_theta_inv2    (column_theta[1]),
+    .cfg_p2p_threshold (column_threshold[1]),
     .busy              (walker_busy[1]),
     .ev_test           (ev_test[1]),
     .ev_cc             (ev_cc[1]),
@@ -354,15 +364,15 @@ module dtt_engine (
 
   dtt_walker u_walker_2 (
     .clk               (clk),
-    .rst               (walker_rst),
+    .rst               (walker_rst[2]),
     .fill_valid        (column_valid[2]),
     .fill_index        (column_index[2]),
     .fill_data         ({15'd0, column_data[2]}),
     .root_valid        (walker_root_valid[2]),
     .root_data         ({1'b0, walker_root_data[2]}),
     .root_ready        (walker_root_ready[2]),
-    .cfg_theta_inv2    (cfg_theta_inv2),
-    .cfg_p2p_threshold (cfg_p2p_threshold),
+    .cfg_theta_inv2    (column_theta[2]),
+    .cfg_p2p_threshold (column_threshold[2]),
     .busy              (walker_busy[2]),
     .ev_test           (ev_test[2]),
     .ev_cc             (ev_cc[2]),
@@ -384,15 +394,15 @@ module dtt_engine (
 
   dtt_walker u_walker_3 (
     .clk               (clk),
-    .rst               (walker_rst),
+    .rst               (walker_rst[3]),
     .fill_valid        (column_valid[3]),
     .fill_index        (column_index[3]),
     .fill_data         ({15'd0, column_data[3]}),
     .root_valid        (walker_root_valid[3]),
     .root_data         ({1'b0, walker_root_data[3]}),
     .root_ready        (walker_root_ready[3]),
-    .cfg_theta_inv2    (cfg_theta_inv2),
-    .cfg_p2p_threshold (cfg_p2p_threshold),
+    .cfg_theta_inv2    (column_theta[3]),
+    .cfg_p2p_threshold (column_threshold[3]),
     .busy              (walker_busy[3]),
     .ev_test           (ev_test[3]),
     .ev_cc             (ev_cc[3]),
@@ -414,15 +424,15 @@ module dtt_engine (
 
   dtt_walker u_walker_4 (
     .clk               (clk),
-    .rst               (walker_rst),
+    .rst               (walker_rst[0]),
     .fill_valid        (column_valid[0]),
     .fill_index        (column_index[0]),
     .fill_data         ({15'd0, column_data[0]}),
     .root_valid        (walker_root_valid[4]),
     .root_data         ({1'b0, walker_root_data[4]}),
     .root_ready        (walker_root_ready[4]),
-    .cfg_theta_inv2    (cfg_theta_inv2),
-    .cfg_p2p_threshold (cfg_p2p_threshold),
+    .cfg_theta_inv2    (column_theta[0]),
+    .cfg_p2p_threshold (column_threshold[0]),
     .busy              (walker_busy[4]),
     .ev_test           (ev_test[4]),
     .ev_cc             (ev_cc[4]),
@@ -444,15 +454,15 @@ module dtt_engine (
 
   dtt_walker u_walker_5 (
     .clk               (clk),
-    .rst               (walker_rst),
+    .rst               (walker_rst[1]),
     .fill_valid        (column_valid[1]),
     .fill_index        (column_index[1]),
     .fill_data         ({15'd0, column_data[1]}),
     .root_valid        (walker_root_valid[5]),
     .root_data         ({1'b0, walker_root_data[5]}),
     .root_ready        (walker_root_ready[5]),
-    .cfg_theta_inv2    (cfg_theta_inv2),
-    .cfg_p2p_threshold (cfg_p2p_threshold),
+    .cfg_theta_inv2    (column_theta[1]),
+    .cfg_p2p_threshold (column_threshold[1]),
     .busy              (walker_busy[5]),
     .ev_test           (ev_test[5]),
     .ev_cc             (ev_cc[5]),
@@ -474,15 +484,15 @@ module dtt_engine (
 
   dtt_walker u_walker_6 (
     .clk               (clk),
-    .rst               (walker_rst),
+    .rst               (walker_rst[2]),
     .fill_valid        (column_valid[2]),
     .fill_index        (column_index[2]),
     .fill_data         ({15'd0, column_data[2]}),
     .root_valid        (walker_root_valid[6]),
     .root_data         ({1'b0, walker_root_data[6]}),
     .root_ready        (walker_root_ready[6]),
-    .cfg_theta_inv2    (cfg_theta_inv2),
-    .cfg_p2p_threshold (cfg_p2p_threshold),
+    .cfg_theta_inv2    (column_theta[2]),
+    .cfg_p2p_threshold (column_threshold[2]),
     .busy              (walker_busy[6]),
     .ev_test           (ev_test[6]),
     .ev_cc             (ev_cc[6]),
@@ -504,15 +514,15 @@ module dtt_engine (
 
   dtt_walker u_walker_7 (
     .clk               (clk),
-    .rst               (walker_rst),
+    .rst               (walker_rst[3]),
     .fill_valid        (column_valid[3]),
     .fill_index        (column_index[3]),
     .fill_data         ({15'd0, column_data[3]}),
     .root_valid        (walker_root_valid[7]),
     .root_data         ({1'b0, walker_root_data[7]}),
     .root_ready        (walker_root_ready[7]),
-    .cfg_theta_inv2    (cfg_theta_inv2),
-    .cfg_p2p_threshold (cfg_p2p_threshold),
+    .cfg_theta_inv2    (column_theta[3]),
+    .cfg_p2p_threshold (column_threshold[3]),
     .busy              (walker_busy[7]),
     .ev_test           (ev_test[7]),
     .ev_cc             (ev_cc[7]),

@@ -22,19 +22,25 @@ module dtt_event_counters (
   logic [3:0]  increment [COUNTERS];
   logic [47:0] count [COUNTERS];
 
-  // walker pulses, registered on arrival
+  // walker pulses, registered beside each walker and again on arrival
+  logic [7:0] near [COUNTERS];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int n = 0; n < COUNTERS; n++)
+      for (int n = 0; n < COUNTERS; n++) begin
+        near[n] <= '0;
         events[n] <= '0;
+      end
     end else begin
-      events[0] <= ev_test;
-      events[1] <= ev_cc;
-      events[2] <= ev_pp;
-      events[3] <= ev_split;
-      events[4] <= ev_oversize;
-      events[5] <= ev_overflow;
-      events[6] <= ev_done;
+      near[0] <= ev_test;
+      near[1] <= ev_cc;
+      near[2] <= ev_pp;
+      near[3] <= ev_split;
+      near[4] <= ev_oversize;
+      near[5] <= ev_overflow;
+      near[6] <= ev_done;
+      for (int n = 0; n < COUNTERS; n++)
+        events[n] <= near[n];
     end
   end
 

@@ -37,63 +37,55 @@ module dtt_fill_broadcast (
     input_beat <= {fill_index, fill_data};
   end
 
-  // first distribution stage
-  logic                 middle_valid;
-  logic [BEAT_BITS-1:0] middle_beat;
-  logic                 middle_clk;
+  // one stage per column along the center channel, each loading from the column to its west
+  logic [3:0][BEAT_BITS-1:0] column_beat;
 
-  dtt_clock_gate u_middle_gate (
-    .clk         (clk),
-    .enable      (input_valid),
-    .test_enable (scan_en),
-    .gated_clk   (middle_clk)
-  );
-
-  always_ff @(posedge middle_clk) begin
-    middle_beat <= input_beat;
-  end
-
-  // second stage, one copy per column of two walkers
   for (genvar c = 0; c < 4; c++) begin : g_column
-    logic column_clk;
+    logic                 previous_valid;
+    logic [BEAT_BITS-1:0] previous_beat;
+    logic                 column_clk;
+
+    if (c == 0) begin : g_first
+      assign previous_valid = input_valid;
+      assign previous_beat = input_beat;
+    end else begin : g_next
+      assign previous_valid = column_valid[c-1];
+      assign previous_beat = column_beat[c-1];
+    end
 
     dtt_clock_gate u_column_gate (
       .clk         (clk),
-      .enable      (middle_valid),
+      .enable      (previous_valid),
       .test_enable (scan_en),
       .gated_clk   (column_clk)
     );
 
-    logic [BEAT_BITS-1:0] column_beat;
-
     always_ff @(posedge column_clk) begin
-      column_beat <= middle_beat;
+      column_beat[c] <= previous_beat;
     end
 
-    assign column_index[c] = column_beat[BEAT_BITS-1:113];
-    assign column_data[c] = column_beat[112:0];
+    assign column_index[c] = column_beat[c][BEAT_BITS-1:113];
+    assign column_data[c] = column_beat[c][112:0];
   end
 
-  // a beat at the walker pins is in the trees two cycles later, when the phase has moved
-  // on at the earliest
+  // a beat at the last column's pins is in its trees two cycles later, when the phase has
+  // moved on at the earliest
   logic load_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
-      middle_valid <= 1'b0;
       column_valid <= '0;
       load_open <= 1'b0;
     end else begin
       input_valid <= accept;
-      middle_valid <= input_valid;
-      column_valid <= {4{middle_valid}};
+      column_valid <= {column_valid[2:0], input_valid};
       if (input_valid)
         load_open <= !input_last;
     end
   end
 
   assign fill_held = input_valid;
-  assign load_pending = load_open || input_valid || middle_valid || column_valid[0];
+  assign load_pending = load_open || input_valid || column_valid != '0;
 
 endmodule

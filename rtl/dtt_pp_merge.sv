@@ -8,7 +8,8 @@ module dtt_pp_merge (
   output logic             pp_valid,
   output logic [63:0]      pp_data,
   input  logic             pp_ready,
-  output logic             pp_empty
+  output logic             pp_empty,
+  output logic             pp_idle
 );
 
   // bits 63:61 of a record are zero and are not carried
@@ -21,14 +22,27 @@ module dtt_pp_merge (
   logic [6:0]             stage_valid;
   logic [6:0][WIDTH-1:0]  stage_data;
   logic [6:0]             stage_pop;
-  logic [6:0]             stage_empty;
+  logic [7:0]             walker_held;
+  logic [6:0]             stage_held;
+  logic [5:0]             link_held;
 
+  // stage beside each walker
   for (genvar w = 0; w < 8; w++) begin : g_walker
-    assign node_valid[w] = walker_pp_valid[w];
-    assign node_data[w] = walker_pp_data[w][WIDTH-1:0];
+    dtt_record_fifo #(
+      .WIDTH (WIDTH),
+      .DEPTH (2)
+    ) u_walker_stage (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (walker_pp_valid[w] && walker_pp_ready[w]),
+      .push_data  (walker_pp_data[w][WIDTH-1:0]),
+      .pop        (node_valid[w] && node_ready[w]),
+      .head_valid (node_valid[w]),
+      .head_data  (node_data[w]),
+      .not_full   (walker_pp_ready[w])
+    );
   end
-
-  assign walker_pp_ready = node_ready[7:0];
 
   // the last stage holds bursts of particle records above the port's one per cycle, which
   // would otherwise fill the walker queues and stall issue; 64 entries cover the longest
@@ -51,43 +65,92 @@ module dtt_pp_merge (
       .out_data  (stage_data[s]),
       .out_pop   (stage_pop[s])
     );
-
-    assign stage_empty[s] = !stage_valid[s];
   end
+
+  // links longer than a walker pitch get a relay: the western pairs' stages 0 and 2 to
+  // stages 4 and 5 beside the eastern pairs, and stages 4 and 5 to the buffer at the east edge
+  localparam logic [5:0] RELAYED = 6'b110101;
 
   for (genvar s = 0; s < 6; s++) begin : g_link
-    assign node_valid[8+s] = stage_valid[s];
-    assign node_data[8+s] = stage_data[s];
-    assign stage_pop[s] = stage_valid[s] && node_ready[8+s];
+    if (RELAYED[s]) begin : g_relay
+      logic room;
+      logic held;
+
+      dtt_record_fifo #(
+        .WIDTH (WIDTH),
+        .DEPTH (2)
+      ) u_relay (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .push       (stage_pop[s]),
+        .push_data  (stage_data[s]),
+        .pop        (node_valid[8+s] && node_ready[8+s]),
+        .head_valid (node_valid[8+s]),
+        .head_data  (node_data[8+s]),
+        .not_full   (room)
+      );
+
+      assign stage_pop[s] = stage_valid[s] && room;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          held <= 1'b0;
+        else
+          held <= node_valid[8+s];
+      end
+
+      assign link_held[s] = held;
+    end else begin : g_direct
+      assign node_valid[8+s] = stage_valid[s];
+      assign node_data[8+s] = stage_data[s];
+      assign stage_pop[s] = stage_valid[s] && node_ready[8+s];
+      assign link_held[s] = 1'b0;
+    end
   end
 
-  // output register at the south-east corner, loaded and popped by pp_ready directly
-  logic             output_load;
+  // output buffer beside the pins, popped by pp_ready alone and refilled through its
+  // registered room, so that pp_ready reaches no merge stage
+  logic             output_room;
   logic [WIDTH-1:0] output_data;
-  logic             output_clk;
 
-  assign output_load = !pp_valid || pp_ready;
-  assign stage_pop[6] = stage_valid[6] && output_load;
+  assign stage_pop[6] = stage_valid[6] && output_room;
 
-  dtt_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (stage_pop[6]),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
+  dtt_record_fifo #(
+    .WIDTH (WIDTH),
+    .DEPTH (2)
+  ) u_output (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (stage_pop[6]),
+    .push_data  (stage_data[6]),
+    .pop        (pp_valid && pp_ready),
+    .head_valid (pp_valid),
+    .head_data  (output_data),
+    .not_full   (output_room)
   );
 
-  always_ff @(posedge output_clk) begin
-    output_data <= stage_data[6];
-  end
+  assign pp_data = {3'b000, output_data};
+
+  // the empty flag reads every stage as it was two cycles before, the same cycle whose walker
+  // busy flags the core control reads
+  logic output_held;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      pp_valid <= 1'b0;
-    else if (output_load)
-      pp_valid <= stage_valid[6];
+    if (!rst_n) begin
+      walker_held <= '0;
+      stage_held <= '0;
+      output_held <= 1'b0;
+      pp_empty <= 1'b1;
+    end else begin
+      walker_held <= node_valid[7:0];
+      stage_held <= stage_valid;
+      output_held <= pp_valid;
+      pp_empty <= walker_held == '0 && stage_held == '0 && link_held == '0 && !output_held;
+    end
   end
 
-  assign pp_data = {3'b000, output_data};
-  assign pp_empty = !pp_valid && stage_empty == '1;
+  assign pp_idle = node_valid == '0 && stage_valid == '0 && !pp_valid;
 
 endmodule

@@ -1,8 +1,8 @@
 module dtt_reset_tree (
-  input  logic clk,
-  input  logic rst_n,
-  output logic core_rst_n,
-  output logic walker_rst
+  input  logic       clk,
+  input  logic       rst_n,
+  output logic       core_rst_n,
+  output logic [3:0] walker_rst
 );
 
   logic walker_rst_first;
@@ -14,12 +14,12 @@ module dtt_reset_tree (
     .sync_rst_n  (core_rst_n)
   );
 
-  // two stages toward the walker pins
+  // two stages toward the walkers, then one per column between its two walkers, so that a
+  // core reset of four cycles resets the walkers one cycle before the top leaves reset
   always_ff @(posedge clk) begin
     walker_rst_first <= !core_rst_n;
     walker_rst_second <= walker_rst_first;
+    walker_rst <= {4{walker_rst_second}};
   end
-
-  assign walker_rst = walker_rst_second;
 
 endmodule

@@ -87,29 +87,26 @@ module dtt_root_dispatch #(
 
   assign root_waiting = held != '0;
 
-  // round-robin offer to a walker whose root_ready was high and whose offer register is free,
-  // chosen among all walkers in every cycle, since a walker with one free context raises
-  // root_ready only every other cycle
+  // round-robin offer to a walker whose root_ready was high and whose buffer has room, chosen
+  // among all walkers in every cycle, since a walker with one free context raises root_ready
+  // only every other cycle
   logic [7:0] ready_seen;
-  logic [7:0] taken_seen;
+  logic [7:0] credit;
   logic [7:0] candidate;
   logic [7:0] grant;
   logic [2:0] last_grant;
   logic       offer;
+  logic [7:0] offer_valid;
+  logic [7:0] freed;
 
-  // a walker that took a pair in the last cycle may have no context left, while its ready seen
-  // here is still the one from before the take, so it is skipped for one cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       ready_seen <= '0;
-      taken_seen <= '0;
-    end else begin
+    else
       ready_seen <= walker_root_ready;
-      taken_seen <= walker_root_valid & walker_root_ready;
-    end
   end
 
-  assign candidate = ready_seen & ~taken_seen & ~walker_root_valid;
+  assign candidate = ready_seen & credit;
   assign offer = dispatch_enable && !batch_dispatched && buffer_valid && candidate != '0;
   assign pop = offer;
 
@@ -128,21 +125,24 @@ module dtt_root_dispatch #(
     end
   end
 
+  // one credit for each walker's buffer, back two cycles after the walker takes the pair, when
+  // the ready seen here already counts that take
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= 3'd7;
-      walker_root_valid <= '0;
+      offer_valid <= '0;
+      credit <= '1;
     end else begin
-      for (int w = 0; w < 8; w++) begin
-        if (grant[w]) begin
+      for (int w = 0; w < 8; w++)
+        if (grant[w])
           last_grant <= 3'(w);
-          walker_root_valid[w] <= 1'b1;
-        end else if (walker_root_ready[w]) begin
-          walker_root_valid[w] <= 1'b0;
-        end
-      end
+      offer_valid <= grant;
+      credit <= (credit & ~grant) | freed;
     end
   end
+
+  // offer registers beside the dispatcher
+  logic [7:0][30:0] offer_pair;
 
   for (genvar w = 0; w < 8; w++) begin : g_offer
     logic        offer_clk;
@@ -159,7 +159,51 @@ module dtt_root_dispatch #(
       pair <= buffer_head[30:0];
     end
 
+    assign offer_pair[w] = pair;
+  end
+
+  // buffer of one beside each walker, popped by that walker's root_ready
+  for (genvar w = 0; w < 8; w++) begin : g_side
+    logic        occupied;
+    logic        took;
+    logic        side_clk;
+    logic [30:0] pair;
+
+    dtt_clock_gate u_side_gate (
+      .clk         (clk),
+      .enable      (offer_valid[w]),
+      .test_enable (scan_en),
+      .gated_clk   (side_clk)
+    );
+
+    always_ff @(posedge side_clk) begin
+      pair <= offer_pair[w];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        occupied <= 1'b0;
+        took <= 1'b0;
+      end else begin
+        occupied <= offer_valid[w] || (occupied && !walker_root_ready[w]);
+        took <= occupied && walker_root_ready[w];
+      end
+    end
+
+    assign walker_root_valid[w] = occupied;
     assign walker_root_data[w] = pair;
+    assign freed[w] = took;
+
+    // a pair enters the buffer only while it is empty and leaves it only when taken, so each
+    // pair is taken exactly once
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!grant[w] || (!offer_valid[w] && !occupied && !took))
+          else $error("root pair granted to a walker with a pair in flight");
+        assert (!offer_valid[w] || !occupied) else $error("root pair overwritten beside a walker");
+        assert (!took || !occupied) else $error("root pair offered again after it was taken");
+      end
+    end
   end
 
   // batch and outstanding pairs, from the offer to ev_done

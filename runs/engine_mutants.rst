@@ -206,7 +206,7 @@ either way, and the interface document sets no queue depth.
 Mutant 90 writes the walker's fill register to its node during a reset. The register holds
 the last beat that reached the walker, which the macros already hold. The top's fill stages
 are cleared at the first ``clk`` edge of a core reset and the walker's registers at the
-fourth, so that beat has been written by then. Before the first beat the register and the node
+fifth, so that beat has been written by then. Before the first beat the register and the node
 memories are both undefined, and a walk over a node that no load has written reads undefined
 data with or without the mutant.
 

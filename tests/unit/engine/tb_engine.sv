@@ -496,6 +496,53 @@ module tb_engine;
     end
   end
 
+  // every root pair taken at the port is taken by exactly one walker, and that walker's
+  // configuration pins hold the run's values from the cycle before the pair is offered
+  int          roots_inside [logic [30:0]];
+  logic [31:0] walker_config [8];
+  logic [31:0] walker_config_before [8];
+
+  assign walker_config[0] = {dut.u_walker_0.cfg_p2p_threshold, dut.u_walker_0.cfg_theta_inv2};
+  assign walker_config[1] = {dut.u_walker_1.cfg_p2p_threshold, dut.u_walker_1.cfg_theta_inv2};
+  assign walker_config[2] = {dut.u_walker_2.cfg_p2p_threshold, dut.u_walker_2.cfg_theta_inv2};
+  assign walker_config[3] = {dut.u_walker_3.cfg_p2p_threshold, dut.u_walker_3.cfg_theta_inv2};
+  assign walker_config[4] = {dut.u_walker_4.cfg_p2p_threshold, dut.u_walker_4.cfg_theta_inv2};
+  assign walker_config[5] = {dut.u_walker_5.cfg_p2p_threshold, dut.u_walker_5.cfg_theta_inv2};
+  assign walker_config[6] = {dut.u_walker_6.cfg_p2p_threshold, dut.u_walker_6.cfg_theta_inv2};
+  assign walker_config[7] = {dut.u_walker_7.cfg_p2p_threshold, dut.u_walker_7.cfg_theta_inv2};
+
+  always @(posedge clk) begin
+    if (flushing || !rst_n || !dut.core_rst_n) begin
+      roots_inside.delete();
+    end else begin
+      if (root_valid && root_ready) begin
+        if (roots_inside.exists(root_data[30:0]))
+          roots_inside[root_data[30:0]]++;
+        else
+          roots_inside[root_data[30:0]] = 1;
+      end
+      for (int w = 0; w < 8; w++) begin
+        if (dut.walker_root_valid[w]) begin
+          check(in_run && walker_config_before[w] == {run_threshold, run_theta},
+                $sformatf("walker %0d offered a root pair with configuration 0x%08h the cycle before, run 0x%04h_%04h",
+                          w, walker_config_before[w], run_threshold, run_theta));
+        end
+        if (dut.walker_root_valid[w] && dut.walker_root_ready[w]) begin
+          if (!roots_inside.exists(dut.walker_root_data[w])) begin
+            check(1'b0, $sformatf("walker %0d took root pair 0x%08h, which the port did not take or a walker already took",
+                                  w, dut.walker_root_data[w]));
+          end else begin
+            roots_inside[dut.walker_root_data[w]]--;
+            if (roots_inside[dut.walker_root_data[w]] == 0)
+              roots_inside.delete(dut.walker_root_data[w]);
+          end
+        end
+      end
+    end
+    for (int w = 0; w < 8; w++)
+      walker_config_before[w] = walker_config[w];
+  end
+
   // ports stay quiet from the second clk edge of a core reset until the configuration lands
   int core_reset_edges = 0;
 
@@ -513,6 +560,7 @@ module tb_engine;
     repeat (20) @(posedge clk);
     check(cc_outstanding() == 0, $sformatf("%s: %0d cell-cell records not delivered", what, cc_outstanding()));
     check(pp_outstanding == 0, $sformatf("%s: %0d particle records not delivered", what, pp_outstanding));
+    check(roots_inside.num() == 0, $sformatf("%s: %0d root pairs taken at the port and by no walker", what, roots_inside.num()));
   endtask
 
   task automatic check_counters(input string what);

@@ -13,6 +13,7 @@ module tb_merge;
   logic [255:0]     cc_data;
   logic             cc_ready = 1'b0;
   logic             cc_empty;
+  logic             cc_idle;
   logic [7:0]       walker_pp_valid = '0;
   logic [7:0][63:0] walker_pp_data;
   logic [7:0]       walker_pp_ready;
@@ -20,6 +21,7 @@ module tb_merge;
   logic [63:0]      pp_data;
   logic             pp_ready = 1'b0;
   logic             pp_empty;
+  logic             pp_idle;
 
   always #CLK_HALF clk = !clk;
 
@@ -33,7 +35,8 @@ module tb_merge;
     .cc_valid        (cc_valid),
     .cc_data         (cc_data),
     .cc_ready        (cc_ready),
-    .cc_empty        (cc_empty)
+    .cc_empty        (cc_empty),
+    .cc_idle         (cc_idle)
   );
 
   dtt_pp_merge u_pp_merge (
@@ -46,7 +49,8 @@ module tb_merge;
     .pp_valid        (pp_valid),
     .pp_data         (pp_data),
     .pp_ready        (pp_ready),
-    .pp_empty        (pp_empty)
+    .pp_empty        (pp_empty),
+    .pp_idle         (pp_idle)
   );
 
   int errors = 0;
@@ -77,13 +81,37 @@ module tb_merge;
   int pp_beats = 0;
   int cycles = 0;
 
+  // occupancy one and two cycles back, which the registered empty flags report
+  int cc_inside_before [2] = '{0, 0};
+  int pp_inside_before [2] = '{0, 0};
+
+  // output buffers: with every source sending, no cycle with the port ready may go without a beat
+  bit toggle_ready = 1'b0;
+  bit watch_gaps = 1'b0;
+  int cc_gaps = 0;
+  int pp_gaps = 0;
+
   always @(posedge clk) begin
     cycles++;
 
-    // empty flags as the run end reads them
+    // occupancy now, and the empty flags as the run end reads them, two cycles late
     if (rst_n) begin
-      check(cc_empty == (cc_inside == 0), $sformatf("cc_empty %0d with %0d records inside", cc_empty, cc_inside));
-      check(pp_empty == (pp_inside == 0), $sformatf("pp_empty %0d with %0d records inside", pp_empty, pp_inside));
+      check(cc_idle == (cc_inside == 0), $sformatf("cc_idle %0d with %0d records inside", cc_idle, cc_inside));
+      check(pp_idle == (pp_inside == 0), $sformatf("pp_idle %0d with %0d records inside", pp_idle, pp_inside));
+      check(cc_empty == (cc_inside_before[1] == 0),
+            $sformatf("cc_empty %0d with %0d records inside two cycles before", cc_empty, cc_inside_before[1]));
+      check(pp_empty == (pp_inside_before[1] == 0),
+            $sformatf("pp_empty %0d with %0d records inside two cycles before", pp_empty, pp_inside_before[1]));
+    end
+    cc_inside_before[1] = cc_inside_before[0];
+    cc_inside_before[0] = cc_inside;
+    pp_inside_before[1] = pp_inside_before[0];
+    pp_inside_before[0] = pp_inside;
+    if (watch_gaps) begin
+      if (cc_ready && !cc_valid)
+        cc_gaps++;
+      if (pp_ready && !pp_valid)
+        pp_gaps++;
     end
 
     // transfers at this edge
@@ -140,6 +168,9 @@ module tb_merge;
       stall_cycles--;
       cc_ready = 1'b0;
       pp_ready = 1'b0;
+    end else if (toggle_ready) begin
+      cc_ready = !cc_ready;
+      pp_ready = !cc_ready;
     end else begin
       cc_ready = $urandom_range(99) < sink_cc_percent;
       pp_ready = $urandom_range(99) < sink_pp_percent;
@@ -212,6 +243,32 @@ module tb_merge;
       repeat (stall_cycles + 50) @(posedge clk);
     end
     drain();
+
+    // toggling and random readies with every source sending: a beat in every ready cycle
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      sources_on = 1'b1;
+      source_percent = 100;
+      sink_cc_percent = 50;
+      sink_pp_percent = 50;
+      toggle_ready = pattern == 0;
+      repeat (100) @(posedge clk);
+      cc_gaps = 0;
+      pp_gaps = 0;
+      cc_before = cc_beats;
+      pp_before = pp_beats;
+      watch_gaps = 1'b1;
+      repeat (1000) @(posedge clk);
+      watch_gaps = 1'b0;
+      toggle_ready = 1'b0;
+      $display("info: readies of pattern %0d (0 toggling, 1 random): %0d cell-cell beats and %0d particle records in 1000 cycles",
+               pattern, cc_beats - cc_before, pp_beats - pp_before);
+      check(cc_gaps == 0, $sformatf("cc_ready high with no beat in %0d cycles", cc_gaps));
+      check(pp_gaps == 0, $sformatf("pp_ready high with no record in %0d cycles", pp_gaps));
+      check(cc_beats - cc_before >= 450 && pp_beats - pp_before >= 450,
+            $sformatf("%0d cell-cell beats and %0d particle records in 1000 cycles of half-rate readies",
+                      cc_beats - cc_before, pp_beats - pp_before));
+      drain();
+    end
 
     // one walker alone keeps the particle output at full rate
     for (int w = 0; w < 8; w += 3) begin
