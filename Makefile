@@ -59,7 +59,7 @@ $(ENGINE_SYNTH)/dtt_engine.v: $(ENGINE_SYNTH)/synth.sha
 	$(call RUN_SYNTH,$(ENGINE_SYNTH)/synth) > $(ENGINE_SYNTH)/synth.log 2>&1 || { tail -20 $(ENGINE_SYNTH)/synth.log; exit 1; }
 
 engine-floorplan engine-place engine-cts engine-route engine-final engine-gds engine-picture engine-routed-picture engine-check \
-engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff engine-crosstalk engine-readings engine-pin-plan: synth-engine
+engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff engine-crosstalk engine-readings engine-channels engine-pin-plan: synth-engine
 	$(MAKE) --no-print-directory -f flow/engine/engine.mk $(patsubst engine-%,%,$@)
 
 # hand-off views of the walker and of both engine revisions: GDS, abstract, netlist, and Liberty and
@@ -71,6 +71,14 @@ views-grade: walker-views walker-gds engine-views engine-gds eco-views eco-gds \
 views:
 	$(MAKE) --no-print-directory views-grade GRADE=850
 	$(MAKE) --no-print-directory views-grade GRADE=1000
+
+# readings of every routed level of a grade with the crosstalk terms, which the targets check reads
+.PHONY: readings readings-grade
+readings-grade: walker-readings engine-readings eco-readings walker-leaf-readings engine-leaf-readings eco-leaf-readings
+
+readings:
+	$(MAKE) --no-print-directory readings-grade GRADE=850
+	$(MAKE) --no-print-directory readings-grade GRADE=1000
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -95,3 +95,5 @@ signoff: final
 
 FORCE:
 .DELETE_ON_ERROR:
+
+include flow/common/readings.mk

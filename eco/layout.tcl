@@ -240,6 +240,13 @@ foreach entry $moved x $chosen {
 puts [format "eco: %d pins on %s at the south edge, x %.3f to %.3f um, at least %d tracks apart, %d supply shapes avoided" \
     [llength $moved] [$pin_layer getName] [microns [lindex $chosen 0]] [microns [lindex $chosen end]] $step [llength $straps]]
 
+# the moved nets are launched together and run side by side along the south channel, so they are
+# routed at double spacing on the tracks that the base keeps for them
+create_ndr -name eco_spacing -spacing [list [setting MIN_ROUTING_LAYER M2]:[setting MAX_ROUTING_LAYER M7] *2]
+foreach entry $moved {
+    assign_ndr -ndr eco_spacing -net [[[$block findBTerm [lindex $entry 1]] getNet] getName]
+}
+
 proc electrical_misses {} {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }

@@ -53,7 +53,8 @@ COMMON_TCL   := flow/common/setup.tcl flow/common/checks.tcl
 MODES        := flow/engine/modes.tcl $(SDC_FILE) constraints/engine.sdc $(SHIFT_SDC)
 STAMPS       := $(RESULTS_DIR)/stamps
 ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
-    PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT OUTPUT_HOLD_MARGIN SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE
+    PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT OUTPUT_HOLD_MARGIN SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE \
+    CROSSTALK_TERMS_STAGES NOISE_CURES_STAGES
 
 .PHONY: route final gds timing views equiv frozen signoff crosstalk FORCE
 
@@ -67,7 +68,7 @@ route: $(RESULTS_DIR)/5_2_eco.odb
 	@cat $(REPORTS_DIR)/eco_figures.txt $(REPORTS_DIR)/eco_ports.txt
 $(RESULTS_DIR)/5_2_eco.odb: $(STAMPS)/5_2_eco.sha
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	$(RUN_LAYOUT) eco/layout.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
+	LAYOUT_STAGE=5_2_eco $(RUN_LAYOUT) eco/layout.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
 	@grep -h "^eco\|^macros\|^supplies" $(LOG_DIR)/5_2_eco.log || true
 
 # the base flow's last stage, on the ECO's database

@@ -157,3 +157,5 @@ arc-detail: $(RESULTS_DIR)/6_final.odb
 	ARC_SOURCE=$(ARC_SOURCE) ARC_READING=$(ARC_READING) ARC_REPORT=$(REPORTS_DIR)/arc_$(ARC_SOURCE)_$(ARC_READING).txt \
 	    $(RUN_LAYOUT) $(ARC_DETAIL) > $(LOG_DIR)/arc_$(ARC_SOURCE)_$(ARC_READING).log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/arc_$(ARC_SOURCE)_$(ARC_READING).log; exit 1; }
+
+include flow/common/readings.mk

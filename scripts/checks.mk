@@ -82,7 +82,8 @@ check-flat-timing-%:
 	    --mode func=$(call func_sdc,$*) --mode shift=constraints/engine_shift.sdc \
 	    --layout '$(RUN_LAYOUT)' --work $(CHECKS_DIR)/$*/flat_timing | tee $(CHECKS_DIR)/$*/flat_timing/report.txt
 
-# Vt mix, walker utilization, engine outline and channels of the revision's routed levels
+# Vt mix, walker utilization, engine outline and channels of the revision's routed levels, and their
+# readings with the crosstalk terms, which make readings writes
 check-targets-%:
 	@: $(call revision,$*)
 	@mkdir -p $(CHECKS_DIR)/$*
@@ -94,6 +95,8 @@ check-targets-%:
 	    $(CHECK_LEFS) --lef $(call walker_dir,$*)/views/dtt_walker.lef \
 	    --block-def dtt_walker=$(call walker_dir,$*)/$(WALKER_CHECK_STAGE).def | tee $(CHECKS_DIR)/$*/targets_engine.txt \
 	    || status=1; \
+	$(PYTHON) scripts/crosstalk_target.py --level walker $(call walker_dir,$*)/reports --level $* $(call engine_dir,$*)/reports \
+	    | tee $(CHECKS_DIR)/$*/targets_crosstalk.txt || status=1; \
 	exit $$status
 
 # the revised walker's timing views and abstract against the released ones

@@ -19,7 +19,9 @@ export TAP_CELL             = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE         = 25
 export FILL_REGISTER_REGION = 14.0 64.0
 export PP_REGISTER_REGION   = 24.0 36.0
-export ECO_PIN_TRACKS       = 66
+# the ECO's 66 moved nets leave side by side and are routed at double spacing, so the south channel
+# keeps 131 M4 tracks for them
+export ECO_PIN_TRACKS       = 131
 export ECO_TRACK_LAYER      = M4
 
 # routing layers
@@ -53,6 +55,16 @@ export PLACE_SEED          = 2
 export PLACE_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN  = 0
 export PHYSICAL_CELLS      = TAPCELL* FILLER* DECAP*
+
+# crosstalk: the noise cures run at placement, where the density target counts their buffers, and
+# the repairs from the tree on take the crosstalk terms. With the terms from the tree on and no cures
+# the released top read -61.7 ps with the terms and put 5,715 buffers into the center channel (run
+# engine_si_1); with the terms at placement too it read -516.7 ps (engine_si_2); this way it read
+# -32.1 ps with 3,009 buffers there (engine_si_3)
+export NOISE_CURES_STAGES     = 3_place
+export CROSSTALK_TERMS_STAGES = 4_cts 5_route 5_2_eco
+# the repair rounds stop once a channel's cells pass the placement's density target
+export CHANNEL_DENSITY_CAP    = $(PLACE_DENSITY)
 
 # clock tree
 # the registers' tree is SLVT as well: in LVT it reached them at 465 to 495 ps, later than the walkers'
