@@ -26,8 +26,6 @@ module dtt_core_control (
   output logic             dispatch_enable,
   output logic             run_start,
   output logic [5:0]       status,
-  output logic [15:0]      cfg_theta_inv2,
-  output logic [15:0]      cfg_p2p_threshold,
   output logic [3:0][15:0] column_theta,
   output logic [3:0][15:0] column_threshold
 );
@@ -49,6 +47,8 @@ module dtt_core_control (
   logic       batch_end;
   logic       overflow;
   logic       config_fresh;
+  logic [15:0] cfg_theta_inv2;
+  logic [15:0] cfg_p2p_threshold;
 
   // walker busy, registered beside each walker and again on arrival
   always_ff @(posedge clk) begin
@@ -161,21 +161,36 @@ module dtt_core_control (
       .gated_clk   (column_clk)
     );
 
+    logic [15:0] theta;
+    logic [15:0] threshold;
+
     always_ff @(posedge column_clk) begin
-      column_theta[c] <= cfg_theta_inv2;
-      column_threshold[c] <= cfg_p2p_threshold;
+      theta <= cfg_theta_inv2;
+      threshold <= cfg_p2p_threshold;
     end
+
+    assign column_theta[c] = theta;
+    assign column_threshold[c] = threshold;
+  end
+
+  // the checks start once a core reset has been seen, since a simulation may start from zeros
+  // with the synchronizer's output high
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
   end
 
   // nothing of a run is left once it has ended
   always_ff @(posedge clk) begin
-    if (rst_n && phase != RUN) begin
+    if (rst_n && reset_seen === 1'b1 && phase != RUN) begin
       assert (busy == '0) else $error("walker busy outside a run");
       assert (walker_cc_valid == '0 && walker_pp_valid == '0) else $error("walker record outside a run");
       assert (cc_empty && pp_empty && cc_idle && pp_idle) else $error("merger holds a record outside a run");
       assert (done_count == '0) else $error("walk ended outside a run");
     end
-    if (rst_n && phase == RUN && phase_next == IDLE)
+    if (rst_n && reset_seen === 1'b1 && phase == RUN && phase_next == IDLE)
       assert (cc_idle && pp_idle && walker_cc_valid == '0 && walker_pp_valid == '0)
         else $error("run ended with a record in a walker, lane, relay, stage or output buffer");
   end

@@ -129,8 +129,6 @@ module dtt_engine (
   logic [7:0]       walker_root_ready;
   logic [7:0]       walker_root_valid;
   logic [7:0][30:0] walker_root_data;
-  logic [15:0]      cfg_theta_inv2;
-  logic [15:0]      cfg_p2p_threshold;
   logic [3:0][15:0] column_theta;
   logic [3:0][15:0] column_threshold;
   logic [7:0]       walker_busy;
@@ -218,8 +216,6 @@ module dtt_engine (
     .dispatch_enable   (dispatch_enable),
     .run_start         (run_start),
     .status            (status),
-    .cfg_theta_inv2    (cfg_theta_inv2),
-    .cfg_p2p_threshold (cfg_p2p_threshold),
     .column_theta      (column_theta),
     .column_threshold  (column_threshold)
   );

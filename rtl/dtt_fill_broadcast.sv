@@ -38,7 +38,7 @@ module dtt_fill_broadcast (
   end
 
   // one stage per column along the center channel, each loading from the column to its west
-  logic [3:0][BEAT_BITS-1:0] column_beat;
+  logic [2:0][BEAT_BITS-1:0] column_beat;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
     logic                 previous_valid;
@@ -60,22 +60,30 @@ module dtt_fill_broadcast (
       .gated_clk   (column_clk)
     );
 
+    logic [BEAT_BITS-1:0] beat;
+
     always_ff @(posedge column_clk) begin
-      column_beat[c] <= previous_beat;
+      beat <= previous_beat;
     end
 
-    assign column_index[c] = column_beat[c][BEAT_BITS-1:113];
-    assign column_data[c] = column_beat[c][112:0];
+    if (c < 3) begin : g_onward
+      assign column_beat[c] = beat;
+    end
+
+    assign column_index[c] = beat[BEAT_BITS-1:113];
+    assign column_data[c] = beat[112:0];
   end
 
   // a beat at the last column's pins is in its trees two cycles later, when the phase has
   // moved on at the earliest
   logic load_open;
 
+  // a beat already in the chain runs on to the last column during a core reset, so that every
+  // walker holds the same trees afterwards
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
-      column_valid <= '0;
+      column_valid <= {column_valid[2:0], 1'b0};
       load_open <= 1'b0;
     end else begin
       input_valid <= accept;

@@ -476,11 +476,11 @@ module tb_engine;
       // the configuration holds for a whole run
       if (dut.u_core_control.phase == dut.u_core_control.RUN) begin
         if (!in_run) begin
-          run_theta = dut.cfg_theta_inv2;
-          run_threshold = dut.cfg_p2p_threshold;
+          run_theta = dut.u_core_control.cfg_theta_inv2;
+          run_threshold = dut.u_core_control.cfg_p2p_threshold;
           run_starts++;
         end else begin
-          check(dut.cfg_theta_inv2 == run_theta && dut.cfg_p2p_threshold == run_threshold,
+          check(dut.u_core_control.cfg_theta_inv2 == run_theta && dut.u_core_control.cfg_p2p_threshold == run_threshold,
                 "configuration changed within a run");
         end
         in_run = 1'b1;
@@ -816,7 +816,7 @@ module tb_engine;
         wait (dut.u_core_control.phase == dut.u_core_control.RUN);
         ahb_write(THETA, 32'h0000_1800, error, waits);
         check(!error, "THETA_INV2 write in a run");
-        check(dut.cfg_theta_inv2 == 16'h2000 || dut.u_core_control.phase != dut.u_core_control.RUN,
+        check(dut.u_core_control.cfg_theta_inv2 == 16'h2000 || dut.u_core_control.phase != dut.u_core_control.RUN,
               "THETA_INV2 write changed the running batch");
       end
     join
@@ -845,7 +845,7 @@ module tb_engine;
         #100;
         hresetn = 1'b1;
         expect_read(THRESHOLD, 32'h0000_0040, "P2P_THRESHOLD in the first cycle after hresetn", 1'b1);
-        check(run_theta == 16'h2400 && dut.cfg_theta_inv2 == 16'h2400, "fabric reset changed the running batch");
+        check(run_theta == 16'h2400 && dut.u_core_control.cfg_theta_inv2 == 16'h2400, "fabric reset changed the running batch");
       end
     join
     wait_batch_end("fabric reset");
