@@ -14,3 +14,6 @@ set_signoff_parts -crosstalk_terms [expr {$layout_stage ne "" && $layout_stage i
 
 # every input keeps its buffer, which repair would otherwise take out where it does not pay
 set_opt_config -keep_port_buffers 1
+
+# repair closes the ends within reach even while the worst end is out of it (RSZ-9945)
+set_opt_config -close_reachable 1
