@@ -22,7 +22,17 @@ export PP_REGISTER_REGION   = 24.0 36.0
 # the ECO's 66 moved nets leave side by side and are routed at double spacing, so the south channel
 # keeps 131 M4 tracks for them
 export ECO_PIN_TRACKS       = 131
+# the top's stages beside the walkers may stand in fenced regions over the walkers that they serve,
+# by kind (center, outer, merge, link); with every kind the fences left the south channel too little
+# room for the particle buffer, which the legalizer then spread over half the die, and global
+# routing ended 5,119 tracks short (run engine_route_14)
+export WALKER_SIDE_REGIONS  =
 export ECO_TRACK_LAYER      = M4
+
+# pins: every signal pin where the released engine has it, in both grades, so that either drops into
+# the same chip floorplan; placement by regions alone ordered the bits from the netlist and moved 387
+# pins at 1000 MHz and 368 with the register stages of release 1.3 at 850 MHz
+export ENGINE_PIN_PLAN = flow/engine/pin_plan.txt
 
 # routing layers
 export MIN_ROUTING_LAYER     = M2
@@ -50,8 +60,10 @@ export SCAN_NOT_LAST   = *sync.stage1*
 # placement; at 0.55 the last particle merge stage crowded the center channel past what the router could clear
 export PORT_BUFFER         = BUFx2_ASAP7_75t_R
 export PLACE_DENSITY       = 0.35
-# with seed 1 the detailed router stayed at 219 M7 shorts from iteration 4 on (run engine_route_10)
-export PLACE_SEED          = 2
+# with seed 1 the detailed router stayed at 219 M7 shorts from iteration 4 on (run engine_route_10);
+# with the register stages of release 1.3, seed 2 stayed at 215 M7 shorts (engine_route_15) and
+# seed 3 routed clean with the crosstalk target met (engine_route_17)
+export PLACE_SEED          = 3
 export PLACE_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN  = 0
 export PHYSICAL_CELLS      = TAPCELL* FILLER* DECAP*

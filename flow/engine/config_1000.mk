@@ -14,7 +14,3 @@ export M7_STRAP_PITCH = 5.4
 # but a margin of 60 ps for it drove the rounds to -350 ps once the pins kept the released plan
 # (run engine_1000_route_6), so the rounds hold the outputs to the budget alone
 export OUTPUT_HOLD_MARGIN = 0
-
-# pins: every signal pin where the released 850 MHz engine has it, so that the grade drops into the
-# same chip floorplan; placement by regions alone ordered the bits from the netlist and moved 387
-export ENGINE_PIN_PLAN = flow/engine/pin_plan.txt

@@ -54,7 +54,7 @@ $(RESULTS_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@grep -h "^outline\|^region\|^ECO\|^scan\|^macros\|^supplies\|^worst\|^clock\|^global route\|^eco" $(LOG_DIR)/$(1).log || true
 endef
 
-FLOORPLAN_SETTINGS := WALKER_ORDER WALKER_CHANNEL EDGE_CHANNEL END_STRIP MACRO_GRID MACRO_HALO MIN_ROW_WIDTH \
+FLOORPLAN_SETTINGS := WALKER_SIDE_REGIONS WALKER_ORDER WALKER_CHANNEL EDGE_CHANNEL END_STRIP MACRO_GRID MACRO_HALO MIN_ROW_WIDTH \
     TAP_CELL TAP_DISTANCE FILL_REGISTER_REGION PP_REGISTER_REGION ECO_PIN_TRACKS ECO_TRACK_LAYER \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
     STRAP_PITCH M7_STRAP_WIDTH M7_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH ENGINE_PIN_PLAN
@@ -150,8 +150,8 @@ check: $(RESULTS_DIR)/3_place.odb
 early: $(RESULTS_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(RESULTS_DIR)/early --early $(RESULTS_DIR)/3_place.def
 
-# the released engine's pin plan, kept in the repository for grades that must keep it: run on the
-# 850 MHz grade's routed engine, and only after a change of the released pin plan
+# the released engine's pin plan, kept in the repository for both grades: written from the 850 MHz
+# engine of release 1.2, and only again after a change of the released pin plan
 PIN_PLAN_FILE := flow/engine/pin_plan.txt
 pin-plan: $(RESULTS_DIR)/6_final.odb flow/engine/pin_plan.tcl
 	PIN_PLAN_DEF=$(RESULTS_DIR)/6_final.def PIN_PLAN=$(PIN_PLAN_FILE) $(RUN_LAYOUT) flow/engine/pin_plan.tcl \
