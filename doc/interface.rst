@@ -256,6 +256,51 @@ Particle list
 Both list ports may be held off for any number of cycles. No record is dropped, and the
 walkers stall until the ports take records again.
 
+Latency
+-------
+
+Every stream passes registers between the ports and the walkers, one stage for each walker
+that it crosses, so that no wire of the top spans more than about one walker pitch. Each list
+port's ready reaches only an output buffer of two records beside the pins, so one record
+leaves per cycle under any pattern of ready. The figures count ``clk`` edges from the one that
+takes a beat or record at one end to the first at which it is at the other end, with the
+port's ready held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.3
+     - Release 1.2
+   * - fill beat, port to the walkers of column c (walkers c and c+4)
+     - c + 2
+     - 3
+   * - root pair, port to a walker's pins
+     - 4
+     - 3
+   * - first root pair of a run at a walker's pins, from the start of the run
+     - 4
+     - 2
+   * - configuration at the walker pins, from the start of the run
+     - 2
+     - 1
+   * - cell-cell record, pins of a walker in column c to the port
+     - 6 - c
+     - 3
+   * - particle record, pins of walker 0, 1, 4 or 5 to the port
+     - 7
+     - 4
+   * - particle record, pins of walker 2, 3, 6 or 7 to the port
+     - 6
+     - 4
+   * - walker event to its counter, and walker busy to the run end
+     - one more than release 1.2
+     -
+
+The configuration reaches every walker at least two cycles before the first root pair of a
+run. The phases and the run end are unchanged at the ports: a run ends only once every stage,
+relay, queue and output buffer is empty.
+
 AHB-Lite registers
 ------------------
 

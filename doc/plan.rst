@@ -14,8 +14,10 @@ document. This document gives the function, the structure and the physical plan.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4aa751f. Both levels have been routed and put through sign-off
-on it, and a later change needs a reason from a report, a review or a failing test.
+The walker's RTL is frozen at commit 4aa751f and the top's at commit 642d82e, which added
+the register stages of release 1.3 (Signal integrity of the top). Both levels have been
+routed and put through sign-off on them, and a later change needs a reason from a report, a
+review or a failing test.
 
 Levels, clocks and modes
 ------------------------
@@ -240,16 +242,17 @@ Top level
    * - core control
      - phases, pending and active configuration, run end, counters of 48 bits
    * - root-pair dispatcher
-     - input register, root buffer of two, round-robin offer to walkers whose ``root_ready`` is high
+     - input register, root buffer of two, round-robin offer to walkers whose ``root_ready`` was high and whose buffer beside the walker has room
    * - node-fill broadcast
-     - input register at the west pins, two distribution stages, one write to all eight walkers per beat
+     - input register at the west pins, then one stage per column along the center channel, each loading from the column to its west
    * - list merger
-     - lane stages per walker, lane FIFOs, 256-bit output register; particle merge tree of 2:1 stages of three entries to one 64-bit stream, ending in a 64-entry buffer
+     - a stage beside each walker, a relay for each walker that a lane crosses, lane FIFOs, an output buffer of two beats beside the pins; particle merge tree of 2:1 stages of three entries with relays on its long links, a 64-entry buffer and an output buffer of two records
    * - reset logic
-     - core reset synchronizer, registered reset tree to the walkers
+     - core reset synchronizer, registered reset tree with one stage per column
 
 The top level synthesized to 20,902 cells in release 1.0 (run engine_signoff_3), against
-an estimate of 15,000. Of these, 3,968 are the 64-entry particle buffer, which the
+an estimate of 15,000, and to 26,800 with the register stages of release 1.3, 3,042 of
+them registers. Of these, 3,968 are the 64-entry particle buffer, which the
 throughput target of 8 tests per cycle needed (Engine throughput, workload run).
 
 Particle merge depth
@@ -282,9 +285,10 @@ Resets
 
 The core reset is asserted asynchronously through a two-flop synchronizer with
 asynchronous-clear cells and released on the second ``clk`` edge. It then passes two
-register stages on its way to the walkers, whose ``rst`` input is registered once more at
-the walker pin. A walker register is therefore in reset from the fourth ``clk`` edge
-after ``rst_n`` falls until the fifth after it rises. The minimum assertion of 4 ``clk``
+register stages and a third one in each column on its way to the walkers, whose ``rst``
+input is registered once more at the walker pin. A walker register is therefore in reset
+from the fifth ``clk`` edge after ``rst_n`` falls until the sixth after it rises, and a
+core reset of 4 cycles resets the walkers before the top leaves reset. The minimum assertion of 4 ``clk``
 cycles and 3 ``hclk`` cycles covers the synchronizer, the reset tree and the fabric side's
 synchronizer of ``core_up``. ``hresetn`` needs 2 ``hclk`` cycles because every fabric
 register uses it directly.
@@ -548,3 +552,73 @@ are written again by the patched model. The released sources are not edited. The
 fails on the revision and the patched bench fails on the released levels. Three cases of
 an octree whose empty octants are leaves of count 0 are walked with P2P_THRESHOLD at 0, at
 its reset value and at 0xFFFF, as further batches of the ``leafpairs`` run.
+
+Signal integrity of the top (release 1.3)
+-----------------------------------------
+
+Sign-off times the top by plain tables. The layout tool also reads it with crosstalk terms,
+in which a net whose neighbours switch within its timing window gets a later late edge and
+an earlier early one, and a path adds the delta of every long stage. Every east-west net of
+the top runs in a channel on M2, M4 or M6, because only M7 crosses a walker, so a long path
+is a string of repeaters beside other strings. Release 1.3 closes the top against that
+reading, which is the layout tool's estimate and not a sign-off figure: with the terms, every
+engine revision of both grades must meet setup at SS in ``func`` and hold at SS and FF in
+``func`` and ``shift``, and every crossing's path must stay within its bound. Each walker must
+meet the same in its own reading. The targets check reads the five readings of every level
+(``make readings``, then ``make checks``).
+
+In ``func`` the sixteen ``scan_in`` feeds are held at 0 for the reading. ``scan_en`` is 0
+in that mode, so no ``scan_in`` value reaches a register, which the equivalence check with
+``scan_en`` at 0 proves. The feeds are judged in ``shift``. Sign-off still times them in
+``func`` by plain tables against their port budget, so the layout's repairs keep timing them
+there. Held at 0 in the repairs as well, the feeds lost their repair after placement and
+read -725 ps at SS in ``func`` by the layout tool's plain timing (run engine_route_16).
+
+Register stages
+~~~~~~~~~~~~~~~
+
+Every data path that ran more than about one walker pitch got a register stage where it
+crosses a walker, with its valid and back-pressure staged with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Stages
+   * - node fill
+     - the input register, then one stage per column along the center channel, each loading
+       from the column to its west
+   * - cell-cell lane of a walker in column c
+     - a stage of two records beside the walker, whose room is the walker's ``cc_ready``,
+       3 - c relays of two records, the lane queue at the east edge
+   * - particle records
+     - a stage of two records beside each walker, whose room is its ``pp_ready``; relays on
+       the links from the western pairs' stages to the eastern pairs' and from those to the
+       64-entry buffer
+   * - ``cc_ready``, ``pp_ready``
+     - an output buffer of two beats beside each list's pins, popped by the port's ready and
+       refilled through its registered room, so that neither ready is registered
+   * - root pairs
+     - a buffer of one pair beside each walker, popped by the walker's ``root_ready``; its
+       room returns to the dispatcher as a credit through a register, so a pair is taken once
+   * - configuration
+     - a copy per column, loaded in the run's second cycle; dispatch starts one cycle later
+   * - walker reset
+     - a third stage per column
+   * - walker events and ``busy``
+     - a register beside each walker; the empty flags come from registered occupancy, at the
+       same delay as ``busy``, so that a run never ends with a record in a lane
+
+The walker's RTL does not change, and the engine still runs 8.0000 tests per cycle. The
+latencies are in the Kasolite-DTT interface document (Latency).
+
+Layout
+~~~~~~
+
+The noise cures of the layout tool run at placement, where the placement's density target
+counts their buffers, and the repairs from the clock tree on take the crosstalk terms. After
+the global route's repair and after every repair round the density of each channel is
+printed, and the rounds stop once a channel passes the placement's density target of 0.35.
+Both grades keep the released pin plan pin for pin. The south channel keeps 131 M4 tracks
+along the eastern half of the south edge for the I/O ECO, whose 66 moved nets leave
+together and are routed at double spacing, and whose repair takes the terms as well.

@@ -99,3 +99,17 @@ engine_eco_leaf_release_1,2026-12-24,5184723,engine,eco signoff,61.0,0.0,4.5,0,0
 walker_1000_leaf_release_1,2026-12-24,5184723,walker,signoff,117.4,0.0,11.6,0,0,3934.3,--release beside the lock; SIGNOFF PASS; 20 of 20 figures within the record
 engine_1000_leaf_release_1,2026-12-24,5184723,engine,signoff,5.1,0.0,8.3,0,0,5684.0,--release beside the lock; SIGNOFF PASS; 22 of 22 figures within the record
 engine_1000_eco_leaf_release_1,2026-12-24,5184723,engine,eco signoff,5.1,0.0,8.3,0,0,5684.8,--release beside the lock; SIGNOFF PASS; 23 of 23 figures within the record
+engine_readings_1,2026-12-24,5be6fca,engine,readings,-437.6,,-19.4,3 tracks,,,released 850 MHz top read with the crosstalk terms (plain +99.5); 3169 setup paths fail; walker reads +34.2 / +3.8 in its own reading
+engine_1000_readings_1,2026-12-24,5be6fca,engine,readings,-604.3,,-63.8,7 tracks,,,released 1000 MHz top read with the crosstalk terms (plain +42.0); 5455 setup paths fail; walker reads +35.2 / +6.9
+engine_si_1,2026-12-24,5be6fca,engine,final,-61.7,,-11.1,1 track,0,,released RTL; terms in the repairs from the tree on; center channel 5715 buffers (0.234)
+engine_si_2,2026-12-24,5be6fca,engine,final,-516.7,,1.1,3 tracks,0,,released RTL; terms and noise cures from placement on
+engine_si_3,2026-12-24,5be6fca,engine,final,-32.1,,3.2,4 tracks,0,,released RTL; noise cures at placement and terms from the tree on; center channel 3009 buffers (0.178)
+engine_si_4,2026-12-24,5be6fca,engine,final,-56.2,,2.8,1 track,0,,released RTL; as si_1 with double spacing on long nets whose delta exceeds the plain slack (none chosen)
+engine_si_5,2026-12-24,72b18b9,engine,final,-82.3,,-0.6,3 tracks,0,,released RTL; as si_3 with 131 M4 tracks kept for the I/O ECO
+engine_eco_si_5,2026-12-24,72b18b9,engine,eco final,-89.0,,-2.0,,0,,I/O ECO again on engine_si_5 with double spacing and the terms; port paths -237.5 to -105.3 ps; 203 of 39157 cells changed
+engine_1000_si_1,2026-12-24,72b18b9,engine,eco,-799.3,,-62.1,1 track,368,,released RTL at 1000 MHz; noise cures at placement and terms from the tree on; repair rounds diverged and left 368 shorts; stopped
+engine_route_13,2026-12-24,642d82e,engine,route,,,,91 tracks,4709,,register stages; pins ordered from the new netlist (368 moved); detailed router left 4709 violations; stopped
+engine_route_14,2026-12-24,642d82e,engine,route,-374.2,,-26.2,5119 tracks,,,fenced regions for the stages beside the walkers; particle buffer spread over half the die; stopped at global route
+engine_route_15,2026-12-24,642d82e,engine,route,4.6,,0.2,6 tracks,232,,released pin plan; seed 2; detailed router stuck at 215 M7 shorts; stopped
+engine_1000_route_8,2026-12-24,642d82e,engine,final,-78.7,,2.7,1 track,0,,register stages at 1000 MHz; seed 2; 857 setup paths fail with the terms; hold met with the terms
+engine_route_16,2026-12-24,e7c53c5,engine,final,0.0,,4.3,4 tracks,0,,seed 3; scan_in held at 0 in the repairs' func mode; target met with the terms but scan_in feeds at -725.0 ps plain in func; not taken

@@ -1,0 +1,299 @@
+Signal integrity of the engine top (release 1.3)
+================================================
+
+Sign-off times the extracted layout by plain tables. The layout tool also reads it with
+crosstalk terms: the sign-off aim at its usual coupling factor of 2, with timing windows, so
+that a net whose neighbours switch in its window gets a later late edge and an earlier early
+one. Sign-off does not make that reading, so every figure below marked "with the terms" is
+the layout tool's estimate. The release closes the engine top against it at both grades.
+
+Readings
+--------
+
+``make engine-readings`` (and ``eco-readings``, ``walker-readings``) reads a routed level
+in five sessions, one mode, corner and check each: setup at SS in ``func``, and hold at SS
+and FF in ``func`` and ``shift``. Each session gives the worst slack of every path group with
+the terms, with the aim but without the terms, and by plain tables, and lists every path that
+fails with the terms, stage by stage (tools/crosstalk_reading.tcl). A stage runs from a cell
+input to the next one, and its delta is what the terms add to it. The crossings are the
+``path delay`` group, whose bound is one core period.
+
+In ``func`` the sixteen ``scan_in`` ports are held at 0 for the reading. ``scan_en`` is 0 in
+that mode, so no ``scan_in`` value reaches a register (the equivalence check runs with
+``scan_en`` at 0 and proves the netlist equal to the RTL there), and the feeds neither throw
+their neighbours nor form paths. They are judged in ``shift``.
+
+``scripts/crosstalk_classes.py`` sorts the failing paths into the classes of the plan by
+their start and end points. A path that crosses clocks is a crossing, one from the engine's
+``cc_ready`` or ``pp_ready`` port or from a ``scan_in`` port is of that class, one that ends
+on a walker's ``cc_ready`` or ``pp_ready`` is a ready net into the walkers, and the rest go by
+the module or walker pin at either end. A long stage drives a net of 40 um or more.
+
+Released engines
+----------------
+
+The readings of the signed databases of release 1.2 (``engine`` and ``engine_1000``, commit
+5184723), setup at SS in ``func``:
+
+.. list-table:: Setup at SS with the terms, by class (ps)
+   :header-rows: 1
+
+   * - Class
+     - 850 MHz paths
+     - worst with / without / plain
+     - 1000 MHz paths
+     - worst with / without / plain
+     - Long-stage deltas at 1000 MHz
+   * - fill broadcast
+     - 232
+     - -349.0 / 221.0 / 252.9
+     - 483
+     - -604.3 / 26.9 / 60.1
+     - 0 to 203 on 1,210 stages up to 123 um
+   * - particle merge stages and buffer
+     - 2,483
+     - -326.1 / 143.5 / 185.5
+     - 4,185
+     - -471.2 / 16.1 / 42.1
+     - -26 to 197 on 1,912 stages up to 169 um
+   * - cell-cell lanes
+     - 235
+     - -437.6 / 78.1 / 99.5
+     - 372
+     - -457.4 / 39.1 / 56.2
+     - -46 to 225 on 713 stages up to 188 um
+   * - root dispatcher and configuration
+     - 175
+     - -422.8 / 154.2 / 198.9
+     - 330
+     - -476.6 / 57.3 / 95.4
+     - -27 to 226 on 627 stages up to 122 um
+   * - walker reset
+     - 4
+     - -276.6 / 163.6 / 190.9
+     - 4
+     - -239.3 / 203.7 / 225.1
+     - 43 to 144 on 5 stages up to 74 um
+   * - ready nets into the walkers
+     - 3
+     - -193.2 / 140.1 / 157.7
+     - 8
+     - -216.4 / 111.3 / 124.8
+     - 9 to 126 on 19 stages up to 85 um
+   * - engine ``cc_ready`` and ``pp_ready``
+     - 23
+     - -143.2 / 104.3 / 120.7
+     - 4
+     - -201.7 / 26.2 / 42.0
+     - 37 to 80 on 3 stages up to 90 um
+   * - others (walker events, AHB)
+     - 14
+     - -96.5 / 120.7 / 170.3
+     - 69
+     - -372.1 / 59.2 / 96.5
+     - -10 to 149 on 148 stages up to 149 um
+   * - crossing bundles
+     - 0
+     - ``path delay`` +81.9
+     - 0
+     - ``path delay`` +95.4
+     -
+   * - ``scan_in`` feeds (quiet in ``func``)
+     - 0
+     -
+     - 0
+     -
+     -
+
+The worst paths are strings of repeaters in the channels. The 850 MHz cell-cell lane from
+``u_walker_5/cc_data[8]`` to its lane stage has seven stages, six of them repeaters whose
+deltas are 61 to 111 ps each, and the fill broadcast's copy for column 3 has eight stages
+with 100 ps on one 88 um net. A path adds the delta of every long stage, so the reading
+falls with the number of stages in a channel rather than with one bad net.
+
+Hold with the terms, worst slack (ps), plain tables in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``func`` SS
+     - ``func`` FF
+     - ``shift`` SS
+     - ``shift`` FF
+   * - engine
+     - -6.0 (22.0)
+     - -18.2 (7.7)
+     - -7.3 (22.0)
+     - -19.4 (7.7)
+   * - engine_1000
+     - -28.6 (24.3)
+     - -61.8 (8.4)
+     - -30.2 (24.3)
+     - -63.8 (8.4)
+
+At 850 MHz the hold misses are the engine's ``cc_ready`` into the lane queues (-15.6 ps at
+FF), AHB inputs into ``u_ahb_regs`` (-18.2 ps) and scan links. At 1000 MHz every class has
+some, 1,050 paths at FF in ``func``, and the ``scan_in`` feeds miss by up to 15.0 ps in
+``shift``.
+
+The walkers read in their own reading (``make walker-readings``) meet every target at both
+grades with the terms: setup +34.2 and +35.2 ps, hold at FF +3.8 and +6.9 ps in ``func``
+and +3.8 and +6.9 ps in ``shift``. Their stages already repair with the terms.
+
+Channel density and overflow
+----------------------------
+
+``make engine-channels`` sums the standard-cell area (taps, fill and decap left out) in each
+strip and channel round the walkers. The gaps between the columns hold no cells.
+
+.. list-table:: Released engines, routed (density is cell area over channel area)
+   :header-rows: 1
+
+   * - Channel
+     - 850 MHz cells / buffers / density
+     - 1000 MHz cells / buffers / density
+   * - west strip
+     - 3,977 / 1,294 / 0.106
+     - 4,438 / 1,309 / 0.119
+   * - east strip
+     - 5,250 / 394 / 0.189
+     - 5,715 / 605 / 0.207
+   * - north channel
+     - 4,552 / 951 / 0.078
+     - 7,277 / 2,371 / 0.116
+   * - center channel
+     - 5,434 / 845 / 0.155
+     - 6,584 / 1,525 / 0.172
+   * - south channel
+     - 12,143 / 1,287 / 0.218
+     - 11,191 / 1,982 / 0.200
+
+The global route of the released engines ends with 3 (850 MHz) and 7 (1000 MHz) gcell edges
+short of a track after repair, which the detailed router clears.
+
+Cures tried on the released top
+-------------------------------
+
+Each cure was tried on the released 850 MHz netlist (commit 5184723's RTL) by a full layout of
+the top, about five minutes at four threads, and read as above. The released layout, rebuilt
+with the same settings at two, four and eight threads, gave its DEF byte for byte.
+
+.. list-table:: 850 MHz top, released RTL (ps; channel figures are cells / buffers / density)
+   :header-rows: 1
+
+   * - Run
+     - Cure
+     - Setup SS with terms (plain)
+     - Hold FF ``func`` / ``shift``
+     - Center channel
+     - South channel
+     - SLVT
+   * - released
+     - none
+     - -437.6 (99.5)
+     - -15.6 / -19.4
+     - 5,434 / 845 / 0.155
+     - 12,143 / 1,287 / 0.218
+     - 6.2%
+   * - engine_si_1
+     - terms in the repairs from the tree on
+     - -61.7 (132.8)
+     - 4.2 / -11.1
+     - 10,234 / 5,715 / 0.234
+     - 13,854 / 3,293 / 0.235
+     - 18.4%
+   * - engine_si_2
+     - as si_1, terms and noise cures at placement too
+     - -516.7 (19.9)
+     - 1.1 / 1.5
+     - 7,135 / 3,367 / 0.182
+     - 16,434 / 6,288 / 0.265
+     - 16.7%
+   * - engine_si_3
+     - noise cures at placement, terms from the tree on
+     - -32.1 (115.4)
+     - 3.2 / 4.5
+     - 6,676 / 3,009 / 0.178
+     - 14,508 / 5,222 / 0.245
+     - 16.5%
+   * - engine_si_4
+     - as si_1, with double spacing on long nets whose delta exceeds the plain slack
+     - -56.2 (128.2)
+     - 2.8 / -13.4
+     - 10,427 / 5,908 / 0.237
+     - 14,146 / 3,585 / 0.237
+     - 18.1%
+   * - engine_si_5
+     - as si_3, with 131 M4 tracks kept for the I/O ECO
+     - -82.3 (65.1)
+     - 2.2 / -0.6
+     - 8,773 / 4,852 / 0.212
+     - 13,303 / 3,801 / 0.233
+     - 17.9%
+
+The terms in the repairs close most of the gap, because the repair then sees the delta of each
+long stage and sizes or splits it. With the terms at placement too, repair before the tree
+chased deltas on ideal clocks and wires that later moved, and the top ended worse than
+released. The cures at placement spread their buffers over the channels before the tree, so the
+center channel held 3,009 buffers against 5,715 when the repairs alone mended the same nets.
+Double spacing on the nets whose delta exceeds the plain slack chose no net at global route in
+engine_si_4, because the plain slack there was still larger than every delta, and the global
+route that followed the choice moved the paths for the worse. Every run ended global routing with
+1 to 4 gcell edges short of a track, against 3 released, and every channel stayed under the
+placement's density target of 0.35.
+
+What is left in engine_si_5 lies in five classes: ``cc_ready`` into the lane queues (-82.3 ps,
+23 stages), the root dispatcher's buffer count into ``root_ready`` and the offer gates (-58.5),
+the walker events into the counters (-47.2), the cell-cell output registers into their pins
+(-46.0) and the particle buffer's read into the output register (-44.2). Each is a path
+whose length the layout cannot shorten, so the top's RTL takes register stages on them.
+
+With the I/O ECO applied again to engine_si_5 by its script, its repair with the terms took the
+port paths from -237.5 ps after the pins moved to -105.3 ps in three rounds, changing 203 of
+39,157 cells, and the revision read -89.0 ps.
+
+Register stages of the top
+--------------------------
+
+The five classes left after the cures are paths that no placement can shorten, so the top's
+RTL took register stages (commits 642d82e and e7c53c5, the RTL freeze of the top for release
+1.3). Each stage has the crosstalk reading above as its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (worst with the terms, released 850 MHz)
+     - Stage
+   * - fill broadcast (-349.0)
+     - one stage per column along the center channel, each loading from the column to its west
+   * - cell-cell lanes (-437.6)
+     - a relay of two records for each walker that a lane crosses, after the lane stage
+   * - particle merge stages and buffer (-326.1)
+     - a stage of two records beside each walker, relays on the four links that cross a walker
+   * - engine ``cc_ready`` and ``pp_ready`` (-143.2)
+     - an output buffer of two beats beside each list's pins, popped by the port's ready
+   * - root dispatcher and configuration (-422.8)
+     - a buffer of one pair beside each walker with credits back to the dispatcher; a copy of
+       the configuration per column, with dispatch one cycle later
+   * - walker reset (-276.6)
+     - a third reset stage per column
+   * - ready nets into the walkers (-193.2)
+     - the walkers' ``cc_ready`` and ``pp_ready`` come from the room of the stage beside them
+   * - others, walker events (-96.5)
+     - a register beside each walker for the events and ``busy``, with the empty flags made
+       from registered occupancy at the same delay
+
+The top grew from 20,910 to 26,802 cells, 3,042 of them registers. The unit benches (a new
+one, ``tb_reset_load``, for a core reset in the middle of a load), the locked bench, mutants,
+coverage and the four-state reset check pass on the new RTL, at 8.0000 tests per cycle
+(runs below).
+
+A reviewer with no part in the change read it against the plan's reasons and reported six
+findings (doc/design_review.rst, V1 to V6). Three were fixed in e7c53c5: a beat in the fill
+chain was dropped in the eastern columns only when a core reset came in the middle of a load
+(shown in simulation, now a unit test that fails on 642d82e), the run-end assertions fired in
+a simulation that starts from zeros, and lint found one array written from four processes.
+The other three name register hops that still span more than a walker pitch (root offers to
+the eastern walkers, the configuration and reset copies, the run-control flags). They are
+single register-to-register wires, and the layouts below read them within the target.
