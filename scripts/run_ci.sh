@@ -50,6 +50,7 @@ signoff_step() {
 step model_tests python3 -m pytest -q model/test_model.py
 step pair_test_unit make --no-print-directory unit-pair-test
 step walker_unit python3 tests/unit/walker/run.py --contexts 16 --seeds 1 --threads 4
+step engine_unit tests/unit/engine/run.sh all
 # the function checks of both levels run side by side, half the cores each
 half=$((JOBS / 2))
 start=$SECONDS

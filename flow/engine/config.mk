@@ -59,6 +59,11 @@ export SCAN_NOT_LAST   = *sync.stage1*
 
 # placement; at 0.55 the last particle merge stage crowded the center channel past what the router could clear
 export PORT_BUFFER         = BUFx2_ASAP7_75t_R
+# the list outputs leave the read muxes of their output buffers, and sign-off wants a buffer between
+# logic and every port (engine_signoff_4 failed on 120 outputs); buffered at placement the top read
+# -53.8 ps with the crosstalk terms (engine_route_19) against +19.9 ps without them there
+# (engine_route_17), so the repair stage buffers the outputs on the routed database
+export PLACE_OUTPUT_BUFFERS = 0
 export PLACE_DENSITY       = 0.35
 # with seed 1 the detailed router stayed at 219 M7 shorts from iteration 4 on (run engine_route_10);
 # with the register stages of release 1.3, seed 2 stayed at 215 M7 shorts (engine_route_15) and

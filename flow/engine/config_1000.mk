@@ -14,3 +14,7 @@ export M7_STRAP_PITCH = 5.4
 # but a margin of 60 ps for it drove the rounds to -350 ps once the pins kept the released plan
 # (run engine_1000_route_6), so the rounds hold the outputs to the budget alone
 export OUTPUT_HOLD_MARGIN = 0
+
+# outputs buffered at placement: global routing then read -153.0 ps with the terms after repair, against
+# -175.8 ps with the outputs left to the repair stage (engine_1000_route_12, engine_1000_route_10)
+export PLACE_OUTPUT_BUFFERS = 1

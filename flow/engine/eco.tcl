@@ -49,22 +49,15 @@ source [file join [file dirname [info script]] channel_density.tcl]
 set density_cap [setting CHANNEL_DENSITY_CAP 1.0]
 puts "channels: routed [lindex [channel_summary $block $density_cap] 0]"
 
-# rounds of repair on extracted wires; each reroutes only the nets that it touched
-set round 0
-while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0 || [electrical_misses]) && $round < [setting ECO_ROUNDS 3]} {
-    incr round
-    set before {}
-    foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] { dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+    return $states
+}
 
-    remove_fillers
-    global_route -start_incremental
-    scan_enable 1
-    repair_design -slew_margin [setting SLEW_MARGIN 0]
-    scan_enable 0
-    repair_timing -setup -hold -setup_margin [setting ECO_SETUP_MARGIN 0] -hold_margin [setting ECO_HOLD_MARGIN 2]
-    detailed_placement
-
-    # every net on a new, moved or resized cell is routed again
+# every net on a new, moved or resized cell is routed again; the database goes out before
+# extraction, which drops the router's patches
+proc route_changes {block before label} {
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -79,19 +72,50 @@ while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0 || [electrical_misses
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    detailed_route -output_drc [setting REPORTS_DIR]/eco_drc_$round.rpt \
+    detailed_route -output_drc [setting REPORTS_DIR]/eco_drc_$label.rpt \
         -bottom_routing_layer [setting MIN_ROUTING_LAYER M2] -top_routing_layer [setting MAX_ROUTING_LAYER M7]
     filler_placement [setting FILL_CELLS]
     global_connect
     check_placement -verbose
     check_macros
     check_supplies
-
-    # the database goes out before extraction, which drops the router's patches
     stage_done 5_2_eco
+    return [dict size $touched]
+}
+
+# sign-off wants a buffer between logic and every port; where placement left the outputs bare,
+# they get one here on the routed database
+set written 0
+if {![setting PLACE_OUTPUT_BUFFERS 1]} {
+    set before [cell_states $block]
+    remove_fillers
+    global_route -start_incremental
+    buffer_ports -outputs -buffer_cell [setting PORT_BUFFER BUFx2_ASAP7_75t_R]
+    detailed_placement
+    set count [route_changes $block $before ports]
+    set written 1
+    lassign [extracted_slack $rules] setup hold
+    puts [format "eco: output buffers, %d nets rerouted, setup %.1f ps, hold %.1f ps, %d slew or load misses" $count \
+        $setup $hold [electrical_misses]]
+}
+
+# rounds of repair on extracted wires; each reroutes only the nets that it touched
+set round 0
+while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0 || [electrical_misses]) && $round < [setting ECO_ROUNDS 3]} {
+    incr round
+    set before [cell_states $block]
+    remove_fillers
+    global_route -start_incremental
+    scan_enable 1
+    repair_design -slew_margin [setting SLEW_MARGIN 0]
+    scan_enable 0
+    repair_timing -setup -hold -setup_margin [setting ECO_SETUP_MARGIN 0] -hold_margin [setting ECO_HOLD_MARGIN 2]
+    detailed_placement
+    set count [route_changes $block $before $round]
+    set written 1
     lassign [extracted_slack $rules] setup hold
     puts [format "eco: round %d rerouted %d nets, setup %.1f ps, hold %.1f ps, %d slew or load misses" $round \
-        [dict size $touched] $setup $hold [electrical_misses]]
+        $count $setup $hold [electrical_misses]]
     lassign [channel_summary $block $density_cap] densities over
     puts "channels: round $round $densities"
     if {[llength $over]} {
@@ -100,7 +124,7 @@ while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0 || [electrical_misses
     }
 }
 
-if {$round == 0} {
+if {!$written} {
     foreach suffix {odb def} {
         file copy -force $results/5_route.$suffix $results/5_2_eco.$suffix
         file mtime $results/5_2_eco.$suffix [clock seconds]

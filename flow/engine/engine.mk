@@ -64,7 +64,7 @@ $(eval $(call layout_stage,2_2_scan,flow/engine/scan_swap.tcl,$(RESULTS_DIR)/2_1
 $(eval $(call layout_stage,3_1_stitch,flow/engine/scan_stitch.tcl,$(RESULTS_DIR)/2_2_scan.odb,SCAN_CHAINS SCAN_ORDER_BAND SCAN_OUT_BUFFER \
     SCAN_NOT_LAST PLACE_DENSITY PLACE_SEED))
 $(eval $(call layout_stage,3_place,flow/engine/place.tcl,$(RESULTS_DIR)/3_1_stitch.odb flow/common/place_report.tcl \
-    $(LAYOUT_HOOK),PORT_BUFFER PLACE_DENSITY PLACE_SEED PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN PHYSICAL_CELLS))
+    $(LAYOUT_HOOK),PORT_BUFFER PLACE_OUTPUT_BUFFERS PLACE_DENSITY PLACE_SEED PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN PHYSICAL_CELLS))
 MODES := flow/engine/modes.tcl constraints/engine_shift.sdc
 export SHIFT_SDC := constraints/engine_shift.sdc
 $(eval $(call layout_stage,4_cts,flow/engine/cts.tcl,$(RESULTS_DIR)/3_place.odb $(MODES) $(LAYOUT_HOOK),CLOCK_TREE_BUFFERS CLOCK_TRUNK_BUFFER \
@@ -73,7 +73,8 @@ $(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.od
     MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS SLEW_MARGIN \
     CROSSTALK_SPACING CROSSTALK_PATHS CROSSTALK_MIN_SPAN CHANNEL_DENSITY_CAP))
 $(eval $(call layout_stage,5_2_eco,flow/engine/eco.tcl,$(RESULTS_DIR)/5_route.odb $(MODES) flow/engine/channel_density.tcl $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
-    ECO_HOLD_MARGIN ECO_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLEW_MARGIN OUTPUT_HOLD_MARGIN CHANNEL_DENSITY_CAP))
+    ECO_HOLD_MARGIN ECO_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLEW_MARGIN OUTPUT_HOLD_MARGIN CHANNEL_DENSITY_CAP \
+    PLACE_OUTPUT_BUFFERS PORT_BUFFER))
 $(eval $(call layout_stage,6_final,flow/engine/final.tcl,$(RESULTS_DIR)/5_2_eco.odb $(MODES) $(LAYOUT_HOOK),PHYSICAL_CELLS))
 
 floorplan: $(RESULTS_DIR)/2_1_floorplan.odb

@@ -2,8 +2,14 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
 read_stage 3_1_stitch
 
-# a buffer on each input, ahead of the settings that would leave ports with delay and driver bare
-buffer_ports -inputs -buffer_cell [setting PORT_BUFFER BUFx2_ASAP7_75t_R]
+# a buffer on each input, and on each output where PLACE_OUTPUT_BUFFERS asks for it, ahead of the
+# settings that would leave ports with delay and driver bare; otherwise the repair stage buffers the
+# outputs on the routed database
+if {[setting PLACE_OUTPUT_BUFFERS 1]} {
+    buffer_ports -inputs -outputs -buffer_cell [setting PORT_BUFFER BUFx2_ASAP7_75t_R]
+} else {
+    buffer_ports -inputs -buffer_cell [setting PORT_BUFFER BUFx2_ASAP7_75t_R]
+}
 if {[setting LAYOUT_HOOK] ne "" && [file exists [setting LAYOUT_HOOK]]} { source [setting LAYOUT_HOOK] }
 check_constrained
 
