@@ -15,6 +15,5 @@ export M7_STRAP_PITCH = 5.4
 # (run engine_1000_route_6), so the rounds hold the outputs to the budget alone
 export OUTPUT_HOLD_MARGIN = 0
 
-# outputs buffered at placement: global routing then read -153.0 ps with the terms after repair, against
-# -175.8 ps with the outputs left to the repair stage (engine_1000_route_12, engine_1000_route_10)
-export PLACE_OUTPUT_BUFFERS = 1
+# outputs buffered by the repair stage, as at 850 MHz: buffered at placement the top read -130.5 ps
+# with the crosstalk terms (engine_1000_route_13), against -79.4 ps (engine_1000_route_10)
