@@ -97,6 +97,7 @@ signoff-grade:
 	$(MAKE) --no-print-directory walker-leaf-signoff || status=1; \
 	$(MAKE) --no-print-directory engine-leaf-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-leaf-signoff || status=1; \
+	$(MAKE) --no-print-directory -k readings-grade || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -7,7 +7,9 @@ reading of the clock balance after the first engine layout added three (C1 to C3
 reading of the plan's 1000 MHz speed grade added five (S1 to S5), and a reading of the built
 1000 MHz grade by a reviewer with no part in it added eight (G1 to G8). A reading of the
 plan's functional ECO (empty leaf pairs) added five (E1 to E5), and a review of its patch by
-a reviewer with no part in it added five more (R1 to R5). Each
+a reviewer with no part in it added five more (R1 to R5). A reading of the plan's closure of
+the top against the crosstalk terms added five (X1 to X5), and a review of the top's register
+stages by a reviewer with no part in them added six (V1 to V6). Each
 row gives the failing case, its severity, the fix that the specification now carries, and
 the testbench run or layout run that covers it. Runs are named as in the testbench's
 run table (tb/README.rst) and the run records in runs/.
@@ -337,3 +339,91 @@ run table (tb/README.rst) and the run records in runs/.
      - The comment now says that a leaf pair with an empty leaf is retired without a record
      - model tests
 
+   * - X1
+     - Staging every long top path breaks the control contracts between the top and the
+       walkers: a late configuration copy, a root offer held through a low ``root_ready``
+       taken twice, a walker reset that arrives after the top leaves reset, a run that ends
+       with a record in a lane
+     - high
+     - Only data paths are staged with their valid and back-pressure; the configuration has a
+       copy per column and dispatch waits for it; a root pair crosses only through a buffer of
+       one beside the walker with credits back to the dispatcher; the walker reset takes one
+       more stage and still reaches the walkers before the top leaves a four-cycle core
+       reset; ``busy`` and the empty flags are snapshots of one cycle
+     - locked bench at commit e7c53c5 (16 of 16 runs, 8.0000 tests per cycle, mutants and
+       coverage); ``tb_engine`` (one take per root pair, configuration at the walker pins
+       before the first pair), ``tb_reset_load``; assertions on root pairs and on the run end
+   * - X2
+     - The engine's ``cc_ready`` and ``pp_ready`` fell under the staging rule, which sends a
+       record twice or halves the rate
+     - high
+     - Neither is registered; each list has an output buffer of two beats beside its pins,
+       popped by the port's ready and refilled through its registered room
+     - ``tb_merge`` with toggling and random readies on both lists (no cycle with the ready
+       high and no beat); locked bench; the readings of the 850 MHz top
+       (runs/signal_integrity.rst), where no path from either port fails
+   * - X3
+     - Noise cures in the repair rounds crowd the center channel again
+     - high
+     - The cures run at placement only and the rounds take the terms alone; the density of
+       every channel is printed after global routing and after each round, and the rounds
+       stop once a channel passes the placement's density target of 0.35
+     - the channel table of runs/signal_integrity.rst; engine_route_17 ends with every
+       channel at 0.301 or less and one gcell edge short of a track; at 1000 MHz the rounds
+       of engine_1000_route_10 stopped at the cap
+   * - X4
+     - The re-applied I/O ECO cannot space its 66 moved nets, and the plan named the wrong
+       layers
+     - medium
+     - The base keeps 131 M4 tracks along the eastern half of the south edge; the ECO routes
+       the 66 nets at double spacing and its repair takes the terms
+     - ``engine-eco`` readings and sign-off (runs/signal_integrity.rst)
+   * - X5
+     - The scan feeds can take neither cure at 1000 MHz, and the crossings fit no class
+     - high
+     - The readings hold the sixteen ``scan_in`` feeds at 0 in ``func`` (no ``scan_in`` value
+       reaches a register while ``scan_en`` is 0, which the equivalence check proves) and
+       judge them in ``shift``; the crossings are a class of their own
+     - the readings of every level; no crossing path failed in any reading (the released
+       1000 MHz top read +95.4 ps against its bound with the terms, where the plan's reading
+       gave -278.8 ps), so the crossing bundles were not moved into the west strip. Held at 0
+       in the repairs as well, the feeds lost their repair and read -725 ps by plain timing
+       (engine_route_16), so the repairs time them
+   * - V1
+     - A core reset in the middle of a load cleared the fill chain, so a beat already on its
+       way reached the western walkers only and the walkers' trees differed afterwards
+     - low
+     - A beat in the chain runs on to the last column during a core reset
+     - ``tb_reset_load`` (fails on 642d82e, passes on e7c53c5)
+   * - V2
+     - The run-end assertions fired at the first edge of a simulation that starts from zeros,
+       before any core reset
+     - low
+     - The assertions wait until a core reset has been seen
+     - the reviewer's locked-bench build with assertions on, 12 of 12 runs after the fix
+   * - V3
+     - The root offers, the readies and the credits still cross up to 3.8 walker pitches in
+       one register-to-register hop
+     - medium
+     - None in the RTL; the hops are single wires between registers
+     - readings of both grades: the root class reads no failing path at 850 MHz and -51.7 ps
+       at worst at 1000 MHz (runs/signal_integrity.rst)
+   * - V4
+     - The configuration and walker-reset copies fan out from one register over 1.5 pitches
+       or more
+     - medium
+     - None in the RTL, for the same reason; a chained reset copy would leave no spare edge in
+       the four-cycle reset
+     - readings of both grades
+   * - V5
+     - ``load_pending``, ``busy`` and the empty flags still run 1.6 to 1.9 pitches into the
+       phase logic in one hop
+     - medium
+     - None in the RTL; the readings decide
+     - readings of both grades
+   * - V6
+     - One packed array was written from four processes, and two ports of the core control
+       went unused (lint)
+     - low
+     - Each column's copy is a register of its own and the unused ports are gone
+     - lint with every warning on, clean at e7c53c5

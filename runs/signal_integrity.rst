@@ -297,3 +297,139 @@ a simulation that starts from zeros, and lint found one array written from four 
 The other three name register hops that still span more than a walker pitch (root offers to
 the eastern walkers, the configuration and reset copies, the run-control flags). They are
 single register-to-register wires, and the layouts below read them within the target.
+
+Layouts at 850 MHz
+------------------
+
+The first layouts of the staged RTL failed on routing, not on timing. With the pins ordered
+from the new netlist (368 of them moved from the released plan) global routing ended 91
+tracks short and the detailed router left 4,709 violations (engine_route_13). Fenced regions
+that held each stage over its walker took a third of the south channel from the other cells,
+the legalizer spread the 64-entry particle buffer over half the die, and global routing ended
+5,119 tracks short (engine_route_14). With the released pin plan, which both grades now
+keep, global routing read +4.6 ps with the terms, but the detailed router stayed at 215 M7
+shorts from its tenth iteration on, as seed 1 had in release 1.0 (engine_route_15). Seed 3
+routed clean (engine_route_16 and 17).
+
+engine_route_16 held the ``scan_in`` feeds at 0 in the repairs as well as in the readings. It
+met the target with the terms, but the feeds, which no stage after placement repaired, read
+-725.0 ps in ``func`` by the layout tool's plain timing, which sign-off would fail. The
+repairs time the feeds again since engine_route_17, which met the target (+19.9 ps at SS with
+the terms). Its whole sign-off with ``--record`` (engine_signoff_4) failed ``port_buffers``:
+120 list outputs are driven by the read muxes of the new output buffers, and sign-off wants a
+buffer between logic and every port. With the outputs buffered at placement the top read
+-53.8 ps with the terms (engine_route_19), so the repair stage now buffers them on the routed
+database, which rerouted 742 nets, before its rounds (engine_route_20, commit 9dce59d).
+
+.. list-table:: engine_route_20 and its revisions (ps): with the terms, without them (the
+   aim), plain tables
+   :header-rows: 1
+
+   * - Reading
+     - ``engine``, ``engine-leaf``
+     - ``engine-eco``, ``engine-eco-leaf``
+   * - setup SS ``func``, ``clk``
+     - +4.8 / +111.7 / +131.8
+     - +4.8 / +101.3 / +115.7
+   * - crossings (``path delay``)
+     - +208.4 / +573.5 / +595.6
+     - +208.4 / +575.6 / +597.1
+   * - hold SS ``func``
+     - +15.8 / +23.9 / +23.9
+     - +15.8 / +23.9 / +23.9
+   * - hold FF ``func``
+     - +2.4 / +9.0 / +9.0
+     - +2.3 / +9.0 / +9.0
+   * - hold SS ``shift``
+     - +16.3 / +23.9 / +23.9
+     - +16.3 / +23.9 / +23.9
+   * - hold FF ``shift``
+     - +2.9 / +9.0 / +9.0
+     - +2.7 / +9.0 / +9.0
+
+No path fails with the terms, so every class of the released reading is cured at this grade.
+The ``-leaf`` revisions hold the same top (DEFs e971bf201efb and ed418874be2e) with the
+revised walker's views and read the same. The margin with the terms is small (+4.8 ps), and
+the figure is the layout tool's estimate.
+
+.. list-table:: Channels of engine_route_20 against the released engine (cells / buffers / density)
+   :header-rows: 1
+
+   * - Channel
+     - Released
+     - engine_route_20
+   * - west strip
+     - 3,977 / 1,294 / 0.106
+     - 4,228 / 1,869 / 0.106
+   * - east strip
+     - 5,250 / 394 / 0.189
+     - 8,276 / 3,624 / 0.264
+   * - north channel
+     - 4,552 / 951 / 0.078
+     - 10,536 / 4,386 / 0.172
+   * - center channel
+     - 5,434 / 845 / 0.155
+     - 7,854 / 3,411 / 0.222
+   * - south channel
+     - 12,143 / 1,287 / 0.218
+     - 16,653 / 3,949 / 0.301
+
+Every channel stays under the cap of 0.35, and global routing ends with one gcell edge short
+of a track (three released). The top holds 47,547 cells (31,356 released), 17.5% of them
+SLVT. The new registers and the cures' buffers sit in the outer channels and the east strip,
+where the lanes and the merge run.
+
+The I/O ECO ran again on this base by its script (engine_eco_route_6). The pins moved onto
+the 131 kept M4 tracks, the 66 nets were routed at double spacing, and three repair rounds
+with the terms took the port paths from -201.3 ps after the move to +1.2 ps (the ECO
+revision's own constraints, with the terms). It changed 409 of 47,547 cells (66 added, 340
+resized, 3 moved, none removed), under the limit of 1,426.
+
+The revised 1000 MHz walker's views
+-----------------------------------
+
+Release 1.2 left the view comparison of the revised 1000 MHz walker open on ``scan_out[2]``
+(1.63 ps at SS). The arc runs from ``u_pp_queue.g_entry[3].record[2]`` through the buffer
+``_35854_`` and ``rebuffer1966`` to the port. ``make -f flow/walker/walker.mk arc-detail
+GRADE=1000`` (and the same on ``eco/walker_leaf.mk``) reads the slews, arrivals and
+parasitics of those cells as the views session reads them (from the database) and from the
+DEF, and with the database's timing settings, without its crosstalk terms and without its
+aim (tools/arc_detail.tcl):
+
+.. list-table:: ``_35854_/Y`` at SS, late rise and fall arrival (ps)
+   :header-rows: 1
+
+   * - Reading
+     - released walker
+     - revised walker
+     - move of the fall
+   * - database, as the views session
+     - 379.9 / 362.9
+     - 380.0 / 364.6
+     - 1.76
+   * - database, crosstalk terms off
+     - 323.1 / 319.5
+     - 323.2 / 319.6
+     - 0.08
+   * - database, aim off
+     - 317.3 / 313.9
+     - 317.4 / 314.0
+     - 0.08
+   * - DEF
+     - 317.3 / 313.9
+     - 317.4 / 314.0
+     - 0.08
+
+The input slew (53.0 and 53.1 ps), the load of net ``net1966`` (8.48 fF, 8.12 fF of it
+wire) and its parasitics are the same in every reading and in both walkers. The difference is
+the database's timing settings: a database keeps the sign-off aim of the stage that wrote it,
+with its crosstalk terms on in the walker's stages, and a DEF has none. The views are
+therefore written with the walker's own crosstalk terms, and the 1.66 ps move is a change of
+one crosstalk delta, because the ECO's new nets changed the timing windows beside the buffer.
+Without the terms the arc moves 0.08 ps. Every arc of the walker's views so holds its own
+crosstalk estimate (the arc to ``rebuffer1966/Y`` reads 516.4 ps against 405.1 ps by plain
+tables), which the top's readings with the terms need and which makes sign-off's plain reading
+of the top only more cautious. The views script does what it states, one corner a session
+from the signed database, so no view was written again and every engine revision keeps the
+views it was timed with. The miss stays open: the bound of 0.5 ps was set for plain tables,
+and the views compared hold crosstalk deltas that move with their neighbours' windows.

@@ -11,6 +11,9 @@ partition (four 256x128 node macros and a 256x32 pair-stack macro each) and the 
 top level, in two revisions: the base and the I/O ECO. Release 1.2 adds, in both grades, a
 revised walker that retires empty leaf pairs without a particle record, made as an ECO on
 the signed walker, and the two engine revisions with that walker in place (`-leaf` levels).
+Release 1.3 closes the engine top against the layout tool's crosstalk estimate: the top's
+RTL takes register stages on every long path, and every engine revision of both grades is
+laid out and signed off again on it, while the walkers stay as signed.
 
 ![Routed engine](doc/images/engine_routed.png)
 
