@@ -58,6 +58,12 @@ ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNE
 
 .PHONY: route final gds timing views equiv frozen signoff crosstalk FORCE
 
+# the ECO's repair takes the crosstalk terms as the base's repair rounds do, at 850 MHz; at 1000 MHz
+# it repairs without them, because with them it changed 2,022 of 57,114 cells, over its limit of 3%
+# (run engine_1000_eco_route_5); the grade's results folder keeps the two apart
+ECO_CROSSTALK_TERMS ?= $(if $(GRADE_SUFFIX),0,1)
+ECO_STAGE := $(if $(filter 0,$(ECO_CROSSTALK_TERMS)),io_eco,5_2_eco)
+
 # the ECO runs again whenever the bytes of the base database change
 ECO_INPUTS := $(BASE_DIR)/6_final.odb eco/layout.tcl eco/port_groups.tcl $(MODES) $(COMMON_TCL) $(LAYOUT_HOOK) \
     flow/engine/config.mk $(GRADE_CONFIG)
@@ -68,7 +74,7 @@ route: $(RESULTS_DIR)/5_2_eco.odb
 	@cat $(REPORTS_DIR)/eco_figures.txt $(REPORTS_DIR)/eco_ports.txt
 $(RESULTS_DIR)/5_2_eco.odb: $(STAMPS)/5_2_eco.sha
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	LAYOUT_STAGE=5_2_eco $(RUN_LAYOUT) eco/layout.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
+	LAYOUT_STAGE=$(ECO_STAGE) $(RUN_LAYOUT) eco/layout.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
 	@grep -h "^eco\|^macros\|^supplies" $(LOG_DIR)/5_2_eco.log || true
 
 # the base flow's last stage, on the ECO's database

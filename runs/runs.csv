@@ -113,15 +113,17 @@ engine_route_14,2026-12-24,642d82e,engine,route,-374.2,,-26.2,5119 tracks,,,fenc
 engine_route_15,2026-12-24,642d82e,engine,route,4.6,,0.2,6 tracks,232,,released pin plan; seed 2; detailed router stuck at 215 M7 shorts; stopped
 engine_1000_route_8,2026-12-24,642d82e,engine,final,-78.7,,2.7,1 track,0,,register stages at 1000 MHz; seed 2; 857 setup paths fail with the terms; hold met with the terms
 engine_route_16,2026-12-24,e7c53c5,engine,final,0.0,,4.3,4 tracks,0,,seed 3; scan_in held at 0 in the repairs' func mode; target met with the terms but scan_in feeds at -725.0 ps plain in func; not taken
-engine_route_17,2026-12-24,986a406,engine,final,19.9,,2.4,1 track,0,7816.7,seed 3; crosstalk target met: setup +19.9 with the terms (+161.4 plain), hold +2.4 FF func / +2.9 FF shift; DEF 4b1862545bb0 built again from the commit
+engine_route_17,2026-12-24,986a406,engine,final,19.9,,2.4,1 track,0,7816.7,seed 3; crosstalk target met: setup +19.9 with the terms (+161.4 plain), hold +2.4 FF func / +2.9 FF shift; DEF af7ed21747cb built again from the commit
 engine_route_18,2026-12-24,e7c53c5,engine,route,-160.2,,1.3,,15,,seed 1; global route -230.3 before repair; stopped for engine_route_17
-engine_eco_route_5,2026-12-24,986a406,engine,eco final,10.2,,2.4,,0,,I/O ECO again on engine_route_17 with double spacing and the terms; port paths +0.6 ps with the terms; 140 of 47194 cells changed; crosstalk target met; DEF ed61f123f00a
+engine_eco_route_5,2026-12-24,986a406,engine,eco final,10.2,,2.4,,0,,I/O ECO again on engine_route_17 with double spacing and the terms; port paths +0.6 ps with the terms; 140 of 47194 cells changed; crosstalk target met; DEF (not kept)
 engine_1000_route_9,2026-12-24,e7c53c5,engine,route,-212.9,,0.5,,706,,seed 2; detailed router at about 700 violations after 8 iterations; stopped
 engine_1000_route_10,2026-12-24,e7c53c5,engine,final,-79.4,,-8.5,,0,,seed 3; south channel at 0.359 after the first round, so the rounds stopped; 313 setup paths fail with the terms (plain +42.3)
 engine_1000_route_11,2026-12-24,e7c53c5,engine,route,-319.9,,0.6,,,,seed 3 with fenced regions for the stages at each walker's outer edge; global route after repair -319.9 against -175.8 without; stopped
 engine_signoff_4,2026-12-24,986a406,engine,signoff,,,,,,,whole run with --record on engine_route_17; electrical failed port_buffers (120 list outputs driven by the output buffers' read muxes); stopped
 engine_route_19,2026-12-24,9dce59d~1,engine,final,-53.8,,-4.9,,0,,outputs buffered at placement; 63 setup paths fail with the terms (plain +125.7); shift hold -4.9 at FF; not taken
 engine_1000_route_12,2026-12-24,9dce59d~1,engine,route,-153.0,,0.1,,,,outputs buffered at placement; global route after repair -153.0 with the terms; stopped for the change of the repair stage
-engine_route_20,2026-12-24,9dce59d,engine,final,4.8,,2.4,1 track,0,7842.6,outputs buffered by the repair stage on the routed database (742 nets rerouted); crosstalk target met: setup +4.8 with the terms (+131.8 plain); DEF e971bf201efb
-engine_eco_route_6,2026-12-24,9dce59d,engine,eco final,4.8,,2.3,,0,,I/O ECO again on engine_route_20; port paths -201.3 to +1.2 ps with the terms; 409 of 47547 cells changed; crosstalk target met; DEF ed418874be2e
+engine_route_20,2026-12-24,9dce59d,engine,final,4.8,,2.4,1 track,0,7842.6,outputs buffered by the repair stage on the routed database (742 nets rerouted); crosstalk target met: setup +4.8 with the terms (+131.8 plain); DEF 21919dd1db75
+engine_eco_route_6,2026-12-24,9dce59d,engine,eco final,4.8,,2.3,,0,,I/O ECO again on engine_route_20; port paths -201.3 to +1.2 ps with the terms; 409 of 47547 cells changed; crosstalk target met; DEF a6c86d34e329
 engine_1000_route_13,2026-12-24,9dce59d,engine,final,-130.5,,-21.3,,0,,outputs buffered at placement; 478 setup paths fail with the terms (plain +47.5); hold -20.5 FF func and -21.3 FF shift with the terms; not taken
+engine_1000_route_14,2026-12-24,9dce59d,engine,final,-76.0,,2.3,23 tracks,0,8654.1,outputs buffered by the repair stage; south channel at 0.359 after the first round, so the rounds stopped; 333 setup paths fail with the terms (plain +47.2); every hold met with the terms; DEF c3411bd1f034
+engine_1000_eco_route_5,2026-12-24,9dce59d,engine,eco,,,,,,,I/O ECO on engine_1000_route_14 with the terms; port paths -99.7 ps; 2022 of 57114 cells changed, over the 3% limit; the script stopped

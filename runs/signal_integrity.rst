@@ -348,8 +348,9 @@ database, which rerouted 742 nets, before its rounds (engine_route_20, commit 9d
      - +2.7 / +9.0 / +9.0
 
 No path fails with the terms, so every class of the released reading is cured at this grade.
-The ``-leaf`` revisions hold the same top (DEFs e971bf201efb and ed418874be2e) with the
-revised walker's views and read the same. The margin with the terms is small (+4.8 ps), and
+The ``-leaf`` revisions hold the same top (DEFs 21919dd1db75 and a6c86d34e329) with the
+revised walker's views and read the same. DEF hashes here and below are the first 12 digits
+of SHA-256. The margin with the terms is small (+4.8 ps), and
 the figure is the layout tool's estimate.
 
 .. list-table:: Channels of engine_route_20 against the released engine (cells / buffers / density)
@@ -433,3 +434,36 @@ of the top only more cautious. The views script does what it states, one corner 
 from the signed database, so no view was written again and every engine revision keeps the
 views it was timed with. The miss stays open: the bound of 0.5 ps was set for plain tables,
 and the views compared hold crosstalk deltas that move with their neighbours' windows.
+
+The walkers are not built again in this release. Their routed DEFs, GDS, abstracts and timing
+views in the working tree equal, byte for byte, those that a clean clone of ebdcf53 built in
+release 1.2 (SHA-256, first 12 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - DEF
+     - GDS
+     - slow / typical / fast view
+     - abstract
+   * - ``walker``
+     - 32f1d2a0ca2e
+     - d58e2cdff59f
+     - 552c362d35da / f2d97c03bdcd / c500485308f0
+     - 6f837d1780e9
+   * - ``walker_1000``
+     - a35c5c4cead5
+     - 95ccf4e1b78e
+     - 0fab445b3e03 / 624009a64563 / caf286842629
+     - 7c3550075d2b
+   * - ``walker-leaf``
+     - d2874ccddff9
+     - 04e6fa710429
+     - 4d38bf27a3f2 / 1649ba83e231 / 9f31ce9c3ffc
+     - 6f837d1780e9
+   * - ``walker_1000-leaf``
+     - 541740fd9992
+     - 84a619a7b061
+     - 7fafb3091a99 / db59ad9f3679 / fbfaae5d9e70
+     - 7c3550075d2b

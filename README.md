@@ -74,6 +74,42 @@ plain tables. 20 nets of the 1000 MHz engine have an estimated delta larger than
 path's slack, after 94 long nets were given double spacing (1000 MHz speed grade,
 Crosstalk).
 
+## Release 1.3: signal integrity of the top
+
+Sign-off times the layout by plain tables. The layout tool's own reading with its crosstalk
+terms (the sign-off aim at its usual coupling, with timing windows), which sign-off does not
+make, put the worst `clk` path of the released 850 MHz top at -437.6 ps and of the 1000 MHz
+top at -604.3 ps. Release 1.3 closes the top against that estimate. Its target is the
+project's own: with the terms, every engine revision reads setup at least 0 at SS in `func`,
+hold at least 0 at SS and FF in `func` and `shift`, and every crossing's path within its
+bound, and each walker reads the same in its own reading. `make readings` writes the
+readings and `make checks` judges them (`scripts/crosstalk_target.py`). In `func` the sixteen
+`scan_in` feeds are held at 0 for the reading, because no `scan_in` value reaches a register
+while `scan_en` is 0 (the equivalence check proves it); they are judged in `shift`.
+
+The failing paths were sorted into the plan's classes and each cure was tried on the
+released top first (`runs/signal_integrity.rst`). The repairs with the terms and the noise
+cures at placement took the released 850 MHz top to -32.1 ps, and the rest needed register
+stages in the top's RTL: a fill chain with a stage per column, relays on every lane and merge
+link that crosses a walker, stages beside the walkers, output buffers beside the list pins
+popped by the port readies, root-pair buffers beside the walkers with credits, and column
+copies of the configuration and reset (`doc/plan.rst`, Signal integrity of the top; the new
+latencies in `doc/interface.rst`, Latency). The walker's RTL is unchanged, and the engine
+still runs 8.0000 tests per cycle. A reviewer with no part in the change found six faults
+(`doc/design_review.rst`, V1 to V6), three of which were fixed in the RTL.
+
+| Level | Reading with the terms: setup SS / hold FF func / hold FF shift (ps) | Plain (ps) | Layout run |
+|---|---|---|---|
+| `walker`, `walker-leaf` | +34.2 / +3.8 / +3.8 | +119.2 / +9.6 | as signed |
+| `walker_1000`, `walker_1000-leaf` | +35.2 / +6.9 / +6.9 | +113.0 / +11.8 | as signed |
+| `engine`, `engine-leaf` | +4.8 / +2.4 / +2.9, crossings +208.4 | +131.8 / +9.0 | engine_route_20 |
+| `engine-eco`, `engine-eco-leaf` | +4.8 / +2.3 / +2.7, crossings +208.4 | +115.7 / +9.0 | engine_eco_route_6 |
+| released `engine` (1.2) | -437.6 / -15.6 / -19.4 | +99.5 / +7.7 | engine_route_12 |
+| released `engine_1000` (1.2) | -604.3 / -61.8 / -63.8 | +42.0 / +8.4 | engine_1000_route_7 |
+
+The figures with the terms are the layout tool's estimate, not sign-off's. The walkers' DEFs,
+views and GDS are those of release 1.2 (hashes in `runs/signal_integrity.rst`).
+
 ## Release 1.2: empty leaf pairs
 
 In the `-leaf` levels a leaf pair that the criterion does not accept, and in which either
@@ -146,24 +182,20 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 
 ## Open items
 
-- Crosstalk is not judged by sign-off, and the layout tool's estimate is far below the
-  slack of both grades (above). In the signed 1000 MHz engine 20 nets, none of the 94 spaced
-  ones, keep an estimated delta larger than their path's slack; shielding was not
-  available and spacing more nets was not tried.
+- The release runs of release 1.3 (`make signoff-grade GRADE=850` and `GRADE=1000` with
+  `SIGNOFF_FLAGS=--release`, each from a clean checkout) were not run in this session. The
+  engine levels were signed off one at a time with `--record` in the working tree
+  (Status), on databases built by `make` from the committed files.
+- The crosstalk target is met at 850 MHz with a small margin (+4.8 ps at SS with the terms
+  on every engine revision) and is not met at 1000 MHz (below). Both are the layout tool's
+  estimate.
 - The revised 1000 MHz walker's views miss the 0.5 ps bound on three slow-corner output
-  arcs: `scan_out[2]` by 1.63 ps, `cc_data[2]` by 0.56 and `cc_data[20]` by 0.51 ps. Three
-  layouts of the ECO were tried (Functional ECO, Views before the top); the wire of the
-  `scan_out[2]` path changed by 0.3% of its capacitance, yet the layout tool's timer, in the
-  session that writes the views, moved one buffer by 1.66 ps, while on the DEF of the same
-  layouts it moved the path by 0.08 ps. The engine revisions of that grade sign off and pass
-  the flat check with these views.
-- `make signoff` now rebuilds and signs off twelve levels (six a grade). No whole run of it,
-  or of `make signoff-grade` for one grade, was made in this release: the six new levels were
-  signed off one at a time in the working tree, with no uncommitted change, on databases that
-  a clean clone rebuilt byte for byte (routed DEFs of every level), and the released 850 MHz
-  levels were not signed off again. From this release's runs a grade takes about 15 minutes
-  of building and about 2 hours of sign-off at 14 sign-off threads, so each grade fits a
-  session as `make signoff-grade GRADE=850` and `make signoff-grade GRADE=1000`.
+  arcs: `scan_out[2]` by 1.63 ps, `cc_data[2]` by 0.56 and `cc_data[20]` by 0.51 ps. The
+  views are written from the signed database, which keeps the walker's sign-off aim with its
+  crosstalk terms, so every view arc holds the walker's own crosstalk estimate; the 1.66 ps
+  move of `_35854_` is a change of one crosstalk delta, with the same slew, load and
+  parasitics, and without the terms the arc moves 0.08 ps (`runs/signal_integrity.rst`, The
+  revised 1000 MHz walker's views). No view was written again.
 - The whole `make signoff` of release 1.1 on a clean checkout of 6f544b6 (150 minutes, every
   level SIGNOFF PASS) was reported from outside the project's runs (`runs/release.rst`).
 - The flat check of the released 850 MHz engine and its ECO revision read parasitics from
@@ -183,7 +215,13 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   walker survivors are explained in the engine mutant record.
 - The particle buffer (64 entries of 61 bits) stays where placement puts it, mostly in
   the south channel and the center channel; holding it in the south-east packed it past
-  what the router could reach and was dropped.
+  what the router could reach and was dropped. Its read into the particle output buffer is
+  among the longest paths with the crosstalk terms at 1000 MHz.
+- The review of the top's register stages names three register-to-register hops that still
+  span more than a walker pitch (V3 to V5: root offers to the eastern walkers, the
+  configuration and reset copies, the run-control flags). The 850 MHz readings pass on them.
+- The walkers' views carry their own crosstalk estimate (above), so sign-off's plain reading
+  of the top is more cautious on every walker arc than plain tables would be.
 - The SRAM macros have typical-only views, so their timing carries a doubled derate and
   their power is stated, not simulated.
 - No metal fill and no antenna rules are judged: the kit has neither for sign-off.
