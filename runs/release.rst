@@ -198,3 +198,14 @@ views with the released ones passed at 850 MHz and missed at 1000 MHz (runs/func
 CI's new steps (the patched sources and the revised walker's lock, design and bench checks)
 passed in a clean clone with an empty HOME; the whole CI was not run again before landing.
 No whole ``make signoff`` was run for this release.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the top's RTL and lays out and signs off the eight engine levels of both
+grades again; the walkers stay as signed (runs/signal_integrity.rst). Each engine level was
+signed off whole with ``--record``, one run at a time, in the working tree on databases that
+``make`` built from the committed files (runs/signal_integrity.rst, Sign-off). The release
+runs that the release asks for, ``make signoff-grade GRADE=850`` and ``GRADE=1000`` with
+``SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build folder, were not run in
+this session; they are the first open item of the release.

@@ -127,3 +127,5 @@ engine_eco_route_6,2026-12-24,9dce59d,engine,eco final,4.8,,2.3,,0,,I/O ECO agai
 engine_1000_route_13,2026-12-24,9dce59d,engine,final,-130.5,,-21.3,,0,,outputs buffered at placement; 478 setup paths fail with the terms (plain +47.5); hold -20.5 FF func and -21.3 FF shift with the terms; not taken
 engine_1000_route_14,2026-12-24,9dce59d,engine,final,-76.0,,2.3,23 tracks,0,8654.1,outputs buffered by the repair stage; south channel at 0.359 after the first round, so the rounds stopped; 333 setup paths fail with the terms (plain +47.2); every hold met with the terms; DEF c3411bd1f034
 engine_1000_eco_route_5,2026-12-24,9dce59d,engine,eco,,,,,,,I/O ECO on engine_1000_route_14 with the terms; port paths -99.7 ps; 2022 of 57114 cells changed, over the 3% limit; the script stopped
+engine_1000_eco_route_6,2026-12-24,027e101,engine,eco final,-202.6,,0.3,,0,,I/O ECO on engine_1000_route_14 without the terms in its repair; port paths -61.4 to +1.0 ps by the aim; 100 of 57114 cells changed; plain +9.2; DEF dcfde0925078
+engine_signoff_5,2026-12-24,027e101,engine,signoff,,,,,,,whole run with --record on engine_route_20; clocks failed: slew 60.2 ps at TT (limit 60) on u_pp_merge.g_stage[6].u_stage.read_pointer[0]; stopped

@@ -386,6 +386,85 @@ with the terms took the port paths from -201.3 ps after the move to +1.2 ps (the
 revision's own constraints, with the terms). It changed 409 of 47,547 cells (66 added, 340
 resized, 3 moved, none removed), under the limit of 1,426.
 
+Layouts at 1000 MHz
+-------------------
+
+The cures alone did not converge on the released RTL at this grade: with the noise cures at
+placement and the terms from the tree on, the repair rounds went from -741.3 to -799.3 ps and
+left 368 shorts (engine_1000_si_1). With the register stages the top came within about 80 ps,
+and three different changes were tried on that base:
+
+.. list-table:: 1000 MHz top with the register stages (ps, with the terms; plain in brackets)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup SS
+     - Hold FF ``func`` / ``shift``
+     - Result
+   * - engine_1000_route_8, 10, 14
+     - the 850 MHz flow (seeds 2 and 3; outputs buffered by the repair stage in 14)
+     - -78.7, -79.4, -76.0 (+47.2)
+     - +2.3 / +2.6 in 14
+     - the rounds stop after one round, with the south channel at 0.359 over the cap of
+       0.35; route_14 kept
+   * - engine_1000_route_11
+     - fenced regions for the stages at each walker's outer edge, so that they stand at the
+       walker's list pins
+     - -319.9 after the global route's repair, against -175.8 without
+     - 
+     - stopped at global route
+   * - engine_1000_route_13
+     - outputs buffered at placement
+     - -130.5 (+47.5)
+     - -20.5 / -21.3
+     - not taken
+
+engine_1000_route_14 is the grade's layout (DEF c3411bd1f034). Every hold and the crossings
+(+34.2 ps) meet the target with the terms; setup misses by 76.0 ps on 333 paths. The worst
+are the cell-cell and particle records from a walker's pins into the stage that should stand
+beside it: the placer puts that stage toward the relay that it feeds, so the walker's output
+crosses 74 to 97 um of channel with deltas of 110 to 120 ps (``u_walker_6/cc_data[17]`` to
+its lane stage, -76.0 ps; ``u_walker_7/pp_data[38]`` to its stage, -67.9 ps), and the
+root-pair input's ``root_valid`` into the dispatcher's count (-49.7 ps). Holding those stages
+at the pins with fences took too much of the outer channels from the other cells
+(engine_1000_route_11), and the repair rounds that could size the paths stop at the south
+channel's cap, which the plan sets to keep the channels routable. The grade keeps this layout,
+which sign-off passes by plain tables (Sign-off, below), and the miss stays open.
+
+.. list-table:: Channels of engine_1000_route_14 against the released 1000 MHz engine
+   :header-rows: 1
+
+   * - Channel
+     - Released
+     - engine_1000_route_14
+   * - west strip
+     - 4,438 / 1,309 / 0.119
+     - 4,901 / 2,360 / 0.120
+   * - east strip
+     - 5,715 / 605 / 0.207
+     - 8,390 / 2,978 / 0.277
+   * - north channel
+     - 7,277 / 2,371 / 0.116
+     - 11,047 / 4,886 / 0.181
+   * - center channel
+     - 6,584 / 1,525 / 0.172
+     - 9,710 / 4,661 / 0.254
+   * - south channel
+     - 11,191 / 1,982 / 0.200
+     - 23,066 / 9,368 / 0.359
+
+Global routing ends 23 gcell edges short of a track (7 released), which the detailed router
+cleared. The top holds 57,114 cells, 23.8% of them SLVT.
+
+The I/O ECO with the terms in its repair changed 2,022 of 57,114 cells on this base, over its
+limit of 3%, and the script stopped (engine_1000_eco_route_5). At this grade the ECO repairs
+without the terms, as in release 1.2 (engine_1000_eco_route_6): it took the port paths from
+-61.4 ps after the move to +1.0 ps by the aim, changing 100 cells (none added or moved). The
+revision reads -202.6 ps at SS with the terms (+9.2 ps plain) and meets every hold with them
+(+0.3 ps at FF in ``func``, +0.7 ps in ``shift``), and its crossings read +31.7 ps. The
+66 moved nets are still routed at double spacing on the kept tracks. Its DEF is dcfde0925078.
+
 The revised 1000 MHz walker's views
 -----------------------------------
 

@@ -57,8 +57,9 @@ proc cell_states {block} {
 
 # every net on a new, moved or resized cell is routed again; the database goes out before
 # extraction, which drops the router's patches
-proc route_changes {block before label} {
+proc route_changes {block before label {extra {}}} {
     set touched {}
+    foreach net $extra { dict set touched [$net getName] $net }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
@@ -83,8 +84,54 @@ proc route_changes {block before label} {
     return [dict size $touched]
 }
 
+# a flop that repair moved far from its clock leaf after the tree is hung on the nearest leaf of the
+# same clock, so that its clock pin keeps the leaves' slew (engine_signoff_5 read 60.2 ps at TT on a
+# flop 100 um from its leaf, over the limit of 60); returns the nets that changed
+proc regroup_clock_sinks {block limit} {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend leaves [list $net $root $x $y]
+            }
+        }
+    }
+    set changed {}
+    foreach leaf $leaves {
+        lassign $leaf net root x y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![string match "*DF*" [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$distance <= [ord::microns_to_dbu $limit]} continue
+            set best $net
+            set best_distance $distance
+            foreach other $leaves {
+                lassign $other other_net other_root other_x other_y
+                if {$other_root ne $root} continue
+                set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+                if {$other_distance < $best_distance} {
+                    set best $other_net
+                    set best_distance $other_distance
+                }
+            }
+            if {$best eq $net} continue
+            puts [format "eco: clock pin %s/%s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+                [[$iterm getMTerm] getName] [$net getName] [ord::dbu_to_microns $distance] [$best getName] \
+                [ord::dbu_to_microns $best_distance]]
+            $iterm disconnect
+            $iterm connect $best
+            dict set changed [$net getName] $net
+            dict set changed [$best getName] $best
+        }
+    }
+    return [dict values $changed]
+}
+
 # sign-off wants a buffer between logic and every port; where placement left the outputs bare,
-# they get one here on the routed database
+# they get one here on the routed database, and flops far from their clock leaves move
 set written 0
 if {![setting PLACE_OUTPUT_BUFFERS 1]} {
     set before [cell_states $block]
@@ -92,11 +139,12 @@ if {![setting PLACE_OUTPUT_BUFFERS 1]} {
     global_route -start_incremental
     buffer_ports -outputs -buffer_cell [setting PORT_BUFFER BUFx2_ASAP7_75t_R]
     detailed_placement
-    set count [route_changes $block $before ports]
+    set clock_nets [regroup_clock_sinks $block [setting CLOCK_SINK_REACH 40]]
+    set count [route_changes $block $before ports $clock_nets]
     set written 1
     lassign [extracted_slack $rules] setup hold
-    puts [format "eco: output buffers, %d nets rerouted, setup %.1f ps, hold %.1f ps, %d slew or load misses" $count \
-        $setup $hold [electrical_misses]]
+    puts [format "eco: output buffers and %d clock leaves, %d nets rerouted, setup %.1f ps, hold %.1f ps, %d slew or load misses" \
+        [llength $clock_nets] $count $setup $hold [electrical_misses]]
 }
 
 # rounds of repair on extracted wires; each reroutes only the nets that it touched
