@@ -129,3 +129,8 @@ engine_1000_route_14,2026-12-24,9dce59d,engine,final,-76.0,,2.3,23 tracks,0,8654
 engine_1000_eco_route_5,2026-12-24,9dce59d,engine,eco,,,,,,,I/O ECO on engine_1000_route_14 with the terms; port paths -99.7 ps; 2022 of 57114 cells changed, over the 3% limit; the script stopped
 engine_1000_eco_route_6,2026-12-24,027e101,engine,eco final,-202.6,,0.3,,0,,I/O ECO on engine_1000_route_14 without the terms in its repair; port paths -61.4 to +1.0 ps by the aim; 100 of 57114 cells changed; plain +9.2; DEF dcfde0925078
 engine_signoff_5,2026-12-24,027e101,engine,signoff,,,,,,,whole run with --record on engine_route_20; clocks failed: slew 60.2 ps at TT (limit 60) on u_pp_merge.g_stage[6].u_stage.read_pointer[0]; stopped
+engine_route_21,2026-12-24,8501074,engine,final,5.1,,2.4,1 track,0,7855.3,flops far from their clock leaf moved to the nearest leaf (32); crosstalk target met: setup +5.1 with the terms (+132.0 plain); DEF 40f978f68ce4
+engine_eco_route_7,2026-12-24,8501074,engine,eco final,5.1,,2.3,,0,,I/O ECO on engine_route_21; port paths -197.6 to +8.5 ps with the terms; 419 of 47704 cells changed; crosstalk target met; DEF f1bf1e677e8b
+engine_1000_route_15,2026-12-24,8501074,engine,final,-96.1,,-15.6,23 tracks,0,,flops far from their clock leaf moved (40); rounds stopped at the south channel's cap; 333 paths fail setup with the terms (plain +30.7); shift hold -15.6 at FF with the terms; DEF 02612be36327
+engine_1000_eco_route_7,2026-12-24,8501074,engine,eco final,-180.9,,2.3,,0,,I/O ECO on engine_1000_route_15 without the terms; port paths +0.3 ps by its two-corner session but -7.8 ps plain on the fill inputs in a slow-corner reading; not taken
+engine_1000_eco_route_8,2026-12-24,8501074,engine,eco final,-141.6,,-15.9,,0,,I/O ECO with a 20 ps port setup margin at 1000 MHz; port paths +19.9 ps; 276 of 56910 cells changed; plain +11.1; DEF b894045bad27

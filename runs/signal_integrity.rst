@@ -319,9 +319,14 @@ the terms). Its whole sign-off with ``--record`` (engine_signoff_4) failed ``por
 120 list outputs are driven by the read muxes of the new output buffers, and sign-off wants a
 buffer between logic and every port. With the outputs buffered at placement the top read
 -53.8 ps with the terms (engine_route_19), so the repair stage now buffers them on the routed
-database, which rerouted 742 nets, before its rounds (engine_route_20, commit 9dce59d).
+database, which rerouted 742 nets, before its rounds (engine_route_20). Its whole sign-off
+(engine_signoff_5) then failed ``clocks``: one clock pin read 60.2 ps of slew at TT, over the
+limit of 60 ps. Repair had moved that flop 100 um from the leaf buffer that the tree gave it.
+The repair stage now also hangs every flop more than 40 um from its leaf on the nearest leaf
+of the same clock (32 flops at this grade), with the touched nets routed again
+(engine_route_21, commit 8501074).
 
-.. list-table:: engine_route_20 and its revisions (ps): with the terms, without them (the
+.. list-table:: engine_route_21 and its revisions (ps): with the terms, without them (the
    aim), plain tables
    :header-rows: 1
 
@@ -329,11 +334,11 @@ database, which rerouted 742 nets, before its rounds (engine_route_20, commit 9d
      - ``engine``, ``engine-leaf``
      - ``engine-eco``, ``engine-eco-leaf``
    * - setup SS ``func``, ``clk``
-     - +4.8 / +111.7 / +131.8
-     - +4.8 / +101.3 / +115.7
+     - +5.1 / +111.9 / +132.0
+     - +5.1 / +103.1 / +117.4
    * - crossings (``path delay``)
-     - +208.4 / +573.5 / +595.6
-     - +208.4 / +575.6 / +597.1
+     - +210.6 / +574.4 / +595.9
+     - +210.6 / +574.4 / +595.9
    * - hold SS ``func``
      - +15.8 / +23.9 / +23.9
      - +15.8 / +23.9 / +23.9
@@ -341,50 +346,50 @@ database, which rerouted 742 nets, before its rounds (engine_route_20, commit 9d
      - +2.4 / +9.0 / +9.0
      - +2.3 / +9.0 / +9.0
    * - hold SS ``shift``
-     - +16.3 / +23.9 / +23.9
-     - +16.3 / +23.9 / +23.9
+     - +16.2 / +23.9 / +23.9
+     - +16.2 / +23.9 / +23.9
    * - hold FF ``shift``
      - +2.9 / +9.0 / +9.0
-     - +2.7 / +9.0 / +9.0
+     - +2.8 / +9.0 / +9.0
 
 No path fails with the terms, so every class of the released reading is cured at this grade.
-The ``-leaf`` revisions hold the same top (DEFs 21919dd1db75 and a6c86d34e329) with the
+The ``-leaf`` revisions hold the same top (DEFs 40f978f68ce4 and f1bf1e677e8b) with the
 revised walker's views and read the same. DEF hashes here and below are the first 12 digits
-of SHA-256. The margin with the terms is small (+4.8 ps), and
-the figure is the layout tool's estimate.
+of SHA-256. The margin with the terms is small (+5.1 ps), and the figure is the layout
+tool's estimate.
 
-.. list-table:: Channels of engine_route_20 against the released engine (cells / buffers / density)
+.. list-table:: Channels of engine_route_21 against the released engine (cells / buffers / density)
    :header-rows: 1
 
    * - Channel
      - Released
-     - engine_route_20
+     - engine_route_21
    * - west strip
      - 3,977 / 1,294 / 0.106
-     - 4,228 / 1,869 / 0.106
+     - 4,231 / 1,872 / 0.107
    * - east strip
      - 5,250 / 394 / 0.189
-     - 8,276 / 3,624 / 0.264
+     - 8,342 / 3,690 / 0.265
    * - north channel
      - 4,552 / 951 / 0.078
-     - 10,536 / 4,386 / 0.172
+     - 10,612 / 4,462 / 0.173
    * - center channel
      - 5,434 / 845 / 0.155
-     - 7,854 / 3,411 / 0.222
+     - 7,866 / 3,423 / 0.222
    * - south channel
      - 12,143 / 1,287 / 0.218
      - 16,653 / 3,949 / 0.301
 
 Every channel stays under the cap of 0.35, and global routing ends with one gcell edge short
-of a track (three released). The top holds 47,547 cells (31,356 released), 17.5% of them
+of a track (three released). The top holds 47,704 cells (31,356 released), 17.4% of them
 SLVT. The new registers and the cures' buffers sit in the outer channels and the east strip,
 where the lanes and the merge run.
 
-The I/O ECO ran again on this base by its script (engine_eco_route_6). The pins moved onto
-the 131 kept M4 tracks, the 66 nets were routed at double spacing, and three repair rounds
-with the terms took the port paths from -201.3 ps after the move to +1.2 ps (the ECO
-revision's own constraints, with the terms). It changed 409 of 47,547 cells (66 added, 340
-resized, 3 moved, none removed), under the limit of 1,426.
+The I/O ECO ran again on this base by its script (engine_eco_route_7). The pins moved onto
+the 131 kept M4 tracks, the 66 nets were routed at double spacing, and two repair rounds
+with the terms took the port paths from -197.6 ps after the move to +8.5 ps (the ECO
+revision's own constraints, with the terms). It changed 419 of 47,704 cells (70 added, 345
+resized, 4 moved, none removed), under the limit of 1,431.
 
 Layouts at 1000 MHz
 -------------------
@@ -402,12 +407,13 @@ and three different changes were tried on that base:
      - Setup SS
      - Hold FF ``func`` / ``shift``
      - Result
-   * - engine_1000_route_8, 10, 14
-     - the 850 MHz flow (seeds 2 and 3; outputs buffered by the repair stage in 14)
-     - -78.7, -79.4, -76.0 (+47.2)
-     - +2.3 / +2.6 in 14
-     - the rounds stop after one round, with the south channel at 0.359 over the cap of
-       0.35; route_14 kept
+   * - engine_1000_route_8, 10, 14, 15
+     - the 850 MHz flow (seeds 2 and 3; outputs buffered by the repair stage in 14 and 15,
+       flops far from their clock leaf moved in 15)
+     - -78.7, -79.4, -76.0, -96.1 (+30.7 in 15)
+     - +2.3 / +2.6 in 14, +2.3 / -15.6 in 15
+     - the rounds stop after one round, with the south channel at 0.357 to 0.359, over the
+       cap of 0.35; route_15 kept
    * - engine_1000_route_11
      - fenced regions for the stages at each walker's outer edge, so that they stand at the
        walker's list pins
@@ -420,42 +426,43 @@ and three different changes were tried on that base:
      - -20.5 / -21.3
      - not taken
 
-engine_1000_route_14 is the grade's layout (DEF c3411bd1f034). Every hold and the crossings
-(+34.2 ps) meet the target with the terms; setup misses by 76.0 ps on 333 paths. The worst
+engine_1000_route_15 is the grade's layout (DEF 02612be36327), built by the committed flow
+with the steps that the 850 MHz grade needed. Setup misses by 96.1 ps on the walkers' list
+outputs and the root-pair input, and hold in ``shift`` misses by 15.6 ps at FF; hold in
+``func`` and the crossings (+36.3 ps) meet the target with the terms. The worst setup paths
 are the cell-cell and particle records from a walker's pins into the stage that should stand
 beside it: the placer puts that stage toward the relay that it feeds, so the walker's output
-crosses 74 to 97 um of channel with deltas of 110 to 120 ps (``u_walker_6/cc_data[17]`` to
-its lane stage, -76.0 ps; ``u_walker_7/pp_data[38]`` to its stage, -67.9 ps), and the
-root-pair input's ``root_valid`` into the dispatcher's count (-49.7 ps). Holding those stages
-at the pins with fences took too much of the outer channels from the other cells
+crosses 74 to 97 um of channel with deltas of 110 to 150 ps (``u_walker_5/cc_data[2]`` into its
+lane stage), and the root-pair input's ``root_valid`` into the dispatcher's count. Holding
+those stages at the pins with fences took too much of the outer channels from the other cells
 (engine_1000_route_11), and the repair rounds that could size the paths stop at the south
 channel's cap, which the plan sets to keep the channels routable. The grade keeps this layout,
-which sign-off passes by plain tables (Sign-off, below), and the miss stays open.
+which reads +30.7 ps by plain tables, and the miss stays open with its cause.
 
-.. list-table:: Channels of engine_1000_route_14 against the released 1000 MHz engine
+.. list-table:: Channels of engine_1000_route_15 against the released 1000 MHz engine
    :header-rows: 1
 
    * - Channel
      - Released
-     - engine_1000_route_14
+     - engine_1000_route_15
    * - west strip
      - 4,438 / 1,309 / 0.119
-     - 4,901 / 2,360 / 0.120
+     - 4,855 / 2,314 / 0.120
    * - east strip
      - 5,715 / 605 / 0.207
-     - 8,390 / 2,978 / 0.277
+     - 8,394 / 2,982 / 0.277
    * - north channel
      - 7,277 / 2,371 / 0.116
-     - 11,047 / 4,886 / 0.181
+     - 11,046 / 4,885 / 0.181
    * - center channel
      - 6,584 / 1,525 / 0.172
-     - 9,710 / 4,661 / 0.254
+     - 9,696 / 4,647 / 0.254
    * - south channel
      - 11,191 / 1,982 / 0.200
-     - 23,066 / 9,368 / 0.359
+     - 22,919 / 9,221 / 0.357
 
 Global routing ends 23 gcell edges short of a track (7 released), which the detailed router
-cleared. The top holds 57,114 cells, 23.8% of them SLVT.
+cleared. The top holds 56,910 cells, 23.9% of them SLVT.
 
 The I/O ECO with the terms in its repair changed 2,022 of 57,114 cells on this base, over its
 limit of 3%, and the script stopped (engine_1000_eco_route_5). At this grade the ECO repairs
