@@ -1,24 +1,24 @@
 name,figure,value
 engine,bench_contexts,16
-engine,bench_cycles,32931
+engine,bench_cycles,32934
 engine,bench_tests_per_cycle,8
-engine,bench_window_end_ns,20307.9
-engine,bench_window_start_ns,1197.9
-engine,cell_area_um2,5311.74
+engine,bench_window_end_ns,20310.4
+engine,bench_window_start_ns,1200.4
+engine,cell_area_um2,7855.27
 engine,core_area_um2,148142
 engine,die_area_um2,148142
 engine,excepted_endpoints,255
 engine,exceptions,11
 engine,giga_tests_per_s,6.80272
-engine,hold_slack_ns,0.007186
+engine,hold_slack_ns,0.008779
 engine,max_delays_ns,1.176
 engine,pair_rate_to_plan,1
 engine,period_ns,1.176
-engine,power_mw,274.143
-engine,setup_slack_ns,0.058001
-engine,synth_cells,20902
-engine,timed_endpoints,37412
-engine,wire_length_um,660017
+engine,power_mw,7.00444
+engine,setup_slack_ns,0.060311
+engine,synth_cells,26794
+engine,timed_endpoints,49688
+engine,wire_length_um,811890
 engine-eco,bench_contexts,16
 engine-eco,bench_cycles,32931
 engine-eco,bench_tests_per_cycle,8
@@ -164,10 +164,10 @@ engine_1000-leaf,synth_cells,20962
 engine_1000-leaf,timed_endpoints,37412
 engine_1000-leaf,wire_length_um,838558
 walker,bench_contexts,16
-walker,bench_cycles,32931
+walker,bench_cycles,32934
 walker,bench_tests_per_cycle,8
-walker,bench_window_end_ns,20307.9
-walker,bench_window_start_ns,1197.9
+walker,bench_window_end_ns,20310.4
+walker,bench_window_start_ns,1200.4
 walker,cell_area_um2,3874.5
 walker,core_area_um2,12979.9
 walker,die_area_um2,13227.3

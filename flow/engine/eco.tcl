@@ -85,22 +85,33 @@ proc route_changes {block before label {extra {}}} {
 }
 
 # a flop that repair moved far from its clock leaf after the tree is hung on the nearest leaf of the
-# same clock, so that its clock pin keeps the leaves' slew (engine_signoff_5 read 60.2 ps at TT on a
-# flop 100 um from its leaf, over the limit of 60); returns the nets that changed
-proc regroup_clock_sinks {block limit} {
+# same clock whose buffer the clock reaches within CLOCK_SINK_SKEW of its own leaf's, so that its
+# clock pin keeps the leaves' slew (engine_signoff_5 read 60.2 ps at TT on a flop 100 um from its
+# leaf, over the limit of 60) and its latency (with any leaf, the flat skew rose to 124.8 ps,
+# engine_flat_7); returns the nets that changed
+proc leaf_arrival {iterm} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { return "" }
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} { return "" }
+    return $value
+}
+
+proc regroup_clock_sinks {block limit window} {
     set leaves {}
     foreach net [$block getNets] {
         if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 lassign [[$iterm getInst] getLocation] x y
-                lappend leaves [list $net $root $x $y]
+                lappend leaves [list $net $root $x $y [leaf_arrival $iterm]]
             }
         }
     }
     set changed {}
     foreach leaf $leaves {
-        lassign $leaf net root x y
+        lassign $leaf net root x y arrival
+        if {$arrival eq ""} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] || ![string match "*DF*" [[[$iterm getInst] getMaster] getName]]} continue
             lassign [[$iterm getInst] getLocation] sink_x sink_y
@@ -109,8 +120,8 @@ proc regroup_clock_sinks {block limit} {
             set best $net
             set best_distance $distance
             foreach other $leaves {
-                lassign $other other_net other_root other_x other_y
-                if {$other_root ne $root} continue
+                lassign $other other_net other_root other_x other_y other_arrival
+                if {$other_root ne $root || $other_arrival eq "" || abs($other_arrival - $arrival) > $window} continue
                 set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
                 if {$other_distance < $best_distance} {
                     set best $other_net
@@ -139,7 +150,7 @@ if {![setting PLACE_OUTPUT_BUFFERS 1]} {
     global_route -start_incremental
     buffer_ports -outputs -buffer_cell [setting PORT_BUFFER BUFx2_ASAP7_75t_R]
     detailed_placement
-    set clock_nets [regroup_clock_sinks $block [setting CLOCK_SINK_REACH 40]]
+    set clock_nets [regroup_clock_sinks $block [setting CLOCK_SINK_REACH 40] [setting CLOCK_SINK_SKEW 10]]
     set count [route_changes $block $before ports $clock_nets]
     set written 1
     lassign [extracted_slack $rules] setup hold

@@ -74,7 +74,7 @@ $(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.od
     CROSSTALK_SPACING CROSSTALK_PATHS CROSSTALK_MIN_SPAN CHANNEL_DENSITY_CAP))
 $(eval $(call layout_stage,5_2_eco,flow/engine/eco.tcl,$(RESULTS_DIR)/5_route.odb $(MODES) flow/engine/channel_density.tcl $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN ECO_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLEW_MARGIN OUTPUT_HOLD_MARGIN CHANNEL_DENSITY_CAP \
-    PLACE_OUTPUT_BUFFERS PORT_BUFFER CLOCK_SINK_REACH))
+    PLACE_OUTPUT_BUFFERS PORT_BUFFER CLOCK_SINK_REACH CLOCK_SINK_SKEW))
 $(eval $(call layout_stage,6_final,flow/engine/final.tcl,$(RESULTS_DIR)/5_2_eco.odb $(MODES) $(LAYOUT_HOOK),PHYSICAL_CELLS))
 
 floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
