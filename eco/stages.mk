@@ -43,11 +43,13 @@ export ECO_PIN_PITCH   = 0.48
 export ECO_PIN_CORNER  = 2.0
 
 # repair of the port paths on extracted wires, and the share of the base's cells that it may change
-export PORT_REPAIR_ROUNDS = 3
+# with the crosstalk terms three rounds left the port paths at -5.8 ps and shift hold at -2.6 ps at FF
+# (run engine_eco_route_8)
+export PORT_REPAIR_ROUNDS = 5
 # at 1000 MHz the session, which times both corners at once, read the fill inputs 8 ps better than
 # a reading of the slow corner alone (+0.3 ps against -7.8 ps by plain tables, engine_1000_eco_route_7)
 export PORT_SETUP_MARGIN  = $(if $(GRADE_SUFFIX),20,0)
-export PORT_HOLD_MARGIN   = 2
+export PORT_HOLD_MARGIN   = 5
 export ECO_CHANGE_LIMIT   = 3.0
 
 LAYOUT_VIEWS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)

@@ -135,3 +135,5 @@ engine_1000_route_15,2026-12-24,8501074,engine,final,-96.1,,-15.6,23 tracks,0,,f
 engine_1000_eco_route_7,2026-12-24,8501074,engine,eco final,-180.9,,2.3,,0,,I/O ECO on engine_1000_route_15 without the terms; port paths +0.3 ps by its two-corner session but -7.8 ps plain on the fill inputs in a slow-corner reading; not taken
 engine_1000_eco_route_8,2026-12-24,8501074,engine,eco final,-141.6,,-15.9,,0,,I/O ECO with a 20 ps port setup margin at 1000 MHz; port paths +19.9 ps; 276 of 56910 cells changed; plain +11.1; DEF b894045bad27
 engine_signoff_6,2026-12-24,05d56c0,engine,signoff,60.3,0.0,8.8,0,0,7855.3,whole run with --record on engine_route_21; every check passed but levels, which found no run of the walker's own on this machine under build/signoff; the walker was signed off again and the engine run repeated
+walker_signoff_7,2026-12-24,05d56c0,walker,signoff,,,,0,0,,whole run on the walker of release 1.2 (DEF 32f1d2a0ca2e), so that the engine's levels check finds the walker's own run on this machine; SIGNOFF PASS
+engine_flat_7,2026-12-24,05d56c0,engine,flat,,,8.8,,,,flat check of engine_route_21: setup and hold pass in both modes at SS TT FF; clock skew 124.8 ps at SS and 100.6 at TT over the 100 ps target (flops moved to leaves of other latency); FAIL
