@@ -137,3 +137,13 @@ engine_1000_eco_route_8,2026-12-24,8501074,engine,eco final,-141.6,,-15.9,,0,,I/
 engine_signoff_6,2026-12-24,05d56c0,engine,signoff,60.3,0.0,8.8,0,0,7855.3,whole run with --record on engine_route_21; every check passed but levels, which found no run of the walker's own on this machine under build/signoff; the walker was signed off again and the engine run repeated
 walker_signoff_7,2026-12-24,05d56c0,walker,signoff,,,,0,0,,whole run on the walker of release 1.2 (DEF 32f1d2a0ca2e), so that the engine's levels check finds the walker's own run on this machine; SIGNOFF PASS
 engine_flat_7,2026-12-24,05d56c0,engine,flat,,,8.8,,,,flat check of engine_route_21: setup and hold pass in both modes at SS TT FF; clock skew 124.8 ps at SS and 100.6 at TT over the 100 ps target (flops moved to leaves of other latency); FAIL
+engine_route_22,2026-12-24,f80e5c2,engine,final,5.1,,2.4,1 track,0,7842.6,flops far from their clock leaf moved only to leaves within 10 ps of latency (22); crosstalk target met: setup +5.1 with the terms (+132.0 plain); DEF cda66c18b012
+engine_eco_route_9,2026-12-24,fcffda5,engine,eco final,5.1,,-0.4,,0,,I/O ECO on engine_route_22 with five rounds and a 5 ps hold margin; port paths -197.1 to +4.9 ps; 389 of 47547 cells changed; shift hold -0.4 ps at FF with the terms on pp_data[5]; DEF abacfa714beb
+engine_signoff_7,2026-12-24,fcffda5,engine,signoff,62.8,0.0,8.8,0,0,7842.6,whole run with --record on engine_route_22; SIGNOFF PASS; power 276.9 mW; IR 2.16%
+engine_eco_signoff_3,2026-12-24,fcffda5,engine,eco signoff,62.8,0.0,8.8,0,0,7856.2,whole run with --record on engine_eco_route_9; SIGNOFF PASS; 1.08% of cells changed
+engine_flat_8,2026-12-24,fcffda5,engine,flat,97.9,0.0,8.8,,,,flat check of engine_route_22: pass; skew 47.2 ps at SS, insertion 525.9 ps
+engine_eco_flat_2,2026-12-24,fcffda5,engine,eco flat,101.5,0.0,8.8,,,,flat check of engine_eco_route_9: pass
+engine_leaf_signoff_2,2026-12-24,fcffda5,engine,signoff,,,,,,,whole run with --record; rtl failed: the copies of the revision's sources in build/leaf held the top RTL of release 1.2; make leaf-sources written again and the run repeated
+engine_eco_leaf_signoff_3,2026-12-24,fcffda5,engine,eco signoff,,,,,,,whole run with --record; rtl failed for the same stale copies; not repeated in this session
+engine_1000_route_16,2026-12-24,f80e5c2,engine,final,-127.6,,-14.1,23 tracks,0,,committed flow at 1000 MHz; rounds stopped at the south channel's cap; plain +53.9; shift hold -14.1 at FF with the terms; DEF c03cd259c2d2; not signed off
+engine_1000_eco_route_9,2026-12-24,fcffda5,engine,eco final,-180.5,,-14.4,,0,,I/O ECO on engine_1000_route_16 without the terms; port paths +20.0 ps; 292 of 56933 cells changed; plain +27.8; DEF 862d33a7c3ac; not signed off

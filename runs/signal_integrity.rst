@@ -324,7 +324,11 @@ database, which rerouted 742 nets, before its rounds (engine_route_20). Its whol
 limit of 60 ps. Repair had moved that flop 100 um from the leaf buffer that the tree gave it.
 The repair stage now also hangs every flop more than 40 um from its leaf on the nearest leaf
 of the same clock (32 flops at this grade), with the touched nets routed again
-(engine_route_21, commit 8501074).
+(engine_route_21, commit 8501074). Moved to any leaf, the flops took leaves of other latency and the
+flat skew rose to 124.8 ps (engine_flat_7), so a flop now moves only to a leaf within 10 ps of
+its own leaf's latency (22 flops, engine_route_22, commit f80e5c2). The tables below are of
+engine_route_21; engine_route_22 reads the same with the terms (+5.1 ps setup, +2.4 and +2.9 ps
+hold at FF), with DEF cda66c18b012.
 
 .. list-table:: engine_route_21 and its revisions (ps): with the terms, without them (the
    aim), plain tables
@@ -466,11 +470,14 @@ cleared. The top holds 56,910 cells, 23.9% of them SLVT.
 
 The I/O ECO with the terms in its repair changed 2,022 of 57,114 cells on this base, over its
 limit of 3%, and the script stopped (engine_1000_eco_route_5). At this grade the ECO repairs
-without the terms, as in release 1.2 (engine_1000_eco_route_6): it took the port paths from
--61.4 ps after the move to +1.0 ps by the aim, changing 100 cells (none added or moved). The
-revision reads -202.6 ps at SS with the terms (+9.2 ps plain) and meets every hold with them
-(+0.3 ps at FF in ``func``, +0.7 ps in ``shift``), and its crossings read +31.7 ps. The
-66 moved nets are still routed at double spacing on the kept tracks. Its DEF is dcfde0925078.
+without the terms, as in release 1.2. Its session times both corners at once and read the
+port paths at +0.3 ps, while the slow-corner reading gave -7.8 ps by plain tables on the fill
+inputs, whose budget the ECO raises to 50% (engine_1000_eco_route_7), so at this grade the ECO
+repairs its port paths to a margin of 20 ps (engine_1000_eco_route_8). It took them from
+-70.1 ps after the move to +19.9 ps, changing 276 of 56,910 cells (resized only). The revision
+reads +11.1 ps by plain tables and -141.6 ps at SS with the terms, hold in ``shift`` -15.9 ps
+at FF with the terms, and its crossings +33.8 ps. The 66 moved nets are still routed at
+double spacing on the kept tracks. Its DEF is b894045bad27.
 
 The revised 1000 MHz walker's views
 -----------------------------------
@@ -553,3 +560,43 @@ release 1.2 (SHA-256, first 12 digits):
      - 84a619a7b061
      - 7fafb3091a99 / db59ad9f3679 / fbfaae5d9e70
      - 7c3550075d2b
+
+Sign-off
+--------
+
+.. list-table:: Whole runs of release 1.3 (plain tables, by sign-off)
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Result
+   * - engine_signoff_7
+     - ``engine`` (engine_route_22)
+     - SIGNOFF PASS, setup +62.8 ps, hold +8.8 ps, power 276.9 mW, drop 2.16%
+   * - engine_eco_signoff_3
+     - ``engine-eco`` (engine_eco_route_9)
+     - SIGNOFF PASS, setup +62.8 ps, hold +8.8 ps, 1.08% of cells changed
+   * - engine_leaf_signoff_2, engine_eco_leaf_signoff_3
+     - ``engine-leaf``, ``engine-eco-leaf``
+     - FAIL ``rtl``: the revision's source copies in build/leaf still held release 1.2's top;
+       ``make leaf-sources`` wrote them again and the ``engine-leaf`` run was repeated at
+       the end of the session
+   * - (none)
+     - ``engine_1000``, ``engine_1000-eco``, ``engine_1000-leaf``, ``engine_1000-eco-leaf``
+     - not signed off in this session
+
+Every earlier whole run of the session failed on one check and is listed in runs/runs.csv
+(engine_signoff_4 ``port_buffers``, engine_signoff_5 ``clocks``, engine_signoff_6 ``levels``,
+because no run of the 850 MHz walker's own was under build/signoff; walker_signoff_7 then
+signed the unchanged walker again). The flat check passes on ``engine`` (setup +97.9 ps, hold
++8.8 ps, skew 47.2 ps, insertion 525.9 ps at SS) and on ``engine-eco`` (+101.5 ps, +8.8 ps).
+The scan shift and targets checks pass on the four 850 MHz revisions of engine_route_21, the
+same RTL and pin plan.
+
+The ECO revisions of engine_route_22 miss the crosstalk target by 0.4 ps on one path, the hold
+of ``pp_data[5]`` in ``shift`` at FF (+74.5 ps plain), after five repair rounds with a 5 ps
+hold margin. ``engine`` and ``engine-leaf`` meet it.
+
+Not done in this session: the whole runs of the 1000 MHz engine levels, the repeat of
+``engine-eco-leaf``, the flat checks of the leaf revisions and of the 1000 MHz grade, the
+release runs (runs/release.rst), and CI on the final commit.

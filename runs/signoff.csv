@@ -4,7 +4,7 @@ engine,bench_cycles,32934
 engine,bench_tests_per_cycle,8
 engine,bench_window_end_ns,20310.4
 engine,bench_window_start_ns,1200.4
-engine,cell_area_um2,7855.27
+engine,cell_area_um2,7842.64
 engine,core_area_um2,148142
 engine,die_area_um2,148142
 engine,excepted_endpoints,255
@@ -14,73 +14,73 @@ engine,hold_slack_ns,0.008779
 engine,max_delays_ns,1.176
 engine,pair_rate_to_plan,1
 engine,period_ns,1.176
-engine,power_mw,7.00444
-engine,setup_slack_ns,0.060311
+engine,power_mw,276.861
+engine,setup_slack_ns,0.062816
 engine,synth_cells,26794
 engine,timed_endpoints,49688
-engine,wire_length_um,811890
+engine,wire_length_um,811936
 engine-eco,bench_contexts,16
-engine-eco,bench_cycles,32931
+engine-eco,bench_cycles,32934
 engine-eco,bench_tests_per_cycle,8
-engine-eco,bench_window_end_ns,20307.9
-engine-eco,bench_window_start_ns,1197.9
-engine-eco,cell_area_um2,5312.67
+engine-eco,bench_window_end_ns,20310.4
+engine-eco,bench_window_start_ns,1200.4
+engine-eco,cell_area_um2,7856.19
 engine-eco,core_area_um2,148142
 engine-eco,die_area_um2,148142
-engine-eco,eco_changed_cells_pct,0.184902
+engine-eco,eco_changed_cells_pct,1.07778
 engine-eco,excepted_endpoints,255
 engine-eco,exceptions,11
 engine-eco,giga_tests_per_s,6.80272
-engine-eco,hold_slack_ns,0.004544
+engine-eco,hold_slack_ns,0.008779
 engine-eco,max_delays_ns,1.176
 engine-eco,pair_rate_to_plan,1
 engine-eco,period_ns,1.176
-engine-eco,power_mw,274.152
-engine-eco,setup_slack_ns,0.060971
-engine-eco,synth_cells,20902
-engine-eco,timed_endpoints,37412
-engine-eco,wire_length_um,664014
+engine-eco,power_mw,276.889
+engine-eco,setup_slack_ns,0.062816
+engine-eco,synth_cells,26794
+engine-eco,timed_endpoints,49688
+engine-eco,wire_length_um,817756
 engine-eco-leaf,bench_contexts,16
 engine-eco-leaf,bench_cycles,32931
 engine-eco-leaf,bench_tests_per_cycle,8
 engine-eco-leaf,bench_window_end_ns,20307.9
 engine-eco-leaf,bench_window_start_ns,1197.9
-engine-eco-leaf,cell_area_um2,5312.67
+engine-eco-leaf,cell_area_um2,7856.19
 engine-eco-leaf,core_area_um2,148142
 engine-eco-leaf,die_area_um2,148142
-engine-eco-leaf,eco_changed_cells_pct,0.184902
+engine-eco-leaf,eco_changed_cells_pct,1.07778
 engine-eco-leaf,excepted_endpoints,255
 engine-eco-leaf,exceptions,11
 engine-eco-leaf,giga_tests_per_s,6.80272
-engine-eco-leaf,hold_slack_ns,0.004544
+engine-eco-leaf,hold_slack_ns,0.008779
 engine-eco-leaf,max_delays_ns,1.176
 engine-eco-leaf,pair_rate_to_plan,1
 engine-eco-leaf,period_ns,1.176
-engine-eco-leaf,power_mw,274.163
-engine-eco-leaf,setup_slack_ns,0.060971
-engine-eco-leaf,synth_cells,20902
-engine-eco-leaf,timed_endpoints,37412
-engine-eco-leaf,wire_length_um,664014
+engine-eco-leaf,power_mw,276.9
+engine-eco-leaf,setup_slack_ns,0.062816
+engine-eco-leaf,synth_cells,26794
+engine-eco-leaf,timed_endpoints,49688
+engine-eco-leaf,wire_length_um,817756
 engine-leaf,bench_contexts,16
-engine-leaf,bench_cycles,32931
+engine-leaf,bench_cycles,32934
 engine-leaf,bench_tests_per_cycle,8
-engine-leaf,bench_window_end_ns,20307.9
-engine-leaf,bench_window_start_ns,1197.9
-engine-leaf,cell_area_um2,5311.74
+engine-leaf,bench_window_end_ns,20310.4
+engine-leaf,bench_window_start_ns,1200.4
+engine-leaf,cell_area_um2,7842.64
 engine-leaf,core_area_um2,148142
 engine-leaf,die_area_um2,148142
 engine-leaf,excepted_endpoints,255
 engine-leaf,exceptions,11
 engine-leaf,giga_tests_per_s,6.80272
-engine-leaf,hold_slack_ns,0.007186
+engine-leaf,hold_slack_ns,0.008779
 engine-leaf,max_delays_ns,1.176
 engine-leaf,pair_rate_to_plan,1
 engine-leaf,period_ns,1.176
-engine-leaf,power_mw,274.154
-engine-leaf,setup_slack_ns,0.058001
-engine-leaf,synth_cells,20902
-engine-leaf,timed_endpoints,37412
-engine-leaf,wire_length_um,660017
+engine-leaf,power_mw,276.872
+engine-leaf,setup_slack_ns,0.062816
+engine-leaf,synth_cells,26794
+engine-leaf,timed_endpoints,49688
+engine-leaf,wire_length_um,811936
 engine_1000,bench_contexts,16
 engine_1000,bench_cycles,32931
 engine_1000,bench_tests_per_cycle,8

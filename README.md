@@ -28,11 +28,16 @@ runs walker_1000_route_2 and engine_1000_route_7 (commit 4b0655e), drawn again a
 
 ## Status
 
-Both speed grades and the empty-leaf revisions of release 1.2 are signed off. Each level
-gave SIGNOFF PASS in a whole run of the machine's `signoff` command, recorded in
-`runs/signoff.csv`. The 1000 MHz levels were signed off from a clean clone of commit
-4b0655e (the walker of 4fdd7f3, the same layout), with an empty build folder, by `make`
-(1000 MHz speed grade, Clean run), and again with `--release` after release 1.1.
+Release 1.3 is in progress (this commit). At 850 MHz the staged top, `engine` and
+`engine-eco`, gave SIGNOFF PASS in whole `--record` runs (engine_signoff_7 and
+engine_eco_signoff_3: setup +62.8 ps, hold +8.8 ps, drop 2.16%), and passed the flat check
+(skew 47.2 ps, insertion 525.9 ps at SS). `engine` and `engine-leaf` meet the crosstalk target.
+The ECO revisions miss it by 0.4 ps on one shift-mode hold path. The `-leaf` engine revisions
+failed their first runs on `rtl`, because their source copies held release 1.2's top; the
+copies were written again and `engine-leaf` was being signed off again when this commit
+landed. The 1000 MHz engine levels are built on the staged RTL (engine_1000_route_16) but were
+not signed off in this session, and miss the crosstalk target (`runs/signal_integrity.rst`).
+The walkers are those of release 1.2, byte for byte. Release 1.2's sign-off, below, is history.
 
 | Level | Run | Commit | Setup, hold (ps) |
 |---|---|---|---|
@@ -102,8 +107,10 @@ still runs 8.0000 tests per cycle. A reviewer with no part in the change found s
 |---|---|---|---|
 | `walker`, `walker-leaf` | +34.2 / +3.8 / +3.8 | +119.2 / +9.6 | as signed |
 | `walker_1000`, `walker_1000-leaf` | +35.2 / +6.9 / +6.9 | +113.0 / +11.8 | as signed |
-| `engine`, `engine-leaf` | +4.8 / +2.4 / +2.9, crossings +208.4 | +131.8 / +9.0 | engine_route_20 |
-| `engine-eco`, `engine-eco-leaf` | +4.8 / +2.3 / +2.7, crossings +208.4 | +115.7 / +9.0 | engine_eco_route_6 |
+| `engine`, `engine-leaf` | +5.1 / +2.4 / +2.9, crossings +208.4 | +132.0 / +9.0 | engine_route_22 |
+| `engine-eco`, `engine-eco-leaf` | +5.1 / +4.1 / -0.4, crossings +208.4 | +123.4 / +9.0 | engine_eco_route_9 |
+| `engine_1000`, `engine_1000-leaf` | -127.6 / +2.3 / -14.1, crossings +38.9 | +53.9 / +7.7 | engine_1000_route_16 |
+| `engine_1000-eco`, `engine_1000-eco-leaf` | -180.5 / +2.3 / -14.4, crossings +37.4 | +27.8 / +7.7 | engine_1000_eco_route_9 |
 | released `engine` (1.2) | -437.6 / -15.6 / -19.4 | +99.5 / +7.7 | engine_route_12 |
 | released `engine_1000` (1.2) | -604.3 / -61.8 / -63.8 | +42.0 / +8.4 | engine_1000_route_7 |
 
@@ -186,9 +193,15 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   `SIGNOFF_FLAGS=--release`, each from a clean checkout) were not run in this session. The
   engine levels were signed off one at a time with `--record` in the working tree
   (Status), on databases built by `make` from the committed files.
-- The crosstalk target is met at 850 MHz with a small margin (+4.8 ps at SS with the terms
-  on every engine revision) and is not met at 1000 MHz (below). Both are the layout tool's
-  estimate.
+- The crosstalk target is met at 850 MHz by `engine` and `engine-leaf` (+5.1 ps at SS), and
+  missed by 0.4 ps by the ECO revisions (shift hold on `pp_data[5]` at FF). At 1000 MHz it is
+  missed after three different attempts (-127.6 ps setup, -14.1 ps shift hold): the walkers'
+  list outputs cross 74 to 97 um of channel into their stages, fences that held the stages at
+  the pins crowded the outer channels, and the repair rounds stop at the south channel's
+  density cap. All are the layout tool's estimate.
+- The 1000 MHz engine levels of release 1.3 and `engine-eco-leaf` were not signed off, and
+  `engine-leaf`'s second run was still running when this commit landed. The flat check of the
+  leaf revisions and of the 1000 MHz grade was not run. CI was not run on this commit.
 - The revised 1000 MHz walker's views miss the 0.5 ps bound on three slow-corner output
   arcs: `scan_out[2]` by 1.63 ps, `cc_data[2]` by 0.56 and `cc_data[20]` by 0.51 ps. The
   views are written from the signed database, which keeps the walker's sign-off aim with its
