@@ -147,3 +147,4 @@ engine_leaf_signoff_2,2026-12-24,fcffda5,engine,signoff,,,,,,,whole run with --r
 engine_eco_leaf_signoff_3,2026-12-24,fcffda5,engine,eco signoff,,,,,,,whole run with --record; rtl failed for the same stale copies; not repeated in this session
 engine_1000_route_16,2026-12-24,f80e5c2,engine,final,-127.6,,-14.1,23 tracks,0,,committed flow at 1000 MHz; rounds stopped at the south channel's cap; plain +53.9; shift hold -14.1 at FF with the terms; DEF c03cd259c2d2; not signed off
 engine_1000_eco_route_9,2026-12-24,fcffda5,engine,eco final,-180.5,,-14.4,,0,,I/O ECO on engine_1000_route_16 without the terms; port paths +20.0 ps; 292 of 56933 cells changed; plain +27.8; DEF 862d33a7c3ac; not signed off
+engine_leaf_signoff_3,2026-12-24,3a74eab,engine,signoff,,,,,,,whole run with --record after make leaf-sources; rtl passed; levels failed: the revised walker's own run names the source copies of release 1.2; the walker-leaf runs must be repeated first

@@ -579,8 +579,9 @@ Sign-off
    * - engine_leaf_signoff_2, engine_eco_leaf_signoff_3
      - ``engine-leaf``, ``engine-eco-leaf``
      - FAIL ``rtl``: the revision's source copies in build/leaf still held release 1.2's top;
-       ``make leaf-sources`` wrote them again and the ``engine-leaf`` run was repeated at
-       the end of the session
+       ``make leaf-sources`` wrote them again; the repeat (engine_leaf_signoff_3) passed
+       ``rtl`` and failed ``levels`` alone, because the revised walker's run of release 1.2
+       names the old copies, so the revised walkers must be signed off again first
    * - (none)
      - ``engine_1000``, ``engine_1000-eco``, ``engine_1000-leaf``, ``engine_1000-eco-leaf``
      - not signed off in this session

@@ -34,8 +34,10 @@ engine_eco_signoff_3: setup +62.8 ps, hold +8.8 ps, drop 2.16%), and passed the 
 (skew 47.2 ps, insertion 525.9 ps at SS). `engine` and `engine-leaf` meet the crosstalk target.
 The ECO revisions miss it by 0.4 ps on one shift-mode hold path. The `-leaf` engine revisions
 failed their first runs on `rtl`, because their source copies held release 1.2's top; the
-copies were written again and `engine-leaf` was being signed off again when this commit
-landed. The 1000 MHz engine levels are built on the staged RTL (engine_1000_route_16) but were
+copies were written again, and `engine-leaf`'s second run (engine_leaf_signoff_3) then passed
+`rtl` and failed only `levels`, because the revised walker's own run (walker_leaf_signoff_1)
+names the leaf source copies, which now hold the new top. The revised walkers must be signed
+off again before the `-leaf` engine revisions can pass; that was not done in this session. The 1000 MHz engine levels are built on the staged RTL (engine_1000_route_16) but were
 not signed off in this session, and miss the crosstalk target (`runs/signal_integrity.rst`).
 The walkers are those of release 1.2, byte for byte. Release 1.2's sign-off, below, is history.
 
@@ -199,8 +201,9 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   list outputs cross 74 to 97 um of channel into their stages, fences that held the stages at
   the pins crowded the outer channels, and the repair rounds stop at the south channel's
   density cap. All are the layout tool's estimate.
-- The 1000 MHz engine levels of release 1.3 and `engine-eco-leaf` were not signed off, and
-  `engine-leaf`'s second run was still running when this commit landed. The flat check of the
+- The 1000 MHz engine levels of release 1.3 and the `-leaf` engine revisions are not signed
+  off: the revised walkers need a run of their own against the new source copies first
+  (engine_leaf_signoff_3 failed `levels` alone). The flat check of the
   leaf revisions and of the 1000 MHz grade was not run. CI was not run on this commit.
 - The revised 1000 MHz walker's views miss the 0.5 ps bound on three slow-corner output
   arcs: `scan_out[2]` by 1.63 ps, `cc_data[2]` by 0.56 and `cc_data[20]` by 0.51 ps. The
