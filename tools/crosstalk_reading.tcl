@@ -147,7 +147,15 @@ foreach entry $paths values $arrivals without $slacks_without tables $slacks_pla
         set direction [get_property $pin direction]
         set port [$pin is_top_level_port]
         if {!$port && $direction eq "output"} continue
-        set net_object [$pin net]
+        # an output port's pin gives no net of its own, so the stage that ends at a port takes the port's
+        # net; without this the last stage of pp_data[5] in shift at FF, 62 ps of the 77 ps that the terms
+        # take off that path, was left out (engine_eco_route_9)
+        if {$port} {
+            set net_object [get_nets -quiet -of_objects [get_ports [get_full_name $pin]]]
+            if {$net_object eq ""} { error "no net on port [get_full_name $pin]" }
+        } else {
+            set net_object [$pin net]
+        }
         if {($port || $direction in {input internal}) && $net_object ni {"" NULL}} {
             set net [get_full_name $net_object]
             puts $out [join [list stage $net [get_full_name $pin] [ps [expr {$shift - $previous}]] \
