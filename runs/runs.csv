@@ -138,6 +138,7 @@ engine_signoff_6,2026-12-24,05d56c0,engine,signoff,60.3,0.0,8.8,0,0,7855.3,whole
 walker_signoff_7,2026-12-24,05d56c0,walker,signoff,,,,0,0,,whole run on the walker of release 1.2 (DEF 32f1d2a0ca2e), so that the engine's levels check finds the walker's own run on this machine; SIGNOFF PASS
 engine_flat_7,2026-12-24,05d56c0,engine,flat,,,8.8,,,,flat check of engine_route_21: setup and hold pass in both modes at SS TT FF; clock skew 124.8 ps at SS and 100.6 at TT over the 100 ps target (flops moved to leaves of other latency); FAIL
 engine_route_22,2026-12-24,f80e5c2,engine,final,5.1,,2.4,1 track,0,7842.6,flops far from their clock leaf moved only to leaves within 10 ps of latency (22); crosstalk target met: setup +5.1 with the terms (+132.0 plain); DEF cda66c18b012
+engine_eco_route_8,2026-12-24,f80e5c2,engine,eco final,,,-2.6,,,,I/O ECO on engine_route_22 with three rounds and a 2 ps port hold margin; the port paths left at -5.8 ps with the terms; shift hold -2.6 ps at FF with the terms; not taken (row written after the run from its commit message)
 engine_eco_route_9,2026-12-24,fcffda5,engine,eco final,5.1,,-0.4,,0,,I/O ECO on engine_route_22 with five rounds and a 5 ps hold margin; port paths -197.1 to +4.9 ps; 389 of 47547 cells changed; shift hold -0.4 ps at FF with the terms on pp_data[5]; DEF abacfa714beb
 engine_signoff_7,2026-12-24,fcffda5,engine,signoff,62.8,0.0,8.8,0,0,7842.6,whole run with --record on engine_route_22; SIGNOFF PASS; power 276.9 mW; IR 2.16%
 engine_eco_signoff_3,2026-12-24,fcffda5,engine,eco signoff,62.8,0.0,8.8,0,0,7856.2,whole run with --record on engine_eco_route_9; SIGNOFF PASS; 1.08% of cells changed
@@ -148,3 +149,5 @@ engine_eco_leaf_signoff_3,2026-12-24,fcffda5,engine,eco signoff,,,,,,,whole run 
 engine_1000_route_16,2026-12-24,f80e5c2,engine,final,-127.6,,-14.1,23 tracks,0,,committed flow at 1000 MHz; rounds stopped at the south channel's cap; plain +53.9; shift hold -14.1 at FF with the terms; DEF c03cd259c2d2; not signed off
 engine_1000_eco_route_9,2026-12-24,fcffda5,engine,eco final,-180.5,,-14.4,,0,,I/O ECO on engine_1000_route_16 without the terms; port paths +20.0 ps; 292 of 56933 cells changed; plain +27.8; DEF 862d33a7c3ac; not signed off
 engine_leaf_signoff_3,2026-12-24,3a74eab,engine,signoff,,,,,,,whole run with --record after make leaf-sources; rtl passed; levels failed: the revised walker's own run names the source copies of release 1.2; the walker-leaf runs must be repeated first
+engine_eco_route_10,2026-12-24,b169e3a,engine,eco final,5.1,,-3.0,,0,,trial of the I/O ECO on engine_route_22 with a 15 ps port hold margin (not committed): three rounds; the repair's own two-corner reading ended at hold +4.4 and setup +0.8 ps on the port paths; shift hold at FF with the terms -3.0 ps on pp_data[5] against -0.4 with the committed 5 ps; 330 of 47547 cells changed; not taken
+engine_1000_eco_route_10,2026-12-24,96aeb8f,engine,eco final,-180.8,,-14.4,,0,,the I/O ECO stage ran again at the start of the session because its inputs' stamp differed from that of engine_1000_eco_route_9 (the input that differed was not found); 292 of 56933 cells changed; port paths +20.0 ps; plain +27.8; DEF 070c9b598d1d; the same DEF from an empty build folder in a clean clone of b169e3a

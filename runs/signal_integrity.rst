@@ -18,6 +18,12 @@ fails with the terms, stage by stage (tools/crosstalk_reading.tcl). A stage runs
 input to the next one, and its delta is what the terms add to it. The crossings are the
 ``path delay`` group, whose bound is one core period.
 
+Until commit b169e3a the stage rows left out the last stage of a path that ends at an output
+port, since the port's pin has no net of its own in the timer; the group and path slacks were
+not affected. The class tables below that were written before that commit count one stage
+fewer on such paths (the ``cc_*`` and ``pp_*`` outputs); the readings that the targets check
+judges were written again with the fix for every level of both grades.
+
 In ``func`` the sixteen ``scan_in`` ports are held at 0 for the reading. ``scan_en`` is 0 in
 that mode, so no ``scan_in`` value reaches a register (the equivalence check runs with
 ``scan_en`` at 0 and proves the netlist equal to the RTL there), and the feeds neither throw
@@ -595,8 +601,38 @@ The scan shift and targets checks pass on the four 850 MHz revisions of engine_r
 same RTL and pin plan.
 
 The ECO revisions of engine_route_22 miss the crosstalk target by 0.4 ps on one path, the hold
-of ``pp_data[5]`` in ``shift`` at FF (+74.5 ps plain), after five repair rounds with a 5 ps
-hold margin. ``engine`` and ``engine-leaf`` meet it.
+of ``pp_data[5]`` in ``shift`` at FF, after five repair rounds with a 5 ps hold margin.
+``engine`` and ``engine-leaf`` meet it. Without the terms that path holds +74.5 ps (the
+group's worst plain path, +9.0 ps, ends elsewhere); the terms take 77 ps off it, 62 ps of
+that on its last stage, the output buffer and the 89 um port net to the moved pin. The 66
+moved nets run side by side to the south edge at double spacing, launched by one clock, so
+each one's neighbours switch in its window. Three ECO settings were tried on this base:
+
+.. list-table:: I/O ECO on engine_route_22, shift hold of ``pp_data[5]`` at FF with the terms
+   :header-rows: 1
+
+   * - Run
+     - Port repair
+     - Port paths, the repair's own reading (setup / hold)
+     - Reading of the fast corner alone
+   * - engine_eco_route_8
+     - three rounds, hold margin 2 ps
+     - port paths left at -5.8 ps after the last round
+     - -2.6 ps
+   * - engine_eco_route_9 (committed)
+     - five rounds, hold margin 5 ps
+     - +4.9 ps / +7.0 ps
+     - -0.4 ps
+   * - engine_eco_route_10 (trial, not committed)
+     - five rounds, hold margin 15 ps
+     - +0.8 ps / +4.4 ps
+     - -3.0 ps
+
+The repair session times both corners at once and read the port hold 7 ps better than the
+fast corner alone; a wider margin did not help, because the same port paths have under 1 ps
+of setup left with the terms, so the repair stops adding hold delay there. The miss stands
+at -0.4 ps (engine_eco_route_9). Its cause is the bundle of port nets; what would cure it,
+buffers beside the moved pins or wider spacing on the last stage, was not tried.
 
 Not done in this session: the whole runs of the 1000 MHz engine levels, the repeat of
 ``engine-eco-leaf``, the flat checks of the leaf revisions and of the 1000 MHz grade, the

@@ -181,10 +181,10 @@ walker,synth_cells,19667
 walker,timed_endpoints,22223
 walker,wire_length_um,187976
 walker-leaf,bench_contexts,16
-walker-leaf,bench_cycles,32931
+walker-leaf,bench_cycles,32934
 walker-leaf,bench_tests_per_cycle,8
-walker-leaf,bench_window_end_ns,20307.9
-walker-leaf,bench_window_start_ns,1197.9
+walker-leaf,bench_window_end_ns,20310.4
+walker-leaf,bench_window_start_ns,1200.4
 walker-leaf,cell_area_um2,3875.09
 walker-leaf,core_area_um2,12979.9
 walker-leaf,die_area_um2,13227.3
