@@ -83,6 +83,7 @@ def main():
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
     save.write_context_info = False
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.gds_file, save)
     print(f"{args.gds_file}: top {top.name}, {len(kept)} cells, left empty: {' '.join(sorted(set(empty))) or 'none'}")
