@@ -6,17 +6,57 @@ The engine is delivered as one hard block, ``dtt_engine``, 544.32 by 272.16 um, 
 1.176 ns core clock at SS. Two revisions of the engine are delivered. The base revision keeps the
 particle-list pins at the south end of the east edge. The ECO revision moves the 66 particle-list
 pins to the eastern half of the south edge and gives the node-fill inputs and the particle-list
-outputs larger budgets outside the block. Its netlist is identical to the base's. The ports,
-registers, phases and resets are specified in the Kasolite-DTT interface document, and the
-function and the physical plan in the Kasolite-DTT specification.
+outputs larger budgets outside the block. The ports, registers, phases and resets are specified
+in the Kasolite-DTT interface document, and the function and the physical plan in the
+Kasolite-DTT specification.
+
+From release 1.3 the top carries register stages between its ports and the walkers, one for each
+walker that a stream crosses, and the walkers are those of release 1.2. Each stream therefore
+takes more ``clk`` cycles than before (a fill beat reaches the walkers of column c after c + 2
+cycles, and a root pair reaches a walker's pins after 4), while the phases, the handshakes and the
+run end are unchanged at the ports. The figures are given in Kasolite-DTT interface, Latency.
+
+The ECO revision's netlist is not the base's. Besides moving the pins, its ECO repairs the timing
+of the port paths with the clock tree frozen, and in run engine_eco_route_9 it added 51 buffers,
+resized 332 cells and moved 6, which is 389 of the base's 47,547 cells. The ECO revision's
+sign-off (engine_eco_signoff_3) found its logic, ports, clock tree and outline unchanged from the
+base's and counted 1.08% of the cells as changed, against a limit of 3%. Both netlists are proved
+equal to the RTL with ``scan_en`` at 0.
 
 Views
 -----
 
 ``make views`` builds every view of both levels and both revisions from a clean checkout. Built
-files are never committed. The base views are written from the database of run engine_route_12, and
-the ECO views from the ECO stage on that database, which moved the particle-list pins and changed
-no cell.
+files are never committed. The base views are written from the database of run engine_route_22, and
+the ECO views from the ECO stage on that database, run engine_eco_route_9. Views must be taken from
+the databases in the table below, which are identified by the first 12 digits of the SHA-256 of
+their routed DEF.
+
+.. list-table:: Engine databases of release 1.3
+   :header-rows: 1
+
+   * - Revision
+     - Layout run
+     - DEF
+     - Sign-off
+   * - ``engine``
+     - engine_route_22
+     - cda66c18b012
+     - engine_signoff_7, SIGNOFF PASS
+   * - ``engine-eco``
+     - engine_eco_route_9
+     - abacfa714beb
+     - engine_eco_signoff_3, SIGNOFF PASS
+   * - ``engine_1000``
+     - engine_1000_route_16
+     - c03cd259c2d2
+     - not signed off
+   * - ``engine_1000-eco``
+     - engine_1000_eco_route_10
+     - 070c9b598d1d
+     - not signed off
+
+The ``-leaf`` revisions below use the same DEF as the released top of their grade and pin plan.
 
 .. list-table::
    :header-rows: 1
@@ -125,20 +165,19 @@ released names, and those of the engine revisions in ``build/engine*_leaf/views`
 engine revisions' top netlist, DEF, parasitics and SDC equal those of the released top of
 the same pin plan, and only their GDS and Liberty views differ, through the walker. The
 revised walker's Liberty views were compared with the released ones arc by arc
-(``make check-leaf-views``), and the differences are in runs/functional_eco.rst.
+(``make check-leaf-views``), and the differences are given in Functional ECO: empty leaf pairs.
 
 What was read back
 ~~~~~~~~~~~~~~~~~~
 
-All nine Liberty views and the three LEF abstracts of the signed databases (engine_route_12 and
-its ECO revision) were read into OpenROAD. The walker's abstract
+The LEF abstracts and Liberty views written from the release 1.3 databases of both grades, and the
+GDS files of the walker and of both 850 MHz engine revisions, were read back. The walker's abstract
 is 118.908 by 111.24 um with 324 pins, and the engine's is 544.32 by 272.16 um with 624 pins in
 both revisions (VDD and VSS included). The Liberty cells have 331 pins for the walker and 634 for
-the engine, buses counted. The three GDS files were read into KLayout, with top cells
-``dtt_walker`` and ``dtt_engine``. The walker's bounding box is 118.908 by 111.24 um. The engine's
-runs from y = -0.023 to 272.183 um over the full 544.32 um width, because cell shapes along the
-south and north edges stand 0.023 um beyond the die. The abstract's obstructions stand 0.023 um
-beyond the die at both of those edges.
+the engine, buses counted. The GDS top cells are ``dtt_walker`` and ``dtt_engine``. The walker's
+bounding box is 118.908 by 111.24 um. The engine's runs from y = -0.023 to 272.183 um over the full
+544.32 um width, because cell shapes along the south and north edges stand 0.023 um beyond the die.
+The abstract's obstructions stand 0.023 um beyond the die at both of those edges.
 
 The engine's abstract gives VDD and VSS as the ends of the M8 and M6 straps and of the M1 and M2
 rails at the west and east edges, and covers M9 with an obstruction. The M9 straps that the bumps
@@ -153,7 +192,9 @@ edge. Within a run, pins stand on every second M4 track (0.096 um). The pin plac
 of the bits inside each group, so a bus is not in index order along the edge. The LEF abstract
 gives the place of each bit. No pin is placed on the north edge, or on the south edge of the base
 revision. ``clk`` and ``rst_n`` stand at the middle of the west edge, where the center channel
-meets it.
+meets it. Release 1.3 keeps the released plan pin for pin in both grades. Every signal pin of
+engine_route_22 and engine_1000_route_16 stands where the committed pin plan puts it, and the ECO
+revisions differ from it only in the 66 particle-list pins.
 
 .. list-table:: West edge, both revisions, from south to north (y in um)
    :header-rows: 1
@@ -299,9 +340,9 @@ the top row, and the outer edge at y = 19.71 and 252.18 um.
      - 71.244
 
 The walker's port budgets are its outside shares of the 1.176 ns period, counted from the mean
-clock arrival at the walker's registers. The engine drives the inner-edge inputs from its
-distribution registers in the center channel, and the list ready inputs from registers beside the
-walker's outer edge.
+clock arrival at the walker's registers. The engine drives the inner-edge inputs from the stages
+and copies of the walker's column in the center channel, and the list ready inputs from the room of
+the list stages beside the walker's outer edge.
 
 .. list-table:: Walker port budgets
    :header-rows: 1
@@ -408,7 +449,8 @@ every port is 0. Outputs are timed into 10 fF.
 
 In mode ``shift`` every timed port has 40% of the 10 ns tester period outside the engine.
 ``cc_ready``, ``pp_ready`` and ``scan_in`` are the only inputs that are not registered next to their
-pins. The budgets of the two ready inputs include the fan-out to the output registers and queues.
+pins. Each ready input reaches only the output buffer of two records beside its list's pins, which
+it pops, and its budget covers that path.
 ``scan_in`` runs through repeaters to the walkers' scan inputs, up to 523 um from the west
 edge, and the timer keeps the walkers' checks on that path with ``scan_en`` at 0, so its 40% budget
 holds in mode ``func`` too.
@@ -416,11 +458,11 @@ holds in mode ``func`` too.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The mean arrival below is that of sign-off in run engine_signoff_3, on the engine_route_12
-database, over the registers next to the ports (526 for ``clk``, 116 for ``hclk`` and 593 for
+The mean arrival below is that of sign-off in run engine_signoff_7, on the engine_route_22
+database, over the registers next to the ports (803 for ``clk``, 116 for ``hclk`` and 870 for
 ``scan_clk``). It is the reference of the port budgets. The register arrivals and the skew come
-from the flat check in run engine_flat_5, which times each walker instance from its own netlist and
-parasitics.
+from the flat check in run engine_flat_8, which times each walker instance from its own netlist and
+parasitics. The flat check of the ECO revision (engine_eco_flat_2) gives the same arrivals.
 
 .. list-table:: Clock arrival from the port (ps)
    :header-rows: 1
@@ -433,58 +475,58 @@ parasitics.
      - Skew
    * - ``clk``
      - SS
-     - 441.7
-     - 445.5 to 488.1
-     - 447.2 to 475.2
-     - 42.6
+     - 473.6
+     - 478.7 to 525.9
+     - 488.3 to 517.7
+     - 47.2
    * - ``clk``
      - TT
-     - 342.2
-     - 344.0 to 383.2
-     - 352.6 to 376.8
-     - 39.2
+     - 369.9
+     - 370.7 to 417.5
+     - 385.2 to 411.1
+     - 46.8
    * - ``clk``
      - FF
-     - 289.7
-     - 289.8 to 329.8
-     - 300.9 to 323.6
-     - 40.0
+     - 314.3
+     - 311.8 to 359.3
+     - 328.9 to 353.6
+     - 47.5
    * - ``hclk``
      - SS
-     - 422.3
-     - 441.7 to 452.5
+     - 438.5
+     - 460.7 to 473.4
      -
-     - 10.8
+     - 12.7
    * - ``hclk``
      - TT
-     - 321.2
-     - 334.6 to 345.3
+     - 333.9
+     - 349.5 to 360.8
      -
-     - 10.7
+     - 11.3
    * - ``hclk``
      - FF
-     - 265.4
-     - 275.5 to 286.3
+     - 275.9
+     - 287.9 to 298.4
      -
-     - 10.9
+     - 10.5
    * - ``scan_clk``
      - SS
-     - 441.3
-     - 441.7 to 488.1
-     - 447.2 to 475.2
-     - 46.4
+     - 473.1
+     - 460.7 to 525.9
+     - 488.3 to 517.7
+     - 65.2
    * - ``scan_clk``
      - TT
-     - 341.8
-     - 334.6 to 383.2
-     - 352.6 to 376.8
-     - 48.5
+     - 369.4
+     - 349.5 to 417.5
+     - 385.2 to 411.1
+     - 68.0
    * - ``scan_clk``
      - FF
-     - 289.2
-     - 275.5 to 329.8
-     - 300.9 to 323.6
-     - 54.3
+     - 313.8
+     - 287.9 to 359.3
+     - 328.9 to 353.6
+     - 71.4
 
 The bars in mode ``func`` are 595 ps of insertion and 100 ps of skew, both flat across the
 hierarchy at every corner, and the flat check passes them. The ``hclk`` tree feeds only the west
@@ -496,19 +538,19 @@ the flat check's earliest ``hclk`` register at every corner. The port budgets fo
 figure, and the insertion and skew bars the flat check's.
 
 Inside the walker the mean clock arrival is 176.8, 130.1 and 104.8 ps at SS, TT and FF, with
-21.5 ps of skew (run walker_signoff_6). By the walker flow's own reports the register clock pins lie
-182.5 to 206.2 ps from the walker's ``clk`` pin at SS (Walker, first whole sign-off, Figures). The
-engine's trunk reaches the walker clock pins at 268.5 to 274.1 ps at SS (mean 271.4 ps), 214.3 to
-219.4 ps at TT and 185.6 to 190.4 ps at FF, by the layout timer in run engine_route_12, one corner a
-session. The same timer puts the top's ``clk`` registers at 424.8 to
-472.1 ps and its ``hclk`` registers at 437.8 to 447.6 ps at SS.
+21.5 ps of skew (run walker_signoff_7, on the walker database of release 1.2). By the walker flow's
+own reports the register clock pins lie 182.5 to 206.2 ps from the walker's ``clk`` pin at SS
+(Walker, first whole sign-off, Figures). The engine's trunk reaches the walker clock pins at 313.3
+to 320.6 ps at SS (mean 315.9 ps) by the layout timer in run engine_route_22. The same timer puts
+the top's ``clk`` registers at 453.7 to 496.4 ps and its ``hclk`` registers at 458.2 to 469.1 ps
+at SS.
 
 Sign-off timing
 ~~~~~~~~~~~~~~~
 
 Sign-off times the engine with the walkers' Liberty views, in both modes at the three corners. The
-base revision's figures come from run engine_signoff_3 and the ECO revision's from run
-engine_eco_signoff_2.
+base revision's figures come from run engine_signoff_7 and the ECO revision's from run
+engine_eco_signoff_3. Both runs end in SIGNOFF PASS.
 
 .. list-table:: Worst slack in sign-off (ps)
    :header-rows: 1
@@ -521,45 +563,112 @@ engine_eco_signoff_2.
      - Hold, ECO
    * - func
      - SS
-     - 58.0
-     - 21.5
-     - 61.0
-     - 21.5
+     - 62.8
+     - 23.0
+     - 62.8
+     - 23.0
    * - func
      - TT
-     - 220.9
-     - 12.4
-     - 220.5
-     - 12.4
+     - 211.9
+     - 15.7
+     - 209.7
+     - 15.7
    * - func
      - FF
-     - 305.0
-     - 7.2
-     - 300.2
-     - 4.5
+     - 285.2
+     - 8.8
+     - 285.2
+     - 8.8
    * - shift
      - SS
-     - 5,242.6
-     - 21.5
-     - 5,243.1
-     - 21.5
+     - 5,085.3
+     - 23.0
+     - 5,083.7
+     - 23.0
    * - shift
      - TT
-     - 5,477.1
-     - 12.4
-     - 5,478.7
-     - 12.4
+     - 5,359.7
+     - 15.7
+     - 5,359.7
+     - 15.7
    * - shift
      - FF
-     - 5,599.8
-     - 7.2
-     - 5,599.4
-     - 4.5
+     - 5,509.1
+     - 8.8
+     - 5,510.2
+     - 8.8
 
-In the base revision the worst setup path of mode ``func`` runs from ``scan_in[7]`` to the scan
-input of ``u_walker_3`` at every corner. The flat check in run engine_flat_5 passes both modes at
-every corner, with 69.0 ps of setup slack at SS in mode ``func`` and 5.8 ps of hold slack at FF in
-mode ``shift`` as its worst figures.
+In both revisions the worst setup path of mode ``func`` runs from ``scan_in[7]`` to the scan
+input of ``u_walker_3`` at every corner. The flat check in run engine_flat_8 passes both modes at
+every corner, with 97.9 ps of setup slack at SS in mode ``func`` and 8.8 ps of hold slack at FF in
+both modes as its worst figures. The flat check of the ECO revision (engine_eco_flat_2) gives
+101.5 ps and 8.8 ps.
+
+The ``engine-leaf`` and ``engine-eco-leaf`` revisions, which hold the same tops with the revised
+walker, passed sign-off in runs engine_leaf_signoff_4 and engine_eco_leaf_signoff_4 with the same
+worst slacks as their tops. Their flat checks (engine_leaf_flat_2, engine_eco_leaf_flat_2) give
+98.2 and 97.7 ps of setup slack at SS and 8.8 ps of hold slack at FF.
+
+Crosstalk estimate
+~~~~~~~~~~~~~~~~~~
+
+Sign-off times the top by plain tables and does not judge crosstalk. The layout tool also reads
+every routed top with crosstalk terms, in which a net whose neighbours switch within its timing
+window gets a later late edge and an earlier early one. The figures below are that estimate, and
+not sign-off figures. The plain-table figure of the same reading is given in brackets. The
+release aims at positive slack with the terms for setup at SS in mode ``func`` and for hold at SS
+and FF in both modes, with every crossing within its bound of one core period (Kasolite-DTT
+specification, Signal integrity of the top).
+
+.. list-table:: Worst slack with the crosstalk terms, layout tool's estimate (ps)
+   :header-rows: 1
+
+   * - Reading
+     - engine_route_22
+     - engine_eco_route_9
+     - engine_1000_route_16
+     - engine_1000_eco_route_10
+   * - setup SS ``func``, ``clk``
+     - +5.1 (+132.0)
+     - +5.1 (+123.4)
+     - -127.6 (+53.9)
+     - -180.8 (+27.8)
+   * - crossings SS (``path delay``)
+     - +208.4 (+595.3)
+     - +208.4 (+593.0)
+     - +38.9 (+461.3)
+     - +37.4 (+461.3)
+   * - hold SS ``func``, ``clk``
+     - +15.8 (+23.9)
+     - +15.8 (+23.9)
+     - +15.8 (+22.0)
+     - +15.8 (+22.0)
+   * - hold FF ``func``, ``clk``
+     - +2.4 (+9.0)
+     - +4.1 (+9.0)
+     - +2.3 (+7.7)
+     - +2.3 (+7.7)
+   * - hold SS ``shift``
+     - +16.3 (+23.9)
+     - +16.3 (+23.9)
+     - +16.2 (+22.0)
+     - +16.2 (+22.0)
+   * - hold FF ``shift``
+     - +2.9 (+9.0)
+     - -0.4 (+9.0)
+     - -14.1 (+7.7)
+     - -14.4 (+7.7)
+
+The base revision of the 850 MHz grade meets every target. The ECO revision misses by 0.4 ps on
+one path, the hold of ``pp_data[5]`` in mode ``shift`` at FF, which holds +74.5 ps without the
+terms. Most of what the terms take off it falls on the last stage, the output buffer and the 89 um
+port net to the moved pin, which runs beside the other 65 moved nets to the south edge.
+
+At 1000 MHz setup misses on 299 paths in engine_1000_route_16, mostly inside the particle merge and
+from the walkers' list outputs into the stages beside them. The worst runs from
+``u_walker_7/pp_data[38]`` into its walker's stage (-127.6 ps). Hold in mode ``shift`` at FF misses
+on 37 paths into the ``hrdata``, ``cc_data`` and ``scan_out`` outputs. A chip-level noise
+analysis should read these nets, and the 66 particle-list port nets of the ECO revisions.
 
 Scan
 ----
@@ -591,27 +700,30 @@ at its end, and never back. A buffer drives each ``scan_out`` pin.
      - Total
    * - 0, 2, 4, 6
      - 1,296 + 1,297
-     - 509
+     - 699
      - 9
-     - 3,111
-   * - 1, 3, 5, 7, 8, 10, 11, 12, 14, 15
+     - 3,301
+   * - 1, 3, 5, 7, 8, 10, 12, 14
      - 1,296 + 1,297
-     - 509
+     - 699
      - 10
-     - 3,112
-   * - 9, 13
+     - 3,302
+   * - 9, 11, 13, 15
      - 1,296 + 1,297
-     - 510
+     - 700
      - 10
-     - 3,113
+     - 3,303
 
-The top holds 8,146 ``clk`` and 156 ``hclk`` scan registers. The two flops of the core reset
-synchronizer have asynchronous clear and are left out of the chains. The segment lengths are those
-of the engine's stitch step and the walker's, and were traced through the final netlist.
+The top holds 11,188 ``clk`` and 156 ``hclk`` scan registers, 11,344 in all. The two flops of the
+core reset synchronizer have asynchronous clear and are left out of the chains. The segment lengths
+are those of the engine's stitch step in run engine_route_22 and the walker's, and were traced
+through the final netlist. The scan shift check passes every chain at these lengths, on both
+1000 MHz revisions and on the 850 MHz revisions of engine_route_21, whose chains engine_route_22
+keeps.
 
 In shift mode ``scan_en``, ``rst_n`` and ``hresetn`` are held at 1, and one tester clock of 10 ns
-drives both ``clk`` and ``hclk``. A load of the longest chain takes 3,113 shift cycles
-(31.13 us). In mode ``func`` ``scan_en`` must be 0.
+drives both ``clk`` and ``hclk``. A load of the longest chain takes 3,303 shift cycles
+(33.03 us). In mode ``func`` ``scan_en`` must be 0.
 
 Supplies and bumps
 ------------------
@@ -645,39 +757,41 @@ and the chip's own grid is not included.
      - Run
    * - engine top
      - VDD
-     - 2.15% (15.1 mV)
+     - 2.16% (15.1 mV)
      - ``u_walker_4`` at (78.894, 75.513) um
      - 2.25%
-     - engine_signoff_3
+     - engine_signoff_7
    * - engine top
      - VSS
      - 1.69% (11.8 mV)
      - ``u_walker_7`` at (465.102, 75.897) um
      - 2.25%
-     - engine_signoff_3
+     - engine_signoff_7
    * - walker
      - VDD
      - 0.24% (1.65 mV)
      - ``clkbuf_0_clk``
      - 0.75%
-     - walker_signoff_6
+     - walker_signoff_7
    * - walker
      - VSS
      - 0.23% (1.58 mV)
      - ``clkbuf_0_clk``
      - 0.75%
-     - walker_signoff_6
+     - walker_signoff_7
 
-Added together, the worst figures of the two levels give 2.39% on VDD and 1.92% on VSS, against 3%.
+Added together, the worst figures of the two levels give 2.39% on VDD (2.156% and 0.236%) and
+1.91% on VSS (1.689% and 0.226%), against 3%. The ECO revision's sign-off (engine_eco_signoff_3)
+gives the same drops at the same places.
 
 Power
 -----
 
 Power is taken at TT on the engine testbench's workload, in mode ``func`` with ``clk`` at 1.176 ns
 and ``hclk`` at 2.5 ns. The activity comes from a simulation without cell delays, so glitch power is
-left out. The engine's sign-off counts each walker with the 33.73 mW of the walker's own run, and the
-walker's activity is taken over the sustained window of that run (1,197.9 to 20,307.9 ns), in which
-every context is busy.
+left out. The engine's sign-off counts each walker with the 33.73 mW of the walker's own run
+(walker_signoff_7, on the walker database of release 1.2), and the walker's activity is taken over
+the sustained window of that run (1,200.4 to 20,310.4 ns), in which every context is busy.
 
 .. list-table:: Power at TT, workload
    :header-rows: 1
@@ -686,26 +800,26 @@ every context is busy.
      - Engine (mW)
      - Walker (mW)
    * - total
-     - 274.1
+     - 276.9
      - 33.7
    * - macros
      - 269.9 (eight walkers)
      - 27.2 (five SRAMs)
    * - clock
-     - 2.1
+     - 2.9
      - 1.7
    * - sequential
-     - 1.0
+     - 1.6
      - 3.1
    * - combinational
-     - 1.2
+     - 2.4
      - 1.8
    * - run
-     - engine_signoff_3
-     - walker_signoff_6
+     - engine_signoff_7
+     - walker_signoff_7
 
-The engine's own logic draws 4.3 mW, and the rest is the walkers, of which four fifths is their
-SRAM macros. The macros have typical-only views, and their power is only what those views and the
+The engine's own logic draws 7.0 mW, and the rest is the walkers, of which four fifths is their
+SRAM macros. The ECO revision draws 276.9 mW as well (engine_eco_signoff_3). The macros have typical-only views, and their power is only what those views and the
 stated 3.5 mW for each ``fakeram_256x128`` and 1.0 mW for each ``fakeram7_256x32`` give. Every
 figure that rests on them is therefore an estimate: the walker's and the engine's power, the IR
 drop at both levels, and the macros' timing at SS and FF, which uses the typical view with 10%
@@ -728,24 +842,60 @@ without it they time the 850 MHz grade. The port budgets are the same shares of 
    * - Figure
      - 850 MHz
      - 1000 MHz
-   * - power at TT in the workload window
-     - 274.1 mW
-     - 322.4 mW
-   * - walker power
-     - 33.7 mW
-     - 39.7 mW
-   * - static drop at the top, VDD and VSS
-     - 2.15%
-     - 1.84% and 1.70%
+   * - walker power at TT in the workload window
+     - 33.7 mW (walker_signoff_7)
+     - 39.7 mW (walker_1000_signoff_1)
    * - M7 straps
      - 0.544 um at 10.8 um
      - 0.544 um at 5.4 um
-   * - flat clock insertion at SS, TT and FF
-     - 488.1, 383.2 and 329.8 ps
-     - 463.7, 367.4 and 318.3 ps
 
 The chip's grid joins the engine on M8 and M9 as in the 850 MHz grade. Inside the block,
 the 1000 MHz grade carries twice as many M7 straps, so that only 80% of the M7 tracks over
-the walkers are left to signals. Sign-off does not judge crosstalk, and the layout tool's
-estimate for the long channel nets of the 1000 MHz engine is given in the run record of the
-grade; a chip-level noise analysis should read those nets.
+the walkers are left to signals.
+
+The 1000 MHz tops of release 1.3 have no sign-off report yet. The figures below are the layout
+tool's own, from the final stage of each layout, and not sign-off's. No power, IR drop or flat
+clock figure is given for them, and those of release 1.2 do not apply to the new tops.
+
+.. list-table:: 1000 MHz tops, layout tool's figures (ps)
+   :header-rows: 1
+
+   * - Figure
+     - engine_1000_route_16
+     - engine_1000_eco_route_10
+   * - worst setup slack, ``func``, SS
+     - 46.0
+     - 20.0
+   * - worst hold slack, ``func``, SS
+     - 22.0
+     - 22.0
+   * - worst setup slack, ``func``, FF
+     - 247.2
+     - 156.6
+   * - worst hold slack, ``func``, FF
+     - 7.7
+     - 7.7
+   * - worst setup slack, ``shift``, SS
+     - 5,114.6
+     - 5,114.6
+   * - worst hold slack, ``shift``, FF
+     - 7.7
+     - 7.7
+   * - clock arrival at the walker clock pins, SS
+     - 252.8 to 258.4
+     - 252.8 to 258.4
+   * - clock arrival at the top's ``clk`` registers, SS
+     - 388.0 to 477.1
+     - 388.0 to 483.4
+   * - clock arrival at the top's ``hclk`` registers, SS
+     - 394.8 to 404.4
+     - 394.8 to 404.4
+
+The base top of this grade holds 56,933 cells, 23.9% of them SLVT (engine_1000_route_16). Its ECO
+revision moves the same 66 pins. In three repair rounds without the crosstalk terms the ECO resized
+292 of those cells and added none, which left the port paths at +20.0 ps of setup and +40.2 ps of
+hold slack by the layout tool's timing (engine_1000_eco_route_10). This database is the ECO stage
+run again on engine_1000_route_16, and a clean clone built the same DEF from an empty build folder.
+It replaces the database of engine_1000_eco_route_9 (DEF 862d33a7c3ac), which changed the same
+number of cells and left the port paths at the same setup slack. The crosstalk estimate of both
+revisions is given under Crosstalk estimate above.

@@ -151,3 +151,10 @@ engine_1000_eco_route_9,2026-12-24,fcffda5,engine,eco final,-180.5,,-14.4,,0,,I/
 engine_leaf_signoff_3,2026-12-24,3a74eab,engine,signoff,,,,,,,whole run with --record after make leaf-sources; rtl passed; levels failed: the revised walker's own run names the source copies of release 1.2; the walker-leaf runs must be repeated first
 engine_eco_route_10,2026-12-24,b169e3a,engine,eco final,5.1,,-3.0,,0,,trial of the I/O ECO on engine_route_22 with a 15 ps port hold margin (not committed): three rounds; the repair's own two-corner reading ended at hold +4.4 and setup +0.8 ps on the port paths; shift hold at FF with the terms -3.0 ps on pp_data[5] against -0.4 with the committed 5 ps; 330 of 47547 cells changed; not taken
 engine_1000_eco_route_10,2026-12-24,96aeb8f,engine,eco final,-180.8,,-14.4,,0,,the I/O ECO stage ran again at the start of the session because its inputs' stamp differed from that of engine_1000_eco_route_9 (the input that differed was not found); 292 of 56933 cells changed; port paths +20.0 ps; plain +27.8; DEF 070c9b598d1d; the same DEF from an empty build folder in a clean clone of b169e3a
+walker_leaf_signoff_2,2026-12-24,96aeb8f,walker,signoff,125.6,0.0,9.5,0,0,3875.1,whole run with --record on the unchanged revised walker against the leaf source copies of the new top; SIGNOFF PASS; the bench window moves 3 cycles (32934 cycles)
+engine_leaf_signoff_4,2026-12-24,96aeb8f,engine,signoff,62.8,0.0,8.8,0,0,7842.6,whole run with --record on engine_route_22 with the revised walker (8 jobs); SIGNOFF PASS; power 276.9 mW; IR 2.16%; 30 min
+engine_leaf_flat_2,2026-12-24,d47b0fb,engine,flat,98.2,0.0,8.8,,,,flat check of engine-leaf (engine_leaf_signoff_4 with walker_leaf_signoff_2): pass; skew 47.2 ps at SS; insertion 525.9 ps
+engine_eco_leaf_signoff_4,2026-12-24,96aeb8f,engine,eco signoff,62.8,0.0,8.8,0,0,7856.2,whole run with --record on engine_eco_route_9 with the revised walker (8 jobs); SIGNOFF PASS; 30 min
+engine_eco_leaf_flat_2,2026-12-24,11fc02f,engine,eco flat,97.7,0.0,8.8,,,,flat check of engine-eco-leaf (engine_eco_leaf_signoff_4 with walker_leaf_signoff_2): pass; skew 47.2 ps at SS
+walker_1000_leaf_signoff_2,2026-12-24,96aeb8f,walker,signoff,117.4,0.0,11.6,0,0,,whole run with --record on the unchanged revised 1000 MHz walker against the leaf source copies of the new top; SIGNOFF PASS
+checks_850_1,2026-12-24,11fc02f,engine,checks,,,,,,,scan shift xprop xprop-leaf leaf-views flat timing and targets of the four 850 MHz revisions of engine_route_22: all pass but the crosstalk target of engine-eco and engine-eco-leaf (shift hold -0.4 ps at FF with the terms)

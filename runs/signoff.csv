@@ -41,10 +41,10 @@ engine-eco,synth_cells,26794
 engine-eco,timed_endpoints,49688
 engine-eco,wire_length_um,817756
 engine-eco-leaf,bench_contexts,16
-engine-eco-leaf,bench_cycles,32931
+engine-eco-leaf,bench_cycles,32934
 engine-eco-leaf,bench_tests_per_cycle,8
-engine-eco-leaf,bench_window_end_ns,20307.9
-engine-eco-leaf,bench_window_start_ns,1197.9
+engine-eco-leaf,bench_window_end_ns,20310.4
+engine-eco-leaf,bench_window_start_ns,1200.4
 engine-eco-leaf,cell_area_um2,7856.19
 engine-eco-leaf,core_area_um2,148142
 engine-eco-leaf,die_area_um2,148142
@@ -216,10 +216,10 @@ walker_1000,synth_cells,19867
 walker_1000,timed_endpoints,22223
 walker_1000,wire_length_um,178210
 walker_1000-leaf,bench_contexts,16
-walker_1000-leaf,bench_cycles,32931
+walker_1000-leaf,bench_cycles,32934
 walker_1000-leaf,bench_tests_per_cycle,8
-walker_1000-leaf,bench_window_end_ns,17397.9
-walker_1000-leaf,bench_window_start_ns,1037.9
+walker_1000-leaf,bench_window_end_ns,17400.4
+walker_1000-leaf,bench_window_start_ns,1040.4
 walker_1000-leaf,cell_area_um2,3934.33
 walker_1000-leaf,core_area_um2,13043.6
 walker_1000-leaf,die_area_um2,13291.5
@@ -228,7 +228,7 @@ walker_1000-leaf,excepted_endpoints,0
 walker_1000-leaf,exceptions,3
 walker_1000-leaf,hold_slack_ns,0.011602
 walker_1000-leaf,period_ns,1
-walker_1000-leaf,power_mw,39.6954
+walker_1000-leaf,power_mw,39.6953
 walker_1000-leaf,setup_slack_ns,0.117387
 walker_1000-leaf,synth_cells,20002
 walker_1000-leaf,timed_endpoints,22223
