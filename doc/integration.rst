@@ -50,11 +50,11 @@ their routed DEF.
    * - ``engine_1000``
      - engine_1000_route_16
      - c03cd259c2d2
-     - not signed off
+     - engine_1000_signoff_6, SIGNOFF PASS
    * - ``engine_1000-eco``
      - engine_1000_eco_route_10
      - 070c9b598d1d
-     - not signed off
+     - engine_1000_eco_signoff_4, SIGNOFF PASS
 
 The ``-leaf`` revisions below use the same DEF as the released top of their grade and pin plan.
 
@@ -853,9 +853,47 @@ The chip's grid joins the engine on M8 and M9 as in the 850 MHz grade. Inside th
 the 1000 MHz grade carries twice as many M7 straps, so that only 80% of the M7 tracks over
 the walkers are left to signals.
 
-The 1000 MHz tops of release 1.3 have no sign-off report yet. The figures below are the layout
-tool's own, from the final stage of each layout, and not sign-off's. No power, IR drop or flat
-clock figure is given for them, and those of release 1.2 do not apply to the new tops.
+The 1000 MHz tops of release 1.3 passed sign-off in runs engine_1000_signoff_6 and
+engine_1000_eco_signoff_4 (and their ``-leaf`` revisions in engine_1000_leaf_signoff_2 and
+engine_1000_eco_leaf_signoff_2).
+
+.. list-table:: 1000 MHz tops, sign-off and flat check
+   :header-rows: 1
+
+   * - Figure
+     - ``engine_1000``
+     - ``engine_1000-eco``
+   * - setup slack, ``func``, SS (ps)
+     - +53.5
+     - +27.6
+   * - hold slack, ``func`` and ``shift``, FF (ps)
+     - +7.6
+     - +7.6
+   * - setup slack, ``shift``, SS (ps)
+     - +5,147.6
+     - +5,146.7
+   * - power at TT (mW)
+     - 325.3
+     - 325.3
+   * - static IR drop, VDD
+     - 1.84%
+     - 1.84%
+   * - cells changed by the ECO, sign-off's count
+     - (none)
+     - 0.53%
+   * - flat setup at SS / hold at FF (ps)
+     - +47.3 / +7.6 (engine_1000_flat_5)
+     - +20.9 / +7.6 (engine_1000_eco_flat_2)
+   * - flat clock insertion at SS, TT, FF (ps)
+     - 495.4, 402.1, 353.3
+     - 498.1, 403.3, 354.5
+   * - flat clock skew at SS, TT, FF (ps)
+     - 93.9, 92.1, 91.7
+     - 96.5, 93.3, 92.8
+
+The flat skew of this grade is within 4 ps of the 100 ps limit, so a chip-level tree that adds
+skew at the engine's ``clk`` pin must allow for it. The layout tool's own figures of the final
+stage of each layout follow.
 
 .. list-table:: 1000 MHz tops, layout tool's figures (ps)
    :header-rows: 1

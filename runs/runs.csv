@@ -158,3 +158,16 @@ engine_eco_leaf_signoff_4,2026-12-24,96aeb8f,engine,eco signoff,62.8,0.0,8.8,0,0
 engine_eco_leaf_flat_2,2026-12-24,11fc02f,engine,eco flat,97.7,0.0,8.8,,,,flat check of engine-eco-leaf (engine_eco_leaf_signoff_4 with walker_leaf_signoff_2): pass; skew 47.2 ps at SS
 walker_1000_leaf_signoff_2,2026-12-24,96aeb8f,walker,signoff,117.4,0.0,11.6,0,0,,whole run with --record on the unchanged revised 1000 MHz walker against the leaf source copies of the new top; SIGNOFF PASS
 checks_850_1,2026-12-24,11fc02f,engine,checks,,,,,,,scan shift xprop xprop-leaf leaf-views flat timing and targets of the four 850 MHz revisions of engine_route_22: all pass but the crosstalk target of engine-eco and engine-eco-leaf (shift hold -0.4 ps at FF with the terms)
+engine_1000_signoff_5,2026-12-24,2fa97f9,engine,signoff,53.5,0.0,7.6,0,0,8641.4,whole run with --record on engine_1000_route_16; every check passed but levels: the 1000 MHz walker's own run (walker_1000_signoff_2) names the top's RTL of release 1.2; FAIL; the walker signed again first
+checks_1000_1,2026-12-24,d47b0fb,engine,checks,,,,,,,scan shift xprop xprop-leaf targets and leaf-views of the four 1000 MHz revisions: scan shift xprop and the floorplan targets pass; the crosstalk target fails on all four (setup -127.6 / -180.8 ps and shift hold -14.1 / -14.4 ps with the terms) and the leaf views on scan_out[2] (1.63 ps); flat timing run after the sign-offs
+eco_sdc_base_2,2026-12-24,2fa97f9,engine,eco sdc,,,,,,,sdc check under engine-eco limits on the base constraints (--only sdc): FAIL as it must on 124 fill inputs and 62 particle outputs
+eco1000_sdc_base_2,2026-12-24,2fa97f9,engine,eco sdc,,,,,,,sdc check under engine_1000-eco limits on the base constraints (--only sdc): FAIL as it must on the same ports
+walker_1000_signoff_3,2026-12-24,2fa97f9,walker,signoff,117.4,0.0,11.6,0,0,,whole run with --record on the unchanged 1000 MHz walker (walker_1000_route_2) against the new top's RTL; SIGNOFF PASS
+engine_1000_signoff_6,2026-12-24,2fa97f9,engine,signoff,53.5,0.0,7.6,0,0,8641.4,whole run with --record on engine_1000_route_16; SIGNOFF PASS; power 325.3 mW; IR 1.84%; 18 min at 14 jobs
+engine_1000_eco_signoff_4,2026-12-24,2fa97f9,engine,eco signoff,27.6,0.0,7.6,0,0,,whole run with --record on engine_1000_eco_route_10; SIGNOFF PASS; 0.53% of cells changed by sign-off's count
+engine_1000_leaf_signoff_2,2026-12-24,2fa97f9,engine,signoff,53.5,0.0,7.6,0,0,,whole run with --record on engine_1000_route_16 with the revised walker; SIGNOFF PASS
+engine_1000_eco_leaf_signoff_2,2026-12-24,2fa97f9,engine,eco signoff,27.6,0.0,7.6,0,0,,whole run with --record on engine_1000_eco_route_10 with the revised walker; SIGNOFF PASS
+engine_1000_flat_5,2026-12-24,2fa97f9,engine,flat,47.3,0.0,7.6,,,,flat check of engine_1000 (engine_1000_signoff_6 with walker_1000_signoff_3): pass; skew 93.9 ps at SS; insertion 495.4 ps
+engine_1000_eco_flat_2,2026-12-24,2fa97f9,engine,eco flat,20.9,0.0,7.6,,,,flat check of engine_1000-eco: pass; skew 96.5 ps at SS; insertion 498.1 ps
+engine_1000_leaf_flat_2,2026-12-24,2fa97f9,engine,flat,45.9,0.0,7.6,,,,flat check of engine_1000-leaf: pass; skew 93.9 ps at SS
+engine_1000_eco_leaf_flat_2,2026-12-24,2fa97f9,engine,eco flat,23.4,0.0,7.6,,,,flat check of engine_1000-eco-leaf: pass; skew 96.5 ps at SS

@@ -582,23 +582,59 @@ Sign-off
    * - engine_eco_signoff_3
      - ``engine-eco`` (engine_eco_route_9)
      - SIGNOFF PASS, setup +62.8 ps, hold +8.8 ps, 1.08% of cells changed
-   * - engine_leaf_signoff_2, engine_eco_leaf_signoff_3
-     - ``engine-leaf``, ``engine-eco-leaf``
-     - FAIL ``rtl``: the revision's source copies in build/leaf still held release 1.2's top;
-       ``make leaf-sources`` wrote them again; the repeat (engine_leaf_signoff_3) passed
-       ``rtl`` and failed ``levels`` alone, because the revised walker's run of release 1.2
-       names the old copies, so the revised walkers must be signed off again first
-   * - (none)
-     - ``engine_1000``, ``engine_1000-eco``, ``engine_1000-leaf``, ``engine_1000-eco-leaf``
-     - not signed off in this session
+   * - walker_leaf_signoff_2
+     - ``walker-leaf`` (unchanged)
+     - SIGNOFF PASS, setup +125.6 ps, hold +9.5 ps
+   * - engine_leaf_signoff_4
+     - ``engine-leaf``
+     - SIGNOFF PASS, setup +62.8 ps, hold +8.8 ps, power 276.9 mW, drop 2.16%
+   * - engine_eco_leaf_signoff_4
+     - ``engine-eco-leaf``
+     - SIGNOFF PASS, setup +62.8 ps, hold +8.8 ps
+   * - walker_1000_signoff_3, walker_1000_leaf_signoff_2
+     - ``walker_1000``, ``walker_1000-leaf`` (unchanged)
+     - SIGNOFF PASS, setup +117.4 ps, hold +11.6 ps
+   * - engine_1000_signoff_6
+     - ``engine_1000`` (engine_1000_route_16)
+     - SIGNOFF PASS, setup +53.5 ps, hold +7.6 ps, power 325.3 mW, drop 1.84%
+   * - engine_1000_eco_signoff_4
+     - ``engine_1000-eco`` (engine_1000_eco_route_10)
+     - SIGNOFF PASS, setup +27.6 ps, hold +7.6 ps, 0.53% of cells changed
+   * - engine_1000_leaf_signoff_2, engine_1000_eco_leaf_signoff_2
+     - ``engine_1000-leaf``, ``engine_1000-eco-leaf``
+     - SIGNOFF PASS, the same figures as their tops
 
-Every earlier whole run of the session failed on one check and is listed in runs/runs.csv
-(engine_signoff_4 ``port_buffers``, engine_signoff_5 ``clocks``, engine_signoff_6 ``levels``,
-because no run of the 850 MHz walker's own was under build/signoff; walker_signoff_7 then
-signed the unchanged walker again). The flat check passes on ``engine`` (setup +97.9 ps, hold
-+8.8 ps, skew 47.2 ps, insertion 525.9 ps at SS) and on ``engine-eco`` (+101.5 ps, +8.8 ps).
-The scan shift and targets checks pass on the four 850 MHz revisions of engine_route_21, the
-same RTL and pin plan.
+Earlier runs that failed one check, each listed in runs/runs.csv: engine_signoff_4
+(``port_buffers``), engine_signoff_5 (``clocks``), engine_signoff_6 (``levels``, with no run
+of the walker's own under build/signoff, so walker_signoff_7 signed it again), engine_leaf_signoff_2 and
+engine_eco_leaf_signoff_3 (``rtl``: the revision's source copies still held release 1.2's
+top, until ``make leaf-sources`` wrote them again), engine_leaf_signoff_3 and
+engine_1000_signoff_5 (``levels``: the walker's own run of release 1.2 named the old top's
+sources, so each walker was signed again first). The flat check passes on every revision:
+
+.. list-table:: Flat checks of release 1.3 (setup at SS / hold at FF / clock skew at SS, ps)
+   :header-rows: 1
+
+   * - Revision
+     - 850 MHz
+     - 1000 MHz
+   * - base
+     - +97.9 / +8.8 / 47.2 (engine_flat_8)
+     - +47.3 / +7.6 / 93.9 (engine_1000_flat_5)
+   * - ECO
+     - +101.5 / +8.8 / 47.2 (engine_eco_flat_2)
+     - +20.9 / +7.6 / 96.5 (engine_1000_eco_flat_2)
+   * - ``-leaf``
+     - +98.2 / +8.8 / 47.2 (engine_leaf_flat_2)
+     - +45.9 / +7.6 / 93.9 (engine_1000_leaf_flat_2)
+   * - ECO ``-leaf``
+     - +97.7 / +8.8 / 47.2 (engine_eco_leaf_flat_2)
+     - +23.4 / +7.6 / 96.5 (engine_1000_eco_leaf_flat_2)
+
+The scan shift, four-state reset and floorplan targets pass on every revision of both grades
+(checks_850_1, checks_1000_1). The ECO's sdc check, run alone with the base's constraints under
+each ECO revision's limits, fails on the 124 fill inputs and 62 particle outputs at both grades,
+as it must (eco_sdc_base_2, eco1000_sdc_base_2).
 
 The ECO revisions of engine_route_22 miss the crosstalk target by 0.4 ps on one path, the hold
 of ``pp_data[5]`` in ``shift`` at FF, after five repair rounds with a 5 ps hold margin.
@@ -634,6 +670,4 @@ of setup left with the terms, so the repair stops adding hold delay there. The m
 at -0.4 ps (engine_eco_route_9). Its cause is the bundle of port nets; what would cure it,
 buffers beside the moved pins or wider spacing on the last stage, was not tried.
 
-Not done in this session: the whole runs of the 1000 MHz engine levels, the repeat of
-``engine-eco-leaf``, the flat checks of the leaf revisions and of the 1000 MHz grade, the
-release runs (runs/release.rst), and CI on the final commit.
+Not done: the release run of the 1000 MHz grade (runs/release.rst).

@@ -17,29 +17,53 @@ laid out and signed off again on it, while the walkers stay as signed.
 
 ![Routed engine](doc/images/engine_routed.png)
 
-The routed engine (544.32 by 272.16 um) of run engine_route_12 at commit 582fa59: eight
-walkers in two rows of four, the bottom row mirrored, the clock and fill trunk along the
-center channel, and the list mergers in the north and south channels and the east strip.
-Placement views with the macros outlined are in `doc/images/engine_placed.png` and
-`doc/images/walker_placed.png`, and the routed walker in `doc/images/walker_routed.png`.
-The 1000 MHz grade's pictures (`doc/images/*_1000_*.png`) come from the signed layouts,
-runs walker_1000_route_2 and engine_1000_route_7 (commit 4b0655e), drawn again at commit
-6f544b6 from the databases that `make` rebuilt byte for byte.
+The routed engine (544.32 by 272.16 um) of run engine_route_22, the 850 MHz top of release
+1.3, drawn from a build of commit b169e3a in a clean clone whose routed DEF equals the signed one
+(cda66c18b012): eight walkers in two rows of four, the bottom row mirrored, the clock and fill
+trunk along the center channel, and the list stages and mergers in the north and south channels
+and the east strip. Placement views with the macros outlined are in
+`doc/images/engine_placed.png` and `doc/images/walker_placed.png`, and the routed walker in
+`doc/images/walker_routed.png`. The 1000 MHz engine pictures (`doc/images/engine_1000_*.png`)
+come from run engine_1000_route_16, drawn from the same clean build, and the 1000 MHz walker
+pictures from run walker_1000_route_2 (commit 4b0655e).
 
 ## Status
 
-Release 1.3 is in progress (this commit). At 850 MHz the staged top, `engine` and
-`engine-eco`, gave SIGNOFF PASS in whole `--record` runs (engine_signoff_7 and
-engine_eco_signoff_3: setup +62.8 ps, hold +8.8 ps, drop 2.16%), and passed the flat check
-(skew 47.2 ps, insertion 525.9 ps at SS). `engine` and `engine-leaf` meet the crosstalk target.
-The ECO revisions miss it by 0.4 ps on one shift-mode hold path. The `-leaf` engine revisions
-failed their first runs on `rtl`, because their source copies held release 1.2's top; the
-copies were written again, and `engine-leaf`'s second run (engine_leaf_signoff_3) then passed
-`rtl` and failed only `levels`, because the revised walker's own run (walker_leaf_signoff_1)
-names the leaf source copies, which now hold the new top. The revised walkers must be signed
-off again before the `-leaf` engine revisions can pass; that was not done in this session. The 1000 MHz engine levels are built on the staged RTL (engine_1000_route_16) but were
-not signed off in this session, and miss the crosstalk target (`runs/signal_integrity.rst`).
-The walkers are those of release 1.2, byte for byte. Release 1.2's sign-off, below, is history.
+Release 1.3 puts register stages into the top's RTL, lays out every engine revision of both
+grades again on it, and signs off all twelve levels again. Every level gave SIGNOFF PASS in a
+whole `--record` run of this release, one run at a time, on databases that `make` built from the
+committed files (`runs/signal_integrity.rst`, Sign-off), and the flat check passes on all eight
+engine revisions. The walkers are those of release 1.2, byte for byte, signed again because their
+own runs name the new top's source copies. The crosstalk target is met by `engine` and
+`engine-leaf`, missed by 0.4 ps by the 850 MHz ECO revisions and missed at 1000 MHz (Release 1.3,
+Open items). The release runs (`make signoff-grade` with `SIGNOFF_FLAGS=--release` from a
+clean checkout) are not recorded yet.
+
+| Level | Run of release 1.3 | Setup, hold (ps) | Flat check, setup / hold / skew (ps) |
+|---|---|---|---|
+| `walker`, `walker-leaf` | walker_signoff_7, walker_leaf_signoff_2 | +125.6, +9.5 | |
+| `engine` | engine_signoff_7 | +62.8, +8.8 | +97.9 / +8.8 / 47.2 (engine_flat_8) |
+| `engine-eco` | engine_eco_signoff_3 | +62.8, +8.8 | +101.5 / +8.8 / 47.2 (engine_eco_flat_2) |
+| `engine-leaf` | engine_leaf_signoff_4 | +62.8, +8.8 | +98.2 / +8.8 / 47.2 (engine_leaf_flat_2) |
+| `engine-eco-leaf` | engine_eco_leaf_signoff_4 | +62.8, +8.8 | +97.7 / +8.8 / 47.2 (engine_eco_leaf_flat_2) |
+| `walker_1000`, `walker_1000-leaf` | walker_1000_signoff_3, walker_1000_leaf_signoff_2 | +117.4, +11.6 | |
+| `engine_1000` | engine_1000_signoff_6 | +53.5, +7.6 | +47.3 / +7.6 / 93.9 (engine_1000_flat_5) |
+| `engine_1000-eco` | engine_1000_eco_signoff_4 | +27.6, +7.6 | +20.9 / +7.6 / 96.5 (engine_1000_eco_flat_2) |
+| `engine_1000-leaf` | engine_1000_leaf_signoff_2 | +53.5, +7.6 | +45.9 / +7.6 / 93.9 (engine_1000_leaf_flat_2) |
+| `engine_1000-eco-leaf` | engine_1000_eco_leaf_signoff_2 | +27.6, +7.6 | +23.4 / +7.6 / 96.5 (engine_1000_eco_leaf_flat_2) |
+
+The scan shift, four-state reset and floorplan targets pass on every revision of both grades
+(checks_850_1, checks_1000_1). `make checks` fails at both grades on the crosstalk target of the
+revisions that miss it, and at 1000 MHz also on the revised walker's views (Open items). The
+ECO revisions' sdc check was seen to fail again on the base's constraints at both grades
+(eco_sdc_base_2, eco1000_sdc_base_2). `tb/pending` holds no row, since sign-off's own checks all
+pass and the misses are of the project's own checks. CI (`.ci/run`) passed in a clean clone of
+d47b0fb with an empty HOME (18 steps, 23 minutes); later commits change the engine GDS merge, the
+integration notes and records.
+
+Release 1.3 is commit 2fa97f9, whose scripts and configurations built and signed every level;
+later commits change only documents and run records. Release 1.2's sign-off, below, is history.
+Release 1.0 is commit d6f1d24, release 1.1 commit 4b0655e and release 1.2 commit 5184723.
 
 | Level | Run | Commit | Setup, hold (ps) |
 |---|---|---|---|
@@ -55,31 +79,6 @@ The walkers are those of release 1.2, byte for byte. Release 1.2's sign-off, bel
 | `walker_1000-leaf` | walker_1000_leaf_signoff_1, walker_1000_leaf_release_1 | ebdcf53, 5184723 | +117.4, +11.6 |
 | `engine_1000-leaf` | engine_1000_leaf_signoff_1, engine_1000_leaf_release_1 | 5184723, 5184723 | +5.1, +8.3 |
 | `engine_1000-eco-leaf` | engine_1000_eco_leaf_signoff_1, engine_1000_eco_leaf_release_1 | 5184723, 5184723 | +5.1, +8.3 |
-
-The project's own checks (scan shift, four-state reset, flat timing across the hierarchy,
-targets) pass on every engine revision of both grades, the ECO revisions and the
-`-leaf` revisions included. The comparison of the revised walker's views with the released
-ones passes at 850 MHz and misses at 1000 MHz (Open items), so `make checks GRADE=1000`
-fails on that target alone. `tb/pending` holds no row, since that list holds sign-off's
-items and the view comparison is the project's own check.
-
-Release 1.0 is commit d6f1d24 and release 1.1, the 1000 MHz grade, commit 4b0655e.
-Release 1.2, the empty-leaf revisions, is commit 5184723: the commit whose scripts and
-configurations built and signed the six new levels; later commits change only documents and
-run records. Its `--release` runs are listed in `runs/release.rst`.
-
-The RTL was frozen at commit 4aa751f and is the same in both grades. The 1000 MHz grade
-differs in its constraints (the core period) and in layout settings of its own. The 850
-MHz walker and engine netlists, and the routed DEFs of the walker, the engine and the ECO
-revision, rebuilt from the current tree, are byte-identical to those of the release
-(`runs/speed_grade_1000.rst`, 1000 MHz speed grade, The 850 MHz grade).
-
-Sign-off does not judge crosstalk or signal integrity. The layout tool's crosstalk
-estimate, which no sign-off check reads, puts the worst `clk` path of the 850 MHz engine
-at -467.8 ps and of the signed 1000 MHz engine at -652.3 ps, against +73.8 and +34.3 ps by
-plain tables. 20 nets of the 1000 MHz engine have an estimated delta larger than their
-path's slack, after 94 long nets were given double spacing (1000 MHz speed grade,
-Crosstalk).
 
 ## Release 1.3: signal integrity of the top
 
@@ -112,7 +111,7 @@ still runs 8.0000 tests per cycle. A reviewer with no part in the change found s
 | `engine`, `engine-leaf` | +5.1 / +2.4 / +2.9, crossings +208.4 | +132.0 / +9.0 | engine_route_22 |
 | `engine-eco`, `engine-eco-leaf` | +5.1 / +4.1 / -0.4, crossings +208.4 | +123.4 / +9.0 | engine_eco_route_9 |
 | `engine_1000`, `engine_1000-leaf` | -127.6 / +2.3 / -14.1, crossings +38.9 | +53.9 / +7.7 | engine_1000_route_16 |
-| `engine_1000-eco`, `engine_1000-eco-leaf` | -180.5 / +2.3 / -14.4, crossings +37.4 | +27.8 / +7.7 | engine_1000_eco_route_9 |
+| `engine_1000-eco`, `engine_1000-eco-leaf` | -180.8 / +2.3 / -14.4, crossings +37.4 | +27.8 / +7.7 | engine_1000_eco_route_10 |
 | released `engine` (1.2) | -437.6 / -15.6 / -19.4 | +99.5 / +7.7 | engine_route_12 |
 | released `engine_1000` (1.2) | -604.3 / -61.8 / -63.8 | +42.0 / +8.4 | engine_1000_route_7 |
 
@@ -161,64 +160,76 @@ reviewed by a reviewer with no part in it, and its five findings were fixed
 ## Targets and results
 
 Figures name the run that made them. Runs are listed in `runs/runs.csv` and described in
-`runs/*.rst`; the whole sign-off runs are recorded in `runs/signoff.csv`. The 850 MHz
-figures are those of release 1.0.
+`runs/*.rst`; the whole sign-off runs are recorded in `runs/signoff.csv`. The figures are those
+of release 1.3. The walkers are those of release 1.2, signed again with `--record` against the
+new top's source copies, with the same figures.
 
 | Target | Specification | 850 MHz grade | 1000 MHz grade |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, 1.000 ns | walker +125.6 / +9.5 ps; engine +58.0 / +7.2 ps; ECO +61.0 / +4.5 ps (walker_signoff_6, engine_signoff_3, engine_eco_signoff_2) | walker +117.4 / +11.6 ps; engine +5.1 / +8.3 ps; ECO +5.1 / +8.3 ps (walker_1000_signoff_2, engine_1000_signoff_4, engine_1000_eco_signoff_3) |
-| Fabric clock | 2.5 ns | engine setup +516.0 ps at SS, hold +15.2 ps at FF (engine_signoff_3) | within mode func's +5.1 / +8.3 ps, whose worst paths are clk's; the hclk group +514.3 ps at SS by plain tables in the crosstalk report (engine_1000_signoff_4) |
-| Shift mode at 100 MHz | 10 ns | engine setup +5,242.6 ps, hold +7.2 ps (engine_signoff_3) | engine setup +5,213.8 ps, hold +8.3 ps (engine_1000_signoff_4) |
-| Clock insertion, flat, port to any register or SRAM | 595 ps at every corner | 488.1 ps at SS, 383.2 TT, 329.8 FF (engine_flat_5) | 530.5 ps at SS, 429.0 TT, 378.4 FF, the same with the SRAM clock pins (engine_1000_flat_3) |
-| Clock skew, flat | 100 ps at every corner | 42.6 ps at SS, 39.2 TT, 40.0 FF (engine_flat_5) | 72.9 ps at SS, 72.9 TT, 78.3 FF, the same with the SRAM clock pins (engine_1000_flat_3) |
-| Setup and hold, flat across the hierarchy | not negative | setup +69.0 ps SS, hold +7.2 ps FF (engine_flat_5) | setup +21.8 ps SS, hold +8.3 ps FF (shift +2.9 ps) (engine_1000_flat_3) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, 1.000 ns | walker +125.6 / +9.5 ps; engine +62.8 / +8.8 ps; ECO +62.8 / +8.8 ps (walker_signoff_7, engine_signoff_7, engine_eco_signoff_3) | walker +117.4 / +11.6 ps; engine +53.5 / +7.6 ps; ECO +27.6 / +7.6 ps (walker_1000_signoff_3, engine_1000_signoff_6, engine_1000_eco_signoff_4) |
+| Fabric clock | 2.5 ns | within mode func's figures, whose worst paths are clk's; the hclk group +372.0 ps at SS by plain tables in the layout tool's reading (engine_route_22) | the same; hclk +357.4 ps (engine_1000_route_16) |
+| Shift mode at 100 MHz | 10 ns | engine setup +5,085.3 ps, hold +8.8 ps (engine_signoff_7) | engine setup +5,147.6 ps, hold +7.6 ps (engine_1000_signoff_6) |
+| Clock insertion, flat, port to any register or SRAM | 595 ps at every corner | 525.9 ps at SS, 417.5 TT, 359.3 FF (engine_flat_8) | 495.4 ps at SS, 402.1 TT, 353.3 FF (engine_1000_flat_5) |
+| Clock skew, flat | 100 ps at every corner | 47.2 ps at SS, 46.8 TT, 47.5 FF (engine_flat_8) | 93.9 ps at SS, 92.1 TT, 91.7 FF; 96.5 ps at SS in the ECO revision (engine_1000_eco_flat_2) (engine_1000_flat_5) |
+| Setup and hold, flat across the hierarchy | not negative | setup +97.9 ps SS, hold +8.8 ps FF (engine_flat_8); every revision passes | setup +47.3 ps SS, hold +7.6 ps FF (engine_1000_flat_5); every revision passes |
 | Walker insertion and skew | 300 ps, 40 ps | 182 to 206 ps, 21.5 ps (walker_signoff_6) | 188 to 209 ps, 21.4 ps (walker_1000_route_2) |
-| Throughput | 8 tests per cycle; 6.8 and 8.0 G tests/s | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s (engine_signoff_3) | 8.0000 tests per cycle, 8.00 G tests/s (engine_1000_signoff_4) |
+| Throughput | 8 tests per cycle; 6.8 and 8.0 G tests/s | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s (engine_signoff_7) | 8.0000 tests per cycle, 8.00 G tests/s (engine_1000_signoff_6) |
 | Walker outline | 56% utilization within one point | 13,227 um², 56.21% (walker_signoff_6) | 13,292 um², 56.54% (walker_1000_signoff_1) |
-| Engine outline | at most 149,000 um², 2:1 | 148,142 um², 544.32 by 272.16 um, 2.0000:1 (engine_signoff_3) | the same, and the released pin plan pin for pin (engine_1000_signoff_4) |
-| Channels between walkers | at most 10 um | 9.99 um at most (engine_flat_5) | 9.99 um at most (targets check, engine_1000_flat_3) |
-| SLVT share | at most 28% of cells | walker 7.1%, engine top 10.6%, whole engine 7.6% | walker 6.9%, engine top 19.9%, whole engine 8.8% (targets check, engine_1000_flat_3) |
-| Static IR drop | 0.75% walker, 2.25% top | walker 0.24%, engine 2.15%, ECO 2.15% | walker 0.31%, engine 1.84%, ECO 1.84% (engine_1000_signoff_4, engine_1000_eco_signoff_3) |
+| Engine outline | at most 149,000 um², 2:1 | 148,142 um², 544.32 by 272.16 um, 2.0000:1, the released pin plan pin for pin (engine_signoff_7) | the same (engine_1000_signoff_6) |
+| Channels between walkers | at most 10 um | 9.99 um at most (targets check, checks_850_1) | 9.99 um at most (targets check, checks_1000_1) |
+| SLVT share | at most 28% of cells | walker 7.1%, engine top 17.5%, whole engine 9.2% (checks_850_1) | walker 6.9%, engine top 23.9%, whole engine 10.7% (checks_1000_1) |
+| Static IR drop | 0.75% walker, 2.25% top | walker 0.24%, engine 2.16%, ECO 2.16% (engine_signoff_7, engine_eco_signoff_3) | walker 0.31%, engine 1.84%, ECO 1.84% (engine_1000_signoff_6, engine_1000_eco_signoff_4) |
 | Walker cells | 22,000 (estimate) | 19,667 synthesized at 16 contexts | 19,867 synthesized |
-| Top cells | 15,000 (estimate) | 20,902 synthesized, 3,968 of them the 64-entry particle buffer | 20,962 synthesized |
-| Power at TT, workload window | (none) | walker 33.7 mW; engine 274.1 mW | walker 39.7 mW; engine 322.6 mW |
+| Top cells | 15,000 (estimate) | 26,794 synthesized with the register stages (20,902 in release 1.2) | 27,213 synthesized |
+| Power at TT, workload window | (none) | walker 33.7 mW; engine 276.9 mW (engine_signoff_7) | walker 39.7 mW; engine 325.3 mW (engine_1000_signoff_6) |
 | Mutants caught | 26 of 30, 14 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 |
-| ECO size | at most 3% of instances, no clock cell | 12 added and 46 resized, 0.18% of 31,356; no clock cell (engine_eco_signoff_2) | 21 cells changed (7 added, 14 resized), 0.06% by sign-off's count; no clock cell (engine_1000_eco_signoff_3) |
-| ECO budgets | fill inputs 50%, particle outputs 55% | held by sign-off's sdc check under the revision's own limits | the same; the check fails on the base's constraints (eco1000_sdc_base) |
+| ECO size | at most 3% of instances, no clock cell | 51 added, 332 resized and 6 moved, 389 of 47,547 cells; 1.08% by sign-off's count; no clock cell (engine_eco_route_9, engine_eco_signoff_3) | 292 resized of 56,933 cells; 0.53% by sign-off's count; no clock cell (engine_1000_eco_route_10, engine_1000_eco_signoff_4) |
+| ECO budgets | fill inputs 50%, particle outputs 55% | held by sign-off's sdc check under the revision's own limits | the same |
 
 The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW a macro at
 850 MHz, 4.12 and 1.18 mW at 1000 MHz), so every figure that touches them is an estimate.
 
 ## Open items
 
-- The release runs of release 1.3 (`make signoff-grade GRADE=850` and `GRADE=1000` with
-  `SIGNOFF_FLAGS=--release`, each from a clean checkout) were not run in this session. The
-  engine levels were signed off one at a time with `--record` in the working tree
-  (Status), on databases built by `make` from the committed files.
-- The crosstalk target is met at 850 MHz by `engine` and `engine-leaf` (+5.1 ps at SS), and
-  missed by 0.4 ps by the ECO revisions (shift hold on `pp_data[5]` at FF). At 1000 MHz it is
-  missed after three different attempts (-127.6 ps setup, -14.1 ps shift hold): the walkers'
-  list outputs cross 74 to 97 um of channel into their stages, fences that held the stages at
-  the pins crowded the outer channels, and the repair rounds stop at the south channel's
-  density cap. All are the layout tool's estimate.
-- The 1000 MHz engine levels of release 1.3 and the `-leaf` engine revisions are not signed
-  off: the revised walkers need a run of their own against the new source copies first
-  (engine_leaf_signoff_3 failed `levels` alone). The flat check of the
-  leaf revisions and of the 1000 MHz grade was not run. CI was not run on this commit.
+- The release run of the 1000 MHz grade (`make signoff-grade GRADE=1000
+  SIGNOFF_FLAGS=--release` from a clean checkout) was not run in this release, for time. Its
+  levels were signed with `--record` in the working tree (Status). Its levels were also built
+  from an empty build folder in a clean clone of b169e3a, with routed DEFs equal to the signed
+  ones (`runs/release.rst`).
+- The crosstalk target is missed by the 850 MHz ECO revisions by 0.4 ps (shift hold of
+  `pp_data[5]` at FF). The terms take 77 ps off that path, 62 of them on its last stage, because
+  the 66 moved port nets run side by side to the south edge in one timing window. Three ECO
+  settings were tried (engine_eco_route_8 to 10); the best is the committed one. Buffers beside
+  the moved pins were not tried.
+- At 1000 MHz the target is missed after three different attempts (-127.6 ps setup, -14.1 ps
+  shift hold on the base; -180.8 and -14.4 ps on the ECO revision): the walkers' list outputs
+  cross 74 to 97 um of channel into their stages, fences that held the stages at the pins
+  crowded the outer channels, and the repair rounds stop at the south channel's density cap.
+  The best layout that signs off is kept (engine_1000_route_16). All these figures are the
+  layout tool's estimate.
+- The 1000 MHz flat clock skew is 93.9 ps (96.5 ps in the ECO revisions) against the 100 ps
+  target, much nearer the bar than at 850 MHz (47.2 ps).
 - The revised 1000 MHz walker's views miss the 0.5 ps bound on three slow-corner output
   arcs: `scan_out[2]` by 1.63 ps, `cc_data[2]` by 0.56 and `cc_data[20]` by 0.51 ps. The
-  views are written from the signed database, which keeps the walker's sign-off aim with its
-  crosstalk terms, so every view arc holds the walker's own crosstalk estimate; the 1.66 ps
-  move of `_35854_` is a change of one crosstalk delta, with the same slew, load and
-  parasitics, and without the terms the arc moves 0.08 ps (`runs/signal_integrity.rst`, The
-  revised 1000 MHz walker's views). No view was written again.
+  views are written from the signed database, one corner a session and from constraints with
+  no driving cell, and that database keeps the walker's sign-off aim with its crosstalk terms,
+  so every view arc holds the walker's own crosstalk estimate; the 1.66 ps move of `_35854_` is
+  a change of one crosstalk delta, with the same slew, load and parasitics, and without the
+  terms the arc moves 0.08 ps (`runs/signal_integrity.rst`, The revised 1000 MHz walker's
+  views). No view was written again.
+- The engine GDS merge wrote timestamps until commit 11fc02f, so the merged GDS that the 850
+  MHz `--record` runs signed differs from a rebuild in its header dates; the DEFs are equal.
+- The 1000 MHz I/O ECO ran again before the 1000 MHz sign-offs because its stamp's inputs
+  differed from those of the previous run, and gave DEF 070c9b598d1d in place of 862d33a7c3ac
+  (engine_1000_eco_route_10); which input differed was not found. A clean clone gives the same
+  DEF, and that is the one signed.
+- The crosstalk reading left out the last stage of paths that end at an output port until
+  commit b169e3a; class tables of `runs/signal_integrity.rst` written before it count one
+  stage fewer on those paths. Slacks were not affected.
 - The whole `make signoff` of release 1.1 on a clean checkout of 6f544b6 (150 minutes, every
   level SIGNOFF PASS) was reported from outside the project's runs (`runs/release.rst`).
-- The flat check of the released 850 MHz engine and its ECO revision read parasitics from
-  sign-off runs limited to `--only parasitics` (engine_flat_6, engine_eco_flat_1), since their
-  whole runs were not made again. The flat check places each output budget at the register
-  whose clock arrival is nearest the mean, so a revision can read a few ps apart from its base
-  on an unchanged top path (engine-leaf: 2.5 ps on `cc_data[26]`).
+- The flat check places each output budget at the register whose clock arrival is nearest
+  the mean, so a revision can read a few ps apart from its base on an unchanged top path.
 - The bench's empty-leaf batches never bring the list queues near full; queue room while
   empty pairs retire is covered by the walker unit bench alone (design review, R3).
 - Hierarchical and flat port timing count the port budgets from different means: sign-off
