@@ -288,14 +288,16 @@ stand in `flow/walker/config_1000.mk` and `flow/engine/config_1000.mk`.
 | `make views`, `make views-grade` | hand-off views of every level and revision, of both grades or of one |
 | `make walker-signoff`, `engine-signoff`, `eco-signoff`, `walker-leaf-signoff`, `engine-leaf-signoff`, `eco-leaf-signoff` | whole sign-off of a level or revision |
 | `make engine-crosstalk`, `eco-crosstalk` | the layout tool's crosstalk estimate of a routed engine |
-| `make checks` | scan shift, flat timing and targets of every engine revision, four-state reset of both RTLs, the revised walker's views against the released ones |
+| `make readings`, `make readings-grade`, `make engine-readings` (and `eco-`, `walker-`, `-leaf-`) | the five readings with the crosstalk terms of every routed level, which the targets check judges |
+| `make engine-channels` | cell density of each channel of the routed engine |
+| `make checks` | scan shift, flat timing and targets (the crosstalk target included) of every engine revision, four-state reset of both RTLs, the revised walker's views against the released ones |
 | `make signoff-grade` | all of the above for one grade |
 | `make signoff` | both grades from a clean checkout |
 
 Build results go to `build/`, which is never committed. The layout is deterministic at the
-committed thread count (`NUM_CORES`, 8): a clean clone of commit ebdcf53, built with
-`make views-grade` for both grades, gave routed DEFs byte-identical to the signed ones for
-all twelve levels.
+committed thread count (`NUM_CORES`, 8): a clean clone of commit b169e3a, built with
+`make views-grade` for both grades, gave routed DEFs byte-identical to the signed ones of
+release 1.3 for all twelve levels, in 15 and 17 minutes.
 
 ## Tools
 
