@@ -202,10 +202,111 @@ No whole ``make signoff`` was run for this release.
 Release 1.3
 -----------
 
-Release 1.3 changes the top's RTL and lays out and signs off the eight engine levels of both
-grades again; the walkers stay as signed (runs/signal_integrity.rst). Each engine level was
-signed off whole with ``--record``, one run at a time, in the working tree on databases that
-``make`` built from the committed files (runs/signal_integrity.rst, Sign-off). The release
-runs that the release asks for, ``make signoff-grade GRADE=850`` and ``GRADE=1000`` with
-``SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build folder, were not run in
-this session; they are the first open item of the release.
+Release 1.3 is commit 2fa97f9. It changes the top's RTL and lays out and signs off the eight
+engine levels of both grades again; the walkers stay as signed (runs/signal_integrity.rst).
+Each level was signed off whole with ``--record``, one run at a time, in the working tree on
+databases that ``make`` built from the committed files (runs/signal_integrity.rst, Sign-off).
+
+Builds from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-grade`` for both grades in a clean clone of b169e3a with an empty build folder, at
+the committed thread count (8), took 15 minutes for the 850 MHz grade and 17 for the 1000 MHz
+grade. Every routed DEF equals the signed one (SHA-256, first 12 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 850 MHz
+     - 1000 MHz
+   * - walker
+     - 32f1d2a0ca2e
+     - a35c5c4cead5
+   * - walker, revised
+     - d2874ccddff9
+     - 541740fd9992
+   * - engine and engine-leaf
+     - cda66c18b012
+     - c03cd259c2d2
+   * - engine-eco and engine-eco-leaf
+     - abacfa714beb
+     - 070c9b598d1d
+
+Between b169e3a and 2fa97f9 the flow changed only in the engine GDS merge, which no longer
+writes timestamps; the merged GDS of two builds is now the same file.
+
+Release run of the 850 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release`` ran in a clean clone of commit 2fa97f9
+beside the specification's lock. Its build folder was empty when ``make views-grade GRADE=850``
+built every level of the grade there (15 minutes, the routed DEFs above); the same clone then ran
+``make signoff-grade``, which found every level built, signed off the six levels one at a time
+with the release bars at the committed 8 jobs, and ran the readings and the project's checks. It
+took 146 minutes and exited with an error, because the targets check fails on the crosstalk
+target of ``engine-eco`` and ``engine-eco-leaf`` (shift hold -0.4 ps at FF with the terms, a
+listed miss). Every sign-off run gave SIGNOFF PASS, with every figure within the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Record
+     - Minutes
+   * - walker_release_2
+     - ``walker``
+     - SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 19 of 19
+     - 9
+   * - engine_release_2
+     - ``engine``
+     - SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 22 of 22
+     - 26
+   * - engine_eco_release_2
+     - ``engine-eco``
+     - SIGNOFF PASS engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+     - 23 of 23
+     - 30
+   * - walker_leaf_release_2
+     - ``walker-leaf``
+     - SIGNOFF PASS walker-leaf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - 20 of 20
+     - 13
+   * - engine_leaf_release_2
+     - ``engine-leaf``
+     - SIGNOFF PASS engine-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 22 of 22
+     - 31
+   * - engine_eco_leaf_release_2
+     - ``engine-eco-leaf``
+     - SIGNOFF PASS engine-eco-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 23 of 23
+     - 32
+
+Lines of the engine's run::
+
+    PASS  sdc          21 of 21 items passed, 470 s
+    PASS  mutants      2 of 2 items passed, 1395 s
+    PASS  drc          3 of 3 items passed, 1544 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks in the same run passed scan shift, the four-state reset of both RTLs, flat
+timing of the four revisions, the floorplan targets, the revised walker's views and the
+crosstalk target of ``engine`` and ``engine-leaf``; only the crosstalk target of the two ECO
+revisions failed::
+
+    FAIL engine-eco shift_fast_hold scan_clk: -0.4 ps with the terms (9.0 ps plain), 1 paths fail
+    check-targets failed on: engine-eco engine-eco-leaf
+
+The engine GDS of that run is 5a06d04bbb63, the same file as a second build of the merge.
+
+The release run of the 1000 MHz grade was started after it, in a clean clone of commit cfa19f8
+whose empty build folder ``make views-grade GRADE=1000`` had filled (18 minutes, the routed DEFs
+above), and had not ended when this record was written. Its levels hold the ``--record`` runs of
+the README's Status.

@@ -171,3 +171,9 @@ engine_1000_flat_5,2026-12-24,2fa97f9,engine,flat,47.3,0.0,7.6,,,,flat check of 
 engine_1000_eco_flat_2,2026-12-24,2fa97f9,engine,eco flat,20.9,0.0,7.6,,,,flat check of engine_1000-eco: pass; skew 96.5 ps at SS; insertion 498.1 ps
 engine_1000_leaf_flat_2,2026-12-24,2fa97f9,engine,flat,45.9,0.0,7.6,,,,flat check of engine_1000-leaf: pass; skew 93.9 ps at SS
 engine_1000_eco_leaf_flat_2,2026-12-24,2fa97f9,engine,eco flat,23.4,0.0,7.6,,,,flat check of engine_1000-eco-leaf: pass; skew 96.5 ps at SS
+walker_release_2,2026-12-24,2fa97f9,walker,release,125.6,0.0,9.5,0,0,,make signoff-grade GRADE=850 with --release in a clean clone: SIGNOFF PASS; 19 of 19 figures within the record
+engine_release_2,2026-12-24,2fa97f9,engine,release,62.8,0.0,8.8,0,0,7842.6,the same run: SIGNOFF PASS; 22 of 22 within the record
+engine_eco_release_2,2026-12-24,2fa97f9,engine,eco release,62.8,0.0,8.8,0,0,,the same run: SIGNOFF PASS; 23 of 23 within the record
+walker_leaf_release_2,2026-12-24,2fa97f9,walker,release,125.6,0.0,9.5,0,0,,the same run: SIGNOFF PASS; 20 of 20 within the record
+engine_leaf_release_2,2026-12-24,2fa97f9,engine,release,62.8,0.0,8.8,0,0,,the same run: SIGNOFF PASS; 22 of 22 within the record
+engine_eco_leaf_release_2,2026-12-24,2fa97f9,engine,eco release,62.8,0.0,8.8,0,0,,the same run: SIGNOFF PASS; 23 of 23 within the record; the run's checks failed only on the crosstalk target of the two ECO revisions (146 minutes)
