@@ -16,6 +16,7 @@ CROSSTALK_SCRIPT := tools/crosstalk_report.tcl
 export CROSSTALK_PROCS := $(CURDIR)/tools/crosstalk.tcl
 CROSSTALK_READING := tools/crosstalk_reading.tcl
 ARC_DETAIL := tools/arc_detail.tcl
+PORT_SESSIONS := tools/port_sessions.tcl
 ENGINE_LAYOUT_HOOK := $(CURDIR)/tools/engine_hook.tcl
 RUN_LAYOUT    = $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit
 
