@@ -59,7 +59,7 @@ $(ENGINE_SYNTH)/dtt_engine.v: $(ENGINE_SYNTH)/synth.sha
 	$(call RUN_SYNTH,$(ENGINE_SYNTH)/synth) > $(ENGINE_SYNTH)/synth.log 2>&1 || { tail -20 $(ENGINE_SYNTH)/synth.log; exit 1; }
 
 engine-floorplan engine-place engine-cts engine-route engine-final engine-gds engine-picture engine-routed-picture engine-check \
-engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff engine-crosstalk engine-readings engine-channels engine-pin-plan: synth-engine
+engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff engine-crosstalk engine-readings engine-sessions engine-channels engine-pin-plan: synth-engine
 	$(MAKE) --no-print-directory -f flow/engine/engine.mk $(patsubst engine-%,%,$@)
 
 # hand-off views of the walker and of both engine revisions: GDS, abstract, netlist, and Liberty and

@@ -60,7 +60,7 @@ ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNE
     PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT OUTPUT_HOLD_MARGIN SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE \
     CROSSTALK_TERMS_STAGES NOISE_CURES_STAGES
 
-.PHONY: route final gds timing views equiv frozen signoff crosstalk FORCE
+.PHONY: route final gds timing views equiv frozen signoff crosstalk sessions FORCE
 
 # the ECO's repair takes the crosstalk terms as the base's repair rounds do, at 850 MHz; at 1000 MHz
 # it repairs without them, because with them it changed 2,022 of 57,114 cells, over its limit of 3%
@@ -130,6 +130,14 @@ crosstalk: $(REPORTS_DIR)/crosstalk.txt
 $(REPORTS_DIR)/crosstalk.txt: $(RESULTS_DIR)/6_final.odb $(CROSSTALK_SCRIPT) $(CROSSTALK_PROCS) $(MODES)
 	FUNC_SDC=$(SDC_FILE) CROSSTALK_REPORT=$@ $(RUN_LAYOUT) $(CROSSTALK_SCRIPT) > $(LOG_DIR)/crosstalk.log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/crosstalk.log; exit 1; }
+
+# the port paths' hold at the fast corner as the repair's session reads it, with both corners loaded,
+# and as sign-off and the readings do, with the fast corner alone
+sessions: $(REPORTS_DIR)/sessions_slow_fast.tsv $(REPORTS_DIR)/sessions_fast.tsv
+	@cat $^
+$(REPORTS_DIR)/sessions_%.tsv: $(RESULTS_DIR)/6_final.odb $(PORT_SESSIONS) eco/port_groups.tcl $(MODES)
+	SESSION_CORNERS="$(subst _, ,$*)" SESSION_REPORT=$@ $(RUN_LAYOUT) $(PORT_SESSIONS) > $(LOG_DIR)/sessions_$*.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/sessions_$*.log; exit 1; }
 
 # views of the ECO revision, one corner a session
 VIEWS_DIR := $(RESULTS_DIR)/views

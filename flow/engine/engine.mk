@@ -41,7 +41,7 @@ LAYOUT_SETTINGS := LAYOUT_DONT_USE CORE_PERIOD_PS NOISE_CURES_STAGES CROSSTALK_T
 COMMON_TCL      := flow/common/setup.tcl flow/common/checks.tcl
 STAMPS          := $(RESULTS_DIR)/stamps
 
-.PHONY: floorplan place cts route final gds timing views routed-picture picture check early sources shift-proof signoff crosstalk readings channels pin-plan clean FORCE
+.PHONY: floorplan place cts route final gds timing views routed-picture picture check early sources shift-proof signoff crosstalk readings sessions channels pin-plan clean FORCE
 
 # layout stages, each from the database of the one before
 define layout_stage
@@ -129,6 +129,14 @@ crosstalk: $(REPORTS_DIR)/crosstalk.txt
 $(REPORTS_DIR)/crosstalk.txt: $(RESULTS_DIR)/6_final.odb $(CROSSTALK_SCRIPT) $(CROSSTALK_PROCS) $(SDC_FILE)
 	FUNC_SDC=$(SDC_FILE) CROSSTALK_REPORT=$@ $(RUN_LAYOUT) $(CROSSTALK_SCRIPT) > $(LOG_DIR)/crosstalk.log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/crosstalk.log; exit 1; }
+
+# the port paths' hold at the fast corner as the repair sessions read it, with both corners loaded,
+# and as sign-off and the readings do, with the fast corner alone
+sessions: $(REPORTS_DIR)/sessions_slow_fast.tsv $(REPORTS_DIR)/sessions_fast.tsv
+	@cat $^
+$(REPORTS_DIR)/sessions_%.tsv: $(RESULTS_DIR)/6_final.odb $(PORT_SESSIONS) eco/port_groups.tcl flow/engine/modes.tcl $(SDC_FILE) $(SHIFT_SDC)
+	SESSION_CORNERS="$(subst _, ,$*)" SESSION_REPORT=$@ $(RUN_LAYOUT) $(PORT_SESSIONS) > $(LOG_DIR)/sessions_$*.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/sessions_$*.log; exit 1; }
 
 # picture of the routed engine
 routed-picture: $(RESULTS_DIR)/engine_route.png
