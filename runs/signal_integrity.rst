@@ -670,4 +670,66 @@ of setup left with the terms, so the repair stops adding hold delay there. The m
 at -0.4 ps (engine_eco_route_9). Its cause is the bundle of port nets; what would cure it,
 buffers beside the moved pins or wider spacing on the last stage, was not tried.
 
+Port hold as the repair sessions read it
+----------------------------------------
+
+The engine's repair rounds on extracted wires and the I/O ECO's rounds load the slow and the
+fast corner in one session (``read_modes {slow fast}``), while sign-off and the readings
+load one corner a session. The port budgets count from the register whose clock arrival is
+nearest the mean (``at_mean_arrival``); with both corners loaded that is one register for both
+corners, and with the fast corner alone it is the register nearest the fast corner's mean. In
+``shift`` one tester clock drives both trees, and the two registers' arrivals at FF differ,
+so every output's hold requirement and every input's hold arrival move by that difference.
+``make engine-sessions`` and ``make eco-sessions`` (``tools/port_sessions.tcl``) read the
+shift hold of the ports at FF both ways on each signed layout, with the terms and by plain
+tables (runs engine_sessions_1, engine_eco_sessions_1, engine_1000_sessions_1 and
+engine_1000_eco_sessions_1; the layout tool's estimate):
+
+.. list-table:: Worst shift hold at FF of the ports, both corners loaded / the fast corner alone (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Outputs, with the terms
+     - Outputs, plain
+     - Inputs, with the terms
+     - Inputs, plain
+   * - ``engine`` (engine_route_22)
+     - +26.4 / +16.4 (``cc_data[51]``)
+     - +56.9 / +46.4
+     - +18.2 / +27.7
+     - +33.2 / +42.3
+   * - ``engine-eco`` (engine_eco_route_9)
+     - +9.0 / -0.4 (``pp_data[5]``)
+     - +57.0 / +46.4
+     - +18.2 / +27.7
+     - +33.2 / +42.3
+   * - ``engine_1000`` (engine_1000_route_16)
+     - +35.2 / -14.1 (``hrdata[0]``)
+     - +58.0 / +14.7
+     - +2.3 / +46.0
+     - +35.4 / +78.8
+   * - ``engine_1000-eco`` (engine_1000_eco_route_10)
+     - +31.1 (``pp_valid``) / -14.4 (``hrdata[0]``)
+     - +58.0 / +14.4
+     - +2.3 / +46.3
+     - +35.4 / +79.1
+
+The fast corner alone gives the readings' figures (-0.4, -14.1 and -14.4 ps). With both
+corners loaded the outputs read about 10 ps better at 850 MHz and 44 to 49 ps better at
+1000 MHz, where the flat clock skew is twice as wide, and the inputs as much worse. Three of
+the misses that remain are output holds in ``shift`` at FF: ``pp_data[5]`` of the 850 MHz ECO
+revisions and ``hrdata[0]`` of both 1000 MHz revisions. The sessions that repair them read them at
++9.0, +35.2 and +31.1 ps, above the hold margins of those rounds (5 ps in the I/O ECO, 2 ps in
+the base's repair on extracted wires), so no hold repair was due on them there. For the 850 MHz ECO this
+qualifies the cause given above: the bundle of port nets takes 77 ps off the path, and the
+repair's session, not the setup of the same paths alone, kept it from making that up; the
+setup that engine_eco_route_10 left (+0.8 ps) was read in the same session, whose setup
+offset at SS was not measured. Sign-off's own hold, one corner a run by plain tables, passes
+on every revision (outputs +46.4 and +14.7 ps by plain tables with the fast corner alone).
+
+The cure, a repair of the port hold in a session of the fast corner alone (or budgets taken
+for each corner), was not tried in release 1.3: it changes the repair of every engine layout,
+so every engine revision of both grades would have to be routed, signed and released again.
+The misses stand with the figures above, and this cause is listed in the README.
+
 Not done: the release run of the 1000 MHz grade (runs/release.rst).

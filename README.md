@@ -204,13 +204,25 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   `pp_data[5]` at FF). The terms take 77 ps off that path, 62 of them on its last stage, because
   the 66 moved port nets run side by side to the south edge in one timing window. Three ECO
   settings were tried (engine_eco_route_8 to 10); the best is the committed one. Buffers beside
-  the moved pins were not tried.
+  the moved pins were not tried. The ECO's repair loads both corners in one session, where the
+  port budgets take one reference register for both corners, and it read this hold at +9.0 ps,
+  so no repair was due on it (next item).
 - At 1000 MHz the target is missed after three different attempts (-127.6 ps setup, -14.1 ps
   shift hold on the base; -180.8 and -14.4 ps on the ECO revision): the walkers' list outputs
   cross 74 to 97 um of channel into their stages, fences that held the stages at the pins
   crowded the outer channels, and the repair rounds stop at the south channel's density cap.
   The best layout that signs off is kept (engine_1000_route_16). All these figures are the
   layout tool's estimate.
+- The layout's repair sessions (the engine's repair on extracted wires and the I/O ECO) load
+  the slow and the fast corner at once, and the port budgets then count from one reference
+  register for both corners, while sign-off and the readings take the register nearest each
+  corner's own mean. In `shift` at FF the outputs' hold so reads about 10 ps better in those
+  sessions at 850 MHz and 44 to 49 ps better at 1000 MHz (inputs as much worse), so the
+  shift-hold misses of `pp_data[5]` (850 MHz ECO, read +9.0 ps there) and `hrdata[0]` (1000 MHz,
+  read +35.2 and +31.1 ps) had no repair due (`make engine-sessions`, `make eco-sessions`;
+  `runs/signal_integrity.rst`, Port hold as the repair sessions read it). A repair of the port
+  hold with the fast corner alone was not tried: it changes every engine layout, and so every
+  engine revision's sign-off and both release runs. Sign-off's own hold, one corner a run, passes.
 - The 1000 MHz flat clock skew is 93.9 ps (96.5 ps in the ECO revisions) against the 100 ps
   target, much nearer the bar than at 850 MHz (47.2 ps).
 - The revised 1000 MHz walker's views miss the 0.5 ps bound on three slow-corner output
@@ -293,6 +305,7 @@ stand in `flow/walker/config_1000.mk` and `flow/engine/config_1000.mk`.
 | `make walker-signoff`, `engine-signoff`, `eco-signoff`, `walker-leaf-signoff`, `engine-leaf-signoff`, `eco-leaf-signoff` | whole sign-off of a level or revision |
 | `make engine-crosstalk`, `eco-crosstalk` | the layout tool's crosstalk estimate of a routed engine |
 | `make readings`, `make readings-grade`, `make engine-readings` (and `eco-`, `walker-`, `-leaf-`) | the five readings with the crosstalk terms of every routed level, which the targets check judges |
+| `make engine-sessions`, `eco-sessions` | the ports' shift hold at FF of a routed engine as a session with both corners reads it and as one with the fast corner alone |
 | `make engine-channels` | cell density of each channel of the routed engine |
 | `make checks` | scan shift, flat timing and targets (the crosstalk target included) of every engine revision, four-state reset of both RTLs, the revised walker's views against the released ones |
 | `make signoff-grade` | all of the above for one grade |
