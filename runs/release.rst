@@ -306,7 +306,87 @@ revisions failed::
 
 The engine GDS of that run is 5a06d04bbb63, the same file as a second build of the merge.
 
-The release run of the 1000 MHz grade was started after it, in a clean clone of commit cfa19f8
-whose empty build folder ``make views-grade GRADE=1000`` had filled (18 minutes, the routed DEFs
-above), and had not ended when this record was written. Its levels hold the ``--record`` runs of
-the README's Status.
+Release run of the 1000 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first attempt, started at 16:09 in a clean clone of cfa19f8 after ``make views-grade
+GRADE=1000`` had filled its empty build folder (18 minutes, the routed DEFs above), was stopped
+by the end of its session during the walker's sign-off and gave no verdict. The same clone,
+brought forward to commit 4b136ab (which changes only the README and run records against
+cfa19f8, so every stamp of the build folder held), then ran ``make signoff-grade GRADE=1000
+SIGNOFF_FLAGS=--release``: it found every level built, signed off the six levels one at a time
+with the release bars at the committed 8 jobs, and ran the readings and the project's checks.
+It took 162 minutes (16:36 to 19:18) and exited with an error, because the targets check fails
+on the crosstalk target of the four engine revisions and the view comparison fails on the
+revised walker's views, both listed misses. Every sign-off run gave SIGNOFF PASS, with every
+figure within the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Record
+     - Minutes
+   * - walker_1000_release_2
+     - ``walker_1000``
+     - SIGNOFF PASS walker_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 19 of 19
+     - 12
+   * - engine_1000_release_2
+     - ``engine_1000``
+     - SIGNOFF PASS engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 22 of 22
+     - 33
+   * - engine_1000_eco_release_2
+     - ``engine_1000-eco``
+     - SIGNOFF PASS engine_1000-eco: 31 passed; not applicable: antenna, rebuilt, faults
+     - 23 of 23
+     - 34
+   * - walker_1000_leaf_release_2
+     - ``walker_1000-leaf``
+     - SIGNOFF PASS walker_1000-leaf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - 20 of 20
+     - 13
+   * - engine_1000_leaf_release_2
+     - ``engine_1000-leaf``
+     - SIGNOFF PASS engine_1000-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 22 of 22
+     - 32
+   * - engine_1000_eco_leaf_release_2
+     - ``engine_1000-eco-leaf``
+     - SIGNOFF PASS engine_1000-eco-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 23 of 23
+     - 32
+
+The figures equal the ``--record`` runs: setup +117.4 ps and hold +11.6 ps on both walkers;
++53.5 / +7.6 ps, 325.3 mW and 1.84% drop on ``engine_1000`` and ``engine_1000-leaf``;
++27.6 / +7.6 ps and 0.53% of cells changed on both ECO revisions; 8.0 G tests/s. Lines of the
+engine's run::
+
+    PASS  sdc          21 of 21 items passed, 569 s
+    PASS  mutants      2 of 2 items passed, 1673 s
+    PASS  drc          3 of 3 items passed, 1991 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The routed DEFs are those above (walker a35c5c4cead5, walker-leaf 541740fd9992, engine and
+engine-leaf c03cd259c2d2, ECO revisions 070c9b598d1d); the merged GDS of ``engine_1000`` is
+fc8fd1be6f77 and of ``engine_1000-eco`` 0e06169ce806.
+
+In the project's checks of the same run, scan shift, the four-state reset of both RTLs, the
+floorplan targets and flat timing of the four revisions passed (setup at SS / hold at FF /
+clock skew at SS: +47.3 / +7.6 / 93.9 ps base, +20.9 / +7.6 / 96.5 ECO, +45.9 / +7.6 / 93.9
+``-leaf``, +23.4 / +7.6 / 96.5 ECO ``-leaf``). Two checks failed on listed misses::
+
+    FAIL engine func_slow_setup clk: -127.6 ps with the terms (53.9 ps plain), 299 paths fail
+    FAIL engine shift_fast_hold scan_clk: -14.1 ps with the terms (7.7 ps plain), 37 paths fail
+    FAIL engine-eco func_slow_setup clk: -180.8 ps with the terms (27.8 ps plain), 559 paths fail
+    FAIL engine-eco shift_fast_hold scan_clk: -14.4 ps with the terms (7.7 ps plain), 42 paths fail
+    check-targets failed on: engine engine-eco engine-leaf engine-eco-leaf
+    miss: slow: 3 of 1640 tables differ by more than 0.5 ps, the largest 1.63 ps (scan_out[2] clk rising_edge cell_fall)
+
+The walkers' own readings pass the crosstalk target at this grade (setup +35.2 ps, hold +6.9 ps
+at FF).

@@ -181,3 +181,9 @@ engine_sessions_1,2026-12-24,d98f3b6,engine,sessions,,,16.4,,,,make engine-sessi
 engine_eco_sessions_1,2026-12-24,d98f3b6,engine,eco sessions,,,-0.4,,,,make eco-sessions on engine_eco_route_9: pp_data[5] shift hold at FF with the terms +9.0 ps with both corners loaded and -0.4 ps with the fast corner alone; plain +57.0 and +46.4 ps
 engine_1000_sessions_1,2026-12-24,d98f3b6,engine,sessions,,,-14.1,,,,make engine-sessions GRADE=1000 on engine_1000_route_16: hrdata[0] shift hold at FF with the terms +35.2 ps with both corners loaded and -14.1 ps with the fast corner alone; inputs +2.3 and +46.0 ps
 engine_1000_eco_sessions_1,2026-12-24,d98f3b6,engine,eco sessions,,,-14.4,,,,make eco-sessions GRADE=1000 on engine_1000_eco_route_10: worst output shift hold at FF with the terms +31.1 ps (pp_valid) with both corners loaded and -14.4 ps (hrdata[0]) with the fast corner alone
+walker_1000_release_2,2026-12-24,4b136ab,walker,release,117.4,0.0,11.6,0,0,,make signoff-grade GRADE=1000 with --release in a clean clone (build folder filled by make views-grade at cfa19f8): SIGNOFF PASS; 19 of 19 figures within the record
+engine_1000_release_2,2026-12-24,4b136ab,engine,release,53.5,0.0,7.6,0,0,8641.4,the same run: SIGNOFF PASS; 22 of 22 within the record
+engine_1000_eco_release_2,2026-12-24,4b136ab,engine,eco release,27.6,0.0,7.6,0,0,,the same run: SIGNOFF PASS; 23 of 23 within the record
+walker_1000_leaf_release_2,2026-12-24,4b136ab,walker,release,117.4,0.0,11.6,0,0,,the same run: SIGNOFF PASS; 20 of 20 within the record
+engine_1000_leaf_release_2,2026-12-24,4b136ab,engine,release,53.5,0.0,7.6,0,0,,the same run: SIGNOFF PASS; 22 of 22 within the record
+engine_1000_eco_leaf_release_2,2026-12-24,4b136ab,engine,eco release,27.6,0.0,7.6,0,0,,the same run: SIGNOFF PASS; 23 of 23 within the record; the run's checks failed only on the crosstalk target of the four engine revisions and the revised walker's views (162 minutes)

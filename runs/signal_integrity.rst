@@ -732,4 +732,5 @@ for each corner), was not tried in release 1.3: it changes the repair of every e
 so every engine revision of both grades would have to be routed, signed and released again.
 The misses stand with the figures above, and this cause is listed in the README.
 
-Not done: the release run of the 1000 MHz grade (runs/release.rst).
+The release runs of both grades gave SIGNOFF PASS on all twelve levels within the record
+(runs/release.rst).

@@ -39,8 +39,12 @@ own runs name the new top's source copies. The crosstalk target is met by `engin
 Open items). In the release run of the 850 MHz grade (`make signoff-grade GRADE=850
 SIGNOFF_FLAGS=--release` in a clean clone of 2fa97f9, its build folder filled from empty by
 `make views-grade`) all six levels gave SIGNOFF PASS within the record, and the run failed only
-on the ECO revisions' crosstalk target (`runs/release.rst`). The release run of the 1000 MHz
-grade has no result on record (Open items).
+on the ECO revisions' crosstalk target (`runs/release.rst`). In the release run of the 1000 MHz
+grade (the same command with `GRADE=1000` in a clean clone of 4b136ab, whose build folder `make
+views-grade` had filled from empty at cfa19f8, a commit with the same build inputs) all six
+levels gave SIGNOFF PASS within the record in 162 minutes, and the run failed only on the
+crosstalk target of the four engine revisions and on the revised walker's views, both listed
+misses (`runs/release.rst`).
 
 | Level | Run of release 1.3 | Setup, hold (ps) | Flat check, setup / hold / skew (ps) |
 |---|---|---|---|
@@ -194,12 +198,6 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 
 ## Open items
 
-- The release run of the 1000 MHz grade (`make signoff-grade GRADE=1000
-  SIGNOFF_FLAGS=--release` from a clean checkout) has no result on record: it was started after
-  the 850 MHz one and had not ended when the records were written. The grade's levels were
-  signed with `--record` in the working tree (Status), and built from empty build folders in
-  clean clones of b169e3a and cfa19f8, with routed DEFs equal to the signed ones
-  (`runs/release.rst`).
 - The crosstalk target is missed by the 850 MHz ECO revisions by 0.4 ps (shift hold of
   `pp_data[5]` at FF). The terms take 77 ps off that path, 62 of them on its last stage, because
   the 66 moved port nets run side by side to the south edge in one timing window. Three ECO
