@@ -65,11 +65,11 @@ revisions that miss it, and at 1000 MHz also on the revised walker's views (Open
 ECO revisions' sdc check was seen to fail again on the base's constraints at both grades
 (eco_sdc_base_2, eco1000_sdc_base_2). `tb/pending` holds no row, since sign-off's own checks all
 pass and the misses are of the project's own checks. CI (`.ci/run`) passed in a clean clone of
-d47b0fb with an empty HOME (18 steps, 23 minutes); later commits change the engine GDS merge, the
-integration notes and records.
+15082c7 with an empty HOME (18 steps, 24 minutes).
 
 Release 1.3 is commit 2fa97f9, whose scripts and configurations built and signed every level;
-later commits change only documents and run records. Release 1.2's sign-off, below, is history.
+later commits change documents and run records and add one reading (`make engine-sessions`,
+`eco-sessions`), which builds and changes no layout. Release 1.2's sign-off, below, is history.
 Release 1.0 is commit d6f1d24, release 1.1 commit 4b0655e and release 1.2 commit 5184723.
 
 | Level | Run | Commit | Setup, hold (ps) |
