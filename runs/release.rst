@@ -311,7 +311,7 @@ Release run of the 1000 MHz grade
 
 A first attempt, started at 16:09 in a clean clone of cfa19f8 after ``make views-grade
 GRADE=1000`` had filled its empty build folder (18 minutes, the routed DEFs above), was stopped
-by the end of its session during the walker's sign-off and gave no verdict. The same clone,
+during the walker's sign-off and gave no verdict. The same clone,
 brought forward to commit 4b136ab (which changes only the README and run records against
 cfa19f8, so every stamp of the build folder held), then ran ``make signoff-grade GRADE=1000
 SIGNOFF_FLAGS=--release``: it found every level built, signed off the six levels one at a time
