@@ -53,11 +53,11 @@ leaf-demo: leaf-sources
 # revised walker of each grade, an ECO on its signed routed database, and the engine revisions that
 # take its views: base (the released pin plan) and eco (the revised chip floorplan)
 .PHONY: walker-leaf-synthesis walker-leaf-route walker-leaf-final walker-leaf-gds walker-leaf-views walker-leaf-timing \
-        walker-leaf-equiv walker-leaf-signoff walker-leaf-readings engine-leaf-final engine-leaf-gds engine-leaf-views engine-leaf-timing \
+        walker-leaf-equiv walker-leaf-signoff walker-leaf-readings walker-leaf-spare-trial engine-leaf-final engine-leaf-gds engine-leaf-views engine-leaf-timing \
         engine-leaf-signoff engine-leaf-readings eco-leaf-final eco-leaf-gds eco-leaf-views eco-leaf-timing eco-leaf-signoff eco-leaf-readings
 
 walker-leaf-synthesis walker-leaf-route walker-leaf-final walker-leaf-gds walker-leaf-views walker-leaf-timing \
-walker-leaf-equiv walker-leaf-signoff walker-leaf-readings: leaf-sources walker-final
+walker-leaf-equiv walker-leaf-signoff walker-leaf-readings walker-leaf-spare-trial: leaf-sources walker-final
 	$(MAKE) --no-print-directory -f eco/walker_leaf.mk $(patsubst walker-leaf-%,%,$@)
 
 engine-leaf-final engine-leaf-gds engine-leaf-views engine-leaf-timing engine-leaf-signoff engine-leaf-readings: walker-leaf-views walker-leaf-gds engine-final

@@ -75,6 +75,15 @@ $(CONE): $(NETLIST) $(BASE_DIR)/6_final.v eco/cone.py
 	mv $@.new $@
 	@cat $(RESULTS_DIR)/cone.txt
 
+# the cone moved onto the base's free spares in memory: the group taken and the timing at SS on
+# placement estimates, with nothing written back
+.PHONY: spare-trial
+spare-trial: $(CONE) $(BASE_DIR)/6_final.odb eco/spare_trial.tcl flow/common/spares.tcl
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	LEAF_CONE=$(CONE) TRIAL_REPORT=$(REPORTS_DIR)/spare_trial.txt $(RUN_LAYOUT) eco/spare_trial.tcl \
+	    > $(LOG_DIR)/spare_trial.log 2>&1 || { tail -30 $(LOG_DIR)/spare_trial.log; exit 1; }
+	@head -12 $(REPORTS_DIR)/spare_trial.txt
+
 # the ECO on the base's routed database, then the final stage as in the walker's flow
 $(STAMPS)/5_2_eco.sha: FORCE $(CONE) $(BASE_DIR)/6_final.odb eco/walker_leaf.tcl flow/common/setup.tcl flow/common/checks.tcl $(SDC_FILE)
 	$(call stamp,$(CONE) $(BASE_DIR)/6_final.odb eco/walker_leaf.tcl flow/common/setup.tcl flow/common/checks.tcl $(SDC_FILE) $(LAYOUT_VIEWS),$(LAYOUT_SETTINGS))

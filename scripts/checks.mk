@@ -31,9 +31,9 @@ FLAT_SPEF    ?= parasitics/{corner}.spef
 
 LEAF_VIEWS_TOLERANCE ?= 0.5
 
-.PHONY: checks check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views
+.PHONY: checks check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views check-spares
 
-checks: check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views
+checks: check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views check-spares
 
 # every listed revision is checked, and one that fails fails the check after the others have run
 check-scan-shift check-flat-timing check-targets:
@@ -98,6 +98,16 @@ check-targets-%:
 	$(PYTHON) scripts/crosstalk_target.py --level walker $(call walker_dir,$*)/reports --level $* $(call engine_dir,$*)/reports \
 	    | tee $(CHECKS_DIR)/$*/targets_crosstalk.txt || status=1; \
 	exit $$status
+
+# spare cells of the routed walker: reach of every register and the clock path of every spare flop.
+# A grade whose walker settings turn spares off is reported as having none.
+SPARE_WALKER_DIR = $(call walker_dir,engine)
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/spare_check.py --def $(SPARE_WALKER_DIR)/$(WALKER_CHECK_STAGE).def \
+	    --netlist $(SPARE_WALKER_DIR)/$(WALKER_CHECK_STAGE).v --spares $(SPARE_WALKER_DIR)/spares.csv \
+	    --config flow/walker/config.mk $(if $(GRADE_SUFFIX),--config flow/walker/config$(GRADE_SUFFIX).mk) \
+	    $(CHECK_LEFS) | tee $(CHECKS_DIR)/spares.txt
 
 # the revised walker's timing views and abstract against the released ones
 check-leaf-views:

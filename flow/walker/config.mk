@@ -40,6 +40,18 @@ export SCAN_ORDER_BAND = 10.0
 export SCAN_EXCLUDE    =
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
+# spare cells: groups placed after global placement in each region that the macros bound, so that
+# every register lies within SPARE_REACH um of a group in its own region; the library sets no load
+# limit on its tie cells, so SPARE_TIE_LOADS bounds their fanout
+export SPARES          = 1
+export SPARE_MIX       = INVx1:2 BUFx2:1 NAND2x1:1 NOR2x1:1 AND2x2:1 OR2x2:1 AND3x1:1 OR3x1:1 NAND3x1:1 NOR3x1:1 \
+                         AND4x1:2 OR4x1:1 AND5x1:2 OR5x1:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 XNOR2x1:1 SDFHx1:2
+export SPARE_FLAVOUR   = R
+export SPARE_REACH     = 20
+export SPARE_MARGIN    = 1.0
+export SPARE_SPAN      = 14
+export SPARE_TIE_LOADS = 24
+
 # placement
 export PORT_BUFFER         = BUFx2_ASAP7_75t_R
 export PLACE_DENSITY       = 0.60

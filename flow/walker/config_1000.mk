@@ -2,3 +2,6 @@
 
 # scan: each chain starts at the flop nearest its input pin, which shortens the engine's scan input paths
 export SCAN_HEAD_AT_PIN = 1
+
+# no spare cells in this grade, which stays as released
+export SPARES = 0

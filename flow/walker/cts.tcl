@@ -38,6 +38,23 @@ proc ungated {buffer clock_net} {
     }
     return 0
 }
+
+# spare flops: held from here on, each on a leaf that reaches clk through buffers alone
+if {[setting SPARES 0]} {
+    source [file join [file dirname [info script]] .. common spares.tcl]
+    set spare_flops [spare_flops $block]
+    foreach flop $spare_flops {
+        set net [[$flop findITerm CLK] getNet]
+        if {$net eq $clock_net} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![ungated [$driver getInst] $clock_net]} {
+            error "spare flop [$flop getName] is clocked through [$net getName], which does not reach clk through buffers alone"
+        }
+    }
+    set_dont_touch [get_cells [lmap flop $spare_flops { $flop getName }]]
+    puts "spares: [llength $spare_flops] flops held, each on a leaf that reaches clk through buffers alone"
+}
+
 set leaf_buffers {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue

@@ -73,6 +73,28 @@ set routed_area [expr {($cell_area + $scan_area) * [setting ROUTED_GROWTH 1.10]}
 set macro_area [expr {4 * $node_width * $node_height + $stack_width * $stack_height}]
 set free_area [expr {$routed_area / ([setting WALKER_UTILIZATION 56] / 100.0)}]
 set core_height [snap [expr {($free_area + $macro_area) / $core_width}] [expr {2 * $row_height}]]
+
+# spare groups, as many as their regions need at this depth; they get no clock tree or repair,
+# so their area is counted as it is
+if {[setting SPARES 0]} {
+    source [file join [file dirname [info script]] .. common spares.tcl]
+    set spare_masters [spare_group_masters [setting SPARE_MIX] [setting SPARE_FLAVOUR R] [setting SPARE_TIE_LOADS 24]]
+    set macro_boxes {}
+    foreach x $node_x {
+        lappend macro_boxes [list [expr {$margin + $x}] $margin [expr {$margin + $x + $node_width}] [expr {$margin + $node_height}]]
+    }
+    lappend macro_boxes [list [expr {$margin + $stack_x}] $margin [expr {$margin + $stack_x + $stack_width}] \
+        [expr {$margin + $stack_height}]]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set core_box [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+        set regions [spare_row_regions $macro_boxes $core_box [setting MACRO_HALO 1.0]]
+        set spare_groups [llength [spare_plan $regions [setting SPARE_REACH 20] [setting SPARE_MARGIN 1.0] [setting SPARE_SPAN 14]]]
+        set spare_area [expr {$spare_groups * [spare_group_area $spare_masters]}]
+        set free_area [expr {($routed_area + $spare_area) / ([setting WALKER_UTILIZATION 56] / 100.0)}]
+        set core_height [snap [expr {($free_area + $macro_area) / $core_width}] [expr {2 * $row_height}]]
+    }
+    puts [format "spares: %d groups of %d cells, %.1f um2" $spare_groups [llength $spare_masters] $spare_area]
+}
 set least_height [expr {$node_height + [setting LEAST_BAND 14.0]}]
 if {$core_height < $least_height} {
     puts "depth from the netlist is [format %.2f $core_height] um, raised to the least band"

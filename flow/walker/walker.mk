@@ -63,16 +63,19 @@ $(RESULTS_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@grep -h "^outline\|^scan\|^macros\|^supplies\|^clock\|^global route\|^eco" $(LOG_DIR)/$(1).log || true
 endef
 
+SPARE_SETTINGS := SPARES SPARE_MIX SPARE_FLAVOUR SPARE_REACH SPARE_MARGIN SPARE_SPAN SPARE_TIE_LOADS
+SPARE_TCL      := flow/common/spares.tcl
 FLOORPLAN_SETTINGS := WALKER_UTILIZATION ROUTED_GROWTH CORE_MARGIN MACRO_CHANNEL MACRO_GAP STACK_COLUMN LEAST_BAND MACRO_HALO \
-    TAP_CELL TAP_DISTANCE M5_STRAP_PITCH MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
-$(eval $(call layout_stage,2_1_floorplan,flow/walker/floorplan.tcl,$(NETLIST) $(SDC_FILE) flow/walker/pins.tcl flow/walker/pdn.tcl,$(FLOORPLAN_SETTINGS)))
+    TAP_CELL TAP_DISTANCE M5_STRAP_PITCH MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V \
+    $(SPARE_SETTINGS)
+$(eval $(call layout_stage,2_1_floorplan,flow/walker/floorplan.tcl,$(NETLIST) $(SDC_FILE) flow/walker/pins.tcl flow/walker/pdn.tcl $(SPARE_TCL),$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,2_2_scan,flow/walker/scan_swap.tcl,$(RESULTS_DIR)/2_1_floorplan.odb $(SDC_FILE),SCAN_EXCLUDE))
 $(eval $(call layout_stage,3_1_stitch,flow/walker/scan_stitch.tcl,$(RESULTS_DIR)/2_2_scan.odb $(SDC_FILE),SCAN_CHAINS SCAN_ORDER_BAND SCAN_OUT_BUFFER PLACE_DENSITY SCAN_HEAD_AT_PIN))
-$(eval $(call layout_stage,3_place,flow/walker/place.tcl,$(RESULTS_DIR)/3_1_stitch.odb $(SDC_FILE) flow/common/place_report.tcl $(LAYOUT_HOOK),PLACE_DENSITY PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN PHYSICAL_CELLS PORT_BUFFER))
+$(eval $(call layout_stage,3_place,flow/walker/place.tcl,$(RESULTS_DIR)/3_1_stitch.odb $(SDC_FILE) flow/common/place_report.tcl $(LAYOUT_HOOK) $(SPARE_TCL),PLACE_DENSITY PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN PHYSICAL_CELLS PORT_BUFFER $(SPARE_SETTINGS)))
 
 CTS_SETTINGS := CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SKEW_LIMIT CLOCK_SLEW CTS_ARGS SRAM_CLOCK_BUFFER \
-    SRAM_CLOCK_LATE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FAST_LIB_FILES
-$(eval $(call layout_stage,4_cts,flow/walker/cts.tcl,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/common/clock_report.tcl $(LAYOUT_HOOK),$(CTS_SETTINGS)))
+    SRAM_CLOCK_LATE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FAST_LIB_FILES SPARES
+$(eval $(call layout_stage,4_cts,flow/walker/cts.tcl,$(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/common/clock_report.tcl $(LAYOUT_HOOK) $(SPARE_TCL),$(CTS_SETTINGS)))
 
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER CLOCK_WIRE_LAYER SETUP_SLACK_MARGIN \
     ROUTE_HOLD_MARGIN ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS FAST_LIB_FILES
@@ -80,7 +83,7 @@ $(eval $(call layout_stage,5_route,flow/walker/route.tcl,$(RESULTS_DIR)/4_cts.od
 
 $(eval $(call layout_stage,5_2_eco,flow/walker/eco.tcl,$(RESULTS_DIR)/5_route.odb $(SDC_FILE) $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS FAST_LIB_FILES))
-$(eval $(call layout_stage,6_final,flow/walker/final.tcl,$(RESULTS_DIR)/5_2_eco.odb $(SDC_FILE) flow/common/clock_report.tcl $(LAYOUT_HOOK),PHYSICAL_CELLS))
+$(eval $(call layout_stage,6_final,flow/walker/final.tcl,$(RESULTS_DIR)/5_2_eco.odb $(SDC_FILE) flow/common/clock_report.tcl $(LAYOUT_HOOK) $(SPARE_TCL),PHYSICAL_CELLS SPARES))
 
 floorplan: $(RESULTS_DIR)/2_2_scan.odb
 place: $(RESULTS_DIR)/3_place.odb
