@@ -15,7 +15,7 @@ include eco/eco.mk
 include eco/leaf.mk
 
 .PHONY: all synth synth-walker synth-engine walker-floorplan walker-place walker-picture walker-equiv \
-        walker-early walker-cts walker-route walker-final walker-timing walker-gds walker-views walker-routed-picture walker-signoff \
+        walker-early walker-cts walker-route walker-final walker-timing walker-gds walker-views walker-routed-picture walker-spare-picture walker-signoff \
         ci-walker engine-floorplan engine-place engine-cts engine-route engine-final engine-gds engine-picture engine-routed-picture \
         engine-check engine-early engine-sources engine-timing engine-views engine-shift-proof engine-signoff engine-crosstalk engine-pin-plan tool-versions \
         clean-walker FORCE
@@ -28,7 +28,7 @@ synth-walker:
 	$(MAKE) --no-print-directory -f flow/walker/walker.mk synthesis
 
 walker-floorplan walker-place walker-picture walker-equiv walker-early walker-cts walker-route walker-final walker-gds \
-walker-timing walker-views walker-routed-picture walker-signoff walker-readings clean-walker:
+walker-timing walker-views walker-routed-picture walker-spare-picture walker-signoff walker-readings clean-walker:
 	$(MAKE) --no-print-directory -f flow/walker/walker.mk $(patsubst %-walker,%,$(patsubst walker-%,%,$@))
 
 ci-walker:

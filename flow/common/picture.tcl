@@ -14,6 +14,17 @@ proc draw_picture {} {
         gui::set_display_controls "Layers/*" visible false
         gui::set_display_controls "Misc/Instances/names" visible true
     }
+    # cells whose names match PICTURE_HIGHLIGHT stand out, as the spare groups do
+    set pattern [setting PICTURE_HIGHLIGHT]
+    if {$pattern ne ""} {
+        set count 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            gui::highlight_inst [$inst getName] 0
+            incr count
+        }
+        if {!$count} { error "no instance matches $pattern" }
+    }
     save_image -resolution [setting PICTURE_RESOLUTION 0.1] [file normalize [setting PICTURE_PNG]]
 }
 gui::show draw_picture false

@@ -32,7 +32,7 @@ LAYOUT_SETTINGS := LAYOUT_DONT_USE CORE_PERIOD_PS
 COMMON_TCL     := flow/common/setup.tcl flow/common/checks.tcl
 STAMPS         := $(RESULTS_DIR)/stamps
 
-.PHONY: synthesis floorplan place cts route final timing gds views routed-picture signoff picture equiv early clean FORCE
+.PHONY: synthesis floorplan place cts route final timing gds views routed-picture spare-picture signoff picture equiv early clean FORCE
 
 # synthesis
 synthesis: $(NETLIST)
@@ -130,6 +130,12 @@ routed-picture: $(RESULTS_DIR)/walker_route.png
 $(RESULTS_DIR)/walker_route.png: $(RESULTS_DIR)/6_final.odb flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ \
 	openroad -no_init -no_splash -exit flow/common/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
+
+# picture of the routed walker's cells with the spare groups picked out
+spare-picture: $(RESULTS_DIR)/walker_spares.png
+$(RESULTS_DIR)/walker_spares.png: $(RESULTS_DIR)/6_final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_PLACED=1 PICTURE_RESOLUTION=0.05 \
+	PICTURE_HIGHLIGHT='spare_*' openroad -no_init -no_splash -exit flow/common/picture.tcl > $(LOG_DIR)/spare_picture.log 2>&1
 
 # picture of the placed walker
 picture: $(RESULTS_DIR)/walker_place.png
