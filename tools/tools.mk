@@ -18,6 +18,7 @@ CROSSTALK_READING := tools/crosstalk_reading.tcl
 ARC_DETAIL := tools/arc_detail.tcl
 PORT_SESSIONS := tools/port_sessions.tcl
 ENGINE_LAYOUT_HOOK := $(CURDIR)/tools/engine_hook.tcl
+export WIRING_PROCS := $(CURDIR)/tools/wiring.tcl
 RUN_LAYOUT    = $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # the tree builder spends skew on timing unless bounded, and aims its slew at the register pins
