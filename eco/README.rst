@@ -253,3 +253,126 @@ own draw.
 
 The layout revisions, their equivalence with the patched RTL and their sign-off are not part
 of these runs.
+
+Metal-only revision on spares
+-----------------------------
+
+At 850 MHz the revised walker is a metal-only change of the signed walker
+(``LEAF_METAL_ONLY = 1``). The cone of ``d_pp`` from the patched RTL's synthesis is put onto
+free spare cells of the base, and only the wiring of the change's nets is new. No cell is
+added, removed, resized or moved, fill included. The 1000 MHz grade keeps the fill-site
+method of the released revision (``LEAF_METAL_ONLY = 0`` in its configuration), and with the
+setting off the ECO's rules and scripts are those of release 1.2.
+
+The ECO stage runs in four steps, all driven by ``walker_leaf.mk`` (``make -f
+eco/walker_leaf.mk route``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Work
+   * - spare choice
+     - ``spare_map.py``
+     - maps each cell of the cone onto a spare kind of the base's spare list and picks the
+       free spares that give the least wire, counted round the macros
+   * - edits
+     - ``metal_patch.tcl``
+     - connects the chosen spares in the signed database, cuts their tie connections, gives
+       ``d_pp`` its new data net, ties off gates that no longer drive anything, and writes the
+       patched DEF and the list of changed nets
+   * - routing
+     - ``metal_route.tcl``
+     - a scratch session from the patched DEF in which every other net is special, with its
+       wires as special shapes of the same size, routes the change on ``LEAF_ROUTE_BOTTOM`` to
+       ``LEAF_ROUTE_TOP`` (M2 and M3)
+   * - splice and read-back
+     - ``def_splice.py``, ``metal_read.tcl``
+     - puts the new wiring into the patched DEF, reads the result back, checks the change's
+       nets by metal and the whole layout against the routing rules, and writes the stage's
+       database, the ``d_pp`` timing at SS and FF and the spare list after the change
+
+The scratch session starts from a DEF because routing a database read with ``read_db``
+stops the router. Held nets keep every shape, so the router cannot move neighbours or clock
+wires, which it does in a session where they are ordinary nets whatever their status.
+
+Spare choice
+~~~~~~~~~~~~
+
+A cone cell whose function a spare kind has (pins in any order) maps to that kind. Any other
+cell becomes that kind and an inverter when its inverse is a spare kind, or else inverters,
+AND gates and an OR gate from its sum of products. An inverter on a register output is left
+out where the base already carries the inverse through buffers and inverters. Each gate is
+placed on one of the ``LEAF_SPARE_CANDIDATES`` free spares of its kind nearest to the point
+between its inputs and loads, and the set with the least estimated wire is taken. Distances
+go round the macros and their halo, so a spare beyond a macro is far. The region labels of
+the spare list are not a bound, because each channel opens into the band above the macro row.
+
+An input that lies on a port's path (from an input port, or to an output port, through
+buffers and inverters) is not loaded. It is taken from a copy off the path, through a spare
+inverter where only the inverse is there, because a new load on it would move a port arc of
+the views that the engine was signed with. On the spare walker the register ``side_out[21]``
+ends scan chain 0, so its output lies on the path to ``scan_out[0]``.
+
+Changed nets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Mode
+     - Wiring
+   * - new nets of the cone, and the register's new data net
+     - ``route``
+     - routed on the change's layers
+   * - a net that only gains pins (a cone input)
+     - ``extend``
+     - keeps every wire; its new pins are routed as a branch net whose other pin is the
+       kept wire nearest to them on the change's layers, and the branch joins the net in the
+       splice
+   * - a net that loses pins (a used spare's tie net, the old data net)
+     - ``lower``
+     - keeps its wires above the change's layers, is routed anew below them, and meets the
+       kept metal at the cuts from the top layer up
+   * - a net named in ``LEAF_REROUTE_NETS``
+     - ``route``
+     - loses its wires and is routed anew
+
+A net that loses pins cannot keep its low wires, since a via left on a pin that changed nets
+would short the two nets. A tie net routed anew may close a loop through a kept upper wire
+that joined two of its cuts. The loop carries a constant and is left, and every other wiring
+fault of the change's nets fails the stage. In the scratch session the router marks the
+joins of kept nets with their branches, which are one net once spliced. Those marks are
+counted apart, and any other mark fails the stage.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of ``walker_leaf.mk``
+     - Passes when
+   * - ``route``
+     - the router leaves no mark but at the joins, the change's nets have no open, dead end,
+       joint or overlap after the splice, and the whole spliced layout has no rule violation
+   * - ``layers``
+     - ``layer_diff.py`` finds no cell added, removed or changed, no DEF wiring changed outside
+       the change's nets, and no DEF layer or GDS layer changed outside the cut below
+       ``LEAF_ROUTE_BOTTOM`` up to ``LEAF_ROUTE_TOP`` (V1, M2, V2 and M3)
+   * - ``equiv``
+     - the revised netlist is equivalent to the patched RTL's synthesis
+   * - ``views``
+     - the views and the spare list after the change (``views/spares.csv``) are written
+
+Sign-off's frozen check keeps the start's ports, clock tree, placement, cells and fill
+(``base_layers``), pins and outline, and holds V3 to M6. It counts a via from M1 to M2 on M1,
+and every spare pin is reached by one, so M1 is left off its list and is held by the GDS
+comparison of ``layers`` instead. Its goals are no cell added, removed, resized or moved.
+``scripts/compare_views.py`` (``make check-leaf-views``) compares the revised views with the
+base walker's.
+
+The scratch routing and the splice were also run on the released walker with the wires of
+eight nets around ``d_pp`` removed, and only V1, M2, V2 and M3 differed from it afterwards.

@@ -40,9 +40,16 @@ export LEAF_KEEP_INPUT_WIRES = 1
 export LEAF_PORT_KEEP_OUT    = 2.0
 export LEAF_PORT_CHAIN_LIMIT = 64
 
+# at 850 MHz the revision is a metal-only change on the base's spares, wired on M2 and M3 alone;
+# the 1000 MHz grade file turns it off, which keeps the fill-site method of release 1.2
+export LEAF_METAL_ONLY       ?= 1
+export LEAF_ROUTE_BOTTOM     ?= M2
+export LEAF_ROUTE_TOP        ?= M3
+export LEAF_SPARE_CANDIDATES ?= 4
+
 SYNTH_SETTINGS := DONT_USE_CELLS SLOW_LIB_FILES NUM_CONTEXTS SYNTH_EFFORT CORE_PERIOD_PS
 LAYOUT_VIEWS   := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-LAYOUT_SETTINGS := LAYOUT_DONT_USE CORE_PERIOD_PS LEAF_REGISTERS LEAF_CHANGE_LIMIT LEAF_CELL_RADIUS LEAF_KEEP_INPUT_WIRES LEAF_PORT_KEEP_OUT LEAF_PORT_CHAIN_LIMIT LEAF_CELLS_AT_REGISTER \
+LAYOUT_SETTINGS := LEAF_METAL_ONLY LAYOUT_DONT_USE CORE_PERIOD_PS LEAF_REGISTERS LEAF_CHANGE_LIMIT LEAF_CELL_RADIUS LEAF_KEEP_INPUT_WIRES LEAF_PORT_KEEP_OUT LEAF_PORT_CHAIN_LIMIT LEAF_CELLS_AT_REGISTER \
     ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS
 STAMPS         := $(RESULTS_DIR)/stamps
@@ -84,6 +91,46 @@ spare-trial: $(CONE) $(BASE_DIR)/6_final.odb eco/spare_trial.tcl flow/common/spa
 	    > $(LOG_DIR)/spare_trial.log 2>&1 || { tail -30 $(LOG_DIR)/spare_trial.log; exit 1; }
 	@head -12 $(REPORTS_DIR)/spare_trial.txt
 
+ifeq ($(LEAF_METAL_ONLY),1)
+# the cone on the base's free spares, wired in new metal alone: the edits on the base's database,
+# the change's nets routed in a scratch session where every other net is held, their wiring spliced
+# into the patched DEF, and the spliced DEF read back as the stage's database
+SPARE_LIST := $(BASE_DIR)/spares.csv
+EDITS      := $(RESULTS_DIR)/spare_edits.tcl
+SPARE_SETTINGS := LEAF_REGISTERS LEAF_SPARE_CANDIDATES MACRO_HALO SLOW_LIB_FILES
+METAL_SETTINGS := LEAF_METAL_ONLY LEAF_REGISTERS LEAF_ROUTE_BOTTOM LEAF_ROUTE_TOP LEAF_REROUTE_NETS ROUTE_ITERATIONS CORE_PERIOD_PS
+METAL_INPUTS := $(EDITS) $(BASE_DIR)/6_final.odb $(SPARE_LIST) eco/metal_patch.tcl eco/metal_route.tcl eco/def_splice.py \
+    eco/metal_read.tcl $(WIRING_PROCS) flow/common/setup.tcl flow/common/checks.tcl $(SDC_FILE)
+METAL_FILES := LEAF_SPARE_LIST=$(SPARE_LIST) LEAF_CHANGE_NETS=$(RESULTS_DIR)/change_nets.txt \
+    LEAF_PATCH_DEF=$(RESULTS_DIR)/5_1_patch.def LEAF_ROUTED_DEF=$(RESULTS_DIR)/5_1_route.def \
+    LEAF_SPLICED_DEF=$(RESULTS_DIR)/5_1_splice.def LEAF_JUNCTIONS=$(RESULTS_DIR)/junctions.txt
+
+SPARE_INPUTS := $(NETLIST) $(BASE_DIR)/6_final.v $(BASE_DIR)/6_final.def $(SPARE_LIST) eco/spare_map.py eco/cone.py scripts/netlist.py
+$(STAMPS)/spare_map.sha: FORCE $(SPARE_INPUTS)
+	$(call stamp,$(SPARE_INPUTS),$(SPARE_SETTINGS))
+
+$(EDITS): $(STAMPS)/spare_map.sha
+	$(PYTHON) eco/spare_map.py --netlist $(NETLIST) --base $(BASE_DIR)/6_final.v --base-def $(BASE_DIR)/6_final.def \
+	    --spares $(SPARE_LIST) --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+	    $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) $(foreach reg,$(LEAF_REGISTERS),--register '$(reg)') \
+	    --halo $(MACRO_HALO) --candidates $(LEAF_SPARE_CANDIDATES) --tcl $@.new --report $(RESULTS_DIR)/spare_map.txt
+	mv $@.new $@
+	@cat $(RESULTS_DIR)/spare_map.txt
+
+$(STAMPS)/5_2_eco.sha: FORCE $(METAL_INPUTS)
+	$(call stamp,$(METAL_INPUTS) $(LAYOUT_VIEWS),$(METAL_SETTINGS))
+
+$(RESULTS_DIR)/5_2_eco.odb: $(STAMPS)/5_2_eco.sha
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	LEAF_EDITS=$(EDITS) $(METAL_FILES) $(RUN_LAYOUT) eco/metal_patch.tcl > $(LOG_DIR)/5_1_patch.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/5_1_patch.log; exit 1; }
+	$(METAL_FILES) $(RUN_LAYOUT) eco/metal_route.tcl > $(LOG_DIR)/5_1_route.log 2>&1 || { tail -30 $(LOG_DIR)/5_1_route.log; exit 1; }
+	$(PYTHON) eco/def_splice.py --patched $(RESULTS_DIR)/5_1_patch.def --routed $(RESULTS_DIR)/5_1_route.def \
+	    --nets $(RESULTS_DIR)/change_nets.txt --junctions $(RESULTS_DIR)/junctions.txt --lef $(TECH_LEF) \
+	    --top $(LEAF_ROUTE_TOP) --output $(RESULTS_DIR)/5_1_splice.def
+	$(METAL_FILES) $(RUN_LAYOUT) eco/metal_read.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
+	@grep -h "^metal" $(LOG_DIR)/5_1_patch.log $(LOG_DIR)/5_1_route.log $(LOG_DIR)/5_2_eco.log || true
+else
 # the ECO on the base's routed database, then the final stage as in the walker's flow
 $(STAMPS)/5_2_eco.sha: FORCE $(CONE) $(BASE_DIR)/6_final.odb eco/walker_leaf.tcl flow/common/setup.tcl flow/common/checks.tcl $(SDC_FILE)
 	$(call stamp,$(CONE) $(BASE_DIR)/6_final.odb eco/walker_leaf.tcl flow/common/setup.tcl flow/common/checks.tcl $(SDC_FILE) $(LAYOUT_VIEWS),$(LAYOUT_SETTINGS))
@@ -92,6 +139,7 @@ $(RESULTS_DIR)/5_2_eco.odb: $(STAMPS)/5_2_eco.sha
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	LEAF_CONE=$(CONE) $(RUN_LAYOUT) eco/walker_leaf.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
 	@grep -h "^leaf" $(LOG_DIR)/5_2_eco.log || true
+endif
 
 $(STAMPS)/6_final.sha: FORCE $(RESULTS_DIR)/5_2_eco.odb flow/walker/final.tcl flow/common/clock_report.tcl
 	$(call stamp,$(RESULTS_DIR)/5_2_eco.odb flow/walker/final.tcl flow/common/clock_report.tcl,PHYSICAL_CELLS)
@@ -116,6 +164,20 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb flow/common/def_to_gds.py
 VIEWS_DIR := $(RESULTS_DIR)/views
 VIEW_CORNERS := slow typical fast
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dtt_walker_$(corner).lib)
+ifeq ($(LEAF_METAL_ONLY),1)
+views: $(VIEWS_DIR)/spares.csv
+$(VIEWS_DIR)/spares.csv: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS_DIR)/spares.csv $@
+
+# the layers, nets and cells in which the revised walker differs from its base, by DEF and GDS
+.PHONY: layers
+layers: $(RESULTS_DIR)/6_final.gds
+	$(PYTHON) eco/layer_diff.py --base-def $(BASE_DIR)/6_final.def --revised-def $(RESULTS_DIR)/6_final.def \
+	    --base-gds $(BASE_DIR)/6_final.gds --revised-gds $(RESULTS_DIR)/6_final.gds --lef $(TECH_LEF) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --bottom $(LEAF_ROUTE_BOTTOM) --top $(LEAF_ROUTE_TOP) \
+	    --nets $(RESULTS_DIR)/change_nets.txt --json $(REPORTS_DIR)/layers.json | tee $(REPORTS_DIR)/layers.txt
+endif
 $(VIEWS_DIR)/dtt_walker_%.lib: $(RESULTS_DIR)/6_final.odb flow/walker/views.tcl $(SDC_FILE)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(RUN_LAYOUT) flow/walker/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }

@@ -73,17 +73,27 @@ reason = "the flow swaps every flop for its scan twin after the floorplan and st
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
-# the revision starts from the signed routed walker; only the decision register's cone changes
+# the revision starts from the signed routed walker and is a metal-only change on its spares: the
+# cells, fill included, stay as they are, and only V1, M2, V2 and M3 may differ. M1 is left off the
+# list because this check counts every via from M1 to M2 on M1 too, and each spare pin is reached by
+# one; the M1 mask is compared by the revised walker's layer check instead
 [frozen]
 start = "$base/6_final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the new cells of the d_pp cone go into sites of fill cells, and no base cell moves"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6"]
+reason = "the d_pp cone is wired onto the walker's free spares in new M2 and M3, and no cell is added, removed, resized or moved"
 
-# ECO size: cells added, removed or resized against the base's placed instances
 [[goal]]
-figure = "eco_changed_cells_pct"
-value = "100 * (cells_added + cells_removed + cells_resized) / placed_cells"
-max = 0.5
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"

@@ -5,3 +5,9 @@ export SCAN_HEAD_AT_PIN = 1
 
 # no spare cells in this grade, which stays as released
 export SPARES = 0
+
+# empty-leaf revision with its new cells in fill sites, as released
+export LEAF_METAL_ONLY       = 0
+export LEAF_ROUTE_BOTTOM     =
+export LEAF_ROUTE_TOP        =
+export LEAF_SPARE_CANDIDATES =
