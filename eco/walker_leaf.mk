@@ -170,13 +170,21 @@ $(VIEWS_DIR)/spares.csv: $(RESULTS_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(RESULTS_DIR)/spares.csv $@
 
-# the layers, nets and cells in which the revised walker differs from its base, by DEF and GDS
-.PHONY: layers
+# the layers, nets and cells in which the revised walker differs from its base, by DEF and GDS;
+# layers-check reads the built levels as they are, for the project's checks
+.PHONY: layers layers-check
 layers: $(RESULTS_DIR)/6_final.gds
-	$(PYTHON) eco/layer_diff.py --base-def $(BASE_DIR)/6_final.def --revised-def $(RESULTS_DIR)/6_final.def \
-	    --base-gds $(BASE_DIR)/6_final.gds --revised-gds $(RESULTS_DIR)/6_final.gds --lef $(TECH_LEF) \
-	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --bottom $(LEAF_ROUTE_BOTTOM) --top $(LEAF_ROUTE_TOP) \
-	    --nets $(RESULTS_DIR)/change_nets.txt --json $(REPORTS_DIR)/layers.json | tee $(REPORTS_DIR)/layers.txt
+	$(LAYER_CHECK)
+layers-check:
+	$(LAYER_CHECK)
+LAYER_CHECK = $(KLAYOUT_PYTHON) eco/layer_diff.py --base-def $(BASE_DIR)/6_final.def --revised-def $(RESULTS_DIR)/6_final.def \
+    --base-gds $(BASE_DIR)/6_final.gds --revised-gds $(RESULTS_DIR)/6_final.gds --lef $(TECH_LEF) \
+    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --bottom $(LEAF_ROUTE_BOTTOM) --top $(LEAF_ROUTE_TOP) \
+    --nets $(RESULTS_DIR)/change_nets.txt --json $(REPORTS_DIR)/layers.json | tee $(REPORTS_DIR)/layers.txt
+else
+.PHONY: layers layers-check
+layers layers-check:
+	@echo "the revised walker of this grade takes fill sites and is no metal-only change: no layers to compare, N/A"
 endif
 $(VIEWS_DIR)/dtt_walker_%.lib: $(RESULTS_DIR)/6_final.odb flow/walker/views.tcl $(SDC_FILE)
 	@mkdir -p $(VIEWS_DIR)

@@ -31,9 +31,9 @@ FLAT_SPEF    ?= parasitics/{corner}.spef
 
 LEAF_VIEWS_TOLERANCE ?= 0.5
 
-.PHONY: checks check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views check-spares
+.PHONY: checks check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views check-spares check-leaf-layers
 
-checks: check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views check-spares
+checks: check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views check-spares check-leaf-layers
 
 # every listed revision is checked, and one that fails fails the check after the others have run
 check-scan-shift check-flat-timing check-targets:
@@ -108,6 +108,11 @@ check-spares:
 	    --netlist $(SPARE_WALKER_DIR)/$(WALKER_CHECK_STAGE).v --spares $(SPARE_WALKER_DIR)/spares.csv \
 	    --config flow/walker/config.mk $(if $(GRADE_SUFFIX),--config flow/walker/config$(GRADE_SUFFIX).mk) \
 	    $(CHECK_LEFS) | tee $(CHECKS_DIR)/spares.txt
+
+# the masks of the revised walker against its base, where the grade makes it a metal-only change
+check-leaf-layers:
+	@mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory -f eco/walker_leaf.mk layers-check | tee $(CHECKS_DIR)/leaf_layers.txt
 
 # the revised walker's timing views and abstract against the released ones
 check-leaf-views:
