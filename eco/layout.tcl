@@ -240,11 +240,66 @@ foreach entry $moved x $chosen {
 puts [format "eco: %d pins on %s at the south edge, x %.3f to %.3f um, at least %d tracks apart, %d supply shapes avoided" \
     [llength $moved] [$pin_layer getName] [microns [lindex $chosen 0]] [microns [lindex $chosen end]] $step [llength $straps]]
 
+# with ECO_PIN_BUFFERS at 1 each moved pin's own buffer moves beside the pin, because the base left
+# these buffers at the old pins on the east edge, so each moved net ran from the logic in the south-east
+# corner up to its buffer and back down to the south edge, where the crosstalk terms took 62 of the
+# 77 ps off the shift hold of pp_data[5] at FF (engine_eco_route_9)
+set spaced_nets [lmap entry $moved { [$block findBTerm [lindex $entry 1]] getNet }]
+if {[setting ECO_PIN_BUFFERS 0]} {
+    set before [cell_states $block]
+    set bottom [[$block getCoreArea] yMin]
+    set spaced_nets {}
+    set buffers {}
+    foreach entry $moved {
+        set bterm [$block findBTerm [lindex $entry 1]]
+        set net [$bterm getNet]
+        set pins [$net getITerms]
+        set inst [[lindex $pins 0] getInst]
+
+        # a constant port, off the port paths, keeps its buffer where it is
+        if {[$net isDoNotTouch]} {
+            lappend spaced_nets $net
+            continue
+        }
+        if {[llength $pins] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+            error "pin [lindex $entry 1] has no buffer of its own"
+        }
+        set box [$bterm getBBox]
+        $inst setLocation [expr {([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2}] $bottom
+        $inst setPlacementStatus PLACED
+        lappend buffers [list $inst $bterm]
+        foreach pin [$inst getITerms] {
+            set other [$pin getNet]
+            if {$other eq "NULL" || [$other isSpecial] || $other eq $net} continue
+            lappend spaced_nets $other
+            set wire [$other getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[dict get $before $name] ne [cell_state $inst]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set distances [lmap entry $buffers {
+        lassign $entry inst bterm
+        lassign [$inst getLocation] x y
+        expr {abs($x - [[$bterm getBBox] xMin]) + abs($y - [[$bterm getBBox] yMin])}
+    }]
+    puts [format "eco: %d port buffers moved beside their pins, at most %.2f um away" [llength $buffers] \
+        [microns [tcl::mathfunc::max {*}$distances]]]
+}
+
 # the moved nets are launched together and run side by side along the south channel, so they are
 # routed at double spacing on the tracks that the base keeps for them
 create_ndr -name eco_spacing -spacing [list [setting MIN_ROUTING_LAYER M2]:[setting MAX_ROUTING_LAYER M7] *2]
-foreach entry $moved {
-    assign_ndr -ndr eco_spacing -net [[[$block findBTerm [lindex $entry 1]] getNet] getName]
+foreach net $spaced_nets {
+    assign_ndr -ndr eco_spacing -net [$net getName]
 }
 
 proc electrical_misses {} {

@@ -52,11 +52,18 @@ export PORT_SETUP_MARGIN  = $(if $(GRADE_SUFFIX),20,0)
 export PORT_HOLD_MARGIN   = 5
 export ECO_CHANGE_LIMIT   = 3.0
 
+# at 850 MHz the port buffers move beside the moved pins, and rounds after the repair take the shift
+# hold of the ECO's port paths at FF in sessions of the fast corner alone, as in the base; the 1000 MHz
+# grade stays as released
+export ECO_PIN_BUFFERS   = $(if $(GRADE_SUFFIX),0,1)
+export SHIFT_HOLD_ROUNDS = $(if $(GRADE_SUFFIX),0,3)
+export SHIFT_HOLD_PORTS  = $(ECO_PINS) fill_valid fill_last fill_index* fill_data*
+
 LAYOUT_VIEWS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 COMMON_TCL   := flow/common/setup.tcl flow/common/checks.tcl
 MODES        := flow/engine/modes.tcl $(SDC_FILE) constraints/engine.sdc $(SHIFT_SDC)
 STAMPS       := $(RESULTS_DIR)/stamps
-ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
+ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_PIN_BUFFERS ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
     PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT OUTPUT_HOLD_MARGIN SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE \
     CROSSTALK_TERMS_STAGES NOISE_CURES_STAGES
 
@@ -81,10 +88,16 @@ $(RESULTS_DIR)/5_2_eco.odb: $(STAMPS)/5_2_eco.sha
 	LAYOUT_STAGE=$(ECO_STAGE) $(RUN_LAYOUT) eco/layout.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
 	@grep -h "^eco\|^macros\|^supplies" $(LOG_DIR)/5_2_eco.log || true
 
+# shift-hold rounds on the ECO's port paths, within its change limit
+SHIFT_HOLD_TERMS_STAGE := $(ECO_STAGE)
+SHIFT_HOLD_INPUTS      := $(MODES) $(COMMON_TCL) $(LAYOUT_HOOK) flow/engine/config.mk $(GRADE_CONFIG)
+SHIFT_HOLD_CHANGES     := $(REPORTS_DIR)/eco_figures.txt
+include flow/engine/shift_hold.mk
+
 # the base flow's last stage, on the ECO's database
-FINAL_INPUTS := $(RESULTS_DIR)/5_2_eco.odb flow/engine/final.tcl $(MODES) $(COMMON_TCL) $(LAYOUT_HOOK)
+FINAL_INPUTS := $(RESULTS_DIR)/$(FINAL_SOURCE).odb flow/engine/final.tcl $(MODES) $(COMMON_TCL) $(LAYOUT_HOOK)
 $(STAMPS)/6_final.sha: FORCE $(FINAL_INPUTS)
-	$(call stamp,$(FINAL_INPUTS) $(LAYOUT_VIEWS),PHYSICAL_CELLS)
+	$(call stamp,$(FINAL_INPUTS) $(LAYOUT_VIEWS),PHYSICAL_CELLS SHIFT_HOLD_ROUNDS)
 
 final: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
 	@cat $(REPORTS_DIR)/final_figures.txt

@@ -118,3 +118,11 @@ export ECO_HOLD_MARGIN  = 2
 # sign-off read 369 ps on a routed fanout net that this flow's timer put under the 320 ps limit
 # (run engine_timing_7)
 export ECO_MAX_SLEW     = 270
+
+# port hold in shift at FF, repaired after the rounds above in sessions of the fast corner alone and
+# undone where a session of the slow corner alone then reads setup below 0; the rounds above load both
+# corners, whose port budgets share one reference register, and there the outputs' shift hold read
+# about 10 ps better than with the fast corner alone (engine_eco_sessions_1)
+export SHIFT_HOLD_ROUNDS = 3
+export SHIFT_HOLD_MARGIN = 3
+export SHIFT_HOLD_PORTS  =

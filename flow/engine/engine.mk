@@ -75,7 +75,11 @@ $(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.od
 $(eval $(call layout_stage,5_2_eco,flow/engine/eco.tcl,$(RESULTS_DIR)/5_route.odb $(MODES) flow/engine/channel_density.tcl $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN ECO_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLEW_MARGIN OUTPUT_HOLD_MARGIN CHANNEL_DENSITY_CAP \
     PLACE_OUTPUT_BUFFERS PORT_BUFFER CLOCK_SINK_REACH CLOCK_SINK_SKEW))
-$(eval $(call layout_stage,6_final,flow/engine/final.tcl,$(RESULTS_DIR)/5_2_eco.odb $(MODES) $(LAYOUT_HOOK),PHYSICAL_CELLS))
+SHIFT_HOLD_TERMS_STAGE := 5_2_eco
+SHIFT_HOLD_INPUTS      := $(MODES) $(COMMON_TCL) $(LAYOUT_HOOK) flow/engine/config.mk $(GRADE_CONFIG)
+include flow/engine/shift_hold.mk
+$(eval $(call layout_stage,6_final,flow/engine/final.tcl,$(RESULTS_DIR)/$(FINAL_SOURCE).odb $(MODES) $(LAYOUT_HOOK),PHYSICAL_CELLS \
+    SHIFT_HOLD_ROUNDS))
 
 floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
-read_stage 5_2_eco {slow fast}
+read_stage [setting FINAL_SOURCE 5_2_eco] {slow fast}
 if {[setting LAYOUT_HOOK] ne "" && [file exists [setting LAYOUT_HOOK]]} { source [setting LAYOUT_HOOK] }
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
