@@ -189,3 +189,5 @@ engine_1000_leaf_release_2,2026-12-24,4b136ab,engine,release,53.5,0.0,7.6,0,0,,t
 engine_1000_eco_leaf_release_2,2026-12-24,4b136ab,engine,eco release,27.6,0.0,7.6,0,0,,the same run: SIGNOFF PASS; 23 of 23 within the record; the run's checks failed only on the crosstalk target of the four engine revisions and the revised walker's views (162 minutes)
 walker_spare_route_1,2026-12-24,f65e95d,walker,route,46.7,0.0,4.8,0,0,3955.7,14 spare groups (364 cells and 44.3 um2); core depth 110.70 um and die 13291.5 um2; utilization 55.92%; layout timer at the final stage setup SS and hold FF; DEF ba5a0215633a
 walker_signoff_8,2026-12-24,f65e95d,walker,signoff,141.9,0.0,8.7,0,0,3889.4,whole run with --record on walker_spare_route_1; SIGNOFF PASS (28 passed); power 33.7 mW; 17 min at 8 jobs
+walker_leaf_spare_eco_1,2026-12-24,3485836,walker,metal-only eco,46.7,0.0,4.8,0,0,,empty-leaf cone of 7 cells on 7 free spares (group 8 and group 7 in channel_1) wired on M2 and M3 in a scratch session and spliced; 31 nets; only V1 M2 V2 M3 differ (GDS layer comparison); d_pp setup 447.6 ps at SS and hold 40.3 ps at FF; DEF 84374fce5aa8
+walker_leaf_signoff_3,2026-12-24,c48056a,walker,signoff,141.9,0.0,8.7,0,0,3889.4,whole run with --record on walker_leaf_spare_eco_1; SIGNOFF PASS (29 passed); frozen holds placement base layers and V3 to M6 with cells added removed resized and moved all 0 and 31 nets rerouted; 11 min at 8 jobs
