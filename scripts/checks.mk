@@ -31,9 +31,11 @@ FLAT_SPEF    ?= parasitics/{corner}.spef
 
 LEAF_VIEWS_TOLERANCE ?= 0.5
 
-.PHONY: checks check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views check-spares check-leaf-layers
+.PHONY: checks check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views check-spares check-spares-engine \
+    check-leaf-layers
 
-checks: check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views check-spares check-leaf-layers
+checks: check-scan-shift check-xprop check-xprop-leaf check-flat-timing check-targets check-leaf-views check-spares check-spares-engine \
+    check-leaf-layers
 
 # every listed revision is checked, and one that fails fails the check after the others have run
 check-scan-shift check-flat-timing check-targets:
@@ -113,6 +115,16 @@ check-spares:
 check-leaf-layers:
 	@mkdir -p $(CHECKS_DIR)
 	$(MAKE) --no-print-directory -f eco/walker_leaf.mk layers-check | tee $(CHECKS_DIR)/leaf_layers.txt
+
+# spare cells of the routed engine: every top register within reach of a group through the channels,
+# no group in the ECO's keepouts, and every spare flop clocked from clk through buffers alone
+SPARE_ENGINE_DIR = $(call engine_dir,engine)
+check-spares-engine:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/spare_check.py --level engine --top dtt_engine --def $(SPARE_ENGINE_DIR)/$(ENGINE_CHECK_STAGE).def \
+	    --netlist $(SPARE_ENGINE_DIR)/$(ENGINE_CHECK_STAGE).v --spares $(SPARE_ENGINE_DIR)/spares.csv \
+	    --config flow/engine/config.mk $(if $(GRADE_SUFFIX),--config flow/engine/config$(GRADE_SUFFIX).mk) \
+	    $(CHECK_LEFS) --lef $(call walker_dir,engine)/views/dtt_walker.lef | tee $(CHECKS_DIR)/spares_engine.txt
 
 # the revised walker's timing views and abstract against the released ones
 check-leaf-views:

@@ -201,6 +201,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--top", default="dtt_walker")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--level", choices=("walker", "engine"), default="walker")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -208,6 +209,8 @@ def main():
         print(f"spares: none in this grade (SPARES = {settings.get('SPARES', 'unset')} in {arguments.config[-1]}), so no spare is judged")
         print("NONE")
         return 0
+    if arguments.level == "engine":
+        return check_engine(arguments, settings)
     for key in ("SPARE_REACH", "MACRO_HALO"):
         if key not in settings:
             stop(f"the flow settings give no {key}")
@@ -358,6 +361,278 @@ def main():
 
     free = sum(1 for spare in spares if spare["state"] == "free")
     notes.append(f"{len(spares)} spares in {len(groups)} groups, {free} free")
+    return finish(failures, notes)
+
+
+ENGINE_GRID_UM = 0.5
+
+
+def layer_pitch(paths, layer):
+    for path in paths:
+        with open(path) as lef:
+            current = None
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "LAYER":
+                    current = words[1]
+                elif current == layer and words and words[0] == "PITCH":
+                    return float(words[1])
+    return None
+
+
+def engine_channels(walkers, die):
+    """Strips and channels round two rows of four walkers, as channel_density.tcl names them."""
+    xs_min = sorted({box[0] for box in walkers})
+    xs_max = sorted({box[2] for box in walkers})
+    ys_min = sorted({box[1] for box in walkers})
+    ys_max = sorted({box[3] for box in walkers})
+    if len(walkers) != 8 or len(xs_min) != 4 or len(ys_min) != 2:
+        stop(f"the walkers do not stand in two rows of four ({len(walkers)} blocks)")
+    bottom_low, top_low = ys_min
+    bottom_high, top_high = ys_max
+    west, east = xs_min[0], xs_max[-1]
+    die_x, die_y = die
+    channels = {
+        "west_strip": (0.0, 0.0, west, die_y),
+        "east_strip": (east, 0.0, die_x, die_y),
+        "north": (west, top_high, east, die_y),
+        "center": (west, bottom_high, east, top_low),
+        "south": (west, 0.0, east, bottom_low),
+    }
+    for column in range(3):
+        channels[f"top_gap_{column}"] = (xs_max[column], top_low, xs_min[column + 1], top_high)
+        channels[f"bottom_gap_{column}"] = (xs_max[column], bottom_low, xs_min[column + 1], bottom_high)
+    return channels
+
+
+def channel_of(channels, x, y):
+    for name, (x0, y0, x1, y1) in channels.items():
+        if x0 <= x < x1 and y0 <= y < y1:
+            return name
+    return None
+
+
+def route_lengths(walkers, die, sources):
+    """Manhattan route length from the nearest source to every point of the die, on a grid whose cells
+    inside a walker are closed: a metal-only wire below V3 cannot cross a walker."""
+    columns = int(die[0] / ENGINE_GRID_UM) + 1
+    rows = int(die[1] / ENGINE_GRID_UM) + 1
+    closed = bytearray(columns * rows)
+    for x0, y0, x1, y1 in walkers:
+        for row in range(max(0, int(y0 / ENGINE_GRID_UM) + 1), min(rows, int(y1 / ENGINE_GRID_UM) + 1)):
+            if not y0 < row * ENGINE_GRID_UM < y1:
+                continue
+            for column in range(max(0, int(x0 / ENGINE_GRID_UM) + 1), min(columns, int(x1 / ENGINE_GRID_UM) + 1)):
+                if x0 < column * ENGINE_GRID_UM < x1:
+                    closed[row * columns + column] = 1
+
+    def cell(x, y):
+        return (min(rows - 1, max(0, round(y / ENGINE_GRID_UM))) * columns
+                + min(columns - 1, max(0, round(x / ENGINE_GRID_UM))))
+
+    distance = [-1] * (columns * rows)
+    queue = collections.deque()
+    for x, y in sources:
+        start = cell(x, y)
+        if closed[start]:
+            stop(f"a spare group's middle ({x:.2f}, {y:.2f}) lies inside a walker")
+        if distance[start] < 0:
+            distance[start] = 0
+            queue.append(start)
+    while queue:
+        here = queue.popleft()
+        column = here % columns
+        steps = distance[here] + 1
+        for after in (here - 1 if column else -1, here + 1 if column < columns - 1 else -1,
+                      here - columns, here + columns):
+            if 0 <= after < columns * rows and not closed[after] and distance[after] < 0:
+                distance[after] = steps
+                queue.append(after)
+
+    def length(x, y):
+        steps = distance[cell(x, y)]
+        return None if steps < 0 else steps * ENGINE_GRID_UM
+    return length
+
+
+def port_behind_buffers(module, drivers, net):
+    """The port that drives a net through buffers and an even count of inverters, if any."""
+    aliases = dict(module.assigns)
+    inverters = 0
+    for _ in range(64):
+        while net in aliases:
+            net = aliases[net]
+        if net in module.ports:
+            return None if inverters % 2 else net
+        instance = drivers.get(net)
+        if instance is None or not any(fnmatch.fnmatchcase(instance.master, pattern) for pattern in CLOCK_PATH_MASTERS):
+            return None
+        inverters += "INV" in instance.master
+        net = instance.connections.get("A", [None])[0]
+    return None
+
+
+def check_engine(arguments, settings):
+    """The top: every top register within reach of a group's middle, counted as route length through the
+    channels, no group in the particle output region or the ECO's M4 band, and every spare flop clocked
+    from the clk port through buffers and inverters alone."""
+    for key in ("SPARE_REACH", "PP_REGISTER_REGION", "ECO_PIN_TRACKS"):
+        if key not in settings:
+            stop(f"the flow settings give no {key}")
+    reach_limit = float(settings["SPARE_REACH"])
+    pp_width, pp_height = (float(value) for value in settings["PP_REGISTER_REGION"].split())
+    track_layer = settings.get("ECO_TRACK_LAYER", "M4")
+    for path in [arguments.def_path, arguments.netlist] + arguments.lef:
+        if not os.path.isfile(path):
+            stop(f"{path} does not exist")
+    if not arguments.lef:
+        stop("no LEF given")
+    pitch = layer_pitch(arguments.lef, track_layer)
+    if pitch is None:
+        stop(f"no LEF gives the pitch of {track_layer}")
+    spares = read_list(arguments.spares)
+    masters, _ = check_floorplan.read_lefs(arguments.lef)
+    design = check_floorplan.read_def(arguments.def_path)
+    try:
+        modules = netlist.read(arguments.netlist)
+    except netlist.NetlistError as error:
+        stop(str(error))
+    if arguments.top not in modules:
+        stop(f"{arguments.netlist} holds no module {arguments.top}")
+    module = modules[arguments.top]
+    unknown = {component["master"] for component in design["components"].values()} - set(masters)
+    if unknown:
+        stop(f"masters in no LEF: {', '.join(sorted(unknown)[:5])}")
+    die = (check_floorplan.microns(design, design["die"][2]), check_floorplan.microns(design, design["die"][3]))
+
+    def box(name):
+        return check_floorplan.component_box(design, masters, name)
+
+    def centre(name):
+        x0, y0, x1, y1 = box(name)
+        return ((x0 + x1) / 2, (y0 + y1) / 2)
+
+    walkers = [box(name) for name, component in design["components"].items()
+               if masters[component["master"]]["class"].startswith("BLOCK") and component["at"] is not None]
+    channels = engine_channels(walkers, die)
+    keepouts = {
+        "particle output region": (die[0] - pp_width, 0.0, die[0], pp_height),
+        f"{track_layer} band of the ECO": (die[0] / 2, 1.0, die[0] - 1.0, 1.0 + int(settings["ECO_PIN_TRACKS"]) * pitch),
+    }
+    failures = []
+    notes = []
+
+    # the list against the layout, and the keepouts
+    groups = collections.defaultdict(list)
+    listed = set()
+    for spare in spares:
+        name = spare["instance"]
+        component = design["components"].get(name)
+        if component is None or component["at"] is None:
+            failures.append(f"{name} is listed but not placed in the layout")
+            continue
+        listed.add(name)
+        if component["master"] != spare["kind"]:
+            failures.append(f"{name} is {component['master']} in the layout, {spare['kind']} in the list")
+        if component["status"] not in ("FIRM", "FIXED"):
+            failures.append(f"{name} is {component['status']}, not FIRM")
+        for keepout, area in keepouts.items():
+            if check_floorplan.overlap(box(name), area):
+                failures.append(f"{name} of group {spare['group']} stands in the {keepout}")
+        # legalization may push a cell over the corner where a strip meets a channel
+        where = channel_of(channels, *centre(name))
+        if where is None or "gap" in where:
+            failures.append(f"{name} of {spare['region']} lies in {where or 'no channel'}")
+        elif where != spare["region"]:
+            notes.append(f"{name} of {spare['region']} lies in {where}")
+        groups[spare["group"]].append(name)
+    unlisted = sorted(name for name in design["components"] if name.startswith("spare_") and name not in listed)
+    if unlisted:
+        failures.append(f"{len(unlisted)} spares of the layout are not listed, as {unlisted[0]}")
+    if not groups:
+        stop("no listed spare is placed in the layout")
+    middles = {}
+    for group, members in groups.items():
+        points = [centre(name) for name in members]
+        middles[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    # reach of every top register to the nearest group's middle
+    registers = [name for name, component in design["components"].items()
+                 if not name.startswith("spare_")
+                 and any(fnmatch.fnmatchcase(component["master"], pattern) for pattern in REGISTER_MASTERS)]
+    if not registers:
+        stop(f"{arguments.def_path} has no register")
+    length = route_lengths(walkers, die, list(middles.values()))
+    by_channel = collections.defaultdict(list)
+    for name in registers:
+        x, y = centre(name)
+        distance = length(x, y)
+        by_channel[channel_of(channels, x, y)].append((float("inf") if distance is None else distance, name))
+    rows = []
+    beyond_all = []
+    for channel in list(channels) + [None]:
+        members = by_channel.get(channel, [])
+        group_count = len({spare["group"] for spare in spares if spare["region"] == channel})
+        if not members:
+            if channel in channels and group_count:
+                rows.append((channel, group_count, 0, "-", "-", "-"))
+            continue
+        worst, worst_name = max(members)
+        beyond = [name for distance, name in members if distance > reach_limit]
+        beyond_all += [(distance, name) for distance, name in members if distance > reach_limit]
+        rows.append((channel or "none", group_count, len(members), f"{worst:.1f}", worst_name,
+                     "pass" if not beyond else f"FAIL ({len(beyond)} beyond)"))
+    table(["channel", "groups", "registers", "worst reach (um)", "worst register", "result"], rows)
+    if beyond_all:
+        worst, worst_name = max(beyond_all)
+        failures.append(f"{len(beyond_all)} top registers lie beyond {reach_limit:g} um of a group, "
+                        f"the worst {worst_name} at {worst:.1f} um")
+    notes.append(f"reach is the Manhattan route length from a register's middle to the middle of the nearest group, "
+                 f"on a {ENGINE_GRID_UM} um grid that no route crosses inside a walker; limit {reach_limit:g} um")
+
+    # clock path of every spare flop, and its scan and tie connections
+    directions = {name: {pin: info["direction"] for pin, info in master["pins"].items()} for name, master in masters.items()}
+    instances = {instance.name: instance for instance in module.instances}
+    drivers = net_drivers(module, directions)
+    if arguments.clock not in module.ports:
+        stop(f"{arguments.netlist} has no port {arguments.clock}")
+    flops = [spare for spare in spares if spare["kind"].startswith("SDF")]
+    if not flops:
+        failures.append("the list holds no spare flop")
+    depths = []
+    for spare in flops:
+        instance = instances.get(spare["instance"])
+        if instance is None:
+            failures.append(f"{spare['instance']} is not in the netlist")
+            continue
+        path, lost = clock_path(module, directions, drivers, instance, arguments.clock)
+        gates = [master for master in path if not any(fnmatch.fnmatchcase(master, pattern) for pattern in CLOCK_PATH_MASTERS)]
+        inverters = sum(1 for master in path if "INV" in master)
+        leaf = instance.connections.get("CLK", ["?"])[0]
+        if lost:
+            failures.append(f"{spare['instance']}: clock path lost, {lost}")
+        elif gates:
+            failures.append(f"{spare['instance']}: {', '.join(gates)} on its clock path")
+        elif inverters % 2:
+            failures.append(f"{spare['instance']}: {inverters} inverters on its clock path")
+        if leaf != spare["clock_leaf"]:
+            failures.append(f"{spare['instance']} is clocked by {leaf}, listed as {spare['clock_leaf']}")
+        depths.append(len(path))
+        data = drivers.get(instance.connections.get("D", [None])[0])
+        if data is None or not data.master.startswith("TIELO"):
+            failures.append(f"{spare['instance']}: D is not tied low")
+        for pin in ("SI", "QN"):
+            if not instance.connections.get(pin):
+                failures.append(f"{spare['instance']}: {pin} is open, so the flop is in no scan chain")
+        if port_behind_buffers(module, drivers, instance.connections.get("SE", [None])[0]) != "scan_en":
+            failures.append(f"{spare['instance']}: SE does not reach scan_en through buffers and inverter pairs")
+    print(f"spare flops: {len(flops)}, each clocked through {min(depths, default=0)} to {max(depths, default=0)} "
+          f"buffers from {arguments.clock}")
+
+    area = sum(masters[design["components"][name]["master"]]["size"][0] * masters[design["components"][name]["master"]]["size"][1]
+               for name in listed)
+    free = sum(1 for spare in spares if spare["state"] == "free")
+    notes.append(f"{len(spares)} spares in {len(groups)} groups, {area:.1f} um2, {free} free")
     return finish(failures, notes)
 
 

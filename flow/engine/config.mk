@@ -57,6 +57,19 @@ export SCAN_ORDER_BAND = 10.0
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export SCAN_NOT_LAST   = *sync.stage1*
 
+# spare cells: groups placed after global placement along every strip and channel that holds top
+# logic, so that every top register lies within SPARE_REACH um of a group's middle through the
+# channels. The mix follows the cones of the control registers (scripts/spare_mix.py), and one tie
+# cell of each kind serves a whole group.
+export SPARES          = 1
+export SPARE_MIX       = INVx1:2 BUFx2:1 NAND2x1:1 NOR2x1:1 AND2x2:2 AND3x1:1 AND4x1:1 AND5x1:1 OR3x1:1 OR4x1:1 \
+                         OR5x1:1 NAND3x1:1 NOR3x1:1 AOI22x1:1 OAI22x1:2 XOR2x1:1 XNOR2x1:1 SDFHx1:2
+export SPARE_FLAVOUR   = R
+export SPARE_REACH     = 30
+export SPARE_MARGIN    = 8
+export SPARE_SPAN      = 16
+export SPARE_TIE_LOADS = 40
+
 # placement; at 0.55 the last particle merge stage crowded the center channel past what the router could clear
 export PORT_BUFFER         = BUFx2_ASAP7_75t_R
 # the list outputs leave the read muxes of their output buffers, and sign-off wants a buffer between

@@ -26,6 +26,18 @@ if {[setting CLOCK_WIRE_LAYER] ne ""} { set_wire_rc -clock -layer [setting CLOCK
 clock_tree_synthesis -buf_list [setting CLOCK_TREE_BUFFERS] {*}[setting CTS_ARGS]
 set_propagated_clock [all_clocks]
 
+# spare flops are held from here on, each on a clk leaf behind buffers alone
+if {[setting SPARES 0]} {
+    source [file join [file dirname [info script]] spares.tcl]
+    set spare_flops [spare_flops $block]
+    foreach flop $spare_flops {
+        set fault [engine_spare_clock_path $flop]
+        if {$fault ne ""} { error "spare flop off a buffered clk leaf: $fault" }
+    }
+    set_dont_touch [get_cells [lmap flop $spare_flops { $flop getName }]]
+    puts "spares: [llength $spare_flops] flops held, each on a clk leaf behind buffers alone"
+}
+
 # trunk line: the middle of the center channel, and one tap under each column of two walkers
 set die_middle [expr {[[$block getDieArea] yMax] / 2}]
 set channel_bottom 0

@@ -114,6 +114,7 @@ proc regroup_clock_sinks {block limit window} {
         if {$arrival eq ""} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] || ![string match "*DF*" [[[$iterm getInst] getMaster] getName]]} continue
+            if {[setting SPARES 0] && [[$iterm getInst] isDoNotTouch]} continue
             lassign [[$iterm getInst] getLocation] sink_x sink_y
             set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
             if {$distance <= [ord::microns_to_dbu $limit]} continue

@@ -63,23 +63,26 @@ $(eval $(call layout_stage,2_1_floorplan,flow/engine/floorplan.tcl,$(NETLIST) $(
 $(eval $(call layout_stage,2_2_scan,flow/engine/scan_swap.tcl,$(RESULTS_DIR)/2_1_floorplan.odb,SCAN_KEEP_PLAIN))
 $(eval $(call layout_stage,3_1_stitch,flow/engine/scan_stitch.tcl,$(RESULTS_DIR)/2_2_scan.odb,SCAN_CHAINS SCAN_ORDER_BAND SCAN_OUT_BUFFER \
     SCAN_NOT_LAST PLACE_DENSITY PLACE_SEED))
+SPARE_SETTINGS := SPARES SPARE_MIX SPARE_FLAVOUR SPARE_REACH SPARE_MARGIN SPARE_SPAN SPARE_TIE_LOADS
+SPARE_TCL      := $(if $(filter 1,$(SPARES)),flow/common/spares.tcl flow/engine/spares.tcl flow/engine/channel_density.tcl)
 $(eval $(call layout_stage,3_place,flow/engine/place.tcl,$(RESULTS_DIR)/3_1_stitch.odb flow/common/place_report.tcl \
-    $(LAYOUT_HOOK),PORT_BUFFER PLACE_OUTPUT_BUFFERS PLACE_DENSITY PLACE_SEED PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN PHYSICAL_CELLS))
+    $(LAYOUT_HOOK) $(SPARE_TCL),PORT_BUFFER PLACE_OUTPUT_BUFFERS PLACE_DENSITY PLACE_SEED PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN \
+    PHYSICAL_CELLS $(SPARE_SETTINGS)))
 MODES := flow/engine/modes.tcl constraints/engine_shift.sdc
 export SHIFT_SDC := constraints/engine_shift.sdc
-$(eval $(call layout_stage,4_cts,flow/engine/cts.tcl,$(RESULTS_DIR)/3_place.odb $(MODES) $(LAYOUT_HOOK),CLOCK_TREE_BUFFERS CLOCK_TRUNK_BUFFER \
-    CLOCK_PAD_BUFFER CLOCK_REPEAT CLOCK_PAD_DELAY WALKER_PIN_LIMIT CTS_ARGS HOLD_SLACK_MARGIN REPAIR_BUFFER_PERCENT))
+$(eval $(call layout_stage,4_cts,flow/engine/cts.tcl,$(RESULTS_DIR)/3_place.odb $(MODES) $(LAYOUT_HOOK) $(SPARE_TCL),CLOCK_TREE_BUFFERS CLOCK_TRUNK_BUFFER \
+    CLOCK_PAD_BUFFER CLOCK_REPEAT CLOCK_PAD_DELAY WALKER_PIN_LIMIT CTS_ARGS HOLD_SLACK_MARGIN REPAIR_BUFFER_PERCENT SPARES))
 $(eval $(call layout_stage,5_route,flow/engine/route.tcl,$(RESULTS_DIR)/4_cts.odb $(MODES) flow/engine/channel_density.tcl $(LAYOUT_HOOK) $(if $(filter 1,$(CROSSTALK_SPACING)),$(CROSSTALK_PROCS)),MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SETUP_SLACK_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS SLEW_MARGIN \
     CROSSTALK_SPACING CROSSTALK_PATHS CROSSTALK_MIN_SPAN CHANNEL_DENSITY_CAP))
 $(eval $(call layout_stage,5_2_eco,flow/engine/eco.tcl,$(RESULTS_DIR)/5_route.odb $(MODES) flow/engine/channel_density.tcl $(LAYOUT_HOOK),ECO_ROUNDS ECO_SETUP_MARGIN \
     ECO_HOLD_MARGIN ECO_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS SLEW_MARGIN OUTPUT_HOLD_MARGIN CHANNEL_DENSITY_CAP \
-    PLACE_OUTPUT_BUFFERS PORT_BUFFER CLOCK_SINK_REACH CLOCK_SINK_SKEW))
+    PLACE_OUTPUT_BUFFERS PORT_BUFFER CLOCK_SINK_REACH CLOCK_SINK_SKEW SPARES))
 SHIFT_HOLD_TERMS_STAGE := 5_2_eco
 SHIFT_HOLD_INPUTS      := $(MODES) $(COMMON_TCL) $(LAYOUT_HOOK) flow/engine/config.mk $(GRADE_CONFIG)
 include flow/engine/shift_hold.mk
-$(eval $(call layout_stage,6_final,flow/engine/final.tcl,$(RESULTS_DIR)/$(FINAL_SOURCE).odb $(MODES) $(LAYOUT_HOOK),PHYSICAL_CELLS \
-    SHIFT_HOLD_ROUNDS))
+$(eval $(call layout_stage,6_final,flow/engine/final.tcl,$(RESULTS_DIR)/$(FINAL_SOURCE).odb $(MODES) $(LAYOUT_HOOK) $(SPARE_TCL),PHYSICAL_CELLS \
+    SHIFT_HOLD_ROUNDS SPARES))
 
 floorplan: $(RESULTS_DIR)/2_1_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb

@@ -21,6 +21,16 @@ stage_done 6_final
 write_verilog -remove_cells [setting PHYSICAL_CELLS] $results/6_final.v
 write_sdc $results/6_final.sdc
 
+# spare list, also handed off beside the views
+if {[setting SPARES 0]} {
+    source [file join [file dirname [info script]] spares.tcl]
+    file mkdir $results/views
+    spare_list $block $results/spares.csv
+    file copy -force $results/spares.csv $results/views/spares.csv
+    set free [llength [lsearch -all [lmap inst [spare_cells $block] { spare_state $inst }] free]]
+    puts "spares: [llength [spare_cells $block]] cells listed, $free free"
+}
+
 extract_parasitics -ext_model_file [file join [setting PLATFORM_DIR] rcx_patterns.rules]
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef

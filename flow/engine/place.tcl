@@ -16,13 +16,35 @@ check_constrained
 # timing-driven placement from scratch around the fixed walkers
 global_placement -timing_driven -density [setting PLACE_DENSITY 0.55] -random_seed [setting PLACE_SEED 1]
 
+# spare groups at their planned sites in the strips and channels, flops spliced into clk links
+if {[setting SPARES 0]} {
+    source [file join [file dirname [info script]] spares.tcl]
+    set block [ord::get_db_block]
+    engine_place_spares $block
+    set spare_masters {}
+    foreach inst [spare_cells $block] { dict set spare_masters [$inst getName] [[$inst getMaster] getName] }
+}
+
 # electrical repair, then setup repair on the engine's own paths
 estimate_parasitics -placement
 repair_design
 detailed_placement
+if {[setting SPARES 0]} { spare_firm $block }
 if {[setting PLACE_REPAIR_TIMING 1]} {
     repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0]
     detailed_placement
+}
+
+# the spare flops are free until the tree is built, so the repairs must have left them as made
+if {[setting SPARES 0]} {
+    if {[llength [spare_cells $block]] != [dict size $spare_masters]} { error "repair removed spare cells" }
+    foreach inst [spare_cells $block] {
+        if {[[$inst getMaster] getName] ne [dict get $spare_masters [$inst getName]]} {
+            error "repair changed spare [$inst getName] to [[$inst getMaster] getName]"
+        }
+        if {[spare_state $inst] ne "free"} { error "repair connected spare [$inst getName]" }
+    }
+    puts "spares: [llength [spare_cells $block]] cells FIRM and unchanged by repair"
 }
 optimize_mirroring
 check_placement -verbose
