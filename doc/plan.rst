@@ -250,10 +250,13 @@ Top level
    * - reset logic
      - core reset synchronizer, registered reset tree with one stage per column
 
-The top level synthesized to 20,902 cells in release 1.0 (run engine_signoff_3), against
-an estimate of 15,000, and to 26,800 with the register stages of release 1.3, 3,042 of
-them registers. Of these, 3,968 are the 64-entry particle buffer, which the
-throughput target of 8 tests per cycle needed (Engine throughput, workload run).
+The top's planned size is its synthesized size with the register stages of release 1.3:
+26,802 cells, 11,346 of them flip-flops. The estimate of 15,000 cells at the RTL freeze held
+neither the 64-entry particle buffer, whose 3,968 flip-flops the throughput target of 8 tests
+per cycle needed (Engine throughput, workload run), nor the register stages, which every
+path longer than about one walker pitch took in release 1.3 and which added 3,042
+flip-flops. Release 1.0's top synthesized to 20,902 cells with 8,304 flip-flops (run
+engine_signoff_3).
 
 Particle merge depth
 ~~~~~~~~~~~~~~~~~~~~
@@ -622,3 +625,290 @@ printed, and the rounds stop once a channel passes the placement's density targe
 Both grades keep the released pin plan pin for pin. The south channel keeps 131 M4 tracks
 along the eastern half of the south edge for the I/O ECO, whose 66 moved nets leave
 together and are routed at double spacing, and whose repair takes the terms as well.
+
+Spare cells and metal-only ECO (release 1.4)
+--------------------------------------------
+
+From release 1.4 the 850 MHz walker and top hold groups of unconnected spare cells, so that
+a later fix costs a few metal and via masks, and the empty-leaf revision of that grade is
+made again as a metal-only change on them. The 1000 MHz grade stays as released in 1.3:
+``SPARES``, ``LEAF_METAL_ONLY`` and ``SHIFT_HOLD_ROUNDS`` are 0 in both of its grade files,
+``walker_1000-leaf`` keeps the fill-site method, and a clean build gives the 1.3 bytes of
+every 1000 MHz DEF, GDS, view and abstract.
+
+A group holds one or two cells of each kind that late fixes use, at the smallest drive above
+xp33 (x1, or x2 where the kit has no x1), because a spare may drive 20 to 30 um of wire and
+the xp33 kinds miss the 320 ps slew limit at SS on such a net. The kit has NAND4 and NOR4
+only at xp75 and below and NAND5 and NOR5 only at xp2, so three- to five-input NAND and NOR
+are a NAND3x1 and a NOR3x1, or an AND or OR with a spare inverter. Each group has its own
+tie cells: inputs of OR, NOR and OAI cells are tied high, all others low, and the library
+sets no load limit on a tie output, so ``SPARE_TIE_LOADS`` bounds it. Outputs are open. The
+gates and their tie nets are dont_touch from their creation after global placement, every
+spare is FIRM after its first legalization, and a spare flop, which the tree builder refuses
+while dont_touch, is held from the end of the clock tree stage. Spare flops have D tied
+low, hang on ``clk`` leaves that reach the port through buffers alone, and are spliced into
+the scan chains. Spares are layout cells: the RTL does not change and sign-off needs no
+entry for them.
+
+Spare groups of the walker
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells a group
+     - Cells of the kind in the walker's netlist
+   * - INVx1
+     - 2
+     - 4,235
+   * - BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 1 each
+     - buffers aside, 391, 316, 556, 712
+   * - AND3x1, OR3x1, NAND3x1, NOR3x1
+     - 1 each
+     - 340, 100, and the wide NAND and NOR
+   * - AND4x1, AND5x1
+     - 2 each
+     - 236, 261
+   * - OR4x1, OR5x1
+     - 1 each
+     - 42, 26
+   * - AOI22x1, OAI22x1, XOR2x1, XNOR2x1
+     - 1 each
+     - 7, 87, 213, 105
+   * - SDFHx1
+     - 2
+     -
+   * - TIEHIx1, TIELOx1
+     - 1, 2
+     -
+
+AND4 and AND5 are the commonest wide gates of the decision and control logic, and two of
+each let the one known change, the empty-leaf cone of two AND4, two AND5, an OR4 and an
+inverter, fit in one group. Adders, multiplexers, flops and clock gates have no spare form.
+A group is 26 cells and 3.16 um², laid as one run along a row over at most 14 um
+(``SPARE_SPAN``).
+
+The node macros obstruct M1 to M4 over their whole area, and a metal-only wire held below V3
+must go round them. Reach is therefore counted inside each region that the macros bound: the
+band above the macro row, the channel between each copy's two banks, and the stack column
+with the strip above the stack macro. Every register must lie within 20 um (``SPARE_REACH``)
+of a group of its own region, counted as Manhattan route length inside the region to the
+nearest spare. A region w by h cut into nx by ny groups has its worst point
+(w/nx - 14)/2 + h/(2 ny) from a group, and the planner takes the fewest groups that hold this
+within 19 um, the 1 um (``SPARE_MARGIN``) left for legalization, then moves each row of
+groups one row pair at a time while the worst point over the region's edges and inside
+drops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size, um
+     - Groups
+     - Worst point, um
+   * - band
+     - 117.83 by 26.66
+     - 5, 23.6 um apart
+     - 4.78 + 13.33 = 18.1 (four groups give 21.1)
+   * - channel_1, channel_2
+     - 12.01 by 84.04 (halos out)
+     - 3 each, 28 um apart
+     - ceil(84.04 / 38) = 3
+   * - column_3
+     - 21.4 by 84.0 (bounding box)
+     - 3, rows at 14.5, 44.8 and 71.8 um
+     - the upper two rows reach into the strip above the stack macro
+
+The 14 groups hold 364 cells and 44.3 um². The walker's utilization window counts them: the
+floorplan adds their area to the netlist's when it sizes the depth, which grew by one row
+pair to a core depth of 110.70 um and a die of 13,291.5 um², inside the locked die-area goal.
+The routed walker is at 55.92% (56.21% in release 1.3), with 0.4 um² of spare area left before
+the next row pair. The engine outline does not change with the walker's depth: the north and
+south channels narrow by the same 0.54 um, and their densities and the M4 band kept for the
+I/O ECO are read again on the new top (runs/spare_cells.rst).
+
+Spare groups of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 850 MHz top holds groups of unconnected spare cells along every strip and channel that
+holds top logic, so that a later fix can be made in the metal layers below V3 alone. The
+setting ``SPARES`` turns them on in ``flow/engine/config.mk`` and off in
+``flow/engine/config_1000.mk``, where every script takes its released path. A group has the
+cells of ``SPARE_MIX``, all RVT at drive x1 (x2 for the smallest AND2 and buffer), and its own
+TIEHI and TIELO cell, which hold every input: inputs of OR, NOR and OAI cells high, all others
+low, and the flops' D low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells a group
+     - Share of the control cones' gates
+   * - INVx1
+     - 2
+     - 38.7%
+   * - AND2x2
+     - 2
+     - 15.6% (with OR2)
+   * - OAI22x1
+     - 2
+     - 15.0% (every OA cell)
+   * - AOI22x1
+     - 1
+     - 10.2% (every AO cell)
+   * - NOR2x1, NAND2x1, AND3x1, XOR2x1
+     - 1 each
+     - 7.3%, 4.0%, 4.3%, 2.3% (with HA and FA)
+   * - BUFx2, AND4x1, AND5x1, OR3x1, OR4x1, OR5x1, NAND3x1, NOR3x1, XNOR2x1
+     - 1 each
+     - under 1% each
+   * - SDFHx1
+     - 2
+     -
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     -
+
+Every kind is present once and the flops twice, and the three slots left of 22 go to the
+kinds whose share stands furthest above one cell. The shares are those of the cells in the
+fan-in cones of the control registers (``u_core_control``, ``u_root_dispatch``, ``u_ahb_regs``,
+``u_core_link``, ``u_fabric_link``, ``u_event_counters`` and ``u_reset_tree``) of the
+synthesized top: 1,630 registers and clock gates and 4,173 cells, counted by ``scripts/spare_mix.py``. The
+list stages and mergers are left out because their cones are wide multiplexers (AO32, OA332)
+that a fix would not rebuild from spares. A group is 24 cells, 3.05 um² and 11.29 um of row,
+planned as one run of 16 um (``SPARE_SPAN``) in a single row, which legalization may spread
+over the rows beside it.
+
+Count and spacing at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every top register must lie within ``SPARE_REACH`` (R = 30 um) of the middle of a group,
+counted as Manhattan route length. The walkers are hard blocks that a wire below V3 cannot
+cross, so a route runs through the strips and channels, which the groups of each one cover
+on their own. The rows keep 2 um from the walkers, so the rows of each region are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Length L along it (um)
+     - Row depth h across it (um)
+     - Pitch bound 2R - h - 1.4 (um)
+     - Groups n
+     - Pitch L / n (um)
+   * - north channel
+     - 505.12
+     - 17.98
+     - 40.62
+     - 13
+     - 38.9
+   * - center channel
+     - 505.12
+     - 5.99
+     - 52.61
+     - 10
+     - 50.5
+   * - south channel
+     - 500.88
+     - 17.71
+     - 40.89
+     - 13
+     - 38.5
+   * - west strip
+     - 272.16
+     - 17.44
+     - 41.16
+     - 7
+     - 38.9
+   * - east strip
+     - 272.16
+     - 17.76
+     - 40.84
+     - 7
+     - 38.9
+
+A group stands in the middle of its region's depth, so the worst point of a region lies half
+a pitch along it and half the depth across it from a group's middle. The planner counts a
+point to the nearer end of a group's run, taking each end at the middle of its end cell
+(0.7 um inside), and holds that within R less ``SPARE_MARGIN``. With the margin at half the
+run (8 um), the pitch p must keep p/2 + h/2 within R - 0.7 um, and a region of length L
+needs n = ceil(L / (2R - h - 1.4)) groups, 50 in all. In the strips the run lies across the
+strip, whose width is h. The center channel has only 6 um of rows, so its groups stand
+50.5 um apart. The gaps between walkers hold no rows, so no register and no group stand there.
+
+No group stands where the I/O ECO puts its cells or wires:
+
+- The south channel's region stops at the particle output register region
+  (``PP_REGISTER_REGION``, the 24 by 36 um at the south-east corner), where the ECO's port
+  buffers go.
+- The east strip is planned over its whole height, and its lowest group, which would stand
+  at 19.4 um inside that region, is moved to the first row above it (36.32 um). That group
+  reaches the region's registers.
+- The M4 band of the ECO's moved nets (131 tracks, y = 1.00 to 7.29 um, from the middle of
+  the south edge to its east end) lies below the south channel's groups, which are planned
+  on the row at 8.64 um and stand 8.37 um and higher once legalized.
+
+The planner stops the placement stage if a group would still overlap either keepout.
+
+Flow at the top
+~~~~~~~~~~~~~~~
+
+The groups are made in the placement stage right after global placement, at their planned
+sites, and the gates and the tie nets are set dont_touch at once. The spare flops stay free
+until the clock tree is built, because the tree builder cannot connect a dont_touch flop.
+Each flop has D tied low, SE on the ``scan_en`` net behind its port buffer, and CLK on the
+``clk`` port net, and is spliced into the scan link between two ``clk`` flops of one chain
+where it adds the least wire, one flop a link. Every spare is set FIRM after the first
+legalization, and the stage stops if the repairs changed or connected a spare.
+
+The clock tree stage builds the ``clk`` tree with the spare flops as sinks, checks that each
+one ends on a leaf that reaches the ``clk`` port through buffers alone, and sets them
+dont_touch. The repair stage on extracted wires does not move a held flop's clock pin to
+another leaf. Spare cells are ordinary cells for the channel density cap. The final stage
+writes the spare list ``spares.csv`` (instance, kind, place, region, group, clock leaf, free
+or used) beside the database and in ``views/``. A spare counts as used once an input leaves
+its tie or its output drives a load. A flop's scan link does not count, with any hold
+buffers that repair put on it, and neither do a tie cell's loads within its own group.
+
+``make check-spares-engine`` reads the routed DEF, its netlist and the list, and fails if a
+top register lies beyond R of a group's middle by route length through the channels, if a
+spare stands in either keepout or is not FIRM, or if a spare flop's clock path holds
+anything but buffers and inverter pairs from ``clk``. It also fails on a spare flop whose D
+is not on a TIELO cell, whose SE does not come from ``scan_en``, or whose SI or QN is open.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the signed routed database. Its logic comes from the
+patched RTL's synthesis, and the changed register's fan-in cone is mapped onto the spare
+kinds alone. Each new gate takes the free spare nearest to its inputs and loads, counted
+round the macros, the gates that it replaces lose their loads and have their inputs tied
+off, and the used spares' tie connections are cut. No cell is added, removed, resized or
+moved, fill included. The detailed router moves neighbouring wires, clock wires on M4 to M6
+included, whatever their status, so the change's nets are routed in a scratch session read
+from the signed DEF, in which every other net is special with its shapes as special wires,
+on M2 and M3, and that wiring is spliced into the patched DEF. The change alters V1, M2, V2
+and M3 alone. Sign-off's frozen check keeps ports, clock tree, placement, base layers, pins,
+pin order and outline and holds V3 to the top layer, never logic or netlist. It cannot hold
+M1, because it counts every new V1 via on the M1 pin that it lands on, so the project's layer
+check compares the M1 mask of the GDS with the base's. The masks that change are the cost
+of the fix. The procedure for the next fix is in the integration notes (Metal-only ECO).
+
+Port hold in shift
+~~~~~~~~~~~~~~~~~~
+
+A session with both corners loaded counts the port budgets from one reference register for
+both, and there the outputs' shift hold at FF read about 10 ps better than with the fast
+corner alone, so the I/O ECO's rounds left ``pp_data[5]`` at -0.4 ps with the crosstalk terms
+in release 1.3. From release 1.4 a stage after the repair rounds of the engine and of the
+I/O ECO (``5_3_port_hold``) repairs port hold in shift in sessions of the fast corner alone,
+reads setup at SS in a session of the slow corner alone after each round, and undoes a round
+that takes setup below 0. The last stage of the 66 moved port nets had run from the logic in
+the south-east corner up to each port's buffer beside its old east pin and back down to the
+south edge, and the crosstalk terms took 62 of the 77 ps of ``pp_data[5]``'s hold there. The
+I/O ECO now moves each moved port's own buffer beside its new pin, which removes the detour
+and adds no stage. A new buffer beside each pin was read as well and was not taken, because
+it added a stage on paths that already carry hold buffers, and the port paths then missed
+setup by 204 ps after five rounds.
