@@ -184,6 +184,82 @@ rails at the west and east edges, and covers M9 with an obstruction. The M9 stra
 land on are therefore not pins in the abstract. They are in the DEF's special nets and in the GDS,
 and bump connection must be taken from those. The walker's supply pins are its full M6 straps.
 
+Spare cells and metal-only ECO
+------------------------------
+
+From release 1.4 the 850 MHz walker and top hold spare groups (Kasolite-DTT specification,
+Spare cells and metal-only ECO), and the flow writes a spare list beside each level's views
+(``views/spares.csv``). The 1000 MHz levels hold none.
+
+.. list-table:: Spare list
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``instance``
+     - ``spare_<group>_<region>_<index>``
+   * - ``kind``
+     - master cell
+   * - ``x_um``, ``y_um``
+     - cell centre
+   * - ``region``
+     - walker: ``band``, ``channel_1``, ``channel_2``, ``column_3``; top: ``west_strip``,
+       ``east_strip``, ``north``, ``center``, ``south``
+   * - ``group``
+     - group number
+   * - ``clock_leaf``
+     - clock net of a spare flop, a leaf that reaches ``clk`` through buffers alone
+   * - ``state``
+     - ``free``, or ``used`` once an input leaves its tie net or the output drives a load
+
+A group's inputs sit on its own TIEHI and TIELO nets, and its outputs are open. Spare gates,
+their tie nets and the spare flops are dont_touch in the databases, and every spare is FIRM
+(FIXED in the DEF). A spare flop's D is on its group's TIELO net, its SE on ``scan_en``
+behind the port buffer, and it lies in a scan chain, with any hold buffers that repair put on
+its scan links. The walker's revision ``walker-leaf`` has taken seven spares of channel_1.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The empty-leaf revision of the 850 MHz walker (``make -f eco/walker_leaf.mk route final``) is
+the procedure for the next fix of a spare level:
+
+1. Start from the signed routed database and DEF of the level and its spare list. Patch the
+   RTL and synthesize it with the released settings.
+2. Take the changed registers' fan-in cones from the new netlist and map each cell onto a
+   spare kind (``eco/spare_map.py``). A cell whose function no kind has becomes a kind and an
+   inverter, or inverters, AND gates and an OR gate. Each gate goes onto one of the free
+   spares of its kind nearest to the point between its inputs and loads, counted round the
+   macros and their halo, because a wire below V3 cannot cross a macro. Do not load a net on a
+   port's path (from an input port, or to an output port, through buffers and inverters):
+   take an existing copy off the path, through a spare inverter where only the inverse is
+   there, since a new load moves a port arc of the views that the top was signed with.
+3. In the signed database, connect the chosen spares, cut their tie connections, move the
+   changed register's data pin to the new net, and tie off the inputs of gates that no
+   longer drive anything (``eco/metal_patch.tcl``). Release the taken spares and their tie
+   nets from dont_touch for the edit alone. Write the patched DEF and the list of changed
+   nets: new nets, nets that gain a pin, and nets that lose one.
+4. Route in a scratch session read from the patched DEF (a database read back from its own
+   file stops the router), in which every net not on the list is special with its wires as
+   special shapes of the same size, on M2 and M3 alone (``eco/metal_route.tcl``). A net that
+   only gains a pin keeps its wiring and gets a short branch from the new pin to its nearest
+   M2 or M3 piece; letting the router extend such a net put new vias on its M4 and M5 wires.
+   A net that loses a pin keeps its wiring above M3 and is routed again below it.
+5. Splice the change's wiring into the patched DEF (``eco/def_splice.py``), read the result
+   back, and check the change's nets for opens and the whole layout against the routing rules
+   (``eco/metal_read.tcl``).
+6. Check the result: ``make check-leaf-layers`` compares the DEF and the GDS with the base's
+   layer by layer and fails on any net outside the list or any mask outside V1, M2, V2 and
+   M3; sign-off's frozen check must count no cell added, removed, resized or moved and exactly
+   the listed nets rerouted; equivalence with the patched RTL's synthesis must pass; and the
+   revised walker's views must match the base's within 0.5 ps (``make check-leaf-views``)
+   before a top is timed with them. Write the spare list again with the taken spares marked
+   as used.
+
+If a change cannot be closed on M2 and M3, V3 and M4 may be opened (``LEAF_ROUTE_TOP``), with
+the reason recorded, at the cost of two more masks. The empty-leaf change took 45 s in all on
+four threads and changed V1, M2, V2 and M3 (runs/spare_cells.rst).
+
 Engine pin plan
 ---------------
 
