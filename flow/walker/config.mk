@@ -16,6 +16,11 @@ export SYNTH_EFFORT = medium
 
 # floorplan: the depth follows from the netlist, the width from the macro row
 export WALKER_UTILIZATION    = 56
+# the walker keeps the outline of release 1.3 with its spares (56.97% routed): one row pair deeper
+# (55.92%) moved the top's placement, whose particle buffer then spread round the south-east corner
+# with its clock gates there, and the top missed 100 ps of flat skew at SS by 5 ps (run
+# engine_route_24)
+export WALKER_CORE_DEPTH     = 110.16
 export ROUTED_GROWTH         = 1.145
 export CORE_MARGIN           = 0.54
 export MACRO_CHANNEL         = 14.0

@@ -5,6 +5,7 @@ export SCAN_HEAD_AT_PIN = 1
 
 # no spare cells in this grade, which stays as released
 export SPARES = 0
+export WALKER_CORE_DEPTH =
 
 # empty-leaf revision with its new cells in fill sites, as released
 export LEAF_METAL_ONLY       = 0

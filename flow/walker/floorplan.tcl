@@ -95,6 +95,10 @@ if {[setting SPARES 0]} {
     }
     puts [format "spares: %d groups of %d cells, %.1f um2" $spare_groups [llength $spare_masters] $spare_area]
 }
+if {[setting WALKER_CORE_DEPTH] ne ""} {
+    puts [format "depth from the netlist is %.2f um, held at %.2f um" $core_height [setting WALKER_CORE_DEPTH]]
+    set core_height [setting WALKER_CORE_DEPTH]
+}
 set least_height [expr {$node_height + [setting LEAST_BAND 14.0]}]
 if {$core_height < $least_height} {
     puts "depth from the netlist is [format %.2f $core_height] um, raised to the least band"
