@@ -9,7 +9,8 @@ reading of the plan's 1000 MHz speed grade added five (S1 to S5), and a reading 
 plan's functional ECO (empty leaf pairs) added five (E1 to E5), and a review of its patch by
 a reviewer with no part in it added five more (R1 to R5). A reading of the plan's closure of
 the top against the crosstalk terms added five (X1 to X5), and a review of the top's register
-stages by a reviewer with no part in them added six (V1 to V6). Each
+stages by a reviewer with no part in them added six (V1 to V6). Two readings of the plan's
+spare cells and metal-only ECO added seven (P1 to P7). Each
 row gives the failing case, its severity, the fix that the specification now carries, and
 the testbench run or layout run that covers it. Runs are named as in the testbench's
 run table (tb/README.rst) and the run records in runs/.
@@ -427,3 +428,66 @@ run table (tb/README.rst) and the run records in runs/.
      - low
      - Each column's copy is a register of its own and the unused ports are gone
      - lint with every warning on, clean at e7c53c5
+   * - P1
+     - The fast-corner port-hold repair was put in the base, but the 850 MHz shift-hold miss
+       is made by the I/O ECO, whose rounds load both corners and read ``pp_data[5]`` at
+       +9.0 ps where the fast corner alone reads -0.4 ps with the terms
+     - high
+     - A stage after the repair rounds of the base and of the I/O ECO repairs port hold in
+       shift in sessions of the fast corner alone, reads setup in a session of the slow corner
+       alone after each round and undoes a round that takes it below 0; the I/O ECO moves each
+       moved port's own buffer beside its new pin
+     - ``make eco-sessions`` on engine_eco_route_12 (+25.7 ps both corners, +15.8 ps fast
+       corner alone) and the crosstalk target of ``engine-eco`` (checks_850_2), on the base of
+       release 1.3; the round alone on the 1.3 ECO repaired ``pp_data[5]`` and was undone for
+       setup (engine_eco_hold_1); on the spare base see runs/spare_cells.rst
+   * - P2
+     - The release 1.2 route step cannot hold M1 and V3 upward, because the detailed router
+       moves neighbours and clock wires whatever their status
+     - high
+     - The change is routed in a scratch session from the signed DEF with every other net
+       special, on M2 and M3, and spliced into the patched DEF; ``[frozen]`` keeps ports, clock
+       tree, placement, base layers, pins, pin order and outline and holds V3 to M6, and the
+       project's layer check holds M1, which sign-off's check counts under every new V1 via
+     - ``walker-leaf`` frozen check (walker_leaf_signoff_3: no cell added, removed, resized or
+       moved, 31 nets rerouted, the change's list) and ``make check-leaf-layers`` (V1, M2, V2
+       and M3 alone); view comparison (runs/spare_cells.rst)
+   * - P3
+     - The spares left 0.22 points of the walker's window, and the stated reason for a fixed
+       outline was wrong
+     - medium
+     - The walker may grow by one row pair; it was built so (55.92%), and the top laid out on
+       it missed the flat skew target, so the walker keeps its released outline at 56.97%,
+       0.03 points under the window's top, and the top its released floorplan
+     - floorplan targets check and sign-off's die-area goal (walker_signoff_9); channel
+       densities of engine_route_27 (south 0.318 against the cap of 0.35)
+   * - P4
+     - Shared flow files carry the 850 MHz changes into the 1000 MHz grade
+     - medium
+     - Every new setting is 0 or empty in both 1000 MHz grade files, and
+       ``walker_1000-leaf`` keeps the fill-site method
+     - a clean ``make views-grade GRADE=1000`` at 9f5a0ad gave the release 1.3 hashes of all
+       60 DEF, GDS, view and abstract files (runs/spare_cells.rst)
+   * - P5
+     - A spare flop hung on the nearest leaf can sit behind a clock gate or on the wrong clock
+     - medium
+     - Spare flops take ``clk`` before the tree is built, so each is a sink of a leaf that
+       reaches ``clk`` through buffers alone; the tree stage checks that and holds them; the
+       spare list records each flop's clock leaf
+     - ``make check-spares`` and ``check-spares-engine`` (no clock gate on any spare flop's
+       path), shown failing on a flop clocked from a clock gate; a trial that uses one spare
+       flop as a register was not run
+   * - P6
+     - Reach was counted across macros that a metal-only wire cannot cross
+     - medium
+     - Reach is the route length inside each region that the macros bound in the walker and
+       through the channels at the top; spares are x1 drive
+     - ``make check-spares`` (worst 17.50 um against 20 um) and ``check-spares-engine``
+       (worst 28.5 um against 30 um); the spare mapping counts distance round the macros
+   * - P7
+     - The spare mix could not build the cone that the plan named as its example
+     - low
+     - Every walker group holds two AND4, two AND5, an OR4 and two inverters, and the cone was
+       mapped onto the placed walker's spares before the base was signed
+     - ``make walker-leaf-spare-trial`` (seven cells in group 8, +432.0 ps at SS) and the
+       metal-only revisions (six or seven spares in channel_1)

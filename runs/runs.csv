@@ -191,3 +191,25 @@ walker_spare_route_1,2026-12-24,f65e95d,walker,route,46.7,0.0,4.8,0,0,3955.7,14 
 walker_signoff_8,2026-12-24,f65e95d,walker,signoff,141.9,0.0,8.7,0,0,3889.4,whole run with --record on walker_spare_route_1; SIGNOFF PASS (28 passed); power 33.7 mW; 17 min at 8 jobs
 walker_leaf_spare_eco_1,2026-12-24,3485836,walker,metal-only eco,46.7,0.0,4.8,0,0,,empty-leaf cone of 7 cells on 7 free spares (group 8 and group 7 in channel_1) wired on M2 and M3 in a scratch session and spliced; 31 nets; only V1 M2 V2 M3 differ (GDS layer comparison); d_pp setup 447.6 ps at SS and hold 40.3 ps at FF; DEF 84374fce5aa8
 walker_leaf_signoff_3,2026-12-24,c48056a,walker,signoff,141.9,0.0,8.7,0,0,3889.4,whole run with --record on walker_leaf_spare_eco_1; SIGNOFF PASS (29 passed); frozen holds placement base layers and V3 to M6 with cells added removed resized and moved all 0 and 31 nets rerouted; 11 min at 8 jobs
+engine_eco_hold_1,2026-12-24,45d52b5,engine,eco shift hold,5.1,,-0.4,,0,,the shift-hold stage alone on engine_eco_route_9: two hold buffers on the port net of pp_data[5] took it from -0.4 to +47.6 ps at FF with the terms but setup at SS in func from +5.1 to -31.8 ps; the round was undone and the DEF left as it was (abacfa714beb) (run in a clone of 6bbcce1 with the engine and ECO changes of 45d52b5, on the walker of release 1.3)
+engine_route_23,2026-12-24,45d52b5,engine,final,5.1,,2.4,1 track,0,7842.6,make engine-final with the shift-hold stage: every stage from the floorplan gave the DEFs of engine_route_22; the stage found no port under 3 ps in shift at FF with the terms (worst +16.4 ps on cc_data[51]) and changed nothing; DEF cda66c18b012 (run in a clone of 6bbcce1 with the engine and ECO changes of 45d52b5, on the walker of release 1.3)
+engine_eco_route_11,2026-12-24,45d52b5,engine,eco final,,,,,,,trial of the I/O ECO on engine_route_22 with a new BUFx2 beside each of the 63 switching moved pins: five rounds left the port paths at -204.0 ps setup (pp_data[1]); shift hold at FF with the terms +19.6 ps; not taken (run in a clone of 6bbcce1 with the engine and ECO changes of 45d52b5, on the walker of release 1.3)
+engine_eco_route_12,2026-12-24,45d52b5,engine,eco final,5.1,,4.3,,0,7850.1,I/O ECO on engine_route_23 with the port buffers moved beside the 63 switching moved pins and the shift-hold stage: three rounds; port paths +6.7 / +20.7 ps; the stage found no port under 3 ps (worst +15.8 ps on pp_data[19]); 278 of 47547 cells changed; crosstalk target met; DEF c238180ca024 (run in a clone of 6bbcce1 with the engine and ECO changes of 45d52b5, on the walker of release 1.3)
+engine_sessions_2,2026-12-24,45d52b5,engine,sessions,,,16.4,,,,make engine-sessions on engine_route_23: the figures of engine_sessions_1 (run in a clone of 6bbcce1 with the engine and ECO changes of 45d52b5, on the walker of release 1.3)
+engine_eco_sessions_2,2026-12-24,45d52b5,engine,eco sessions,,,15.8,,,,make eco-sessions on engine_eco_route_12: worst output shift hold at FF with the terms +25.7 ps with both corners loaded and +15.8 ps with the fast corner alone (pp_data[19]); plain +49.8 and +39.2 ps (run in a clone of 6bbcce1 with the engine and ECO changes of 45d52b5, on the walker of release 1.3)
+checks_850_2,2026-12-24,45d52b5,engine,checks,,,,,,,targets of engine and engine-eco on engine_route_23 and engine_eco_route_12: all pass and the crosstalk target is met by both (run in a clone of 6bbcce1 with the engine and ECO changes of 45d52b5, on the walker of release 1.3)
+engine_eco_partial_1,2026-12-24,45d52b5,engine,eco signoff,62.8,,8.8,,,7850.1,signoff run with --only placement frozen equiv electrical slack routing sdc on engine_eco_route_12: all seven pass (SIGNOFF PARTIAL); sign-off counts 47 added 213 resized and 87 moved cells (run in a clone of 6bbcce1 with the engine and ECO changes of 45d52b5, on the walker of release 1.3)
+engine_nospares_4,2026-12-24,9f5a0ad,engine,final,,,,,0,7842.6,the flow with SPARES=0 on make's command line in a clone on the walker of release 1.3 (4 threads): DEF cda66c18b012 as released
+engine_spares_5,2026-12-24,9f5a0ad,engine,final,,,,,0,,spares on the walker of release 1.3 in a clone with the planner's first form (49 groups): with the terms +22.0 ps setup +3.5 and +3.9 ps hold at FF; DEF 962786e2db11
+engine_spares_6,2026-12-24,9f5a0ad,engine,final,93.9,0.0,8.2,,0,8256.9,50 spare groups (1200 cells 152.4 um2) on the walker of release 1.3 in a clone: with the terms -18.2 ps setup (particle buffer into the particle output register) +3.8 and +4.1 ps hold at FF; clk registers 446.6 to 494.6 ps
+engine_spares_7,2026-12-24,9f5a0ad,engine,final,,,,,0,,as engine_spares_6 with runs of 12 um (SPARE_SPAN=12 SPARE_MARGIN=6): with the terms -12.7 ps setup and -9.8 ps hold at FF; for comparison only
+engine_route_24,2026-12-24,9f5a0ad,engine,final,23.0,0.0,9.7,,0,7754.8,spares on walker_spare_route_1: with the terms +14.0 ps setup +4.4 and +4.7 ps hold at FF; clk registers 442.7 to 547.7 ps at SS; flat skew 105.0 ps at SS on the flow's parasitics (limit 100); the particle buffer's entries split round the south-east corner
+engine_eco_route_13,2026-12-24,9f5a0ad,engine,eco final,,,,,0,,I/O ECO on engine_route_24: 5 rounds leave the port paths at -238.6 ps setup with the terms; 190 of 46838 cells changed
+engine_route_25,2026-12-24,9f5a0ad,engine,final,,,,,,,clone: PLACE_DENSITY=0.37 on make's command line (the walker's placement took it too): the repair rounds left -47.1 ps setup with the terms; dropped
+engine_route_26,2026-12-24,9f5a0ad,engine,route,-514.4,,-2.8,,,,clone: the particle buffer's 64 entry clock gates in a region of the south channel (x 420 to 500 um): -514.4 ps after the global route's repair and extraction stopped on 3352 layout faults; dropped
+walker_spare_route_2,2026-12-24,55379e5,walker,route,39.5,0.0,4.0,0,0,3994.4,spares with the walker's outline of release 1.3 (core depth 110.16 um): utilization 56.97%; worst spare reach 17.50 um; DEF 17e9c4a144b1
+engine_route_27,2026-12-24,55379e5,engine,final,108.1,0.0,8.5,,0,7931.8,spares on walker_spare_route_2: with the terms +12.8 ps setup +3.8 and +4.0 ps hold at FF; clk registers 401.3 to 457.2 ps; flat skew 56.1 to 58.1 ps on the flow's parasitics; south channel density 0.318; worst spare reach 28.5 um; DEF 5f7c9e269483
+engine_eco_route_14,2026-12-24,55379e5,engine,eco final,,,,,0,,I/O ECO on engine_route_27: 5 rounds leave the port paths at -266.1 ps setup with the terms (pp_data[52]: plain -14.0 ps; the long net into the moved output buffer takes 103.6 ps of the terms); 132 of 47646 cells changed
+walker_leaf_spare_eco_2,2026-12-24,55379e5,walker,metal-only eco,39.4,0.0,4.0,0,0,,empty-leaf cone on 6 free spares of walker_spare_route_2 wired on M2 and M3; 30 nets; only V1 M2 V2 M3 differ; d_pp +418.0 ps setup at SS and +39.1 ps hold at FF; views miss 0.5 ps on the early scan_out[3] arc at SS (2.47 ps); DEF b2ee57861932
+walker_signoff_9,2026-12-24,55379e5,walker,signoff,116.6,0.0,10.3,0,0,3928.4,whole run with --record on walker_spare_route_2; SIGNOFF PASS (28 passed); power 33.9 mW; die 13227 um2; 11 min at 8 jobs
+views_1000_rep_1,2026-12-24,9f5a0ad,all,views,,,,,,,make views-grade GRADE=1000 in a clean clone with an empty build folder (8 threads): all 60 DEF GDS view and abstract files have the SHA-256 of the release 1.3 run of the grade; 16 minutes

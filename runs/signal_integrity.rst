@@ -734,3 +734,98 @@ The misses stand with the figures above, and this cause is listed in the README.
 
 The release runs of both grades gave SIGNOFF PASS on all twelve levels within the record
 (runs/release.rst).
+
+Port hold repaired with the fast corner alone
+---------------------------------------------
+
+The 850 MHz engine and its I/O ECO now end their repair with the stage ``5_3_port_hold``,
+which keeps the repair stage's database and writes its own for the final stage. Each round is
+a layout session of the fast corner alone in ``shift``, with the crosstalk terms as the repair
+stage takes them and with the extracted parasitics, so the port budgets count from the fast
+corner's own reference register, as in the readings. Ports whose hold is under 3 ps
+(``SHIFT_HOLD_MARGIN``) get hold buffers on the logic that serves them alone, and only the
+touched nets are routed again. A session of the slow corner alone then reads setup with the
+terms in ``func`` and ``shift``, with the scan inputs held as in the readings. A round that
+takes either below 0, leaves routing violations or takes the ECO past its change limit is
+undone, and the rounds stop. The base's rounds may touch any port path and the ECO's only its
+own (the 66 moved pins and the fill inputs). The 1000 MHz grade has no such rounds.
+
+The round was first tried alone on the ECO revision of release 1.3 (engine_eco_hold_1). It
+put two hold buffers on the port net of ``pp_data[5]``, which took that port from -0.4 to
++47.6 ps, far beyond the 3.4 ps asked, because splitting the net also took most of its
+coupling away. Setup at SS in ``func`` then fell from +5.1 to -31.8 ps with the terms, so
+the round was undone and the database left as it was. In a first try of the same run, whose
+log was not kept, the whole fan-in of the port was free, the hold buffers went onto the read
+select that every ``pp_data`` output shares, and setup fell to -65.5 ps. The hold of that
+path cannot be bought with delay, so its last stage needed a cure of its own.
+
+That stage is longer than the pin plan suggests. The base puts each output's buffer beside
+its pin on the east edge, and the ECO moves only the pins, so each moved net runs from the
+particle output logic in the south-east corner up to its buffer on the east edge and back
+down to the south edge. For ``pp_data[5]`` the logic stands at (533, 41) um, the buffer at
+(543, 72) um and the moved pin at (526, 0) um. The buffer drove 23 fF, and with the terms
+the port read a slew of 134 ps and an arrival 10.8 ps before the buffer's output. Two cures
+were read on engine_route_22:
+
+.. list-table:: Cures of the moved nets' last stage, I/O ECO on engine_route_22
+   :header-rows: 1
+
+   * - Run
+     - Cure
+     - Port paths, the repair's own reading (setup / hold)
+     - Shift hold of the ports at FF with the terms, fast corner alone
+   * - engine_eco_route_11 (trial)
+     - a new buffer beside each of the 63 switching moved pins
+     - -204.0 ps (``pp_data[1]``) / +20.7 ps after five rounds
+     - +19.6 ps (``pp_data[29]``)
+   * - engine_eco_route_12
+     - the port's own buffer moved beside each of those pins
+     - +6.7 ps / +20.7 ps after three rounds
+     - +15.8 ps (``pp_data[19]``)
+
+A new buffer adds a stage to paths that already carry the base's hold buffers, and the repair
+could not take that back. Moving the port's own buffer adds no stage and removes the detour.
+The legalizer put the buffers within 25 um of their pins, half of them within 10.5 um, so each
+drives a net of about 3 fF to its pin besides the port's 10 fF. Three moved pins are held
+constant and keep their buffers. Wider spacing was not tried, because the 66 nets at double
+spacing already take the 131 M4 tracks that the base keeps for them (``ECO_PIN_TRACKS``), and
+spacing would leave the detour in place.
+
+With the buffers moved, the stage found no port under its margin in either layout, so the
+base is unchanged and the ECO's rounds changed nothing. The whole engine flow from the
+floorplan gave the DEF of engine_route_22 again (cda66c18b012, engine_route_23), and the ECO
+on it gave DEF c238180ca024 (engine_eco_route_12):
+
+.. list-table:: ECO revision before and after (the layout tool's estimate unless noted)
+   :header-rows: 1
+
+   * - Figure
+     - engine_eco_route_9
+     - engine_eco_route_12
+   * - Ports' shift hold at FF with the terms, both corners / fast corner alone
+     - +9.0 / -0.4 ps (``pp_data[5]``)
+     - +25.7 / +15.8 ps (``pp_data[19]``)
+   * - Ports' shift hold at FF by plain tables, fast corner alone
+     - +46.4 ps (``cc_data[51]``)
+     - +39.2 ps (``pp_data[53]``)
+   * - Setup at SS in ``func`` with the terms (``clk``)
+     - +5.1 ps
+     - +5.1 ps
+   * - Hold at FF in ``func`` and ``shift`` with the terms
+     - +4.1 and -0.4 ps
+     - +4.1 and +4.3 ps
+   * - Slew and load misses
+     - 0
+     - 0
+   * - Cells changed, the ECO's count (limit 1,426)
+     - 389 of 47,547
+     - 278 of 47,547 (47 added, 213 resized, 18 moved)
+   * - Crosstalk target
+     - missed by 0.4 ps
+     - met (checks_850_2)
+
+The base's readings and sessions are those of engine_route_22 (engine_sessions_2). Sign-off's
+own groups ``placement``, ``frozen``, ``equiv``, ``electrical``, ``slack``, ``routing`` and
+``sdc`` pass on the new ECO revision, with setup +62.8 ps and hold +8.8 ps
+(engine_eco_partial_1). The ``-leaf`` ECO revision, the whole sign-off runs and the flat check
+were not run on it.

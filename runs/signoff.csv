@@ -168,18 +168,18 @@ walker,bench_cycles,32934
 walker,bench_tests_per_cycle,8
 walker,bench_window_end_ns,20310.4
 walker,bench_window_start_ns,1200.4
-walker,cell_area_um2,3889.43
-walker,core_area_um2,13043.6
-walker,die_area_um2,13291.5
+walker,cell_area_um2,3928.36
+walker,core_area_um2,12979.9
+walker,die_area_um2,13227.3
 walker,excepted_endpoints,0
 walker,exceptions,3
-walker,hold_slack_ns,0.008734
+walker,hold_slack_ns,0.010303
 walker,period_ns,1.176
-walker,power_mw,33.6845
-walker,setup_slack_ns,0.141874
+walker,power_mw,33.8678
+walker,setup_slack_ns,0.116642
 walker,synth_cells,19667
 walker,timed_endpoints,22279
-walker,wire_length_um,184189
+walker,wire_length_um,190507
 walker-leaf,bench_contexts,16
 walker-leaf,bench_cycles,32934
 walker-leaf,bench_tests_per_cycle,8
