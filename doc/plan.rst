@@ -908,7 +908,10 @@ reads setup at SS in a session of the slow corner alone after each round, and un
 that takes setup below 0. The last stage of the 66 moved port nets had run from the logic in
 the south-east corner up to each port's buffer beside its old east pin and back down to the
 south edge, and the crosstalk terms took 62 of the 77 ps of ``pp_data[5]``'s hold there. The
-I/O ECO now moves each moved port's own buffer beside its new pin, which removes the detour
-and adds no stage. A new buffer beside each pin was read as well and was not taken, because
-it added a stage on paths that already carry hold buffers, and the port paths then missed
-setup by 204 ps after five rounds.
+I/O ECO now moves each moved port's own buffer beside its new pin, together with the hold and
+repair buffers that feed that buffer alone, which removes the detour and adds no stage. On the
+base with spare cells these feeding buffers stood beside the old pins as well, and with the port
+buffer moved alone the port paths missed setup by 266 ps with the crosstalk terms. A new
+buffer beside each pin was read as well and was not taken, because it added a stage on paths
+that already carry hold buffers, and the port paths then missed setup by 204 ps after five
+rounds.

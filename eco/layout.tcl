@@ -250,6 +250,8 @@ if {[setting ECO_PIN_BUFFERS 0]} {
     set bottom [[$block getCoreArea] yMin]
     set spaced_nets {}
     set buffers {}
+    set chained 0
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     foreach entry $moved {
         set bterm [$block findBTerm [lindex $entry 1]]
         set net [$bterm getNet]
@@ -268,12 +270,39 @@ if {[setting ECO_PIN_BUFFERS 0]} {
         $inst setLocation [expr {([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2}] $bottom
         $inst setPlacementStatus PLACED
         lappend buffers [list $inst $bterm]
-        foreach pin [$inst getITerms] {
-            set other [$pin getNet]
-            if {$other eq "NULL" || [$other isSpecial] || $other eq $net} continue
-            lappend spaced_nets $other
-            set wire [$other getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set carried [list $inst]
+
+        # with ECO_PIN_CHAINS at 1 the buffers that feed the port buffer alone move with it, a row apart
+        # above the pin, because the base left these hold and repair buffers at the old pins too, so the
+        # net ran up the east edge to them and back down; with the terms the port paths then read
+        # -266.1 ps after five rounds, and +5.9 ps after two with these buffers moved (engine_eco_try_1)
+        if {[setting ECO_PIN_CHAINS 0]} {
+            set load $inst
+            while 1 {
+                set input ""
+                foreach pin [$load getITerms] { if {[$pin isInputSignal]} { set input $pin } }
+                set feed [$input getNet]
+                if {$feed eq "NULL" || [$feed isDoNotTouch] || [llength [$feed getITerms]] != 2 || [llength [$feed getBTerms]]} break
+                set driver ""
+                foreach pin [$feed getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
+                if {$driver eq "" || ![dict exists $repairable [$driver getName]]} break
+                if {![string match BUF* [[$driver getMaster] getName]]} break
+                $driver setLocation [expr {([$box xMin] + [$box xMax] - [[$driver getMaster] getWidth]) / 2}] \
+                    [expr {$bottom + [llength $carried] * $row_height}]
+                $driver setPlacementStatus PLACED
+                lappend carried $driver
+                set load $driver
+            }
+            incr chained [expr {[llength $carried] - 1}]
+        }
+        foreach moved_inst $carried {
+            foreach pin [$moved_inst getITerms] {
+                set other [$pin getNet]
+                if {$other eq "NULL" || [$other isSpecial] || $other eq $net || $other in $spaced_nets} continue
+                lappend spaced_nets $other
+                set wire [$other getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
         }
     }
     set locked {}
@@ -291,8 +320,8 @@ if {[setting ECO_PIN_BUFFERS 0]} {
         lassign [$inst getLocation] x y
         expr {abs($x - [[$bterm getBBox] xMin]) + abs($y - [[$bterm getBBox] yMin])}
     }]
-    puts [format "eco: %d port buffers moved beside their pins, at most %.2f um away" [llength $buffers] \
-        [microns [tcl::mathfunc::max {*}$distances]]]
+    puts [format "eco: %d port buffers moved beside their pins, at most %.2f um away, with %d buffers that feed them" \
+        [llength $buffers] [microns [tcl::mathfunc::max {*}$distances]] $chained]
 }
 
 # the moved nets are launched together and run side by side along the south channel, so they are

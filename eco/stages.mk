@@ -55,7 +55,9 @@ export ECO_CHANGE_LIMIT   = 3.0
 # at 850 MHz the port buffers move beside the moved pins, and rounds after the repair take the shift
 # hold of the ECO's port paths at FF in sessions of the fast corner alone, as in the base; the 1000 MHz
 # grade stays as released
-export ECO_PIN_BUFFERS   = $(if $(GRADE_SUFFIX),0,1)
+export ECO_PIN_BUFFERS   ?= 1
+# the hold and repair buffers that feed a moved port buffer alone go with it
+export ECO_PIN_CHAINS    ?= 1
 export SHIFT_HOLD_ROUNDS = $(if $(GRADE_SUFFIX),0,3)
 export SHIFT_HOLD_PORTS  = $(ECO_PINS) fill_valid fill_last fill_index* fill_data*
 
@@ -63,7 +65,7 @@ LAYOUT_VIEWS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAS
 COMMON_TCL   := flow/common/setup.tcl flow/common/checks.tcl
 MODES        := flow/engine/modes.tcl $(SDC_FILE) constraints/engine.sdc $(SHIFT_SDC)
 STAMPS       := $(RESULTS_DIR)/stamps
-ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_PIN_BUFFERS ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
+ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_PIN_BUFFERS ECO_PIN_CHAINS ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
     PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT OUTPUT_HOLD_MARGIN SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE \
     CROSSTALK_TERMS_STAGES NOISE_CURES_STAGES
 

@@ -297,3 +297,84 @@ there byte-identical to the one above, and took 16 minutes::
      - 251
    * - power at TT, static drop
      - 274.2 mW, 2.15%
+
+Feeding buffers moved with the port buffers
+-------------------------------------------
+
+On the base with spare cells (commit 55379e5) the 850 MHz ECO, which moves each moved port's
+own buffer beside its new pin, left the port paths at -266.1 ps with the crosstalk terms at SS
+after five repair rounds. The base holds the hold and repair buffers of most particle outputs
+beside the old east pins (y = 36 to 76 um), while the gates that drive them stand at y = 37
+to 41 um. With the port buffer moved alone, each of these paths ran up the east edge to its
+feeding buffers and back down to the south edge. On ``pp_data[52]`` a ``BUFx2`` hold buffer
+drove the 94 um net down to the moved port buffer, and the terms added 104 ps on that stage
+and 61 ps on the 45 um net up to the hold buffers (reading of the failing revision)::
+
+    stage  net20084  hold20695/A    60.7  44.7
+    stage  net41425  output44010/A  103.6 93.9
+
+The repair set that endpoint apart as far behind the others, so its buffers were never
+sized, and the other outputs ended between -35 and -41 ps.
+
+``ECO_PIN_CHAINS`` now moves every buffer that feeds a moved port buffer alone with it, a row
+apart above the pin, and the nets of those buffers take the bundle's spacing rule and are
+routed again. In engine_eco_try_1 100 such buffers moved with the 63 port buffers, so each
+port path crosses the corner once, from its gate down to the pin. Two repair rounds then
+closed the port paths. The setting is 0 in the 1000 MHz grade, where the port buffers do not
+move. engine_eco_try_2 and engine_eco_try_3 ran the script again after changes to its comments
+alone and wrote the same ``5_2_eco.odb`` bytes, so the later stages did not run again.
+
+.. list-table:: Port paths of the 850 MHz ECO, layout tool's readings (ps)
+   :header-rows: 1
+
+   * - Reading
+     - Port buffer moved alone
+     - With its feeding buffers (engine_eco_try_1)
+   * - ECO stage, port setup after the pin move, with the terms
+     - -276.4
+     - -120.6
+   * - ECO stage, port setup after the last round, with the terms
+     - -266.1 (5 rounds)
+     - +5.9 (2 rounds)
+   * - func setup at SS, group ``clk``, with the terms
+     - -251.0 (``pp_data[52]``)
+     - +0.3
+   * - func setup at SS, group ``clk``, aim without the terms
+     - -37.3
+     - +94.9
+   * - func setup at SS, group ``clk``, plain tables
+     - -14.0
+     - +110.9
+   * - func setup at SS, particle outputs / ``pp_ready`` / fill inputs, with the terms
+     - -251.0 / -42.5 / -31.5
+     - +38.1 / +6.6 / +7.2
+   * - hold with the terms at FF, func / shift
+     - +3.8 / +4.0
+     - +3.8 / +4.0
+   * - shift hold of the particle outputs at FF, both corners / fast corner alone
+     - not read
+     - +53.5 / +36.7 (``pp_data[24]``)
+   * - cells changed (limit 1,429)
+     - 132
+     - 322 (113 added, 139 resized, 70 moved)
+
+The worst func setup with the terms after the fix is not a port path. It is the register
+``u_pp_merge.u_output.g_entry[1].record[41]``, fed from ``g_stage[6]``'s ``read_pointer[5]``,
+at +0.3 ps, where the same reading of the base database gives +20.8 ps. Its cells are those
+of the base, and it runs along the south channel (y = 6 to 16 um), which the moved nets now
+share. Which neighbours take those 20 ps was not read. Slew and load limits hold (no violator
+in ``final_electrical.txt``), the router left no violation after either round, and the antenna
+check found none. Sign-off's own checks, run alone on this revision, passed::
+
+    PASS  sdc          21 of 21 items passed, 400 s
+    PASS  frozen       7 of 7 items passed, 107 s
+    PASS  electrical   13 of 13 items passed, 139 s
+    PASS  slack        39 of 39 items passed, 140 s
+    figures: period_ns=1.176 setup_slack_ns=0.087505 hold_slack_ns=0.008403
+
+The legalizer moved 96 cells more than 12 rows, the buffer of ``pp_data[0]`` 22.2 um from its
+pin, because the rows beside the pins are full. With the port buffers moved alone, 38 cells
+moved that far.
+
+Not checked here: the rest of sign-off (equivalence, routing, DRC and LVS among them), the
+ECO's views and the 1000 MHz grade.

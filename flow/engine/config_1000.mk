@@ -21,3 +21,7 @@ export OUTPUT_HOLD_MARGIN = 0
 # no spare cells and no shift-hold rounds after the repair stage in this grade, which stays as released
 export SPARES            = 0
 export SHIFT_HOLD_ROUNDS = 0
+
+# the I/O ECO leaves the port buffers and their feeds where the base has them, as released
+export ECO_PIN_BUFFERS = 0
+export ECO_PIN_CHAINS  = 0
