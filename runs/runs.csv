@@ -206,10 +206,13 @@ engine_spares_7,2026-12-24,9f5a0ad,engine,final,,,,,0,,as engine_spares_6 with r
 engine_route_24,2026-12-24,9f5a0ad,engine,final,23.0,0.0,9.7,,0,7754.8,spares on walker_spare_route_1: with the terms +14.0 ps setup +4.4 and +4.7 ps hold at FF; clk registers 442.7 to 547.7 ps at SS; flat skew 105.0 ps at SS on the flow's parasitics (limit 100); the particle buffer's entries split round the south-east corner
 engine_eco_route_13,2026-12-24,9f5a0ad,engine,eco final,,,,,0,,I/O ECO on engine_route_24: 5 rounds leave the port paths at -238.6 ps setup with the terms; 190 of 46838 cells changed
 engine_route_25,2026-12-24,9f5a0ad,engine,final,,,,,,,clone: PLACE_DENSITY=0.37 on make's command line (the walker's placement took it too): the repair rounds left -47.1 ps setup with the terms; dropped
-engine_route_26,2026-12-24,9f5a0ad,engine,route,-514.4,,-2.8,,,,clone: the particle buffer's 64 entry clock gates in a region of the south channel (x 420 to 500 um): -514.4 ps after the global route's repair and extraction stopped on 3352 layout faults; dropped
-walker_spare_route_2,2026-12-24,55379e5,walker,route,39.5,0.0,4.0,0,0,3994.4,spares with the walker's outline of release 1.3 (core depth 110.16 um): utilization 56.97%; worst spare reach 17.50 um; DEF 17e9c4a144b1
-engine_route_27,2026-12-24,55379e5,engine,final,108.1,0.0,8.5,,0,7931.8,spares on walker_spare_route_2: with the terms +12.8 ps setup +3.8 and +4.0 ps hold at FF; clk registers 401.3 to 457.2 ps; flat skew 56.1 to 58.1 ps on the flow's parasitics; south channel density 0.318; worst spare reach 28.5 um; DEF 5f7c9e269483
-engine_eco_route_14,2026-12-24,55379e5,engine,eco final,,,,,0,,I/O ECO on engine_route_27: 5 rounds leave the port paths at -266.1 ps setup with the terms (pp_data[52]: plain -14.0 ps; the long net into the moved output buffer takes 103.6 ps of the terms); 132 of 47646 cells changed
-walker_leaf_spare_eco_2,2026-12-24,55379e5,walker,metal-only eco,39.4,0.0,4.0,0,0,,empty-leaf cone on 6 free spares of walker_spare_route_2 wired on M2 and M3; 30 nets; only V1 M2 V2 M3 differ; d_pp +418.0 ps setup at SS and +39.1 ps hold at FF; views miss 0.5 ps on the early scan_out[3] arc at SS (2.47 ps); DEF b2ee57861932
-walker_signoff_9,2026-12-24,55379e5,walker,signoff,116.6,0.0,10.3,0,0,3928.4,whole run with --record on walker_spare_route_2; SIGNOFF PASS (28 passed); power 33.9 mW; die 13227 um2; 11 min at 8 jobs
+engine_route_26,2026-12-25,9f5a0ad,engine,route,-514.4,,-2.8,,,,clone: the particle buffer's 64 entry clock gates in a region of the south channel (x 420 to 500 um): -514.4 ps after the global route's repair and extraction stopped on 3352 layout faults; dropped
+walker_spare_route_2,2026-12-25,55379e5,walker,route,39.5,0.0,4.0,0,0,3994.4,spares with the walker's outline of release 1.3 (core depth 110.16 um): utilization 56.97%; worst spare reach 17.50 um; DEF 17e9c4a144b1
+engine_route_27,2026-12-25,55379e5,engine,final,108.1,0.0,8.5,,0,7931.8,spares on walker_spare_route_2: with the terms +12.8 ps setup +3.8 and +4.0 ps hold at FF; clk registers 401.3 to 457.2 ps; flat skew 56.1 to 58.1 ps on the flow's parasitics; south channel density 0.318; worst spare reach 28.5 um; DEF 5f7c9e269483
+engine_eco_route_14,2026-12-25,55379e5,engine,eco final,,,,,0,,I/O ECO on engine_route_27: 5 rounds leave the port paths at -266.1 ps setup with the terms (pp_data[52]: plain -14.0 ps; the long net into the moved output buffer takes 103.6 ps of the terms); 132 of 47646 cells changed
+walker_leaf_spare_eco_2,2026-12-25,55379e5,walker,metal-only eco,39.4,0.0,4.0,0,0,,empty-leaf cone on 6 free spares of walker_spare_route_2 wired on M2 and M3; 30 nets; only V1 M2 V2 M3 differ; d_pp +418.0 ps setup at SS and +39.1 ps hold at FF; views miss 0.5 ps on the early scan_out[3] arc at SS (2.47 ps); DEF b2ee57861932
+walker_signoff_9,2026-12-25,55379e5,walker,signoff,116.6,0.0,10.3,0,0,3928.4,whole run with --record on walker_spare_route_2; SIGNOFF PASS (28 passed); power 33.9 mW; die 13227 um2; 11 min at 8 jobs
 views_1000_rep_1,2026-12-24,9f5a0ad,all,views,,,,,,,make views-grade GRADE=1000 in a clean clone with an empty build folder (8 threads): all 60 DEF GDS view and abstract files have the SHA-256 of the release 1.3 run of the grade; 16 minutes
+engine_eco_try_1,2026-12-25,6522712,engine,eco final,0.3,,3.8,,0,7949.4,I/O ECO on the base with spares with ECO_PIN_CHAINS (not committed): 100 feeding buffers moved with the 63 port buffers; two rounds; port paths with the terms at SS +38.1 (outputs) +6.6 (pp_ready) +7.2 (fill inputs); func group clk with the terms +0.3 on record[41] of u_output; plain +110.9; pp_data shift hold at FF with the terms +53.5 / +36.7; 322 of 47646 cells changed; sdc check pass
+engine_eco_try_2,2026-12-25,6522712,engine,eco final,0.3,,3.8,,0,7949.4,the same script with a changed comment: the same 5_2_eco.odb bytes as engine_eco_try_1; later stages not run again; sign-off's frozen electrical and slack checks alone pass (setup 87.5 ps and hold 8.4 ps by plain tables)
+engine_eco_try_3,2026-12-25,6522712,engine,eco final,0.3,,3.8,,0,7949.4,the same script with another changed comment: the same 5_2_eco.odb bytes again
