@@ -216,3 +216,4 @@ views_1000_rep_1,2026-12-24,9f5a0ad,all,views,,,,,,,make views-grade GRADE=1000 
 engine_eco_try_1,2026-12-25,6522712,engine,eco final,0.3,,3.8,,0,7949.4,I/O ECO on the base with spares with ECO_PIN_CHAINS (not committed): 100 feeding buffers moved with the 63 port buffers; two rounds; port paths with the terms at SS +38.1 (outputs) +6.6 (pp_ready) +7.2 (fill inputs); func group clk with the terms +0.3 on record[41] of u_output; plain +110.9; pp_data shift hold at FF with the terms +53.5 / +36.7; 322 of 47646 cells changed; sdc check pass
 engine_eco_try_2,2026-12-25,6522712,engine,eco final,0.3,,3.8,,0,7949.4,the same script with a changed comment: the same 5_2_eco.odb bytes as engine_eco_try_1; later stages not run again; sign-off's frozen electrical and slack checks alone pass (setup 87.5 ps and hold 8.4 ps by plain tables)
 engine_eco_try_3,2026-12-25,6522712,engine,eco final,0.3,,3.8,,0,7949.4,the same script with another changed comment: the same 5_2_eco.odb bytes again
+engine_signoff_8,2026-12-25,6522712,engine,signoff,87.3,0.0,8.4,0,0,7931.8,whole run with --record on engine_route_27 (DEF 5f7c9e269483) with walker_spare_route_2; SIGNOFF PASS (29 passed); power 277.9 mW; IR 2.16%; 30 min at 8 jobs

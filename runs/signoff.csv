@@ -4,21 +4,21 @@ engine,bench_cycles,32934
 engine,bench_tests_per_cycle,8
 engine,bench_window_end_ns,20310.4
 engine,bench_window_start_ns,1200.4
-engine,cell_area_um2,7842.64
+engine,cell_area_um2,7931.84
 engine,core_area_um2,148142
 engine,die_area_um2,148142
 engine,excepted_endpoints,255
 engine,exceptions,11
 engine,giga_tests_per_s,6.80272
-engine,hold_slack_ns,0.008779
+engine,hold_slack_ns,0.008403
 engine,max_delays_ns,1.176
 engine,pair_rate_to_plan,1
 engine,period_ns,1.176
-engine,power_mw,276.861
-engine,setup_slack_ns,0.062816
-engine,synth_cells,26794
-engine,timed_endpoints,49688
-engine,wire_length_um,811936
+engine,power_mw,277.847
+engine,setup_slack_ns,0.087321
+engine,synth_cells,26807
+engine,timed_endpoints,49888
+engine,wire_length_um,814313
 engine-eco,bench_contexts,16
 engine-eco,bench_cycles,32934
 engine-eco,bench_tests_per_cycle,8
