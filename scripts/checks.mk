@@ -101,15 +101,21 @@ check-targets-%:
 	    | tee $(CHECKS_DIR)/$*/targets_crosstalk.txt || status=1; \
 	exit $$status
 
-# spare cells of the routed walker: reach of every register and the clock path of every spare flop.
-# A grade whose walker settings turn spares off is reported as having none.
-SPARE_WALKER_DIR = $(call walker_dir,engine)
+# spare cells of the routed walker and of its revision, whose spare list marks the spares that the
+# change took: reach of every register to a free spare and the clock path of every spare flop. A grade
+# whose walker settings turn spares off must hold none.
 check-spares:
 	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/spare_check.py --def $(SPARE_WALKER_DIR)/$(WALKER_CHECK_STAGE).def \
-	    --netlist $(SPARE_WALKER_DIR)/$(WALKER_CHECK_STAGE).v --spares $(SPARE_WALKER_DIR)/spares.csv \
-	    --config flow/walker/config.mk $(if $(GRADE_SUFFIX),--config flow/walker/config$(GRADE_SUFFIX).mk) \
-	    $(CHECK_LEFS) | tee $(CHECKS_DIR)/spares.txt
+	@status=0; \
+	for revision in engine engine-leaf; do \
+	    dir=$$(case $$revision in engine) echo $(call walker_dir,engine);; *) echo $(call walker_dir,engine-leaf);; esac); \
+	    echo "spares of $$dir"; \
+	    $(PYTHON) scripts/spare_check.py --def $$dir/$(WALKER_CHECK_STAGE).def \
+	        --netlist $$dir/$(WALKER_CHECK_STAGE).v --spares $$dir/spares.csv \
+	        --config flow/walker/config.mk $(if $(GRADE_SUFFIX),--config flow/walker/config$(GRADE_SUFFIX).mk) \
+	        $(CHECK_LEFS) | tee $(CHECKS_DIR)/spares_$$(basename $$dir).txt || status=1; \
+	done; \
+	exit $$status
 
 # the masks of the revised walker against its base, where the grade makes it a metal-only change
 check-leaf-layers:

@@ -6,6 +6,7 @@ import collections
 import csv
 import fnmatch
 import os
+import re
 import sys
 
 # no byte-code cache beside the sources
@@ -206,7 +207,16 @@ def main():
 
     settings = read_settings(arguments.config)
     if settings.get("SPARES", "0").strip() in ("", "0"):
-        print(f"spares: none in this grade (SPARES = {settings.get('SPARES', 'unset')} in {arguments.config[-1]}), so no spare is judged")
+        # a grade without spares must hold none in its layout either
+        if not os.path.isfile(arguments.def_path):
+            stop(f"{arguments.def_path} does not exist")
+        with open(arguments.def_path) as layout:
+            text = layout.read()
+        components = text[text.find("\nCOMPONENTS"):text.find("\nEND COMPONENTS")]
+        found = len(re.findall(r"^\s*- spare_\S+ ", components, re.M))
+        if found:
+            stop(f"SPARES is {settings.get('SPARES', 'unset')} in {arguments.config[-1]}, but {arguments.def_path} holds {found} spare cells")
+        print(f"spares: none in this grade (SPARES = {settings.get('SPARES', 'unset')} in {arguments.config[-1]}), and none in its layout")
         print("NONE")
         return 0
     if arguments.level == "engine":
@@ -297,15 +307,18 @@ def main():
     if not registers:
         stop(f"{arguments.def_path} has no register")
     rows_out = []
+    kind_rows = []
     for name, shapes in regions.items():
-        sources = [(spare["x_um"], spare["y_um"]) for spare in spares if spare["region"] == name]
+        usable = [spare for spare in spares if spare["region"] == name and spare["state"] == "free"
+                  and not spare["kind"].startswith("TIE")]
+        sources = [(spare["x_um"], spare["y_um"]) for spare in usable]
         members = [register for register in registers if region_of(regions, *centre(register)) == name]
         group_count = len({spare["group"] for spare in spares if spare["region"] == name})
         if not members:
             rows_out.append((name, group_count, 0, "-", "-", "no register"))
             continue
         if not sources:
-            failures.append(f"{name} holds {len(members)} registers and no spare group")
+            failures.append(f"{name} holds {len(members)} registers and no free spare")
             rows_out.append((name, group_count, len(members), "-", "-", "FAIL"))
             continue
         reach = reach_map(shapes, sources)
@@ -321,12 +334,22 @@ def main():
             beyond = sum(1 for register in members if (reach(*centre(register)) or float("inf")) > reach_limit)
             failures.append(f"{name}: {beyond} registers beyond {reach_limit:g} um of a spare, the worst {worst_name} at {worst:.2f} um")
         rows_out.append((name, group_count, len(members), f"{worst:.2f}", worst_name, "pass" if ok else "FAIL"))
+
+        # a fix needs a given kind, which may stand further than the group's nearest cell; reported only
+        for kind in sorted({spare["kind"] for spare in usable}):
+            kind_reach = reach_map(shapes, [(spare["x_um"], spare["y_um"]) for spare in usable if spare["kind"] == kind])
+            distances = [kind_reach(*centre(register)) for register in members]
+            distances = [float("inf") if distance is None else distance for distance in distances]
+            kind_rows.append((name, kind.split("_ASAP7")[0], f"{max(distances):.2f}",
+                              sum(1 for distance in distances if distance > reach_limit), len(members)))
     outside = [register for register in registers if region_of(regions, *centre(register)) is None]
     if outside:
         failures.append(f"{len(outside)} registers lie in no region, as {outside[0]}")
     table(["region", "groups", "registers", "worst reach (um)", "worst register", "result"], rows_out)
-    notes.append(f"reach is the Manhattan way inside the region between cell centres to the nearest listed spare, "
-                 f"on a {GRID_UM} um grid where no path of two legs stays inside; limit {reach_limit:g} um")
+    notes.append(f"reach is the Manhattan way inside the region between cell centres to the nearest free spare other "
+                 f"than a tie cell, on a {GRID_UM} um grid where no path of two legs stays inside; limit {reach_limit:g} um")
+    print("reach by kind, free spares only, reported and not judged:")
+    table(["region", "kind", "worst reach (um)", f"registers beyond {reach_limit:g} um", "registers"], kind_rows)
 
     # clock path of every spare flop
     directions = {name: {pin: info["direction"] for pin, info in master["pins"].items()} for name, master in masters.items()}
