@@ -10,7 +10,8 @@ plan's functional ECO (empty leaf pairs) added five (E1 to E5), and a review of 
 a reviewer with no part in it added five more (R1 to R5). A reading of the plan's closure of
 the top against the crosstalk terms added five (X1 to X5), and a review of the top's register
 stages by a reviewer with no part in them added six (V1 to V6). Two readings of the plan's
-spare cells and metal-only ECO added seven (P1 to P7). Each
+spare cells and metal-only ECO added seven (P1 to P7), and a review of the built spare cells
+and metal-only script by a reviewer with no part in them added seven (M1 to M7). Each
 row gives the failing case, its severity, the fix that the specification now carries, and
 the testbench run or layout run that covers it. Runs are named as in the testbench's
 run table (tb/README.rst) and the run records in runs/.
@@ -491,3 +492,62 @@ run table (tb/README.rst) and the run records in runs/.
        mapped onto the placed walker's spares before the base was signed
      - ``make walker-leaf-spare-trial`` (seven cells in group 8, +432.0 ps at SS) and the
        metal-only revisions (six or seven spares in channel_1)
+   * - M1
+     - The spare mix and the mapper cannot build the walker's common cells: an OA21 maps to
+       two AND2 and an OR2 where a group holds one AND2, OA33 and OA332 (1,138 in the walker)
+       stop the mapper, a full adder has no function to map, and a cone that reads an input
+       port stops; only the one known cone was tried
+     - high
+     - Not fixed in this release. Factoring OA and OAI cells as products of sums, adding
+       AO21, OA21, AOI21 and OAI21 to the mix and taking port inputs through a copy are the next
+       step, with a trial that maps every small register cone of the decision and control
+       logic onto the spare list
+     - open (README, Open items)
+   * - M2
+     - No spare flop can be used: the mapper drops flop kinds and needs the changed register in
+       the base, and the patch refuses a spare whose output drives a load, which every spare
+       flop's scan link does; nothing would time a new register's hold
+     - high
+     - Not fixed in this release; the patch must accept a flop whose output feeds scan links
+       alone and map a new register onto it, with its hold timed
+     - open; a trial that uses one spare flop as a register was not run
+   * - M3
+     - Reach was counted to the nearest listed spare of any kind, used ones included: per kind
+       the band reads up to 30.6 um (INVx1) and channel_1 after the change 46.7 um (AND5x1),
+       and a list with every channel_1 spare used still passed
+     - medium
+     - Reach counts free spares other than tie cells, the revised walker's list is checked as
+       well, and the reach of every kind is reported beside the judged figure
+     - ``make check-spares`` (fails on a list with channel_1 all used); the per-kind reach
+       stays a listed weakness (20 to 30 um for most kinds)
+   * - M4
+     - The revised walker's database loses the dont_touch of every spare tie net (42 of 42 in
+       the base, 0 in the revision), because it is read back from the spliced DEF; a dead gate
+       would be tied to the nearest TIELO, which is a spare group's for 74% of the walker's
+       cells
+     - medium
+     - Not fixed in this release: the read-back must set the tie nets and flops held again,
+       and tie-offs must go to base tie cells or within a spare tie's load bound
+     - open; the known cone tied off nothing
+   * - M5
+     - Some checks pass silently or bound nothing: the spare check passed a spare layout with
+       spares off, its walker branch did not check the flops' connections, the metal-only
+       read-back prints the changed register's slack without judging it, and
+       ``walker-leaf`` has no goal on ``nets_rerouted``
+     - medium
+     - The spare check fails on spare cells in a grade without spares; the other three are
+       not done in this release
+     - ``make check-spares`` with spares off on the spare walker (fails); the rest open
+   * - M6
+     - The splice copies wiring but not the routed DEF's via definitions, and a branch added to
+       a net with a non-default rule takes the rule's width
+     - low
+     - Not fixed; the known change uses neither
+     - open
+   * - M7
+     - The 1000 MHz grade was asserted untouched, not shown, and the run record was missing
+     - medium
+     - A clean ``make views-grade GRADE=1000`` at 9f5a0ad reproduced all 60 files of release
+       1.3 (runs/spare_cells.rst); the walker's stamps take the spare script in every grade,
+       which reruns the 1000 MHz stages with the same bytes
+     - views_1000_rep_1
