@@ -51,14 +51,15 @@ MODES := flow/engine/modes.tcl $(SDC_FILE) constraints/engine.sdc $(SHIFT_SDC)
 
 .PHONY: final gds views timing signoff FORCE
 
-# the top's database, netlist, constraints and parasitics, byte for byte; the walker's abstract is
-# the released one, so the top's database needs no change
+# the top's database, netlist, constraints and parasitics, byte for byte; the walker's abstract has
+# the released one's size, pins and obstructions (a revision read back from its DEF writes them in
+# another order), so the top's database needs no change
 TOP_FILES := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
 final: $(addprefix $(RESULTS_DIR)/,$(TOP_FILES)) $(RESULTS_DIR)/6_final.gds
 $(RESULTS_DIR)/6_final.%: FORCE
 	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
-	@cmp -s $(WALKER_VIEWS)/dtt_walker.lef build/walker$(GRADE_SUFFIX)/views/dtt_walker.lef \
-	    || { echo "the revised walker's abstract differs from the released one"; exit 1; }
+	@$(PYTHON) scripts/compare_views.py --abstract-only build/walker$(GRADE_SUFFIX)/views $(WALKER_VIEWS) > $(LOG_DIR)/abstract.log \
+	    || { cat $(LOG_DIR)/abstract.log; echo "the revised walker's abstract differs from the released one"; exit 1; }
 	@cmp -s $(TOP_DIR)/6_final.$* $@ || cp $(TOP_DIR)/6_final.$* $@
 
 # GDS merged with the revised walker's

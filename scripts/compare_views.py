@@ -647,7 +647,18 @@ def main():
     parser.add_argument("--cell", default="dtt_walker", help="views are CELL.lef and CELL_CORNER.lib")
     parser.add_argument("--corner", action="append", choices=CORNERS, help="default: every corner")
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps")
+    parser.add_argument("--abstract-only", action="store_true",
+                        help="compare the abstracts alone: pins, obstructions and size, in any order")
     arguments = parser.parse_args()
+
+    if arguments.abstract_only:
+        paths = [os.path.join(folder, f"{arguments.cell}.lef") for folder in (arguments.released, arguments.revised)]
+        for path in paths:
+            if not os.path.isfile(path):
+                stop(f"{path} does not exist")
+        failures, notes, rows = compare_lef(*paths, arguments.cell)
+        table(["abstract", "compared", "result"], rows)
+        return finish(failures, notes)
 
     for folder in (arguments.released, arguments.revised):
         if not os.path.isdir(folder):
