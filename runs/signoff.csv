@@ -185,18 +185,18 @@ walker-leaf,bench_cycles,32934
 walker-leaf,bench_tests_per_cycle,8
 walker-leaf,bench_window_end_ns,20310.4
 walker-leaf,bench_window_start_ns,1200.4
-walker-leaf,cell_area_um2,3889.43
-walker-leaf,core_area_um2,13043.6
-walker-leaf,die_area_um2,13291.5
+walker-leaf,cell_area_um2,3928.36
+walker-leaf,core_area_um2,12979.9
+walker-leaf,die_area_um2,13227.3
 walker-leaf,excepted_endpoints,0
 walker-leaf,exceptions,3
-walker-leaf,hold_slack_ns,0.008734
+walker-leaf,hold_slack_ns,0.010303
 walker-leaf,period_ns,1.176
-walker-leaf,power_mw,33.6871
-walker-leaf,setup_slack_ns,0.141874
+walker-leaf,power_mw,33.8702
+walker-leaf,setup_slack_ns,0.118676
 walker-leaf,synth_cells,19657
 walker-leaf,timed_endpoints,22279
-walker-leaf,wire_length_um,184499
+walker-leaf,wire_length_um,190786
 walker_1000,bench_contexts,16
 walker_1000,bench_cycles,32934
 walker_1000,bench_tests_per_cycle,8

@@ -142,9 +142,9 @@ on spares; the integration notes, Metal-only ECO). It was built on both walker l
    * - views against the base's (``make check-leaf-views``)
      - pass, 0.30 ps at most (``pp_data[42]`` at SS)
      - miss, 2.47 ps (``scan_out[3]`` at SS, below)
-   * - sign-off
-     - SIGNOFF PASS, ``--record`` (walker_leaf_signoff_3)
-     - see Sign-off
+   * - sign-off, ``--record``
+     - SIGNOFF PASS (walker_leaf_signoff_3)
+     - SIGNOFF PASS, setup +118.7 ps, hold +10.3 ps (walker_leaf_signoff_4)
 
 On the first walker the cone's inverter on ``side_out[21]``, which ends scan chain 0, would
 have loaded that chain's path to ``scan_out[0]`` and moved its arc by 27 ps at SS, so the
@@ -179,9 +179,9 @@ Four masks change (V1, M2, V2 and M3), and every other layer of the GDS, M1 and 
 layers included, is the base's. The scratch router ended with 118 markers, all at the joints
 of kept nets and their new branches, and the read-back of the spliced layout found no rule
 violation and no open on the change's 30 nets. Sign-off's frozen check holds placement, the
-base layers, ports, pins, pin order, outline, the clock tree and V3 to M6; on the first
-revision it counted no cell added, removed, resized or moved and 31 nets rerouted, exactly
-the change's list. M1 is not on its list, because the check counts each new V1 via on the
+base layers, ports, pins, pin order, outline, the clock tree and V3 to M6; it counted no
+cell added, removed, resized or moved on either revision, and 31 and 30 nets rerouted,
+exactly each change's list. M1 is not on its list, because the check counts each new V1 via on the
 M1 pin that it lands on, and every spare pin needs one; ``check-leaf-layers`` holds the M1
 mask instead. Equivalence with the patched RTL's synthesis passed, and the netlist of the
 walker of release 1.3 was shown to fail it at ``ev_pp``. After the change the spare list
