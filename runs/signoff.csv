@@ -24,22 +24,22 @@ engine-eco,bench_cycles,32934
 engine-eco,bench_tests_per_cycle,8
 engine-eco,bench_window_end_ns,20310.4
 engine-eco,bench_window_start_ns,1200.4
-engine-eco,cell_area_um2,7856.19
+engine-eco,cell_area_um2,7949.4
 engine-eco,core_area_um2,148142
 engine-eco,die_area_um2,148142
-engine-eco,eco_changed_cells_pct,1.07778
+engine-eco,eco_changed_cells_pct,0.881509
 engine-eco,excepted_endpoints,255
 engine-eco,exceptions,11
 engine-eco,giga_tests_per_s,6.80272
-engine-eco,hold_slack_ns,0.008779
+engine-eco,hold_slack_ns,0.008403
 engine-eco,max_delays_ns,1.176
 engine-eco,pair_rate_to_plan,1
 engine-eco,period_ns,1.176
-engine-eco,power_mw,276.889
-engine-eco,setup_slack_ns,0.062816
-engine-eco,synth_cells,26794
-engine-eco,timed_endpoints,49688
-engine-eco,wire_length_um,817756
+engine-eco,power_mw,277.885
+engine-eco,setup_slack_ns,0.087505
+engine-eco,synth_cells,26807
+engine-eco,timed_endpoints,49888
+engine-eco,wire_length_um,820286
 engine-eco-leaf,bench_contexts,16
 engine-eco-leaf,bench_cycles,32934
 engine-eco-leaf,bench_tests_per_cycle,8
