@@ -13,21 +13,28 @@ revised walker that retires empty leaf pairs without a particle record, made as 
 the signed walker, and the two engine revisions with that walker in place (`-leaf` levels).
 Release 1.3 closes the engine top against the layout tool's crosstalk estimate: the top's
 RTL takes register stages on every long path, and every engine revision of both grades is
-laid out and signed off again on it, while the walkers stay as signed.
+laid out and signed off again on it, while the walkers stay as signed. Release 1.4, in
+progress, puts spare cells into the 850 MHz walker and top and makes that grade's empty-leaf
+walker again as a metal-only change on them.
 
 ![Routed engine](doc/images/engine_routed.png)
 
-The routed engine (544.32 by 272.16 um) of run engine_route_22, the 850 MHz top of release
-1.3, drawn from a build of commit b169e3a in a clean clone whose routed DEF equals the signed one
-(cda66c18b012): eight walkers in two rows of four, the bottom row mirrored, the clock and fill
-trunk along the center channel, and the list stages and mergers in the north and south channels
-and the east strip. Placement views with the macros outlined are in
-`doc/images/engine_placed.png` and `doc/images/walker_placed.png`, and the routed walker in
-`doc/images/walker_routed.png`. The 1000 MHz engine pictures (`doc/images/engine_1000_*.png`)
-come from run engine_1000_route_16, drawn from the same clean build, and the 1000 MHz walker
-pictures from run walker_1000_route_2 (commit 4b0655e).
+The routed engine (544.32 by 272.16 um) of run engine_route_27, the 850 MHz top of release 1.4
+with its spare groups, drawn from a build of commit 55379e5 in a clean clone whose routed DEF
+equals the one signed (5f7c9e269483): eight walkers in two rows of four, the bottom row
+mirrored, the clock and fill trunk along the center channel, and the list stages and mergers in
+the north and south channels and the east strip. Placement views with the macros outlined are
+in `doc/images/engine_placed.png` and `doc/images/walker_placed.png`, the routed walker in
+`doc/images/walker_routed.png` and the walker's spare groups in `doc/images/walker_spares.png`,
+all 850 MHz pictures from the same build (walker run walker_spare_route_2, DEF 17e9c4a144b1).
+The 1000 MHz engine pictures (`doc/images/engine_1000_*.png`) come from run
+engine_1000_route_16, drawn from a clean build of b169e3a, and the 1000 MHz walker pictures
+from run walker_1000_route_2 (commit 4b0655e).
 
 ## Status
+
+Release 1.3 (commit 2fa97f9) is the current release; its figures follow. Release 1.4 is in
+progress on main, and what it has built, signed and left open stands in its own section below.
 
 Release 1.3 puts register stages into the top's RTL, lays out every engine revision of both
 grades again on it, and signs off all twelve levels again. Every level gave SIGNOFF PASS in a
@@ -65,7 +72,7 @@ revisions that miss it, and at 1000 MHz also on the revised walker's views (Open
 ECO revisions' sdc check was seen to fail again on the base's constraints at both grades
 (eco_sdc_base_2, eco1000_sdc_base_2). `tb/pending` holds no row, since sign-off's own checks all
 pass and the misses are of the project's own checks. CI (`.ci/run`) passed in a clean clone of
-15082c7 with an empty HOME (18 steps, 24 minutes).
+bbcf9be, a commit of release 1.4's work, with an empty HOME (18 steps, 25 minutes).
 
 Release 1.3 is commit 2fa97f9, whose scripts and configurations built and signed every level;
 later commits change documents and run records and add one reading (`make engine-sessions`,
@@ -86,6 +93,55 @@ Release 1.0 is commit d6f1d24, release 1.1 commit 4b0655e and release 1.2 commit
 | `walker_1000-leaf` | walker_1000_leaf_signoff_1, walker_1000_leaf_release_1 | ebdcf53, 5184723 | +117.4, +11.6 |
 | `engine_1000-leaf` | engine_1000_leaf_signoff_1, engine_1000_leaf_release_1 | 5184723, 5184723 | +5.1, +8.3 |
 | `engine_1000-eco-leaf` | engine_1000_eco_leaf_signoff_1, engine_1000_eco_leaf_release_1 | 5184723, 5184723 | +5.1, +8.3 |
+
+## Release 1.4: spare cells and the metal-only ECO (in progress)
+
+Release 1.4 puts groups of unconnected spare cells into the 850 MHz walker and top, so that a
+late fix costs a few metal and via masks, and makes the walker's empty-leaf revision again as a
+metal-only change on them (`doc/plan.rst`, Spare cells and metal-only ECO; the procedure for
+the next fix is in `doc/integration.rst`, Metal-only ECO). The 1000 MHz grade stays as released
+in 1.3: every new setting is off in its grade files, and a clean `make views-grade GRADE=1000`
+at 9f5a0ad gave the release 1.3 hashes of all 60 of its DEF, GDS, view and abstract files
+(views_1000_rep_1), so its release 1.3 sign-off stands. The release is not finished: the
+release run of the 850 MHz grade has not been made, and the open points below stand.
+
+- The walker holds 14 groups of 26 cells (23 spares and their own tie cells, 44.3 um²) in the
+  four regions that its macros bound, every register within 20 um of a free spare of its own
+  region (worst 17.50 um, `make check-spares`). It keeps its released outline at 56.97%
+  utilization: a layout one row pair deeper (55.92%, signed as walker_signoff_8) moved the
+  top's placement, and that top missed the 100 ps flat skew target by 5 ps. The spares'
+  picture is `doc/images/walker_spares.png`.
+- The top holds 50 groups of 24 cells (152.4 um²) along its strips and channels, every top
+  register within 30 um of a group (worst 28.5 um, `make check-spares-engine`), none in the
+  I/O ECO's M4 band or its buffers' region.
+- `walker-leaf` is a metal-only change: the `d_pp` cone on six free spares of channel_1,
+  routed on M2 and M3 in a scratch session with every other net held and spliced into the
+  signed DEF. Only V1, M2, V2 and M3 differ from the base (`make check-leaf-layers`, GDS
+  compared layer by layer), and sign-off's frozen check holds placement, base layers and V3 to
+  M6 with no cell added, removed, resized or moved. Sign-off cannot hold M1, since it counts
+  each new V1 via on the M1 pin that it lands on; the layer check holds the M1 mask.
+- The engine's and the I/O ECO's repair now end with rounds that repair port hold in shift in
+  sessions of the fast corner alone, each read at the slow corner alone and undone if setup
+  falls, and the I/O ECO moves each moved port's buffer and the buffers that feed it beside
+  the new pin. The 850 MHz ECO revision now meets the crosstalk target that it missed by
+  0.4 ps in release 1.3.
+
+| Level | Layout run, DEF | Sign-off run | Setup, hold (ps) | With the terms: setup SS / hold FF func / hold FF shift (ps) |
+|---|---|---|---|---|
+| `walker` | walker_spare_route_2, 17e9c4a144b1 | walker_signoff_9, SIGNOFF PASS | +116.6, +10.3 | +44.1 / +4.0 / +4.0 |
+| `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 | walker_leaf_signoff_4, SIGNOFF PASS | +118.7, +10.3 | +44.1 / +4.0 / +4.0 |
+| `engine` | engine_route_27, 5f7c9e269483 | engine_signoff_8, SIGNOFF PASS | +87.3, +8.4 | +12.8 / +3.8 / +4.0 |
+| `engine-eco` | engine_eco_try_1, 07410f5a32a5 | engine_eco_signoff_4, SIGNOFF PASS | +87.5, +8.4 | +0.3 / +3.8 / +4.0 |
+| `engine-leaf`, `engine-eco-leaf` | the tops above with the revised walker | being signed when this was written | | |
+
+Every run above is a whole `--record` run, one at a time, on databases that `make` built from
+the committed files. The engine draws 277.9 mW with 2.16% static drop, and its flat check on
+the flow's own parasitics reads 56.1 to 58.1 ps of skew (engine_route_27).
+
+The figures with the terms are the layout tool's estimate. Records are in
+`runs/spare_cells.rst`, `runs/engine_eco.rst` and `runs/signal_integrity.rst` (Port hold
+repaired with the fast corner alone); the review of the plan and of the built spares is in
+`doc/design_review.rst` (P1 to P7, M1 to M7).
 
 ## Release 1.3: signal integrity of the top
 
@@ -168,8 +224,9 @@ reviewed by a reviewer with no part in it, and its five findings were fixed
 
 Figures name the run that made them. Runs are listed in `runs/runs.csv` and described in
 `runs/*.rst`; the whole sign-off runs are recorded in `runs/signoff.csv`. The figures are those
-of release 1.3. The walkers are those of release 1.2, signed again with `--record` against the
-new top's source copies, with the same figures.
+of release 1.3 (release 1.4's 850 MHz figures are in its section). The walkers are those of
+release 1.2, signed again with `--record` against the new top's source copies, with the same
+figures.
 
 | Target | Specification | 850 MHz grade | 1000 MHz grade |
 |---|---|---|---|
@@ -198,8 +255,36 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 
 ## Open items
 
-- The crosstalk target is missed by the 850 MHz ECO revisions by 0.4 ps (shift hold of
-  `pp_data[5]` at FF). The terms take 77 ps off that path, 62 of them on its last stage, because
+- Release 1.4 is not finished. The release run of the 850 MHz grade (`make signoff-grade
+  GRADE=850 SIGNOFF_FLAGS=--release` from a clean checkout) has not been made, and the 850 MHz
+  ECO revisions and the `-leaf` engine revisions of release 1.4 are recorded below only as far
+  as their `--record` runs went (`runs/spare_cells.rst`, Sign-off).
+- The revised 850 MHz walker's views miss the 0.5 ps bound on one table: the early
+  `rising_edge` arc of `scan_out[3]` at SS is 2.47 ps later over the whole table. Timed directly,
+  that path moves by 0.02 ps early and 0.23 ps late, its nets' parasitics are equal to the
+  digit, and no net of the change lies on it or in the enable cone of its clock gate; the cause
+  in the views is not found (`runs/spare_cells.rst`, Metal-only revision of the walker). On the
+  deeper walker of the first layout the same change passed at 0.30 ps. One attempt, so the miss
+  is not yet settled.
+- The walker keeps its released outline at 56.97% utilization, 0.03 points under the top of its
+  window; one row pair deeper (55.92%) moved the top's placement and broke the flat skew target
+  by 5 ps.
+- Spare reach is judged to the nearest free spare of a group; a given kind stands 20 to 30 um
+  from the farthest registers in most regions (reported by `make check-spares`, not judged).
+- The review of the built spares and the metal-only script (`doc/design_review.rst`, M1 to
+  M7) leaves open: the mapper cannot build OA and OAI cells, full adders or cones that read an
+  input port (M1); no spare flop can yet be taken as a register (M2); the revised walker's
+  database loses the dont_touch of the spare tie nets, and a tie-off would land on spare tie
+  cells (M4); the metal-only read-back does not judge the changed register's slack and
+  `walker-leaf` has no goal on `nets_rerouted` (M5); the splice does not merge via definitions
+  or keep a net's non-default rule (M6). Eight small loops stay on the rerouted tie nets.
+- The 850 MHz ECO revision reads +0.3 ps of setup at SS with the crosstalk terms on an internal
+  path of the particle output register (`u_pp_merge.u_output.g_entry[1].record[41]`), which the
+  base reads at +20.8 ps; the moved nets now share that part of the south channel
+  (`runs/engine_eco.rst`).
+- In release 1.3 the crosstalk target is missed by the 850 MHz ECO revisions by 0.4 ps (shift
+  hold of `pp_data[5]` at FF); release 1.4's ECO moves the moved ports' buffers and their feeds
+  beside the new pins and reads +36.7 ps there with the fast corner alone (engine_eco_try_1). The terms take 77 ps off that path, 62 of them on its last stage, because
   the 66 moved port nets run side by side to the south edge in one timing window. Three ECO
   settings were tried (engine_eco_route_8 to 10); the best is the committed one. Buffers beside
   the moved pins were not tried. The ECO's repair loads both corners in one session, where the
@@ -218,9 +303,9 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   sessions at 850 MHz and 44 to 49 ps better at 1000 MHz (inputs as much worse), so the
   shift-hold misses of `pp_data[5]` (850 MHz ECO, read +9.0 ps there) and `hrdata[0]` (1000 MHz,
   read +35.2 and +31.1 ps) had no repair due (`make engine-sessions`, `make eco-sessions`;
-  `runs/signal_integrity.rst`, Port hold as the repair sessions read it). A repair of the port
-  hold with the fast corner alone was not tried: it changes every engine layout, and so every
-  engine revision's sign-off and both release runs. Sign-off's own hold, one corner a run, passes.
+  `runs/signal_integrity.rst`, Port hold as the repair sessions read it). Release 1.4 repairs the
+  port hold with the fast corner alone at 850 MHz (stage `5_3_port_hold`); on its layouts the
+  stage found no port under its margin. The 1000 MHz grade is as released. Sign-off's own hold, one corner a run, passes.
 - The 1000 MHz flat clock skew is 93.9 ps (96.5 ps in the ECO revisions) against the 100 ps
   target, much nearer the bar than at 850 MHz (47.2 ps).
 - The revised 1000 MHz walker's views miss the 0.5 ps bound on three slow-corner output
@@ -305,7 +390,10 @@ stand in `flow/walker/config_1000.mk` and `flow/engine/config_1000.mk`.
 | `make readings`, `make readings-grade`, `make engine-readings` (and `eco-`, `walker-`, `-leaf-`) | the five readings with the crosstalk terms of every routed level, which the targets check judges |
 | `make engine-sessions`, `eco-sessions` | the ports' shift hold at FF of a routed engine as a session with both corners reads it and as one with the fast corner alone |
 | `make engine-channels` | cell density of each channel of the routed engine |
-| `make checks` | scan shift, flat timing and targets (the crosstalk target included) of every engine revision, four-state reset of both RTLs, the revised walker's views against the released ones |
+| `make check-spares`, `make check-spares-engine` | the spare groups of the routed walker (and its revision) and top: reach to a free spare, keepouts and each spare flop's clock path |
+| `make check-leaf-layers` | the masks of the metal-only walker revision against its base |
+| `make walker-spare-picture`, `make walker-leaf-spare-trial` | the walker's spare groups drawn; the empty-leaf cone mapped onto the placed walker's spares |
+| `make checks` | scan shift, flat timing and targets (the crosstalk target included) of every engine revision, four-state reset of both RTLs, the revised walker's views against the released ones, the spare checks and the revised walker's masks |
 | `make signoff-grade` | all of the above for one grade |
 | `make signoff` | both grades from a clean checkout |
 
