@@ -66,21 +66,21 @@ engine-leaf,bench_cycles,32934
 engine-leaf,bench_tests_per_cycle,8
 engine-leaf,bench_window_end_ns,20310.4
 engine-leaf,bench_window_start_ns,1200.4
-engine-leaf,cell_area_um2,7842.64
+engine-leaf,cell_area_um2,7931.84
 engine-leaf,core_area_um2,148142
 engine-leaf,die_area_um2,148142
 engine-leaf,excepted_endpoints,255
 engine-leaf,exceptions,11
 engine-leaf,giga_tests_per_s,6.80272
-engine-leaf,hold_slack_ns,0.008779
+engine-leaf,hold_slack_ns,0.008403
 engine-leaf,max_delays_ns,1.176
 engine-leaf,pair_rate_to_plan,1
 engine-leaf,period_ns,1.176
-engine-leaf,power_mw,276.872
-engine-leaf,setup_slack_ns,0.062816
-engine-leaf,synth_cells,26794
-engine-leaf,timed_endpoints,49688
-engine-leaf,wire_length_um,811936
+engine-leaf,power_mw,277.866
+engine-leaf,setup_slack_ns,0.087332
+engine-leaf,synth_cells,26807
+engine-leaf,timed_endpoints,49888
+engine-leaf,wire_length_um,814313
 engine_1000,bench_contexts,16
 engine_1000,bench_cycles,32934
 engine_1000,bench_tests_per_cycle,8

@@ -312,7 +312,9 @@ ran in a clean clone of commit 9f5a0ad, the first with every spare, metal-only a
 shift-hold change in place, with an empty build folder at 8 threads, and took 16 minutes.
 All 60 files that it wrote have the SHA-256 of the same files of the release 1.3 run of the
 grade (runs/release.rst, Release run of the 1000 MHz grade), so the release 1.3 sign-off of
-the grade stands.
+the grade stands. After the later changes to shared scripts (the walker's kept outline, the
+I/O ECO's moved feeding buffers, the abstract comparison of the ``-leaf`` tops) the same build
+in a clean clone of 5d579a6 at 6 threads gave the same 60 hashes again (views_1000_rep_2).
 
 .. list-table:: 1000 MHz files of the clean build (SHA-256, first 12 digits)
    :header-rows: 1
@@ -368,3 +370,58 @@ the grade stands.
      - 24dd2ddbda84
 
 The three parasitics views of a level (one a corner) are the same file.
+
+I/O ECO on the top with spares
+------------------------------
+
+The I/O ECO on engine_route_27 with only the port buffers moved (engine_eco_route_14) left its
+port paths at -266.1 ps setup with the terms, because the buffers that feed each port buffer
+stayed beside the old east pins and each path ran up the edge and back down. The ECO now moves
+those feeding buffers with the port buffer (``ECO_PIN_CHAINS``, runs/engine_eco.rst), and its
+revision (engine_eco_try_1, DEF 07410f5a32a5) reads +5.9 ps on the port paths, +0.3 ps setup
+at SS overall, +3.8 and +4.0 ps hold at FF, and +53.5 / +36.7 ps of output shift hold at FF with
+both corners and with the fast corner alone, all with the terms. It changed 322 cells by its own
+count (limit 1,429). The shift-hold stage found no port under its margin.
+
+Sign-off
+--------
+
+.. list-table:: Whole runs with ``--record``, one at a time, 8 jobs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Setup, hold (ps)
+     - Other figures
+   * - walker_signoff_8
+     - ``walker`` (walker_spare_route_1, not kept)
+     - SIGNOFF PASS
+     - +141.9, +8.7
+     - 33.7 mW
+   * - walker_leaf_signoff_3
+     - ``walker-leaf`` on walker_spare_route_1 (not kept)
+     - SIGNOFF PASS
+     - +141.9, +8.7
+     - 31 nets rerouted, no cell changed
+   * - walker_signoff_9
+     - ``walker``
+     - SIGNOFF PASS
+     - +116.6, +10.3
+     - 33.9 mW, die 13,227 um²
+   * - engine_signoff_8
+     - ``engine``
+     - SIGNOFF PASS
+     - +87.3, +8.4
+     - 277.9 mW, drop 2.16%
+   * - walker_leaf_signoff_4
+     - ``walker-leaf``
+     - SIGNOFF PASS
+     - +118.7, +10.3
+     - 30 nets rerouted, no cell changed
+   * - engine_eco_signoff_4
+     - ``engine-eco``
+     - SIGNOFF PASS
+     - +87.5, +8.4
+     - 113 added, 139 resized and 169 moved cells, 0.88% of the base's
+LEAF_ROWS

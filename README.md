@@ -101,8 +101,8 @@ late fix costs a few metal and via masks, and makes the walker's empty-leaf revi
 metal-only change on them (`doc/plan.rst`, Spare cells and metal-only ECO; the procedure for
 the next fix is in `doc/integration.rst`, Metal-only ECO). The 1000 MHz grade stays as released
 in 1.3: every new setting is off in its grade files, and a clean `make views-grade GRADE=1000`
-at 9f5a0ad gave the release 1.3 hashes of all 60 of its DEF, GDS, view and abstract files
-(views_1000_rep_1), so its release 1.3 sign-off stands. The release is not finished: the
+at 9f5a0ad and again at 5d579a6 gave the release 1.3 hashes of all 60 of its DEF, GDS, view
+and abstract files (views_1000_rep_1 and _2), so its release 1.3 sign-off stands. The release is not finished: the
 release run of the 850 MHz grade has not been made, and the open points below stand.
 
 - The walker holds 14 groups of 26 cells (23 spares and their own tie cells, 44.3 um²) in the
