@@ -721,13 +721,16 @@ drops.
      - 3, rows at 14.5, 44.8 and 71.8 um
      - the upper two rows reach into the strip above the stack macro
 
-The 14 groups hold 364 cells and 44.3 um². The walker's utilization window counts them: the
-floorplan adds their area to the netlist's when it sizes the depth, which grew by one row
-pair to a core depth of 110.70 um and a die of 13,291.5 um², inside the locked die-area goal.
-The routed walker is at 55.92% (56.21% in release 1.3), with 0.4 um² of spare area left before
-the next row pair. The engine outline does not change with the walker's depth: the north and
-south channels narrow by the same 0.54 um, and their densities and the M4 band kept for the
-I/O ECO are read again on the new top (runs/spare_cells.rst).
+The 14 groups hold 364 cells and 44.3 um², and the walker's utilization window counts them.
+Counted into the depth, they grow the walker by one row pair to a core depth of 110.70 um
+(die 13,291.5 um², 55.92% routed). The engine outline does not change with the walker's depth,
+so its north and south channels narrow by the same 0.54 um, and on that walker the top's
+placement moved: the particle buffer's entries spread round the south-east corner with their
+clock gates there, and the top missed the 100 ps flat skew target by 5 ps. The walker
+therefore keeps the outline of release 1.3 (``WALKER_CORE_DEPTH = 110.16``), at 56.97% routed,
+inside the window by 0.03 points, and the top keeps its released floorplan and global
+placement; the spares are made after global placement and do not change it
+(runs/spare_cells.rst).
 
 Spare groups of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
