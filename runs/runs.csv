@@ -221,3 +221,4 @@ walker_leaf_signoff_4,2026-12-25,55379e5,walker,signoff,118.7,0.0,10.3,0,0,,whol
 engine_eco_signoff_4,2026-12-25,6522712,engine,eco signoff,87.5,0.0,8.4,0,0,,whole run with --record on engine_eco_try_1 (DEF 07410f5a32a5) on engine_route_27; SIGNOFF PASS (30 passed); 113 added 139 resized 169 moved cells, 0.88% by sign-off's count; power 277.9 mW; IR 2.16%; 33 min at 8 jobs
 engine_leaf_signoff_5,2026-12-25,1da33ac,engine,signoff,87.3,0.0,8.4,0,0,,whole run with --record on engine_route_27 (top byte for byte) with walker_leaf_spare_eco_2; SIGNOFF PASS (30 passed); 277.9 mW; IR 2.16%; 29 min at 8 jobs
 views_1000_rep_2,2026-12-25,5d579a6,all,views,,,,,,,make views-grade GRADE=1000 in a clean clone with an empty build folder (6 threads) after the later shared-script changes: all 60 files again have the SHA-256 of the release 1.3 run of the grade; 16 minutes
+engine_eco_leaf_signoff_5,2026-12-25,1da33ac,engine,eco signoff,87.5,0.0,8.4,0,0,,whole run with --record on engine_eco_try_1 (top byte for byte) with walker_leaf_spare_eco_2; SIGNOFF PASS (30 passed); 0.88% of cells changed; 30 min at 8 jobs

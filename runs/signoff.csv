@@ -45,22 +45,22 @@ engine-eco-leaf,bench_cycles,32934
 engine-eco-leaf,bench_tests_per_cycle,8
 engine-eco-leaf,bench_window_end_ns,20310.4
 engine-eco-leaf,bench_window_start_ns,1200.4
-engine-eco-leaf,cell_area_um2,7856.19
+engine-eco-leaf,cell_area_um2,7949.4
 engine-eco-leaf,core_area_um2,148142
 engine-eco-leaf,die_area_um2,148142
-engine-eco-leaf,eco_changed_cells_pct,1.07778
+engine-eco-leaf,eco_changed_cells_pct,0.881509
 engine-eco-leaf,excepted_endpoints,255
 engine-eco-leaf,exceptions,11
 engine-eco-leaf,giga_tests_per_s,6.80272
-engine-eco-leaf,hold_slack_ns,0.008779
+engine-eco-leaf,hold_slack_ns,0.008403
 engine-eco-leaf,max_delays_ns,1.176
 engine-eco-leaf,pair_rate_to_plan,1
 engine-eco-leaf,period_ns,1.176
-engine-eco-leaf,power_mw,276.9
-engine-eco-leaf,setup_slack_ns,0.062816
-engine-eco-leaf,synth_cells,26794
-engine-eco-leaf,timed_endpoints,49688
-engine-eco-leaf,wire_length_um,817756
+engine-eco-leaf,power_mw,277.904
+engine-eco-leaf,setup_slack_ns,0.087515
+engine-eco-leaf,synth_cells,26807
+engine-eco-leaf,timed_endpoints,49888
+engine-eco-leaf,wire_length_um,820286
 engine-leaf,bench_contexts,16
 engine-leaf,bench_cycles,32934
 engine-leaf,bench_tests_per_cycle,8

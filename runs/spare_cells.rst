@@ -424,4 +424,18 @@ Sign-off
      - SIGNOFF PASS
      - +87.5, +8.4
      - 113 added, 139 resized and 169 moved cells, 0.88% of the base's
-LEAF_ROWS
+   * - engine_leaf_signoff_5
+     - ``engine-leaf`` (engine_route_27 byte for byte, the revised walker's views and GDS)
+     - SIGNOFF PASS
+     - +87.3, +8.4
+     - 277.9 mW, drop 2.16%
+   * - engine_eco_leaf_signoff_5
+     - ``engine-eco-leaf`` (engine_eco_try_1 byte for byte, the same walker)
+     - SIGNOFF PASS
+     - +87.5, +8.4
+     - 0.88% of the base's cells changed
+
+The readings with the terms of the six levels (``make readings-grade``): setup at SS +44.1 ps
+on the walker and +44.0 ps on its revision, +12.8 ps on ``engine`` and ``engine-leaf`` and
++0.3 ps on the ECO revisions; hold at FF +4.0 ps on both walkers and +3.8 ps (``func``) and
++4.0 ps (``shift``) on every top.

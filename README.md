@@ -129,10 +129,11 @@ release run of the 850 MHz grade has not been made, and the open points below st
 | Level | Layout run, DEF | Sign-off run | Setup, hold (ps) | With the terms: setup SS / hold FF func / hold FF shift (ps) |
 |---|---|---|---|---|
 | `walker` | walker_spare_route_2, 17e9c4a144b1 | walker_signoff_9, SIGNOFF PASS | +116.6, +10.3 | +44.1 / +4.0 / +4.0 |
-| `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 | walker_leaf_signoff_4, SIGNOFF PASS | +118.7, +10.3 | +44.1 / +4.0 / +4.0 |
+| `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 | walker_leaf_signoff_4, SIGNOFF PASS | +118.7, +10.3 | +44.0 / +4.0 / +4.0 |
 | `engine` | engine_route_27, 5f7c9e269483 | engine_signoff_8, SIGNOFF PASS | +87.3, +8.4 | +12.8 / +3.8 / +4.0 |
 | `engine-eco` | engine_eco_try_1, 07410f5a32a5 | engine_eco_signoff_4, SIGNOFF PASS | +87.5, +8.4 | +0.3 / +3.8 / +4.0 |
-| `engine-leaf`, `engine-eco-leaf` | the tops above with the revised walker | being signed when this was written | | |
+| `engine-leaf` | engine_route_27 byte for byte, revised walker | engine_leaf_signoff_5, SIGNOFF PASS | +87.3, +8.4 | +12.8 / +3.8 / +4.0 |
+| `engine-eco-leaf` | engine_eco_try_1 byte for byte, revised walker | engine_eco_leaf_signoff_5, SIGNOFF PASS | +87.5, +8.4 | +0.3 / +3.8 / +4.0 |
 
 Every run above is a whole `--record` run, one at a time, on databases that `make` built from
 the committed files. The engine draws 277.9 mW with 2.16% static drop, and its flat check on
