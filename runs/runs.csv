@@ -222,3 +222,4 @@ engine_eco_signoff_4,2026-12-25,6522712,engine,eco signoff,87.5,0.0,8.4,0,0,,who
 engine_leaf_signoff_5,2026-12-25,1da33ac,engine,signoff,87.3,0.0,8.4,0,0,,whole run with --record on engine_route_27 (top byte for byte) with walker_leaf_spare_eco_2; SIGNOFF PASS (30 passed); 277.9 mW; IR 2.16%; 29 min at 8 jobs
 views_1000_rep_2,2026-12-25,5d579a6,all,views,,,,,,,make views-grade GRADE=1000 in a clean clone with an empty build folder (6 threads) after the later shared-script changes: all 60 files again have the SHA-256 of the release 1.3 run of the grade; 16 minutes
 engine_eco_leaf_signoff_5,2026-12-25,1da33ac,engine,eco signoff,87.5,0.0,8.4,0,0,,whole run with --record on engine_eco_try_1 (top byte for byte) with walker_leaf_spare_eco_2; SIGNOFF PASS (30 passed); 0.88% of cells changed; 30 min at 8 jobs
+checks_850_3,2026-12-25,d3dfda7,engine,checks,,,,,,,make -k checks on the six 850 MHz levels of release 1.4: scan shift xprop xprop-leaf flat timing (insertion 481.7 ps and skew 63.6 to 64.7 ps on all four revisions; setup +102.1 ps or more and hold +8.4 ps) the floorplan and crosstalk targets the spare checks and the revised walker's masks pass; check-leaf-views fails on the listed scan_out[3] early arc (2.47 ps)

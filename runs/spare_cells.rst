@@ -439,3 +439,23 @@ The readings with the terms of the six levels (``make readings-grade``): setup a
 on the walker and +44.0 ps on its revision, +12.8 ps on ``engine`` and ``engine-leaf`` and
 +0.3 ps on the ECO revisions; hold at FF +4.0 ps on both walkers and +3.8 ps (``func``) and
 +4.0 ps (``shift``) on every top.
+
+``make -k checks`` then ran on the grade (checks_850_3). Scan shift, the four-state reset of
+both RTLs, the floorplan and crosstalk targets of all six levels, ``check-spares``,
+``check-spares-engine`` and ``check-leaf-layers`` pass. The flat check passes on all four
+engine revisions: insertion 481.7 ps at SS, 387.2 ps at TT and 337.3 ps at FF, skew 63.6 to
+64.7 ps, setup +102.1 ps or more at SS and hold +8.4 ps at FF. ``check-leaf-views`` fails on
+the early ``scan_out[3]`` arc (Metal-only revision of the walker, above).
+
+What was not run or stays open
+------------------------------
+
+- The release run of the grade (``make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release`` from a
+  clean checkout with an empty build folder) was not made.
+- The revised walker's views miss on one table, with one attempt at its cause.
+- The review's faults M1, M2, M4, M5 (in part) and M6 (doc/design_review.rst) are open, and
+  the reach of a given kind is 20 to 30 um for most kinds, reported and not judged.
+- No trial used a spare flop as a register, and no fix other than the empty-leaf cone was
+  mapped onto the spares.
+- The top's spares were checked on engine_route_27 alone; the engine clone runs of another
+  walker (engine_spares_5 to 7) are for comparison.

@@ -136,8 +136,12 @@ release run of the 850 MHz grade has not been made, and the open points below st
 | `engine-eco-leaf` | engine_eco_try_1 byte for byte, revised walker | engine_eco_leaf_signoff_5, SIGNOFF PASS | +87.5, +8.4 | +0.3 / +3.8 / +4.0 |
 
 Every run above is a whole `--record` run, one at a time, on databases that `make` built from
-the committed files. The engine draws 277.9 mW with 2.16% static drop, and its flat check on
-the flow's own parasitics reads 56.1 to 58.1 ps of skew (engine_route_27).
+the committed files. The engine draws 277.9 mW with 2.16% static drop. `make checks` on the
+grade (checks_850_3) passes scan shift, the four-state reset of both RTLs, the floorplan and
+crosstalk targets of all six levels, the spare checks and the revised walker's masks, and the
+flat check of all four engine revisions (insertion 481.7 ps and skew 63.6 to 64.7 ps, setup
++102.1 ps or more at SS, hold +8.4 ps at FF). It fails only on the revised walker's views
+(Open items).
 
 The figures with the terms are the layout tool's estimate. Records are in
 `runs/spare_cells.rst`, `runs/engine_eco.rst` and `runs/signal_integrity.rst` (Port hold
