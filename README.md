@@ -260,10 +260,10 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 
 ## Open items
 
-- Release 1.4 is not finished. The release run of the 850 MHz grade (`make signoff-grade
-  GRADE=850 SIGNOFF_FLAGS=--release` from a clean checkout) has not been made, and the 850 MHz
-  ECO revisions and the `-leaf` engine revisions of release 1.4 are recorded below only as far
-  as their `--record` runs went (`runs/spare_cells.rst`, Sign-off).
+- Release 1.4 is not finished. All six 850 MHz levels gave SIGNOFF PASS in whole `--record`
+  runs, but the release run of the grade (`make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release`
+  from a clean checkout with an empty build folder) has not been made (`runs/spare_cells.rst`,
+  Sign-off).
 - The revised 850 MHz walker's views miss the 0.5 ps bound on one table: the early
   `rising_edge` arc of `scan_out[3]` at SS is 2.47 ps later over the whole table. Timed directly,
   that path moves by 0.02 ps early and 0.23 ps late, its nets' parasitics are equal to the
