@@ -206,7 +206,7 @@ engine-leaf-final`, `eco-leaf-final`). Both pin plans are delivered in both grad
 | Target | walker-leaf | walker_1000-leaf |
 |---|---|---|
 | ECO size, at most 0.5% of instances, no base cell moved | 6 added, 0.025%, 0 moved (walker_leaf_signoff_1) | 6 added and 1 removed, 0.028%, 0 moved (walker_1000_leaf_signoff_1) |
-| Equivalence with the patched RTL | sign-off equiv and rtl pass; eqcheck equivalent, and not equivalent on the released netlist | sign-off equiv and rtl pass; eqcheck equivalent |
+| Equivalence with the patched RTL | sign-off equiv and rtl pass; the project's equivalence check equivalent, and not equivalent on the released netlist | sign-off equiv and rtl pass; the project's equivalence check equivalent |
 | Views against the released walker, 0.5 ps | 0.48 ps at most, pass | 1.63 ps at SS on `scan_out[2]`, 0.56 and 0.51 on `cc_data[2]`, `cc_data[20]`: miss (Open items) |
 | Mutants, coverage | 29 of 30, 17 of 20; lines 99.1%, branches 99.3% | the same |
 | Power at TT, drop | 33.7 mW, 0.24% | 39.7 mW, 0.31% |
