@@ -114,12 +114,13 @@ foreach {register net_name} $::register_edits {
 }
 
 # gates that no longer drive anything keep their place and have their inputs tied low at the
-# nearest tie cell, so that no floating input is left; their own inputs may then free others
+# nearest tie cell of the base, so that no floating input is left; their own inputs may then free
+# others. A spare group's tie cells are left out, since their loads are bounded by the group's own
 proc nearest_tie {inst} {
     lassign [$inst getLocation] x y
     set best ""
     foreach other [[ord::get_db_block] getInsts] {
-        if {![regexp {^TIELO} [[$other getMaster] getName]]} continue
+        if {![regexp {^TIELO} [[$other getMaster] getName]] || [string match spare_* [$other getName]]} continue
         foreach term [$other getITerms] {
             if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
             lassign [$other getLocation] ox oy

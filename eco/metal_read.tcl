@@ -60,6 +60,7 @@ proc tie_net {net} {
     }
     return 0
 }
+proc tie_cell_of {inst} { regexp {^TIE(HI|LO)} [[$inst getMaster] getName] }
 # a spare flop is on the clock and in a scan chain from the start, so only its data input tells
 proc spare_used {inst} {
     if {[[$inst getMaster] isSequential]} { return [expr {![tie_net [[$inst findITerm D] getNet]]}] }
@@ -98,6 +99,20 @@ if {[setting LEAF_SPARE_LIST] ne ""} {
     }
     close $out
     puts "metal: [llength $rows] spares dont_touch, $used taken by the change"
+
+    # the DEF keeps no dont_touch, so the spare groups' tie nets are held again, as in the base
+    set held_ties 0
+    foreach row $rows {
+        set inst [$block findInst [lindex $row $name_column]]
+        if {![tie_cell_of $inst]} continue
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+            [$term getNet] setDoNotTouch 1
+            incr held_ties
+        }
+    }
+    if {!$held_ties} { error "metal: the spare list names no tie cell with a net" }
+    puts "metal: $held_ties spare tie nets dont_touch"
 }
 
 # the database goes out before extraction, which drops the router's patches
@@ -114,5 +129,11 @@ foreach register [setting LEAF_REGISTERS] {
     set setup [get_property [lindex [find_timing_paths -through $data -path_delay max -corner slow] 0] slack]
     set hold [get_property [lindex [find_timing_paths -through $data -path_delay min -corner fast] 0] slack]
     puts [format "metal: %s setup %.1f ps at SS, hold %.1f ps at FF" $register $setup $hold]
+    # the changed register's own paths are judged here, so that a change that misses is stopped
+    # before the views and sign-off; the margin is 0 unless set
+    set margin [setting LEAF_REGISTER_MARGIN 0]
+    if {$setup < $margin || $hold < $margin} {
+        error [format "metal: the changed register %s misses its margin of %s ps (setup %.1f, hold %.1f)" $register $margin $setup $hold]
+    }
 }
 puts [format "metal: routed setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]

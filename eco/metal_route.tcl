@@ -223,6 +223,70 @@ dict for {name net} $lower {
 close $junctions
 
 set routed [dict merge $route $branches $lower]
+
+# clock wires get a keep-out of routing obstructions on the change's layers that run their way,
+# beside them on their own layer and beneath them from up to two layers above, so that no new wire
+# runs along them: a new neighbour adds capacitance to a clock net, moves the clock at its
+# registers, and through the timing windows of their nets moves the crosstalk terms of the
+# walker's port arcs in its views; the clock's own metal stays as it was
+set keep_out [ord::microns_to_dbu [setting LEAF_CLOCK_KEEP_OUT 0]]
+set obstructions 0
+set skipped 0
+if {$keep_out > 0} {
+    # the change's pins and junctions, grown by the keep-out and a margin, get none, so that the
+    # router still reaches them
+    set reach [expr {$keep_out + [ord::microns_to_dbu [setting LEAF_CLOCK_KEEP_OUT_PIN 0.5]]}]
+    set span [ord::microns_to_dbu [setting LEAF_CLOCK_KEEP_OUT_SPAN 30]]
+    set pin_boxes {}
+    dict for {name net} $routed {
+        foreach term [$net getITerms] {
+            set box [$term getBBox]
+            lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach port [$net getBTerms] {
+            set box [$port getBBox]
+            lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set change_layers {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [level $layer] >= $bottom_level && [level $layer] <= $top_level} {
+            lappend change_layers $layer
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [dict exists $routed [$net getName]]} continue
+        foreach shape [wire_shapes $net] {
+            lassign $shape kind layer box
+            if {$kind ne "wire" || [level $layer] < $bottom_level || [level $layer] > $top_level + 4} continue
+            lassign $box x0 y0 x1 y1
+            set near 0
+            set within 0
+            foreach pin_box $pin_boxes {
+                lassign $pin_box px0 py0 px1 py1
+                if {$px0 - $reach <= $x1 && $x0 <= $px1 + $reach && $py0 - $reach <= $y1 && $y0 <= $py1 + $reach} {
+                    set near 1
+                }
+                if {$px0 - $span <= $x1 && $x0 <= $px1 + $span && $py0 - $span <= $y1 && $y0 <= $py1 + $span} {
+                    set within 1
+                }
+            }
+            if {!$within} continue
+            if {$near} {
+                incr skipped
+                continue
+            }
+            foreach below $change_layers {
+                if {$below ne $layer && [$below getDirection] ne [$layer getDirection]} continue
+                odb::dbObstruction_create $block $below [expr {$x0 - $keep_out}] [expr {$y0 - $keep_out}] \
+                    [expr {$x1 + $keep_out}] [expr {$y1 + $keep_out}]
+                incr obstructions
+            }
+        }
+    }
+}
+puts [format "metal: %d keep-outs of %.3f um along clock wires on %s to %s and beneath them, %d clock wires near the change's pins left open" \
+    $obstructions [ord::dbu_to_microns $keep_out] $bottom $top $skipped]
 set held 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue

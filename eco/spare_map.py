@@ -183,6 +183,42 @@ def read_def_cells(path):
     return cells
 
 
+def clock_segments(path, layers):
+    """Wire segments of the clock nets of a DEF on the named layers, as boxes in microns."""
+    units = 1000
+    segments = []
+    with open(path) as handle:
+        inside = False
+        net_lines = []
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("NETS"):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                net_lines.append(line)
+                if line.rstrip().endswith(";"):
+                    text = " ".join(net_lines)
+                    net_lines = []
+                    if "+ USE CLOCK" not in text:
+                        continue
+                    for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(\S+)((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d]+)?\s*\))+)", text):
+                        if layer not in layers:
+                            continue
+                        previous = None
+                        for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points):
+                            x = previous[0] if x == "*" else int(x) / units
+                            y = previous[1] if y == "*" else int(y) / units
+                            if previous is not None:
+                                segments.append((min(previous[0], x), min(previous[1], y), max(previous[0], x), max(previous[1], y)))
+                            previous = (x, y)
+    if not segments:
+        raise SystemExit(f"spare_map: no clock wiring on {', '.join(layers)} in {path}")
+    return segments
+
+
 def macro_boxes(cells, lef_paths, halo):
     sizes = {}
     for path in lef_paths:
@@ -276,12 +312,25 @@ def main():
     parser.add_argument("--register", action="append", required=True)
     parser.add_argument("--halo", type=float, default=1.0, help="keep-out round each macro, um")
     parser.add_argument("--candidates", type=int, default=4, help="nearest spares of a kind tried for each gate")
+    parser.add_argument("--clock-clearance", type=float, default=0.0,
+                        help="least distance, um, from a spare's origin to clock wiring on the change's layers (0: any)")
+    parser.add_argument("--layers", default="M2,M3", help="the change's routing layers")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     spares = read_spares(args.spares)
     free = [spare for spare in spares if spare["state"].lower() == "free"]
+    cleared = []
+    if args.clock_clearance > 0:
+        # a spare beside a clock wire draws the change's new wires along it, and their capacitance
+        # moves that clock at its registers; such spares are left for other changes
+        segments = clock_segments(args.base_def, args.layers.split(","))
+        def clearance(spare):
+            return min(max(x0 - spare["x"], spare["x"] - x1, 0) + max(y0 - spare["y"], spare["y"] - y1, 0)
+                       for x0, y0, x1, y1 in segments)
+        cleared = [spare for spare in free if clearance(spare) < args.clock_clearance]
+        free = [spare for spare in free if clearance(spare) >= args.clock_clearance]
     kinds = sorted({spare["kind"] for spare in free if not re.match(r"^(TIE|SDF|DFF)", spare["kind"])})
 
     outputs, state = cone.liberty_outputs(args.lib)
@@ -356,6 +405,8 @@ def main():
                                if in_pin not in outputs.get(instance.master, ()) for in_bit in bits)
 
     edits, report = [], []
+    if args.clock_clearance > 0:
+        report.append(f"{len(cleared)} free spares within {args.clock_clearance:g} um of clock wiring on {args.layers} left out")
     library = None
     for number, register in enumerate(args.register):
         if register not in base_names:

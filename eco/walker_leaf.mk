@@ -46,6 +46,16 @@ export LEAF_METAL_ONLY       ?= 1
 export LEAF_ROUTE_BOTTOM     ?= M2
 export LEAF_ROUTE_TOP        ?= M3
 export LEAF_SPARE_CANDIDATES ?= 4
+# keep-out of the change's new wiring along clock wires and beneath them, in um (0: none), left
+# open within LEAF_CLOCK_KEEP_OUT_PIN of the change's pins and set only within
+# LEAF_CLOCK_KEEP_OUT_SPAN of them; and the least distance from a used spare to clock wiring on the
+# change's layers, in um (0: any). Both were tried on the views' scan_out[3] arc and are off
+export LEAF_CLOCK_KEEP_OUT      ?= 0
+export LEAF_CLOCK_KEEP_OUT_PIN  ?= 0.5
+export LEAF_CLOCK_KEEP_OUT_SPAN ?= 30
+export LEAF_CLOCK_CLEARANCE     ?= 0
+# the changed register's setup at SS and hold at FF after the read-back must reach this, in ps
+export LEAF_REGISTER_MARGIN     ?= 0
 
 SYNTH_SETTINGS := DONT_USE_CELLS SLOW_LIB_FILES NUM_CONTEXTS SYNTH_EFFORT CORE_PERIOD_PS
 LAYOUT_VIEWS   := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
@@ -97,8 +107,8 @@ ifeq ($(LEAF_METAL_ONLY),1)
 # into the patched DEF, and the spliced DEF read back as the stage's database
 SPARE_LIST := $(BASE_DIR)/spares.csv
 EDITS      := $(RESULTS_DIR)/spare_edits.tcl
-SPARE_SETTINGS := LEAF_REGISTERS LEAF_SPARE_CANDIDATES MACRO_HALO SLOW_LIB_FILES
-METAL_SETTINGS := LEAF_METAL_ONLY LEAF_REGISTERS LEAF_ROUTE_BOTTOM LEAF_ROUTE_TOP LEAF_REROUTE_NETS ROUTE_ITERATIONS CORE_PERIOD_PS
+SPARE_SETTINGS := LEAF_REGISTERS LEAF_SPARE_CANDIDATES LEAF_CLOCK_CLEARANCE LEAF_ROUTE_BOTTOM LEAF_ROUTE_TOP MACRO_HALO SLOW_LIB_FILES
+METAL_SETTINGS := LEAF_METAL_ONLY LEAF_REGISTERS LEAF_ROUTE_BOTTOM LEAF_ROUTE_TOP LEAF_CLOCK_KEEP_OUT LEAF_CLOCK_KEEP_OUT_PIN LEAF_CLOCK_KEEP_OUT_SPAN LEAF_REGISTER_MARGIN LEAF_REROUTE_NETS ROUTE_ITERATIONS CORE_PERIOD_PS
 METAL_INPUTS := $(EDITS) $(BASE_DIR)/6_final.odb $(SPARE_LIST) eco/metal_patch.tcl eco/metal_route.tcl eco/def_splice.py \
     eco/metal_read.tcl $(WIRING_PROCS) flow/common/setup.tcl flow/common/checks.tcl $(SDC_FILE)
 METAL_FILES := LEAF_SPARE_LIST=$(SPARE_LIST) LEAF_CHANGE_NETS=$(RESULTS_DIR)/change_nets.txt \
@@ -113,7 +123,8 @@ $(EDITS): $(STAMPS)/spare_map.sha
 	$(PYTHON) eco/spare_map.py --netlist $(NETLIST) --base $(BASE_DIR)/6_final.v --base-def $(BASE_DIR)/6_final.def \
 	    --spares $(SPARE_LIST) --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
 	    $(foreach lef,$(ADDITIONAL_LEFS),--lef $(lef)) $(foreach reg,$(LEAF_REGISTERS),--register '$(reg)') \
-	    --halo $(MACRO_HALO) --candidates $(LEAF_SPARE_CANDIDATES) --tcl $@.new --report $(RESULTS_DIR)/spare_map.txt
+	    --halo $(MACRO_HALO) --candidates $(LEAF_SPARE_CANDIDATES) --clock-clearance $(LEAF_CLOCK_CLEARANCE) \
+	    --layers $(LEAF_ROUTE_BOTTOM),$(LEAF_ROUTE_TOP) --tcl $@.new --report $(RESULTS_DIR)/spare_map.txt
 	mv $@.new $@
 	@cat $(RESULTS_DIR)/spare_map.txt
 
