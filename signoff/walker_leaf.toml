@@ -98,3 +98,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the router touched the change's nets alone: the 30 nets of its list (change_nets.txt in the build)
+[[goal]]
+figure = "nets_rerouted"
+min = 30
+max = 30
