@@ -526,18 +526,24 @@ run table (tb/README.rst) and the run records in runs/.
        would be tied to the nearest TIELO, which is a spare group's for 74% of the walker's
        cells
      - medium
-     - Not fixed in this release: the read-back must set the tie nets and flops held again,
-       and tie-offs must go to base tie cells or within a spare tie's load bound
-     - open; the known cone tied off nothing
+     - The read-back sets the spare groups' tie nets dont_touch again (42, as in the base;
+       the spare cells were already held), and a dead gate is tied to the nearest tie cell of
+       the base, never a spare group's (commit d8bf4cd)
+     - fixed; the revision's DEF, GDS and views are the same bytes; the tie-off has still not
+       run on a layout, since the known cone ties off nothing
    * - M5
      - Some checks pass silently or bound nothing: the spare check passed a spare layout with
        spares off, its walker branch did not check the flops' connections, the metal-only
        read-back prints the changed register's slack without judging it, and
        ``walker-leaf`` has no goal on ``nets_rerouted``
      - medium
-     - The spare check fails on spare cells in a grade without spares; the other three are
-       not done in this release
-     - ``make check-spares`` with spares off on the spare walker (fails); the rest open
+     - The spare check fails on spare cells in a grade without spares; the read-back stops
+       when the changed register's setup at SS or hold at FF is under
+       ``LEAF_REGISTER_MARGIN``; ``walker-leaf`` holds ``nets_rerouted`` at the change's 30
+       nets (commits d8bf4cd, 0c16e25). The walker branch of the spare check still does not
+       check the flops' connections
+     - ``make check-spares`` with spares off on the spare walker (fails); the read-back with a
+       margin of 500 ps (fails, +418.0 ps); the flops' connections open
    * - M6
      - The splice copies wiring but not the routed DEF's via definitions, and a branch added to
        a net with a non-default rule takes the rule's width

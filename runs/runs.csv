@@ -222,4 +222,8 @@ engine_eco_signoff_4,2026-12-25,6522712,engine,eco signoff,87.5,0.0,8.4,0,0,,who
 engine_leaf_signoff_5,2026-12-25,1da33ac,engine,signoff,87.3,0.0,8.4,0,0,,whole run with --record on engine_route_27 (top byte for byte) with walker_leaf_spare_eco_2; SIGNOFF PASS (30 passed); 277.9 mW; IR 2.16%; 29 min at 8 jobs
 views_1000_rep_2,2026-12-25,5d579a6,all,views,,,,,,,make views-grade GRADE=1000 in a clean clone with an empty build folder (6 threads) after the later shared-script changes: all 60 files again have the SHA-256 of the release 1.3 run of the grade; 16 minutes
 engine_eco_leaf_signoff_5,2026-12-25,1da33ac,engine,eco signoff,87.5,0.0,8.4,0,0,,whole run with --record on engine_eco_try_1 (top byte for byte) with walker_leaf_spare_eco_2; SIGNOFF PASS (30 passed); 0.88% of cells changed; 30 min at 8 jobs
-checks_850_3,2026-12-25,d3dfda7,engine,checks,,,,,,,make -k checks on the six 850 MHz levels of release 1.4: scan shift xprop xprop-leaf flat timing (insertion 481.7 ps and skew 63.6 to 64.7 ps on all four revisions; setup +102.1 ps or more and hold +8.4 ps) the floorplan and crosstalk targets the spare checks and the revised walker's masks pass; check-leaf-views fails on the listed scan_out[3] early arc (2.47 ps)
+checks_850_3,2026-12-25,d3dfda7,engine,checks,,,,,,,make -k checks on the six 850 MHz levels of release 1.4: scan shift xprop xprop-leaf flat timing (insertion 481.7 ps and skew 63.6 to 64.7 ps on all four revisions; setup +102.1 ps or more and hold +8.4 ps) the floorplan and crosstalk targets the spare checks and the revised walker's masks pass; check-leaf-views fails on the listed scan_out[3] arc (2.47 ps; the late arc, first called early)
+walker_leaf_keepout_1,2026-12-25,d8bf4cd,walker,eco,,,,,,,scratch builds of the revision with routing obstructions along clock wires on M2 and M3 (an earlier form of LEAF_CLOCK_KEEP_OUT; open within 0.5 um of the change's pins): 0.144 um overflows global routing in group 8; 0.072 and 0.036 um leave a wiring fault at the junction of _01418_'s branch; with that fault let through (0.036 um) the views' scan_out[3] late rise still differs by 2.46 ps and clknet_leaf_0_clk / clknet_leaf_2_clk gain 0.19 / 0.13 fF
+walker_leaf_keepout_2,2026-12-25,d8bf4cd,walker,eco,,,,,,,scratch build with LEAF_CLOCK_KEEP_OUT=0.072 as committed (obstructions along clock wires and beneath those of up to two layers above): the same junction fault; let through, scan_out[3] late rise 2.45 ps; clock nets +0.20 / +0.06 fF
+walker_leaf_clearance_1,2026-12-25,d8bf4cd,walker,eco,,,,,,,scratch build with LEAF_CLOCK_CLEARANCE=0.5: all six spares in group 7 (estimated wire 344.6 um against 260.0); routing clean; scan_out[3] late rise still 2.46 ps; clock nets +0.16 / +0.05 fF; 1.0 um put an AND5 in channel_2 and left two wiring faults; 1.5 um leaves no AND5
+walker_leaf_signoff_5,2026-12-25,0c16e25,walker,signoff,118.7,0.0,10.3,0,0,,whole run with --record on walker_leaf_spare_eco_2 rebuilt at 0c16e25 (DEF b2ee57861932 and GDS the same bytes; the database now holds the 42 spare tie nets dont_touch) with the nets_rerouted goal; SIGNOFF PASS (29 passed; goals 8 of 8, nets_rerouted 30); every figure of runs/signoff.csv unchanged; 10 min at 8 jobs

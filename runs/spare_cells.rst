@@ -187,20 +187,87 @@ mask instead. Equivalence with the patched RTL's synthesis passed, and the netli
 walker of release 1.3 was shown to fail it at ``ev_pp``. After the change the spare list
 holds 358 free spares and 6 used.
 
-The views of the second revision miss the 0.5 ps bound on one table: the early
-``rising_edge`` arc of ``scan_out[3]`` at SS (``cell_rise``) is 2.46 to 2.47 ps later over the
-whole table, while the late arcs of that pin moved by 0.02 ps. Timed directly at SS, the same
-path (the chain's last flop ``u_pp_queue.g_entry[7].record[23]``, a buffer in the band and the
-port buffer in channel_1) differs by 0.02 ps early and 0.23 ps late between the two
-databases, and the parasitics of its nets are the same to the digit. The change's nets are
-not on that path or in the enable cone of its clock gate. The cause in the views is not found,
-and the miss is listed.
+The views of the second revision miss the 0.5 ps bound on one table: the late
+``rising_edge`` arc of ``scan_out[3]`` at SS (``cell_rise``, the table without ``sdf_cond``) is
+2.46 to 2.47 ps later over the whole table, while its early arc moved by 0.02 to 0.03 ps and its
+late ``cell_fall`` by 0.20 ps. (Until this release's last records the arc was called the early
+one here; ``compare_views.py`` labels the early tables, and this one carries no label.)
+
+Cause. The views are written from the signed database under the walker's constraints, which
+set the layout tool's sign-off aim, so the late arcs hold its crosstalk terms: a stage is
+later as its neighbours' timing windows meet its own. In a session set up as the views' one
+(no driving cell, no port delays or loads), the late rising arrival at ``scan_out[3]`` is
+484.85 ps on the base and 487.54 ps on the revision; the stage of ``rebuffer2005`` (the buffer
+in the band on the path from the chain's last flop ``u_pp_queue.g_entry[7].record[23]``) takes
++2.43 ps of it, with the same load, slew and parasitics. With the crosstalk terms off the two
+read 412.70 and 412.73 ps. The neighbours of that stage's net in the layout are the same in
+both, but nearly all their windows move by 0.02 to 0.3 ps, because the clock moves at their
+registers: the M5 trunk of ``clknet_leaf_0_clk`` runs north-south at x = 24.35 um from y = 29
+to 70 um over both spare groups of channel_1, and ``clknet_leaf_2_clk`` drops on M3 through
+group 8; the change's new M2 and M3 wiring beneath and beside them adds 0.14 and 0.10 fF to
+their grounded capacitance (the nets' own wiring is the same to the byte). The step is not
+proportional: in the base, slowing the record gate's clock output by up to 0.44 ps alone did not
+move the arc at all, so the term answers the whole set of windows in steps.
+
+Three attempts were made at the arc, each from its cause, in scratch builds of the revision
+(the options stay in eco/walker_leaf.mk, off):
+
+.. list-table:: Attempts on the views' ``scan_out[3]`` arc (slow corner, ps; added capacitance in fF)
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Routing of the change
+     - ``scan_out[3]`` late rise
+     - ``clknet_leaf_0_clk`` / ``clknet_leaf_2_clk``
+   * - walker_leaf_spare_eco_2 (signed)
+     - none
+     - clean
+     - 2.47
+     - +0.14 / +0.10
+   * - walker_leaf_keepout_1
+     - routing obstructions along clock wires on M2 and M3 (``LEAF_CLOCK_KEEP_OUT``), 0.144,
+       0.072 and 0.036 um, open within 0.5 um of the change's pins
+     - 0.144 um: global routing overflows in group 8; 0.072 um with no opening at the pins:
+       four faults at spare pins; 0.072 and 0.036 um: a wiring fault at the junction of
+       ``_01418_``'s branch with its kept wire
+     - 2.46 (0.036 um, the fault let through in the scratch build)
+     - +0.19 / +0.13
+   * - walker_leaf_keepout_2
+     - obstructions also beneath clock wires of up to two layers above, on the change's layer
+       of the same direction, 0.072 um
+     - the same fault
+     - 2.45 (the fault let through)
+     - +0.20 / +0.06
+   * - walker_leaf_clearance_1
+     - spares at least 0.5 um from clock wiring on M2 and M3 (``LEAF_CLOCK_CLEARANCE``): all
+       six in group 7, estimated wire 344.6 um (260.0 before); 1.0 um put an AND5 in channel_2,
+       50 um away, and left two faults; 1.5 um leaves no AND5
+     - clean
+     - 2.46
+     - +0.16 / +0.05
+
+None of the three holds the arc: the clock trunk crosses the whole channel that holds the
+cone's spares and taps, so any new wire there adds to it, and the term's steps make the arc's
+move a matter of which windows meet rather than of how much metal is added. The signed
+revision keeps its first routing. Without the terms the revision's views would meet the bound
+(0.03 ps on this arc); the views were not written without them, since that would change every
+view of both grades and the top layouts that were built on them.
 
 Eight small loops stay on the rerouted tie nets, where their new M2 and M3 wiring meets wiring
 that was kept on M4. They carry a constant and pass the routing check, but they are metal
 that a cleaner reroute would not add. The tie-off of gates left driving nothing and the
 decomposition of a cell with no matching spare kind are in the scripts but did not occur in
 this cone, so neither has run on a layout.
+
+Since commit d8bf4cd the read-back holds the spare groups' 42 tie nets dont_touch again (the
+DEF keeps no dont_touch; the base holds the same 42), stops when the changed register's setup
+at SS or hold at FF falls below ``LEAF_REGISTER_MARGIN`` (0 ps; seen failing with 500 ps, since
+``d_pp`` reads +418.0 ps), and a gate left driving nothing is tied to the nearest tie cell of
+the base rather than of a spare group. Sign-off of ``walker-leaf`` holds ``nets_rerouted`` at
+the change's 30 nets (commit 0c16e25). With these the revision's DEF, GDS, netlist,
+parasitics, views and spare list are the same bytes as before; only its database differs, in
+the dont_touch marks.
 
 Top
 ---
@@ -419,6 +486,12 @@ Sign-off
      - SIGNOFF PASS
      - +118.7, +10.3
      - 30 nets rerouted, no cell changed
+   * - walker_leaf_signoff_5
+     - ``walker-leaf`` at 0c16e25 (the same DEF and GDS; tie nets held; the
+       ``nets_rerouted`` goal)
+     - SIGNOFF PASS
+     - +118.7, +10.3
+     - goals 8 of 8, ``nets_rerouted`` 30; every recorded figure unchanged
    * - engine_eco_signoff_4
      - ``engine-eco``
      - SIGNOFF PASS
@@ -445,15 +518,16 @@ both RTLs, the floorplan and crosstalk targets of all six levels, ``check-spares
 ``check-spares-engine`` and ``check-leaf-layers`` pass. The flat check passes on all four
 engine revisions: insertion 481.7 ps at SS, 387.2 ps at TT and 337.3 ps at FF, skew 63.6 to
 64.7 ps, setup +102.1 ps or more at SS and hold +8.4 ps at FF. ``check-leaf-views`` fails on
-the early ``scan_out[3]`` arc (Metal-only revision of the walker, above).
+the late ``scan_out[3]`` arc (Metal-only revision of the walker, above).
 
 What was not run or stays open
 ------------------------------
 
 - The release run of the grade (``make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release`` from a
   clean checkout with an empty build folder) was not made.
-- The revised walker's views miss on one table, with one attempt at its cause.
-- The review's faults M1, M2, M4, M5 (in part) and M6 (doc/design_review.rst) are open, and
+- The revised walker's views miss on one table after three attempts; its cause is the
+  crosstalk terms that the views carry (Metal-only revision of the walker, above).
+- The review's faults M1, M2 and M6 (doc/design_review.rst) are open, and
   the reach of a given kind is 20 to 30 um for most kinds, reported and not judged.
 - No trial used a spare flop as a register, and no fix other than the empty-leaf cone was
   mapped onto the spares.

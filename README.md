@@ -129,7 +129,7 @@ release run of the 850 MHz grade has not been made, and the open points below st
 | Level | Layout run, DEF | Sign-off run | Setup, hold (ps) | With the terms: setup SS / hold FF func / hold FF shift (ps) |
 |---|---|---|---|---|
 | `walker` | walker_spare_route_2, 17e9c4a144b1 | walker_signoff_9, SIGNOFF PASS | +116.6, +10.3 | +44.1 / +4.0 / +4.0 |
-| `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 | walker_leaf_signoff_4, SIGNOFF PASS | +118.7, +10.3 | +44.0 / +4.0 / +4.0 |
+| `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 | walker_leaf_signoff_5, SIGNOFF PASS | +118.7, +10.3 | +44.0 / +4.0 / +4.0 |
 | `engine` | engine_route_27, 5f7c9e269483 | engine_signoff_8, SIGNOFF PASS | +87.3, +8.4 | +12.8 / +3.8 / +4.0 |
 | `engine-eco` | engine_eco_try_1, 07410f5a32a5 | engine_eco_signoff_4, SIGNOFF PASS | +87.5, +8.4 | +0.3 / +3.8 / +4.0 |
 | `engine-leaf` | engine_route_27 byte for byte, revised walker | engine_leaf_signoff_5, SIGNOFF PASS | +87.3, +8.4 | +12.8 / +3.8 / +4.0 |
@@ -264,13 +264,14 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   runs, but the release run of the grade (`make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release`
   from a clean checkout with an empty build folder) has not been made (`runs/spare_cells.rst`,
   Sign-off).
-- The revised 850 MHz walker's views miss the 0.5 ps bound on one table: the early
-  `rising_edge` arc of `scan_out[3]` at SS is 2.47 ps later over the whole table. Timed directly,
-  that path moves by 0.02 ps early and 0.23 ps late, its nets' parasitics are equal to the
-  digit, and no net of the change lies on it or in the enable cone of its clock gate; the cause
-  in the views is not found (`runs/spare_cells.rst`, Metal-only revision of the walker). On the
-  deeper walker of the first layout the same change passed at 0.30 ps. One attempt, so the miss
-  is not yet settled.
+- The revised 850 MHz walker's views miss the 0.5 ps bound on one table: the late
+  `rising_edge` arc of `scan_out[3]` at SS is 2.47 ps later over the whole table. The cause is
+  the crosstalk estimate that every view arc carries (as for the 1000 MHz walker below): one
+  stage on that path reads 2.43 ps later because the timing windows of its neighbours move by
+  0.02 to 0.3 ps, since the change's new wiring in channel_1 adds 0.1 to 0.2 fF to the clock
+  trunk over it; without the terms the arc moves 0.03 ps. Three attempts (a keep-out along and
+  beneath clock wires, in two forms, and spares kept clear of clock wiring) left it at 2.45 to
+  2.46 ps, and the miss stands (`runs/spare_cells.rst`, Metal-only revision of the walker).
 - The walker keeps its released outline at 56.97% utilization, 0.03 points under the top of its
   window; one row pair deeper (55.92%) moved the top's placement and broke the flat skew target
   by 5 ps.
@@ -278,11 +279,11 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   from the farthest registers in most regions (reported by `make check-spares`, not judged).
 - The review of the built spares and the metal-only script (`doc/design_review.rst`, M1 to
   M7) leaves open: the mapper cannot build OA and OAI cells, full adders or cones that read an
-  input port (M1); no spare flop can yet be taken as a register (M2); the revised walker's
-  database loses the dont_touch of the spare tie nets, and a tie-off would land on spare tie
-  cells (M4); the metal-only read-back does not judge the changed register's slack and
-  `walker-leaf` has no goal on `nets_rerouted` (M5); the splice does not merge via definitions
-  or keep a net's non-default rule (M6). Eight small loops stay on the rerouted tie nets.
+  input port (M1); no spare flop can yet be taken as a register (M2); the walker branch of the
+  spare check does not check the spare flops' connections (M5, in part); the splice does not
+  merge via definitions or keep a net's non-default rule (M6). M4 and the rest of M5 are fixed
+  (the tie nets held again, tie-offs on the base's tie cells, the changed register's slack
+  judged, `nets_rerouted` held at 30). Eight small loops stay on the rerouted tie nets.
 - The 850 MHz ECO revision reads +0.3 ps of setup at SS with the crosstalk terms on an internal
   path of the particle output register (`u_pp_merge.u_output.g_entry[1].record[41]`), which the
   base reads at +20.8 ps; the moved nets now share that part of the south channel
