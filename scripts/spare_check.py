@@ -373,12 +373,24 @@ def main():
             failures.append(f"{spare['instance']}: clock path lost, {lost}")
         elif gates:
             failures.append(f"{spare['instance']}: {', '.join(gates)} on its clock path")
-        elif leaf != spare["clock_leaf"]:
+        elif sum(1 for master in path if "INV" in master) % 2:
+            failures.append(f"{spare['instance']}: an odd number of inverters on its clock path")
+        if leaf != spare["clock_leaf"]:
             failures.append(f"{spare['instance']} is clocked by {leaf}, listed as {spare['clock_leaf']}")
         clock_rows.append((spare["instance"], leaf, len(path), "pass" if not lost and not gates else "FAIL"))
+        # a free flop holds D low, and every spare flop stays in its scan chain with its enable
+        data = drivers.get(instance.connections.get("D", [None])[0])
+        if spare["state"] == "free" and (data is None or not data.master.startswith("TIELO")):
+            failures.append(f"{spare['instance']}: a free spare flop whose D is not tied low")
+        for pin in ("SI", "QN"):
+            if not instance.connections.get(pin):
+                failures.append(f"{spare['instance']}: {pin} is open, so the flop is in no scan chain")
+        if port_behind_buffers(module, drivers, instance.connections.get("SE", [None])[0]) != "scan_en":
+            failures.append(f"{spare['instance']}: SE does not reach scan_en through buffers and inverter pairs")
     bad_clock = [row for row in clock_rows if row[3] != "pass"]
     print(f"spare flops: {len(clock_rows)}, each clocked through {min((row[2] for row in clock_rows), default=0)} to "
-          f"{max((row[2] for row in clock_rows), default=0)} cells, {len(bad_clock)} with another cell than a buffer or inverter")
+          f"{max((row[2] for row in clock_rows), default=0)} cells, {len(bad_clock)} with another cell than a buffer or inverter; "
+          f"D, scan links and enable checked")
     if bad_clock:
         table(["flop", "clock net", "cells to clk", "result"], bad_clock)
 
