@@ -540,10 +540,12 @@ run table (tb/README.rst) and the run records in runs/.
      - The spare check fails on spare cells in a grade without spares; the read-back stops
        when the changed register's setup at SS or hold at FF is under
        ``LEAF_REGISTER_MARGIN``; ``walker-leaf`` holds ``nets_rerouted`` at the change's 30
-       nets (commits d8bf4cd, 0c16e25). The walker branch of the spare check still does not
-       check the flops' connections
+       nets (commits d8bf4cd, 0c16e25); the walker branch of the spare check now checks each
+       spare flop's D (tied low while free), scan links, enable and clock inverters as the
+       top's branch does
      - ``make check-spares`` with spares off on the spare walker (fails); the read-back with a
-       margin of 500 ps (fails, +418.0 ps); the flops' connections open
+       margin of 500 ps (fails, +418.0 ps); the spare check on a walker netlist with one spare
+       flop's D and SI changed (fails on both)
    * - M6
      - The splice copies wiring but not the routed DEF's via definitions, and a branch added to
        a net with a non-default rule takes the rule's width

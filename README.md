@@ -279,11 +279,11 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   from the farthest registers in most regions (reported by `make check-spares`, not judged).
 - The review of the built spares and the metal-only script (`doc/design_review.rst`, M1 to
   M7) leaves open: the mapper cannot build OA and OAI cells, full adders or cones that read an
-  input port (M1); no spare flop can yet be taken as a register (M2); the walker branch of the
-  spare check does not check the spare flops' connections (M5, in part); the splice does not
-  merge via definitions or keep a net's non-default rule (M6). M4 and the rest of M5 are fixed
-  (the tie nets held again, tie-offs on the base's tie cells, the changed register's slack
-  judged, `nets_rerouted` held at 30). Eight small loops stay on the rerouted tie nets.
+  input port (M1); no spare flop can yet be taken as a register (M2); the splice does not
+  merge via definitions or keep a net's non-default rule (M6). M4 and M5 are fixed (the tie
+  nets held again, tie-offs on the base's tie cells, the changed register's slack judged,
+  `nets_rerouted` held at 30, the walker's spare flops' connections checked). Eight small loops
+  stay on the rerouted tie nets.
 - The 850 MHz ECO revision reads +0.3 ps of setup at SS with the crosstalk terms on an internal
   path of the particle output register (`u_pp_merge.u_output.g_entry[1].record[41]`), which the
   base reads at +20.8 ps; the moved nets now share that part of the south channel
