@@ -227,3 +227,4 @@ walker_leaf_keepout_1,2026-12-25,d8bf4cd,walker,eco,,,,,,,scratch builds of the 
 walker_leaf_keepout_2,2026-12-25,d8bf4cd,walker,eco,,,,,,,scratch build with LEAF_CLOCK_KEEP_OUT=0.072 as committed (obstructions along clock wires and beneath those of up to two layers above): the same junction fault; let through, scan_out[3] late rise 2.45 ps; clock nets +0.20 / +0.06 fF
 walker_leaf_clearance_1,2026-12-25,d8bf4cd,walker,eco,,,,,,,scratch build with LEAF_CLOCK_CLEARANCE=0.5: all six spares in group 7 (estimated wire 344.6 um against 260.0); routing clean; scan_out[3] late rise still 2.46 ps; clock nets +0.16 / +0.05 fF; 1.0 um put an AND5 in channel_2 and left two wiring faults; 1.5 um leaves no AND5
 walker_leaf_signoff_5,2026-12-25,0c16e25,walker,signoff,118.7,0.0,10.3,0,0,,whole run with --record on walker_leaf_spare_eco_2 rebuilt at 0c16e25 (DEF b2ee57861932 and GDS the same bytes; the database now holds the 42 spare tie nets dont_touch) with the nets_rerouted goal; SIGNOFF PASS (29 passed; goals 8 of 8, nets_rerouted 30); every figure of runs/signoff.csv unchanged; 10 min at 8 jobs
+views_1000_rep_3,2026-12-25,813408f,all,views,,,,,,,make views-grade GRADE=1000 in a clean clone with an empty build folder (6 threads) after the metal-only options and read-back fixes: all 60 files again have the SHA-256 of the release 1.3 run of the grade; 17 minutes

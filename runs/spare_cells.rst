@@ -381,7 +381,9 @@ All 60 files that it wrote have the SHA-256 of the same files of the release 1.3
 grade (runs/release.rst, Release run of the 1000 MHz grade), so the release 1.3 sign-off of
 the grade stands. After the later changes to shared scripts (the walker's kept outline, the
 I/O ECO's moved feeding buffers, the abstract comparison of the ``-leaf`` tops) the same build
-in a clean clone of 5d579a6 at 6 threads gave the same 60 hashes again (views_1000_rep_2).
+in a clean clone of 5d579a6 at 6 threads gave the same 60 hashes again (views_1000_rep_2),
+and so did a clean clone of 813408f, after the metal-only options, the read-back's tie nets
+and slack bar and the ``nets_rerouted`` goal (views_1000_rep_3, 6 threads, 17 minutes).
 
 .. list-table:: 1000 MHz files of the clean build (SHA-256, first 12 digits)
    :header-rows: 1
