@@ -390,3 +390,98 @@ clock skew at SS: +47.3 / +7.6 / 93.9 ps base, +20.9 / +7.6 / 96.5 ECO, +45.9 / 
 
 The walkers' own readings pass the crosstalk target at this grade (setup +35.2 ps, hold +6.9 ps
 at FF).
+
+Release 1.4
+-----------
+
+Release 1.4, spare cells in the 850 MHz walker and top and the metal-only empty-leaf walker, is
+commit 813408f; later commits change run records, the README and the review record, and add the
+walker branch's spare-flop connection check (10abe80, run on this release run's builds below).
+The 1000 MHz grade is as released in 1.3: a clean build of its views at 813408f gave the
+release 1.3 hashes of all 60 files (views_1000_rep_3, runs/spare_cells.rst).
+
+Release run of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first release run, started at 03:32 in a clean clone of 7d34b1f, was stopped at 04:03 while it
+laid out the engine, to take the attempts on the revised walker's views and the fixes of review
+faults M4 and M5 into the release; it gave no verdict.
+
+``make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release`` then ran in a clean clone of 813408f
+beside the specification's lock, with an empty build folder and the committed 8 threads: it built
+every level of the grade from the committed files, signed off the six levels one at a time with
+the release bars, and ran the readings and the project's checks. It took 161 minutes and exited
+with an error, because ``check-leaf-views`` fails on the revised walker's listed ``scan_out[3]``
+arc. Every sign-off run gave SIGNOFF PASS, with every figure within the record. The routed DEFs
+are the ones signed with ``--record`` (walker 17e9c4a144b1, walker-leaf b2ee57861932, engine and
+engine-leaf 5f7c9e269483, ECO revisions 07410f5a32a5), and so are the GDS files (walker
+46e006c448d8, walker-leaf 57fc2e0616fb, engine 080f0d5bf352, engine-eco 385a81d4e57d, engine-leaf
+2a9a1664becb, engine-eco-leaf e786cfb401c6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Record
+     - Minutes
+   * - walker_release_3
+     - ``walker``
+     - SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 19 of 19
+     - 11
+   * - engine_release_3
+     - ``engine``
+     - SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 22 of 22
+     - 28
+   * - engine_eco_release_3
+     - ``engine-eco``
+     - SIGNOFF PASS engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+     - 23 of 23
+     - 29
+   * - walker_leaf_release_3
+     - ``walker-leaf``
+     - SIGNOFF PASS walker-leaf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - 19 of 19
+     - 10
+   * - engine_leaf_release_3
+     - ``engine-leaf``
+     - SIGNOFF PASS engine-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 22 of 22
+     - 27
+   * - engine_eco_leaf_release_3
+     - ``engine-eco-leaf``
+     - SIGNOFF PASS engine-eco-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 23 of 23
+     - 28
+
+(The minutes are those of each run's longest check group, which runs alongside the others.)
+Lines of the engine's run and of the revised walker's::
+
+    PASS  sdc          21 of 21 items passed, 470 s
+    PASS  mutants      2 of 2 items passed, 1488 s
+    PASS  drc          3 of 3 items passed, 1707 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    PASS  frozen       13 of 13 items passed, 71 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS walker-leaf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The readings with the terms in the same run passed on all six levels: setup at SS +44.1 ps
+(walker), +44.0 ps (walker-leaf), +12.8 ps (engine, engine-leaf) and +0.3 ps (the ECO
+revisions); hold at FF +4.0 ps on the walkers and +3.8 ps (``func``) and +4.0 ps (``shift``) on
+every top. The project's checks passed scan shift, the four-state reset of both RTLs, the
+floorplan and crosstalk targets, the spare checks of both walkers and the top, the revised
+walker's masks, and flat timing of the four engine revisions (setup at SS +102.1 to +102.9 ps,
+hold at FF +8.4 ps, insertion 481.7 ps and skew 63.6 to 64.7 ps). One check failed, on the
+listed miss::
+
+    miss: slow: 1 of 1640 tables differ by more than 0.5 ps, the largest 2.47 ps (scan_out[3] clk rising_edge cell_rise)
+
+The spare check as changed at 10abe80 (the walker's spare flops' D, scan links, enable and clock
+inverters) passed on the walker and walker-leaf builds of this run (28 spare flops each).

@@ -228,3 +228,10 @@ walker_leaf_keepout_2,2026-12-25,d8bf4cd,walker,eco,,,,,,,scratch build with LEA
 walker_leaf_clearance_1,2026-12-25,d8bf4cd,walker,eco,,,,,,,scratch build with LEAF_CLOCK_CLEARANCE=0.5: all six spares in group 7 (estimated wire 344.6 um against 260.0); routing clean; scan_out[3] late rise still 2.46 ps; clock nets +0.16 / +0.05 fF; 1.0 um put an AND5 in channel_2 and left two wiring faults; 1.5 um leaves no AND5
 walker_leaf_signoff_5,2026-12-25,0c16e25,walker,signoff,118.7,0.0,10.3,0,0,,whole run with --record on walker_leaf_spare_eco_2 rebuilt at 0c16e25 (DEF b2ee57861932 and GDS the same bytes; the database now holds the 42 spare tie nets dont_touch) with the nets_rerouted goal; SIGNOFF PASS (29 passed; goals 8 of 8, nets_rerouted 30); every figure of runs/signoff.csv unchanged; 10 min at 8 jobs
 views_1000_rep_3,2026-12-25,813408f,all,views,,,,,,,make views-grade GRADE=1000 in a clean clone with an empty build folder (6 threads) after the metal-only options and read-back fixes: all 60 files again have the SHA-256 of the release 1.3 run of the grade; 17 minutes
+release14_stopped,2026-12-25,7d34b1f,all,release,,,,,,,make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release in a clean clone of 7d34b1f started 03:32 and stopped 04:03 during the engine layout to take later fixes into the release; no verdict
+walker_release_3,2026-12-25,813408f,walker,release,116.6,0.0,10.3,0,0,,release run of release 1.4 (make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release from an empty build folder); SIGNOFF PASS; 19 of 19 figures within the record
+engine_release_3,2026-12-25,813408f,engine,release,87.3,0.0,8.4,0,0,,release run of release 1.4; SIGNOFF PASS; 22 of 22 figures within the record; DEF 5f7c9e269483 GDS 080f0d5bf352
+engine_eco_release_3,2026-12-25,813408f,engine,eco release,87.5,0.0,8.4,0,0,,release run of release 1.4; SIGNOFF PASS; 23 of 23 within the record; DEF 07410f5a32a5
+walker_leaf_release_3,2026-12-25,813408f,walker,release,118.7,0.0,10.3,0,0,,release run of release 1.4; SIGNOFF PASS (goals 8 of 8 with nets_rerouted 30); 19 of 19 within the record; DEF b2ee57861932
+engine_leaf_release_3,2026-12-25,813408f,engine,release,87.3,0.0,8.4,0,0,,release run of release 1.4; SIGNOFF PASS; 22 of 22 within the record
+engine_eco_leaf_release_3,2026-12-25,813408f,engine,eco release,87.5,0.0,8.4,0,0,,release run of release 1.4; SIGNOFF PASS; 23 of 23 within the record; the run's checks failed only on check-leaf-views (scan_out[3] 2.47 ps, listed); 161 minutes in all

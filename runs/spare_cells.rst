@@ -525,8 +525,10 @@ the late ``scan_out[3]`` arc (Metal-only revision of the walker, above).
 What was not run or stays open
 ------------------------------
 
-- The release run of the grade (``make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release`` from a
-  clean checkout with an empty build folder) was not made.
+- The release run of the grade (``make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release`` in a
+  clean clone of 813408f with an empty build folder) gave SIGNOFF PASS on all six levels within
+  the record and failed only on the revised walker's views (runs/release.rst, Release run of
+  release 1.4).
 - The revised walker's views miss on one table after three attempts; its cause is the
   crosstalk terms that the views carry (Metal-only revision of the walker, above).
 - The review's faults M1, M2 and M6 (doc/design_review.rst) are open, and

@@ -13,9 +13,9 @@ revised walker that retires empty leaf pairs without a particle record, made as 
 the signed walker, and the two engine revisions with that walker in place (`-leaf` levels).
 Release 1.3 closes the engine top against the layout tool's crosstalk estimate: the top's
 RTL takes register stages on every long path, and every engine revision of both grades is
-laid out and signed off again on it, while the walkers stay as signed. Release 1.4, in
-progress, puts spare cells into the 850 MHz walker and top and makes that grade's empty-leaf
-walker again as a metal-only change on them.
+laid out and signed off again on it, while the walkers stay as signed. Release 1.4 puts spare
+cells into the 850 MHz walker and top and makes that grade's empty-leaf walker again as a
+metal-only change on them.
 
 ![Routed engine](doc/images/engine_routed.png)
 
@@ -33,8 +33,10 @@ from run walker_1000_route_2 (commit 4b0655e).
 
 ## Status
 
-Release 1.3 (commit 2fa97f9) is the current release; its figures follow. Release 1.4 is in
-progress on main, and what it has built, signed and left open stands in its own section below.
+Release 1.4 (commit 813408f) is the current release: its 850 MHz levels, their release run and
+what it leaves open stand in its own section below. Its 1000 MHz grade is that of release 1.3,
+whose figures follow; they are current for that grade, and the 850 MHz ones below them are
+superseded by release 1.4's.
 
 Release 1.3 puts register stages into the top's RTL, lays out every engine revision of both
 grades again on it, and signs off all twelve levels again. Every level gave SIGNOFF PASS in a
@@ -94,16 +96,21 @@ Release 1.0 is commit d6f1d24, release 1.1 commit 4b0655e and release 1.2 commit
 | `engine_1000-leaf` | engine_1000_leaf_signoff_1, engine_1000_leaf_release_1 | 5184723, 5184723 | +5.1, +8.3 |
 | `engine_1000-eco-leaf` | engine_1000_eco_leaf_signoff_1, engine_1000_eco_leaf_release_1 | 5184723, 5184723 | +5.1, +8.3 |
 
-## Release 1.4: spare cells and the metal-only ECO (in progress)
+## Release 1.4: spare cells and the metal-only ECO
 
 Release 1.4 puts groups of unconnected spare cells into the 850 MHz walker and top, so that a
 late fix costs a few metal and via masks, and makes the walker's empty-leaf revision again as a
 metal-only change on them (`doc/plan.rst`, Spare cells and metal-only ECO; the procedure for
 the next fix is in `doc/integration.rst`, Metal-only ECO). The 1000 MHz grade stays as released
 in 1.3: every new setting is off in its grade files, and a clean `make views-grade GRADE=1000`
-at 9f5a0ad and again at 5d579a6 gave the release 1.3 hashes of all 60 of its DEF, GDS, view
-and abstract files (views_1000_rep_1 and _2), so its release 1.3 sign-off stands. The release is not finished: the
-release run of the 850 MHz grade has not been made, and the open points below stand.
+at 9f5a0ad, at 5d579a6 and at 813408f gave the release 1.3 hashes of all 60 of its DEF, GDS,
+view and abstract files (views_1000_rep_1 to _3), so its release 1.3 sign-off stands.
+
+In the release run of the grade (`make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release` in a
+clean clone of 813408f with an empty build folder, 161 minutes at the committed 8 threads) all six
+levels gave SIGNOFF PASS with every figure within the record, on the same DEF and GDS files as
+the `--record` runs below, and the readings passed; the run failed only on the revised walker's
+views, a listed miss (`runs/release.rst`, Release run of release 1.4).
 
 - The walker holds 14 groups of 26 cells (23 spares and their own tie cells, 44.3 um²) in the
   four regions that its macros bound, every register within 20 um of a free spare of its own
@@ -126,26 +133,27 @@ release run of the 850 MHz grade has not been made, and the open points below st
   the new pin. The 850 MHz ECO revision now meets the crosstalk target that it missed by
   0.4 ps in release 1.3.
 
-| Level | Layout run, DEF | Sign-off run | Setup, hold (ps) | With the terms: setup SS / hold FF func / hold FF shift (ps) |
+| Level | Layout run, DEF | Sign-off runs (`--record`, `--release`) | Setup, hold (ps) | With the terms: setup SS / hold FF func / hold FF shift (ps) |
 |---|---|---|---|---|
-| `walker` | walker_spare_route_2, 17e9c4a144b1 | walker_signoff_9, SIGNOFF PASS | +116.6, +10.3 | +44.1 / +4.0 / +4.0 |
-| `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 | walker_leaf_signoff_5, SIGNOFF PASS | +118.7, +10.3 | +44.0 / +4.0 / +4.0 |
-| `engine` | engine_route_27, 5f7c9e269483 | engine_signoff_8, SIGNOFF PASS | +87.3, +8.4 | +12.8 / +3.8 / +4.0 |
-| `engine-eco` | engine_eco_try_1, 07410f5a32a5 | engine_eco_signoff_4, SIGNOFF PASS | +87.5, +8.4 | +0.3 / +3.8 / +4.0 |
-| `engine-leaf` | engine_route_27 byte for byte, revised walker | engine_leaf_signoff_5, SIGNOFF PASS | +87.3, +8.4 | +12.8 / +3.8 / +4.0 |
-| `engine-eco-leaf` | engine_eco_try_1 byte for byte, revised walker | engine_eco_leaf_signoff_5, SIGNOFF PASS | +87.5, +8.4 | +0.3 / +3.8 / +4.0 |
+| `walker` | walker_spare_route_2, 17e9c4a144b1 | walker_signoff_9, walker_release_3: SIGNOFF PASS | +116.6, +10.3 | +44.1 / +4.0 / +4.0 |
+| `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 | walker_leaf_signoff_5, walker_leaf_release_3: SIGNOFF PASS | +118.7, +10.3 | +44.0 / +4.0 / +4.0 |
+| `engine` | engine_route_27, 5f7c9e269483 | engine_signoff_8, engine_release_3: SIGNOFF PASS | +87.3, +8.4 | +12.8 / +3.8 / +4.0 |
+| `engine-eco` | engine_eco_try_1, 07410f5a32a5 | engine_eco_signoff_4, engine_eco_release_3: SIGNOFF PASS | +87.5, +8.4 | +0.3 / +3.8 / +4.0 |
+| `engine-leaf` | engine_route_27 byte for byte, revised walker | engine_leaf_signoff_5, engine_leaf_release_3: SIGNOFF PASS | +87.3, +8.4 | +12.8 / +3.8 / +4.0 |
+| `engine-eco-leaf` | engine_eco_try_1 byte for byte, revised walker | engine_eco_leaf_signoff_5, engine_eco_leaf_release_3: SIGNOFF PASS | +87.5, +8.4 | +0.3 / +3.8 / +4.0 |
 
-Every run above is a whole `--record` run, one at a time, on databases that `make` built from
-the committed files. The engine draws 277.9 mW with 2.16% static drop. `make checks` on the
-grade (checks_850_3) passes scan shift, the four-state reset of both RTLs, the floorplan and
+Every `--record` run above is a whole run, one at a time, on databases that `make` built from
+the committed files; the `--release` runs are those of the release run, on databases built
+there from empty, and give the same figures and readings. The engine draws 277.9 mW with 2.16% static drop. `make checks` on the
+grade (checks_850_3, and again in the release run) passes scan shift, the four-state reset of both RTLs, the floorplan and
 crosstalk targets of all six levels, the spare checks and the revised walker's masks, and the
 flat check of all four engine revisions (insertion 481.7 ps and skew 63.6 to 64.7 ps, setup
 +102.1 ps or more at SS, hold +8.4 ps at FF). It fails only on the revised walker's views
 (Open items).
 
 The figures with the terms are the layout tool's estimate. Records are in
-`runs/spare_cells.rst`, `runs/engine_eco.rst` and `runs/signal_integrity.rst` (Port hold
-repaired with the fast corner alone); the review of the plan and of the built spares is in
+`runs/spare_cells.rst`, `runs/engine_eco.rst`, `runs/signal_integrity.rst` (Port hold
+repaired with the fast corner alone) and `runs/release.rst`; the review of the plan and of the built spares is in
 `doc/design_review.rst` (P1 to P7, M1 to M7).
 
 ## Release 1.3: signal integrity of the top
@@ -260,10 +268,6 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 
 ## Open items
 
-- Release 1.4 is not finished. All six 850 MHz levels gave SIGNOFF PASS in whole `--record`
-  runs, but the release run of the grade (`make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release`
-  from a clean checkout with an empty build folder) has not been made (`runs/spare_cells.rst`,
-  Sign-off).
 - The revised 850 MHz walker's views miss the 0.5 ps bound on one table: the late
   `rising_edge` arc of `scan_out[3]` at SS is 2.47 ps later over the whole table. The cause is
   the crosstalk estimate that every view arc carries (as for the 1000 MHz walker below): one
