@@ -235,3 +235,4 @@ engine_eco_release_3,2026-12-25,813408f,engine,eco release,87.5,0.0,8.4,0,0,,rel
 walker_leaf_release_3,2026-12-25,813408f,walker,release,118.7,0.0,10.3,0,0,,release run of release 1.4; SIGNOFF PASS (goals 8 of 8 with nets_rerouted 30); 19 of 19 within the record; DEF b2ee57861932
 engine_leaf_release_3,2026-12-25,813408f,engine,release,87.3,0.0,8.4,0,0,,release run of release 1.4; SIGNOFF PASS; 22 of 22 within the record
 engine_eco_leaf_release_3,2026-12-25,813408f,engine,eco release,87.5,0.0,8.4,0,0,,release run of release 1.4; SIGNOFF PASS; 23 of 23 within the record; the run's checks failed only on check-leaf-views (scan_out[3] 2.47 ps, listed); 161 minutes in all
+ci_local_15,2026-12-25,639a861,all,ci,,,,,,,.ci/run in a clean clone with an empty HOME: 18 passed 0 failed; 20 minutes

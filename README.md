@@ -74,7 +74,7 @@ revisions that miss it, and at 1000 MHz also on the revised walker's views (Open
 ECO revisions' sdc check was seen to fail again on the base's constraints at both grades
 (eco_sdc_base_2, eco1000_sdc_base_2). `tb/pending` holds no row, since sign-off's own checks all
 pass and the misses are of the project's own checks. CI (`.ci/run`) passed in a clean clone of
-bbcf9be, a commit of release 1.4's work, with an empty HOME (18 steps, 25 minutes).
+639a861, after release 1.4's release run, with an empty HOME (18 steps, 20 minutes).
 
 Release 1.3 is commit 2fa97f9, whose scripts and configurations built and signed every level;
 later commits change documents and run records and add one reading (`make engine-sessions`,
