@@ -164,7 +164,8 @@ Data formats
    * - root pair (32)
      - [8:0] target node, [17:9] source node, [30:18] tag, [31] zero
    * - cell-cell record (32)
-     - [8:0] target, [17:9] source, [30:18] tag, [31] lane valid
+     - [8:0] target, [17:9] source, [30:18] tag, [31] lane valid; a lane with bit 31 low
+       carries no record, and its other bits are free
    * - particle record (64)
      - [15:0] target particle base, [23:16] target count, [39:24] source particle base,
        [47:40] source count, [60:48] tag, [63:61] zero
@@ -199,7 +200,8 @@ pairs against the loaded tree.
    * - load
      - 1
      - 1 while the root buffer has room
-     - the ``fill_last`` beat written in every walker: to idle
+     - the ``fill_last`` beat written in every walker: to idle; a beat taken before then
+       continues the load
    * - idle
      - 1, except as below
      - 1 while the root buffer has room
@@ -220,14 +222,18 @@ dispatched, and no fill beat is taken while a root pair is outstanding.
 A run ends when the ``root_last`` pair has been accepted, every accepted root pair has
 been walked to its end, and every walker queue, merger stage, output FIFO and output
 register is empty. Only then does ``fill_ready`` rise and STATUS.BATCH_END set, so every
-record of a run leaves the engine before the next load can start. Records of one run
+record of a run leaves the engine before the next load can start. When a root pair of the
+next batch is already waiting, ``fill_ready`` stays low, the next run starts at once and
+BATCH_END is set for a cycle or two only. Records of one run
 carry the tags of its root pairs.
 
 The configuration (THETA_INV2 and P2P_THRESHOLD) that the walkers use is latched when a
 run starts and holds until it ends, so every pair of a batch is tested with one θ⁻² and
 one threshold. A register write that completes on the bus before the first root pair of
-a batch is accepted applies to that batch. A write that completes during a run applies
-from the next run.
+a batch is accepted applies to that batch. A run uses the values that the core holds when
+it starts, and the core takes a value before the write completes, so a later write applies
+to that run if it was still in progress when the run started, and otherwise from the next
+run.
 
 Streaming ports
 ---------------
@@ -251,7 +257,8 @@ Cell-cell list
   and walkers is free.
 
 Particle list
-  One record a transfer, from all walkers. The order across walkers is free.
+  One record a transfer, from all walkers. Records of one walker keep the order in which
+  it decided them. The order across walkers is free.
 
 Both list ports may be held off for any number of cycles. No record is dropped, and the
 walkers stall until the ports take records again.
@@ -354,7 +361,7 @@ slave accepts an address phase in the first ``hclk`` cycle after ``hresetn`` ris
      - [15:0] bits 47:32 of the last snapshot taken by a COUNTn_LO read (any n)
 
 All other offsets read 0 and ignore writes, with an OKAY response. Writes to RO
-registers are ignored. The ID value shown is that of the built engine, with 16 contexts
+registers are ignored. Bits outside the listed fields read 0 and ignore writes. The ID value shown is that of the built engine, with 16 contexts
 per walker.
 
 The counters are 48 bits wide and wrap. They count events of all eight walkers. In the
@@ -380,7 +387,8 @@ TESTS.
      - particle records
    * - 3
      - SPLITS
-     - pairs split, one stack entry each
+     - split decisions, a single-child split included; a split whose push was dropped counts
+       in OVERFLOWS instead
    * - 4
      - OVERSIZE
      - leaf pairs at or over the threshold, sent to the particle list
@@ -437,8 +445,9 @@ as its pending configuration.
   counted.
 - While the core domain is in reset, as seen by the fabric side, such an access ends
   with a two-cycle ERROR response and has no effect.
-- An access to ID, a THETA_INV2 or P2P_THRESHOLD read, a COUNTn_HI read and any access
-  to an unmapped offset have zero wait states.
+- An access to ID, a THETA_INV2 or P2P_THRESHOLD read, a COUNTn_HI read, a CTRL read, a
+  write to any read-only register and any access to an unmapped offset have zero wait
+  states.
 
 Resets
 ------

@@ -131,7 +131,8 @@ L is the left side in units of 2⁻⁶⁰ and Dr · 4096 is d² in the same unit
 rounding can only raise the left side or lower the right side, so a pair is never
 accepted that the exact test would reject. A pair of a node with itself has D = 0 and
 is never accepted. The relative error of each rounded value is below 2⁻¹¹, so the
-test is that of the exact criterion with θ raised by at most 0.1%.
+test is that of the exact criterion with θ⁻² raised by at most 0.11% (θ lowered by at most
+0.06%).
 
 Walks and the pair stack
 ~~~~~~~~~~~~~~~~~~~~~~~~
