@@ -149,6 +149,9 @@ Engine ports
 Every port is registered next to its pin, except ``cc_ready`` and ``pp_ready``. Those two
 drive the load enable of the output register and the queue pop directly, so a beat is
 never sent twice and the full rate is kept. Their timing budget includes that fan-out.
+``fill_ready`` and ``root_ready`` leave their registers through a gate with the core reset,
+which the reset synchronizer asserts together with ``rst_n``, so both fall as soon as
+``rst_n`` does.
 
 Data formats
 ------------
@@ -461,9 +464,12 @@ Resets
    * - ``rst_n``
      - 4 ``clk`` cycles and 3 ``hclk`` cycles, both clocks running
      - every core register returns to reset; walks, queued records and counters are lost;
-       node memories keep their contents but LOADED clears; ``fill_ready``,
-       ``root_ready``, ``cc_valid`` and ``pp_valid`` are low from the second ``clk`` edge
-       after ``rst_n`` falls until the configuration lands again
+       node memories keep their contents but LOADED clears, and every fill beat taken
+       before ``rst_n`` fell is still written; ``fill_ready`` and ``root_ready`` fall with
+       ``rst_n``, so no beat or pair is taken at a ``clk`` edge at which ``rst_n`` is low;
+       ``cc_valid`` and ``pp_valid`` are low from the second ``clk`` edge after ``rst_n``
+       falls, so a record offered at the first can still be taken there; all four stay
+       low until the configuration lands again
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - every fabric register returns to its reset value; the defaults are then sent to

@@ -288,14 +288,21 @@ Resets
 ~~~~~~
 
 The core reset is asserted asynchronously through a two-flop synchronizer with
-asynchronous-clear cells and released on the second ``clk`` edge. It then passes two
-register stages and a third one in each column on its way to the walkers, whose ``rst``
+asynchronous-clear cells and released on the second ``clk`` edge. It then passes three
+register stages and a fourth one in each column on its way to the walkers, whose ``rst``
 input is registered once more at the walker pin. A walker register is therefore in reset
-from the fifth ``clk`` edge after ``rst_n`` falls until the sixth after it rises, and a
+from the sixth ``clk`` edge after ``rst_n`` falls until the seventh after it rises, and a
 core reset of 4 cycles resets the walkers before the top leaves reset. The minimum assertion of 4 ``clk``
 cycles and 3 ``hclk`` cycles covers the synchronizer, the reset tree and the fabric side's
 synchronizer of ``core_up``. ``hresetn`` needs 2 ``hclk`` cycles because every fabric
 register uses it directly.
+
+The core registers see the reset only at the next ``clk`` edge, so ``fill_ready`` and
+``root_ready`` are gated with the synchronizer's output, which falls with ``rst_n``, and
+neither port takes a transfer at an edge at which ``rst_n`` is low. A fill beat already in
+the input register moves on through the column stages during the reset like the beats
+ahead of it and reaches the last column's walkers before their reset does, so every beat
+taken before ``rst_n`` fell is written in every walker.
 
 Decisions on open points
 ------------------------
@@ -608,7 +615,7 @@ crosses a walker, with its valid and back-pressure staged with it:
    * - configuration
      - a copy per column, loaded in the run's second cycle; dispatch starts one cycle later
    * - walker reset
-     - a third stage per column
+     - three common stages and a fourth per column
    * - walker events and ``busy``
      - a register beside each walker; the empty flags come from registered occupancy, at the
        same delay as ``busy``, so that a run never ends with a record in a lane

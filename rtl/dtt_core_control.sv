@@ -49,6 +49,7 @@ module dtt_core_control (
   logic       config_fresh;
   logic [15:0] cfg_theta_inv2;
   logic [15:0] cfg_p2p_threshold;
+  logic        fill_open;
 
   // walker busy, registered beside each walker and again on arrival
   always_ff @(posedge clk) begin
@@ -84,7 +85,7 @@ module dtt_core_control (
       IDLE: begin
         if (fill_held)
           phase_next = LOAD;
-        else if (root_waiting && !fill_ready)
+        else if (root_waiting && !fill_open)
           phase_next = RUN;
       end
       RUN: begin
@@ -102,7 +103,7 @@ module dtt_core_control (
       phase <= UNCONFIGURED;
       dispatch_enable <= 1'b0;
       config_fresh <= 1'b0;
-      fill_ready <= 1'b0;
+      fill_open <= 1'b0;
       configured <= 1'b0;
       loaded <= 1'b0;
       batch_end <= 1'b0;
@@ -112,10 +113,10 @@ module dtt_core_control (
       dispatch_enable <= phase == RUN && phase_next == RUN;
       config_fresh <= run_start;
       case (phase_next)
-        EMPTY: fill_ready <= 1'b1;
-        LOAD: fill_ready <= 1'b1;
-        IDLE: fill_ready <= !root_waiting;
-        default: fill_ready <= 1'b0;
+        EMPTY: fill_open <= 1'b1;
+        LOAD: fill_open <= 1'b1;
+        IDLE: fill_open <= !root_waiting;
+        default: fill_open <= 1'b0;
       endcase
       if (take)
         configured <= 1'b1;
@@ -131,6 +132,10 @@ module dtt_core_control (
         overflow <= 1'b0;
     end
   end
+
+  // the core reset is asserted asynchronously with rst_n, so fill_ready falls with it and no
+  // beat is taken at a clk edge at which rst_n is low
+  assign fill_ready = fill_open && rst_n;
 
   assign status = {overflow, batch_end, phase == RUN, phase == LOAD, loaded, configured};
 

@@ -78,12 +78,13 @@ module dtt_fill_broadcast (
   // moved on at the earliest
   logic load_open;
 
-  // a beat already in the chain runs on to the last column during a core reset, so that every
-  // walker holds the same trees afterwards
+  // a beat already taken, in the input register or in the chain, runs on to the last column
+  // during a core reset, so that every walker writes it and holds the same trees afterwards;
+  // fill_ready is low while the core reset is, so no beat enters the input register then
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
-      column_valid <= {column_valid[2:0], 1'b0};
+      column_valid <= {column_valid[2:0], input_valid};
       load_open <= 1'b0;
     end else begin
       input_valid <= accept;

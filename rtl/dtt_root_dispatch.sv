@@ -27,7 +27,11 @@ module dtt_root_dispatch #(
   logic        input_valid;
   logic [31:0] input_pair;
   logic        input_clk;
+  logic        root_open;
 
+  // the core reset is asserted asynchronously with rst_n, so root_ready falls with it and no
+  // pair is taken at a clk edge at which rst_n is low
+  assign root_ready = root_open && rst_n;
   assign accept = root_valid && root_ready;
 
   always_ff @(posedge clk) begin
@@ -78,10 +82,10 @@ module dtt_root_dispatch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
-      root_ready <= 1'b0;
+      root_open <= 1'b0;
     end else begin
       held <= held_next;
-      root_ready <= roots_allowed && held_next <= 2'd1;
+      root_open <= roots_allowed && held_next <= 2'd1;
     end
   end
 

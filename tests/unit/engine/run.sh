@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 if [ "$test_name" = all ]; then
   status=0
   mkdir -p "$root/build/unit_engine"
-  for test in tb_merge tb_crossing tb_engine tb_reset_load; do
+  for test in tb_merge tb_crossing tb_engine tb_reset_load tb_reset_edges; do
     log="$root/build/unit_engine/$test.log"
     if BUILD= "$0" "$test" "$@" > "$log" 2>&1 && grep -q "^PASS $test" "$log"; then
       grep "^PASS $test" "$log"
