@@ -22,6 +22,39 @@ foreach pin $walker_pins { $pin disconnect }
 # clock wires are estimated on the tree's own layer, where one is named, not at the platform's mean of all layers
 if {[setting CLOCK_WIRE_LAYER] ne ""} { set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER] }
 
+# a clock gate stands where placement put its enable logic, which for the particle buffer is up to
+# 130 um from its registers, and its gated tree then reached them 60 to 90 ps after the rest. Each
+# gate farther than CLOCK_GATE_REACH from the median of its registers moves there before the tree
+proc median {values} {
+    set sorted [lsort -integer $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach pin [[$output getNet] getITerms] {
+        if {[$pin isOutputSignal]} continue
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [median $xs]
+    set y [median $ys]
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > [dbu [setting CLOCK_GATE_REACH 20]]} {
+        $inst setLocation $x $y
+        incr gates_moved
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock: $gates_moved clock gates moved to their registers"
+
 # registers' trees for clk and hclk, balanced across their clock gates
 clock_tree_synthesis -buf_list [setting CLOCK_TREE_BUFFERS] {*}[setting CTS_ARGS]
 set_propagated_clock [all_clocks]
