@@ -5,6 +5,11 @@ export CROSSTALK_SPACING  = 1
 export CROSSTALK_PATHS    = 2000
 export CROSSTALK_MIN_SPAN = 40
 
+# clock tree: a gate whose registers stand in groups more than 50 um apart gets a copy beside each
+# further group; with one gate an entry of the particle buffer, whose registers stood in two groups
+# 130 um apart, was reached at 543.1 ps and the flat skew was 114.8 ps (run engine_1000_route_18)
+export CLOCK_GATE_SPAN = 50
+
 # power grid: M7 straps at twice the density; at 10.8 um the walkers' supply nodes dropped 2.54%
 # (run engine_1000_signoff_1) and straps twice as wide at that pitch 2.30%, against 2.25% at the top
 export M7_STRAP_PITCH = 5.4

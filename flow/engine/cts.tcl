@@ -29,6 +29,77 @@ proc median {values} {
     set sorted [lsort -integer $values]
     lindex $sorted [expr {[llength $sorted] / 2}]
 }
+proc gate_sinks {inst} {
+    set sinks {}
+    foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$pin isOutputSignal]} continue
+        lappend sinks [concat [[$pin getInst] getLocation] [list $pin]]
+    }
+    return $sinks
+}
+
+# registers split along the wider side of their box, at the widest gap of its middle part, until
+# each group spans at most the limit
+proc sink_groups {sinks limit} {
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $limit || [llength $sinks] < 4} { return [list $sinks] }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set count [llength $sorted]
+    set margin [expr {max(1, $count / 5)}]
+    set cut $margin
+    set widest -1
+    for {set i $margin} {$i <= $count - $margin} {incr i} {
+        set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    concat [sink_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] [sink_groups [lrange $sorted $cut end] $limit]
+}
+
+# a gate whose registers lie in groups farther apart than CLOCK_GATE_SPAN gets a copy for each
+# further group, with the same inputs, so that no gated tree has to span the particle buffer
+set gates_copied 0
+if {[setting CLOCK_GATE_SPAN] ne ""} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+            [[$inst findITerm GCLK] getNet] ne "NULL"} { lappend gates $inst }
+    }
+    foreach inst $gates {
+        set sinks [gate_sinks $inst]
+        if {![llength $sinks]} continue
+        set groups [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} \
+            [sink_groups $sinks [dbu [setting CLOCK_GATE_SPAN]]]]
+        set copy 0
+        foreach group [lrange $groups 1 end] {
+            incr copy
+            set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$copy"]
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                    [$clone findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+                }
+            }
+            set net [odb::dbNet_create $block "[$inst getName]_gclk$copy"]
+            [$clone findITerm GCLK] connect $net
+            foreach sink $group {
+                set pin [lindex $sink 2]
+                $pin disconnect
+                $pin connect $net
+            }
+            $clone setLocation [median [lmap sink $group { lindex $sink 0 }]] [median [lmap sink $group { lindex $sink 1 }]]
+            $clone setPlacementStatus PLACED
+            incr gates_copied
+        }
+    }
+}
+puts "clock: $gates_copied clock gate copies"
+
 set gates_moved 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
