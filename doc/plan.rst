@@ -387,10 +387,15 @@ the eight walker clock pins at the middle of each inner edge. The top's register
 built first. The trunk is then padded below its root with SLVT buffers, the Vt of the
 register tree, so that the walkers' registers land on the mean of the top's registers at
 SS. The bars are 595 ps from the port to any register and 100 ps of skew, both measured
-flat across the hierarchy at every corner, of which 40 ps is the walker's own. A walker
+flat across the hierarchy at every corner and in both modes, of which 40 ps is the walker's
+own. In shift one tester clock enters at both clock pins, so its spread covers the ``hclk``
+registers too. A walker
 pin may come at most 380 ps after the port, so that the walkers' latest register stays
 inside the insertion bar. SRAM clock pins hang on the register tree. ``hclk`` feeds only
-the west strip.
+the west strip. Before the tree is built, every clock gate moves to the median of its
+registers, since placement leaves it beside its enable logic. At 1000 MHz a gate whose
+registers stand in groups more than 50 um apart also gets a copy beside each further group,
+because the particle buffer's entries spread over the south channel.
 
 The walker grid uses the M1 and M2 rails, M5 vertical and M6 horizontal straps, and M5
 straps across each macro's M4 supply pins; its supply pins are its M6 straps. The top

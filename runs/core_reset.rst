@@ -1,0 +1,229 @@
+Transfers at the edges of a core reset (release 1.5)
+====================================================
+
+Release 1.5 mends the top's behaviour when ``rst_n`` falls between two ``clk`` edges, judges
+the flat clock target in shift mode as well, and lays out and signs off every engine revision
+again on the changed RTL. The walker's RTL, layout and views are unchanged. The runs below
+are on 8 threads in the project's build folder unless a run names a clone.
+
+Fault
+-----
+
+``rst_n`` is asserted asynchronously, and the core reset synchronizer's second flop sets
+asynchronously, so the core reset falls together with ``rst_n``. Every core register has a
+synchronous reset, so it sees the reset only at the next ``clk`` edge (edge n). At that edge
+``fill_ready`` and ``root_ready`` were still high, so a beat or a pair offered then was
+transferred, and the same edge cleared the input register that should have taken it. A fill
+beat already in the input register at edge n was dropped too, because the reset branch of
+``dtt_fill_broadcast`` loaded 0 into the first column stage.
+
+Fix
+---
+
+- ``fill_ready`` and ``root_ready`` leave their registers through an AND with the core reset,
+  so they fall with ``rst_n``. The phase logic keeps reading the register.
+- In reset the column chain loads the input register's valid bit, so a beat taken at edge n-1
+  moves on like the beats ahead of it.
+- The walker reset takes a third common stage. With the first two changes alone the new bench
+  still failed: a beat taken at edge n-1 reaches the last column's walker pins at edge n+3, and
+  at n+4 the reset of walkers 3 and 7 (from edge n+3) cleared their node store's pending write.
+  A beat taken at n-2 was just in time. A walker register is now in reset from the sixth
+  ``clk`` edge after ``rst_n`` falls until the seventh after it rises, and a core reset of
+  four cycles still resets the walkers before the top leaves reset.
+
+The new unit bench ``tb_reset_edges`` lets ``rst_n`` fall at eight points of the ``clk``
+period (2 to 1174 ps after an edge) with a fill beat offered, and again with a root pair
+offered while idle and during a run held by ``pp_ready``. A monitor flags any edge at which
+``rst_n`` is low and a port transfers. Single beats taken one to six edges before the fall,
+and a burst of six, must then stand in both tree copies of all eight walkers, and a beat or
+pair that was not taken must be taken after the reset.
+
+.. list-table:: Unit benches (``tests/unit/engine/run.sh``)
+   :header-rows: 1
+
+   * - RTL
+     - ``tb_reset_edges``
+     - ``tb_reset_load``
+   * - before the fix (c7d4b0a)
+     - FAIL, 232 of 1012 checks: 8 beats and 16 pairs taken with ``rst_n`` low and lost, and
+       the four beats taken at edge n-1 missing in all 16 copies
+     - PASS, 112 checks
+   * - gated readies and chain alone
+     - FAIL, 16 of 1196 checks: the four beats taken at edge n-1 missing in walkers 3 and 7
+     - FAIL, walker 3 node 7 holds the earlier load's word
+   * - 610283a
+     - PASS, 1196 checks
+     - PASS, 112 checks
+
+``tb_merge`` (438,462 checks), ``tb_crossing`` (10,964) and ``tb_engine`` (743,267) pass on
+610283a. ``tb_reset_load`` passed before the fix because the beat at edge n-1 was dropped in
+every walker alike.
+
+Flat clock target in shift mode
+-------------------------------
+
+The flat check judged ``func`` alone, with the reason that shift clocks the fabric registers
+early. The clock tree stage pads the ``hclk`` tree to the ``clk`` registers' mean, so that
+reason no longer holds, and the check now holds ``shift`` to the same 595 ps insertion and
+100 ps skew at every corner. In shift one tester clock enters at both clock pins, so its
+spread is that of the ``clk`` and ``hclk`` registers together.
+
+Layout
+------
+
+The first layout of the new RTL (engine_route_28, DEF 8570355f79fa) met timing, but the flat
+clock skew at SS rose from 63.6 ps in release 1.4 to 98.5 ps, and to 99.4 ps in the I/O ECO
+revision. The latest register stood in the particle buffer::
+
+    flat clock clk registers 53003 earliest_ps 399.97 latest_ps 498.45
+        latest_pin u_pp_merge.g_stage[6].u_stage.g_entry[38].record[13]$_DFF_P_/CLK
+
+Placement had put the clock gates of the buffer's 64 entries beside the write pointer, at
+x = 527 um, y = 36 to 54 um, while their registers spread over the south channel from
+x = 366 to 542 um. Each gated tree then ran up to 130 um from its gate, through a ``BUFx8``
+and a leaf buffer, and reached 35 of these gates' registers 460 to 498 ps after the port. The
+1000 MHz layout on the same RTL (engine_1000_route_17) showed the same entries last, at 99.8 ps
+of skew, and missed setup by 3.9 ps in the layout timer on ``scan_in[7]`` to ``u_walker_3``.
+
+The tree stage now moves every clock gate that stands more than ``CLOCK_GATE_REACH`` (20 um)
+from the median of its registers to that median before the tree is built (commit 31e12b4).
+It moved 102 gates in the 850 MHz top.
+
+.. list-table:: 850 MHz top on the layout build, flat check at SS
+   :header-rows: 1
+
+   * - Figure
+     - engine_route_28
+     - engine_route_29 (gates moved)
+   * - ``clk`` registers, top
+     - 400.0 to 498.4 ps
+     - 421.1 to 500.7 ps
+   * - walkers' registers
+     - 413.4 to 443.2 ps
+     - 451.6 to 479.7 ps
+   * - skew, ``func`` and ``shift``
+     - 98.5 ps
+     - 79.5 ps
+   * - setup, hold (``func``)
+     - +63.5, +9.8 ps
+     - +93.6, +9.0 ps
+   * - layout timer, setup at SS, hold at FF
+     - +82.5, +9.7 ps
+     - +92.6, +9.0 ps
+
+The latest register of engine_route_29 is an event counter's
+(``u_event_counters.g_counter[1].g_part[2].value[7]``), and the earliest is in the particle
+buffer. The DEF of engine_route_29 is 56d41b5387f4, and its I/O ECO revision's 5255a7b69093.
+
+At 1000 MHz the move alone made things worse (engine_1000_route_18: 114.8 ps in ``func`` and
+121.5 ps in ``shift``). One entry's registers stood in two groups 130 um apart, from y = 5 to
+12 um and from y = 136 to 172 um, and its gate, moved to their median at y = 74 um, reached
+both groups late (543.1 ps). With ``CLOCK_GATE_SPAN`` set to 50 um in the grade's settings, a
+gate whose registers stand in groups farther apart gets a copy with the same inputs beside each
+further group before the move (293 copies). Sign-off's ``equiv``, ``rtl`` and ``structure``
+checks, run alone on that layout, passed.
+
+.. list-table:: 1000 MHz top on the layout builds, flat check at SS
+   :header-rows: 1
+
+   * - Figure
+     - engine_1000_route_17 (as before)
+     - engine_1000_route_18 (gates moved)
+     - engine_1000_route_19 (copies and moves)
+   * - ``clk`` registers, top
+     - 431.2 to 531.0 ps
+     - 428.3 to 543.1 ps
+     - 428.2 to 483.1 ps
+   * - skew, ``func`` / ``shift``
+     - 99.8 ps / (not judged then)
+     - 114.8 / 121.5 ps
+     - 54.9 / 55.4 ps
+   * - setup, hold (``func``)
+     - +30.3, +7.5 ps
+     - +39.0, +8.1 ps
+     - +42.3, +7.3 ps
+   * - layout timer, setup at SS
+     - -3.9 ps (``scan_in[7]`` to ``u_walker_3``)
+     - +43.3 ps
+     - +28.0 ps
+
+The 850 MHz grade keeps the move alone, since its sign-offs had started on engine_route_29 when
+the copies were found. A build of commit 40cff66 gave engine_route_29's DEF again byte for byte,
+and the 1000 MHz build of that commit gave the experiment's DEF (925bc3db7ba6).
+
+Sign-off
+--------
+
+Each 850 MHz level was signed with ``--record`` in a whole run of its own, one at a time, on
+the databases in the project's build folder (runs/runs.csv). The engine runs took 41 to 44
+minutes at 12 jobs, beside layout runs of the other grade.
+
+.. list-table:: 850 MHz sign-off, release 1.5
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup, hold (ps)
+     - Flat check: setup, hold; skew ``func`` / ``shift`` at SS (ps)
+   * - ``walker``
+     - walker_signoff_10
+     - SIGNOFF PASS
+     - +116.6, +10.3
+     -
+   * - ``walker-leaf``
+     - walker_leaf_signoff_6
+     - SIGNOFF PASS
+     - +118.7, +10.3
+     -
+   * - ``engine``
+     - engine_signoff_9
+     - SIGNOFF PASS
+     - +86.4, +8.9
+     - +96.7, +8.9; 85.4 / 93.2
+   * - ``engine-eco``
+     - engine_eco_signoff_5
+     - SIGNOFF PASS, 2.49% of cells changed
+     - +86.5, +8.9
+     - +82.2, +8.9; 85.4 / 93.1
+   * - ``engine-leaf``
+     - engine_leaf_signoff_6
+     - SIGNOFF PASS
+     - +86.4, +8.9
+     - +96.7, +8.9; 85.4 / 93.2
+   * - ``engine-eco-leaf``
+     - engine_eco_leaf_signoff_6
+     - SIGNOFF PASS, 2.49% of cells changed
+     - +86.5, +8.9
+     - +82.5, +8.9; 85.4 / 93.1
+
+The engine draws 277.6 mW with 2.16% static drop, as in release 1.4. The mutants of sign-off's
+draw that survive are numbers 1, 17 and 19, the same three faults as mutants 0, 18 and 20 of
+the earlier draws (the walker's configuration load, ``!ack`` in the core control's ``take`` and
+the pair stack's RAM enable at its pin; ``runs/engine_mutants.rst``). In ``shift`` the
+``hclk`` registers are the earliest (430.8 ps at SS, against 438.6 ps for the earliest ``clk``
+register), so the ``shift`` skew is 8 ps above ``func``'s.
+
+No 1000 MHz level has been signed off on the new RTL.
+
+Checks
+------
+
+The project's checks were run target by target on a clone whose build held the same files as
+the signed ones, and the flat checks read the netlists and parasitics that the sign-off runs
+wrote. All pass except these:
+
+- The crosstalk target fails on all four 850 MHz engine revisions, with setup at SS of
+  -20.0 ps (base and ``-leaf``) and -19.9 ps (ECO revisions) with the terms. The failing paths
+  are 23 ``cc_data`` outputs from ``u_cc_merge.u_output.read_pointer`` and four fill inputs
+  into ``u_fill_broadcast.input_beat``. The worst, ``cc_data[183]``, reads +155.0 ps without the
+  terms and +173.7 ps by plain tables; its largest terms are 67.5, 28.6, 20.7 and 17.1 ps on
+  four nets of its buffered path to the east pins. Release 1.4's layout read +12.8 ps. No cure
+  was tried. The hold readings pass (+3.9 ps in ``func`` and +4.2 ps in ``shift`` at FF).
+- The revised walker's views miss on the ``scan_out[3]`` arc by 2.47 ps, as in release 1.4,
+  since the walker and its revision are unchanged.
+
+The 1000 MHz readings, targets, scan shift and four-state reset checks were run on the layout
+builds of commit 40cff66. The crosstalk target is missed there as in release 1.3: setup at SS
+with the terms reads -119.1 ps on the base and -237.8 ps on the ECO revision (+50.8 and +8.2 ps
+plain), hold at FF -3.6 ps in ``func`` on the base and -13.2 ps in ``shift`` on both.

@@ -15,28 +15,70 @@ Release 1.3 closes the engine top against the layout tool's crosstalk estimate: 
 RTL takes register stages on every long path, and every engine revision of both grades is
 laid out and signed off again on it, while the walkers stay as signed. Release 1.4 puts spare
 cells into the 850 MHz walker and top and makes that grade's empty-leaf walker again as a
-metal-only change on them.
+metal-only change on them. Release 1.5 mends the top's fill and root ports at the edges of a
+core reset, holds the flat clock targets in shift mode too, and lays out every engine revision
+of both grades again on the changed RTL.
 
 ![Routed engine](doc/images/engine_routed.png)
 
-The routed engine (544.32 by 272.16 um) of run engine_route_27, the 850 MHz top of release 1.4
-with its spare groups, drawn from a build of commit 55379e5 in a clean clone whose routed DEF
-equals the one signed (5f7c9e269483): eight walkers in two rows of four, the bottom row
-mirrored, the clock and fill trunk along the center channel, and the list stages and mergers in
-the north and south channels and the east strip. Placement views with the macros outlined are
-in `doc/images/engine_placed.png` and `doc/images/walker_placed.png`, the routed walker in
-`doc/images/walker_routed.png` and the walker's spare groups in `doc/images/walker_spares.png`,
-all 850 MHz pictures from the same build (walker run walker_spare_route_2, DEF 17e9c4a144b1).
+The routed engine (544.32 by 272.16 um) of run engine_route_29, the 850 MHz top of release 1.5
+with its spare groups, drawn from a build of commit 31e12b4 whose routed DEF equals the one
+signed (56d41b5387f4): eight walkers in two rows of four, the bottom row mirrored, the clock
+and fill trunk along the center channel, and the list stages and mergers in the north and
+south channels and the east strip. The placement view of the same build, with the macros
+outlined, is `doc/images/engine_placed.png`. The walker pictures (`doc/images/walker_placed.png`,
+`walker_routed.png` and the spare groups in `walker_spares.png`) are of the unchanged 850 MHz
+walker (run walker_spare_route_2, DEF 17e9c4a144b1).
 The 1000 MHz engine pictures (`doc/images/engine_1000_*.png`) come from run
-engine_1000_route_16, drawn from a clean build of b169e3a, and the 1000 MHz walker pictures
-from run walker_1000_route_2 (commit 4b0655e).
+engine_1000_route_19, drawn from a build of commit 40cff66 (DEF 925bc3db7ba6), and the 1000 MHz
+walker pictures from run walker_1000_route_2 (commit 4b0655e).
 
 ## Status
 
-Release 1.4 (commit 813408f) is the current release: its 850 MHz levels, their release run and
-what it leaves open stand in its own section below. Its 1000 MHz grade is that of release 1.3,
-whose figures follow; they are current for that grade, and the 850 MHz ones below them are
-superseded by release 1.4's.
+Main holds release 1.5, which is not complete. Release 1.4 (commit 813408f) is the last
+complete release, and its RTL has the core reset fault that release 1.5 mends (next section).
+
+- 850 MHz: every level of release 1.5 is laid out by `make` from the committed files and was
+  signed with `--record`, one whole run at a time (table below). The release run of the grade
+  (`make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release` from an empty build folder) has not
+  been run.
+- 1000 MHz: the engine revisions are laid out on the new RTL, and the flat check on the layout
+  builds passes (table below). The walkers are release 1.3's byte for byte (DEFs a35c5c4cead5
+  and 541740fd9992). No level of this grade has been signed off on the release 1.5
+  RTL, so the release 1.3 sign-off below covers only the previous RTL.
+- The project's own checks (`make readings`, `make checks`) have been run on the new layouts
+  only as far as the table below says.
+
+| Level | Layout run, DEF | Sign-off (`--record`) | Setup, hold (ps) | Flat check: setup / hold, skew `func` / `shift` at SS (ps) | With the terms: setup SS / hold FF `func` / `shift` (ps) |
+|---|---|---|---|---|---|
+| `walker` | walker_spare_route_2, 17e9c4a144b1 (unchanged) | walker_signoff_10: SIGNOFF PASS | +116.6, +10.3 | | +44.1 / +4.0 / +4.0 |
+| `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 (unchanged) | walker_leaf_signoff_6: SIGNOFF PASS | +118.7, +10.3 | | +44.0 / +4.0 / +4.0 |
+| `engine` | engine_route_29, 56d41b5387f4 | engine_signoff_9: SIGNOFF PASS | +86.4, +8.9 | +96.7 / +8.9, 85.4 / 93.2 (engine_flat_9) | -20.0 / +3.9 / +4.2: miss |
+| `engine-eco` | engine_eco_route_16, 5255a7b69093 | engine_eco_signoff_5: SIGNOFF PASS | +86.5, +8.9 | +82.2 / +8.9, 85.4 / 93.1 (engine_eco_flat_3) | -19.9 / +3.9 / +4.2: miss |
+| `engine-leaf` | engine_route_29 byte for byte, revised walker | engine_leaf_signoff_6: SIGNOFF PASS | +86.4, +8.9 | +96.7 / +8.9, 85.4 / 93.2 (engine_leaf_flat_3) | -20.0 / +3.9 / +4.2: miss |
+| `engine-eco-leaf` | engine_eco_route_16 byte for byte, revised walker | engine_eco_leaf_signoff_6: SIGNOFF PASS | +86.5, +8.9 | +82.5 / +8.9, 85.4 / 93.1 (engine_eco_leaf_flat_3) | -19.9 / +3.9 / +4.2: miss |
+| `engine_1000` | engine_1000_route_19, 925bc3db7ba6 | not run | +28.0, +7.3 in the layout timer | +42.3 / +7.3, 54.9 / 55.4 on the layout build | -119.1 / -3.6 / -13.2 on the layout build: miss |
+| `engine_1000-eco` | engine_1000_eco_route_11, 6b2e2584f4df | not run | +20.0, +7.3 in the layout timer | +1.9 / +7.3, 54.9 / 55.4 on the layout build | -237.8 / +2.8 / -13.2 on the layout build: miss |
+| `engine_1000-leaf`, `engine_1000-eco-leaf` | the two above with the revised walker | not run | | +49.2 and +16.8 / +7.3, 54.9 / 55.4 on the layout builds | |
+
+The 850 MHz flat checks ran on sign-off's netlists and parasitics of each level; at FF the
+skew is 73.4 ps in `func` and 92.3 ps in `shift`, and insertion is 524.0 ps at SS. The 1000 MHz
+flat checks ran on the layout builds, whose one extraction serves all three corners (shift
+skew up to 73.2 ps at FF), since no sign-off has written that grade's files. The readings with
+the crosstalk terms (`make readings-grade`) ran on every 850 MHz level, and the targets check
+fails on all four engine revisions: the `cc_data` outputs from the cell-cell output buffer's
+read pointer read -20.0 ps with the terms and +103.7 ps plain (Open items). The other checks of
+`make checks` on the 850 MHz builds pass (scan shift of all four revisions, the four-state
+reset of both RTLs, the floorplan, Vt and outline targets, both spare checks and the revised
+walker's masks), except the revised walker's views, a listed miss of release 1.4 whose walker
+is unchanged. They ran target by target in a clone whose build held the same files, not as one
+`make checks` run. On the 1000 MHz layout builds the scan shift, four-state reset, floorplan
+and Vt checks pass, and the crosstalk target is missed, as in release 1.3.
+
+## Sign-off of releases 1.3 and 1.4
+
+Release 1.4 (commit 813408f) signed the 850 MHz grade, whose levels, release run and open items
+stand in its own section below. Its 1000 MHz grade was that of release 1.3.
 
 Release 1.3 puts register stages into the top's RTL, lays out every engine revision of both
 grades again on it, and signs off all twelve levels again. Every level gave SIGNOFF PASS in a
@@ -96,6 +138,32 @@ Release 1.0 is commit d6f1d24, release 1.1 commit 4b0655e and release 1.2 commit
 | `engine_1000-leaf` | engine_1000_leaf_signoff_1, engine_1000_leaf_release_1 | 5184723, 5184723 | +5.1, +8.3 |
 | `engine_1000-eco-leaf` | engine_1000_eco_leaf_signoff_1, engine_1000_eco_leaf_release_1 | 5184723, 5184723 | +5.1, +8.3 |
 
+## Release 1.5: transfers at the edges of a core reset
+
+`rst_n` is asserted asynchronously, while every core register has a synchronous reset. Up to
+release 1.4 the fill and root ports therefore took a beat or a pair at the first `clk` edge
+after `rst_n` fell and lost it, and a fill beat taken at the last edge before the fall was
+never written. `fill_ready` and `root_ready` now leave their registers through a gate with the
+core reset and fall with `rst_n`, a beat in the fill input register moves on through the
+column stages during the reset, and the walker reset takes one more stage so that the last
+column still writes it (`doc/interface.rst`, Resets; `doc/plan.rst`, Resets). The unit bench
+`tb_reset_edges` offers a beat and a pair as `rst_n` falls at eight points of the `clk`
+period, and beats taken one to six edges before the fall. It fails on the previous RTL (232 of
+1012 checks) and passes on the new one (1196 checks). The walker's RTL is unchanged.
+
+The flat check now holds mode `shift` to the same clock targets as `func`, since one tester
+clock enters at both clock pins and the `hclk` tree is padded to the `clk` registers.
+
+The first 850 MHz layout of the new RTL read 98.5 ps of flat skew, because placement had left
+the particle buffer's clock gates beside its write pointer, up to 130 um from their registers.
+The clock tree stage now moves every gate to the median of its registers. At 1000 MHz, where
+that alone gave 114.8 ps, a gate whose registers stand in groups more than 50 um apart also
+gets a copy beside each further group (`runs/core_reset.rst`).
+
+Every ECO of the earlier releases is a stage that `make` runs again on the new layouts: the
+I/O ECO, the port buffers and shift-hold rounds of the repair, and the 850 MHz walker's
+metal-only revision, whose base walker is unchanged. No script or patch has left the build.
+
 ## Release 1.4: spare cells and the metal-only ECO
 
 Release 1.4 puts groups of unconnected spare cells into the 850 MHz walker and top, so that a
@@ -130,7 +198,7 @@ views, a listed miss (`runs/release.rst`, Release run of release 1.4).
 - The engine's and the I/O ECO's repair now end with rounds that repair port hold in shift in
   sessions of the fast corner alone, each read at the slow corner alone and undone if setup
   falls, and the I/O ECO moves each moved port's buffer and the buffers that feed it beside
-  the new pin. The 850 MHz ECO revision now meets the crosstalk target that it missed by
+  the new pin. Release 1.4's 850 MHz ECO revision met the crosstalk target that it missed by
   0.4 ps in release 1.3.
 
 | Level | Layout run, DEF | Sign-off runs (`--record`, `--release`) | Setup, hold (ps) | With the terms: setup SS / hold FF func / hold FF shift (ps) |
@@ -236,8 +304,9 @@ reviewed by a reviewer with no part in it, and its five findings were fixed
 ## Targets and results
 
 Figures name the run that made them. Runs are listed in `runs/runs.csv` and described in
-`runs/*.rst`; the whole sign-off runs are recorded in `runs/signoff.csv`. The figures are those
-of release 1.3 (release 1.4's 850 MHz figures are in its section). The walkers are those of
+`runs/*.rst`; the whole sign-off runs are recorded in `runs/signoff.csv`. The clock rows give
+release 1.5's figures, and the other rows those of release 1.3 (release 1.4's and 1.5's other
+850 MHz figures are in their sections). The walkers are those of
 release 1.2, signed again with `--record` against the new top's source copies, with the same
 figures.
 
@@ -246,8 +315,9 @@ figures.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, 1.000 ns | walker +125.6 / +9.5 ps; engine +62.8 / +8.8 ps; ECO +62.8 / +8.8 ps (walker_signoff_7, engine_signoff_7, engine_eco_signoff_3) | walker +117.4 / +11.6 ps; engine +53.5 / +7.6 ps; ECO +27.6 / +7.6 ps (walker_1000_signoff_3, engine_1000_signoff_6, engine_1000_eco_signoff_4) |
 | Fabric clock | 2.5 ns | within mode func's figures, whose worst paths are clk's; the hclk group +372.0 ps at SS by plain tables in the layout tool's reading (engine_route_22) | the same; hclk +357.4 ps (engine_1000_route_16) |
 | Shift mode at 100 MHz | 10 ns | engine setup +5,085.3 ps, hold +8.8 ps (engine_signoff_7) | engine setup +5,147.6 ps, hold +7.6 ps (engine_1000_signoff_6) |
-| Clock insertion, flat, port to any register or SRAM | 595 ps at every corner | 525.9 ps at SS, 417.5 TT, 359.3 FF (engine_flat_8) | 495.4 ps at SS, 402.1 TT, 353.3 FF (engine_1000_flat_5) |
-| Clock skew, flat | 100 ps at every corner | 47.2 ps at SS, 46.8 TT, 47.5 FF (engine_flat_8) | 93.9 ps at SS, 92.1 TT, 91.7 FF; 96.5 ps at SS in the ECO revision (engine_1000_eco_flat_2) (engine_1000_flat_5) |
+| Clock insertion, flat, port to any register or SRAM, `func` and `shift` | 595 ps at every corner | 524.0 ps at SS, 418.6 TT, 362.7 FF (engine_flat_9) | 483.1 ps at SS, 387.6 TT, 339.3 FF on the layout build (engine_1000_route_19) |
+| Clock skew, flat, `func` | 100 ps at every corner | 85.4 ps at SS, 78.1 TT, 73.4 FF (engine_flat_9); the same at SS in the ECO revision (engine_eco_flat_3) | 54.9 ps at SS, 53.3 TT, 56.8 FF on the layout build (engine_1000_route_19), the same in the ECO revision |
+| Clock skew, flat, `shift` | 100 ps at every corner | 93.2 ps at SS, 91.3 TT, 92.3 FF (engine_flat_9); 93.1 ps at SS in the ECO revision | 55.4 ps at SS, 64.0 TT, 73.2 FF on the layout build (engine_1000_route_19) |
 | Setup and hold, flat across the hierarchy | not negative | setup +97.9 ps SS, hold +8.8 ps FF (engine_flat_8); every revision passes | setup +47.3 ps SS, hold +7.6 ps FF (engine_1000_flat_5); every revision passes |
 | Walker insertion and skew | 300 ps, 40 ps | 182 to 206 ps, 21.5 ps (walker_signoff_6) | 188 to 209 ps, 21.4 ps (walker_1000_route_2) |
 | Throughput | 8 tests per cycle; 6.8 and 8.0 G tests/s | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s (engine_signoff_7) | 8.0000 tests per cycle, 8.00 G tests/s (engine_1000_signoff_6) |
@@ -268,6 +338,23 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 
 ## Open items
 
+- Release 1.5 is not complete. No level of the 1000 MHz grade has been signed off on the release
+  1.5 RTL, its flat checks ran on the layout builds and not on sign-off's files, and neither
+  grade's release run (`make signoff-grade SIGNOFF_FLAGS=--release` from an empty build folder)
+  nor a whole `make checks` run has been made on it.
+- The 850 MHz engine revisions of release 1.5 miss the crosstalk target by 20.0 ps (19.9 ps in
+  the ECO revisions). 23 `cc_data` outputs from the cell-cell output buffer's read pointer
+  (`u_cc_merge.u_output.read_pointer`) read down to -20.0 ps at SS with the terms, and +155.0 ps
+  without them on the worst. Most of its terms fall on four nets of the buffered path to the
+  east pins (67.5, 28.6, 20.7 and 17.1 ps), and four fill inputs read -2.5 to -0.6 ps. Release 1.4's layout read
+  +12.8 ps. The cause of the change was not analysed further, and no cure was tried, since every
+  cure changes the layout that the four sign-offs of the grade judged. Sign-off's plain reading
+  passes with +86.4 ps.
+- The 850 MHz top keeps the gate move alone, with 85.4 ps of flat skew in `func` and 93.2 ps in
+  `shift` at SS; the gate copies that took the 1000 MHz top to 54.9 ps were found after its
+  sign-offs had started and were not tried at 850 MHz. In `shift` the `hclk` registers come
+  8 ps before the earliest `clk` register (430.8 against 438.6 ps).
+- The 1000 MHz ECO revision's flat setup on the layout build is +1.9 ps at SS.
 - The revised 850 MHz walker's views miss the 0.5 ps bound on one table: the late
   `rising_edge` arc of `scan_out[3]` at SS is 2.47 ps later over the whole table. The cause is
   the crosstalk estimate that every view arc carries (as for the 1000 MHz walker below): one
@@ -288,10 +375,10 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   nets held again, tie-offs on the base's tie cells, the changed register's slack judged,
   `nets_rerouted` held at 30, the walker's spare flops' connections checked). Eight small loops
   stay on the rerouted tie nets.
-- The 850 MHz ECO revision reads +0.3 ps of setup at SS with the crosstalk terms on an internal
-  path of the particle output register (`u_pp_merge.u_output.g_entry[1].record[41]`), which the
-  base reads at +20.8 ps; the moved nets now share that part of the south channel
-  (`runs/engine_eco.rst`).
+- In release 1.4 the 850 MHz ECO revision read +0.3 ps of setup at SS with the crosstalk terms on
+  an internal path of the particle output register (`u_pp_merge.u_output.g_entry[1].record[41]`),
+  which the base read at +20.8 ps; the moved nets share that part of the south channel
+  (`runs/engine_eco.rst`). Release 1.5's layouts read -19.9 ps (above).
 - In release 1.3 the crosstalk target is missed by the 850 MHz ECO revisions by 0.4 ps (shift
   hold of `pp_data[5]` at FF); release 1.4's ECO moves the moved ports' buffers and their feeds
   beside the new pins and reads +36.7 ps there with the fast corner alone (engine_eco_try_1). The terms take 77 ps off that path, 62 of them on its last stage, because
@@ -300,7 +387,10 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   the moved pins were not tried. The ECO's repair loads both corners in one session, where the
   port budgets take one reference register for both corners, and it read this hold at +9.0 ps,
   so no repair was due on it (next item).
-- At 1000 MHz the target is missed after three different attempts (-127.6 ps setup, -14.1 ps
+- At 1000 MHz the crosstalk target is missed. Release 1.5's layouts read -119.1 ps setup, -3.6 ps
+  hold at FF and -13.2 ps shift hold on the base and -237.8, +2.8 and -13.2 ps on the ECO
+  revision, with +50.8 and +8.2 ps of plain setup (the readings on the layout builds). In
+  release 1.3 it was missed after three different attempts (-127.6 ps setup, -14.1 ps
   shift hold on the base; -180.8 and -14.4 ps on the ECO revision): the walkers' list outputs
   cross 74 to 97 um of channel into their stages, fences that held the stages at the pins
   crowded the outer channels, and the repair rounds stop at the south channel's density cap.
@@ -316,8 +406,6 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
   `runs/signal_integrity.rst`, Port hold as the repair sessions read it). Release 1.4 repairs the
   port hold with the fast corner alone at 850 MHz (stage `5_3_port_hold`); on its layouts the
   stage found no port under its margin. The 1000 MHz grade is as released. Sign-off's own hold, one corner a run, passes.
-- The 1000 MHz flat clock skew is 93.9 ps (96.5 ps in the ECO revisions) against the 100 ps
-  target, much nearer the bar than at 850 MHz (47.2 ps).
 - The revised 1000 MHz walker's views miss the 0.5 ps bound on three slow-corner output
   arcs: `scan_out[2]` by 1.63 ps, `cc_data[2]` by 0.56 and `cc_data[20]` by 0.51 ps. The
   views are written from the signed database, one corner a session and from constraints with
@@ -368,7 +456,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests, the pair-test and walker unit benches, the
+It runs the reference model's tests, the pair-test, walker and engine unit benches, the
 sign-off command's function checks (lock, design, bench, coverage, mutants) at both
 levels, the four-state reset check, the walker flow through placement with an
 equivalence check of its netlist against the RTL, the floorplan check, the engine's
@@ -426,6 +514,7 @@ step that each one runs.
 - `doc/interface.rst`: ports, registers, phases and resets
 - `doc/design_review.rst`: faults found in the plan and their fixes
 - `doc/integration.rst`: views and notes for chip integration
-- `runs/`: the run table and records; the 1000 MHz grade in `runs/speed_grade_1000.rst`,
+- `runs/`: the run table and records; release 1.5's fix and layouts in `runs/core_reset.rst`,
+  the 1000 MHz grade in `runs/speed_grade_1000.rst`,
   the empty-leaf revision in `runs/functional_eco.rst`, release runs in `runs/release.rst`
 - `eco/README.rst`: the empty-leaf patch, its copies and cases
