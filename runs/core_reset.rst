@@ -68,6 +68,10 @@ reason no longer holds, and the check now holds ``shift`` to the same 595 ps ins
 100 ps skew at every corner. In shift one tester clock enters at both clock pins, so its
 spread is that of the ``clk`` and ``hclk`` registers together.
 
+With the skew bar lowered to 90 ps in a copy of the targets, the check on engine_signoff_9's
+files failed in ``shift`` at all three corners (93.2, 91.3 and 92.3 ps) and passed in ``func``
+(85.4, 78.1 and 73.4 ps), so the new mode is judged and not only reported.
+
 Layout
 ------
 
