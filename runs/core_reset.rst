@@ -208,7 +208,9 @@ the pair stack's RAM enable at its pin; ``runs/engine_mutants.rst``). In ``shift
 ``hclk`` registers are the earliest (430.8 ps at SS, against 438.6 ps for the earliest ``clk``
 register), so the ``shift`` skew is 8 ps above ``func``'s.
 
-No 1000 MHz level has been signed off on the new RTL.
+At 1000 MHz the walker was signed again with ``--record`` (walker_1000_signoff_4, SIGNOFF
+PASS, +117.4 ps setup and +11.6 ps hold as before). No 1000 MHz engine level has been signed off
+on the new RTL.
 
 Checks
 ------

@@ -44,10 +44,14 @@ complete release, and its RTL has the core reset fault that release 1.5 mends (n
   been run.
 - 1000 MHz: the engine revisions are laid out on the new RTL, and the flat check on the layout
   builds passes (table below). The walkers are release 1.3's byte for byte (DEFs a35c5c4cead5
-  and 541740fd9992). No level of this grade has been signed off on the release 1.5
-  RTL, so the release 1.3 sign-off below covers only the previous RTL.
+  and 541740fd9992), and `walker_1000` was signed again with `--record` on the new RTL
+  (walker_1000_signoff_4: SIGNOFF PASS, +117.4 / +11.6 ps as before). No other level of this
+  grade has been signed off on the release 1.5 RTL, so the release 1.3 sign-off below covers
+  only the previous RTL.
 - The project's own checks (`make readings`, `make checks`) have been run on the new layouts
   only as far as the table below says.
+- CI (`.ci/run`) passed in a clean clone of 40cff66 with an empty HOME (18 steps, 48 minutes at
+  `CI_JOBS=4`).
 
 | Level | Layout run, DEF | Sign-off (`--record`) | Setup, hold (ps) | Flat check: setup / hold, skew `func` / `shift` at SS (ps) | With the terms: setup SS / hold FF `func` / `shift` (ps) |
 |---|---|---|---|---|---|
@@ -338,8 +342,8 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 
 ## Open items
 
-- Release 1.5 is not complete. No level of the 1000 MHz grade has been signed off on the release
-  1.5 RTL, its flat checks ran on the layout builds and not on sign-off's files, and neither
+- Release 1.5 is not complete. No 1000 MHz level but the walker has been signed off on the
+  release 1.5 RTL, its flat checks ran on the layout builds and not on sign-off's files, and neither
   grade's release run (`make signoff-grade SIGNOFF_FLAGS=--release` from an empty build folder)
   nor a whole `make checks` run has been made on it.
 - The 850 MHz engine revisions of release 1.5 miss the crosstalk target by 20.0 ps (19.9 ps in
