@@ -209,8 +209,10 @@ the pair stack's RAM enable at its pin; ``runs/engine_mutants.rst``). In ``shift
 register), so the ``shift`` skew is 8 ps above ``func``'s.
 
 At 1000 MHz the walker was signed again with ``--record`` (walker_1000_signoff_4, SIGNOFF
-PASS, +117.4 ps setup and +11.6 ps hold as before). No 1000 MHz engine level has been signed off
-on the new RTL.
+PASS, +117.4 ps setup and +11.6 ps hold as before), and then the base top (engine_1000_signoff_7,
+SIGNOFF PASS, +37.1 ps setup and +7.3 ps hold, 327.0 mW, 1.85% static drop, 36 minutes at 14
+jobs). The ECO and ``-leaf`` revisions and the revised walker of that grade have not been signed
+off on the new RTL.
 
 Checks
 ------

@@ -45,9 +45,10 @@ complete release, and its RTL has the core reset fault that release 1.5 mends (n
 - 1000 MHz: the engine revisions are laid out on the new RTL, and the flat check on the layout
   builds passes (table below). The walkers are release 1.3's byte for byte (DEFs a35c5c4cead5
   and 541740fd9992), and `walker_1000` was signed again with `--record` on the new RTL
-  (walker_1000_signoff_4: SIGNOFF PASS, +117.4 / +11.6 ps as before). No other level of this
-  grade has been signed off on the release 1.5 RTL, so the release 1.3 sign-off below covers
-  only the previous RTL.
+  (walker_1000_signoff_4: SIGNOFF PASS, +117.4 / +11.6 ps as before), and so was the base top
+  (engine_1000_signoff_7: SIGNOFF PASS, +37.1 / +7.3 ps, 327.0 mW, 1.85% drop). The ECO and
+  `-leaf` revisions and the revised walker of this grade have not been signed off on the
+  release 1.5 RTL, so for them the release 1.3 sign-off below covers only the previous RTL.
 - The project's own checks (`make readings`, `make checks`) have been run on the new layouts
   only as far as the table below says.
 - CI (`.ci/run`) passed in a clean clone of 40cff66 with an empty HOME (18 steps, 48 minutes at
@@ -61,7 +62,7 @@ complete release, and its RTL has the core reset fault that release 1.5 mends (n
 | `engine-eco` | engine_eco_route_16, 5255a7b69093 | engine_eco_signoff_5: SIGNOFF PASS | +86.5, +8.9 | +82.2 / +8.9, 85.4 / 93.1 (engine_eco_flat_3) | -19.9 / +3.9 / +4.2: miss |
 | `engine-leaf` | engine_route_29 byte for byte, revised walker | engine_leaf_signoff_6: SIGNOFF PASS | +86.4, +8.9 | +96.7 / +8.9, 85.4 / 93.2 (engine_leaf_flat_3) | -20.0 / +3.9 / +4.2: miss |
 | `engine-eco-leaf` | engine_eco_route_16 byte for byte, revised walker | engine_eco_leaf_signoff_6: SIGNOFF PASS | +86.5, +8.9 | +82.5 / +8.9, 85.4 / 93.1 (engine_eco_leaf_flat_3) | -19.9 / +3.9 / +4.2: miss |
-| `engine_1000` | engine_1000_route_19, 925bc3db7ba6 | not run | +28.0, +7.3 in the layout timer | +42.3 / +7.3, 54.9 / 55.4 on the layout build | -119.1 / -3.6 / -13.2 on the layout build: miss |
+| `engine_1000` | engine_1000_route_19, 925bc3db7ba6 | engine_1000_signoff_7: SIGNOFF PASS | +37.1, +7.3 | +42.3 / +7.3, 54.9 / 55.4 on the layout build | -119.1 / -3.6 / -13.2 on the layout build: miss |
 | `engine_1000-eco` | engine_1000_eco_route_11, 6b2e2584f4df | not run | +20.0, +7.3 in the layout timer | +1.9 / +7.3, 54.9 / 55.4 on the layout build | -237.8 / +2.8 / -13.2 on the layout build: miss |
 | `engine_1000-leaf`, `engine_1000-eco-leaf` | the two above with the revised walker | not run | | +49.2 and +16.8 / +7.3, 54.9 / 55.4 on the layout builds | |
 
@@ -342,10 +343,11 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 
 ## Open items
 
-- Release 1.5 is not complete. No 1000 MHz level but the walker has been signed off on the
-  release 1.5 RTL, its flat checks ran on the layout builds and not on sign-off's files, and neither
-  grade's release run (`make signoff-grade SIGNOFF_FLAGS=--release` from an empty build folder)
-  nor a whole `make checks` run has been made on it.
+- Release 1.5 is not complete. Of the 1000 MHz levels only `walker_1000` and `engine_1000` have
+  been signed off on the release 1.5 RTL, and the grade's flat checks ran on the layout builds,
+  not on sign-off's files. Neither grade's release run (`make signoff-grade
+  SIGNOFF_FLAGS=--release` from an empty build folder) nor a whole `make checks` run has been
+  made on it.
 - The 850 MHz engine revisions of release 1.5 miss the crosstalk target by 20.0 ps (19.9 ps in
   the ECO revisions). 23 `cc_data` outputs from the cell-cell output buffer's read pointer
   (`u_cc_merge.u_output.read_pointer`) read down to -20.0 ps at SS with the terms, and +155.0 ps
