@@ -132,6 +132,15 @@ export ECO_HOLD_MARGIN  = 2
 # (run engine_timing_7)
 export ECO_MAX_SLEW     = 270
 
+# after the rounds, hold buffers come out of the paths that miss setup with the crosstalk terms, and of
+# output paths within 20 ps of it, wherever every path through them keeps 10 ps of hold at FF without
+# them, and the rounds' repair runs again; the third round had left -27.8 ps on the cell-cell list's
+# outputs, whose paths kept up to five hold buffers with 38 to 62 ps of hold in hand (engine_route_29),
+# and the layout then read -20.0 ps at SS with the terms; with this, +1.9 ps (engine_route_35)
+export ECO_UNBUFFER_ROUNDS      = 2
+export ECO_UNBUFFER_PORT_MARGIN = 20
+export ECO_UNBUFFER_HOLD_MARGIN = 10
+
 # port hold in shift at FF, repaired after the rounds above in sessions of the fast corner alone and
 # undone where a session of the slow corner alone then reads setup below 0; the rounds above load both
 # corners, whose port budgets share one reference register, and there the outputs' shift hold read

@@ -23,9 +23,11 @@ export OUTPUT_HOLD_MARGIN = 0
 # outputs buffered by the repair stage, as at 850 MHz: buffered at placement the top read -130.5 ps
 # with the crosstalk terms (engine_1000_route_13), against -79.4 ps (engine_1000_route_10)
 
-# no spare cells and no shift-hold rounds after the repair stage in this grade, which stays as released
-export SPARES            = 0
-export SHIFT_HOLD_ROUNDS = 0
+# no spare cells, no shift-hold rounds and no hold buffers taken out after the repair stage in this
+# grade, which stays as released
+export SPARES              = 0
+export SHIFT_HOLD_ROUNDS   = 0
+export ECO_UNBUFFER_ROUNDS = 0
 
 # the I/O ECO leaves the port buffers and their feeds where the base has them, as released
 export ECO_PIN_BUFFERS = 0

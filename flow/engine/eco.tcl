@@ -184,6 +184,86 @@ while {($setup < [setting ECO_SETUP_MARGIN 0] || $hold < 0 || [electrical_misses
     }
 }
 
+# hold buffers that earlier stages put on paths that now miss setup come out where every path through
+# them keeps its hold margin at the fast corner without them, and the rounds' repair runs once more;
+# the cell-cell list's outputs kept up to five such buffers a path (110 to 140 ps at SS) with 38 to
+# 62 ps of hold in hand in both modes, and the third repair round left -27.8 ps with the crosstalk
+# terms, as the second had (run engine_route_29). Output paths with up to ECO_UNBUFFER_PORT_MARGIN of
+# slack count too, since this session, with both corners loaded, takes one reference register for the
+# port budgets: cc_data[19] passed here and read -0.3 ps at SS alone (engine_route_33).
+proc needless_hold_buffers {block setup_margin port_margin hold_margin} {
+    set candidates {}
+    set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin]
+    if {$port_margin > $setup_margin} {
+        lappend path_ends {*}[find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000 \
+                                  -endpoint_path_count 1 -slack_max $port_margin]
+    }
+    foreach path_end $path_ends {
+        foreach point [$path_end points] {
+            if {[regexp {^(hold\d+)/A$} [get_full_name [$point pin]] -> name] && $name ni $candidates} {
+                lappend candidates $name
+            }
+        }
+    }
+    set removed {}
+    set nets {}
+    foreach name $candidates {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string match "BUF*" [[$inst getMaster] getName]]} continue
+        set input [get_pins -quiet $name/A]
+        set output [get_pins -quiet $name/Y]
+        set slack [get_property $output slack_min]
+        if {![string is double -strict $slack]} continue
+        set delay 0.0
+        foreach edge {rise fall} {
+            set late [get_property $output arrival_min_$edge]
+            set early [get_property $input arrival_min_$edge]
+            if {[string is double -strict $late] && [string is double -strict $early]} {
+                set delay [expr {max($delay, $late - $early)}]
+            }
+        }
+        if {$slack - $delay < $hold_margin} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+        }
+        remove_buffers [get_cells $name]
+        lappend removed $name
+    }
+    set left {}
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { lappend left $net }
+    }
+    return [list $removed $left]
+}
+
+set unbuffer_round 0
+while {$setup < [setting ECO_SETUP_MARGIN 0] && $unbuffer_round < [setting ECO_UNBUFFER_ROUNDS 0]} {
+    incr unbuffer_round
+    set label unbuffer$unbuffer_round
+    set before [cell_states $block]
+    remove_fillers
+    global_route -start_incremental
+    lassign [needless_hold_buffers $block [setting ECO_SETUP_MARGIN 0] [setting ECO_UNBUFFER_PORT_MARGIN 0] \
+                 [setting ECO_UNBUFFER_HOLD_MARGIN 10]] removed nets
+    puts [format "eco: %s took out %d hold buffers: %s" $label [llength $removed] [join $removed]]
+    if {![llength $removed]} {
+        global_route -end_incremental
+        break
+    }
+    scan_enable 1
+    repair_design -slew_margin [setting SLEW_MARGIN 0]
+    scan_enable 0
+    repair_timing -setup -hold -setup_margin [setting ECO_SETUP_MARGIN 0] -hold_margin [setting ECO_HOLD_MARGIN 2]
+    detailed_placement
+    set count [route_changes $block $before $label $nets]
+    set written 1
+    lassign [extracted_slack $rules] setup hold
+    puts [format "eco: %s rerouted %d nets, setup %.1f ps, hold %.1f ps, %d slew or load misses" $label $count \
+        $setup $hold [electrical_misses]]
+}
+
 if {!$written} {
     foreach suffix {odb def} {
         file copy -force $results/5_route.$suffix $results/5_2_eco.$suffix
