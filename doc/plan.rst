@@ -635,6 +635,12 @@ The noise cures of the layout tool run at placement, where the placement's densi
 counts their buffers, and the repairs from the clock tree on take the crosstalk terms. After
 the global route's repair and after every repair round the density of each channel is
 printed, and the rounds stop once a channel passes the placement's density target of 0.35.
+In the 850 MHz grade two more rounds follow: hold buffers that earlier stages put on paths
+that now miss setup with the crosstalk terms, or on output paths within 20 ps of that, come
+out wherever every path through them keeps 10 ps of hold at FF without them, and the repair
+runs again. The output paths get the 20 ps because the repair session takes one reference
+register for the port budgets of both corners, so an output path that passes there can miss
+in a session of the slow corner alone.
 Both grades keep the released pin plan pin for pin. The south channel keeps 131 M4 tracks
 along the eastern half of the south edge for the I/O ECO, whose 66 moved nets leave
 together and are routed at double spacing, and whose repair takes the terms as well.

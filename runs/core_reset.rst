@@ -155,6 +155,59 @@ The 850 MHz grade keeps the move alone, since its sign-offs had started on engin
 the copies were found. A build of commit 40cff66 gave engine_route_29's DEF again byte for byte,
 and the 1000 MHz build of that commit gave the experiment's DEF (925bc3db7ba6).
 
+Crosstalk on the cell-cell list outputs (850 MHz)
+-------------------------------------------------
+
+The readings with the crosstalk terms of engine_route_29 missed the project's crosstalk target
+by 20.0 ps at SS (Checks, below; release 1.4's layout read +12.8 ps). The repair stage's third
+round had left -27.8 ps in its session, as the second had. The failing paths ran from the
+cell-cell output buffer's read pointer through its select tree and read multiplexers to the
+east pins, and earlier stages had left hold buffers on them that no hold check needed any more:
+three on the select branch of ``cc_data[183]`` and one before its output buffer, five in a row
+before the output buffer of ``cc_data[12]`` (110 to 140 ps at SS with the terms). In the repair
+session those buffers kept 38 to 62 ps of hold in hand, in both modes at FF.
+
+Six layouts of the repair stage were made in a clone, each from engine_route_29's routed
+database (runs/runs.csv, engine_route_30 to 35):
+
+- Double spacing for the nets whose stages took 10 ps or more of the terms on failing paths,
+  before each repair round (engine_route_30), after the rounds on paths under 20 ps
+  (engine_route_31) and after the rounds on failing paths with 25 ps or more of terms
+  (engine_route_32). Each made the session worse (-132.3, -241.7 and -92.5 ps). With 587 nets
+  spaced, the incremental global route left an overflow of 5,334 tracks and the detailed router
+  began at 26,317 violations; the new routes of the other two were not read. Dropped.
+- After the rounds, hold buffers come out of the paths that miss setup in the session wherever
+  every path through them keeps 10 ps of hold at FF without them, and repair runs again
+  (engine_route_33): -0.3 ps in the reading alone, on ``cc_data[19]``, which passed in the
+  session, where both corners share one reference register for the port budgets. On every path
+  under 20 ps (engine_route_34), the repair's new hold buffers and reroutes broke internal
+  particle-merge paths (-26.4 ps). On the failing paths and the output paths under 20 ps
+  (engine_route_35), the readings pass. Committed as 513870a, at 850 MHz only.
+
+.. list-table:: 850 MHz top, readings with the terms on the layout builds
+   :header-rows: 1
+
+   * - Figure
+     - engine_route_29
+     - engine_route_35
+   * - hold buffers taken out
+     - -
+     - 255, then 12
+   * - setup at SS with the terms, plain
+     - -20.0, +103.7 ps
+     - +1.9, +103.8 ps
+   * - hold at FF with the terms, ``func`` / ``shift``
+     - +3.9 / +4.2 ps
+     - +3.9 / +4.2 ps
+   * - I/O ECO revision, setup at SS with the terms
+     - -19.9 ps
+     - -1.3 ps
+
+The I/O ECO revision on engine_route_35 (engine_eco_route_17) misses by 1.3 ps on one internal
+path, from the particle buffer's write pointer to an entry's clock-gate enable, whose net takes
+109.3 ps of the terms beside the ECO's rerouted nets. The ECO's repair changes only the cells of
+the moved ports' paths, so it does not reach that path.
+
 Sign-off
 --------
 
@@ -211,8 +264,15 @@ register), so the ``shift`` skew is 8 ps above ``func``'s.
 At 1000 MHz the walker was signed again with ``--record`` (walker_1000_signoff_4, SIGNOFF
 PASS, +117.4 ps setup and +11.6 ps hold as before), and then the base top (engine_1000_signoff_7,
 SIGNOFF PASS, +37.1 ps setup and +7.3 ps hold, 327.0 mW, 1.85% static drop, 36 minutes at 14
-jobs). The ECO and ``-leaf`` revisions and the revised walker of that grade have not been signed
-off on the new RTL.
+jobs). The revised walker and the three other engine revisions followed, each a whole run with
+``--record`` at 12 jobs, all SIGNOFF PASS: walker_1000_leaf_signoff_3 (figures unchanged),
+engine_1000_eco_signoff_5 (+39.7 ps setup, +7.3 ps hold, 0.89% of cells changed),
+engine_1000_leaf_signoff_3 (+37.1, +7.3 ps) and engine_1000_eco_leaf_signoff_3 (+39.7, +7.3 ps),
+18 to 39 minutes each. The flat checks on their files pass (engine_1000_flat_6,
+engine_1000_eco_flat_3, engine_1000_leaf_flat_3, engine_1000_eco_leaf_flat_3): setup +8.0 ps
+or more at SS, hold +7.3 ps at FF, skew 72.8 to 72.9 ps in ``func`` and 85.5 ps in ``shift`` at
+SS, 91.3 ps in ``shift`` at FF, insertion 512.7 ps at SS. Sign-off's extraction reads the skew
+about 18 ps above the layout builds' (54.9 ps).
 
 Checks
 ------

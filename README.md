@@ -17,16 +17,17 @@ laid out and signed off again on it, while the walkers stay as signed. Release 1
 cells into the 850 MHz walker and top and makes that grade's empty-leaf walker again as a
 metal-only change on them. Release 1.5 mends the top's fill and root ports at the edges of a
 core reset, holds the flat clock targets in shift mode too, and lays out every engine revision
-of both grades again on the changed RTL.
+of both grades again on the changed RTL, the 850 MHz top with needless hold buffers taken out of
+its paths that missed the crosstalk target.
 
 ![Routed engine](doc/images/engine_routed.png)
 
-The routed engine (544.32 by 272.16 um) of run engine_route_29, the 850 MHz top of release 1.5
-with its spare groups, drawn from a build of commit 31e12b4 whose routed DEF equals the one
-signed (56d41b5387f4): eight walkers in two rows of four, the bottom row mirrored, the clock
+The routed engine (544.32 by 272.16 um) of run engine_route_35, the 850 MHz top of release 1.5
+with its spare groups, drawn from the build of commit 513870a (routed DEF ab09da37004c): eight walkers in two rows of four, the bottom row mirrored, the clock
 and fill trunk along the center channel, and the list stages and mergers in the north and
-south channels and the east strip. The placement view of the same build, with the macros
-outlined, is `doc/images/engine_placed.png`. The walker pictures (`doc/images/walker_placed.png`,
+south channels and the east strip. The placement view, with the macros outlined, is
+`doc/images/engine_placed.png`, drawn from a build of commit 31e12b4 whose placement the build
+of 513870a repeats (the two differ from the repair stage on). The walker pictures (`doc/images/walker_placed.png`,
 `walker_routed.png` and the spare groups in `walker_spares.png`) are of the unchanged 850 MHz
 walker (run walker_spare_route_2, DEF 17e9c4a144b1).
 The 1000 MHz engine pictures (`doc/images/engine_1000_*.png`) come from run
@@ -38,19 +39,18 @@ walker pictures from run walker_1000_route_2 (commit 4b0655e).
 Main holds release 1.5, which is not complete. Release 1.4 (commit 813408f) is the last
 complete release, and its RTL has the core reset fault that release 1.5 mends (next section).
 
-- 850 MHz: every level of release 1.5 is laid out by `make` from the committed files and was
-  signed with `--record`, one whole run at a time (table below). The release run of the grade
-  (`make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release` from an empty build folder) has not
-  been run.
-- 1000 MHz: the engine revisions are laid out on the new RTL, and the flat check on the layout
-  builds passes (table below). The walkers are release 1.3's byte for byte (DEFs a35c5c4cead5
-  and 541740fd9992), and `walker_1000` was signed again with `--record` on the new RTL
-  (walker_1000_signoff_4: SIGNOFF PASS, +117.4 / +11.6 ps as before), and so was the base top
-  (engine_1000_signoff_7: SIGNOFF PASS, +37.1 / +7.3 ps, 327.0 mW, 1.85% drop). The ECO and
-  `-leaf` revisions and the revised walker of this grade have not been signed off on the
-  release 1.5 RTL, so for them the release 1.3 sign-off below covers only the previous RTL.
+- 850 MHz: every level of release 1.5 is laid out by `make` from the committed files. Since
+  commit 513870a the repair stage takes needless hold buffers out of the top's failing paths,
+  so the four engine revisions changed (engine_route_35, DEF ab09da37004c, and its I/O ECO
+  engine_eco_route_17, DEF 5d189ab3eff5), and their sign-off with `--record` is made again,
+  one whole run at a time; the table shows how far it has got. The walkers are unchanged and stay signed. The release run of
+  the grade (`make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release` from an empty build
+  folder) has not been run.
+- 1000 MHz: all six levels were signed with `--record` on the release 1.5 RTL, one whole run at
+  a time, and all gave SIGNOFF PASS (table below). The walkers are release 1.3's byte for byte
+  (DEFs a35c5c4cead5 and 541740fd9992). The release run of the grade has not been run.
 - The project's own checks (`make readings`, `make checks`) have been run on the new layouts
-  only as far as the table below says.
+  target by target, as the table and the text below say, not as one `make checks` run.
 - CI (`.ci/run`) passed in a clean clone of 40cff66 with an empty HOME (18 steps, 48 minutes at
   `CI_JOBS=4`).
 
@@ -58,27 +58,30 @@ complete release, and its RTL has the core reset fault that release 1.5 mends (n
 |---|---|---|---|---|---|
 | `walker` | walker_spare_route_2, 17e9c4a144b1 (unchanged) | walker_signoff_10: SIGNOFF PASS | +116.6, +10.3 | | +44.1 / +4.0 / +4.0 |
 | `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 (unchanged) | walker_leaf_signoff_6: SIGNOFF PASS | +118.7, +10.3 | | +44.0 / +4.0 / +4.0 |
-| `engine` | engine_route_29, 56d41b5387f4 | engine_signoff_9: SIGNOFF PASS | +86.4, +8.9 | +96.7 / +8.9, 85.4 / 93.2 (engine_flat_9) | -20.0 / +3.9 / +4.2: miss |
-| `engine-eco` | engine_eco_route_16, 5255a7b69093 | engine_eco_signoff_5: SIGNOFF PASS | +86.5, +8.9 | +82.2 / +8.9, 85.4 / 93.1 (engine_eco_flat_3) | -19.9 / +3.9 / +4.2: miss |
-| `engine-leaf` | engine_route_29 byte for byte, revised walker | engine_leaf_signoff_6: SIGNOFF PASS | +86.4, +8.9 | +96.7 / +8.9, 85.4 / 93.2 (engine_leaf_flat_3) | -20.0 / +3.9 / +4.2: miss |
-| `engine-eco-leaf` | engine_eco_route_16 byte for byte, revised walker | engine_eco_leaf_signoff_6: SIGNOFF PASS | +86.5, +8.9 | +82.5 / +8.9, 85.4 / 93.1 (engine_eco_leaf_flat_3) | -19.9 / +3.9 / +4.2: miss |
-| `engine_1000` | engine_1000_route_19, 925bc3db7ba6 | engine_1000_signoff_7: SIGNOFF PASS | +37.1, +7.3 | +42.3 / +7.3, 54.9 / 55.4 on the layout build | -119.1 / -3.6 / -13.2 on the layout build: miss |
-| `engine_1000-eco` | engine_1000_eco_route_11, 6b2e2584f4df | not run | +20.0, +7.3 in the layout timer | +1.9 / +7.3, 54.9 / 55.4 on the layout build | -237.8 / +2.8 / -13.2 on the layout build: miss |
-| `engine_1000-leaf`, `engine_1000-eco-leaf` | the two above with the revised walker | not run | | +49.2 and +16.8 / +7.3, 54.9 / 55.4 on the layout builds | |
+| `engine` | engine_route_35, ab09da37004c | running | | | +1.9 / +3.9 / +4.2 |
+| `engine-eco` | engine_eco_route_17, 5d189ab3eff5 | not yet run | | | -1.3 / +3.9 / +4.2: miss |
+| `engine-leaf` | engine_route_35 byte for byte, revised walker | not yet run | | | +1.9 / +3.9 / +4.2 |
+| `engine-eco-leaf` | engine_eco_route_17 byte for byte, revised walker | not yet run | | | -1.3 / +3.9 / +4.2: miss |
+| `walker_1000` | walker_1000_route_2, a35c5c4cead5 (unchanged) | walker_1000_signoff_4: SIGNOFF PASS | +117.4, +11.6 | | |
+| `walker_1000-leaf` | walker_1000_leaf_route_1, 541740fd9992 (unchanged) | walker_1000_leaf_signoff_3: SIGNOFF PASS | +117.4, +11.6 | | |
+| `engine_1000` | engine_1000_route_19, 925bc3db7ba6 | engine_1000_signoff_7: SIGNOFF PASS | +37.1, +7.3 | +30.4 / +7.3, 72.8 / 85.5 (engine_1000_flat_6) | -119.1 / -3.6 / -13.2: miss |
+| `engine_1000-eco` | engine_1000_eco_route_11, 6b2e2584f4df | engine_1000_eco_signoff_5: SIGNOFF PASS | +39.7, +7.3 | +8.0 / +7.3, 72.8 / 85.5 (engine_1000_eco_flat_3) | -237.8 / +2.8 / -13.2: miss |
+| `engine_1000-leaf` | engine_1000_route_19 byte for byte, revised walker | engine_1000_leaf_signoff_3: SIGNOFF PASS | +37.1, +7.3 | +29.6 / +7.3, 72.9 / 85.5 (engine_1000_leaf_flat_3) | |
+| `engine_1000-eco-leaf` | engine_1000_eco_route_11 byte for byte, revised walker | engine_1000_eco_leaf_signoff_3: SIGNOFF PASS | +39.7, +7.3 | +9.8 / +7.3, 72.9 / 85.5 (engine_1000_eco_leaf_flat_3) | |
 
-The 850 MHz flat checks ran on sign-off's netlists and parasitics of each level; at FF the
-skew is 73.4 ps in `func` and 92.3 ps in `shift`, and insertion is 524.0 ps at SS. The 1000 MHz
-flat checks ran on the layout builds, whose one extraction serves all three corners (shift
-skew up to 73.2 ps at FF), since no sign-off has written that grade's files. The readings with
-the crosstalk terms (`make readings-grade`) ran on every 850 MHz level, and the targets check
-fails on all four engine revisions: the `cc_data` outputs from the cell-cell output buffer's
-read pointer read -20.0 ps with the terms and +103.7 ps plain (Open items). The other checks of
-`make checks` on the 850 MHz builds pass (scan shift of all four revisions, the four-state
-reset of both RTLs, the floorplan, Vt and outline targets, both spare checks and the revised
-walker's masks), except the revised walker's views, a listed miss of release 1.4 whose walker
-is unchanged. They ran target by target in a clone whose build held the same files, not as one
-`make checks` run. On the 1000 MHz layout builds the scan shift, four-state reset, floorplan
-and Vt checks pass, and the crosstalk target is missed, as in release 1.3.
+The flat checks ran on sign-off's netlists and parasitics of each level. At 1000 MHz the skew
+at FF is 59.3 ps in `func` and 91.3 ps in `shift`, and insertion is 512.7 ps at SS; on the
+layout builds, whose one extraction serves all three corners, the same tops had read 54.9 ps.
+The readings with the crosstalk terms (`make readings-grade`) ran on every 850 MHz
+level of commit 513870a: the base and `-leaf` revisions meet the project's crosstalk target, and
+the ECO revisions miss it by 1.3 ps on one internal path (Open items). The other checks of
+`make checks` on the 850 MHz builds of 513870a pass (scan shift of all four revisions, the
+floorplan, Vt and outline targets, both spare checks and the revised walker's masks), except
+the revised walker's views, a listed miss of release 1.4 whose walker is unchanged; the
+four-state reset checks read the RTL alone, which has not changed since they passed at 40cff66.
+The 1000 MHz readings, scan shift, four-state reset, floorplan and Vt checks were run on the
+layout builds of 40cff66, which the signed files are; the crosstalk target is missed there, as
+in release 1.3.
 
 ## Sign-off of releases 1.3 and 1.4
 
@@ -164,6 +167,16 @@ the particle buffer's clock gates beside its write pointer, up to 130 um from th
 The clock tree stage now moves every gate to the median of its registers. At 1000 MHz, where
 that alone gave 114.8 ps, a gate whose registers stand in groups more than 50 um apart also
 gets a copy beside each further group (`runs/core_reset.rst`).
+
+The new 850 MHz layouts first missed the project's crosstalk target by 20.0 ps on the `cc_data`
+outputs, whose paths still held hold buffers from earlier stages that no hold check needed any
+more. After its repair rounds the repair stage now takes such buffers out of the paths that miss
+setup with the crosstalk terms, and out of output paths within 20 ps of that, wherever every
+path through them keeps 10 ps of hold at FF without them, and repairs once more (commit
+513870a, 850 MHz only). The top then reads +1.9 ps at SS with the terms, with hold unchanged;
+the I/O ECO revision still misses by 1.3 ps on one internal path (Open items). Double spacing
+for the nets with the largest terms was tried three ways first and made the paths worse
+(`runs/core_reset.rst`, Crosstalk on the cell-cell list outputs).
 
 Every ECO of the earlier releases is a stage that `make` runs again on the new layouts: the
 I/O ECO, the port buffers and shift-hold rounds of the repair, and the 850 MHz walker's
@@ -343,24 +356,24 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 
 ## Open items
 
-- Release 1.5 is not complete. Of the 1000 MHz levels only `walker_1000` and `engine_1000` have
-  been signed off on the release 1.5 RTL, and the grade's flat checks ran on the layout builds,
-  not on sign-off's files. Neither grade's release run (`make signoff-grade
+- Release 1.5 is not complete. The 850 MHz engine revisions of commit 513870a are signed only
+  as far as the Status table says. Neither grade's release run (`make signoff-grade
   SIGNOFF_FLAGS=--release` from an empty build folder) nor a whole `make checks` run has been
   made on it.
-- The 850 MHz engine revisions of release 1.5 miss the crosstalk target by 20.0 ps (19.9 ps in
-  the ECO revisions). 23 `cc_data` outputs from the cell-cell output buffer's read pointer
-  (`u_cc_merge.u_output.read_pointer`) read down to -20.0 ps at SS with the terms, and +155.0 ps
-  without them on the worst. Most of its terms fall on four nets of the buffered path to the
-  east pins (67.5, 28.6, 20.7 and 17.1 ps), and four fill inputs read -2.5 to -0.6 ps. Release 1.4's layout read
-  +12.8 ps. The cause of the change was not analysed further, and no cure was tried, since every
-  cure changes the layout that the four sign-offs of the grade judged. Sign-off's plain reading
-  passes with +86.4 ps.
+- The 850 MHz I/O ECO revisions miss the crosstalk target by 1.3 ps at SS: the path from the
+  particle buffer's write pointer to the clock-gate enable of its entry 38
+  (`u_pp_merge.g_stage[6].u_stage.g_entry[38].u_entry_gate`) reads -1.3 ps with the terms and
+  +283.4 ps without them, and its enable net takes 109.3 ps of the terms. The ECO's repair changes only the cells of the moved ports' paths and does
+  not reach it. The base and `-leaf` revisions read +1.9 ps. Before commit 513870a all four
+  revisions missed by 20.0 ps on the `cc_data` outputs (`runs/core_reset.rst`, Crosstalk on the
+  cell-cell list outputs); the sign-offs of that layout (engine_signoff_9, engine_eco_signoff_5,
+  engine_leaf_signoff_6, engine_eco_leaf_signoff_6) gave SIGNOFF PASS.
 - The 850 MHz top keeps the gate move alone, with 85.4 ps of flat skew in `func` and 93.2 ps in
   `shift` at SS; the gate copies that took the 1000 MHz top to 54.9 ps were found after its
   sign-offs had started and were not tried at 850 MHz. In `shift` the `hclk` registers come
   8 ps before the earliest `clk` register (430.8 against 438.6 ps).
-- The 1000 MHz ECO revision's flat setup on the layout build is +1.9 ps at SS.
+- The 1000 MHz ECO revision's flat setup is +8.0 ps at SS on sign-off's files (+1.9 ps on the
+  layout build).
 - The revised 850 MHz walker's views miss the 0.5 ps bound on one table: the late
   `rising_edge` arc of `scan_out[3]` at SS is 2.47 ps later over the whole table. The cause is
   the crosstalk estimate that every view arc carries (as for the 1000 MHz walker below): one
@@ -384,7 +397,8 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 - In release 1.4 the 850 MHz ECO revision read +0.3 ps of setup at SS with the crosstalk terms on
   an internal path of the particle output register (`u_pp_merge.u_output.g_entry[1].record[41]`),
   which the base read at +20.8 ps; the moved nets share that part of the south channel
-  (`runs/engine_eco.rst`). Release 1.5's layouts read -19.9 ps (above).
+  (`runs/engine_eco.rst`). Release 1.5's ECO layout reads -1.3 ps on another internal path
+  there (above).
 - In release 1.3 the crosstalk target is missed by the 850 MHz ECO revisions by 0.4 ps (shift
   hold of `pp_data[5]` at FF); release 1.4's ECO moves the moved ports' buffers and their feeds
   beside the new pins and reads +36.7 ps there with the fast corner alone (engine_eco_try_1). The terms take 77 ps off that path, 62 of them on its last stage, because
