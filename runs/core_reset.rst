@@ -213,9 +213,11 @@ Sign-off
 
 Each 850 MHz level was signed with ``--record`` in a whole run of its own, one at a time, on
 the databases in the project's build folder (runs/runs.csv). The engine runs took 41 to 44
-minutes at 12 jobs, beside layout runs of the other grade.
+minutes at 12 jobs, beside layout runs of the other grade. The first table is of
+engine_route_29; the second is of engine_route_35 (commit 513870a), on which the four engine
+revisions were signed again, 38 to 40 minutes a run at 13 jobs. The walkers did not change.
 
-.. list-table:: 850 MHz sign-off, release 1.5
+.. list-table:: 850 MHz sign-off, release 1.5, on engine_route_29
    :header-rows: 1
 
    * - Level
@@ -254,7 +256,36 @@ minutes at 12 jobs, beside layout runs of the other grade.
      - +86.5, +8.9
      - +82.5, +8.9; 85.4 / 93.1
 
-The engine draws 277.6 mW with 2.16% static drop, as in release 1.4. The mutants of sign-off's
+.. list-table:: 850 MHz sign-off, release 1.5, on engine_route_35 (commit 513870a)
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup, hold (ps)
+     - Flat check: setup, hold; skew ``func`` / ``shift`` at SS (ps)
+   * - ``engine``
+     - engine_signoff_10
+     - SIGNOFF PASS
+     - +87.6, +8.9
+     - +101.9, +8.9; 85.4 / 93.2
+   * - ``engine-eco``
+     - engine_eco_signoff_6
+     - SIGNOFF PASS, 2.55% of cells changed
+     - +86.8, +8.9
+     - +83.8, +8.9; 85.4 / 93.2
+   * - ``engine-leaf``
+     - engine_leaf_signoff_7
+     - SIGNOFF PASS
+     - +87.6, +8.9
+     - +102.7, +8.9; 85.4 / 93.2
+   * - ``engine-eco-leaf``
+     - engine_eco_leaf_signoff_7
+     - SIGNOFF PASS, 2.55% of cells changed
+     - +86.8, +8.9
+     - +83.0, +8.9; 85.4 / 93.2
+
+The engine draws 277.6 mW with 2.16% static drop in both layouts, as in release 1.4. The mutants of sign-off's
 draw that survive are numbers 1, 17 and 19, the same three faults as mutants 0, 18 and 20 of
 the earlier draws (the walker's configuration load, ``!ack`` in the core control's ``take`` and
 the pair stack's RAM enable at its pin; ``runs/engine_mutants.rst``). In ``shift`` the
@@ -277,19 +308,32 @@ about 18 ps above the layout builds' (54.9 ps).
 Checks
 ------
 
-The project's checks were run target by target on a clone whose build held the same files as
-the signed ones, and the flat checks read the netlists and parasitics that the sign-off runs
-wrote. All pass except these:
+The project's checks on engine_route_29 were run target by target on a clone whose build held
+the same files as the signed ones, and the flat checks read the netlists and parasitics that
+the sign-off runs wrote. All passed except these:
 
-- The crosstalk target fails on all four 850 MHz engine revisions, with setup at SS of
+- The crosstalk target failed on all four 850 MHz engine revisions, with setup at SS of
   -20.0 ps (base and ``-leaf``) and -19.9 ps (ECO revisions) with the terms. The failing paths
   are 23 ``cc_data`` outputs from ``u_cc_merge.u_output.read_pointer`` and four fill inputs
   into ``u_fill_broadcast.input_beat``. The worst, ``cc_data[183]``, reads +155.0 ps without the
   terms and +173.7 ps by plain tables; its largest terms are 67.5, 28.6, 20.7 and 17.1 ps on
-  four nets of its buffered path to the east pins. Release 1.4's layout read +12.8 ps. No cure
-  was tried. The hold readings pass (+3.9 ps in ``func`` and +4.2 ps in ``shift`` at FF).
+  four nets of its buffered path to the east pins. Release 1.4's layout read +12.8 ps. The
+  hold readings passed (+3.9 ps in ``func`` and +4.2 ps in ``shift`` at FF). Commit 513870a
+  mends it on the base and ``-leaf`` revisions (Crosstalk on the cell-cell list outputs, above).
 - The revised walker's views miss on the ``scan_out[3]`` arc by 2.47 ps, as in release 1.4,
   since the walker and its revision are unchanged.
+
+On engine_route_35 (commit 513870a) the readings with the terms ran on all six 850 MHz levels,
+and then a whole ``make -k checks GRADE=850`` run on the signed build (checks_850_6, 9.5
+minutes at 8 threads). It fails on two items only: the crosstalk target of the two ECO
+revisions (-1.3 ps at SS with the terms, Crosstalk on the cell-cell list outputs, above), and
+the revised walker's views (2.47 ps, as before). The base and ``-leaf`` revisions meet the
+crosstalk target with +1.9 ps at SS, and hold reads +3.9 ps in ``func`` and +4.2 ps in ``shift``
+at FF with the terms on all four. The scan shift and flat timing of all four revisions pass,
+as do the four-state reset of both RTLs, the floorplan, Vt and outline targets, both spare
+checks and the revised walker's masks. The flat checks read the files of the four sign-offs:
+setup +83.0 ps or more at SS, hold +8.9 ps at FF, skew 85.4 ps in ``func`` and 93.2 ps in
+``shift`` at SS (73.3 to 73.4 and 92.3 ps at FF), insertion 524.0 ps.
 
 The 1000 MHz readings, targets, scan shift and four-state reset checks were run on the layout
 builds of commit 40cff66. The crosstalk target is missed there as in release 1.3: setup at SS

@@ -4,7 +4,7 @@ engine,bench_cycles,32934
 engine,bench_tests_per_cycle,8
 engine,bench_window_end_ns,20310.4
 engine,bench_window_start_ns,1200.4
-engine,cell_area_um2,7825.36
+engine,cell_area_um2,7811.57
 engine,core_area_um2,148142
 engine,die_area_um2,148142
 engine,excepted_endpoints,255
@@ -14,20 +14,20 @@ engine,hold_slack_ns,0.008869
 engine,max_delays_ns,1.176
 engine,pair_rate_to_plan,1
 engine,period_ns,1.176
-engine,power_mw,277.62
-engine,setup_slack_ns,0.086421
+engine,power_mw,277.605
+engine,setup_slack_ns,0.08762
 engine,synth_cells,26799
 engine,timed_endpoints,49892
-engine,wire_length_um,791528
+engine,wire_length_um,791455
 engine-eco,bench_contexts,16
 engine-eco,bench_cycles,32934
 engine-eco,bench_tests_per_cycle,8
 engine-eco,bench_window_end_ns,20310.4
 engine-eco,bench_window_start_ns,1200.4
-engine-eco,cell_area_um2,7815.84
+engine-eco,cell_area_um2,7810.32
 engine-eco,core_area_um2,148142
 engine-eco,die_area_um2,148142
-engine-eco,eco_changed_cells_pct,2.49187
+engine-eco,eco_changed_cells_pct,2.54689
 engine-eco,excepted_endpoints,255
 engine-eco,exceptions,11
 engine-eco,giga_tests_per_s,6.80272
@@ -35,20 +35,20 @@ engine-eco,hold_slack_ns,0.008869
 engine-eco,max_delays_ns,1.176
 engine-eco,pair_rate_to_plan,1
 engine-eco,period_ns,1.176
-engine-eco,power_mw,277.638
-engine-eco,setup_slack_ns,0.086502
+engine-eco,power_mw,277.631
+engine-eco,setup_slack_ns,0.086765
 engine-eco,synth_cells,26799
 engine-eco,timed_endpoints,49892
-engine-eco,wire_length_um,795080
+engine-eco,wire_length_um,795545
 engine-eco-leaf,bench_contexts,16
 engine-eco-leaf,bench_cycles,32934
 engine-eco-leaf,bench_tests_per_cycle,8
 engine-eco-leaf,bench_window_end_ns,20310.4
 engine-eco-leaf,bench_window_start_ns,1200.4
-engine-eco-leaf,cell_area_um2,7815.84
+engine-eco-leaf,cell_area_um2,7810.32
 engine-eco-leaf,core_area_um2,148142
 engine-eco-leaf,die_area_um2,148142
-engine-eco-leaf,eco_changed_cells_pct,2.49187
+engine-eco-leaf,eco_changed_cells_pct,2.54689
 engine-eco-leaf,excepted_endpoints,255
 engine-eco-leaf,exceptions,11
 engine-eco-leaf,giga_tests_per_s,6.80272
@@ -56,17 +56,17 @@ engine-eco-leaf,hold_slack_ns,0.008869
 engine-eco-leaf,max_delays_ns,1.176
 engine-eco-leaf,pair_rate_to_plan,1
 engine-eco-leaf,period_ns,1.176
-engine-eco-leaf,power_mw,277.656
-engine-eco-leaf,setup_slack_ns,0.086502
+engine-eco-leaf,power_mw,277.65
+engine-eco-leaf,setup_slack_ns,0.086765
 engine-eco-leaf,synth_cells,26799
 engine-eco-leaf,timed_endpoints,49892
-engine-eco-leaf,wire_length_um,795080
+engine-eco-leaf,wire_length_um,795545
 engine-leaf,bench_contexts,16
 engine-leaf,bench_cycles,32934
 engine-leaf,bench_tests_per_cycle,8
 engine-leaf,bench_window_end_ns,20310.4
 engine-leaf,bench_window_start_ns,1200.4
-engine-leaf,cell_area_um2,7825.36
+engine-leaf,cell_area_um2,7811.57
 engine-leaf,core_area_um2,148142
 engine-leaf,die_area_um2,148142
 engine-leaf,excepted_endpoints,255
@@ -76,11 +76,11 @@ engine-leaf,hold_slack_ns,0.008869
 engine-leaf,max_delays_ns,1.176
 engine-leaf,pair_rate_to_plan,1
 engine-leaf,period_ns,1.176
-engine-leaf,power_mw,277.639
-engine-leaf,setup_slack_ns,0.086431
+engine-leaf,power_mw,277.624
+engine-leaf,setup_slack_ns,0.08763
 engine-leaf,synth_cells,26799
 engine-leaf,timed_endpoints,49892
-engine-leaf,wire_length_um,791528
+engine-leaf,wire_length_um,791455
 engine_1000,bench_contexts,16
 engine_1000,bench_cycles,32934
 engine_1000,bench_tests_per_cycle,8

@@ -42,26 +42,27 @@ complete release, and its RTL has the core reset fault that release 1.5 mends (n
 - 850 MHz: every level of release 1.5 is laid out by `make` from the committed files. Since
   commit 513870a the repair stage takes needless hold buffers out of the top's failing paths,
   so the four engine revisions changed (engine_route_35, DEF ab09da37004c, and its I/O ECO
-  engine_eco_route_17, DEF 5d189ab3eff5), and their sign-off with `--record` is made again,
-  one whole run at a time; the table shows how far it has got. The walkers are unchanged and stay signed. The release run of
-  the grade (`make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release` from an empty build
-  folder) has not been run.
+  engine_eco_route_17, DEF 5d189ab3eff5). All four were signed again with `--record`, one
+  whole run at a time, and all gave SIGNOFF PASS (table below). The walkers are unchanged and
+  stay signed. The release run of the grade (`make signoff-grade GRADE=850
+  SIGNOFF_FLAGS=--release` from an empty build folder) has not been run.
 - 1000 MHz: all six levels were signed with `--record` on the release 1.5 RTL, one whole run at
   a time, and all gave SIGNOFF PASS (table below). The walkers are release 1.3's byte for byte
   (DEFs a35c5c4cead5 and 541740fd9992). The release run of the grade has not been run.
-- The project's own checks (`make readings`, `make checks`) have been run on the new layouts
-  target by target, as the table and the text below say, not as one `make checks` run.
-- CI (`.ci/run`) passed in a clean clone of 40cff66 with an empty HOME (18 steps, 48 minutes at
-  `CI_JOBS=4`).
+- The project's own checks: at 850 MHz a whole `make -k checks` run on the signed build
+  (text below); at 1000 MHz the flat checks on sign-off's files, and the other checks target by
+  target on the layout builds, not as one `make checks` run.
+- CI (`.ci/run`) passed in a clean clone of 513870a, the last commit that changes the build,
+  with an empty HOME (18 steps, 51 minutes at `CI_JOBS=4`).
 
 | Level | Layout run, DEF | Sign-off (`--record`) | Setup, hold (ps) | Flat check: setup / hold, skew `func` / `shift` at SS (ps) | With the terms: setup SS / hold FF `func` / `shift` (ps) |
 |---|---|---|---|---|---|
 | `walker` | walker_spare_route_2, 17e9c4a144b1 (unchanged) | walker_signoff_10: SIGNOFF PASS | +116.6, +10.3 | | +44.1 / +4.0 / +4.0 |
 | `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 (unchanged) | walker_leaf_signoff_6: SIGNOFF PASS | +118.7, +10.3 | | +44.0 / +4.0 / +4.0 |
-| `engine` | engine_route_35, ab09da37004c | running | | | +1.9 / +3.9 / +4.2 |
-| `engine-eco` | engine_eco_route_17, 5d189ab3eff5 | not yet run | | | -1.3 / +3.9 / +4.2: miss |
-| `engine-leaf` | engine_route_35 byte for byte, revised walker | not yet run | | | +1.9 / +3.9 / +4.2 |
-| `engine-eco-leaf` | engine_eco_route_17 byte for byte, revised walker | not yet run | | | -1.3 / +3.9 / +4.2: miss |
+| `engine` | engine_route_35, ab09da37004c | engine_signoff_10: SIGNOFF PASS | +87.6, +8.9 | +101.9 / +8.9, 85.4 / 93.2 (engine_flat_10) | +1.9 / +3.9 / +4.2 |
+| `engine-eco` | engine_eco_route_17, 5d189ab3eff5 | engine_eco_signoff_6: SIGNOFF PASS, 2.55% of cells changed | +86.8, +8.9 | +83.8 / +8.9, 85.4 / 93.2 (engine_eco_flat_4) | -1.3 / +3.9 / +4.2: miss |
+| `engine-leaf` | engine_route_35 byte for byte, revised walker | engine_leaf_signoff_7: SIGNOFF PASS | +87.6, +8.9 | +102.7 / +8.9, 85.4 / 93.2 (engine_leaf_flat_4) | +1.9 / +3.9 / +4.2 |
+| `engine-eco-leaf` | engine_eco_route_17 byte for byte, revised walker | engine_eco_leaf_signoff_7: SIGNOFF PASS, 2.55% of cells changed | +86.8, +8.9 | +83.0 / +8.9, 85.4 / 93.2 (engine_eco_leaf_flat_4) | -1.3 / +3.9 / +4.2: miss |
 | `walker_1000` | walker_1000_route_2, a35c5c4cead5 (unchanged) | walker_1000_signoff_4: SIGNOFF PASS | +117.4, +11.6 | | |
 | `walker_1000-leaf` | walker_1000_leaf_route_1, 541740fd9992 (unchanged) | walker_1000_leaf_signoff_3: SIGNOFF PASS | +117.4, +11.6 | | |
 | `engine_1000` | engine_1000_route_19, 925bc3db7ba6 | engine_1000_signoff_7: SIGNOFF PASS | +37.1, +7.3 | +30.4 / +7.3, 72.8 / 85.5 (engine_1000_flat_6) | -119.1 / -3.6 / -13.2: miss |
@@ -72,16 +73,17 @@ complete release, and its RTL has the core reset fault that release 1.5 mends (n
 The flat checks ran on sign-off's netlists and parasitics of each level. At 1000 MHz the skew
 at FF is 59.3 ps in `func` and 91.3 ps in `shift`, and insertion is 512.7 ps at SS; on the
 layout builds, whose one extraction serves all three corners, the same tops had read 54.9 ps.
-The readings with the crosstalk terms (`make readings-grade`) ran on every 850 MHz
-level of commit 513870a: the base and `-leaf` revisions meet the project's crosstalk target, and
-the ECO revisions miss it by 1.3 ps on one internal path (Open items). The other checks of
-`make checks` on the 850 MHz builds of 513870a pass (scan shift of all four revisions, the
-floorplan, Vt and outline targets, both spare checks and the revised walker's masks), except
-the revised walker's views, a listed miss of release 1.4 whose walker is unchanged; the
-four-state reset checks read the RTL alone, which has not changed since they passed at 40cff66.
-The 1000 MHz readings, scan shift, four-state reset, floorplan and Vt checks were run on the
-layout builds of 40cff66, which the signed files are; the crosstalk target is missed there, as
-in release 1.3.
+At 850 MHz the skew at FF is 73.3 to 73.4 ps in `func` and 92.3 ps in `shift`, and insertion is
+524.0 ps at SS. The readings with the crosstalk terms (`make readings-grade`) ran on every
+850 MHz level of commit 513870a, and a whole `make -k checks GRADE=850` run on that build after
+the four sign-offs (checks_850_6) passed everything but two items: the crosstalk target of the
+ECO revisions, missed by 1.3 ps on one internal path (the base and `-leaf` revisions meet it
+with +1.9 ps), and the revised walker's views, a listed miss of release 1.4 whose walker is
+unchanged (Open items). It passed the scan shift and flat timing of all four revisions, the
+four-state reset of both RTLs, the floorplan, Vt and outline targets, both spare checks and the
+revised walker's masks. The 1000 MHz readings, scan shift, four-state reset, floorplan and Vt
+checks were run on the layout builds of 40cff66, whose databases are the ones signed; the
+crosstalk target is missed there, as in release 1.3.
 
 ## Sign-off of releases 1.3 and 1.4
 
@@ -322,9 +324,10 @@ reviewed by a reviewer with no part in it, and its five findings were fixed
 ## Targets and results
 
 Figures name the run that made them. Runs are listed in `runs/runs.csv` and described in
-`runs/*.rst`; the whole sign-off runs are recorded in `runs/signoff.csv`. The clock rows give
-release 1.5's figures, and the other rows those of release 1.3 (release 1.4's and 1.5's other
-850 MHz figures are in their sections). The walkers are those of
+`runs/*.rst`; the whole sign-off runs are recorded in `runs/signoff.csv`. The clock rows, the
+flat setup and hold row and the ECO size row give release 1.5's figures, and the other rows
+those of release 1.3 (release 1.4's and 1.5's other figures are in their sections and in the
+Status table). The walkers are those of
 release 1.2, signed again with `--record` against the new top's source copies, with the same
 figures.
 
@@ -333,10 +336,10 @@ figures.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, 1.000 ns | walker +125.6 / +9.5 ps; engine +62.8 / +8.8 ps; ECO +62.8 / +8.8 ps (walker_signoff_7, engine_signoff_7, engine_eco_signoff_3) | walker +117.4 / +11.6 ps; engine +53.5 / +7.6 ps; ECO +27.6 / +7.6 ps (walker_1000_signoff_3, engine_1000_signoff_6, engine_1000_eco_signoff_4) |
 | Fabric clock | 2.5 ns | within mode func's figures, whose worst paths are clk's; the hclk group +372.0 ps at SS by plain tables in the layout tool's reading (engine_route_22) | the same; hclk +357.4 ps (engine_1000_route_16) |
 | Shift mode at 100 MHz | 10 ns | engine setup +5,085.3 ps, hold +8.8 ps (engine_signoff_7) | engine setup +5,147.6 ps, hold +7.6 ps (engine_1000_signoff_6) |
-| Clock insertion, flat, port to any register or SRAM, `func` and `shift` | 595 ps at every corner | 524.0 ps at SS, 418.6 TT, 362.7 FF (engine_flat_9) | 483.1 ps at SS, 387.6 TT, 339.3 FF on the layout build (engine_1000_route_19) |
-| Clock skew, flat, `func` | 100 ps at every corner | 85.4 ps at SS, 78.1 TT, 73.4 FF (engine_flat_9); the same at SS in the ECO revision (engine_eco_flat_3) | 54.9 ps at SS, 53.3 TT, 56.8 FF on the layout build (engine_1000_route_19), the same in the ECO revision |
-| Clock skew, flat, `shift` | 100 ps at every corner | 93.2 ps at SS, 91.3 TT, 92.3 FF (engine_flat_9); 93.1 ps at SS in the ECO revision | 55.4 ps at SS, 64.0 TT, 73.2 FF on the layout build (engine_1000_route_19) |
-| Setup and hold, flat across the hierarchy | not negative | setup +97.9 ps SS, hold +8.8 ps FF (engine_flat_8); every revision passes | setup +47.3 ps SS, hold +7.6 ps FF (engine_1000_flat_5); every revision passes |
+| Clock insertion, flat, port to any register or SRAM, `func` and `shift` | 595 ps at every corner | 524.0 ps at SS, 418.7 TT, 362.7 FF (engine_flat_10) | 512.7 ps at SS, 411.2 TT, 356.8 FF (engine_1000_flat_6) |
+| Clock skew, flat, `func` | 100 ps at every corner | 85.4 ps at SS, 78.1 TT, 73.4 FF (engine_flat_10); the same at SS in the ECO revision (engine_eco_flat_4) | 72.8 ps at SS, 64.3 TT, 59.3 FF (engine_1000_flat_6); the same in the ECO revision (engine_1000_eco_flat_3) |
+| Clock skew, flat, `shift` | 100 ps at every corner | 93.2 ps at SS, 91.4 TT, 92.3 FF (engine_flat_10); the same at SS in the ECO revision | 85.5 ps at SS, 88.2 TT, 91.3 FF (engine_1000_flat_6); the same in the ECO revision |
+| Setup and hold, flat across the hierarchy | not negative | setup +101.9 ps SS, hold +8.9 ps FF (engine_flat_10); every revision passes, the ECO revision with +83.8 ps (engine_eco_flat_4) | setup +30.4 ps SS, hold +7.3 ps FF (engine_1000_flat_6); every revision passes, the ECO revision with +8.0 ps (engine_1000_eco_flat_3) |
 | Walker insertion and skew | 300 ps, 40 ps | 182 to 206 ps, 21.5 ps (walker_signoff_6) | 188 to 209 ps, 21.4 ps (walker_1000_route_2) |
 | Throughput | 8 tests per cycle; 6.8 and 8.0 G tests/s | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s (engine_signoff_7) | 8.0000 tests per cycle, 8.00 G tests/s (engine_1000_signoff_6) |
 | Walker outline | 56% utilization within one point | 13,227 um², 56.21% (walker_signoff_6) | 13,292 um², 56.54% (walker_1000_signoff_1) |
@@ -348,7 +351,7 @@ figures.
 | Top cells | 15,000 (estimate) | 26,794 synthesized with the register stages (20,902 in release 1.2) | 27,213 synthesized |
 | Power at TT, workload window | (none) | walker 33.7 mW; engine 276.9 mW (engine_signoff_7) | walker 39.7 mW; engine 325.3 mW (engine_1000_signoff_6) |
 | Mutants caught | 26 of 30, 14 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 |
-| ECO size | at most 3% of instances, no clock cell | 51 added, 332 resized and 6 moved, 389 of 47,547 cells; 1.08% by sign-off's count; no clock cell (engine_eco_route_9, engine_eco_signoff_3) | 292 resized of 56,933 cells; 0.53% by sign-off's count; no clock cell (engine_1000_eco_route_10, engine_1000_eco_signoff_4) |
+| ECO size | at most 3% of instances, no clock cell | 61 added, 971 resized and 16 moved, 1,048 of 47,448 cells; 2.55% by sign-off's count; no clock cell (engine_eco_route_17, engine_eco_signoff_6) | 394 resized and 5 moved, 399 of 51,648 cells; 0.89% by sign-off's count; no clock cell (engine_1000_eco_route_11, engine_1000_eco_signoff_5) |
 | ECO budgets | fill inputs 50%, particle outputs 55% | held by sign-off's sdc check under the revision's own limits | the same |
 
 The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW a macro at
@@ -356,10 +359,9 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 
 ## Open items
 
-- Release 1.5 is not complete. The 850 MHz engine revisions of commit 513870a are signed only
-  as far as the Status table says. Neither grade's release run (`make signoff-grade
-  SIGNOFF_FLAGS=--release` from an empty build folder) nor a whole `make checks` run has been
-  made on it.
+- Release 1.5 is not complete: neither grade's release run (`make signoff-grade
+  SIGNOFF_FLAGS=--release` from an empty build folder) has been made on it, and at 1000 MHz no
+  whole `make checks` run.
 - The 850 MHz I/O ECO revisions miss the crosstalk target by 1.3 ps at SS: the path from the
   particle buffer's write pointer to the clock-gate enable of its entry 38
   (`u_pp_merge.g_stage[6].u_stage.g_entry[38].u_entry_gate`) reads -1.3 ps with the terms and
