@@ -48,7 +48,9 @@ complete release, and its RTL has the core reset fault that release 1.5 mends (n
   SIGNOFF_FLAGS=--release` from an empty build folder) has not been run.
 - 1000 MHz: all six levels were signed with `--record` on the release 1.5 RTL, one whole run at
   a time, and all gave SIGNOFF PASS (table below). The walkers are release 1.3's byte for byte
-  (DEFs a35c5c4cead5 and 541740fd9992). The release run of the grade has not been run.
+  (DEFs a35c5c4cead5 and 541740fd9992). A build of this grade at commit 2aafc94, after the
+  repair stage's change, gave the DEF and GDS of all six signed levels again byte for byte
+  (views_1000_rep_4). The release run of the grade has not been run.
 - The project's own checks: at 850 MHz a whole `make -k checks` run on the signed build
   (text below); at 1000 MHz the flat checks on sign-off's files, and the other checks target by
   target on the layout builds, not as one `make checks` run.
@@ -170,15 +172,13 @@ The clock tree stage now moves every gate to the median of its registers. At 100
 that alone gave 114.8 ps, a gate whose registers stand in groups more than 50 um apart also
 gets a copy beside each further group (`runs/core_reset.rst`).
 
-The new 850 MHz layouts first missed the project's crosstalk target by 20.0 ps on the `cc_data`
-outputs, whose paths still held hold buffers from earlier stages that no hold check needed any
-more. After its repair rounds the repair stage now takes such buffers out of the paths that miss
-setup with the crosstalk terms, and out of output paths within 20 ps of that, wherever every
-path through them keeps 10 ps of hold at FF without them, and repairs once more (commit
-513870a, 850 MHz only). The top then reads +1.9 ps at SS with the terms, with hold unchanged;
-the I/O ECO revision still misses by 1.3 ps on one internal path (Open items). Double spacing
-for the nets with the largest terms was tried three ways first and made the paths worse
-(`runs/core_reset.rst`, Crosstalk on the cell-cell list outputs).
+At 850 MHz the repair stage takes hold buffers that no hold check needs any more out of the
+paths that miss setup with the crosstalk terms, and out of output paths within 20 ps of that,
+wherever every path through them keeps 10 ps of hold at FF without them, and then repairs once
+more (commit 513870a). The top reads +1.9 ps at SS with the terms, and hold at FF +3.9 ps in
+`func` and +4.2 ps in `shift`; the I/O ECO revision misses by 1.3 ps on one internal path (Open
+items). The runs that led there are in `runs/core_reset.rst` (Crosstalk on the cell-cell list
+outputs).
 
 Every ECO of the earlier releases is a stage that `make` runs again on the new layouts: the
 I/O ECO, the port buffers and shift-hold rounds of the repair, and the 850 MHz walker's
