@@ -234,9 +234,9 @@ The configuration (THETA_INV2 and P2P_THRESHOLD) that the walkers use is latched
 run starts and holds until it ends, so every pair of a batch is tested with one θ⁻² and
 one threshold. A register write that completes on the bus before the first root pair of
 a batch is accepted applies to that batch. A run uses the values that the core holds when
-it starts, and the core takes a value before the write completes, so a later write applies
-to that run if it was still in progress when the run started, and otherwise from the next
-run.
+it starts, and the core takes a value while the write is still in its wait states. A write
+that has completed when a run starts therefore applies to that run, one that begins after it
+applies from the next run, and one in progress at the run start may apply to either.
 
 Streaming ports
 ---------------

@@ -14,10 +14,10 @@ document. This document gives the function, the structure and the physical plan.
 RTL freeze
 ----------
 
-The walker's RTL is frozen at commit 4aa751f and the top's at commit 642d82e, which added
-the register stages of release 1.3 (Signal integrity of the top). Both levels have been
-routed and put through sign-off on them, and a later change needs a reason from a report, a
-review or a failing test.
+The walker's RTL is frozen at commit 4aa751f (commit c78fd2e added assertions only, which
+leave its netlist byte-identical) and the top's at commit 610283a, the core reset of release
+1.5. Both levels have been routed and put through sign-off on them, and a later change needs
+a reason from a report, a review or a failing test.
 
 Levels, clocks and modes
 ------------------------
@@ -427,9 +427,8 @@ and the clock ports are those of the 850 MHz grade. Its levels are ``walker_1000
 own, and the 850 MHz levels stay as released. The port budgets are shares of the period,
 so each port path loses 15% of its time as well.
 
-The RTL is that of the 850 MHz grade, frozen at commit 4aa751f (with the assertions of
-commit c78fd2e, which leave the netlists byte-identical), and the grade differs only in its
-constraints and layout. Its engine places every signal pin from the released engine's pin
+The grade shares the RTL of both levels with the 850 MHz grade (RTL freeze), and differs
+only in its constraints and layout. Its engine places every signal pin from the released engine's pin
 plan, kept in the repository, because the pin placer would otherwise order the bits from
 the new netlist. Synthesis for the 1.0 ns period closes every register
 path of the walker without a new stage, because the 850 MHz netlist had been mapped to
