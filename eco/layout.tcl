@@ -83,6 +83,20 @@ read_spef $spef
 lassign [report_port_groups base $slack_table] setup hold
 puts [format "eco: base, port paths setup %.1f ps, hold %.1f ps" $setup $hold]
 
+# setup slack of the base's endpoints within ECO_INTERNAL_WINDOW of the internal setup margin, so that
+# the internal rounds below can tell the misses that the ECO's wiring made from those of the base
+proc setup_endpoints {slack_max} {
+    set slacks {}
+    foreach path [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count 100000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} { dict set slacks $name $slack }
+    }
+    return $slacks
+}
+set internal_margin [setting ECO_INTERNAL_SETUP_MARGIN 0]
+set base_endpoints [setup_endpoints [expr {$internal_margin + [setting ECO_INTERNAL_WINDOW 50]}]]
+
 # the clock tree: every driver of a clock net, and every cell between the clock ports and the registers
 set base_cells [cell_states $block]
 set clock_cells {}
@@ -392,6 +406,91 @@ while {($setup < [setting PORT_SETUP_MARGIN 0] || $hold < 0 || [electrical_misse
     puts [format "eco: round %d rerouted %d nets, port paths setup %.1f ps, hold %.1f ps, %d slew or load misses" $round \
         [dict size $touched] $setup $hold [electrical_misses]]
 }
+# rounds on the internal paths that the ECO's wiring slowed: an endpoint off the port paths that misses
+# the internal setup margin, and reads at least ECO_INTERNAL_LOSS below its base slack, frees the
+# combinational cells of its worst path and their nets for repair; the port rounds cannot reach such a
+# path, and at 850 MHz one from the particle buffer's write pointer to the clock-gate enable of its entry
+# 38 read -1.3 ps with the crosstalk terms, whose enable net took 109.3 ps of the terms beside the moved
+# nets (engine_eco_route_17)
+set internal_round 0
+set internal_freed 0
+while {$internal_round < [setting ECO_INTERNAL_ROUNDS 0]} {
+    set slowed {}
+    set path_cells {}
+    foreach path [find_timing_paths -path_delay max -slack_max $internal_margin -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {[dict exists $eco_endpoints $endpoint]} continue
+        set slack [get_property $path slack]
+        if {[dict exists $base_endpoints $endpoint] && \
+            $slack > [dict get $base_endpoints $endpoint] - [setting ECO_INTERNAL_LOSS 1]} continue
+        lappend slowed [format "%s %.1f ps" $endpoint $slack]
+        foreach point [$path points] {
+            set cell [get_cells -quiet -of_objects [$point pin]]
+            if {$cell eq ""} continue
+            set name [get_full_name $cell]
+            if {[get_property $cell is_sequential] || [dict exists $clock_cells $name]} continue
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [physical $inst]} continue
+            dict set path_cells $name $inst
+        }
+    }
+    if {![llength $slowed]} break
+    incr internal_round
+    puts [format "eco: internal round %d, %d endpoints slowed by the ECO: %s" $internal_round [llength $slowed] \
+        [join [lrange $slowed 0 9] {, }]]
+
+    # the path's cells and every net on them leave the held objects
+    set freed {}
+    dict for {name inst} $path_cells {
+        dict set freed $inst 1
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set freed $net 1 }
+        }
+    }
+    set still_held {}
+    foreach object $held {
+        if {[dict exists $freed $object]} {
+            $object setDoNotTouch 0
+            incr internal_freed
+        } else {
+            lappend still_held $object
+        }
+    }
+    set held $still_held
+
+    set before [cell_states $block]
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -hold -sequence {size buffer vt_swap} -skip_last_gasp \
+        -setup_margin $internal_margin -hold_margin [setting PORT_HOLD_MARGIN 2]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[dict get $before $name] ne [cell_state $inst]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set touched {}
+    foreach inst [changed_cells $block $before] {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    lassign [route_and_time internal$internal_round $slack_table $held] setup hold
+    puts [format "eco: internal round %d freed %d cells, rerouted %d nets, port paths setup %.1f ps, hold %.1f ps, worst setup %.1f ps, %d slew or load misses" \
+        $internal_round [dict size $path_cells] [dict size $touched] $setup $hold [worst_slack -max] [electrical_misses]]
+}
+
 close $slack_table
 foreach object $held { $object setDoNotTouch 0 }
 
@@ -437,6 +536,7 @@ puts $figures [format "cells_changed %d %.2f%% limit %d" $changes [expr {100.0 *
 puts $figures "clock_cells_unchanged [dict size $clock_cells]"
 puts $figures "pins_moved [llength $moved]"
 puts $figures "repair_rounds $round"
+puts $figures "internal_rounds $internal_round"
 puts $figures [format "port_setup_ps %.1f" $setup]
 puts $figures [format "port_hold_ps %.1f" $hold]
 close $figures

@@ -51,6 +51,15 @@ export PORT_REPAIR_ROUNDS = 5
 export PORT_SETUP_MARGIN  = $(if $(GRADE_SUFFIX),20,0)
 export PORT_HOLD_MARGIN   = 5
 export ECO_CHANGE_LIMIT   = 3.0
+# rounds on the internal paths that the moved nets slow: an endpoint off the port paths that misses the
+# margin and reads ECO_INTERNAL_LOSS ps or more below its base slack frees the cells of its worst path
+# for repair; the base's slacks are kept up to ECO_INTERNAL_WINDOW ps above the margin. At 850 MHz the
+# ECO read -1.3 ps at SS with the crosstalk terms on such a path without them (engine_eco_route_17)
+# and +1.4 ps with two rounds (engine_eco_route_18)
+export ECO_INTERNAL_ROUNDS        = 2
+export ECO_INTERNAL_SETUP_MARGIN  = 0
+export ECO_INTERNAL_LOSS          = 1
+export ECO_INTERNAL_WINDOW        = 50
 
 # at 850 MHz the port buffers move beside the moved pins, and rounds after the repair take the shift
 # hold of the ECO's port paths at FF in sessions of the fast corner alone, as in the base; the 1000 MHz
@@ -67,7 +76,7 @@ MODES        := flow/engine/modes.tcl $(SDC_FILE) constraints/engine.sdc $(SHIFT
 STAMPS       := $(RESULTS_DIR)/stamps
 ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_PIN_BUFFERS ECO_PIN_CHAINS ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
     PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT OUTPUT_HOLD_MARGIN SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE \
-    CROSSTALK_TERMS_STAGES NOISE_CURES_STAGES
+    CROSSTALK_TERMS_STAGES NOISE_CURES_STAGES ECO_INTERNAL_ROUNDS ECO_INTERNAL_SETUP_MARGIN ECO_INTERNAL_LOSS ECO_INTERNAL_WINDOW
 
 .PHONY: route final gds timing views equiv frozen signoff crosstalk sessions FORCE
 

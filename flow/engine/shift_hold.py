@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Rounds of port hold repair in shift at the fast corner, each in a layout session of the fast corner
-alone, after the repair stage. Each round is read at the slow corner alone in func and shift, and a
-round that leaves setup below 0 (or below the reading before it, where that was already negative),
-that leaves routing violations or that takes an ECO past its change limit is undone."""
+"""Rounds of port hold repair at the fast corner, each in a layout session of the fast corner and one
+mode alone, after the repair stage: the rounds of each mode that SHIFT_HOLD_MODES names (shift when it
+is unset), in its order. Each round is read at the slow corner alone in func and shift, and a round
+that leaves setup below 0 (or below the reading before it, where that was already negative), that
+leaves routing violations or that takes an ECO past its change limit is undone, and ends that mode's
+rounds."""
 import argparse
 import os
 import shlex
@@ -107,53 +109,60 @@ def main():
           f"{setup['shift']:.1f} ps in shift")
 
     added = resized = 0
-    for number in range(1, args.rounds + 1):
-        label = f"round{number}"
-        result = os.path.join(args.reports, f"shift_hold_{label}.tsv")
-        run_layout(args.layout, os.path.join(HERE, "shift_hold.tcl"),
-                   {"SHIFT_HOLD_INPUT": args.target, "SHIFT_HOLD_OUTPUT": trial, "SHIFT_HOLD_RESULT": result},
-                   os.path.join(args.logs, f"shift_hold_{label}.log"))
-        table = read_table(result)
-        worst = table["worst_before"][0]
-        if int(table["missed"][0][0]) == 0:
-            summary.append(f"round\t{number}\tnothing missed\tworst_port\t{worst[0]}\t{worst[1]}")
-            print(f"shift hold: round {number} finds no port under the margin, worst {float(worst[0]):.1f} ps ({worst[1]})")
-            break
+    modes = os.environ.get("SHIFT_HOLD_MODES", "").split() or ["shift"]
+    if any(mode not in ("func", "shift") for mode in modes):
+        raise SystemExit(f"shift hold: SHIFT_HOLD_MODES is {' '.join(modes)}, not func or shift or both")
+    for mode in modes:
+        for number in range(1, args.rounds + 1):
+            # the shift rounds keep the names that they had before func rounds could run
+            label = f"round{number}" if mode == "shift" else f"{mode}_round{number}"
+            result = os.path.join(args.reports, f"shift_hold_{label}.tsv")
+            run_layout(args.layout, os.path.join(HERE, "shift_hold.tcl"),
+                       {"SHIFT_HOLD_INPUT": args.target, "SHIFT_HOLD_OUTPUT": trial, "SHIFT_HOLD_RESULT": result,
+                        "SHIFT_HOLD_MODE": mode},
+                       os.path.join(args.logs, f"shift_hold_{label}.log"))
+            table = read_table(result)
+            worst = table["worst_before"][0]
+            if int(table["missed"][0][0]) == 0:
+                summary.append(f"round\t{number}\tnothing missed\tworst_port\t{worst[0]}\t{worst[1]}\tmode\t{mode}")
+                print(f"shift hold: {mode} round {number} finds no port under the margin, worst {float(worst[0]):.1f} ps "
+                      f"({worst[1]})")
+                break
 
-        figures = {key: int(table[key][0][0]) for key in
-                   ("cells_added", "cells_resized", "cells_moved", "cells_removed", "nets_rerouted", "violations")}
-        after = table["worst_after"][0]
-        trial_setup = slow_setup(args.layout, trial, label, args.reports, args.logs)
-        reasons = []
-        for mode, slack in trial_setup.items():
-            if slack < min(0.0, setup[mode]):
-                reasons.append(f"setup {slack:.1f} ps in {mode}")
-        if figures["violations"]:
-            reasons.append(f"{figures['violations']} routing violations")
-        round_changes = figures["cells_added"] + figures["cells_resized"] + figures["cells_moved"] + figures["cells_removed"]
-        if limit is not None and changed + round_changes > limit:
-            reasons.append(f"{changed + round_changes} cells changed, over the limit of {limit}")
+            figures = {key: int(table[key][0][0]) for key in
+                       ("cells_added", "cells_resized", "cells_moved", "cells_removed", "nets_rerouted", "violations")}
+            after = table["worst_after"][0]
+            trial_setup = slow_setup(args.layout, trial, label, args.reports, args.logs)
+            reasons = []
+            for setup_mode, slack in trial_setup.items():
+                if slack < min(0.0, setup[setup_mode]):
+                    reasons.append(f"setup {slack:.1f} ps in {setup_mode}")
+            if figures["violations"]:
+                reasons.append(f"{figures['violations']} routing violations")
+            round_changes = figures["cells_added"] + figures["cells_resized"] + figures["cells_moved"] + figures["cells_removed"]
+            if limit is not None and changed + round_changes > limit:
+                reasons.append(f"{changed + round_changes} cells changed, over the limit of {limit}")
 
-        verdict = "undone" if reasons else "kept"
-        summary.append(f"round\t{number}\t{verdict}\tsetup_func\t{trial_setup['func']:.2f}\tsetup_shift\t"
-                       f"{trial_setup['shift']:.2f}\tmissed\t{table['missed'][0][0]}\tworst_before\t{worst[0]}\t{worst[1]}"
-                       f"\tworst_after\t{after[0]}\t{after[1]}\tcells_added\t{figures['cells_added']}"
-                       f"\tcells_resized\t{figures['cells_resized']}\tnets_rerouted\t{figures['nets_rerouted']}"
-                       f"\tviolations\t{figures['violations']}")
-        print(f"shift hold: round {number} {verdict}: {table['missed'][0][0]} ports under the margin, worst "
-              f"{float(worst[0]):.1f} to {float(after[0]):.1f} ps ({after[1]}), {figures['cells_added']} cells added, "
-              f"{figures['cells_resized']} resized, {figures['nets_rerouted']} nets rerouted, setup at the slow corner "
-              f"{trial_setup['func']:.1f} ps in func, {trial_setup['shift']:.1f} ps in shift"
-              + (f" ({', '.join(reasons)})" if reasons else ""))
-        if reasons:
-            remove_database(trial)
-            break
-        for suffix in SUFFIXES:
-            os.replace(f"{trial}.{suffix}", f"{args.target}.{suffix}")
-        setup = trial_setup
-        changed += round_changes
-        added += figures["cells_added"]
-        resized += figures["cells_resized"]
+            verdict = "undone" if reasons else "kept"
+            summary.append(f"round\t{number}\t{verdict}\tsetup_func\t{trial_setup['func']:.2f}\tsetup_shift\t"
+                           f"{trial_setup['shift']:.2f}\tmissed\t{table['missed'][0][0]}\tworst_before\t{worst[0]}\t{worst[1]}"
+                           f"\tworst_after\t{after[0]}\t{after[1]}\tcells_added\t{figures['cells_added']}"
+                           f"\tcells_resized\t{figures['cells_resized']}\tnets_rerouted\t{figures['nets_rerouted']}"
+                           f"\tviolations\t{figures['violations']}\tmode\t{mode}")
+            print(f"shift hold: {mode} round {number} {verdict}: {table['missed'][0][0]} ports under the margin, worst "
+                  f"{float(worst[0]):.1f} to {float(after[0]):.1f} ps ({after[1]}), {figures['cells_added']} cells added, "
+                  f"{figures['cells_resized']} resized, {figures['nets_rerouted']} nets rerouted, setup at the slow corner "
+                  f"{trial_setup['func']:.1f} ps in func, {trial_setup['shift']:.1f} ps in shift"
+                  + (f" ({', '.join(reasons)})" if reasons else ""))
+            if reasons:
+                remove_database(trial)
+                break
+            for suffix in SUFFIXES:
+                os.replace(f"{trial}.{suffix}", f"{args.target}.{suffix}")
+            setup = trial_setup
+            changed += round_changes
+            added += figures["cells_added"]
+            resized += figures["cells_resized"]
 
     summary.append(f"cells_added\t{added}")
     summary.append(f"cells_resized\t{resized}")

@@ -5,18 +5,27 @@ set output [setting SHIFT_HOLD_OUTPUT]
 set result_file [setting SHIFT_HOLD_RESULT]
 if {$input eq "" || $output eq "" || $result_file eq ""} { error "SHIFT_HOLD_INPUT, SHIFT_HOLD_OUTPUT and SHIFT_HOLD_RESULT must be set" }
 set margin [setting SHIFT_HOLD_MARGIN 3]
+set mode [setting SHIFT_HOLD_MODE shift]
+if {$mode ni {func shift}} { error "SHIFT_HOLD_MODE is '$mode', not func or shift" }
 set label [file rootname [file tail $result_file]]
 
-# shift alone at the fast corner alone, so that the port budgets count from the register nearest the
+# one mode at the fast corner alone, so that the port budgets count from the register nearest the
 # fast corner's own mean, as sign-off and the readings do; the budgets are set before the parasitics
 # are read, in the same order as the readings
 read_db $input.odb
 read_libraries fast
 set_parasitic_model
 set ::clock_tree_built 1
-read_constraints [setting SHIFT_SDC]
+read_constraints [setting [expr {$mode eq "func" ? "SDC_FILE" : "SHIFT_SDC"}]]
 set_propagated_clock [all_clocks]
 read_spef $input.spef
+
+# in func the scan inputs are held at 0, as in the readings, because no scan_in value reaches a
+# register while scan_en is 0
+if {$mode eq "func"} {
+    set scan_inputs [get_ports -quiet scan_in*]
+    if {[llength $scan_inputs]} { set_case_analysis 0 $scan_inputs }
+}
 
 # the hook gives the crosstalk terms of the stage named by LAYOUT_STAGE
 if {![file exists [setting LAYOUT_HOOK]]} { error "no layout hook at '[setting LAYOUT_HOOK]'" }
@@ -69,8 +78,8 @@ puts $result [format "ports\t%d" [llength $ports]]
 puts $result [format "worst_before\t%.2f\t%s" [lindex $ports 0 1] [lindex $ports 0 0]]
 puts $result [format "missed\t%d" [llength $missed]]
 foreach entry $missed { puts $result [format "port\t%s\t%.2f" {*}$entry] }
-puts [format "shift hold: %d ports, %d under %.1f ps, worst %.2f ps (%s)" [llength $ports] [llength $missed] $margin \
-    [lindex $ports 0 1] [lindex $ports 0 0]]
+puts [format "port hold in %s: %d ports, %d under %.1f ps, worst %.2f ps (%s)" $mode [llength $ports] [llength $missed] \
+    $margin [lindex $ports 0 1] [lindex $ports 0 0]]
 if {![llength $missed]} {
     close $result
     exit
@@ -155,7 +164,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend held $net
 }
-puts [format "shift hold: %d cells and %d nets free on the missed port paths, %d objects held" \
+puts [format "port hold: %d cells and %d nets free on the missed port paths, %d objects held" \
     [dict size $free_cells] [dict size $free_nets] [llength $held]]
 
 # hold repair
@@ -242,5 +251,5 @@ foreach entry $missed {
     puts $result [format "port_after\t%s\t%.2f" $name [port_hold [get_ports $name]]]
 }
 close $result
-puts [format "shift hold: %d cells added, %d resized, %d nets rerouted, %d violations, worst port %.2f ps (%s)" \
+puts [format "port hold: %d cells added, %d resized, %d nets rerouted, %d violations, worst port %.2f ps (%s)" \
     $added $resized [dict size $touched] $violations [lindex $after 0 1] [lindex $after 0 0]]
