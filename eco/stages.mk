@@ -61,13 +61,14 @@ export ECO_INTERNAL_SETUP_MARGIN  = 0
 export ECO_INTERNAL_LOSS          = 1
 export ECO_INTERNAL_WINDOW        = 50
 
-# at 850 MHz the port buffers move beside the moved pins, and rounds after the repair take the shift
-# hold of the ECO's port paths at FF in sessions of the fast corner alone, as in the base; the 1000 MHz
-# grade stays as released
+# the port buffers move beside the moved pins, and rounds after the repair take the port hold of the
+# ECO's port paths at FF in sessions of the fast corner alone, as in the base. At 1000 MHz, with the
+# buffers where the base has them, the ECO read -237.8 ps at SS with the crosstalk terms on pp_data
+# (engine_1000_eco_route_11), and with them moved -151.2 ps (engine_1000_eco_route_12)
 export ECO_PIN_BUFFERS   ?= 1
 # the hold and repair buffers that feed a moved port buffer alone go with it
 export ECO_PIN_CHAINS    ?= 1
-export SHIFT_HOLD_ROUNDS = $(if $(GRADE_SUFFIX),0,3)
+export SHIFT_HOLD_ROUNDS = 3
 export SHIFT_HOLD_PORTS  = $(ECO_PINS) fill_valid fill_last fill_index* fill_data*
 
 LAYOUT_VIEWS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
@@ -81,8 +82,9 @@ ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNE
 .PHONY: route final gds timing views equiv frozen signoff crosstalk sessions FORCE
 
 # the ECO's repair takes the crosstalk terms as the base's repair rounds do, at 850 MHz; at 1000 MHz
-# it repairs without them, because with them it changed 2,022 of 57,114 cells, over its limit of 3%
-# (run engine_1000_eco_route_5); the grade's results folder keeps the two apart
+# it repairs without them: with them it changed 2,022 of 57,114 cells, over its limit of 3% (run
+# engine_1000_eco_route_5), and with the port buffers moved it read -326.5 ps with the terms and
+# -115.2 ps by plain tables (engine_1000_eco_route_13); the grade's results folder keeps the two apart
 ECO_CROSSTALK_TERMS ?= $(if $(GRADE_SUFFIX),0,1)
 ECO_STAGE := $(if $(filter 0,$(ECO_CROSSTALK_TERMS)),io_eco,5_2_eco)
 

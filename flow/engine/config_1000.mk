@@ -23,12 +23,12 @@ export OUTPUT_HOLD_MARGIN = 0
 # outputs buffered by the repair stage, as at 850 MHz: buffered at placement the top read -130.5 ps
 # with the crosstalk terms (engine_1000_route_13), against -79.4 ps (engine_1000_route_10)
 
-# no spare cells, no shift-hold rounds and no hold buffers taken out after the repair stage in this
-# grade, which stays as released
-export SPARES              = 0
-export SHIFT_HOLD_ROUNDS   = 0
-export ECO_UNBUFFER_ROUNDS = 0
+# port hold at FF in sessions of the fast corner alone, in func and then in shift: the repair stage,
+# which loads both corners, left pp_ready at -3.6 ps in func and scan_in[12] at -13.2 ps in shift with
+# the crosstalk terms (engine_1000_route_19), and with these rounds the readings at FF are +2.8 ps in
+# func and +3.0 ps in shift (engine_1000_route_20)
+export SHIFT_HOLD_MODES    = func shift
 
-# the I/O ECO leaves the port buffers and their feeds where the base has them, as released
-export ECO_PIN_BUFFERS = 0
-export ECO_PIN_CHAINS  = 0
+# no spare cells and no hold buffers taken out after the repair stage in this grade
+export SPARES              = 0
+export ECO_UNBUFFER_ROUNDS = 0
