@@ -85,7 +85,8 @@ check-flat-timing-%:
 	    --layout '$(RUN_LAYOUT)' --work $(CHECKS_DIR)/$*/flat_timing | tee $(CHECKS_DIR)/$*/flat_timing/report.txt
 
 # Vt mix, walker utilization, engine outline and channels of the revision's routed levels, and their
-# readings with the crosstalk terms, which make readings writes
+# readings with the crosstalk terms, which make readings writes; a crosstalk miss with a row in
+# tb/pending is listed, not failed
 check-targets-%:
 	@: $(call revision,$*)
 	@mkdir -p $(CHECKS_DIR)/$*
@@ -97,7 +98,8 @@ check-targets-%:
 	    $(CHECK_LEFS) --lef $(call walker_dir,$*)/views/dtt_walker.lef \
 	    --block-def dtt_walker=$(call walker_dir,$*)/$(WALKER_CHECK_STAGE).def | tee $(CHECKS_DIR)/$*/targets_engine.txt \
 	    || status=1; \
-	$(PYTHON) scripts/crosstalk_target.py --level walker $(call walker_dir,$*)/reports --level $* $(call engine_dir,$*)/reports \
+	$(PYTHON) scripts/crosstalk_target.py --level walker$(GRADE_SUFFIX)$(if $(filter %-leaf,$*),-leaf) $(call walker_dir,$*)/reports \
+	    --level $(subst engine,engine$(GRADE_SUFFIX),$*) $(call engine_dir,$*)/reports \
 	    | tee $(CHECKS_DIR)/$*/targets_crosstalk.txt || status=1; \
 	exit $$status
 
@@ -132,11 +134,12 @@ check-spares-engine:
 	    --config flow/engine/config.mk $(if $(GRADE_SUFFIX),--config flow/engine/config$(GRADE_SUFFIX).mk) \
 	    $(CHECK_LEFS) --lef $(call walker_dir,engine)/views/dtt_walker.lef | tee $(CHECKS_DIR)/spares_engine.txt
 
-# the revised walker's timing views and abstract against the released ones
+# the revised walker's timing views and abstract against the released ones; a table over the tolerance
+# with a row in tb/pending is listed, not failed
 check-leaf-views:
 	@mkdir -p $(CHECKS_DIR)/leaf_views
 	$(PYTHON) scripts/compare_views.py $(call walker_dir,engine)/views $(call walker_dir,engine-leaf)/views --cell dtt_walker \
-	    --tolerance $(LEAF_VIEWS_TOLERANCE) | tee $(CHECKS_DIR)/leaf_views/report.txt
+	    --level walker$(GRADE_SUFFIX)-leaf --tolerance $(LEAF_VIEWS_TOLERANCE) | tee $(CHECKS_DIR)/leaf_views/report.txt
 
 # continuous integration: the steps of scripts/run_ci.sh
 .PHONY: ci unit-pair-test walker-check

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Compare a revised block's timing views and abstract with the released ones, arc by arc at every corner."""
+"""Compare a revised block's timing views and abstract with the released ones, arc by arc at every corner.
+A table that differs by more than the tolerance is a listed miss where a row of tb/pending has its key,
+leaf-views/LEVEL/CORNER/PIN/ARC/TABLE, the arc's words joined by slashes (as in
+leaf-views/walker-leaf/slow/scan_out[3]/clk/rising_edge/cell_rise)."""
 
 import argparse
 import bisect
@@ -11,6 +14,7 @@ import sys
 # no byte-code cache beside the sources
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pending  # noqa: E402
 from report import finish, stop, table  # noqa: E402
 
 CORNERS = ("slow", "typical", "fast")
@@ -361,7 +365,7 @@ def compare_liberty(released, revised, tolerance, corner):
     """Differences of one corner; the failures come back as text, the figures for the tables."""
     failures = []
     figures = {"pins": 0, "arcs": 0, "tables": 0, "over": 0, "regridded": 0, "largest": (0.0, "-"),
-               "ports": {}, "latency": [], "attributes": {}}
+               "ports": {}, "latency": [], "attributes": {}, "changes": []}
 
     if released.library.get("capacitive_load_unit") != revised.library.get("capacitive_load_unit"):
         failures.append(f"{corner}: capacitive_load_unit {released.library.get('capacitive_load_unit')} against "
@@ -422,6 +426,7 @@ def compare_liberty(released, revised, tolerance, corner):
                 compared += 1
                 figures["regridded"] += not shared
                 figures["over"] += change > tolerance
+                figures["changes"].append((f"{name}/{old_arc.label.replace(' ', '/')}/{table_name}", change))
                 arc_worst = max(arc_worst, change)
                 worst = max(worst, change)
                 if change > figures["largest"][0]:
@@ -450,10 +455,7 @@ def compare_liberty(released, revised, tolerance, corner):
                         (pin_attributes, "pin attributes that differ")):
         if items:
             failures.append(f"{corner}: {len(items)} {text}: {examples(items)}")
-    if figures["over"]:
-        change, where = figures["largest"]
-        failures.append(f"{corner}: {figures['over']} of {figures['tables']} tables differ by more than {tolerance:g} ps, "
-                        f"the largest {change:.2f} ps ({where})")
+    # tables over the tolerance are judged item by item in main(), against the open-item list
     return failures, figures
 
 
@@ -649,6 +651,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps")
     parser.add_argument("--abstract-only", action="store_true",
                         help="compare the abstracts alone: pins, obstructions and size, in any order")
+    parser.add_argument("--level", default="walker-leaf", help="the revised level as sign-off names it, for the keys")
+    parser.add_argument("--pending", default=pending.DEFAULT, help="the open-item list")
     arguments = parser.parse_args()
 
     if arguments.abstract_only:
@@ -746,7 +750,19 @@ def main():
 
     notes.append(f"{arguments.revised} against {arguments.released}, arcs keyed by pin, related pin, type, sense, when "
                  f"and sdf_cond (early), tolerance {arguments.tolerance:g} ps, clock latency shown at zero input slew")
-    return finish(failures, notes)
+
+    # every compared table is an item of the open-item list; the structural failures above are not
+    items = []
+    for corner, figures in results.items():
+        for where, change in figures["changes"]:
+            items.append((f"leaf-views/{arguments.level}/{corner}/{where}", change <= arguments.tolerance,
+                          f"{corner}: {where.replace('/', ' ')} differs by {change:.2f} ps, over {arguments.tolerance:g} ps"))
+    misses, listed, stale = pending.judge(items, pending.read(arguments.pending))
+    for note in notes:
+        print(f"note: {note}")
+    for failure in failures + misses:
+        print(f"miss: {failure}")
+    return pending.verdict(failures + misses, listed, stale)
 
 
 if __name__ == "__main__":

@@ -2,13 +2,16 @@
 """The crosstalk target of a level: with the layout tool's crosstalk terms, every path group meets
 setup at SS in func and hold at SS and FF in func and shift, and the crossings (the path delay
 group) stay within their bound. Reads the five readings that `make <level>-readings` writes; a
-missing reading, group or figure fails the check."""
+missing reading, group or figure fails the check. A group that misses is a listed miss where a row
+of tb/pending has its key, crosstalk/LEVEL/READING/GROUP (LEVEL as sign-off names it, as in
+crosstalk/engine_1000-eco/func_slow_setup/clk)."""
 import argparse
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import crosstalk_classes  # noqa: E402
+import pending  # noqa: E402
 
 READINGS = {
     "func_slow_setup": ("func", "slow", "setup"),
@@ -25,9 +28,12 @@ def main():
     parser.add_argument("--level", nargs=2, action="append", metavar=("NAME", "REPORTS"), required=True,
                         help="a level's name and the folder of its readings, repeated")
     parser.add_argument("--margin", type=float, default=0.0, help="slack in ps that each group must reach")
+    parser.add_argument("--pending", default=pending.DEFAULT, help="the open-item list")
     args = parser.parse_args()
+    rows = pending.read(args.pending)
 
     failed = 0
+    items = []
     for name, folder in args.level:
         for reading, (mode, corner, check) in READINGS.items():
             path = os.path.join(folder, f"reading_{reading}.tsv")
@@ -50,12 +56,17 @@ def main():
                     print(f"FAIL {name} {reading} {group}: no slack with the terms")
                     failed += 1
                     continue
-                verdict = "PASS" if with_terms >= args.margin else "FAIL"
-                failed += verdict == "FAIL"
-                print(f"{verdict} {name} {reading} {group}: {with_terms:.1f} ps with the terms "
-                      f"({'-' if plain is None else f'{plain:.1f}'} ps plain), {len(paths)} paths fail")
-    print(f"crosstalk target: {'met' if failed == 0 else f'{failed} misses'}")
-    return 1 if failed else 0
+                passed = with_terms >= args.margin
+                text = (f"{name} {reading} {group}: {with_terms:.1f} ps with the terms "
+                        f"({'-' if plain is None else f'{plain:.1f}'} ps plain), {len(paths)} paths fail")
+                print(f"{'PASS' if passed else 'FAIL'} {text}")
+                items.append((f"crosstalk/{name}/{reading}/{group}", passed, text))
+    misses, listed, stale = pending.judge(items, rows)
+    # a reading that could not be judged is a miss that no row can list
+    misses += ["a reading could not be judged"] * bool(failed)
+    print(f"crosstalk target: {'met' if not misses and not listed else f'{len(misses) + len(listed)} misses'}"
+          f"{f', {len(listed)} of them listed' if listed else ''}")
+    return pending.verdict(misses, listed, stale)
 
 
 if __name__ == "__main__":
