@@ -208,6 +208,66 @@ path, from the particle buffer's write pointer to an entry's clock-gate enable, 
 109.3 ps of the terms beside the ECO's rerouted nets. The ECO's repair changes only the cells of
 the moved ports' paths, so it does not reach that path.
 
+Crosstalk target of the ECO revisions and the 1000 MHz top
+-----------------------------------------------------------
+
+After the layouts above, the readings with the terms missed the crosstalk target on three
+rows that earlier releases had met or bettered: the 850 MHz ECO revisions read -1.3 ps at SS
+(release 1.4: +0.3 ps), the 1000 MHz base read -3.6 ps of hold at FF in ``func`` (release 1.3:
++2.3 ps) and the 1000 MHz ECO revision -237.8 ps at SS (release 1.3's best: -180.8 ps). Each
+was laid out again in a clone whose build held the signed databases (runs/runs.csv).
+
+- 850 MHz ECO (engine_eco_route_18). The failing path runs from the particle buffer's write
+  pointer to the clock-gate enable of entry 38; its enable net takes 109.3 ps of the terms
+  beside the moved nets, and the ECO's port rounds hold every cell off the port paths. After
+  the port rounds the ECO now runs rounds on the internal paths that its wiring slows: an
+  endpoint off the port paths that misses setup, and reads 1 ps or more below its slack in the
+  base, frees the combinational cells of its worst path for repair. The session found 35 such
+  endpoints, then 27 (it reads the entry-38 enable at -23.5 ps, with both corners loaded), and
+  the readings give +1.4 ps at SS on both ECO revisions, with hold +3.9 ps in ``func`` and
+  +4.2 ps in ``shift`` at FF. The ECO changed 1,058 of 47,448 cells (2.23%) by its own count.
+  Commit 2572efe; its build in the project's folder gave the clone's DEF, c3580659e949.
+- 1000 MHz base (engine_1000_route_20). The misses were input ports: ``pp_ready`` in ``func``
+  (-3.6 ps) and six ``scan_in`` feeds and ``root_valid`` in ``shift`` (``scan_in[12]`` -13.2 ps).
+  The repair stage's session loads both corners, and its port budgets then count from one
+  reference register, so it read these ports above its margin. The port hold rounds that the
+  850 MHz grade runs after the repair stage, each in a session of the fast corner and one mode
+  alone, now run at 1000 MHz in ``func`` and then in ``shift``: one round each (2 cells; 20
+  added and 6 resized). The readings give +2.8 ps in ``func`` and +3.0 ps in ``shift`` at FF,
+  and setup stays at -119.1 ps at SS with the terms. Plain setup falls from +50.8 to +29.7 ps,
+  on ``root_valid`` into ``u_root_dispatch.root_open`` through its new hold buffers.
+- 1000 MHz ECO. Its port buffers had stayed at the old pins on the east edge, so each moved net
+  ran from the logic in the south-east corner up to its buffer and back down to the south edge,
+  as at 850 MHz before release 1.4. With the buffers and their feeds moved beside the new pins,
+  as at 850 MHz, and repair without the terms (engine_1000_eco_route_12), the ECO reads
+  -151.2 ps at SS on ``pp_data[29]`` (+13.3 ps plain) and holds +2.8 and +3.0 ps at FF, with
+  448 of 51,670 cells changed (0.87%). The same with the terms in the ECO's repair
+  (engine_1000_eco_route_13) read -304.5 ps on the port paths in its session, both corners
+  loaded, and the readings gave -326.5 ps with the terms and -115.2 ps plain; dropped. Commit
+  499e421 takes the first.
+
+.. list-table:: Readings with the terms on the layout builds (ps)
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After
+   * - ``engine-eco``, ``engine-eco-leaf``: setup SS
+     - -1.3 (engine_eco_route_17)
+     - +1.4 (engine_eco_route_18)
+   * - ``engine_1000``: hold FF ``func`` / ``shift``
+     - -3.6 / -13.2 (engine_1000_route_19)
+     - +2.8 / +3.0 (engine_1000_route_20)
+   * - ``engine_1000``: setup SS, plain
+     - -119.1, +50.8
+     - -119.1, +29.7
+   * - ``engine_1000-eco``: setup SS, plain
+     - -237.8, +8.2 (engine_1000_eco_route_11)
+     - -151.2, +13.3 (engine_1000_eco_route_12)
+
+The 1000 MHz setup misses stay listed in ``tb/pending`` with their figures and causes, as do
+the revised walkers' views (Checks, below).
+
 Sign-off
 --------
 
