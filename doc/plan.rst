@@ -428,8 +428,8 @@ own, and the 850 MHz levels stay as released. The port budgets are shares of the
 so each port path loses 15% of its time as well.
 
 The grade shares the RTL of both levels with the 850 MHz grade (RTL freeze), and differs
-only in its constraints and layout. Its engine places every signal pin from the released engine's pin
-plan, kept in the repository, because the pin placer would otherwise order the bits from
+only in its constraints and layout. Its engine places every signal pin from the released
+engine's pin plan, kept in the repository, because the pin placer would otherwise order the bits from
 the new netlist. Synthesis for the 1.0 ns period closes every register
 path of the walker without a new stage, because the 850 MHz netlist had been mapped to
 ripple adders and small multipliers that fitted 1.176 ns. The walker therefore keeps its
@@ -642,17 +642,21 @@ register for the port budgets of both corners, so an output path that passes the
 in a session of the slow corner alone.
 Both grades keep the released pin plan pin for pin. The south channel keeps 131 M4 tracks
 along the eastern half of the south edge for the I/O ECO, whose 66 moved nets leave
-together and are routed at double spacing, and whose repair takes the terms as well.
+together and are routed at double spacing. At 850 MHz its repair takes the terms as well;
+at 1000 MHz it repairs without them, since with them it read the port paths some 300 ps
+worse in its session than the readings do. After the rounds on the moved ports' paths, the
+ECO repairs the internal paths that its wiring slows: an endpoint off the port paths that
+misses setup, and reads 1 ps or more below its slack in the base, frees the combinational
+cells of its worst path for repair.
 
 Spare cells and metal-only ECO (release 1.4)
 --------------------------------------------
 
 From release 1.4 the 850 MHz walker and top hold groups of unconnected spare cells, so that
 a later fix costs a few metal and via masks, and the empty-leaf revision of that grade is
-made again as a metal-only change on them. The 1000 MHz grade stays as released in 1.3:
-``SPARES``, ``LEAF_METAL_ONLY`` and ``SHIFT_HOLD_ROUNDS`` are 0 in both of its grade files,
-``walker_1000-leaf`` keeps the fill-site method, and a clean build gives the 1.3 bytes of
-every 1000 MHz DEF, GDS, view and abstract.
+made again as a metal-only change on them. The 1000 MHz grade has no spares: ``SPARES`` and
+``LEAF_METAL_ONLY`` are 0 in both of its grade files, and ``walker_1000-leaf`` keeps the
+fill-site method.
 
 A group holds one or two cells of each kind that late fixes use, at the smallest drive above
 xp33 (x1, or x2 where the kit has no x1), because a spare may drive 20 to 30 um of wire and
@@ -917,16 +921,16 @@ M1, because it counts every new V1 via on the M1 pin that it lands on, so the pr
 check compares the M1 mask of the GDS with the base's. The masks that change are the cost
 of the fix. The procedure for the next fix is in the integration notes (Metal-only ECO).
 
-Port hold in shift
-~~~~~~~~~~~~~~~~~~
+Port hold at FF
+~~~~~~~~~~~~~~~
 
 A session with both corners loaded counts the port budgets from one reference register for
-both, and there the outputs' shift hold at FF read about 10 ps better than with the fast
-corner alone, so the I/O ECO's rounds left ``pp_data[5]`` at -0.4 ps with the crosstalk terms
-in release 1.3. From release 1.4 a stage after the repair rounds of the engine and of the
-I/O ECO (``5_3_port_hold``) repairs port hold in shift in sessions of the fast corner alone,
-reads setup at SS in a session of the slow corner alone after each round, and undoes a round
-that takes setup below 0. The last stage of the 66 moved port nets had run from the logic in
+both, and there the outputs' shift hold at FF reads better than with the fast corner alone,
+and the inputs' worse. A stage after the repair rounds of the engine and of the I/O ECO
+(``5_3_port_hold``) therefore repairs port hold in sessions of the fast corner and one mode
+alone, in ``shift`` at 850 MHz and in ``func`` and then ``shift`` at 1000 MHz, reads setup at SS
+in a session of the slow corner alone after each round, and undoes a round that takes setup
+below 0 (or below the reading before it, where that was already negative). The last stage of the 66 moved port nets had run from the logic in
 the south-east corner up to each port's buffer beside its old east pin and back down to the
 south edge, and the crosstalk terms took 62 of the 77 ps of ``pp_data[5]``'s hold there. The
 I/O ECO now moves each moved port's own buffer beside its new pin, together with the hold and
