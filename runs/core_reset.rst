@@ -345,6 +345,28 @@ revisions were signed again, 38 to 40 minutes a run at 13 jobs. The walkers did 
      - +86.8, +8.9
      - +83.0, +8.9; 85.4 / 93.2
 
+.. list-table:: 850 MHz ECO revisions on engine_eco_route_18 (commit 2572efe)
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Setup, hold (ps)
+     - Flat check: setup, hold; skew ``func`` / ``shift`` at SS (ps)
+   * - ``engine-eco``
+     - engine_eco_signoff_7
+     - SIGNOFF PASS, 2.57% of cells changed
+     - +87.8, +8.9
+     - +83.8, +8.9; 85.4 / 93.2
+   * - ``engine-eco-leaf``
+     - engine_eco_leaf_signoff_8
+     - SIGNOFF PASS, 2.57% of cells changed
+     - +87.8, +8.9
+     - +82.8, +8.9; 85.4 / 93.2
+
+The two ECO sign-offs took 66 minutes at 7 jobs, beside the 1000 MHz build, and 41 minutes at
+12 jobs.
+
 The engine draws 277.6 mW with 2.16% static drop in both layouts, as in release 1.4. The mutants of sign-off's
 draw that survive are numbers 1, 17 and 19, the same three faults as mutants 0, 18 and 20 of
 the earlier draws (the walker's configuration load, ``!ack`` in the core control's ``take`` and
@@ -394,6 +416,15 @@ as do the four-state reset of both RTLs, the floorplan, Vt and outline targets, 
 checks and the revised walker's masks. The flat checks read the files of the four sign-offs:
 setup +83.0 ps or more at SS, hold +8.9 ps at FF, skew 85.4 ps in ``func`` and 93.2 ps in
 ``shift`` at SS (73.3 to 73.4 and 92.3 ps at FF), insertion 524.0 ps.
+
+On engine_eco_route_18 (commit 2572efe) a whole ``make -k checks GRADE=850`` run on the signed
+build (checks_850_7, 14.4 minutes at 3 threads beside a sign-off run) exits 0. The crosstalk
+target passes on all six 850 MHz levels (+1.9 ps at SS on the base and ``-leaf`` revisions,
++1.4 ps on the ECO revisions, hold +3.9 ps in ``func`` and +4.2 ps in ``shift`` at FF), and the
+revised walker's views end OPEN on their row in ``tb/pending`` (2.47 ps). Scan shift, flat timing
+(setup +82.8 ps or more at SS, hold +8.9 ps at FF, skew 85.4 ps in ``func`` and 93.2 ps in
+``shift`` at SS), the four-state reset of both RTLs, the floorplan, Vt and outline targets, both
+spare checks and the revised walker's masks pass.
 
 The 1000 MHz readings, targets, scan shift and four-state reset checks were run on the layout
 builds of commit 40cff66. The crosstalk target is missed there as in release 1.3: setup at SS
