@@ -24,10 +24,10 @@ engine-eco,bench_cycles,32934
 engine-eco,bench_tests_per_cycle,8
 engine-eco,bench_window_end_ns,20310.4
 engine-eco,bench_window_start_ns,1200.4
-engine-eco,cell_area_um2,7810.32
+engine-eco,cell_area_um2,7810.78
 engine-eco,core_area_um2,148142
 engine-eco,die_area_um2,148142
-engine-eco,eco_changed_cells_pct,2.54689
+engine-eco,eco_changed_cells_pct,2.56766
 engine-eco,excepted_endpoints,255
 engine-eco,exceptions,11
 engine-eco,giga_tests_per_s,6.80272
@@ -35,20 +35,20 @@ engine-eco,hold_slack_ns,0.008869
 engine-eco,max_delays_ns,1.176
 engine-eco,pair_rate_to_plan,1
 engine-eco,period_ns,1.176
-engine-eco,power_mw,277.631
-engine-eco,setup_slack_ns,0.086765
+engine-eco,power_mw,277.632
+engine-eco,setup_slack_ns,0.087786
 engine-eco,synth_cells,26799
 engine-eco,timed_endpoints,49892
-engine-eco,wire_length_um,795545
+engine-eco,wire_length_um,795511
 engine-eco-leaf,bench_contexts,16
 engine-eco-leaf,bench_cycles,32934
 engine-eco-leaf,bench_tests_per_cycle,8
 engine-eco-leaf,bench_window_end_ns,20310.4
 engine-eco-leaf,bench_window_start_ns,1200.4
-engine-eco-leaf,cell_area_um2,7810.32
+engine-eco-leaf,cell_area_um2,7810.78
 engine-eco-leaf,core_area_um2,148142
 engine-eco-leaf,die_area_um2,148142
-engine-eco-leaf,eco_changed_cells_pct,2.54689
+engine-eco-leaf,eco_changed_cells_pct,2.56766
 engine-eco-leaf,excepted_endpoints,255
 engine-eco-leaf,exceptions,11
 engine-eco-leaf,giga_tests_per_s,6.80272
@@ -56,11 +56,11 @@ engine-eco-leaf,hold_slack_ns,0.008869
 engine-eco-leaf,max_delays_ns,1.176
 engine-eco-leaf,pair_rate_to_plan,1
 engine-eco-leaf,period_ns,1.176
-engine-eco-leaf,power_mw,277.65
-engine-eco-leaf,setup_slack_ns,0.086765
+engine-eco-leaf,power_mw,277.651
+engine-eco-leaf,setup_slack_ns,0.087786
 engine-eco-leaf,synth_cells,26799
 engine-eco-leaf,timed_endpoints,49892
-engine-eco-leaf,wire_length_um,795545
+engine-eco-leaf,wire_length_um,795511
 engine-leaf,bench_contexts,16
 engine-leaf,bench_cycles,32934
 engine-leaf,bench_tests_per_cycle,8
