@@ -81,6 +81,11 @@ $(eval $(call layout_stage,5_2_eco,flow/engine/eco.tcl,$(RESULTS_DIR)/5_route.od
     $(if $(filter-out 0,$(ECO_UNBUFFER_ROUNDS)),ECO_UNBUFFER_ROUNDS ECO_UNBUFFER_PORT_MARGIN ECO_UNBUFFER_HOLD_MARGIN)))
 SHIFT_HOLD_TERMS_STAGE := 5_2_eco
 SHIFT_HOLD_INPUTS      := $(MODES) $(COMMON_TCL) $(LAYOUT_HOOK) flow/engine/config.mk $(GRADE_CONFIG)
+# the scan inputs take no port hold rounds: the rounds judge setup in func with scan_in held at 0,
+# as the readings do, while sign-off times scan_in to the walkers' scan pins in func as well, and at
+# 1000 MHz the shift rounds' hold buffers on six scan_in paths took that setup to -39.3 ps at SS
+# (engine_1000_signoff_8)
+export SHIFT_HOLD_SKIP_PORTS := scan_in*
 include flow/engine/shift_hold.mk
 $(eval $(call layout_stage,6_final,flow/engine/final.tcl,$(RESULTS_DIR)/$(FINAL_SOURCE).odb $(MODES) $(LAYOUT_HOOK) $(SPARE_TCL),PHYSICAL_CELLS \
     SHIFT_HOLD_ROUNDS SPARES))

@@ -50,8 +50,11 @@ proc port_hold {port} {
     return $slack
 }
 
-# data ports that the setting names, or all of them
+# data ports that the setting names, or all of them, less those that SHIFT_HOLD_SKIP_PORTS names
 proc chosen {name} {
+    foreach pattern [setting SHIFT_HOLD_SKIP_PORTS] {
+        if {[string match $pattern $name]} { return 0 }
+    }
     set patterns [setting SHIFT_HOLD_PORTS]
     if {$patterns eq ""} { return 1 }
     foreach pattern $patterns {
