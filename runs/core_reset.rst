@@ -265,8 +265,33 @@ was laid out again in a clone whose build held the signed databases (runs/runs.c
      - -237.8, +8.2 (engine_1000_eco_route_11)
      - -151.2, +13.3 (engine_1000_eco_route_12)
 
-The 1000 MHz setup misses stay listed in ``tb/pending`` with their figures and causes, as do
-the revised walkers' views (Checks, below).
+The first sign-off of the new 1000 MHz top (engine_1000_signoff_8) failed on setup alone:
+-39.3 ps at SS in ``func`` from ``scan_in[4]`` to ``u_walker_2/scan_in[0]``, 4 of 24,767
+endpoints, through the hold buffers that the shift round had put on six scan inputs. The rounds
+judge setup in ``func`` with ``scan_in`` held at 0, as the readings do, while sign-off times the
+scan inputs into the walkers' scan pins in ``func`` too, so the rounds could not see it. The
+rounds now leave the scan inputs out (commit a414e8b), and the grade was built again
+(engine_1000_route_21 and engine_1000_eco_route_14, 11 minutes at 14 threads): one ``func``
+round on ``pp_ready`` and one ``shift`` round on ``root_valid``, 2 cells each. Hold at FF reads
++2.8 ps in ``func`` (+2.6 ps on the ECO revisions), and in ``shift`` ``scan_in[12]`` stays at
+-13.2 ps. The ECO revisions read -119.2 ps at SS on the base's ``cc_data[132]`` path, and their
+own ``pp_data`` paths -83.7 ps at worst, with 473 of 51,652 cells changed (0.92%).
+
+.. list-table:: 1000 MHz readings with the terms as built at a414e8b (ps)
+   :header-rows: 1
+
+   * - Level
+     - setup SS (plain)
+     - hold FF ``func`` / ``shift``
+   * - ``engine_1000``, ``engine_1000-leaf`` (engine_1000_route_21)
+     - -119.1 (+29.7)
+     - +2.8 / -13.2
+   * - ``engine_1000-eco``, ``engine_1000-eco-leaf`` (engine_1000_eco_route_14)
+     - -119.2 (+8.8)
+     - +2.6 / -13.2
+
+The 1000 MHz setup misses and the scan inputs' shift hold stay listed in ``tb/pending`` with
+their figures and causes, as do the revised walkers' views (Checks, below).
 
 Sign-off
 --------
