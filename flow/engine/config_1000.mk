@@ -23,11 +23,12 @@ export OUTPUT_HOLD_MARGIN = 0
 # outputs buffered by the repair stage, as at 850 MHz: buffered at placement the top read -130.5 ps
 # with the crosstalk terms (engine_1000_route_13), against -79.4 ps (engine_1000_route_10)
 
-# port hold at FF in sessions of the fast corner alone, in func and then in shift: the repair stage,
-# which loads both corners, left pp_ready at -3.6 ps in func and scan_in[12] at -13.2 ps in shift with
-# the crosstalk terms (engine_1000_route_19), and with these rounds the readings at FF are +2.8 ps in
-# func and +3.0 ps in shift (engine_1000_route_20)
-export SHIFT_HOLD_MODES    = func shift
+# port hold at FF in sessions of the fast corner alone, in func only: the repair stage, which loads
+# both corners, left pp_ready at -3.6 ps in func with the crosstalk terms (engine_1000_route_19), and
+# with a func round the reading at FF is +2.8 ps (engine_1000_route_21). A shift round as well put
+# two hold buffers on root_valid (-2.1 ps in shift), whose func setup then read +14.1 ps in sign-off
+# and -2.9 ps flat at SS (engine_1000_signoff_9, engine_1000_flat_7); the scan inputs take no rounds
+export SHIFT_HOLD_MODES    = func
 
 # no spare cells and no hold buffers taken out after the repair stage in this grade
 export SPARES              = 0
