@@ -928,9 +928,12 @@ A session with both corners loaded counts the port budgets from one reference re
 both, and there the outputs' shift hold at FF reads better than with the fast corner alone,
 and the inputs' worse. A stage after the repair rounds of the engine and of the I/O ECO
 (``5_3_port_hold``) therefore repairs port hold in sessions of the fast corner and one mode
-alone, in ``shift`` at 850 MHz and in ``func`` and then ``shift`` at 1000 MHz, reads setup at SS
-in a session of the slow corner alone after each round, and undoes a round that takes setup
-below 0 (or below the reading before it, where that was already negative). The last stage of the 66 moved port nets had run from the logic in
+alone, in ``shift`` at 850 MHz and in ``func`` at 1000 MHz (leaving the scan inputs out, which
+sign-off times in ``func`` as well), reads setup at SS in a session of the slow corner alone
+after each round, and undoes a round that takes setup below 0 (or below the reading before it,
+where that was already negative). That reading cannot see a port path that a round slows while
+a listed miss is worse, so the rounds at 1000 MHz stay in ``func``: a ``shift`` round on
+``root_valid`` took its flat setup to -2.9 ps. The last stage of the 66 moved port nets had run from the logic in
 the south-east corner up to each port's buffer beside its old east pin and back down to the
 south edge, and the crosstalk terms took 62 of the 77 ps of ``pp_data[5]``'s hold there. The
 I/O ECO now moves each moved port's own buffer beside its new pin, together with the hold and

@@ -277,6 +277,21 @@ round on ``pp_ready`` and one ``shift`` round on ``root_valid``, 2 cells each. H
 -13.2 ps. The ECO revisions read -119.2 ps at SS on the base's ``cc_data[132]`` path, and their
 own ``pp_data`` paths -83.7 ps at worst, with 473 of 51,652 cells changed (0.92%).
 
+That layout passed sign-off (engine_1000_signoff_9, +14.1 ps setup, +7.3 ps hold), but its flat
+check failed (engine_1000_flat_7): -2.9 ps of setup at SS in ``func`` from ``root_valid``
+through the two hold buffers that the ``shift`` round had put on it for -2.1 ps of shift hold.
+The rounds' setup reading takes the worst path, which is the listed -119.1 ps, so it could not
+see the loss. From commit 380b975 the 1000 MHz rounds run in ``func`` alone, and the grade was
+built again (engine_1000_route_22 and engine_1000_eco_route_15, 27 minutes at 14 threads with
+the readings). The next sign-off was stopped.
+
+On engine_1000_route_22 the readings give -119.1 ps at SS (+48.2 ps plain) and hold at FF of
++2.8 ps in ``func`` and -13.2 ps in ``shift``, on the scan inputs and ``root_valid``, which the
+rounds now leave alone. The I/O ECO on it, with the same settings as on the two bases before,
+reads -229.7 ps at SS on ``pp_data[10]`` and -173.4 ps on the next port (+6.7 ps plain), with
+355 of 51,650 cells changed (0.69%). Its repair runs without the terms, so the terms on the moved
+nets decide the figure, which the same ECO put at -151.2 and -119.2 ps on the earlier bases.
+
 .. list-table:: 1000 MHz readings with the terms as built at a414e8b (ps)
    :header-rows: 1
 
