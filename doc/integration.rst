@@ -17,22 +17,24 @@ cycles, and a root pair reaches a walker's pins after 4), while the phases, the 
 run end are unchanged at the ports. The figures are given in Kasolite-DTT interface, Latency.
 
 The ECO revision's netlist is not the base's. Besides moving the pins, its ECO repairs the timing
-of the port paths with the clock tree frozen, and in run engine_eco_route_9 it added 51 buffers,
-resized 332 cells and moved 6, which is 389 of the base's 47,547 cells. The ECO revision's
-sign-off (engine_eco_signoff_3) found its logic, ports, clock tree and outline unchanged from the
-base's and counted 1.08% of the cells as changed, against a limit of 3%. Both netlists are proved
+of the port paths, and then of the internal paths that its wiring slows, with the clock tree
+frozen; in run engine_eco_route_18 it added 66 buffers, resized 976 cells and moved 16, which is
+1,058 of the base's 47,448 cells. The ECO revision's sign-off (engine_eco_signoff_7) found its
+logic, ports, clock tree and outline unchanged from the base's and counted 2.57% of the cells as
+changed, against a limit of 3%. Both netlists are proved
 equal to the RTL with ``scan_en`` at 0.
 
 Views
 -----
 
 ``make views`` builds every view of both levels and both revisions from a clean checkout. Built
-files are never committed. The base views are written from the database of run engine_route_22, and
-the ECO views from the ECO stage on that database, run engine_eco_route_9. Views must be taken from
-the databases in the table below, which are identified by the first 12 digits of the SHA-256 of
-their routed DEF.
+files are never committed. The views of release 1.5 are written from the databases in the table
+below, which are identified by the first 12 digits of the SHA-256 of their routed DEF; views
+must be taken from these. The figure tables further on (clock arrival, slack,
+drop and power) name the release 1.3 runs that made them and were not written again for release
+1.5; its sign-off figures are in the README's Status table.
 
-.. list-table:: Engine databases of release 1.3
+.. list-table:: Engine databases of release 1.5
    :header-rows: 1
 
    * - Revision
@@ -40,21 +42,21 @@ their routed DEF.
      - DEF
      - Sign-off
    * - ``engine``
-     - engine_route_22
-     - cda66c18b012
-     - engine_signoff_7, SIGNOFF PASS
+     - engine_route_35
+     - ab09da37004c
+     - engine_signoff_10, SIGNOFF PASS
    * - ``engine-eco``
-     - engine_eco_route_9
-     - abacfa714beb
-     - engine_eco_signoff_3, SIGNOFF PASS
+     - engine_eco_route_18
+     - c3580659e949
+     - engine_eco_signoff_7, SIGNOFF PASS
    * - ``engine_1000``
-     - engine_1000_route_16
-     - c03cd259c2d2
-     - engine_1000_signoff_6, SIGNOFF PASS
+     - engine_1000_route_22
+     - e685b668683d
+     - engine_1000_signoff_10, SIGNOFF PASS
    * - ``engine_1000-eco``
-     - engine_1000_eco_route_10
-     - 070c9b598d1d
-     - engine_1000_eco_signoff_4, SIGNOFF PASS
+     - engine_1000_eco_route_15
+     - 21067985709f
+     - not signed on this layout
 
 The ``-leaf`` revisions below use the same DEF as the released top of their grade and pin plan.
 

@@ -292,6 +292,13 @@ reads -229.7 ps at SS on ``pp_data[10]`` and -173.4 ps on the next port (+6.7 ps
 355 of 51,650 cells changed (0.69%). Its repair runs without the terms, so the terms on the moved
 nets decide the figure, which the same ECO put at -151.2 and -119.2 ps on the earlier bases.
 
+``engine_1000`` was signed on engine_1000_route_22 with ``--record`` (engine_1000_signoff_10,
+SIGNOFF PASS, +28.0 ps setup on ``pp_ready`` through its ``func`` hold buffers, +7.3 ps hold,
+327.0 mW, 1.85% drop, 44 minutes at 13 jobs), and its flat check on sign-off's files passes
+(engine_1000_flat_8: setup +9.4 ps at SS, hold +7.3 ps at FF, skew 72.8 ps in ``func`` and
+85.5 ps in ``shift`` at SS). The other three 1000 MHz engine revisions were not signed on these
+layouts in this session.
+
 .. list-table:: 1000 MHz readings with the terms as built at a414e8b (ps)
    :header-rows: 1
 

@@ -86,7 +86,7 @@ engine_1000,bench_cycles,32934
 engine_1000,bench_tests_per_cycle,8
 engine_1000,bench_window_end_ns,17400.4
 engine_1000,bench_window_start_ns,1040.4
-engine_1000,cell_area_um2,8356.47
+engine_1000,cell_area_um2,8356.26
 engine_1000,core_area_um2,148142
 engine_1000,die_area_um2,148142
 engine_1000,excepted_endpoints,255
@@ -97,10 +97,10 @@ engine_1000,max_delays_ns,1
 engine_1000,pair_rate_to_plan,1
 engine_1000,period_ns,1
 engine_1000,power_mw,327.036
-engine_1000,setup_slack_ns,0.014066
+engine_1000,setup_slack_ns,0.028005
 engine_1000,synth_cells,27016
 engine_1000,timed_endpoints,50278
-engine_1000,wire_length_um,879727
+engine_1000,wire_length_um,879718
 engine_1000-eco,bench_contexts,16
 engine_1000-eco,bench_cycles,32934
 engine_1000-eco,bench_tests_per_cycle,8

@@ -17,8 +17,10 @@ laid out and signed off again on it, while the walkers stay as signed. Release 1
 cells into the 850 MHz walker and top and makes that grade's empty-leaf walker again as a
 metal-only change on them. Release 1.5 mends the top's fill and root ports at the edges of a
 core reset, holds the flat clock targets in shift mode too, and lays out every engine revision
-of both grades again on the changed RTL, the 850 MHz top with needless hold buffers taken out of
-its paths that missed the crosstalk target.
+of both grades again on the changed RTL against the crosstalk target: the 850 MHz top takes
+needless hold buffers out of its failing paths, the I/O ECO repairs the internal paths that its
+wiring slows, and the 1000 MHz top repairs port hold at FF with the fast corner alone and moves
+its ECO's port buffers beside the new pins.
 
 ![Routed engine](doc/images/engine_routed.png)
 
@@ -30,62 +32,60 @@ south channels and the east strip. The placement view, with the macros outlined,
 of 513870a repeats (the two differ from the repair stage on). The walker pictures (`doc/images/walker_placed.png`,
 `walker_routed.png` and the spare groups in `walker_spares.png`) are of the unchanged 850 MHz
 walker (run walker_spare_route_2, DEF 17e9c4a144b1).
-The 1000 MHz engine pictures (`doc/images/engine_1000_*.png`) come from run
-engine_1000_route_19, drawn from a build of commit 40cff66 (DEF 925bc3db7ba6), and the 1000 MHz
-walker pictures from run walker_1000_route_2 (commit 4b0655e).
+The 1000 MHz routed engine (`doc/images/engine_1000_routed.png`) is run engine_1000_route_21,
+drawn from the build of commit a414e8b (DEF dd0ff15649eb); its placement picture
+(`engine_1000_placed.png`) was drawn from a build of commit 40cff66, whose placement that build
+repeats (the two differ from the port hold rounds on). The 1000 MHz walker pictures are of run
+walker_1000_route_2 (commit 4b0655e).
 
 ## Status
 
-Main holds release 1.5, which is not complete. Release 1.4 (commit 813408f) is the last
-complete release, and its RTL has the core reset fault that release 1.5 mends (next section).
+Main holds release 1.5, which is not complete: the release runs of its two grades have not been
+run (Open items). Release 1.4 (commit 813408f) is the last complete release, and its RTL has the
+core reset fault that release 1.5 mends (next section).
 
-- 850 MHz: every level of release 1.5 is laid out by `make` from the committed files. Since
-  commit 513870a the repair stage takes needless hold buffers out of the top's failing paths,
-  so the four engine revisions changed (engine_route_35, DEF ab09da37004c, and its I/O ECO
-  engine_eco_route_17, DEF 5d189ab3eff5). All four were signed again with `--record`, one
-  whole run at a time, and all gave SIGNOFF PASS (table below). The walkers are unchanged and
-  stay signed. The release run of the grade (`make signoff-grade GRADE=850
-  SIGNOFF_FLAGS=--release` from an empty build folder) has not been run.
-- 1000 MHz: all six levels were signed with `--record` on the release 1.5 RTL, one whole run at
-  a time, and all gave SIGNOFF PASS (table below). The walkers are release 1.3's byte for byte
-  (DEFs a35c5c4cead5 and 541740fd9992). A build of this grade at commit 2aafc94, after the
-  repair stage's change, gave the DEF and GDS of all six signed levels again byte for byte
-  (views_1000_rep_4). The release run of the grade has not been run.
-- The project's own checks: at 850 MHz a whole `make -k checks` run on the signed build
-  (text below); at 1000 MHz the flat checks on sign-off's files, and the other checks target by
-  target on the layout builds, not as one `make checks` run.
-- CI (`.ci/run`) passed in a clean clone of 513870a, the last commit that changes the build,
-  with an empty HOME (18 steps, 51 minutes at `CI_JOBS=4`).
+- 850 MHz: every level is laid out by `make` from the committed files. The walkers and the base
+  and `-leaf` engine revisions are those of commit 513870a (engine_route_35, DEF
+  ab09da37004c); the I/O ECO revisions are those of commit 2572efe, which adds the ECO's
+  internal rounds (engine_eco_route_18, DEF c3580659e949). Every level gave SIGNOFF PASS in a
+  whole run with `--record`, one run at a time (table below).
+- 1000 MHz: the walkers are release 1.3's byte for byte (DEFs a35c5c4cead5 and 541740fd9992).
+  The four engine revisions are those of commit 380b975, with port hold rounds at FF in `func`
+  and the I/O ECO's port buffers moved beside the new pins (engine_1000_route_22, DEF
+  e685b668683d; engine_1000_eco_route_15, DEF 21067985709f). `engine_1000` was signed on them
+  with `--record` (engine_1000_signoff_10, SIGNOFF PASS). `engine_1000-eco`, `engine_1000-leaf` and
+  `engine_1000-eco-leaf` have not been signed on these layouts, and their rows in
+  `runs/signoff.csv` still hold the figures of the previous layouts (engine_1000_eco_signoff_5,
+  engine_1000_leaf_signoff_3, engine_1000_eco_leaf_signoff_3, all SIGNOFF PASS there).
+- The project's own checks: a whole `make -k checks GRADE=850` on the signed build exits 0
+  (checks_850_7): the crosstalk target is met by all six 850 MHz levels, and the revised
+  walker's views end OPEN on their row in `tb/pending`. At 1000 MHz every check but flat timing
+  ran on the layout build of 380b975 and exits 0 (checks_1000_2), the crosstalk target and the
+  views ending OPEN on their rows; the flat check ran on `engine_1000`'s sign-off files
+  (engine_1000_flat_8, pass) and awaits the other three revisions' sign-offs.
+- CI (`.ci/run`) passed in a clean clone of 868a256 with an empty HOME (18 steps, 79 minutes at
+  `CI_JOBS=2` beside sign-off runs). The later commits change the 1000 MHz port hold stage's
+  modes, which no CI step runs, and the records and open items.
 
 | Level | Layout run, DEF | Sign-off (`--record`) | Setup, hold (ps) | Flat check: setup / hold, skew `func` / `shift` at SS (ps) | With the terms: setup SS / hold FF `func` / `shift` (ps) |
 |---|---|---|---|---|---|
-| `walker` | walker_spare_route_2, 17e9c4a144b1 (unchanged) | walker_signoff_10: SIGNOFF PASS | +116.6, +10.3 | | +44.1 / +4.0 / +4.0 |
-| `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 (unchanged) | walker_leaf_signoff_6: SIGNOFF PASS | +118.7, +10.3 | | +44.0 / +4.0 / +4.0 |
+| `walker` | walker_spare_route_2, 17e9c4a144b1 | walker_signoff_10: SIGNOFF PASS | +116.6, +10.3 | | +44.1 / +4.0 / +4.0 |
+| `walker-leaf` | walker_leaf_spare_eco_2, b2ee57861932 | walker_leaf_signoff_6: SIGNOFF PASS | +118.7, +10.3 | | +44.0 / +4.0 / +4.0 |
 | `engine` | engine_route_35, ab09da37004c | engine_signoff_10: SIGNOFF PASS | +87.6, +8.9 | +101.9 / +8.9, 85.4 / 93.2 (engine_flat_10) | +1.9 / +3.9 / +4.2 |
-| `engine-eco` | engine_eco_route_17, 5d189ab3eff5 | engine_eco_signoff_6: SIGNOFF PASS, 2.55% of cells changed | +86.8, +8.9 | +83.8 / +8.9, 85.4 / 93.2 (engine_eco_flat_4) | -1.3 / +3.9 / +4.2: miss |
+| `engine-eco` | engine_eco_route_18, c3580659e949 | engine_eco_signoff_7: SIGNOFF PASS, 2.57% of cells changed | +87.8, +8.9 | +83.8 / +8.9, 85.4 / 93.2 (engine_eco_flat_5) | +1.4 / +3.9 / +4.2 |
 | `engine-leaf` | engine_route_35 byte for byte, revised walker | engine_leaf_signoff_7: SIGNOFF PASS | +87.6, +8.9 | +102.7 / +8.9, 85.4 / 93.2 (engine_leaf_flat_4) | +1.9 / +3.9 / +4.2 |
-| `engine-eco-leaf` | engine_eco_route_17 byte for byte, revised walker | engine_eco_leaf_signoff_7: SIGNOFF PASS, 2.55% of cells changed | +86.8, +8.9 | +83.0 / +8.9, 85.4 / 93.2 (engine_eco_leaf_flat_4) | -1.3 / +3.9 / +4.2: miss |
-| `walker_1000` | walker_1000_route_2, a35c5c4cead5 (unchanged) | walker_1000_signoff_4: SIGNOFF PASS | +117.4, +11.6 | | |
-| `walker_1000-leaf` | walker_1000_leaf_route_1, 541740fd9992 (unchanged) | walker_1000_leaf_signoff_3: SIGNOFF PASS | +117.4, +11.6 | | |
-| `engine_1000` | engine_1000_route_19, 925bc3db7ba6 | engine_1000_signoff_7: SIGNOFF PASS | +37.1, +7.3 | +30.4 / +7.3, 72.8 / 85.5 (engine_1000_flat_6) | -119.1 / -3.6 / -13.2: miss |
-| `engine_1000-eco` | engine_1000_eco_route_11, 6b2e2584f4df | engine_1000_eco_signoff_5: SIGNOFF PASS | +39.7, +7.3 | +8.0 / +7.3, 72.8 / 85.5 (engine_1000_eco_flat_3) | -237.8 / +2.8 / -13.2: miss |
-| `engine_1000-leaf` | engine_1000_route_19 byte for byte, revised walker | engine_1000_leaf_signoff_3: SIGNOFF PASS | +37.1, +7.3 | +29.6 / +7.3, 72.9 / 85.5 (engine_1000_leaf_flat_3) | |
-| `engine_1000-eco-leaf` | engine_1000_eco_route_11 byte for byte, revised walker | engine_1000_eco_leaf_signoff_3: SIGNOFF PASS | +39.7, +7.3 | +9.8 / +7.3, 72.9 / 85.5 (engine_1000_eco_leaf_flat_3) | |
+| `engine-eco-leaf` | engine_eco_route_18 byte for byte, revised walker | engine_eco_leaf_signoff_8: SIGNOFF PASS, 2.57% of cells changed | +87.8, +8.9 | +82.8 / +8.9, 85.4 / 93.2 (engine_eco_leaf_flat_5) | +1.4 / +3.9 / +4.2 |
+| `walker_1000` | walker_1000_route_2, a35c5c4cead5 | walker_1000_signoff_4: SIGNOFF PASS | +117.4, +11.6 | | +35.2 / +6.9 / +6.9 |
+| `walker_1000-leaf` | walker_1000_leaf_route_1, 541740fd9992 | walker_1000_leaf_signoff_3: SIGNOFF PASS | +117.4, +11.6 | | +35.2 / +6.9 / +6.9 |
+| `engine_1000` | engine_1000_route_22, e685b668683d | engine_1000_signoff_10: SIGNOFF PASS | +28.0, +7.3 | +9.4 / +7.3, 72.8 / 85.5 (engine_1000_flat_8) | -119.1 / +2.8 / -13.2: listed misses |
+| `engine_1000-eco` | engine_1000_eco_route_15, 21067985709f | not signed on this layout | | | -229.7 / +2.8 / -13.2: listed misses |
+| `engine_1000-leaf` | engine_1000_route_22 byte for byte, revised walker | not signed on this layout | | | -119.1 / +2.8 / -13.2: listed misses |
+| `engine_1000-eco-leaf` | engine_1000_eco_route_15 byte for byte, revised walker | not signed on this layout | | | -229.7 / +2.8 / -13.2: listed misses |
 
-The flat checks ran on sign-off's netlists and parasitics of each level. At 1000 MHz the skew
-at FF is 59.3 ps in `func` and 91.3 ps in `shift`, and insertion is 512.7 ps at SS; on the
-layout builds, whose one extraction serves all three corners, the same tops had read 54.9 ps.
-At 850 MHz the skew at FF is 73.3 to 73.4 ps in `func` and 92.3 ps in `shift`, and insertion is
-524.0 ps at SS. The readings with the crosstalk terms (`make readings-grade`) ran on every
-850 MHz level of commit 513870a, and a whole `make -k checks GRADE=850` run on that build after
-the four sign-offs (checks_850_6) passed everything but two items: the crosstalk target of the
-ECO revisions, missed by 1.3 ps on one internal path (the base and `-leaf` revisions meet it
-with +1.9 ps), and the revised walker's views, a listed miss of release 1.4 whose walker is
-unchanged (Open items). It passed the scan shift and flat timing of all four revisions, the
-four-state reset of both RTLs, the floorplan, Vt and outline targets, both spare checks and the
-revised walker's masks. The 1000 MHz readings, scan shift, four-state reset, floorplan and Vt
-checks were run on the layout builds of 40cff66, whose databases are the ones signed; the
-crosstalk target is missed there, as in release 1.3.
+The flat checks ran on sign-off's netlists and parasitics of each level. At 850 MHz the skew at
+FF is 73.3 to 73.4 ps in `func` and 92.3 ps in `shift`, and insertion is 524.0 ps at SS.
+At 1000 MHz the skew at FF is 59.3 ps in `func` and 91.3 ps in `shift`, and insertion is 512.7 ps at SS, on `engine_1000`. The readings with the crosstalk terms (`make readings-grade`) ran on every level
+of both grades on the builds named above.
 
 ## Sign-off of releases 1.3 and 1.4
 
@@ -123,11 +123,10 @@ misses (`runs/release.rst`).
 | `engine_1000-eco-leaf` | engine_1000_eco_leaf_signoff_2 | +27.6, +7.6 | +23.4 / +7.6 / 96.5 (engine_1000_eco_leaf_flat_2) |
 
 The scan shift, four-state reset and floorplan targets pass on every revision of both grades
-(checks_850_1, checks_1000_1). `make checks` fails at both grades on the crosstalk target of the
-revisions that miss it, and at 1000 MHz also on the revised walker's views (Open items). The
-ECO revisions' sdc check was seen to fail again on the base's constraints at both grades
-(eco_sdc_base_2, eco1000_sdc_base_2). `tb/pending` holds no row, since sign-off's own checks all
-pass and the misses are of the project's own checks. CI (`.ci/run`) passed in a clean clone of
+(checks_850_1, checks_1000_1). In release 1.3 `make checks` failed at both grades on the
+crosstalk target of the revisions that missed it, and at 1000 MHz also on the revised walker's
+views. The ECO revisions' sdc check was seen to fail again on the base's constraints at both
+grades (eco_sdc_base_2, eco1000_sdc_base_2). CI (`.ci/run`) passed in a clean clone of
 639a861, after release 1.4's release run, with an empty HOME (18 steps, 20 minutes).
 
 Release 1.3 is commit 2fa97f9, whose scripts and configurations built and signed every level;
@@ -172,27 +171,38 @@ The clock tree stage now moves every gate to the median of its registers. At 100
 that alone gave 114.8 ps, a gate whose registers stand in groups more than 50 um apart also
 gets a copy beside each further group (`runs/core_reset.rst`).
 
-At 850 MHz the repair stage takes hold buffers that no hold check needs any more out of the
-paths that miss setup with the crosstalk terms, and out of output paths within 20 ps of that,
-wherever every path through them keeps 10 ps of hold at FF without them, and then repairs once
-more (commit 513870a). The top reads +1.9 ps at SS with the terms, and hold at FF +3.9 ps in
-`func` and +4.2 ps in `shift`; the I/O ECO revision misses by 1.3 ps on one internal path (Open
-items). The runs that led there are in `runs/core_reset.rst` (Crosstalk on the cell-cell list
-outputs).
+The new layouts are held to the crosstalk target by three steps of the layout flow:
 
-Every ECO of the earlier releases is a stage that `make` runs again on the new layouts: the
-I/O ECO, the port buffers and shift-hold rounds of the repair, and the 850 MHz walker's
-metal-only revision, whose base walker is unchanged. No script or patch has left the build.
+- At 850 MHz the repair stage takes hold buffers that no hold check needs any more out of the
+  paths that miss setup with the crosstalk terms, and out of output paths within 20 ps of that,
+  wherever every path through them keeps 10 ps of hold at FF without them, and then repairs
+  once more. The top reads +1.9 ps at SS with the terms.
+- The I/O ECO, after its rounds on the moved ports' paths, repairs the internal paths that its
+  wiring slows: an endpoint off the port paths that misses setup and reads 1 ps or more below
+  its base slack frees the cells of its worst path. The 850 MHz ECO revisions read +1.4 ps at
+  SS with the terms. At 1000 MHz its repair runs without the terms (Open items), and it now
+  moves the moved ports' buffers and their feeds beside the new pins, as at 850 MHz.
+- At 1000 MHz port hold at FF is repaired after the repair stage in `func`, in sessions of the
+  fast corner alone, as the 850 MHz grade does in `shift`; the scan inputs are left out at both
+  grades, because sign-off times them in `func` as well (Open items). Hold at FF reads +2.8 ps
+  in `func` with the terms on all four 1000 MHz engine revisions.
+
+The runs are recorded in `runs/core_reset.rst` (Crosstalk on the cell-cell list outputs;
+Crosstalk target of the ECO revisions and the 1000 MHz top). Every ECO of the earlier releases
+is a stage that `make` runs again on the new layouts: the I/O ECO, the port buffers and
+port-hold rounds, and the 850 MHz walker's metal-only revision, whose base walker is unchanged.
+No script or patch has left the build.
 
 ## Release 1.4: spare cells and the metal-only ECO
 
 Release 1.4 puts groups of unconnected spare cells into the 850 MHz walker and top, so that a
 late fix costs a few metal and via masks, and makes the walker's empty-leaf revision again as a
 metal-only change on them (`doc/plan.rst`, Spare cells and metal-only ECO; the procedure for
-the next fix is in `doc/integration.rst`, Metal-only ECO). The 1000 MHz grade stays as released
-in 1.3: every new setting is off in its grade files, and a clean `make views-grade GRADE=1000`
-at 9f5a0ad, at 5d579a6 and at 813408f gave the release 1.3 hashes of all 60 of its DEF, GDS,
-view and abstract files (views_1000_rep_1 to _3), so its release 1.3 sign-off stands.
+the next fix is in `doc/integration.rst`, Metal-only ECO). In release 1.4 the 1000 MHz grade
+stayed as released in 1.3: every new setting was off in its grade files, and a clean `make
+views-grade GRADE=1000` at 9f5a0ad, at 5d579a6 and at 813408f gave the release 1.3 hashes of all
+60 of its DEF, GDS, view and abstract files (views_1000_rep_1 to _3), so its release 1.3
+sign-off stood.
 
 In the release run of the grade (`make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release` in a
 clean clone of 813408f with an empty build folder, 161 minutes at the committed 8 threads) all six
@@ -336,10 +346,10 @@ figures.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, 1.000 ns | walker +125.6 / +9.5 ps; engine +62.8 / +8.8 ps; ECO +62.8 / +8.8 ps (walker_signoff_7, engine_signoff_7, engine_eco_signoff_3) | walker +117.4 / +11.6 ps; engine +53.5 / +7.6 ps; ECO +27.6 / +7.6 ps (walker_1000_signoff_3, engine_1000_signoff_6, engine_1000_eco_signoff_4) |
 | Fabric clock | 2.5 ns | within mode func's figures, whose worst paths are clk's; the hclk group +372.0 ps at SS by plain tables in the layout tool's reading (engine_route_22) | the same; hclk +357.4 ps (engine_1000_route_16) |
 | Shift mode at 100 MHz | 10 ns | engine setup +5,085.3 ps, hold +8.8 ps (engine_signoff_7) | engine setup +5,147.6 ps, hold +7.6 ps (engine_1000_signoff_6) |
-| Clock insertion, flat, port to any register or SRAM, `func` and `shift` | 595 ps at every corner | 524.0 ps at SS, 418.7 TT, 362.7 FF (engine_flat_10) | 512.7 ps at SS, 411.2 TT, 356.8 FF (engine_1000_flat_6) |
-| Clock skew, flat, `func` | 100 ps at every corner | 85.4 ps at SS, 78.1 TT, 73.4 FF (engine_flat_10); the same at SS in the ECO revision (engine_eco_flat_4) | 72.8 ps at SS, 64.3 TT, 59.3 FF (engine_1000_flat_6); the same in the ECO revision (engine_1000_eco_flat_3) |
-| Clock skew, flat, `shift` | 100 ps at every corner | 93.2 ps at SS, 91.4 TT, 92.3 FF (engine_flat_10); the same at SS in the ECO revision | 85.5 ps at SS, 88.2 TT, 91.3 FF (engine_1000_flat_6); the same in the ECO revision |
-| Setup and hold, flat across the hierarchy | not negative | setup +101.9 ps SS, hold +8.9 ps FF (engine_flat_10); every revision passes, the ECO revision with +83.8 ps (engine_eco_flat_4) | setup +30.4 ps SS, hold +7.3 ps FF (engine_1000_flat_6); every revision passes, the ECO revision with +8.0 ps (engine_1000_eco_flat_3) |
+| Clock insertion, flat, port to any register or SRAM, `func` and `shift` | 595 ps at every corner | 524.0 ps at SS, 418.7 TT, 362.7 FF (engine_flat_10) | 512.7 ps at SS, 411.2 TT, 356.8 FF (engine_1000_flat_8) |
+| Clock skew, flat, `func` | 100 ps at every corner | 85.4 ps at SS, 78.1 TT, 73.4 FF (engine_flat_10); the same at SS in the ECO revision (engine_eco_flat_5) | 72.8 ps at SS, 64.3 TT, 59.3 FF (engine_1000_flat_8); the other revisions are not checked flat on their new layouts |
+| Clock skew, flat, `shift` | 100 ps at every corner | 93.2 ps at SS, 91.4 TT, 92.3 FF (engine_flat_10); the same at SS in the ECO revision | 85.5 ps at SS, 88.2 TT, 91.3 FF (engine_1000_flat_8) |
+| Setup and hold, flat across the hierarchy | not negative | setup +101.9 ps SS, hold +8.9 ps FF (engine_flat_10); every revision passes, the ECO revision with +83.8 ps (engine_eco_flat_5) | setup +9.4 ps SS, hold +7.3 ps FF (engine_1000_flat_8); the other revisions are not checked flat on their new layouts |
 | Walker insertion and skew | 300 ps, 40 ps | 182 to 206 ps, 21.5 ps (walker_signoff_6) | 188 to 209 ps, 21.4 ps (walker_1000_route_2) |
 | Throughput | 8 tests per cycle; 6.8 and 8.0 G tests/s | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s (engine_signoff_7) | 8.0000 tests per cycle, 8.00 G tests/s (engine_1000_signoff_6) |
 | Walker outline | 56% utilization within one point | 13,227 um², 56.21% (walker_signoff_6) | 13,292 um², 56.54% (walker_1000_signoff_1) |
@@ -351,7 +361,7 @@ figures.
 | Top cells | 15,000 (estimate) | 26,794 synthesized with the register stages (20,902 in release 1.2) | 27,213 synthesized |
 | Power at TT, workload window | (none) | walker 33.7 mW; engine 276.9 mW (engine_signoff_7) | walker 39.7 mW; engine 325.3 mW (engine_1000_signoff_6) |
 | Mutants caught | 26 of 30, 14 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 |
-| ECO size | at most 3% of instances, no clock cell | 61 added, 971 resized and 16 moved, 1,048 of 47,448 cells; 2.55% by sign-off's count; no clock cell (engine_eco_route_17, engine_eco_signoff_6) | 394 resized and 5 moved, 399 of 51,648 cells; 0.89% by sign-off's count; no clock cell (engine_1000_eco_route_11, engine_1000_eco_signoff_5) |
+| ECO size | at most 3% of instances, no clock cell | 66 added, 976 resized and 16 moved, 1,058 of 47,448 cells; 2.57% by sign-off's count; no clock cell (engine_eco_route_18, engine_eco_signoff_7) | 337 resized and 18 moved, 355 of 51,650 cells, 0.69% by the ECO's own count (engine_1000_eco_route_15); not signed on this layout |
 | ECO budgets | fill inputs 50%, particle outputs 55% | held by sign-off's sdc check under the revision's own limits | the same |
 
 The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW a macro at
@@ -359,31 +369,54 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 
 ## Open items
 
-- Release 1.5 is not complete: neither grade's release run (`make signoff-grade
-  SIGNOFF_FLAGS=--release` from an empty build folder) has been made on it, and at 1000 MHz no
-  whole `make checks` run.
-- The 850 MHz I/O ECO revisions miss the crosstalk target by 1.3 ps at SS: the path from the
-  particle buffer's write pointer to the clock-gate enable of its entry 38
-  (`u_pp_merge.g_stage[6].u_stage.g_entry[38].u_entry_gate`) reads -1.3 ps with the terms and
-  +283.4 ps without them, and its enable net takes 109.3 ps of the terms. The ECO's repair changes only the cells of the moved ports' paths and does
-  not reach it. The base and `-leaf` revisions read +1.9 ps. Before commit 513870a all four
-  revisions missed by 20.0 ps on the `cc_data` outputs (`runs/core_reset.rst`, Crosstalk on the
-  cell-cell list outputs); the sign-offs of that layout (engine_signoff_9, engine_eco_signoff_5,
-  engine_leaf_signoff_6, engine_eco_leaf_signoff_6) gave SIGNOFF PASS.
+Each miss of the project's own checks stands in `tb/pending` under a key without a colon
+(`crosstalk/LEVEL/READING/GROUP`, `leaf-views/LEVEL/CORNER/PIN/ARC/TABLE`), with its figure and
+cause. The crosstalk target and the views comparison list a miss under such a row and end OPEN,
+and fail on a miss under no row or on a row that no longer fails.
+
+- Release 1.5 is not complete: the release run of neither grade (`make signoff-grade
+  GRADE=850|1000 SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder) has been
+  run on its layouts.
+- Three 1000 MHz engine revisions (`engine_1000-eco`, `engine_1000-leaf`,
+  `engine_1000-eco-leaf`) have not been signed on the layouts of commit 380b975 (Status).
+- The 1000 MHz grade misses the crosstalk target on setup at SS: -119.1 ps on `engine_1000` and
+  `engine_1000-leaf` (+48.2 ps plain), on the `cc_data` outputs: the walkers' list outputs cross
+  74 to 97 um of channel into their stages, fences that held the stages at the pins crowded the
+  outer channels, and the repair rounds stop at the south channel's density cap (release 1.3
+  tried three cures; its best read -127.6 ps). The ECO revisions read -229.7 ps on
+  `pp_data[10]` and -173.4 ps on the next port (+6.7 ps plain): the ECO's repair runs without
+  the terms (with them it passed its change limit in release 1.3 and read -326.5 ps in release
+  1.5), so the terms on the moved nets decide the figure, which the same ECO put at -151.2 and
+  -119.2 ps on two earlier bases of this release; the asked -180.8 ps is not reached on this
+  one (`runs/core_reset.rst`, Crosstalk target of the ECO revisions and the 1000 MHz top). All
+  these figures are the layout tool's estimate.
+- The 1000 MHz grade misses the crosstalk target on shift hold at FF by 13.2 ps on `scan_in[12]`
+  into `u_walker_6` (six scan inputs and `root_valid` under 0), on all four engine revisions
+  (+7.3 ps plain; release 1.3 read -14.1 ps). The port hold rounds leave the scan inputs out at
+  both grades and run in `func` alone at 1000 MHz. Their setup reading holds `scan_in` at 0 in
+  `func`, as the readings do, and takes the worst path, which is the listed -119.1 ps, while
+  sign-off times these ports in `func` too: a `shift` round's hold buffers read -39.3 ps on the
+  scan inputs (engine_1000_signoff_8, SIGNOFF FAIL) and -2.9 ps flat on `root_valid`
+  (engine_1000_flat_7).
+- The revised walkers' views miss the 0.5 ps bound on slow-corner output arcs: at 850 MHz
+  `scan_out[3]` by 2.47 ps, at 1000 MHz `scan_out[2]` by 1.63 ps, `cc_data[2]` by 0.56 and
+  `cc_data[20]` by 0.51 ps. Every view arc carries the walker's own crosstalk estimate, and the
+  change's wiring moves neighbouring timing windows; without the terms the arcs move 0.03 and
+  0.08 ps. At 850 MHz three attempts left 2.45 to 2.46 ps (`runs/spare_cells.rst`, Metal-only
+  revision of the walker); at 1000 MHz no view was written again.
 - The 850 MHz top keeps the gate move alone, with 85.4 ps of flat skew in `func` and 93.2 ps in
-  `shift` at SS; the gate copies that took the 1000 MHz top to 54.9 ps were found after its
-  sign-offs had started and were not tried at 850 MHz. In `shift` the `hclk` registers come
-  8 ps before the earliest `clk` register (430.8 against 438.6 ps).
-- The 1000 MHz ECO revision's flat setup is +8.0 ps at SS on sign-off's files (+1.9 ps on the
-  layout build).
-- The revised 850 MHz walker's views miss the 0.5 ps bound on one table: the late
-  `rising_edge` arc of `scan_out[3]` at SS is 2.47 ps later over the whole table. The cause is
-  the crosstalk estimate that every view arc carries (as for the 1000 MHz walker below): one
-  stage on that path reads 2.43 ps later because the timing windows of its neighbours move by
-  0.02 to 0.3 ps, since the change's new wiring in channel_1 adds 0.1 to 0.2 fF to the clock
-  trunk over it; without the terms the arc moves 0.03 ps. Three attempts (a keep-out along and
-  beneath clock wires, in two forms, and spares kept clear of clock wiring) left it at 2.45 to
-  2.46 ps, and the miss stands (`runs/spare_cells.rst`, Metal-only revision of the walker).
+  `shift` at SS; the gate copies that took the 1000 MHz top to 54.9 ps on the layout build were
+  not tried at 850 MHz. In `shift` the `hclk` registers come 8 ps before the earliest `clk`
+  register (430.8 against 438.6 ps).
+- The layout's repair sessions (the engine's repair on extracted wires and the I/O ECO) load
+  the slow and the fast corner at once, and the port budgets then count from one reference
+  register for both corners, while sign-off and the readings take the register nearest each
+  corner's own mean. Port hold at FF is therefore repaired again after them in sessions of the
+  fast corner alone (in `shift` at 850 MHz, in `func` at 1000 MHz), and the I/O
+  ECO's internal rounds pick their endpoints in the two-corner session, which read the 850 MHz
+  entry-38 enable at -23.5 ps where the reading gave -1.3 ps.
+- `doc/integration.rst` gives release 1.5's databases, but its figure tables (clock
+  arrival, slack, drop and power) are those of the release 1.3 runs that they name.
 - The walker keeps its released outline at 56.97% utilization, 0.03 points under the top of its
   window; one row pair deeper (55.92%) moved the top's placement and broke the flat skew target
   by 5 ps.
@@ -392,61 +425,8 @@ The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW 
 - The review of the built spares and the metal-only script (`doc/design_review.rst`, M1 to
   M7) leaves open: the mapper cannot build OA and OAI cells, full adders or cones that read an
   input port (M1); no spare flop can yet be taken as a register (M2); the splice does not
-  merge via definitions or keep a net's non-default rule (M6). M4 and M5 are fixed (the tie
-  nets held again, tie-offs on the base's tie cells, the changed register's slack judged,
-  `nets_rerouted` held at 30, the walker's spare flops' connections checked). Eight small loops
-  stay on the rerouted tie nets.
-- In release 1.4 the 850 MHz ECO revision read +0.3 ps of setup at SS with the crosstalk terms on
-  an internal path of the particle output register (`u_pp_merge.u_output.g_entry[1].record[41]`),
-  which the base read at +20.8 ps; the moved nets share that part of the south channel
-  (`runs/engine_eco.rst`). Release 1.5's ECO layout reads -1.3 ps on another internal path
-  there (above).
-- In release 1.3 the crosstalk target is missed by the 850 MHz ECO revisions by 0.4 ps (shift
-  hold of `pp_data[5]` at FF); release 1.4's ECO moves the moved ports' buffers and their feeds
-  beside the new pins and reads +36.7 ps there with the fast corner alone (engine_eco_try_1). The terms take 77 ps off that path, 62 of them on its last stage, because
-  the 66 moved port nets run side by side to the south edge in one timing window. Three ECO
-  settings were tried (engine_eco_route_8 to 10); the best is the committed one. Buffers beside
-  the moved pins were not tried. The ECO's repair loads both corners in one session, where the
-  port budgets take one reference register for both corners, and it read this hold at +9.0 ps,
-  so no repair was due on it (next item).
-- At 1000 MHz the crosstalk target is missed. Release 1.5's layouts read -119.1 ps setup, -3.6 ps
-  hold at FF and -13.2 ps shift hold on the base and -237.8, +2.8 and -13.2 ps on the ECO
-  revision, with +50.8 and +8.2 ps of plain setup (the readings on the layout builds). In
-  release 1.3 it was missed after three different attempts (-127.6 ps setup, -14.1 ps
-  shift hold on the base; -180.8 and -14.4 ps on the ECO revision): the walkers' list outputs
-  cross 74 to 97 um of channel into their stages, fences that held the stages at the pins
-  crowded the outer channels, and the repair rounds stop at the south channel's density cap.
-  The best layout that signs off is kept (engine_1000_route_16). All these figures are the
-  layout tool's estimate.
-- The layout's repair sessions (the engine's repair on extracted wires and the I/O ECO) load
-  the slow and the fast corner at once, and the port budgets then count from one reference
-  register for both corners, while sign-off and the readings take the register nearest each
-  corner's own mean. In `shift` at FF the outputs' hold so reads about 10 ps better in those
-  sessions at 850 MHz and 44 to 49 ps better at 1000 MHz (inputs as much worse), so the
-  shift-hold misses of `pp_data[5]` (850 MHz ECO, read +9.0 ps there) and `hrdata[0]` (1000 MHz,
-  read +35.2 and +31.1 ps) had no repair due (`make engine-sessions`, `make eco-sessions`;
-  `runs/signal_integrity.rst`, Port hold as the repair sessions read it). Release 1.4 repairs the
-  port hold with the fast corner alone at 850 MHz (stage `5_3_port_hold`); on its layouts the
-  stage found no port under its margin. The 1000 MHz grade is as released. Sign-off's own hold, one corner a run, passes.
-- The revised 1000 MHz walker's views miss the 0.5 ps bound on three slow-corner output
-  arcs: `scan_out[2]` by 1.63 ps, `cc_data[2]` by 0.56 and `cc_data[20]` by 0.51 ps. The
-  views are written from the signed database, one corner a session and from constraints with
-  no driving cell, and that database keeps the walker's sign-off aim with its crosstalk terms,
-  so every view arc holds the walker's own crosstalk estimate; the 1.66 ps move of `_35854_` is
-  a change of one crosstalk delta, with the same slew, load and parasitics, and without the
-  terms the arc moves 0.08 ps (`runs/signal_integrity.rst`, The revised 1000 MHz walker's
-  views). No view was written again.
-- The engine GDS merge wrote timestamps until commit 11fc02f, so the merged GDS that the 850
-  MHz `--record` runs signed differs from a rebuild in its header dates; the DEFs are equal.
-- The 1000 MHz I/O ECO ran again before the 1000 MHz sign-offs because its stamp's inputs
-  differed from those of the previous run, and gave DEF 070c9b598d1d in place of 862d33a7c3ac
-  (engine_1000_eco_route_10); which input differed was not found. A clean clone gives the same
-  DEF, and that is the one signed.
-- The crosstalk reading left out the last stage of paths that end at an output port until
-  commit b169e3a; class tables of `runs/signal_integrity.rst` written before it count one
-  stage fewer on those paths. Slacks were not affected.
-- The whole `make signoff` of release 1.1 on a clean checkout of 6f544b6 (150 minutes, every
-  level SIGNOFF PASS) was reported from outside the project's runs (`runs/release.rst`).
+  merge via definitions or keep a net's non-default rule (M6). Eight small loops stay on the
+  rerouted tie nets.
 - The flat check places each output budget at the register whose clock arrival is nearest
   the mean, so a revision can read a few ps apart from its base on an unchanged top path.
 - The bench's empty-leaf batches never bring the list queues near full; queue room while
