@@ -32,10 +32,10 @@ south channels and the east strip. The placement view, with the macros outlined,
 of 513870a repeats (the two differ from the repair stage on). The walker pictures (`doc/images/walker_placed.png`,
 `walker_routed.png` and the spare groups in `walker_spares.png`) are of the unchanged 850 MHz
 walker (run walker_spare_route_2, DEF 17e9c4a144b1).
-The 1000 MHz routed engine (`doc/images/engine_1000_routed.png`) is run engine_1000_route_21,
-drawn from the build of commit a414e8b (DEF dd0ff15649eb); its placement picture
+The 1000 MHz routed engine (`doc/images/engine_1000_routed.png`) is run engine_1000_route_22,
+drawn from the build of commit 380b975 (DEF e685b668683d); its placement picture
 (`engine_1000_placed.png`) was drawn from a build of commit 40cff66, whose placement that build
-repeats (the two differ from the port hold rounds on). The 1000 MHz walker pictures are of run
+repeats (the 1000 MHz settings that changed act after the repair stage). The 1000 MHz walker pictures are of run
 walker_1000_route_2 (commit 4b0655e).
 
 ## Status
