@@ -60,7 +60,7 @@ core reset fault that release 1.5 mends (next section).
 - The project's own checks: a whole `make -k checks GRADE=850` on the signed build exits 0
   (checks_850_7): the crosstalk target is met by all six 850 MHz levels, and the revised
   walker's views end OPEN on their row in `tb/pending`. At 1000 MHz every check but flat timing
-  ran on the layout build of 380b975 and exits 0 (checks_1000_2), the crosstalk target and the
+  ran on the layout build of 380b975 and exits 0 (checks_1000_3), the crosstalk target and the
   views ending OPEN on their rows; the flat check ran on `engine_1000`'s sign-off files
   (engine_1000_flat_8, pass) and awaits the other three revisions' sign-offs.
 - CI (`.ci/run`) passed in a clean clone of 868a256 with an empty HOME (18 steps, 79 minutes at
