@@ -265,6 +265,12 @@ if {[setting ECO_PIN_BUFFERS 0]} {
     set spaced_nets {}
     set buffers {}
     set chained 0
+    set driver_buffers {}
+    set driver_master NULL
+    if {[setting ECO_DRIVER_BUFFER] ne ""} {
+        set driver_master [[ord::get_db] findMaster [setting ECO_DRIVER_BUFFER]]
+        if {$driver_master eq "NULL"} { error "no cell [setting ECO_DRIVER_BUFFER] for ECO_DRIVER_BUFFER" }
+    }
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     foreach entry $moved {
         set bterm [$block findBTerm [lindex $entry 1]]
@@ -309,6 +315,41 @@ if {[setting ECO_PIN_BUFFERS 0]} {
             }
             incr chained [expr {[llength $carried] - 1}]
         }
+
+        # with ECO_DRIVER_BUFFER set, a logic cell or register that drives the moved chain from more than
+        # ECO_DRIVER_REACH um away does so through a new buffer beside itself, because once the chain
+        # stands at the pin the long net is the weak cell's own: at 1000 MHz the OAI22x1 ahead of
+        # pp_data[10] drove 48 um to its chain, and the crosstalk terms took 136.7 ps on that net alone
+        # (engine_1000_eco_route_15)
+        if {$driver_master ne "NULL"} {
+            set top [lindex $carried end]
+            set input ""
+            foreach pin [$top getITerms] { if {[$pin isInputSignal]} { set input $pin } }
+            set feed [$input getNet]
+            set source ""
+            if {$feed ne "NULL" && ![$feed isDoNotTouch] && [llength [$feed getITerms]] == 2 && ![llength [$feed getBTerms]]} {
+                foreach pin [$feed getITerms] { if {[$pin isOutputSignal]} { set source $pin } }
+            }
+            if {$source ne ""} {
+                set driver [$source getInst]
+                lassign [$driver getLocation] driver_x driver_y
+                lassign [$top getLocation] top_x top_y
+                set reach [expr {abs($driver_x - $top_x) + abs($driver_y - $top_y)}]
+                if {![string match BUF* [[$driver getMaster] getName]] && ![dict exists $clock_cells [$driver getName]] \
+                        && $reach > [dbu [setting ECO_DRIVER_REACH 20]]} {
+                    set name eco_driver_[llength $driver_buffers]
+                    set buffer [odb::dbInst_create $block $driver_master $name]
+                    set short [odb::dbNet_create $block ${name}_net]
+                    $source disconnect
+                    $source connect $short
+                    [$buffer findITerm A] connect $short
+                    [$buffer findITerm Y] connect $feed
+                    $buffer setLocation $driver_x $driver_y
+                    $buffer setPlacementStatus PLACED
+                    lappend driver_buffers [list $name [$driver getName] [microns $reach]]
+                }
+            }
+        }
         foreach moved_inst $carried {
             foreach pin [$moved_inst getITerms] {
                 set other [$pin getNet]
@@ -336,6 +377,10 @@ if {[setting ECO_PIN_BUFFERS 0]} {
     }]
     puts [format "eco: %d port buffers moved beside their pins, at most %.2f um away, with %d buffers that feed them" \
         [llength $buffers] [microns [tcl::mathfunc::max {*}$distances]] $chained]
+    if {$driver_master ne "NULL"} {
+        puts [format "eco: %d drivers of moved chains given a %s beside them" [llength $driver_buffers] [$driver_master getName]]
+        foreach entry $driver_buffers { puts [format "eco:   %s after %s, %.1f um from its chain" {*}$entry] }
+    }
 }
 
 # the moved nets are launched together and run side by side along the south channel, so they are

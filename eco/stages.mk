@@ -68,6 +68,11 @@ export ECO_INTERNAL_WINDOW        = 50
 export ECO_PIN_BUFFERS   ?= 1
 # the hold and repair buffers that feed a moved port buffer alone go with it
 export ECO_PIN_CHAINS    ?= 1
+# at 1000 MHz a logic cell or register that drives a moved chain from afar does so through a new buffer
+# beside itself: the port paths then read -93.4 ps at SS with the crosstalk terms, against -229.7 ps
+# without these buffers (engine_1000_eco_route_16 and _15); the 850 MHz ECO meets the target without them
+export ECO_DRIVER_BUFFER ?= $(if $(GRADE_SUFFIX),BUFx4f_ASAP7_75t_SL)
+export ECO_DRIVER_REACH  ?= 20
 export SHIFT_HOLD_ROUNDS = 3
 export SHIFT_HOLD_PORTS  = $(ECO_PINS) fill_valid fill_last fill_index* fill_data*
 
@@ -75,7 +80,7 @@ LAYOUT_VIEWS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAS
 COMMON_TCL   := flow/common/setup.tcl flow/common/checks.tcl
 MODES        := flow/engine/modes.tcl $(SDC_FILE) constraints/engine.sdc $(SHIFT_SDC)
 STAMPS       := $(RESULTS_DIR)/stamps
-ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_PIN_BUFFERS ECO_PIN_CHAINS ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
+ECO_SETTINGS := ECO_PINS ECO_PIN_COUNT ECO_PIN_LAYER ECO_PIN_PITCH ECO_PIN_CORNER ECO_PIN_BUFFERS ECO_PIN_CHAINS ECO_DRIVER_BUFFER ECO_DRIVER_REACH ECO_TRACK_LAYER PORT_REPAIR_ROUNDS \
     PORT_SETUP_MARGIN PORT_HOLD_MARGIN ECO_CHANGE_LIMIT OUTPUT_HOLD_MARGIN SLEW_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS PHYSICAL_CELLS LAYOUT_DONT_USE \
     CROSSTALK_TERMS_STAGES NOISE_CURES_STAGES ECO_INTERNAL_ROUNDS ECO_INTERNAL_SETUP_MARGIN ECO_INTERNAL_LOSS ECO_INTERNAL_WINDOW
 
