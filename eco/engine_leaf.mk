@@ -82,9 +82,9 @@ $(REPORTS_DIR)/timing_%.txt: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.s
 	REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	$(RUN_LAYOUT) flow/engine/timing_report.tcl > $(LOG_DIR)/timing_$*.log 2>&1 || { tail -30 $(LOG_DIR)/timing_$*.log; exit 1; }
 
-# views of the revision, one corner a session
+# views of the revision, one corner a session, beside the top's files, which they refresh too
 VIEWS_DIR := $(RESULTS_DIR)/views
-views: $(foreach corner,slow typical fast,$(VIEWS_DIR)/dtt_engine_$(corner).lib)
+views: $(addprefix $(RESULTS_DIR)/,$(TOP_FILES)) $(foreach corner,slow typical fast,$(VIEWS_DIR)/dtt_engine_$(corner).lib)
 $(VIEWS_DIR)/dtt_engine_%.lib: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef flow/engine/views.tcl $(MODES) $(WALKER_VIEWS)/dtt_walker_%.lib
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(RUN_LAYOUT) flow/engine/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 \
