@@ -106,10 +106,10 @@ engine_1000-eco,bench_cycles,32934
 engine_1000-eco,bench_tests_per_cycle,8
 engine_1000-eco,bench_window_end_ns,17400.4
 engine_1000-eco,bench_window_start_ns,1040.4
-engine_1000-eco,cell_area_um2,8353.99
+engine_1000-eco,cell_area_um2,8365.09
 engine_1000-eco,core_area_um2,148142
 engine_1000-eco,die_area_um2,148142
-engine_1000-eco,eco_changed_cells_pct,0.888708
+engine_1000-eco,eco_changed_cells_pct,1.0787
 engine_1000-eco,excepted_endpoints,255
 engine_1000-eco,exceptions,11
 engine_1000-eco,giga_tests_per_s,8
@@ -117,20 +117,20 @@ engine_1000-eco,hold_slack_ns,0.007284
 engine_1000-eco,max_delays_ns,1
 engine_1000-eco,pair_rate_to_plan,1
 engine_1000-eco,period_ns,1
-engine_1000-eco,power_mw,327.057
-engine_1000-eco,setup_slack_ns,0.039713
+engine_1000-eco,power_mw,327.068
+engine_1000-eco,setup_slack_ns,0.039345
 engine_1000-eco,synth_cells,27016
 engine_1000-eco,timed_endpoints,50278
-engine_1000-eco,wire_length_um,886223
+engine_1000-eco,wire_length_um,883803
 engine_1000-eco-leaf,bench_contexts,16
 engine_1000-eco-leaf,bench_cycles,32934
 engine_1000-eco-leaf,bench_tests_per_cycle,8
 engine_1000-eco-leaf,bench_window_end_ns,17400.4
 engine_1000-eco-leaf,bench_window_start_ns,1040.4
-engine_1000-eco-leaf,cell_area_um2,8353.99
+engine_1000-eco-leaf,cell_area_um2,8365.09
 engine_1000-eco-leaf,core_area_um2,148142
 engine_1000-eco-leaf,die_area_um2,148142
-engine_1000-eco-leaf,eco_changed_cells_pct,0.888708
+engine_1000-eco-leaf,eco_changed_cells_pct,1.0787
 engine_1000-eco-leaf,excepted_endpoints,255
 engine_1000-eco-leaf,exceptions,11
 engine_1000-eco-leaf,giga_tests_per_s,8
@@ -138,17 +138,17 @@ engine_1000-eco-leaf,hold_slack_ns,0.007284
 engine_1000-eco-leaf,max_delays_ns,1
 engine_1000-eco-leaf,pair_rate_to_plan,1
 engine_1000-eco-leaf,period_ns,1
-engine_1000-eco-leaf,power_mw,327.078
-engine_1000-eco-leaf,setup_slack_ns,0.039717
+engine_1000-eco-leaf,power_mw,327.089
+engine_1000-eco-leaf,setup_slack_ns,0.039349
 engine_1000-eco-leaf,synth_cells,27016
 engine_1000-eco-leaf,timed_endpoints,50278
-engine_1000-eco-leaf,wire_length_um,886223
+engine_1000-eco-leaf,wire_length_um,883803
 engine_1000-leaf,bench_contexts,16
 engine_1000-leaf,bench_cycles,32934
 engine_1000-leaf,bench_tests_per_cycle,8
 engine_1000-leaf,bench_window_end_ns,17400.4
 engine_1000-leaf,bench_window_start_ns,1040.4
-engine_1000-leaf,cell_area_um2,8356.09
+engine_1000-leaf,cell_area_um2,8356.26
 engine_1000-leaf,core_area_um2,148142
 engine_1000-leaf,die_area_um2,148142
 engine_1000-leaf,excepted_endpoints,255
@@ -159,10 +159,10 @@ engine_1000-leaf,max_delays_ns,1
 engine_1000-leaf,pair_rate_to_plan,1
 engine_1000-leaf,period_ns,1
 engine_1000-leaf,power_mw,327.057
-engine_1000-leaf,setup_slack_ns,0.037095
+engine_1000-leaf,setup_slack_ns,0.028005
 engine_1000-leaf,synth_cells,27016
 engine_1000-leaf,timed_endpoints,50278
-engine_1000-leaf,wire_length_um,879716
+engine_1000-leaf,wire_length_um,879718
 walker,bench_contexts,16
 walker,bench_cycles,32934
 walker,bench_tests_per_cycle,8
