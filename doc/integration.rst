@@ -11,28 +11,28 @@ in the Kasolite-DTT interface document, and the function and the physical plan i
 Kasolite-DTT specification.
 
 From release 1.3 the top carries register stages between its ports and the walkers, one for each
-walker that a stream crosses, and the walkers are those of release 1.2. Each stream therefore
-takes more ``clk`` cycles than before (a fill beat reaches the walkers of column c after c + 2
-cycles, and a root pair reaches a walker's pins after 4), while the phases, the handshakes and the
-run end are unchanged at the ports. The figures are given in Kasolite-DTT interface, Latency.
+walker that a stream crosses. Each stream therefore takes several ``clk`` cycles to cross the top
+(a fill beat reaches the walkers of column c after c + 2 cycles, and a root pair reaches a
+walker's pins after 4). The stages add only latency, and the phases, the handshakes and the run
+end at the ports are as the interface document specifies. The figures are given in Kasolite-DTT
+interface, Latency.
 
 The ECO revision's netlist is not the base's. Besides moving the pins, its ECO repairs the timing
 of the port paths, and then of the internal paths that its wiring slows, with the clock tree
-frozen; in run engine_eco_route_18 it added 66 buffers, resized 976 cells and moved 16, which is
+frozen. In run engine_eco_route_18 it added 66 buffers, resized 976 cells and moved 16, which is
 1,058 of the base's 47,448 cells. The ECO revision's sign-off (engine_eco_signoff_7) found its
-logic, ports, clock tree and outline unchanged from the base's and counted 2.57% of the cells as
-changed, against a limit of 3%. Both netlists are proved
-equal to the RTL with ``scan_en`` at 0.
+logic, ports, clock tree and outline unchanged from the base's. It counted 66 cells added, 976
+resized and 178 moved (the ECO's own count has 16 moved), 2.57% of the revision's 47,514 cells,
+against a limit of 3%. Both netlists are proved equal to the RTL with ``scan_en`` at 0.
 
 Views
 -----
 
 ``make views`` builds every view of both levels and both revisions from a clean checkout. Built
-files are never committed. The views of release 1.5 are written from the databases in the table
-below, which are identified by the first 12 digits of the SHA-256 of their routed DEF; views
-must be taken from these. The figure tables further on (clock arrival, slack,
-drop and power) name the release 1.3 runs that made them and were not written again for release
-1.5; its sign-off figures are in the README's Status table.
+files are never committed. The views of release 1.5 are written from the databases in the tables
+below, which are identified by the first 12 digits of the SHA-256 of their routed DEF, and views
+must be taken from these. The figures further on that come from runs are of these databases, and
+each names the run that made it.
 
 .. list-table:: Engine databases of release 1.5
    :header-rows: 1
@@ -54,11 +54,37 @@ drop and power) name the release 1.3 runs that made them and were not written ag
      - e685b668683d
      - engine_1000_signoff_10, SIGNOFF PASS
    * - ``engine_1000-eco``
-     - engine_1000_eco_route_15
-     - 21067985709f
-     - not signed on this layout
+     - engine_1000_eco_route_16
+     - 5a7472550572
+     - engine_1000_eco_signoff_7, SIGNOFF PASS
 
-The ``-leaf`` revisions below use the same DEF as the released top of their grade and pin plan.
+.. list-table:: Walker databases of release 1.5
+   :header-rows: 1
+
+   * - Revision
+     - Layout run
+     - DEF
+     - Sign-off
+   * - ``walker``
+     - walker_spare_route_2
+     - 17e9c4a144b1
+     - walker_signoff_10, SIGNOFF PASS
+   * - ``walker-leaf``
+     - walker_leaf_spare_eco_2
+     - b2ee57861932
+     - walker_leaf_signoff_6, SIGNOFF PASS
+   * - ``walker_1000``
+     - walker_1000_route_2
+     - a35c5c4cead5
+     - walker_1000_signoff_4, SIGNOFF PASS
+   * - ``walker_1000-leaf``
+     - walker_1000_leaf_route_1
+     - 541740fd9992
+     - walker_1000_leaf_signoff_3, SIGNOFF PASS
+
+The ``-leaf`` engine revisions below use the same DEF as the released top of their grade and pin
+plan. Their sign-off runs are engine_leaf_signoff_7 and engine_eco_leaf_signoff_8 at 850 MHz and
+engine_1000_leaf_signoff_4 and engine_1000_eco_leaf_signoff_4 at 1000 MHz, all SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +157,7 @@ reads the walker's netlist and parasitics from the walker's sign-off.
 Empty-leaf revisions
 ~~~~~~~~~~~~~~~~~~~~
 
-From release 1.2 each grade also has a revised walker (``-leaf``), which retires empty leaf
+Each grade also has a revised walker (``-leaf``), which retires empty leaf
 pairs without a particle record (Kasolite-DTT specification, Empty leaf pairs), and two
 engine revisions that use it. An engine revision is the released top of its pin plan, byte
 for byte, with the revised walker's views and GDS in place of the released walker's. The
@@ -172,14 +198,20 @@ revised walker's Liberty views were compared with the released ones arc by arc
 What was read back
 ~~~~~~~~~~~~~~~~~~
 
-The LEF abstracts and Liberty views written from the release 1.3 databases of both grades, and the
-GDS files of the walker and of both 850 MHz engine revisions, were read back. The walker's abstract
-is 118.908 by 111.24 um with 324 pins, and the engine's is 544.32 by 272.16 um with 624 pins in
-both revisions (VDD and VSS included). The Liberty cells have 331 pins for the walker and 634 for
-the engine, buses counted. The GDS top cells are ``dtt_walker`` and ``dtt_engine``. The walker's
-bounding box is 118.908 by 111.24 um. The engine's runs from y = -0.023 to 272.183 um over the full
-544.32 um width, because cell shapes along the south and north edges stand 0.023 um beyond the die.
-The abstract's obstructions stand 0.023 um beyond the die at both of those edges.
+The LEF abstracts, Liberty views and GDS files written from the release 1.5 databases of the
+walkers and of the four engine revisions of both grades were read back. The walker's abstract is
+118.908 by 111.24 um at 850 MHz and 118.908 by 111.78 um at 1000 MHz, with 324 pins, and the
+engine's is 544.32 by 272.16 um with 624 pins in every revision (VDD and VSS included). The
+Liberty cells have 331 pins for the walker and 634 for the engine, buses counted. The GDS top cells
+are ``dtt_walker`` and ``dtt_engine``. The walker's bounding box is the outline of its abstract.
+The engine's runs from y = -0.023 to 272.183 um over the full 544.32 um width, because cell shapes
+along the south and north edges stand 0.023 um beyond the die. The abstract's obstructions stand
+0.023 um beyond the die at both of those edges.
+
+In the abstract of ``engine_1000-eco`` the 66 particle-list pins stand where they stand in
+``engine-eco``, and the other signal pins, the supply pins and the obstructions are those of
+``engine_1000``. Each ``-leaf`` revision of this grade has the abstract and the Liberty pins of its
+top.
 
 The engine's abstract gives VDD and VSS as the ends of the M8 and M6 straps and of the M1 and M2
 rails at the west and east edges, and covers M9 with an obstruction. The M9 straps that the bumps
@@ -189,7 +221,7 @@ and bump connection must be taken from those. The walker's supply pins are its f
 Spare cells and metal-only ECO
 ------------------------------
 
-From release 1.4 the 850 MHz walker and top hold spare groups (Kasolite-DTT specification,
+The 850 MHz walker and top hold spare groups (Kasolite-DTT specification,
 Spare cells and metal-only ECO), and the flow writes a spare list beside each level's views
 (``views/spares.csv``). The 1000 MHz levels hold none.
 
@@ -218,7 +250,7 @@ A group's inputs sit on its own TIEHI and TIELO nets, and its outputs are open. 
 their tie nets and the spare flops are dont_touch in the databases, and every spare is FIRM
 (FIXED in the DEF). A spare flop's D is on its group's TIELO net, its SE on ``scan_en``
 behind the port buffer, and it lies in a scan chain, with any hold buffers that repair put on
-its scan links. The walker's revision ``walker-leaf`` has taken seven spares of channel_1.
+its scan links. The walker's revision ``walker-leaf`` has taken six spares of channel_1.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
@@ -259,8 +291,9 @@ the procedure for the next fix of a spare level:
    as used.
 
 If a change cannot be closed on M2 and M3, V3 and M4 may be opened (``LEAF_ROUTE_TOP``), with
-the reason recorded, at the cost of two more masks. The empty-leaf change took 45 s in all on
-four threads and changed V1, M2, V2 and M3 (runs/spare_cells.rst).
+the reason recorded, at the cost of two more masks. The empty-leaf change alters V1, M2, V2 and M3
+alone, on the 30 nets of its list (``make check-leaf-layers`` in checks_850_7, and
+runs/spare_cells.rst).
 
 Engine pin plan
 ---------------
@@ -270,9 +303,9 @@ edge. Within a run, pins stand on every second M4 track (0.096 um). The pin plac
 of the bits inside each group, so a bus is not in index order along the edge. The LEF abstract
 gives the place of each bit. No pin is placed on the north edge, or on the south edge of the base
 revision. ``clk`` and ``rst_n`` stand at the middle of the west edge, where the center channel
-meets it. Release 1.3 keeps the released plan pin for pin in both grades. Every signal pin of
-engine_route_22 and engine_1000_route_16 stands where the committed pin plan puts it, and the ECO
-revisions differ from it only in the 66 particle-list pins.
+meets it. Both grades keep the released plan pin for pin. Every signal pin of engine_route_35 and
+engine_1000_route_22 stands where the committed pin plan (``flow/engine/pin_plan.txt``) puts it,
+and the ECO revisions differ from it only in the 66 particle-list pins.
 
 .. list-table:: West edge, both revisions, from south to north (y in um)
    :header-rows: 1
@@ -313,10 +346,10 @@ revisions differ from it only in the 66 particle-list pins.
      - 198.924
      - 125 pins up to 150.924, then ``fill_data[127:113]`` (zero) from 195.756
    * - AHB-Lite, ``hclk``, ``hresetn``
-     - 89
+     - 88
      - 202.956
      - 268.140
-     - 73 pins up to 209.772, then ``hwdata[25:16]``, ``htrans[0]``, ``hsize`` and ``haddr[1:0]`` (unread) from 266.700
+     - 72 pins up to 209.772, then ``hwdata[25:16]``, ``htrans[0]``, ``hsize`` and ``haddr[1:0]`` (unread) from 266.700
 
 .. list-table:: East edge, base revision, from south to north (y in um)
    :header-rows: 1
@@ -376,7 +409,10 @@ y = 130.95 and 140.94 um. The columns start at x = 19.44, 148.176, 276.912 and 4
 walkers c and c + 4 stand in one column. The walker's pins are M5 rectangles of 0.024 by 0.084 um,
 on every second M5 track (0.096 um) within a run. In the engine a pin stands at its column's x plus
 the x in the table below. The inner edge lies at y = 130.95 um in the bottom row and 140.94 um in
-the top row, and the outer edge at y = 19.71 and 252.18 um.
+the top row, and the outer edge at y = 19.71 and 252.18 um. These figures are of the 850 MHz
+walker. The 1000 MHz walker is 111.78 um deep, so its bottom row stands at y = 19.17 um and its
+top row's outer edge at 252.72 um. It has the same pin groups on the same edges, and its own LEF
+abstract gives the place of each pin.
 
 .. list-table:: Walker pins, x from the walker's west edge (um)
    :header-rows: 1
@@ -536,11 +572,12 @@ holds in mode ``func`` too.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The mean arrival below is that of sign-off in run engine_signoff_7, on the engine_route_22
-database, over the registers next to the ports (803 for ``clk``, 116 for ``hclk`` and 870 for
+The mean arrival below is that of sign-off in run engine_signoff_10, on the engine_route_35
+database, over the registers next to the ports (804 for ``clk``, 116 for ``hclk`` and 871 for
 ``scan_clk``). It is the reference of the port budgets. The register arrivals and the skew come
-from the flat check in run engine_flat_8, which times each walker instance from its own netlist and
-parasitics. The flat check of the ECO revision (engine_eco_flat_2) gives the same arrivals.
+from the flat check in run engine_flat_10, which times each walker instance from its own netlist
+and parasitics. The flat check of the ECO revision (engine_eco_flat_5) gives the same arrivals at
+the top's registers, and the walkers' registers within 0.2 ps of these.
 
 .. list-table:: Clock arrival from the port (ps)
    :header-rows: 1
@@ -553,61 +590,61 @@ parasitics. The flat check of the ECO revision (engine_eco_flat_2) gives the sam
      - Skew
    * - ``clk``
      - SS
-     - 473.6
-     - 478.7 to 525.9
-     - 488.3 to 517.7
-     - 47.2
+     - 445.5
+     - 438.6 to 524.0
+     - 469.2 to 498.4
+     - 85.4
    * - ``clk``
      - TT
-     - 369.9
-     - 370.7 to 417.5
-     - 385.2 to 411.1
-     - 46.8
+     - 348.7
+     - 340.6 to 418.7
+     - 370.0 to 391.6
+     - 78.1
    * - ``clk``
      - FF
-     - 314.3
-     - 311.8 to 359.3
-     - 328.9 to 353.6
-     - 47.5
+     - 297.7
+     - 289.3 to 362.7
+     - 315.5 to 333.9
+     - 73.4
    * - ``hclk``
      - SS
-     - 438.5
-     - 460.7 to 473.4
+     - 409.3
+     - 430.8 to 439.4
      -
-     - 12.7
+     - 8.6
    * - ``hclk``
      - TT
-     - 333.9
-     - 349.5 to 360.8
+     - 311.6
+     - 327.3 to 334.8
      -
-     - 11.3
+     - 7.5
    * - ``hclk``
      - FF
-     - 275.9
-     - 287.9 to 298.4
+     - 257.8
+     - 270.4 to 277.3
      -
-     - 10.5
+     - 7.0
    * - ``scan_clk``
      - SS
-     - 473.1
-     - 460.7 to 525.9
-     - 488.3 to 517.7
-     - 65.2
+     - 445.0
+     - 430.8 to 524.0
+     - 469.2 to 498.4
+     - 93.2
    * - ``scan_clk``
      - TT
-     - 369.4
-     - 349.5 to 417.5
-     - 385.2 to 411.1
-     - 68.0
+     - 348.2
+     - 327.3 to 418.7
+     - 370.0 to 391.6
+     - 91.4
    * - ``scan_clk``
      - FF
-     - 313.8
-     - 287.9 to 359.3
-     - 328.9 to 353.6
-     - 71.4
+     - 297.1
+     - 270.4 to 362.7
+     - 315.5 to 333.9
+     - 92.3
 
-The bars in mode ``func`` are 595 ps of insertion and 100 ps of skew, both flat across the
-hierarchy at every corner, and the flat check passes them. The ``hclk`` tree feeds only the west
+The bars are 595 ps of insertion and 100 ps of skew in both modes, flat across the hierarchy at
+every corner, and the flat check passes them. The ``hclk`` tree feeds only the west
 strip and is padded to the ``clk`` registers, so that the scan chains' crossing into ``hclk``
 registers holds in shift mode.
 
@@ -615,20 +652,19 @@ The two timers do not count arrival alike. Sign-off's mean at the ``hclk`` port 
 the flat check's earliest ``hclk`` register at every corner. The port budgets follow sign-off's
 figure, and the insertion and skew bars the flat check's.
 
-Inside the walker the mean clock arrival is 176.8, 130.1 and 104.8 ps at SS, TT and FF, with
-21.5 ps of skew (run walker_signoff_7, on the walker database of release 1.2). By the walker flow's
-own reports the register clock pins lie 182.5 to 206.2 ps from the walker's ``clk`` pin at SS
-(Walker, first whole sign-off, Figures). The engine's trunk reaches the walker clock pins at 313.3
-to 320.6 ps at SS (mean 315.9 ps) by the layout timer in run engine_route_22. The same timer puts
-the top's ``clk`` registers at 453.7 to 496.4 ps and its ``hclk`` registers at 458.2 to 469.1 ps
-at SS.
+Inside the walker the mean clock arrival is 196.8, 147.6 and 120.5 ps at SS, TT and FF, with
+23.6 ps of skew (run walker_signoff_10). By the walker flow's own final figures the register clock
+pins lie 203.3 to 227.4 ps from the walker's ``clk`` pin at SS (walker_spare_route_2). The engine's
+trunk reaches the walker clock pins at 259.4 to 263.4 ps at SS (mean 261.5 ps) by the layout timer
+in run engine_route_35. The same timer puts the top's ``clk`` registers at 421.1 to 500.7 ps and
+its ``hclk`` registers at 432.6 to 440.9 ps at SS.
 
 Sign-off timing
 ~~~~~~~~~~~~~~~
 
 Sign-off times the engine with the walkers' Liberty views, in both modes at the three corners. The
-base revision's figures come from run engine_signoff_7 and the ECO revision's from run
-engine_eco_signoff_3. Both runs end in SIGNOFF PASS.
+base revision's figures come from run engine_signoff_10 and the ECO revision's from run
+engine_eco_signoff_7. Both runs end in SIGNOFF PASS.
 
 .. list-table:: Worst slack in sign-off (ps)
    :header-rows: 1
@@ -641,51 +677,52 @@ engine_eco_signoff_3. Both runs end in SIGNOFF PASS.
      - Hold, ECO
    * - func
      - SS
-     - 62.8
-     - 23.0
-     - 62.8
-     - 23.0
+     - 87.6
+     - 23.9
+     - 87.8
+     - 23.9
    * - func
      - TT
-     - 211.9
-     - 15.7
-     - 209.7
-     - 15.7
+     - 222.1
+     - 14.6
+     - 222.5
+     - 14.6
    * - func
      - FF
-     - 285.2
-     - 8.8
-     - 285.2
-     - 8.8
+     - 289.4
+     - 8.9
+     - 291.1
+     - 8.9
    * - shift
      - SS
-     - 5,085.3
-     - 23.0
-     - 5,083.7
-     - 23.0
+     - 5,219.9
+     - 23.9
+     - 5,222.9
+     - 23.9
    * - shift
      - TT
-     - 5,359.7
-     - 15.7
-     - 5,359.7
-     - 15.7
+     - 5,457.5
+     - 14.6
+     - 5,458.7
+     - 14.6
    * - shift
      - FF
-     - 5,509.1
-     - 8.8
-     - 5,510.2
-     - 8.8
+     - 5,584.4
+     - 8.9
+     - 5,584.9
+     - 8.9
 
-In both revisions the worst setup path of mode ``func`` runs from ``scan_in[7]`` to the scan
-input of ``u_walker_3`` at every corner. The flat check in run engine_flat_8 passes both modes at
-every corner, with 97.9 ps of setup slack at SS in mode ``func`` and 8.8 ps of hold slack at FF in
-both modes as its worst figures. The flat check of the ECO revision (engine_eco_flat_2) gives
-101.5 ps and 8.8 ps.
+In the base revision the worst setup path of mode ``func`` runs from ``scan_in[15]`` to the scan
+input of ``u_walker_7`` at every corner. In the ECO revision it runs from ``fill_index[1]`` into the
+fill input register at SS, and from ``scan_in[15]`` to ``u_walker_7`` at TT and FF. The flat check
+in run engine_flat_10 passes both modes at every corner, with 101.9 ps of setup slack at SS in mode
+``func`` and 8.9 ps of hold slack at FF in both modes as its worst figures. The flat check of the
+ECO revision (engine_eco_flat_5) gives 83.8 ps and 8.9 ps.
 
 The ``engine-leaf`` and ``engine-eco-leaf`` revisions, which hold the same tops with the revised
-walker, passed sign-off in runs engine_leaf_signoff_4 and engine_eco_leaf_signoff_4 with the same
-worst slacks as their tops. Their flat checks (engine_leaf_flat_2, engine_eco_leaf_flat_2) give
-98.2 and 97.7 ps of setup slack at SS and 8.8 ps of hold slack at FF.
+walker, passed sign-off in runs engine_leaf_signoff_7 and engine_eco_leaf_signoff_8 with the same
+worst slacks as their tops. Their flat checks (engine_leaf_flat_4, engine_eco_leaf_flat_5) give
+102.7 and 82.8 ps of setup slack at SS and 8.9 ps of hold slack at FF.
 
 Crosstalk estimate
 ~~~~~~~~~~~~~~~~~~
@@ -702,61 +739,71 @@ specification, Signal integrity of the top).
    :header-rows: 1
 
    * - Reading
-     - engine_route_22
-     - engine_eco_route_9
-     - engine_1000_route_16
-     - engine_1000_eco_route_10
+     - engine_route_35
+     - engine_eco_route_18
+     - engine_1000_route_22
+     - engine_1000_eco_route_16
    * - setup SS ``func``, ``clk``
-     - +5.1 (+132.0)
-     - +5.1 (+123.4)
-     - -127.6 (+53.9)
-     - -180.8 (+27.8)
+     - +1.9 (+103.8)
+     - +1.4 (+85.6)
+     - -119.1 (+48.2)
+     - -119.2 (+8.3)
    * - crossings SS (``path delay``)
-     - +208.4 (+595.3)
-     - +208.4 (+593.0)
-     - +38.9 (+461.3)
-     - +37.4 (+461.3)
+     - +155.6 (+539.2)
+     - +155.6 (+539.2)
+     - +66.2 (+380.6)
+     - +66.2 (+380.6)
    * - hold SS ``func``, ``clk``
-     - +15.8 (+23.9)
-     - +15.8 (+23.9)
-     - +15.8 (+22.0)
-     - +15.8 (+22.0)
+     - +18.3 (+24.1)
+     - +18.3 (+24.1)
+     - +14.4 (+20.9)
+     - +14.4 (+20.9)
    * - hold FF ``func``, ``clk``
-     - +2.4 (+9.0)
-     - +4.1 (+9.0)
-     - +2.3 (+7.7)
-     - +2.3 (+7.7)
+     - +3.9 (+9.0)
+     - +3.9 (+9.0)
+     - +2.8 (+7.3)
+     - +2.8 (+7.3)
    * - hold SS ``shift``
-     - +16.3 (+23.9)
-     - +16.3 (+23.9)
-     - +16.2 (+22.0)
-     - +16.2 (+22.0)
+     - +18.6 (+24.1)
+     - +18.6 (+24.1)
+     - +14.8 (+20.9)
+     - +14.8 (+20.9)
    * - hold FF ``shift``
-     - +2.9 (+9.0)
-     - -0.4 (+9.0)
-     - -14.1 (+7.7)
-     - -14.4 (+7.7)
+     - +4.2 (+9.0)
+     - +4.2 (+9.0)
+     - -13.2 (+7.3)
+     - -13.2 (+7.3)
 
-The base revision of the 850 MHz grade meets every target. The ECO revision misses by 0.4 ps on
-one path, the hold of ``pp_data[5]`` in mode ``shift`` at FF, which holds +74.5 ps without the
-terms. Most of what the terms take off it falls on the last stage, the output buffer and the 89 um
-port net to the moved pin, which runs beside the other 65 moved nets to the south edge.
+At each grade the ``-leaf`` revisions hold the same tops and give the same worst figures. Both
+850 MHz revisions meet every target, and their closest reading is setup at SS, with 1.9 ps in hand
+on the base and 1.4 ps on the ECO revision.
 
-At 1000 MHz setup misses on 299 paths in engine_1000_route_16, mostly inside the particle merge and
-from the walkers' list outputs into the stages beside them. The worst runs from
-``u_walker_7/pp_data[38]`` into its walker's stage (-127.6 ps). Hold in mode ``shift`` at FF misses
-on 37 paths into the ``hrdata``, ``cc_data`` and ``scan_out`` outputs. A chip-level noise
-analysis should read these nets, and the 66 particle-list port nets of the ECO revisions.
+Every 1000 MHz revision misses the target on setup at SS and on hold in mode ``shift`` at FF, and
+these misses are open items of the release (README, Open items). In ``engine_1000`` setup misses
+on 738 paths (engine_1000_route_22), mostly inside the particle merge, from the walkers'
+``cc_data`` outputs into the lane stages beside them, and from the cell-cell output buffer to the
+``cc_data`` pins. The worst runs from that buffer to ``cc_data[132]`` (-119.1 ps, and +151.3 ps by
+plain tables). Hold in mode ``shift`` at FF misses on seven paths, six from the scan inputs
+``scan_in[2]`` to ``scan_in[5]``, ``scan_in[12]`` and ``scan_in[13]`` to their walkers' scan inputs
+and one from ``root_valid`` into the root dispatch. The worst is ``scan_in[12]`` into
+``u_walker_6`` (-13.2 ps, and +107.6 ps by plain tables).
+
+In ``engine_1000-eco`` setup misses on 801 paths (engine_1000_eco_route_16). The worst is the
+base's path to ``cc_data[132]`` (-119.2 ps), and 62 of the paths end at the moved particle-list
+pins, the worst at ``pp_data[3]`` (-93.4 ps, and +20.4 ps by plain tables). Hold in mode ``shift``
+at FF misses on the same seven paths as in the base, by 13.2 ps at worst on ``scan_in[12]``. A
+chip-level noise analysis should read these nets, and the 66 particle-list port nets of the ECO
+revisions.
 
 Scan
 ----
 
-The engine has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 2c and 2c + 1 pass
-through walker c (``u_walker_c``). Each scan input drives its walker's scan input directly,
-through repeaters and no register, because the walker's pins must match the RTL with ``scan_en``
-at 0. The chain passes two of the walker's four chains and ends in a segment of top registers,
-``clk`` registers first and ``hclk`` registers last, so it crosses from ``clk`` to ``hclk`` once,
-at its end, and never back. A buffer drives each ``scan_out`` pin.
+The engine has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` in both grades. Chains 2c
+and 2c + 1 pass through walker c (``u_walker_c``). Each scan input drives its walker's scan input
+directly, through repeaters and no register, because the walker's pins must match the RTL with
+``scan_en`` at 0. The chain passes two of the walker's four chains and ends in a segment of top
+registers, ``clk`` registers first and ``hclk`` registers last, so it crosses from ``clk`` to
+``hclk`` once, at its end, and never back. A buffer drives each ``scan_out`` pin.
 
 .. list-table:: Chain order
    :header-rows: 1
@@ -768,7 +815,96 @@ at its end, and never back. A buffer drives each ``scan_out`` pin.
    * - 2c + 1
      - ``scan_in[2c+1]``, walker ``scan_in[2]`` to ``scan_out[2]``, walker ``scan_in[3]`` to ``scan_out[3]``, top segment, ``scan_out[2c+1]``
 
-.. list-table:: Chain lengths (registers)
+.. list-table:: Chain lengths at 850 MHz (registers)
+   :header-rows: 1
+
+   * - Chain
+     - Walker chains
+     - ``clk`` segment
+     - ``hclk`` segment
+     - Total
+   * - 0
+     - 1,311 + 1,300
+     - 706
+     - 9
+     - 3,326
+   * - 1
+     - 1,305 + 1,298
+     - 703
+     - 10
+     - 3,316
+   * - 2
+     - 1,311 + 1,300
+     - 704
+     - 9
+     - 3,324
+   * - 3
+     - 1,305 + 1,298
+     - 705
+     - 10
+     - 3,318
+   * - 4
+     - 1,311 + 1,300
+     - 702
+     - 9
+     - 3,322
+   * - 5
+     - 1,305 + 1,298
+     - 703
+     - 10
+     - 3,316
+   * - 6
+     - 1,311 + 1,300
+     - 712
+     - 9
+     - 3,332
+   * - 7
+     - 1,305 + 1,298
+     - 699
+     - 10
+     - 3,312
+   * - 8
+     - 1,311 + 1,300
+     - 720
+     - 10
+     - 3,341
+   * - 9
+     - 1,305 + 1,298
+     - 706
+     - 10
+     - 3,319
+   * - 10
+     - 1,311 + 1,300
+     - 705
+     - 10
+     - 3,326
+   * - 11
+     - 1,305 + 1,298
+     - 702
+     - 10
+     - 3,315
+   * - 12
+     - 1,311 + 1,300
+     - 706
+     - 10
+     - 3,327
+   * - 13
+     - 1,305 + 1,298
+     - 704
+     - 10
+     - 3,317
+   * - 14
+     - 1,311 + 1,300
+     - 703
+     - 10
+     - 3,324
+   * - 15
+     - 1,305 + 1,298
+     - 709
+     - 10
+     - 3,322
+
+.. list-table:: Chain lengths at 1000 MHz (registers)
    :header-rows: 1
 
    * - Chains
@@ -776,32 +912,39 @@ at its end, and never back. A buffer drives each ``scan_out`` pin.
      - ``clk`` segment
      - ``hclk`` segment
      - Total
-   * - 0, 2, 4, 6
+   * - 2, 4, 6
      - 1,296 + 1,297
      - 699
      - 9
      - 3,301
-   * - 1, 3, 5, 7, 8, 10, 12, 14
+   * - 0
+     - 1,296 + 1,297
+     - 700
+     - 9
+     - 3,302
+   * - 1, 5, 7, 8, 10, 11, 13, 14
      - 1,296 + 1,297
      - 699
      - 10
      - 3,302
-   * - 9, 11, 13, 15
+   * - 3, 9, 12, 15
      - 1,296 + 1,297
      - 700
      - 10
      - 3,303
 
-The top holds 11,188 ``clk`` and 156 ``hclk`` scan registers, 11,344 in all. The two flops of the
-core reset synchronizer have asynchronous clear and are left out of the chains. The segment lengths
-are those of the engine's stitch step in run engine_route_22 and the walker's, and were traced
-through the final netlist. The scan shift check passes every chain at these lengths, on both
-1000 MHz revisions and on the 850 MHz revisions of engine_route_21, whose chains engine_route_22
-keeps.
+The 850 MHz top holds 11,289 ``clk`` and 156 ``hclk`` scan registers, 11,445 in all, of which
+100 are its spare flops, and its walker 5,214, of which 28 are spares. The 1000 MHz top holds
+11,189 ``clk`` and 156 ``hclk`` scan registers, 11,345 in all, and its walker 5,186. The two flops
+of the core reset synchronizer, which ``rst_n`` clears and sets asynchronously, are left out of the
+chains. The top segments were traced through the final netlists of engine_route_35, whose ECO
+revision keeps its chains, and engine_1000_route_22, and the walker chains are those of the
+walkers' scan checks. The scan shift check passes every chain at these lengths on the four
+850 MHz engine revisions (checks_850_7) and on ``engine_1000`` (checks_1000_3).
 
 In shift mode ``scan_en``, ``rst_n`` and ``hresetn`` are held at 1, and one tester clock of 10 ns
-drives both ``clk`` and ``hclk``. A load of the longest chain takes 3,303 shift cycles
-(33.03 us). In mode ``func`` ``scan_en`` must be 0.
+drives both ``clk`` and ``hclk``. A load of the longest chain takes 3,341 shift cycles (33.41 us)
+at 850 MHz and 3,303 shift cycles (33.03 us) at 1000 MHz. In mode ``func`` ``scan_en`` must be 0.
 
 Supplies and bumps
 ------------------
@@ -838,28 +981,28 @@ and the chip's own grid is not included.
      - 2.16% (15.1 mV)
      - ``u_walker_4`` at (78.894, 75.513) um
      - 2.25%
-     - engine_signoff_7
+     - engine_signoff_10
    * - engine top
      - VSS
-     - 1.69% (11.8 mV)
+     - 1.70% (11.9 mV)
      - ``u_walker_7`` at (465.102, 75.897) um
      - 2.25%
-     - engine_signoff_7
+     - engine_signoff_10
    * - walker
      - VDD
-     - 0.24% (1.65 mV)
-     - ``clkbuf_0_clk``
+     - 0.27% (1.92 mV)
+     - ``clkbuf_1_0__f_clk`` at (67.014, 68.85) um
      - 0.75%
-     - walker_signoff_7
+     - walker_signoff_10
    * - walker
      - VSS
-     - 0.23% (1.58 mV)
-     - ``clkbuf_0_clk``
+     - 0.25% (1.72 mV)
+     - ``clkbuf_1_0__f_clk`` at (67.014, 68.58) um
      - 0.75%
-     - walker_signoff_7
+     - walker_signoff_10
 
-Added together, the worst figures of the two levels give 2.39% on VDD (2.156% and 0.236%) and
-1.91% on VSS (1.689% and 0.226%), against 3%. The ECO revision's sign-off (engine_eco_signoff_3)
+Added together, the worst figures of the two levels give 2.44% on VDD (2.164% and 0.274%) and
+1.94% on VSS (1.695% and 0.246%), against 3%. The ECO revision's sign-off (engine_eco_signoff_7)
 gives the same drops at the same places.
 
 Power
@@ -867,9 +1010,9 @@ Power
 
 Power is taken at TT on the engine testbench's workload, in mode ``func`` with ``clk`` at 1.176 ns
 and ``hclk`` at 2.5 ns. The activity comes from a simulation without cell delays, so glitch power is
-left out. The engine's sign-off counts each walker with the 33.73 mW of the walker's own run
-(walker_signoff_7, on the walker database of release 1.2), and the walker's activity is taken over
-the sustained window of that run (1,200.4 to 20,310.4 ns), in which every context is busy.
+left out. The engine's sign-off counts each walker with the 33.87 mW of the walker's own run
+(walker_signoff_10), and the walker's activity is taken over the sustained window of that run
+(1,200.4 to 20,310.4 ns), in which every context is busy.
 
 .. list-table:: Power at TT, workload
    :header-rows: 1
@@ -878,27 +1021,28 @@ the sustained window of that run (1,200.4 to 20,310.4 ns), in which every contex
      - Engine (mW)
      - Walker (mW)
    * - total
-     - 276.9
-     - 33.7
+     - 277.6
+     - 33.9
    * - macros
-     - 269.9 (eight walkers)
+     - 270.9 (eight walkers)
      - 27.2 (five SRAMs)
    * - clock
      - 2.9
-     - 1.7
+     - 1.8
    * - sequential
-     - 1.6
+     - 1.7
      - 3.1
    * - combinational
-     - 2.4
+     - 2.1
      - 1.8
    * - run
-     - engine_signoff_7
-     - walker_signoff_7
+     - engine_signoff_10
+     - walker_signoff_10
 
-The engine's own logic draws 7.0 mW, and the rest is the walkers, of which four fifths is their
-SRAM macros. The ECO revision draws 276.9 mW as well (engine_eco_signoff_3). The macros have typical-only views, and their power is only what those views and the
-stated 3.5 mW for each ``fakeram_256x128`` and 1.0 mW for each ``fakeram7_256x32`` give. Every
+The engine's own logic draws 6.7 mW, and the rest is the walkers, of which four fifths is their
+SRAM macros. The ECO revision draws 277.6 mW as well (engine_eco_signoff_7). The macros have
+typical-only views, and their power is only what those views and the stated 3.5 mW for each
+``fakeram_256x128`` and 1.0 mW for each ``fakeram7_256x32`` give. Every
 figure that rests on them is therefore an estimate: the walker's and the engine's power, the IR
 drop at both levels, and the macros' timing at SS and FF, which uses the typical view with 10%
 derate in place of the usual 5%.
@@ -907,7 +1051,7 @@ derate in place of the usual 5%.
 --------------
 
 The 1000 MHz grade is delivered as the same hard block, with the same outline, both pin
-plans, port names, scan chains, supplies and bump array, timed for a 1.000 ns core clock at
+plans, port names, scan chain order, supplies and bump array, timed for a 1.000 ns core clock at
 SS. ``make views-grade GRADE=1000`` (or ``make views`` for both grades) writes its views to the
 folders of the 850 MHz grade with ``_1000`` appended to the level: ``build/walker_1000``,
 ``build/engine_1000`` and ``build/engine_1000_eco``. The views of each mode are read with
@@ -920,9 +1064,12 @@ without it they time the 850 MHz grade. The port budgets are the same shares of 
    * - Figure
      - 850 MHz
      - 1000 MHz
+   * - walker outline
+     - 118.908 by 111.24 um
+     - 118.908 by 111.78 um
    * - walker power at TT in the workload window
-     - 33.7 mW (walker_signoff_7)
-     - 39.7 mW (walker_1000_signoff_1)
+     - 33.9 mW (walker_signoff_10)
+     - 39.7 mW (walker_1000_signoff_4)
    * - M7 straps
      - 0.544 um at 10.8 um
      - 0.544 um at 5.4 um
@@ -931,9 +1078,10 @@ The chip's grid joins the engine on M8 and M9 as in the 850 MHz grade. Inside th
 the 1000 MHz grade carries twice as many M7 straps, so that only 80% of the M7 tracks over
 the walkers are left to signals.
 
-The 1000 MHz tops of release 1.3 passed sign-off in runs engine_1000_signoff_6 and
-engine_1000_eco_signoff_4 (and their ``-leaf`` revisions in engine_1000_leaf_signoff_2 and
-engine_1000_eco_leaf_signoff_2).
+``engine_1000`` passed sign-off in run engine_1000_signoff_10, on engine_1000_route_22, and its
+flat check in engine_1000_flat_8. ``engine_1000-eco`` passed sign-off in run
+engine_1000_eco_signoff_7, on engine_1000_eco_route_16, and its flat check in
+engine_1000_eco_flat_5.
 
 .. list-table:: 1000 MHz tops, sign-off and flat check
    :header-rows: 1
@@ -942,76 +1090,90 @@ engine_1000_eco_leaf_signoff_2).
      - ``engine_1000``
      - ``engine_1000-eco``
    * - setup slack, ``func``, SS (ps)
-     - +53.5
-     - +27.6
+     - +28.0
+     - +39.3
    * - hold slack, ``func`` and ``shift``, FF (ps)
-     - +7.6
-     - +7.6
+     - +7.3
+     - +7.3
    * - setup slack, ``shift``, SS (ps)
-     - +5,147.6
-     - +5,146.7
+     - +5,077.2
+     - +5,074.5
    * - power at TT (mW)
-     - 325.3
-     - 325.3
+     - 327.0
+     - 327.1
    * - static IR drop, VDD
-     - 1.84%
-     - 1.84%
+     - 1.85%
+     - 1.85%
    * - cells changed by the ECO, sign-off's count
      - (none)
-     - 0.53%
+     - 1.08%
    * - flat setup at SS / hold at FF (ps)
-     - +47.3 / +7.6 (engine_1000_flat_5)
-     - +20.9 / +7.6 (engine_1000_eco_flat_2)
+     - +9.4 / +7.3 (engine_1000_flat_8)
+     - +9.9 / +7.3 (engine_1000_eco_flat_5)
    * - flat clock insertion at SS, TT, FF (ps)
-     - 495.4, 402.1, 353.3
-     - 498.1, 403.3, 354.5
-   * - flat clock skew at SS, TT, FF (ps)
-     - 93.9, 92.1, 91.7
-     - 96.5, 93.3, 92.8
+     - 512.7, 411.2, 356.8
+     - 512.7, 411.2, 356.9
+   * - flat clock skew, ``func``, at SS, TT, FF (ps)
+     - 72.8, 64.3, 59.3
+     - 72.9, 64.3, 59.3
 
-The flat skew of this grade is within 4 ps of the 100 ps limit, so a chip-level tree that adds
-skew at the engine's ``clk`` pin must allow for it. The layout tool's own figures of the final
-stage of each layout follow.
+The ``-leaf`` revisions, which hold the same tops with the revised walker, passed sign-off in runs
+engine_1000_leaf_signoff_4 and engine_1000_eco_leaf_signoff_4 with the same worst slacks as their
+tops. Their flat checks (engine_1000_leaf_flat_4, engine_1000_eco_leaf_flat_4) give 8.6 and 9.9 ps
+of setup slack at SS and 7.3 ps of hold slack at FF.
+
+In mode ``shift`` the flat skew of every revision of this grade is 85.5 to 85.6 ps at SS, 88.2 ps
+at TT and 91.3 ps at FF, within 9 ps of the 100 ps limit at FF, so a chip-level tree that adds skew
+at the engine's ``clk`` pin must allow for it. The layout tool's own figures of the final stage of
+each layout follow.
 
 .. list-table:: 1000 MHz tops, layout tool's figures (ps)
    :header-rows: 1
 
    * - Figure
-     - engine_1000_route_16
-     - engine_1000_eco_route_10
+     - engine_1000_route_22
+     - engine_1000_eco_route_16
    * - worst setup slack, ``func``, SS
-     - 46.0
-     - 20.0
+     - 11.5
+     - 22.3
    * - worst hold slack, ``func``, SS
-     - 22.0
-     - 22.0
+     - 20.9
+     - 20.9
    * - worst setup slack, ``func``, FF
-     - 247.2
-     - 156.6
+     - 210.8
+     - 191.0
    * - worst hold slack, ``func``, FF
-     - 7.7
-     - 7.7
+     - 7.3
+     - 7.3
    * - worst setup slack, ``shift``, SS
-     - 5,114.6
-     - 5,114.6
+     - 5,009.0
+     - 5,009.0
    * - worst hold slack, ``shift``, FF
-     - 7.7
-     - 7.7
+     - 7.3
+     - 7.3
    * - clock arrival at the walker clock pins, SS
-     - 252.8 to 258.4
-     - 252.8 to 258.4
+     - 290.8 to 292.6
+     - 290.8 to 292.6
    * - clock arrival at the top's ``clk`` registers, SS
-     - 388.0 to 477.1
-     - 388.0 to 483.4
+     - 428.2 to 483.1
+     - 428.2 to 483.2
    * - clock arrival at the top's ``hclk`` registers, SS
-     - 394.8 to 404.4
-     - 394.8 to 404.4
+     - 427.7 to 438.3
+     - 427.7 to 438.3
 
-The base top of this grade holds 56,933 cells, 23.9% of them SLVT (engine_1000_route_16). Its ECO
-revision moves the same 66 pins. In three repair rounds without the crosstalk terms the ECO resized
-292 of those cells and added none, which left the port paths at +20.0 ps of setup and +40.2 ps of
-hold slack by the layout tool's timing (engine_1000_eco_route_10). This database is the ECO stage
-run again on engine_1000_route_16, and a clean clone built the same DEF from an empty build folder.
-It replaces the database of engine_1000_eco_route_9 (DEF 862d33a7c3ac), which changed the same
-number of cells and left the port paths at the same setup slack. The crosstalk estimate of both
-revisions is given under Crosstalk estimate above.
+The base top of this grade holds 51,650 cells, 25.2% of them SLVT (engine_1000_route_22). Its ECO
+revision moves the same 66 pins, and as at 850 MHz the ECO moves the port buffers, and the buffers
+that feed them, beside the new pins. At this grade the ECO's repair runs without the crosstalk
+terms. A logic cell or register that drives a moved chain from more than 20 um away does so through
+a new ``BUFx4f_ASAP7_75t_SL`` placed beside itself (``eco_driver_<n>``), so that the long net to
+the chain is driven by a strong buffer and not by the logic cell. The 850 MHz ECO adds no such
+buffers.
+
+In engine_1000_eco_route_16 the ECO added 61 driver buffers, 37.1 to 78.8 um from their chains,
+and four repair rounds left the port paths at +22.3 ps of setup and +48.5 ps of hold slack by the
+layout tool's timing. By its own count it added 79 cells, resized 327 and moved 34, which is 440
+of the base's 51,650 cells (0.85%). Sign-off (engine_1000_eco_signoff_7) found the revision's
+logic, ports, clock tree and outline unchanged from the base's. It counted 79 cells added, 327
+resized and 152 moved, 1.08% of the revision's 51,729 cells, against a limit of 3%. The revision
+holds 25.5% SLVT cells. The crosstalk estimate of both revisions is given under Crosstalk estimate
+above.
