@@ -942,4 +942,9 @@ base with spare cells these feeding buffers stood beside the old pins as well, a
 buffer moved alone the port paths missed setup by 266 ps with the crosstalk terms. A new
 buffer beside each pin was read as well and was not taken, because it added a stage on paths
 that already carry hold buffers, and the port paths then missed setup by 204 ps after five
-rounds.
+rounds. With the chain at the pin, the long net up to it is the output stage's own: at 1000 MHz
+the OAI22x1 ahead of ``pp_data[10]`` drove 48 um to its chain, and the crosstalk terms took
+137 ps on that net. At that grade a logic cell or register that drives a moved chain from more
+than 20 um away therefore does so through a new BUFx4f beside itself, which brought the moved
+ports from -229.7 to -93.4 ps at SS with the terms. The 850 MHz ECO meets the target without
+these buffers and adds none.

@@ -277,6 +277,19 @@ round on ``pp_ready`` and one ``shift`` round on ``root_valid``, 2 cells each. H
 -13.2 ps. The ECO revisions read -119.2 ps at SS on the base's ``cc_data[132]`` path, and their
 own ``pp_data`` paths -83.7 ps at worst, with 473 of 51,652 cells changed (0.92%).
 
+.. list-table:: 1000 MHz readings with the terms as built at a414e8b (ps)
+   :header-rows: 1
+
+   * - Level
+     - setup SS (plain)
+     - hold FF ``func`` / ``shift``
+   * - ``engine_1000``, ``engine_1000-leaf`` (engine_1000_route_21)
+     - -119.1 (+29.7)
+     - +2.8 / -13.2
+   * - ``engine_1000-eco``, ``engine_1000-eco-leaf`` (engine_1000_eco_route_14)
+     - -119.2 (+8.8)
+     - +2.6 / -13.2
+
 That layout passed sign-off (engine_1000_signoff_9, +14.1 ps setup, +7.3 ps hold), but its flat
 check failed (engine_1000_flat_7): -2.9 ps of setup at SS in ``func`` from ``root_valid``
 through the two hold buffers that the ``shift`` round had put on it for -2.1 ps of shift hold.
@@ -296,21 +309,60 @@ nets decide the figure, which the same ECO put at -151.2 and -119.2 ps on the ea
 SIGNOFF PASS, +28.0 ps setup on ``pp_ready`` through its ``func`` hold buffers, +7.3 ps hold,
 327.0 mW, 1.85% drop, 44 minutes at 13 jobs), and its flat check on sign-off's files passes
 (engine_1000_flat_8: setup +9.4 ps at SS, hold +7.3 ps at FF, skew 72.8 ps in ``func`` and
-85.5 ps in ``shift`` at SS). The other three 1000 MHz engine revisions were not signed on these
-layouts in this session.
+85.5 ps in ``shift`` at SS). The ECO revision was signed on engine_1000_eco_route_15 as well
+(engine_1000_eco_signoff_6, SIGNOFF PASS, +38.7 and +7.3 ps, 0.87% of cells changed; flat check
+engine_1000_eco_flat_4, +8.7 ps) before the driver buffers below replaced that layout.
 
-.. list-table:: 1000 MHz readings with the terms as built at a414e8b (ps)
+The readings put the miss on one net of each failing port path. With the port buffers and their
+feeds at the new pins, the long run down to them is driven by the output stage's own cell:
+
+.. code-block:: text
+
+   path   pp_data[10]  u_pp_merge.u_output.g_entry[0].record[10]$_DFF_P_/QN  -229.7 ps
+   stage  net13089     hold25111/A      136.7 ps of the terms   48.4 um   (OAI22x1 at the output stage)
+   path   pp_data[28]  ...read_pointer$_SDFFE_PP0P_/QN                     -173.4 ps
+   stage  net7784      hold23505/A      119.1 ps                46.6 um
+   path   pp_data[9]   ...g_entry[1].record[9]$_DFF_P_/QN                  -171.5 ps
+   stage  net63710     output73874/A     84.8 ps                49.8 um
+
+The ECO's repair, which runs without the terms, read the port paths at +20.4 ps in its session,
+above its margin of 20 ps, and left the weak drivers. From commit 79daa88 a logic cell or
+register that drives a moved chain from more than 20 um away does so through a new BUFx4f (SLVT) beside itself (``ECO_DRIVER_BUFFER``,
+``ECO_DRIVER_REACH``; off at 850 MHz). On engine_1000_route_22 the ECO placed 61 such buffers,
+37.1 to 78.8 um from their chains, and after four rounds left the port paths at +22.3 ps in its
+session, with 440 of 51,650 cells changed (79 added, 327 resized, 34 moved; 0.85%). It took 4
+minutes at 4 threads in a scratch clone, and the project's build folder gave the same DEF,
+5a7472550572 (engine_1000_eco_route_16). The readings give -119.2 ps at SS with the terms, on
+the base's own ``cc_data[132]`` path, and -93.4 ps on the worst moved port (``pp_data[3]``,
++20.4 ps by plain tables; the worst by plain tables is +8.3 ps); hold at FF reads +2.8 ps in ``func`` and -13.2 ps in ``shift``, as on the base.
+The same ECO stage run again at 850 MHz, where the buffers are off, gave engine_eco_route_18's
+DEF byte for byte (engine_eco_route_19).
+
+.. list-table:: 1000 MHz ECO revisions, readings with the terms at SS (ps)
    :header-rows: 1
 
-   * - Level
-     - setup SS (plain)
-     - hold FF ``func`` / ``shift``
-   * - ``engine_1000``, ``engine_1000-leaf`` (engine_1000_route_21)
-     - -119.1 (+29.7)
-     - +2.8 / -13.2
-   * - ``engine_1000-eco``, ``engine_1000-eco-leaf`` (engine_1000_eco_route_14)
-     - -119.2 (+8.8)
-     - +2.6 / -13.2
+   * - Layout
+     - Worst setup (plain)
+     - Worst moved port
+     - Cells changed
+   * - engine_1000_eco_route_15, without the driver buffers
+     - -229.7 (+6.7)
+     - -229.7 (``pp_data[10]``)
+     - 355 (0.69%)
+   * - engine_1000_eco_route_16, with them
+     - -119.2 (+8.3)
+     - -93.4 (``pp_data[3]``)
+     - 440 (0.85%)
+
+On these layouts the other three revisions were signed with ``--record``, one at a time at 14
+jobs, all SIGNOFF PASS: engine_1000_leaf_signoff_4 (+28.0 and +7.3 ps, 42 minutes),
+engine_1000_eco_signoff_7 and engine_1000_eco_leaf_signoff_4 (+39.3 and +7.3 ps, 1.08% of cells
+changed by sign-off's count, 41 and 40 minutes). Their flat checks pass: engine_1000_leaf_flat_4
+at +8.6 ps, engine_1000_eco_flat_5 and engine_1000_eco_leaf_flat_4 at +9.9 ps of setup at SS,
+all three with +7.3 ps of hold at FF and 72.9 ps of skew in ``func`` and 85.5 to 85.6 ps in
+``shift`` at SS. Clean clones of 79daa88 (1000 MHz) and 5dd7c73 (850 MHz), built from empty
+folders with ``make views-grade`` at 4 threads, gave every signed DEF and GDS of both grades
+byte for byte.
 
 The 1000 MHz setup misses and the scan inputs' shift hold stay listed in ``tb/pending`` with
 their figures and causes, as do the revised walkers' views (Checks, below).
@@ -477,3 +529,11 @@ The 1000 MHz readings, targets, scan shift and four-state reset checks were run 
 builds of commit 40cff66. The crosstalk target is missed there as in release 1.3: setup at SS
 with the terms reads -119.1 ps on the base and -237.8 ps on the ECO revision (+50.8 and +8.2 ps
 plain), hold at FF -3.6 ps in ``func`` on the base and -13.2 ps in ``shift`` on both.
+
+On the signed 1000 MHz build of commit 79daa88 a whole ``make -k checks GRADE=1000`` (checks_1000_4,
+9 minutes at 8 threads) exits 0. Scan shift, flat timing (setup +8.6 ps or more at SS, hold +7.3
+ps at FF, skew 72.8 to 72.9 ps in ``func`` and 85.5 to 85.6 ps in ``shift`` at SS), the floorplan
+and Vt targets of all four engine revisions and the four-state reset of both RTLs pass. The
+crosstalk target ends OPEN on all four revisions (setup at SS -119.1 ps on the base and ``-leaf``
+revisions and -119.2 ps on the ECO revisions, shift hold at FF -13.2 ps), and the revised
+walker's views on their three rows.

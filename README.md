@@ -19,8 +19,8 @@ metal-only change on them. Release 1.5 mends the top's fill and root ports at th
 core reset, holds the flat clock targets in shift mode too, and lays out every engine revision
 of both grades again on the changed RTL against the crosstalk target: the 850 MHz top takes
 needless hold buffers out of its failing paths, the I/O ECO repairs the internal paths that its
-wiring slows, and the 1000 MHz top repairs port hold at FF with the fast corner alone and moves
-its ECO's port buffers beside the new pins.
+wiring slows, and the 1000 MHz top repairs port hold at FF with the fast corner alone, moves
+its ECO's port buffers beside the new pins and buffers the far drivers of the moved chains.
 
 ![Routed engine](doc/images/engine_routed.png)
 
@@ -47,25 +47,26 @@ core reset fault that release 1.5 mends (next section).
 - 850 MHz: every level is laid out by `make` from the committed files. The walkers and the base
   and `-leaf` engine revisions are those of commit 513870a (engine_route_35, DEF
   ab09da37004c); the I/O ECO revisions are those of commit 2572efe, which adds the ECO's
-  internal rounds (engine_eco_route_18, DEF c3580659e949). Every level gave SIGNOFF PASS in a
-  whole run with `--record`, one run at a time (table below).
+  internal rounds (engine_eco_route_18, DEF c3580659e949), and the ECO stage of commit 79daa88
+  gives the same DEF (engine_eco_route_19). Every level gave SIGNOFF PASS in a whole run with
+  `--record`, one run at a time (table below). A clean clone of 5dd7c73 built all six 850 MHz
+  levels from an empty build folder and gave the signed DEFs and GDS files byte for byte.
 - 1000 MHz: the walkers are release 1.3's byte for byte (DEFs a35c5c4cead5 and 541740fd9992).
-  The four engine revisions are those of commit 380b975, with port hold rounds at FF in `func`
-  and the I/O ECO's port buffers moved beside the new pins (engine_1000_route_22, DEF
-  e685b668683d; engine_1000_eco_route_15, DEF 21067985709f). `engine_1000` was signed on them
-  with `--record` (engine_1000_signoff_10, SIGNOFF PASS). `engine_1000-eco`, `engine_1000-leaf` and
-  `engine_1000-eco-leaf` have not been signed on these layouts, and their rows in
-  `runs/signoff.csv` still hold the figures of the previous layouts (engine_1000_eco_signoff_5,
-  engine_1000_leaf_signoff_3, engine_1000_eco_leaf_signoff_3, all SIGNOFF PASS there).
+  The base and `-leaf` engine revisions are those of commit 380b975, with port hold rounds at FF
+  in `func` (engine_1000_route_22, DEF e685b668683d). The I/O ECO revisions are those of commit
+  79daa88, whose ECO moves the port buffers and their feeds beside the new pins and gives each
+  far driver of a moved chain a buffer beside itself (engine_1000_eco_route_16, DEF
+  5a7472550572). Every level gave SIGNOFF PASS in a whole run with `--record`, one run at a
+  time (table below). A clean clone of 79daa88 built all six 1000 MHz levels from an empty build
+  folder with `make views-grade GRADE=1000` and gave these DEFs and GDS files byte for byte.
 - The project's own checks: a whole `make -k checks GRADE=850` on the signed build exits 0
   (checks_850_7): the crosstalk target is met by all six 850 MHz levels, and the revised
-  walker's views end OPEN on their row in `tb/pending`. At 1000 MHz every check but flat timing
-  ran on the layout build of 380b975 and exits 0 (checks_1000_3), the crosstalk target and the
-  views ending OPEN on their rows; the flat check ran on `engine_1000`'s sign-off files
-  (engine_1000_flat_8, pass) and awaits the other three revisions' sign-offs.
-- CI (`.ci/run`) passed in a clean clone of 868a256 with an empty HOME (18 steps, 79 minutes at
-  `CI_JOBS=2` beside sign-off runs). The later commits change the 1000 MHz port hold stage's
-  modes, which no CI step runs, and the records and open items.
+  walker's views end OPEN on their row in `tb/pending`. A whole `make -k checks GRADE=1000` on
+  the signed build exits 0 (checks_1000_4): scan shift, flat timing and the floorplan targets
+  pass on all four engine revisions, and the crosstalk target and the revised walker's views
+  end OPEN on their rows.
+- CI (`.ci/run`) passed in a clean clone of 5dd7c73 with an empty HOME (18 steps, 77 minutes at
+  `CI_JOBS=2` beside sign-off runs); the later commits change records and documents.
 
 | Level | Layout run, DEF | Sign-off (`--record`) | Setup, hold (ps) | Flat check: setup / hold, skew `func` / `shift` at SS (ps) | With the terms: setup SS / hold FF `func` / `shift` (ps) |
 |---|---|---|---|---|---|
@@ -78,14 +79,15 @@ core reset fault that release 1.5 mends (next section).
 | `walker_1000` | walker_1000_route_2, a35c5c4cead5 | walker_1000_signoff_4: SIGNOFF PASS | +117.4, +11.6 | | +35.2 / +6.9 / +6.9 |
 | `walker_1000-leaf` | walker_1000_leaf_route_1, 541740fd9992 | walker_1000_leaf_signoff_3: SIGNOFF PASS | +117.4, +11.6 | | +35.2 / +6.9 / +6.9 |
 | `engine_1000` | engine_1000_route_22, e685b668683d | engine_1000_signoff_10: SIGNOFF PASS | +28.0, +7.3 | +9.4 / +7.3, 72.8 / 85.5 (engine_1000_flat_8) | -119.1 / +2.8 / -13.2: listed misses |
-| `engine_1000-eco` | engine_1000_eco_route_15, 21067985709f | not signed on this layout | | | -229.7 / +2.8 / -13.2: listed misses |
-| `engine_1000-leaf` | engine_1000_route_22 byte for byte, revised walker | not signed on this layout | | | -119.1 / +2.8 / -13.2: listed misses |
-| `engine_1000-eco-leaf` | engine_1000_eco_route_15 byte for byte, revised walker | not signed on this layout | | | -229.7 / +2.8 / -13.2: listed misses |
+| `engine_1000-eco` | engine_1000_eco_route_16, 5a7472550572 | engine_1000_eco_signoff_7: SIGNOFF PASS, 1.08% of cells changed | +39.3, +7.3 | +9.9 / +7.3, 72.9 / 85.5 (engine_1000_eco_flat_5) | -119.2 / +2.8 / -13.2: listed misses |
+| `engine_1000-leaf` | engine_1000_route_22 byte for byte, revised walker | engine_1000_leaf_signoff_4: SIGNOFF PASS | +28.0, +7.3 | +8.6 / +7.3, 72.9 / 85.5 (engine_1000_leaf_flat_4) | -119.1 / +2.8 / -13.2: listed misses |
+| `engine_1000-eco-leaf` | engine_1000_eco_route_16 byte for byte, revised walker | engine_1000_eco_leaf_signoff_4: SIGNOFF PASS, 1.08% of cells changed | +39.3, +7.3 | +9.9 / +7.3, 72.9 / 85.6 (engine_1000_eco_leaf_flat_4) | -119.2 / +2.8 / -13.2: listed misses |
 
 The flat checks ran on sign-off's netlists and parasitics of each level. At 850 MHz the skew at
 FF is 73.3 to 73.4 ps in `func` and 92.3 ps in `shift`, and insertion is 524.0 ps at SS.
-At 1000 MHz the skew at FF is 59.3 ps in `func` and 91.3 ps in `shift`, and insertion is 512.7 ps at SS, on `engine_1000`. The readings with the crosstalk terms (`make readings-grade`) ran on every level
-of both grades on the builds named above.
+At 1000 MHz the skew at FF is 59.3 ps in `func` and 91.3 ps in `shift`, and insertion is 512.7
+to 512.8 ps at SS, on all four engine revisions. The readings with the crosstalk terms (`make
+readings-grade`) ran on every level of both grades on the builds named above.
 
 ## Sign-off of releases 1.3 and 1.4
 
@@ -180,8 +182,11 @@ The new layouts are held to the crosstalk target by three steps of the layout fl
 - The I/O ECO, after its rounds on the moved ports' paths, repairs the internal paths that its
   wiring slows: an endpoint off the port paths that misses setup and reads 1 ps or more below
   its base slack frees the cells of its worst path. The 850 MHz ECO revisions read +1.4 ps at
-  SS with the terms. At 1000 MHz its repair runs without the terms (Open items), and it now
-  moves the moved ports' buffers and their feeds beside the new pins, as at 850 MHz.
+  SS with the terms. At 1000 MHz its repair runs without the terms (Open items). It moves the
+  moved ports' buffers and their feeds beside the new pins, as at 850 MHz, and a logic cell or
+  register that drives a moved chain from more than 20 um away does so through a new buffer
+  beside itself. The 1000 MHz ECO revisions read -93.4 ps at SS with the terms on the moved
+  ports, above the base's own miss of -119.2 ps.
 - At 1000 MHz port hold at FF is repaired after the repair stage in `func`, in sessions of the
   fast corner alone, as the 850 MHz grade does in `shift`; the scan inputs are left out at both
   grades, because sign-off times them in `func` as well (Open items). Hold at FF reads +2.8 ps
@@ -334,34 +339,30 @@ reviewed by a reviewer with no part in it, and its five findings were fixed
 ## Targets and results
 
 Figures name the run that made them. Runs are listed in `runs/runs.csv` and described in
-`runs/*.rst`; the whole sign-off runs are recorded in `runs/signoff.csv`. The clock rows, the
-flat setup and hold row and the ECO size row give release 1.5's figures, and the other rows
-those of release 1.3 (release 1.4's and 1.5's other figures are in their sections and in the
-Status table). The walkers are those of
-release 1.2, signed again with `--record` against the new top's source copies, with the same
-figures.
+`runs/*.rst`; the whole sign-off runs are recorded in `runs/signoff.csv`. The figures below are
+those of the release 1.5 layouts and runs in the Status table.
 
 | Target | Specification | 850 MHz grade | 1000 MHz grade |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, 1.000 ns | walker +125.6 / +9.5 ps; engine +62.8 / +8.8 ps; ECO +62.8 / +8.8 ps (walker_signoff_7, engine_signoff_7, engine_eco_signoff_3) | walker +117.4 / +11.6 ps; engine +53.5 / +7.6 ps; ECO +27.6 / +7.6 ps (walker_1000_signoff_3, engine_1000_signoff_6, engine_1000_eco_signoff_4) |
-| Fabric clock | 2.5 ns | within mode func's figures, whose worst paths are clk's; the hclk group +372.0 ps at SS by plain tables in the layout tool's reading (engine_route_22) | the same; hclk +357.4 ps (engine_1000_route_16) |
-| Shift mode at 100 MHz | 10 ns | engine setup +5,085.3 ps, hold +8.8 ps (engine_signoff_7) | engine setup +5,147.6 ps, hold +7.6 ps (engine_1000_signoff_6) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, 1.000 ns | walker +116.6 / +10.3 ps; engine +87.6 / +8.9 ps; ECO +87.8 / +8.9 ps (walker_signoff_10, engine_signoff_10, engine_eco_signoff_7) | walker +117.4 / +11.6 ps; engine +28.0 / +7.3 ps; ECO +39.3 / +7.3 ps (walker_1000_signoff_4, engine_1000_signoff_10, engine_1000_eco_signoff_7) |
+| Fabric clock | 2.5 ns | within mode func's figures, whose worst paths are clk's; the hclk group +497.3 ps at SS by plain tables in the layout tool's reading (engine_route_35) | the same; hclk +356.0 ps (engine_1000_route_22) |
+| Shift mode at 100 MHz | 10 ns | engine setup +5,219.9 ps, hold +8.9 ps (engine_signoff_10) | engine setup +5,077.2 ps, hold +7.3 ps (engine_1000_signoff_10) |
 | Clock insertion, flat, port to any register or SRAM, `func` and `shift` | 595 ps at every corner | 524.0 ps at SS, 418.7 TT, 362.7 FF (engine_flat_10) | 512.7 ps at SS, 411.2 TT, 356.8 FF (engine_1000_flat_8) |
-| Clock skew, flat, `func` | 100 ps at every corner | 85.4 ps at SS, 78.1 TT, 73.4 FF (engine_flat_10); the same at SS in the ECO revision (engine_eco_flat_5) | 72.8 ps at SS, 64.3 TT, 59.3 FF (engine_1000_flat_8); the other revisions are not checked flat on their new layouts |
-| Clock skew, flat, `shift` | 100 ps at every corner | 93.2 ps at SS, 91.4 TT, 92.3 FF (engine_flat_10); the same at SS in the ECO revision | 85.5 ps at SS, 88.2 TT, 91.3 FF (engine_1000_flat_8) |
-| Setup and hold, flat across the hierarchy | not negative | setup +101.9 ps SS, hold +8.9 ps FF (engine_flat_10); every revision passes, the ECO revision with +83.8 ps (engine_eco_flat_5) | setup +9.4 ps SS, hold +7.3 ps FF (engine_1000_flat_8); the other revisions are not checked flat on their new layouts |
-| Walker insertion and skew | 300 ps, 40 ps | 182 to 206 ps, 21.5 ps (walker_signoff_6) | 188 to 209 ps, 21.4 ps (walker_1000_route_2) |
-| Throughput | 8 tests per cycle; 6.8 and 8.0 G tests/s | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s (engine_signoff_7) | 8.0000 tests per cycle, 8.00 G tests/s (engine_1000_signoff_6) |
-| Walker outline | 56% utilization within one point | 13,227 um², 56.21% (walker_signoff_6) | 13,292 um², 56.54% (walker_1000_signoff_1) |
-| Engine outline | at most 149,000 um², 2:1 | 148,142 um², 544.32 by 272.16 um, 2.0000:1, the released pin plan pin for pin (engine_signoff_7) | the same (engine_1000_signoff_6) |
-| Channels between walkers | at most 10 um | 9.99 um at most (targets check, checks_850_1) | 9.99 um at most (targets check, checks_1000_1) |
-| SLVT share | at most 28% of cells | walker 7.1%, engine top 17.5%, whole engine 9.2% (checks_850_1) | walker 6.9%, engine top 23.9%, whole engine 10.7% (checks_1000_1) |
-| Static IR drop | 0.75% walker, 2.25% top | walker 0.24%, engine 2.16%, ECO 2.16% (engine_signoff_7, engine_eco_signoff_3) | walker 0.31%, engine 1.84%, ECO 1.84% (engine_1000_signoff_6, engine_1000_eco_signoff_4) |
+| Clock skew, flat, `func` | 100 ps at every corner | 85.4 ps at SS, 78.1 TT, 73.4 FF (engine_flat_10); the same at SS in every revision | 72.8 ps at SS, 64.3 TT, 59.3 FF (engine_1000_flat_8); 72.9 ps at SS in the other revisions |
+| Clock skew, flat, `shift` | 100 ps at every corner | 93.2 ps at SS, 91.4 TT, 92.3 FF (engine_flat_10); the same at SS in every revision | 85.5 ps at SS, 88.2 TT, 91.3 FF (engine_1000_flat_8); 85.5 to 85.6 ps at SS in the other revisions |
+| Setup and hold, flat across the hierarchy | not negative | setup +101.9 ps SS, hold +8.9 ps FF (engine_flat_10); every revision passes, the ECO revisions with +82.8 ps or more | setup +9.4 ps SS, hold +7.3 ps FF (engine_1000_flat_8); every revision passes, with +8.6 ps or more |
+| Walker insertion and skew | 300 ps, 40 ps | 196.8 ps mean at SS, 23.6 ps (walker_signoff_10) | 180.7 ps, 21.6 ps (walker_1000_signoff_4) |
+| Throughput | 8 tests per cycle; 6.8 and 8.0 G tests/s | 8.0000 tests per cycle with 16 contexts, 6.80 G tests/s (engine_signoff_10) | 8.0000 tests per cycle, 8.00 G tests/s (engine_1000_signoff_10) |
+| Walker outline | 56% utilization within one point | 13,227 um², 56.97% (checks_850_7) | 13,292 um², 56.54% (checks_1000_4) |
+| Engine outline | at most 149,000 um², 2:1 | 148,142 um², 544.32 by 272.16 um, 2.0000:1, the released pin plan pin for pin (engine_signoff_10) | the same (engine_1000_signoff_10) |
+| Channels between walkers | at most 10 um | 9.99 um at most (targets check, checks_850_7) | 9.99 um at most (targets check, checks_1000_4) |
+| SLVT share | at most 28% of cells | walker 7.1%, engine top 16.6%, whole engine 8.9% (checks_850_7) | walker 6.9%, engine top 25.2%, whole engine 10.7% (checks_1000_4) |
+| Static IR drop | 0.75% walker, 2.25% top | walker 0.27%, engine 2.16%, ECO 2.16% (walker_signoff_10, engine_signoff_10, engine_eco_signoff_7) | walker 0.31%, engine 1.85%, ECO 1.85% (walker_1000_signoff_4, engine_1000_signoff_10, engine_1000_eco_signoff_7) |
 | Walker cells | 22,000 (estimate) | 19,667 synthesized at 16 contexts | 19,867 synthesized |
-| Top cells | 15,000 (estimate) | 26,794 synthesized with the register stages (20,902 in release 1.2) | 27,213 synthesized |
-| Power at TT, workload window | (none) | walker 33.7 mW; engine 276.9 mW (engine_signoff_7) | walker 39.7 mW; engine 325.3 mW (engine_1000_signoff_6) |
-| Mutants caught | 26 of 30, 14 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 |
-| ECO size | at most 3% of instances, no clock cell | 66 added, 976 resized and 16 moved, 1,058 of 47,448 cells; 2.57% by sign-off's count; no clock cell (engine_eco_route_18, engine_eco_signoff_7) | 337 resized and 18 moved, 355 of 51,650 cells, 0.69% by the ECO's own count (engine_1000_eco_route_15); not signed on this layout |
+| Top cells | 15,000 (estimate) | 26,799 synthesized with the register stages | 27,016 synthesized |
+| Power at TT, workload window | (none) | walker 33.9 mW; engine 277.6 mW (walker_signoff_10, engine_signoff_10) | walker 39.7 mW; engine 327.0 mW (walker_1000_signoff_4, engine_1000_signoff_10) |
+| Mutants caught | 26 of 30, 14 of 20 | engine 27 of 30 and 20 of 20; walker 29 of 30 and 17 of 20 (engine_signoff_10, walker_signoff_10) | the same (engine_1000_signoff_10, walker_1000_signoff_4) |
+| ECO size | at most 3% of instances, no clock cell | 66 added, 976 resized and 16 moved, 1,058 of 47,448 cells; 2.57% by sign-off's count; no clock cell (engine_eco_route_18, engine_eco_signoff_7) | 79 added, 327 resized and 34 moved, 440 of 51,650 cells; 1.08% by sign-off's count; no clock cell (engine_1000_eco_route_16, engine_1000_eco_signoff_7) |
 | ECO budgets | fill inputs 50%, particle outputs 55% | held by sign-off's sdc check under the revision's own limits | the same |
 
 The SRAM macros have typical-only timing views and stated power (3.5 and 1.0 mW a macro at
@@ -377,19 +378,16 @@ and fail on a miss under no row or on a row that no longer fails.
 - Release 1.5 is not complete: the release run of neither grade (`make signoff-grade
   GRADE=850|1000 SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder) has been
   run on its layouts.
-- Three 1000 MHz engine revisions (`engine_1000-eco`, `engine_1000-leaf`,
-  `engine_1000-eco-leaf`) have not been signed on the layouts of commit 380b975 (Status).
 - The 1000 MHz grade misses the crosstalk target on setup at SS: -119.1 ps on `engine_1000` and
   `engine_1000-leaf` (+48.2 ps plain), on the `cc_data` outputs: the walkers' list outputs cross
   74 to 97 um of channel into their stages, fences that held the stages at the pins crowded the
   outer channels, and the repair rounds stop at the south channel's density cap (release 1.3
-  tried three cures; its best read -127.6 ps). The ECO revisions read -229.7 ps on
-  `pp_data[10]` and -173.4 ps on the next port (+6.7 ps plain): the ECO's repair runs without
-  the terms (with them it passed its change limit in release 1.3 and read -326.5 ps in release
-  1.5), so the terms on the moved nets decide the figure, which the same ECO put at -151.2 and
-  -119.2 ps on two earlier bases of this release; the asked -180.8 ps is not reached on this
-  one (`runs/core_reset.rst`, Crosstalk target of the ECO revisions and the 1000 MHz top). All
-  these figures are the layout tool's estimate.
+  tried three cures; its best read -127.6 ps). The ECO revisions read -119.2 ps on the same
+  path (+8.3 ps plain, the worst by plain tables), and -93.4 ps at worst on the moved ports (`pp_data[3]`): the ECO's
+  repair runs without the terms (with them it passed its change limit in release 1.3 and read
+  -326.5 ps in release 1.5), and it gives each far driver of a moved chain a buffer beside
+  itself, without which the ports read -229.7 ps (`runs/core_reset.rst`, Crosstalk target of
+  the ECO revisions and the 1000 MHz top). All these figures are the layout tool's estimate.
 - The 1000 MHz grade misses the crosstalk target on shift hold at FF by 13.2 ps on `scan_in[12]`
   into `u_walker_6` (six scan inputs and `root_valid` under 0), on all four engine revisions
   (+7.3 ps plain; release 1.3 read -14.1 ps). The port hold rounds leave the scan inputs out at
@@ -415,8 +413,6 @@ and fail on a miss under no row or on a row that no longer fails.
   fast corner alone (in `shift` at 850 MHz, in `func` at 1000 MHz), and the I/O
   ECO's internal rounds pick their endpoints in the two-corner session, which read the 850 MHz
   entry-38 enable at -23.5 ps where the reading gave -1.3 ps.
-- `doc/integration.rst` gives release 1.5's databases, but its figure tables (clock
-  arrival, slack, drop and power) are those of the release 1.3 runs that they name.
 - The walker keeps its released outline at 56.97% utilization, 0.03 points under the top of its
   window; one row pair deeper (55.92%) moved the top's placement and broke the flat skew target
   by 5 ps.
@@ -497,10 +493,11 @@ stand in `flow/walker/config_1000.mk` and `flow/engine/config_1000.mk`.
 | `make signoff-grade` | all of the above for one grade |
 | `make signoff` | both grades from a clean checkout |
 
-Build results go to `build/`, which is never committed. The layout is deterministic at the
-committed thread count (`NUM_CORES`, 8): a clean clone of commit b169e3a, built with
-`make views-grade` for both grades, gave routed DEFs byte-identical to the signed ones of
-release 1.3 for all twelve levels, in 15 and 17 minutes.
+Build results go to `build/`, which is never committed. The layout is deterministic and does
+not follow the thread count (`NUM_CORES`): clean clones of commits 79daa88 and 5dd7c73, built
+with `make views-grade GRADE=1000` and `GRADE=850` from empty build folders at 4 threads, gave
+the routed DEFs and GDS files of all twelve levels byte for byte as the signed ones, which were
+built at other thread counts (about 50 minutes a grade beside sign-off runs).
 
 ## Tools
 
