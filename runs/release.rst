@@ -485,3 +485,125 @@ listed miss::
 
 The spare check as changed at 10abe80 (the walker's spare flops' D, scan links, enable and clock
 inverters) passed on the walker and walker-leaf builds of this run (28 spare flops each).
+
+Release 1.5
+-----------
+
+Release 1.5 mends the transfers at the edges of a core reset and lays out every engine revision
+of both grades again (runs/core_reset.rst). Each of its twelve levels was first signed off
+whole with ``--record``, one run at a time (runs/core_reset.rst, Sign-off).
+
+Release run of the 850 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release NUM_CORES=14`` ran in a clean clone of
+commit 21af266 beside the specification's lock, from 17:40 to 20:39 (178 minutes). The clone's
+build folder had been filled from empty by ``make views-grade GRADE=850`` in a clean clone of
+5dd7c73; between 5dd7c73 and 21af266 only records, documents and ``tb/pending`` changed, and a
+``make views-grade GRADE=850`` in the new clone found every layout stage's inputs unchanged (it
+copied the empty-leaf sources again, since ``tb/pending`` is among them, and wrote the views and
+GDS files again). Every routed DEF and GDS file of the run is the one signed with ``--record``
+(SHA-256, first 12 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - DEF
+     - GDS
+   * - ``walker``
+     - 17e9c4a144b1
+     - 46e006c448d8
+   * - ``walker-leaf``
+     - b2ee57861932
+     - 57fc2e0616fb
+   * - ``engine``
+     - ab09da37004c
+     - ec008dbae2dc
+   * - ``engine-eco``
+     - c3580659e949
+     - ce8bf42fdcb1
+   * - ``engine-leaf``
+     - ab09da37004c
+     - eedee4f6b4fa
+   * - ``engine-eco-leaf``
+     - c3580659e949
+     - ca8b67a8952d
+
+The run signed off the six levels one at a time with the release bars at 14 jobs, then ran the
+readings with the crosstalk terms and the project's checks, and exited 0. Every sign-off run
+gave SIGNOFF PASS, with every figure within the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Record
+     - Minutes
+   * - walker_release_4
+     - ``walker``
+     - SIGNOFF PASS walker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 19 of 19
+     - 19
+   * - engine_release_4
+     - ``engine``
+     - SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 22 of 22
+     - 31
+   * - engine_eco_release_4
+     - ``engine-eco``
+     - SIGNOFF PASS engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+     - 23 of 23
+     - 31
+   * - walker_leaf_release_4
+     - ``walker-leaf``
+     - SIGNOFF PASS walker-leaf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - 19 of 19
+     - 14
+   * - engine_leaf_release_4
+     - ``engine-leaf``
+     - SIGNOFF PASS engine-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 22 of 22
+     - 34
+   * - engine_eco_leaf_release_4
+     - ``engine-eco-leaf``
+     - SIGNOFF PASS engine-eco-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 23 of 23
+     - 37
+
+(The minutes are those of each run's longest check group.) The figures equal the ``--record``
+runs: setup +116.6 ps and hold +10.3 ps on the walker, +118.7 / +10.3 ps on the revised walker,
++87.6 / +8.9 ps and 277.6 mW on ``engine`` and ``engine-leaf``, +87.8 / +8.9 ps and 2.57% of
+cells changed on both ECO revisions, 6.80 G tests/s. Lines of the engine's run::
+
+    PASS  sdc          21 of 21 items passed, 866 s
+    PASS  mutants      2 of 2 items passed, 878 s
+    PASS  drc          3 of 3 items passed, 1832 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The readings with the terms in the same run met the crosstalk target on all six levels: setup at
+SS +44.1 ps (walker), +44.0 ps (walker-leaf), +1.9 ps (engine, engine-leaf) and +1.4 ps (the ECO
+revisions); hold at FF +4.0 ps on the walkers, and +3.9 ps in ``func`` and +4.2 ps in ``shift``
+on every top. The project's checks passed scan shift, the four-state reset of both RTLs, the
+floorplan and Vt targets, the spare checks of both walkers and the top, the revised walker's
+masks (30 nets rerouted, none outside the change's list), and flat timing of the four engine
+revisions on sign-off's files (setup at SS +101.9 ps base, +83.8 ECO, +102.7 ``-leaf``, +82.8
+ECO ``-leaf``; hold at FF +8.9 ps; insertion 524.0 ps at SS; skew at SS 85.4 ps in ``func`` and
+93.2 ps in ``shift``). The view comparison of the revised walker ended OPEN on its listed row::
+
+    listed: slow: scan_out[3] clk rising_edge cell_rise differs by 2.47 ps, over 0.5 ps (tb/pending leaf-views/walker-leaf/slow/scan_out[3]/clk/rising_edge/cell_rise)
+    OPEN
+
+Release run of the 1000 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Not run yet. A clean clone of 21af266, whose build folder ``make views-grade GRADE=1000`` had
+filled from empty in a clean clone of 79daa88, found every layout stage's inputs unchanged in a
+``make views-grade GRADE=1000`` and gave the signed DEFs
+(walker a35c5c4cead5, walker-leaf 541740fd9992, engine and engine-leaf e685b668683d, ECO
+revisions 5a7472550572) and the signed ECO GDS files (0f953ac6c579, 70db53e8f812).

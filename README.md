@@ -40,8 +40,8 @@ walker_1000_route_2 (commit 4b0655e).
 
 ## Status
 
-Main holds release 1.5, which is not complete: the release runs of its two grades have not been
-run (Open items). Release 1.4 (commit 813408f) is the last complete release, and its RTL has the
+Main holds release 1.5, which is not complete: the release run of its 850 MHz grade passed, and
+that of its 1000 MHz grade has not been run (Open items). Release 1.4 (commit 813408f) is the last complete release, and its RTL has the
 core reset fault that release 1.5 mends (next section).
 
 - 850 MHz: every level is laid out by `make` from the committed files. The walkers and the base
@@ -65,6 +65,14 @@ core reset fault that release 1.5 mends (next section).
   the signed build exits 0 (checks_1000_4): scan shift, flat timing and the floorplan targets
   pass on all four engine revisions, and the crosstalk target and the revised walker's views
   end OPEN on their rows.
+- The release run of the 850 MHz grade (`make signoff-grade GRADE=850 SIGNOFF_FLAGS=--release`
+  at 14 jobs in a clean clone of 21af266, whose build folder `make views-grade` had filled from
+  empty at 5dd7c73; only records, documents and `tb/pending` changed between them, and every
+  layout stage found its inputs unchanged) signed off the six levels one at a time with SIGNOFF
+  PASS and every figure within the record, on the signed DEFs and GDS files. Its readings met
+  the crosstalk target on all six levels, and its checks exited 0 with the revised walker's
+  views OPEN on their listed row (178 minutes, walker_release_4 to engine_eco_leaf_release_4,
+  `runs/release.rst`).
 - CI (`.ci/run`) passed in a clean clone of 5dd7c73 with an empty HOME (18 steps, 77 minutes at
   `CI_JOBS=2` beside sign-off runs); the later commits change records and documents.
 
@@ -375,9 +383,9 @@ Each miss of the project's own checks stands in `tb/pending` under a key without
 cause. The crosstalk target and the views comparison list a miss under such a row and end OPEN,
 and fail on a miss under no row or on a row that no longer fails.
 
-- Release 1.5 is not complete: the release run of neither grade (`make signoff-grade
-  GRADE=850|1000 SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder) has been
-  run on its layouts.
+- Release 1.5 is not complete: the release run of the 1000 MHz grade (`make signoff-grade
+  GRADE=1000 SIGNOFF_FLAGS=--release` in a clean clone) has not been run on its layouts. The
+  850 MHz grade's release run passed (Status).
 - The 1000 MHz grade misses the crosstalk target on setup at SS: -119.1 ps on `engine_1000` and
   `engine_1000-leaf` (+48.2 ps plain), on the `cc_data` outputs: the walkers' list outputs cross
   74 to 97 um of channel into their stages, fences that held the stages at the pins crowded the
