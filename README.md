@@ -73,8 +73,8 @@ core reset fault that release 1.5 mends (next section).
   the crosstalk target on all six levels, and its checks exited 0 with the revised walker's
   views OPEN on their listed row (178 minutes, walker_release_4 to engine_eco_leaf_release_4,
   `runs/release.rst`).
-- CI (`.ci/run`) passed in a clean clone of 5dd7c73 with an empty HOME (18 steps, 77 minutes at
-  `CI_JOBS=2` beside sign-off runs); the later commits change records and documents.
+- CI (`.ci/run`) passed in a clean clone of 21af266 with an empty HOME (18 steps, 28 minutes at
+  `CI_JOBS=12`, ci_local_21); the later commits change records and documents.
 
 | Level | Layout run, DEF | Sign-off (`--record`) | Setup, hold (ps) | Flat check: setup / hold, skew `func` / `shift` at SS (ps) | With the terms: setup SS / hold FF `func` / `shift` (ps) |
 |---|---|---|---|---|---|
