@@ -41,8 +41,9 @@ walker_1000_route_2 (commit 4b0655e).
 ## Status
 
 Main holds release 1.5, which is not complete: the release run of its 850 MHz grade passed, and
-that of its 1000 MHz grade has not been run (Open items). Release 1.4 (commit 813408f) is the last complete release, and its RTL has the
-core reset fault that release 1.5 mends (next section).
+that of its 1000 MHz grade has not been run (Open items). Release 1.4 (commit 813408f) is the
+last complete release, and its RTL has the core reset fault that release 1.5 mends (next
+section).
 
 - 850 MHz: every level is laid out by `make` from the committed files. The walkers and the base
   and `-leaf` engine revisions are those of commit 513870a (engine_route_35, DEF
