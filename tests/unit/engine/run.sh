@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 if [ "$test_name" = all ]; then
   status=0
   mkdir -p "$root/build/unit_engine"
-  for test in tb_merge tb_crossing tb_engine tb_reset_load tb_reset_edges; do
+  for test in tb_merge tb_crossing tb_engine tb_reset_load tb_reset_edges tb_reset_events; do
     log="$root/build/unit_engine/$test.log"
     if BUILD= "$0" "$test" "$@" > "$log" 2>&1 && grep -q "^PASS $test" "$log"; then
       grep "^PASS $test" "$log"
@@ -25,6 +25,7 @@ fi
 build=${BUILD:-$root/build/unit_engine/$test_name}
 walker=${WALKER:-$root/rtl/dtt_walker.sv}
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 
 # the package comes first, and a stand-in may take the walker's place
 sources="$root/rtl/dtt_pkg.sv $(ls "$root"/rtl/*.sv | grep -v '/dtt_pkg.sv$' | tr '\n' ' ')"
@@ -41,4 +42,6 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --x-as
   --top-module "$test_name" -Mdir "$build/obj" -o "$test_name" \
   "$root/tb/models/asap7_cells.sv" "$root/tb/models/fakeram_256x128.sv" "$root/tb/models/fakeram7_256x32.sv" \
   $sources "$root/tests/unit/engine/$test_name.sv" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+# from the project's root, where a bench finds the cases
+cd "$root"
 "$build/obj/$test_name" $start "$@"
