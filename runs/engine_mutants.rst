@@ -259,3 +259,73 @@ Both checks were run again with the same draws::
 The engine's survivors are now mutants 0, 18 and 20, which the sections above explain. The
 walker's are mutants 2, 90, 92 and 100. The bench step of the checks took 54 s for the engine
 and 66 s for the walker, with the build, and both checks passed.
+
+Event pins in a core reset
+--------------------------
+
+A walker's seven event pins (``ev_test`` to ``ev_done``) are registers that its reset register
+clears. The engine's event counters and STATUS.OVERFLOW leave a core reset when the core reset
+is released, and the walkers' reset registers six ``clk`` edges later, since the walker reset
+runs through the reset tree's stages. A pin that kept its value through the walker's reset
+would therefore be counted in those edges. The unit bench ``tb_reset_events`` (in
+``tests/unit/engine/run.sh all``, which ``make ci`` runs) lets a core reset meet such a
+pulse and reads the result at the engine's bus:
+
+- It runs the overflow case once and records, for each walker and event pin, the ``clk``
+  edges at which the pin is high, counted from the edge that takes the first root pair.
+- A core reset then measures how many edges after the fall of ``rst_n`` each walker's reset
+  register is first high (six for every walker).
+- For each of the seven pins and eight walkers it runs the case again from the same state,
+  with ``rst_n`` falling so that the walker's reset register is first high at the edge of a
+  recorded pulse. Through the walker's own signals it checks that the reset met the pulse;
+  where it did not, it tries the next pulse, up to four, and fails if none was met.
+- After every reset it reads STATUS, which must read 0x01 (configured, nothing else), and
+  the low and high words of all seven counters, which must read 0.
+
+The bench takes about 35 s with its build. Runs on the RTL and on scratch copies of it, each
+with one line of the walker's event-pin reset removed (the copies are not part of the
+project):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - First failure
+   * - the project's RTL
+     - PASS, 1,625 checks; every one of the 56 resets met its pulse at the first try
+     -
+   * - without ``ev_test <= 1'b0``
+     - FAIL, 51 of 1,625 checks
+     - counter 0 reads 6 after the reset aimed at walker 0's overflow pulse
+   * - without ``ev_cc <= 1'b0``
+     - FAIL, 9 of 1,625 checks
+     - counter 1 reads 6 after the reset aimed at walker 5's overflow pulse
+   * - without ``ev_pp <= 1'b0``
+     - FAIL, 20 of 1,625 checks
+     - counter 2 reads 6 after the reset aimed at walker 3's done pulse
+   * - without ``ev_split <= 1'b0``
+     - FAIL, 42 of 1,625 checks
+     - counter 3 reads 6 after the reset aimed at walker 1's overflow pulse
+   * - without ``ev_oversize <= 1'b0``
+     - FAIL, 19 of 1,625 checks
+     - counter 4 reads 6 after the reset aimed at walker 3's done pulse
+   * - without ``ev_overflow <= 1'b0``
+     - FAIL, 20 of 1,625 checks
+     - STATUS reads 0x21 (OVERFLOW set) and counter 5 reads 6 after the reset aimed at walker
+       0's overflow pulse; the same on each of the eight walkers
+   * - without ``ev_done <= 1'b0``
+     - FAIL, stopped by the root dispatcher's assertion
+     - "more walks ended than were dispatched", at the reset aimed at walker 0's done pulse
+
+A scratch copy of the bench whose ``rst_n`` fell one edge later than aimed, run on the
+project's RTL, failed with 40 of the 56 walker and pin pairs missed after all their tries, so
+the bench's own aim check does not pass a reset that met no pulse. A copy whose case folder
+does not exist stops at once with a FAIL line.
+
+Two other checks were run on the copy without ``ev_overflow <= 1'b0`` and do not show it.
+``tb_engine`` from a random start (``SEED=1``) passes: its resets meet no overflow pulse. The
+four-state reset check, on a scratch copy of its bench with reads of counter 5 and STATUS
+added, passes, and both read their reset values; this was not traced further, but in
+four-state simulation an unknown ``if`` condition takes the ``else`` branch, so a walker whose
+reset register is still unknown loads the pin from its logic.

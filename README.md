@@ -476,6 +476,11 @@ clean checkout, runs the whole sign-off of each, one at a time, and the project'
 checks of each grade; `make signoff SIGNOFF_FLAGS=--release` holds every run to the release
 bars.
 
+Among the engine unit benches, `tb_reset_events` times a core reset so that each walker's
+reset register rises while a pulse stands on one of its seven event pins, once for every pin
+and walker, and then reads STATUS and every event counter at the bus, which must hold their
+reset values (engine mutant record, Event pins in a core reset).
+
 A grade is chosen with `GRADE=850` (the default) or `GRADE=1000` on make's command line;
 the 1000 MHz results go to folders ending in `_1000`, and its settings over the 850 MHz ones
 stand in `flow/walker/config_1000.mk` and `flow/engine/config_1000.mk`.
