@@ -74,8 +74,9 @@ section).
   the crosstalk target on all six levels, and its checks exited 0 with the revised walker's
   views OPEN on their listed row (178 minutes, walker_release_4 to engine_eco_leaf_release_4,
   `runs/release.rst`).
-- CI (`.ci/run`) passed in a clean clone of 21af266 with an empty HOME (18 steps, 28 minutes at
-  `CI_JOBS=12`, ci_local_21); the later commits change records and documents.
+- CI (`.ci/run`) passed in a clean clone of bb87c87 with an empty HOME (18 steps, 18 minutes at
+  `CI_JOBS=12`, ci_local_22), with the event-pin reset bench `tb_reset_events` in its engine
+  unit step; the later commits change records and documents.
 
 | Level | Layout run, DEF | Sign-off (`--record`) | Setup, hold (ps) | Flat check: setup / hold, skew `func` / `shift` at SS (ps) | With the terms: setup SS / hold FF `func` / `shift` (ps) |
 |---|---|---|---|---|---|
