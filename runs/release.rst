@@ -602,8 +602,118 @@ ECO ``-leaf``; hold at FF +8.9 ps; insertion 524.0 ps at SS; skew at SS 85.4 ps 
 Release run of the 1000 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not run yet. A clean clone of 21af266, whose build folder ``make views-grade GRADE=1000`` had
-filled from empty in a clean clone of 79daa88, found every layout stage's inputs unchanged in a
-``make views-grade GRADE=1000`` and gave the signed DEFs
-(walker a35c5c4cead5, walker-leaf 541740fd9992, engine and engine-leaf e685b668683d, ECO
-revisions 5a7472550572) and the signed ECO GDS files (0f953ac6c579, 70db53e8f812).
+On 2026-12-27 a clean clone of commit bc13ca2 beside the specification's lock, with an empty build folder,
+ran ``make views-grade GRADE=1000 NUM_CORES=14`` (14:18 to 14:35, 17 minutes) and then ``make
+signoff-grade GRADE=1000 SIGNOFF_FLAGS=--release NUM_CORES=14`` (14:35 to 16:12, 97 minutes),
+which found every level built. Every routed DEF of the run is the one signed with ``--record``,
+and so are the GDS files of the walkers (release 1.3's), of ``engine_1000`` (engine_1000_route_22)
+and of the ECO revisions; the GDS of ``engine_1000-leaf`` has no earlier record to compare with
+(SHA-256, first 12 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - DEF
+     - GDS
+   * - ``walker_1000``
+     - a35c5c4cead5
+     - 95ccf4e1b78e
+   * - ``walker_1000-leaf``
+     - 541740fd9992
+     - 84a619a7b061
+   * - ``engine_1000``
+     - e685b668683d
+     - df5da3165a6f
+   * - ``engine_1000-eco``
+     - 5a7472550572
+     - 0f953ac6c579
+   * - ``engine_1000-leaf``
+     - e685b668683d
+     - 17788df19940
+   * - ``engine_1000-eco-leaf``
+     - 5a7472550572
+     - 70db53e8f812
+
+The run signed off the six levels one at a time with the release bars at 14 jobs, then ran the
+readings with the crosstalk terms and the project's checks, and exited 0. Every sign-off run
+gave SIGNOFF PASS, with every figure within the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Record
+     - Minutes
+   * - walker_1000_release_3
+     - ``walker_1000``
+     - SIGNOFF PASS walker_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 19 of 19
+     - 7
+   * - engine_1000_release_3
+     - ``engine_1000``
+     - SIGNOFF PASS engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 22 of 22
+     - 16
+   * - engine_1000_eco_release_3
+     - ``engine_1000-eco``
+     - SIGNOFF PASS engine_1000-eco: 31 passed; not applicable: antenna, rebuilt, faults
+     - 23 of 23
+     - 19
+   * - walker_1000_leaf_release_3
+     - ``walker_1000-leaf``
+     - SIGNOFF PASS walker_1000-leaf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - 20 of 20
+     - 9
+   * - engine_1000_leaf_release_3
+     - ``engine_1000-leaf``
+     - SIGNOFF PASS engine_1000-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 22 of 22
+     - 19
+   * - engine_1000_eco_leaf_release_3
+     - ``engine_1000-eco-leaf``
+     - SIGNOFF PASS engine_1000-eco-leaf: 31 passed; not applicable: antenna, rebuilt, faults
+     - 23 of 23
+     - 20
+
+(The minutes are those of each run's longest check group.) The figures equal the ``--record``
+runs: setup +117.4 ps and hold +11.6 ps on both walkers, 39.7 mW and 0.31% drop; +28.0 / +7.3
+ps, 327.0 mW and 1.85% drop on ``engine_1000`` and ``engine_1000-leaf``; +39.3 / +7.3 ps and
+1.08% of cells changed on both ECO revisions; 8.0 G tests/s. Lines of the engine's run::
+
+    PASS  sdc          21 of 21 items passed, 411 s
+    PASS  ir           2 of 2 items passed, 487 s
+    PASS  mutants      2 of 2 items passed, 711 s
+    PASS  drc          3 of 3 items passed, 984 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS engine_1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks of the same run passed scan shift of the four engine revisions (16 chains
+of the top and 4 of each walker, no wrong bit), the four-state reset of both RTLs, the floorplan
+and Vt targets (walker 56.54% and 56.55% utilization; channels 9.99 um at most; SLVT 25.20% of
+the top and 25.50% of the ECO top), and flat timing of the four engine revisions on sign-off's
+files (setup at SS +9.4 ps base, +9.9 ECO, +8.6 ``-leaf``, +9.9 ECO ``-leaf``; hold at FF +7.3
+ps; insertion 512.7 to 512.8 ps at SS; skew at SS 72.8 to 72.9 ps in ``func`` and 85.5 to 85.6
+ps in ``shift``). The spare checks report no spares in this grade, and the revised walker's
+masks are not compared, since it takes fill sites and is no metal-only change (both N/A, as the
+grade's settings state). The walkers' readings with the terms met the crosstalk target (setup at
+SS +35.2 ps, hold at FF +6.9 ps). The crosstalk target and the view comparison ended OPEN on
+their listed rows and on no other item::
+
+    listed: engine_1000 func_slow_setup clk: -119.1 ps with the terms (48.2 ps plain), 738 paths fail (tb/pending crosstalk/engine_1000/func_slow_setup/clk)
+    listed: engine_1000 shift_fast_hold scan_clk: -13.2 ps with the terms (7.3 ps plain), 7 paths fail (tb/pending crosstalk/engine_1000/shift_fast_hold/scan_clk)
+    listed: engine_1000-eco func_slow_setup clk: -119.2 ps with the terms (8.3 ps plain), 801 paths fail (tb/pending crosstalk/engine_1000-eco/func_slow_setup/clk)
+    listed: engine_1000-eco shift_fast_hold scan_clk: -13.2 ps with the terms (7.3 ps plain), 7 paths fail (tb/pending crosstalk/engine_1000-eco/shift_fast_hold/scan_clk)
+    (the same two rows for engine_1000-leaf and engine_1000-eco-leaf)
+    listed: slow: cc_data[20] clk rising_edge cell_rise differs by 0.51 ps, over 0.5 ps (tb/pending leaf-views/walker_1000-leaf/slow/cc_data[20]/clk/rising_edge/cell_rise)
+    listed: slow: cc_data[2] clk rising_edge cell_rise differs by 0.56 ps, over 0.5 ps (tb/pending leaf-views/walker_1000-leaf/slow/cc_data[2]/clk/rising_edge/cell_rise)
+    listed: slow: scan_out[2] clk rising_edge cell_fall differs by 1.63 ps, over 0.5 ps (tb/pending leaf-views/walker_1000-leaf/slow/scan_out[2]/clk/rising_edge/cell_fall)
+    OPEN
+
+With this run and the 850 MHz grade's above, every level of release 1.5 gave SIGNOFF PASS in
+the release run of its grade, and the project's checks of both grades exited 0, with OPEN only
+on the misses listed in ``tb/pending``.

@@ -40,10 +40,9 @@ walker_1000_route_2 (commit 4b0655e).
 
 ## Status
 
-Main holds release 1.5, which is not complete: the release run of its 850 MHz grade passed, and
-that of its 1000 MHz grade has not been run (Open items). Release 1.4 (commit 813408f) is the
-last complete release, and its RTL has the core reset fault that release 1.5 mends (next
-section).
+Main holds release 1.5, which mends the core reset fault of release 1.4's RTL (next section).
+Every level of both grades gave SIGNOFF PASS in the release run of its grade, and the project's
+checks of both grades exited 0, with OPEN only on the misses listed in `tb/pending` (Open items).
 
 - 850 MHz: every level is laid out by `make` from the committed files. The walkers and the base
   and `-leaf` engine revisions are those of commit 513870a (engine_route_35, DEF
@@ -74,6 +73,13 @@ section).
   the crosstalk target on all six levels, and its checks exited 0 with the revised walker's
   views OPEN on their listed row (178 minutes, walker_release_4 to engine_eco_leaf_release_4,
   `runs/release.rst`).
+- The release run of the 1000 MHz grade (`make signoff-grade GRADE=1000 SIGNOFF_FLAGS=--release`
+  at 14 jobs in a clean clone of bc13ca2, after `make views-grade GRADE=1000` had filled its
+  empty build folder with the signed DEFs) signed off the six levels one at a time with SIGNOFF
+  PASS and every figure within the record. Its checks exited 0: scan shift, the four-state
+  reset, the floorplan and Vt targets and flat timing of all four engine revisions passed, and
+  the crosstalk target and the revised walker's views ended OPEN on their listed rows (97
+  minutes, walker_1000_release_3 to engine_1000_eco_leaf_release_3, `runs/release.rst`).
 - CI (`.ci/run`) passed in a clean clone of bb87c87 with an empty HOME (18 steps, 18 minutes at
   `CI_JOBS=12`, ci_local_22), with the event-pin reset bench `tb_reset_events` in its engine
   unit step; the later commits change records and documents.
@@ -350,7 +356,11 @@ reviewed by a reviewer with no part in it, and its five findings were fixed
 
 Figures name the run that made them. Runs are listed in `runs/runs.csv` and described in
 `runs/*.rst`; the whole sign-off runs are recorded in `runs/signoff.csv`. The figures below are
-those of the release 1.5 layouts and runs in the Status table.
+those of the release 1.5 layouts and runs in the Status table. The release runs of both grades
+(walker_release_4 to engine_eco_leaf_release_4, walker_1000_release_3 to
+engine_1000_eco_leaf_release_3) gave the same sign-off figures; the checks of the 1000 MHz
+release run gave the same floorplan, Vt and flat timing figures as checks_1000_4 and the flat
+checks that the table names.
 
 | Target | Specification | 850 MHz grade | 1000 MHz grade |
 |---|---|---|---|
@@ -385,9 +395,6 @@ Each miss of the project's own checks stands in `tb/pending` under a key without
 cause. The crosstalk target and the views comparison list a miss under such a row and end OPEN,
 and fail on a miss under no row or on a row that no longer fails.
 
-- Release 1.5 is not complete: the release run of the 1000 MHz grade (`make signoff-grade
-  GRADE=1000 SIGNOFF_FLAGS=--release` in a clean clone) has not been run on its layouts. The
-  850 MHz grade's release run passed (Status).
 - The 1000 MHz grade misses the crosstalk target on setup at SS: -119.1 ps on `engine_1000` and
   `engine_1000-leaf` (+48.2 ps plain), on the `cc_data` outputs: the walkers' list outputs cross
   74 to 97 um of channel into their stages, fences that held the stages at the pins crowded the
