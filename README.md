@@ -80,8 +80,8 @@ checks of both grades exited 0, with OPEN only on the misses listed in `tb/pendi
   reset, the floorplan and Vt targets and flat timing of all four engine revisions passed, and
   the crosstalk target and the revised walker's views ended OPEN on their listed rows (97
   minutes, walker_1000_release_3 to engine_1000_eco_leaf_release_3, `runs/release.rst`).
-- CI (`.ci/run`) passed in a clean clone of bb87c87 with an empty HOME (18 steps, 18 minutes at
-  `CI_JOBS=12`, ci_local_22), with the event-pin reset bench `tb_reset_events` in its engine
+- CI (`.ci/run`) passed in a clean clone of 1987626 with an empty HOME (18 steps, 21 minutes at
+  `CI_JOBS=12`, ci_local_23), with the event-pin reset bench `tb_reset_events` in its engine
   unit step; the later commits change records and documents.
 
 | Level | Layout run, DEF | Sign-off (`--record`) | Setup, hold (ps) | Flat check: setup / hold, skew `func` / `shift` at SS (ps) | With the terms: setup SS / hold FF `func` / `shift` (ps) |
